@@ -1,0 +1,225 @@
+Ortanique-HSC interface
+=======================
+
+This document gives what you see at the ports and registers of the block ``hsc``: the stream formats, the
+register map, the behaviour under reset and the outcome wherever two requests can meet on one resource. The
+algorithm that turns input tiles into code bytes is in the specification (Ortanique-HSC specification).
+
+Ports
+-----
+
+Every stream and APB input and output meets a flip-flop at the pin. Ports are driven by
+``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
+
+================== ===== ===== ========== ==================================================================
+Port               Dir   Width Clock      Function
+================== ===== ===== ========== ==================================================================
+``core_clk``       in    1                Core clock, 75 MHz (13.333 ns)
+``core_rst_n``     in    1     async      Core reset, active low, asserted asynchronously
+``s_axis_tdata``   in    32    core_clk   Input beat: tile header or two samples
+``s_axis_tvalid``  in    1     core_clk   Input beat valid
+``s_axis_tready``  out   1     core_clk   Block accepts an input beat
+``s_axis_tlast``   in    1     core_clk   Last sample beat of a tile
+``s_axis_tuser``   in    1     core_clk   Header beat
+``m_axis_tdata``   out   32    core_clk   Output word: packet header or four code bytes
+``m_axis_tvalid``  out   1     core_clk   Output word valid
+``m_axis_tready``  in    1     core_clk   Downstream accepts an output word
+``m_axis_tlast``   out   1     core_clk   Last word of a packet
+``m_axis_tuser``   out   1     core_clk   Packet header word
+``apb_pclk``       in    1                APB clock, 25 MHz, asynchronous to ``core_clk``
+``apb_presetn``    in    1     async      APB reset, active low, asserted asynchronously
+``apb_paddr``      in    12    apb_pclk   Byte address
+``apb_psel``       in    1     apb_pclk   Select
+``apb_penable``    in    1     apb_pclk   Access phase
+``apb_pwrite``     in    1     apb_pclk   Write
+``apb_pwdata``     in    32    apb_pclk   Write data
+``apb_prdata``     out   32    apb_pclk   Read data
+``apb_pready``     out   1     apb_pclk   Transfer complete
+``apb_pslverr``    out   1     apb_pclk   Transfer error (unmapped address)
+``apb_irq``        out   1     apb_pclk   Interrupt, active high, level
+``scan_en``        in    1     both       Scan shift enable; 0 in functional mode
+``test_mode``      in    1     both       1 in scan shift mode; each reset port then drives its flops directly
+``scan_in``        in    8                Scan chain inputs; chains 0 to 6 on ``core_clk``, chain 7 on ``apb_pclk``
+``scan_out``       out   8                Scan chain outputs
+================== ===== ===== ========== ==================================================================
+
+In functional mode ``scan_en`` and ``test_mode`` must be 0 and ``scan_in`` is ignored.
+
+Input stream
+------------
+
+A band tile is one header beat followed by exactly 512 sample beats. A beat transfers when ``s_axis_tvalid``
+and ``s_axis_tready`` are both high at a rising edge of ``core_clk``.
+
+Header beat (``s_axis_tuser`` = 1):
+
+=========== ========================================================================
+Bits        Field
+=========== ========================================================================
+[31:24]     Tile index (spatial position), 0 to 255
+[23:16]     Band index, 0 to 255
+[15:0]      Prediction weight, signed, 14 fraction bits (Q2.14)
+=========== ========================================================================
+
+``s_axis_tlast`` is ignored on a header beat.
+
+Sample beat ``j`` (0 to 511, ``s_axis_tuser`` = 0) carries the pixels of row ``j / 16`` at columns
+``2 (j mod 16)`` and ``2 (j mod 16) + 1``:
+
+=========== ========================================================================
+Bits        Field
+=========== ========================================================================
+[27:16]     Odd-column sample, unsigned 12 bits
+[11:0]      Even-column sample, unsigned 12 bits
+[31:28]     Ignored
+[15:12]     Ignored
+=========== ========================================================================
+
+``s_axis_tlast`` must be high on beat 511 and low on every other sample beat.
+
+Tiles must arrive spatial tile by spatial tile, band after band: all bands of one tile index, in increasing
+band order, then the next tile index. The block holds one input tile at a time. After the last beat of a tile
+``s_axis_tready`` stays low while the tile is transformed and loaded into a coding lane, about 2,400 cycles,
+so the upstream must send each tile's 512 beats as a burst to reach the rated throughput. A source that paces
+its beats evenly gets less (the figure is given in the specification, section Throughput).
+
+Framing
+~~~~~~~
+
+The block keeps a reference record (valid, tile, band) of the last cleanly framed tile. A tile is cleanly
+framed when its header is followed by exactly 512 sample beats with ``s_axis_tlast`` on the last one and
+on no other. The outcomes of the other cases are:
+
+================================================ ===========================================================
+Input                                            Outcome
+================================================ ===========================================================
+``s_axis_tlast`` on sample beat 0 to 510         The tile is discarded; error counted; record cleared;
+                                                 beats are dropped until the next header
+Beat 511 without ``s_axis_tlast``                The tile is discarded; error counted; record cleared;
+                                                 beats are dropped until the next header
+Header beat before beat 511                      The open tile is discarded; error counted; record
+                                                 cleared; the header starts a new tile
+Sample beat with no tile open                    Dropped, not counted (after an error, after reset)
+================================================ ===========================================================
+
+A discarded tile produces no output. It is never lifted or coded.
+
+A header with band 0 is always coded without prediction or inter-band contexts, and is not flagged. A header
+with band ``b`` > 0 is predicted from, and coded with inter-band contexts against, the previous tile only when
+the record is valid, the record's tile index equals the header's, and the record's band is ``b - 1``. Any
+other tile with band ``b`` > 0 is coded like a band 0 tile and flagged in its output headers. Core reset clears
+the record. A decoder that sees the same output headers can therefore stay in step after any error or reset.
+
+Output stream
+-------------
+
+The output is a sequence of packets. Each packet is one header word (``m_axis_tuser`` = 1) followed by one
+to 15 data words; ``m_axis_tlast`` is high on the last data word. A word transfers when ``m_axis_tvalid`` and
+``m_axis_tready`` are both high at a rising edge. Because ``m_axis_tready`` is registered at the pin before it
+is used, ``m_axis_tvalid`` is high on at most every other cycle, so the output carries at most one word per
+two cycles.
+
+Packet header word:
+
+=========== ========================================================================
+Bits        Field
+=========== ========================================================================
+[31:24]     Tile index, from the input header
+[23:16]     Band index, from the input header
+[15:10]     Number of code bytes in this packet, 1 to 60
+[9:6]       Number of magnitude planes coded for the band tile, 0 to 15
+[5]         First packet of the band tile
+[4]         Last packet of the band tile
+[3]         Flagged: band > 0 but coded without prediction and inter-band contexts
+[2]         Predicted: coded with prediction and inter-band contexts
+[1:0]       Sequence number of the band tile modulo 4, counted from core reset
+=========== ========================================================================
+
+Data words carry the code bytes in order, the first byte in bits [7:0], then [15:8], [23:16] and [31:24].
+Unused bytes of the last word are zero.
+
+The code bytes of one band tile are its MQ codeword (specification, section Termination). They come in
+packets in order, the first with bit 5 set and the last with bit 4 set. Packets of different band tiles may
+interleave: the order between band tiles is free, and you reassemble each band tile by the key (tile, band,
+sequence number). A packet holds only bytes that the block had already produced when the packet started, so
+a stalled lane never holds the output in mid-packet.
+
+Register map
+------------
+
+The register file is an APB3 slave on ``apb_pclk``. Every transfer takes one wait state (``apb_pready`` is
+high in the second cycle of the access phase). Reads and writes of unmapped addresses complete with
+``apb_pslverr`` = 1, read data 0 and no effect. Writes to read-only registers are ignored. Addresses are byte
+addresses; bits [1:0] of ``apb_paddr`` are ignored.
+
+======= ================ ====== ======== ===================================================================
+Offset  Name             Access Reset    Fields
+======= ================ ====== ======== ===================================================================
+0x000   ID               RO     48534301 Block identifier
+0x004   CTRL             RW     0        [0] ENABLE: accept input tiles
+0x008   STATUS           RO     0        [0] CORE_READY: core out of reset; [1] BUSY: a tile is in flight
+0x00C   IRQ_STATUS       W1C    0        [0] TILE_DONE: a band tile's last packet was sent;
+                                         [1] FRAMING_ERROR: a tile was discarded
+0x010   IRQ_ENABLE       RW     0        [1:0] enables for the IRQ_STATUS bits
+0x014   TILES_IN         RO     0        Cleanly framed tiles accepted (wraps at 2^32)
+0x018   TILES_OUT        RO     0        Band tiles whose last packet was sent
+0x01C   FRAMING_ERRORS   RO     0        Tiles discarded for framing
+0x020   FLAGGED_TILES    RO     0        Tiles accepted with band > 0 and no valid reference
+0x024   TILE_CYCLES_MAX  RO     0        [15:0] most core cycles any lane spent on one band tile, from the
+                                         first write of its load to its last code byte; saturates at 65,535
+======= ================ ====== ======== ===================================================================
+
+``apb_irq`` is high while any bit of IRQ_STATUS is set together with its enable.
+
+The counters and TILE_CYCLES_MAX are kept on ``apb_pclk`` and follow the core with a delay of a few APB
+cycles, since each core event crosses the clock boundary by handshake. Core reset does not clear them.
+TILE_CYCLES_MAX is a copy of a core-side maximum, which core reset clears; the copy is updated whenever the
+core-side value changes.
+
+CTRL.ENABLE is taken between tiles. Clearing it while a tile is arriving lets that tile finish; the block
+then holds ``s_axis_tready`` low until ENABLE is set again. Band tiles already accepted are coded and sent
+whatever ENABLE is.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through a synchronizer in its own domain, so the logic
+leaves reset two to three cycles of its own clock after the port rises. A reset of one domain leaves the other
+running.
+
+=========================== ==================================================================================
+Reset                       Effect
+=========================== ==================================================================================
+``core_rst_n`` alone        ``s_axis_tready`` and ``m_axis_tvalid`` go low at once and stay low until the core
+                            is out of reset. Every tile in flight is abandoned: the input tile, the tile in the
+                            front end, the lanes' tiles and their unsent bytes. A packet in transfer is cut
+                            short with no ``m_axis_tlast``, so the downstream must drop a packet whose next
+                            word is a header. The reference record is cleared, the sequence number restarts
+                            at 0 and TILE_CYCLES_MAX's core-side value is cleared. The first beat after the
+                            release is taken as a new header or dropped (framing table). The APB side keeps
+                            running; STATUS.CORE_READY reads 0 during the reset. An event that the core had
+                            not yet handed across when the reset came is lost.
+``apb_presetn`` alone       ``apb_pready`` is low during the reset. Every register returns to its reset value,
+                            so CTRL.ENABLE is 0: the tile arriving at the input is completed and no further
+                            header is accepted until ENABLE is set again. Tiles in the front end and the lanes
+                            are coded and sent normally. Core events that were waiting to cross are counted
+                            once the APB side is out of reset. An access that starts during the reset or in
+                            the first cycles after it is held with ``apb_pready`` low and completes normally.
+=========================== ==================================================================================
+
+Shared resources
+----------------
+
+============================================ ==============================================================
+Requests that meet                           Outcome
+============================================ ==============================================================
+Packets of two band tiles ready together     Order free; the packer serves the lanes in turn
+Lane writes a state byte that the next lane  The owner's write waits one cycle; the read returns the old
+reads in the same cycle                      byte, which is correct since only codes of planes below the
+                                             reader's plane can change (specification, section Coding lanes)
+Register write to CTRL while a tile arrives  Takes effect at the next header
+Register write to IRQ_STATUS in the cycle    The new event's bit is set; the write clears only the bits
+that an event sets a bit                     that were set before
+Register read of a counter as it changes     Returns either the old or the new value, never a mix
+Core event and APB reset together            The event is counted after the APB reset
+============================================ ==============================================================

@@ -1,0 +1,537 @@
+Ortanique-HSC specification
+===========================
+
+Ortanique-HSC compresses a hyperspectral cube without loss. Tiles of 32x32 pixels arrive band after band on
+an AXI4-Stream input. Each tile is predicted from the same tile of the previous band, transformed by a
+two-level reversible 5/3 wavelet, and handed to one of three coding lanes. A lane codes its tile bit plane by
+bit plane with the three standard passes and an MQ arithmetic coder, and uses the significance of the previous
+band's co-located coefficient as an extra context. A packer merges the lanes' bytes into one AXI4-Stream
+output. An APB3 register file on its own clock controls the block. The block is flat: one level, ``hsc``.
+
+The ports, stream formats, register map and reset behaviour are in the Ortanique-HSC interface document. The
+stripe scan, the context window and the sign-magnitude bit-plane storage follow "A high speed bit plane coder
+for JPEG 2000 and its FPGA implementation" (Sarawadekar and Banerjee), sections 2 to 5, with its asynchronous
+state updates made synchronous. The MQ coder and its probability table are those of ITU-T T.800, Annex C.
+
+This specification defines the output bit for bit. The reference model in ``model/`` implements it, and its
+decoder rebuilds every test cube from the output.
+
+Data flow
+---------
+
+A band tile moves through the block in this order. The front end (stream input, predictor, lifting engine,
+plane loader) holds one tile at a time; the lanes take tiles in turn.
+
+===================== ======================= ========================================================== ====================
+Unit                  Module                  Function                                                   Memory
+===================== ======================= ========================================================== ====================
+Stream input          ``stream_in``           Registers the input at the pins, parses headers, checks    none
+                                              framing, keeps the reference record
+Spectral predictor    ``spectral_predictor``  Forms the residual, writes ``x`` back as the next band's   previous-band tile
+                                              reference
+Lifting engine        ``lifting_engine``      Two levels of reversible 5/3 lifting, rows then columns,   working tile
+                                              in place
+Plane loader          ``plane_loader``        Turns the working tile into sign-magnitude bit-plane      working tile (read),
+                                              words, finds the top plane, fills a lane's buffer          lane buffers (write)
+Tile scheduler        ``tile_scheduler``      Assigns band tiles to lanes in turn, owns state slots      none
+Coding lane (x3)      ``coding_lane``         Context modeler, MQ coder, byte FIFO, neighbour read       lane buffer, state
+                                                                                                         macro
+Packer                ``packer``              Drains the lane FIFOs into packets on the output           none
+Register file         ``apb_regs``            APB3 slave, control, status, counters, interrupt           none
+Crossings             ``sync_bit``,           Every signal between the clocks and each reset's release   none
+                      ``cdc_handshake``,
+                      ``reset_sync``
+Wrappers              ``clock_gate``,         The kit's clock gate and SRAMs; no other module            the eight macros
+                      ``sram_512x32``,        instantiates a kit cell
+                      ``sram_1024x8``
+===================== ======================= ========================================================== ====================
+
+``LANES`` in ``hsc_pkg`` sets the number of lanes, 2 to 4; it is 3.
+
+Prediction
+----------
+
+For sample ``x`` at pixel ``i`` of a tile that uses prediction (interface document, section Framing)::
+
+    pred = clamp((w * prev[i] + 8192) >> 14, 0, 4095)
+    r    = x - pred
+
+``w`` is the header's signed weight, ``prev[i]`` the same pixel of the previous band's tile, and ``>>`` an
+arithmetic shift (rounding toward minus infinity). Without prediction ``r = x``. The residual lies in
+[-4095, 4095]. Every sample ``x`` of every tile is written to the previous-band tile at pixel ``i``; a
+discarded tile leaves that memory partly overwritten, which is harmless because a framing error clears the
+reference record.
+
+The residual tile is written to the working tile as 16-bit two's complement values, two per word: word
+``a = 16 row + column / 2``, the even column in bits [15:0] and the odd column in bits [31:16]. Word ``a`` is
+also the index of the sample beat that carried the pair.
+
+Lifting
+-------
+
+The one-dimensional forward transform of ``x[0..N-1]``, ``N`` even, is::
+
+    d[n] = x[2n+1] - floor((x[2n] + x[2n+2]) / 2)        n = 0 .. N/2-1, with x[N] = x[N-2]
+    s[n] = x[2n]   + floor((d[n-1] + d[n] + 2) / 4)      n = 0 .. N/2-1, with d[-1] = d[0]
+
+and the result is stored in place: ``s[n]`` at position ``2n`` and ``d[n]`` at position ``2n+1``. Division
+rounds toward minus infinity.
+
+The tile transform is, in this order:
+
+1. Level 1 rows: each of the 32 rows, ``N`` = 32.
+2. Level 1 columns: each of the 32 columns, ``N`` = 32.
+3. Level 2 rows: rows 0, 2, ..., 30, restricted to the even columns (``x[k]`` = tile[row][2k]), ``N`` = 16.
+4. Level 2 columns: columns 0, 2, ..., 30, restricted to the even rows, ``N`` = 16.
+
+The coefficients stay in this interleaved arrangement, and the lanes code them in it.
+
+Coefficient bound
+~~~~~~~~~~~~~~~~~
+
+The analysis low-pass filter of the 5/3 transform is (-1, 2, 6, 2, -1)/8, whose absolute sum is 1.5, and the
+high-pass filter is (-1, 2, -1)/2, whose absolute sum is 2. The level-2 filters, applied to the original
+samples, are the level-1 low-pass followed by the level-2 filter at twice the spacing. The level-2 high-pass
+is (1, -2, -8, 2, 14, 2, -8, -2, 1)/16, with an absolute sum of 2.5, and the level-2 low-pass has an
+absolute sum below 2.5 as well. A coefficient of HH2 can therefore reach 2.5 x 2.5 x 4095, about 25,600, plus
+a few units of rounding; every other band and every intermediate value is smaller (HH1 reaches 4 x 4095 =
+16,380). All coefficients fit 15 magnitude bits and a sign. Saturation cannot occur and the design has
+none. The update step adds two differences of up to about 25,600, so the lifting engine adds in 17 bits and
+stores 16.
+
+The bench's worst-case run drives the sign pattern that maximizes HH2 and checks the tile through the model's
+decoder.
+
+Bit planes
+----------
+
+Each coefficient ``C`` is held as a sign (1 for negative) and a 15-bit magnitude ``|C|``. Magnitude plane
+``p`` (0 to 14) holds bit ``p`` of ``|C|``; plane 15 holds the sign bits.
+
+The number of coded planes ``NP`` is 0 when every coefficient is 0, else ``floor(log2(max |C|)) + 1``. Planes
+``NP-1`` down to 0 are coded.
+
+A stripe is four rows (stripe ``s`` holds rows ``4s`` to ``4s+3``), and a block is eight columns. A lane
+buffer word holds one plane of one stripe and block:
+
+* address = ``32 plane + 4 stripe + block``, where ``block`` = ``column / 8``;
+* bit = ``4 (column mod 8) + (row mod 4)``.
+
+The loader reads the working tile 32 coefficients (one stripe and block) at a time, writes the 16 plane words
+of that group, and finds ``NP`` on the way.
+
+Coding
+------
+
+Scan order
+~~~~~~~~~~
+
+Planes are coded from ``NP-1`` down to 0. Within a plane, stripes are coded in order 0 to 7. Each stripe is
+coded on its own: a neighbour outside the stripe, or outside columns 0 to 31, counts as insignificant.
+
+Within a stripe the three passes are merged into one scan over steps ``c`` = 0 to 32:
+
+1. If ``c`` <= 31, the significance propagation decisions of column ``c``, rows 0 to 3.
+2. If ``c`` >= 1, the refinement and cleanup decisions of column ``c-1``, rows 0 to 3.
+
+Every context then sees the same neighbour states as in the standard order of three whole passes, apart from
+the refinement rule below, which restores it.
+
+State
+~~~~~
+
+The state of a coefficient is a 4-bit code: 0 while it is insignificant and ``p+1`` once it became significant
+in plane ``p``. A code is written once per tile. Within the current plane a lane also keeps, for each
+coefficient of the columns in its window, a flag ``visited`` that is set when the coefficient is coded in the
+significance propagation step of this plane. Both are cleared at the start of the tile; ``visited`` is cleared
+at the start of each stripe scan.
+
+A coefficient is *significant* when its code is not 0. A coefficient is *significant for refinement* when it is
+significant and not (code = ``p+1`` and not visited); that is, coefficients that became significant in this
+plane's cleanup do not count.
+
+Contexts
+~~~~~~~~
+
+For a coefficient, ``H`` is the number of significant left and right neighbours, ``V`` of upper and lower
+neighbours and ``D`` of the four diagonal neighbours, using current states.
+
+The zero-coding label ``Z`` (0 to 8):
+
+===== =========================== =====
+H     V and D                     Z
+===== =========================== =====
+2     any                         8
+1     V >= 1                      7
+1     V = 0, D >= 1               6
+1     V = 0, D = 0                5
+0     V = 2                       4
+0     V = 1                       3
+0     V = 0, D >= 2               2
+0     V = 0, D = 1                1
+0     V = 0, D = 0                0
+===== =========================== =====
+
+The previous-band bit ``B`` is 1 when the tile uses inter-band contexts and the co-located coefficient of the
+previous band has code ``>= p+1`` (it was significant at plane ``p`` or above). The zero-coding context is
+``Z`` when ``B`` = 0 and ``19 + Z`` when ``B`` = 1.
+
+Sign coding: for each of the horizontal and vertical pairs of neighbours, a significant positive neighbour
+counts +1 and a significant negative one -1; the sums, clipped to [-1, 1], are ``h`` and ``v``. The context
+and the XOR bit ``X`` are:
+
+====== ====== ======== ===
+h      v      Context  X
+====== ====== ======== ===
+1      1      13       0
+1      0      12       0
+1      -1     11       0
+0      1      10       0
+0      0      9        0
+0      -1     10       1
+-1     1      11       1
+-1     0      12       1
+-1     -1     13       1
+====== ====== ======== ===
+
+The coded sign decision is ``sign XOR X``.
+
+Refinement: context 16 when the code is not ``p+2`` (the coefficient was refined in an earlier plane), else
+15 when any of the eight neighbours is significant for refinement, else 14.
+
+Run length: context 17. Uniform: context 18.
+
+Decisions
+~~~~~~~~~
+
+Significance propagation of column ``c``, for rows 0 to 3 in order: a coefficient with code 0 and ``Z`` > 0 is
+coded. It gets ``visited`` = 1 and one zero-coding decision, bit ``p`` of its magnitude. If that bit is 1, its
+code becomes ``p+1`` and its sign decision follows at once.
+
+Refinement and cleanup of column ``c-1``. The column is in run mode when all four rows have code 0, are not
+visited, and have ``Z`` = 0. In run mode:
+
+* one decision in context 17: 1 when any of the four has bit ``p`` set, else 0;
+* if 1, the row ``q`` of the first such coefficient as two decisions in context 18, most significant bit
+  first; that coefficient's code becomes ``p+1`` and its sign decision follows; rows ``q+1`` to 3 are then
+  coded as cleanup rows below.
+
+Otherwise, for rows 0 to 3 in order:
+
+* code above ``p+1`` (significant before this plane): one refinement decision, bit ``p`` of the magnitude;
+* code 0 and not visited: a cleanup row, one zero-coding decision with the current ``Z`` and ``B``; if the
+  bit is 1, the code becomes ``p+1`` and the sign decision follows;
+* otherwise (became significant in this plane, or visited and still 0): no decision.
+
+MQ coder
+~~~~~~~~
+
+The lane's MQ coder is the encoder of ITU-T T.800, Annex C (procedures INITENC, ENCODE, CODEMPS, CODELPS,
+RENORME, BYTEOUT and FLUSH), with 28 contexts. Each context holds a state index ``I`` and an ``MPS`` bit.
+At the start of each band tile every context has ``MPS`` = 0 and ``I`` = 0, except contexts 0 and 19
+(``I`` = 4), 17 (``I`` = 3) and 18 (``I`` = 46). The register start values are ``A`` = 0x8000, ``C`` = 0,
+``CT`` = 12, and the byte buffer ``B`` holds a placeholder 0 that is never output.
+
+State table (T.800, Table C.2):
+
+===== ====== ==== ==== ====== ===== ====== ==== ==== ======
+I     Qe     NMPS NLPS SWITCH I     Qe     NMPS NLPS SWITCH
+===== ====== ==== ==== ====== ===== ====== ==== ==== ======
+0     0x5601 1    1    1      24    0x1C01 25   22   0
+1     0x3401 2    6    0      25    0x1801 26   23   0
+2     0x1801 3    9    0      26    0x1601 27   24   0
+3     0x0AC1 4    12   0      27    0x1401 28   25   0
+4     0x0521 5    29   0      28    0x1201 29   26   0
+5     0x0221 38   33   0      29    0x1101 30   27   0
+6     0x5601 7    6    1      30    0x0AC1 31   28   0
+7     0x5401 8    14   0      31    0x09C1 32   29   0
+8     0x4801 9    14   0      32    0x08A1 33   30   0
+9     0x3801 10   14   0      33    0x0521 34   31   0
+10    0x3001 11   17   0      34    0x0441 35   32   0
+11    0x2401 12   18   0      35    0x02A1 36   33   0
+12    0x1C01 13   20   0      36    0x0221 37   34   0
+13    0x1601 29   21   0      37    0x0141 38   35   0
+14    0x5601 15   14   1      38    0x0111 39   36   0
+15    0x5401 16   14   0      39    0x0085 40   37   0
+16    0x5101 17   15   0      40    0x0049 41   38   0
+17    0x4801 18   16   0      41    0x0025 42   39   0
+18    0x3801 19   17   0      42    0x0015 43   40   0
+19    0x3401 20   18   0      43    0x0009 44   41   0
+20    0x3001 21   19   0      44    0x0005 45   42   0
+21    0x2801 22   19   0      45    0x0001 45   43   0
+22    0x2401 23   20   0      46    0x5601 46   46   0
+23    0x2201 24   21   0
+===== ====== ==== ==== ====== ===== ====== ==== ==== ======
+
+Termination
+~~~~~~~~~~~
+
+After plane 0 (or at once when ``NP`` = 0) the coder runs FLUSH: ``T = C + A``; ``C = C | 0xFFFF``; if
+``C >= T`` then ``C = C - 0x8000``; then ``C = C << CT``, BYTEOUT, ``C = C << CT``, BYTEOUT. The band tile's
+codeword is every byte that BYTEOUT moved out of ``B`` (the placeholder excluded) followed by the final ``B``,
+except that a final ``B`` of 0xFF is dropped. A tile with ``NP`` = 0 gives the two bytes 0xFF 0x7F.
+
+Decoding
+~~~~~~~~
+
+The model's decoder reads the packet headers, runs the T.800 MQ decoder over each band tile's codeword (bytes
+past the end read as 0xFF), repeats the scan above with the same state rules, rebuilds the coefficients,
+inverts the lifting and the prediction, and so rebuilds the cube. Every test case is decoded, which shows that
+the format can be decoded.
+
+Coding lanes
+------------
+
+Lane assignment and state slots
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Band tiles that reach the lanes are numbered ``n`` = 0, 1, 2, ... from core reset (discarded tiles get no
+number). Tile ``n`` goes to lane ``n mod LANES`` and to state slot ``(n / LANES) mod 2`` of that lane. Tile
+``n`` reads tile ``n-1``'s slot when it uses inter-band contexts; tile ``n-1`` is then always the previous band
+of the same tile index, because the reference record is the last cleanly framed tile and every such tile is
+numbered.
+
+Each lane's state macro holds two slots of 512 bytes. The byte at address ``512 slot + 64 stripe + 2 column +
+half`` holds the codes of rows ``2 half`` (bits [3:0]) and ``2 half + 1`` (bits [7:4]) of that stripe column.
+When a lane takes a tile it clears the tile's slot (512 writes) while the loader fills its buffer.
+
+Tile ``n``'s slot is released when tile ``n+1`` has finished coding, whether or not tile ``n+1`` read it.
+Tile ``n`` may be assigned when its lane has finished tile ``n - LANES``, has sent every byte of it to the
+packer, and tile ``n - 2 LANES`` (the slot's last user) is released. Tile ``n+1`` always arrives before tile
+``n + 2 LANES`` needs the slot, and each wait points from a later tile to an earlier one, so slots cannot
+deadlock.
+
+Progress and the neighbour read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane keeps, for each slot, the lowest plane ``F`` whose coding is complete with all of its state writes
+done. ``F`` is set to ``NP`` when the tile starts (planes above the top plane count as finished) and to ``p``
+when plane ``p`` is complete; the value holds until the slot is assigned again. A lane that uses inter-band
+contexts starts plane ``p`` only when the previous tile's slot shows ``F <= p``. It therefore trails the
+previous band by at least one plane, and the codes that it reads at plane ``p`` can still change only to values
+``<= p``, which give ``B`` = 0 either way.
+
+Lane ``k`` reads the state macro of lane ``k-1`` (modulo ``LANES``) through port 1. The request is registered
+in lane ``k``, the macro samples it at the next rising edge, its data is captured at the macro at the following
+rising edge, and an arrival register in lane ``k`` delivers it to the context window four cycles after the
+request. Port 1 and its capture register run on lane ``k``'s clock. When lane ``k-1`` writes, through port 0,
+the byte that lane ``k`` requests in the same cycle, lane ``k-1`` holds its write for one cycle.
+
+Context modeler and MQ pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The modeler holds a window of four columns (``c-2`` to ``c+1``) of codes, visited flags, magnitude bits and
+sign bits, and the previous-band bits of columns ``c-1`` and ``c``. The lane buffer reads (plane ``p`` and the
+sign plane) and the state reads of a column are prefetched, so a column costs two cycles or its number of
+decisions, whichever is more. State writes go through a short queue in which port 0 reads have priority.
+
+Decisions pass through a short FIFO to the MQ coder, which takes one decision a cycle. The next decision's
+context entry is read a cycle early, with a bypass when the context repeats. Both possible next states are
+looked up in parallel with ``A - Qe``. The renormalized interval is a four-way select of ``A - Qe``,
+``(A - Qe) << 1``, ``(A - Qe) << 2`` and the normalized ``Qe`` with its shift count from the table, since
+``A - Qe`` is at least 0x29FF when it is kept. The code register, the carry and the byte output run one stage
+behind the interval loop, from the recorded shift count and add flag.
+
+Read pipelines
+~~~~~~~~~~~~~~
+
+A read through a macro cannot be stopped once issued, because the macro drives its output to X one nanosecond
+after the next rising edge. Every unit that reads an SRAM issues a read only when the place where its data will
+land is free (a credit for each read in flight), or gives the arrival register a skid buffer as deep as the
+pipe. In a lane, a full byte FIFO stops the MQ coder, a full decision FIFO stops the modeler, and the modeler
+stops issuing reads before it stops consuming them.
+
+Packer and deadlock
+~~~~~~~~~~~~~~~~~~~
+
+Each lane has a 64-byte FIFO. The packer serves the lanes in turn. It opens a packet for a lane whose FIFO holds
+at least 60 bytes, or holds the last byte of its band tile; the packet carries ``min(60, bytes held)`` bytes,
+all of which are in the FIFO when the packet opens, and is the last packet of the band tile when it ends with
+the tile's last byte. The packer therefore never waits for a lane in mid-packet. A lane that waits for its
+neighbour's progress does not block the packer, and a lane whose FIFO is full is drained by the packer while
+the output moves, so no wait between lanes, slots and the packer closes a loop.
+
+Memories
+--------
+
+All eight memories are the kit's dual-port macros. Port 0 reads or writes; port 1 only reads. Read data
+appears after the falling edge and is valid only at the next rising edge, so each wrapper registers ``dout``
+at that edge, next to the macro, with no logic in front of the register.
+
+================================ ==================================== ==================================== ====================
+Instance                         Macro                                Port 0                               Port 1
+================================ ==================================== ==================================== ====================
+``u_prev_tile``                  sky130_sram_2kbyte_1rw1r_32x512_8    Predictor writes ``x``               Predictor reads
+``u_work_tile``                  sky130_sram_2kbyte_1rw1r_32x512_8    Predictor and lifting write          Lifting and loader
+                                                                                                           read
+lane ``u_planes``                sky130_sram_2kbyte_1rw1r_32x512_8    Loader writes                        Own lane reads
+lane ``u_state``                 sky130_sram_1kbyte_1rw1r_8x1024_8    Own lane reads and writes            Next lane reads
+================================ ==================================== ==================================== ====================
+
+A write and a read of one address in one cycle, on the two ports, return undefined data. The predictor reads
+pixel ``i`` of the previous-band tile before it writes it. The state macro's owner holds such a write (section
+Coding lanes).
+
+Each SRAM port and its capture register run on the clock of the unit that issues the port's reads. Port 1 of a
+state macro runs on the reading lane's clock and keeps working while the owner's clock gate is shut.
+
+The macros have a typical 25 C Liberty view only. Every figure on a path through them is an estimate, and the
+run records mark it so. The kit's one hot view, of a sibling macro, gives read delays twelve times its own slow
+view, which is not credible, so it is not used.
+
+Clocks, resets and modes
+------------------------
+
+=============== =============== ================================= ===============
+Clock           Port            Functional mode                   Shift mode
+=============== =============== ================================= ===============
+``core_clk``    ``core_clk``    13.333 ns (75 MHz)                40 ns
+``apb_pclk``    ``apb_pclk``    40 ns, asynchronous to core_clk   40 ns
+=============== =============== ================================= ===============
+
+``core_rst_n`` and ``apb_presetn`` are asserted asynchronously and released through ``reset_sync`` in their own
+domain. The interface document gives what each reset alone does to traffic in flight.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at
+40 ns, and ``test_mode`` passes each reset port straight to its flops. Every register is a scan flop. Clock
+gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with ``SCE`` on ``scan_en``, in front of each
+lane, the lifting engine, the loader's transpose buffer and the register bank.
+
+Crossings
+~~~~~~~~~
+
+Every signal between the clocks goes through ``sync_bit`` (two flip-flops) or ``cdc_handshake``. Core events
+(tile accepted, tile done, framing error, flagged tile, a new tile-cycle maximum) are counted in a small pending
+counter on the core side and handed across one at a time by a four-phase request and acknowledge; the APB side
+counts a request's rising edge, so a reset of either side can lose a pending event but never count a false one.
+The TILE_CYCLES_MAX value is held stable on the core side while its request is high. CTRL.ENABLE and the status
+levels cross through ``sync_bit``.
+
+Units and their connections
+---------------------------
+
+All units run on ``core_clk`` except the APB side of ``apb_regs``. Signals are active high.
+
+* ``stream_in`` to ``spectral_predictor``: a header strobe with tile, band, weight, ``predict`` and ``flag``;
+  a sample strobe with the beat index and the two samples, at most one a cycle and never stalled; an end strobe
+  with ``clean``. ``stream_in`` accepts a header only when ENABLE is set and the front end is free.
+* ``spectral_predictor`` to ``lifting_engine``: a start strobe with the tile's descriptor once every write of a
+  clean tile has been made.
+* ``lifting_engine`` to ``plane_loader``: a done strobe with the descriptor.
+* ``plane_loader`` and ``tile_scheduler``: the loader requests a lane; the scheduler grants lane ``n mod LANES``
+  with its slot and sequence number when the rules of section Coding lanes allow, and tells the lane to clear
+  its slot; the loader fills that lane's buffer through port 0, releases the working tile (the front end is then
+  free), and reports ``NP``; the scheduler then starts the lane with the full descriptor.
+* Tile descriptor: tile, band, ``NP``, ``flag``, ``predict`` (which also selects inter-band contexts),
+  sequence number, own slot, previous tile's slot, and whether a previous tile exists.
+* Lane ``k`` and lane ``k-1``: read enable and address from lane ``k`` to port 1 of lane ``k-1``'s state macro;
+  the captured byte back; lane ``k-1``'s per-slot progress ``F``; lane ``k``'s clock to port 1 of lane
+  ``k-1``'s state macro and its capture register.
+* Lane to packer: the four oldest FIFO bytes, the byte count held, whether the tile's last byte is held, the
+  descriptor of the tile in the FIFO, and a pop count of 0 to 4 from the packer.
+* Lane to ``tile_scheduler``: idle (finished and FIFO empty) and a done strobe with the previous tile's slot.
+* Lane to ``apb_regs``: the tile's cycle count when its last byte enters the FIFO.
+* Events to ``apb_regs``: tile accepted, framing error, flagged tile (from ``stream_in``), tile done (from the
+  packer, when a last packet is sent), and the core busy level.
+
+Timing budget
+-------------
+
+The clock is 13.333 ns at ss, 1.60 V, 100 C. Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns. Cells
+take a late derate of 1.12 (5% OCV and 7% end of life) and an early derate of 0.95 in every corner; nets take
+5% both ways; the SRAMs, with a typical view only, take 10% more.
+
+A scan flop takes about 0.75 ns from clock to output and 0.48 ns of setup at ss. Between registers on one leaf
+clock: 13.333 - 0.4 - 1.12 x 0.75 - 0.48 = 11.6 ns of derated path, or 11.6 / 1.12 = 10.4 ns of underated
+slow-corner cells, about eight full adders. Between registers on different trunk branches, about 2.5 ns of
+unshared clock costs (1.12 - 0.95) x 2.5 = 0.43 ns and the allowed skew up to 0.6 ns, which leaves about 9.4 ns.
+A path from an SRAM output register has a full cycle, since the register sits at the macro; the macro's own
+read lands after the falling edge, leaving about 5.4 ns of the half cycle for the macro's access, which is the
+macro's own timing arc.
+
+Paths that need pipelining from the first synthesis: the MQ loop (above), the predictor's 12x16 multiply
+(three stages), each lifting step (two stages), the zero-coding context sum, and the long hops from the loader
+to the lane buffers and between lanes (a register at each end).
+
+SRAM read capture hold: read data stays valid until 1 ns after the next rising edge at the macro's clock pin,
+and the capture register samples at that same edge. Its clock may arrive later than the macro's by at most
+1 ns less the register's hold time and margin. The clock tree balances each capture register with its macro's
+clock pin, and a project check reads both arrivals from the routed database at every corner, derated.
+
+Output ports: the output delay of 5.3 ns and the 0.4 ns uncertainty leave 13.333 - 5.3 - 0.4 = 7.6 ns from the
+clock edge at the pin to the data at the port. A register at the insertion limit launches at up to about
+3.9 ns after derating, and its clock-to-output takes 0.84 ns, so about 2.9 ns is left for the output buffer and
+the wire. The output registers therefore sit within that reach of the east pins.
+
+Throughput
+----------
+
+A count over random 6-bit residual tiles after the two wavelet levels gives about 7,100 decisions and 7,500
+cycles a tile at two cycles a column. With a 520-cycle load, a lane needs about 8,100 cycles, inside the 12,000
+of the target. The front end needs about 512 cycles to take the tile, 1,800 to lift and 560 to load, about 2,900
+a tile, so three lanes are fed with margin when the upstream bursts (1,024 samples each 2,900 cycles, about 350
+samples per 1,000 cycles, against 250). An upstream that paces its beats evenly at the target rate gets only
+about 160 samples per 1,000 cycles, because the front end holds one tile at a time; the interface document
+states the burst condition, and the paced bench run reports its figure.
+
+=================================== ============================================================== ==============
+Figure                              Meaning                                                        Limit
+=================================== ============================================================== ==============
+``FIGURE tile_cycles N``            TILE_CYCLES_MAX after the workload                             12,000 at most
+``FIGURE samples_per_kcycle N``     Input samples accepted per 1,000 cycles, from the first beat   250 at least
+                                    of the second band tile to the last input beat
+=================================== ============================================================== ==============
+
+Two lanes cannot meet 250 samples per 1,000 cycles (each would need under 8,192 cycles a tile, with no
+margin), so ``LANES`` is 3.
+
+Size
+----
+
+=================================================== =================
+Unit                                                Cells (planned)
+=================================================== =================
+Three coding lanes                                  22,500
+Predictor, lifting engine, loader, scheduler, input 9,500
+Packer                                              2,000
+Register file and crossings                         2,500
+Clock gates, resets, wrappers                       500
+Total                                               37,000
+=================================================== =================
+
+The count at the first synthesis replaces these figures; nothing is padded or cut to meet them.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle whose core holds the cells and macros at 46% utilization. With the macros' 2.03 mm2
+and about 0.44 mm2 of cells, the core is about 2,840 um x 1,895 um; the outline is fixed at RTL freeze from the
+synthesized cell area.
+
+The data flows west to east, from the input pins through the front end and the lanes to the packer. The
+previous-band and working tiles sit near the west edge beside the front-end logic. Each lane's buffer faces the
+loader with its port 0 and the lane's logic with its port 1, and each state macro faces its port 1 toward the
+lane that reads it. Macros are flush with the core edges or at least 60 um apart, and the rows beside them are
+either 14 um high or more, or blocked.
+
+The clock enters at the southwest corner. Every net above the leaf level is routed on met3 and met4 at double
+width. Insertion delay must stay at 3.5 ns or less and skew at 0.6 ns or less, counting the SRAM clock pins as
+sinks, both measured at the slow corner from the clock pin with the tree's own delays and no OCV or ageing
+derate; the derated figure is reported beside them. A double-width trunk of ``clkbuf_16`` costs about 0.45 ns
+a millimetre at the slow corner, a clock gate about 0.7 ns and two leaf levels about 1.1 ns, so every register
+must sit within about 3 mm of the clock pin along the trunk. Registers, including the packer's, gather in the
+west and south of the die and along the trunk, and the macros fill the north and east with their port pins
+facing the logic. Clock gates sit at the leaf level, next to the registers that they gate.
+
+Signals use met1 to met4. The supply nets are ``VPWR`` and ``VGND``, with met1 rails, met4 straps and met5
+straps; the SRAMs' ``vccd1`` and ``vssd1`` join them through met5 straps across each macro. The block's supply
+pins are the ends of its met5 straps at the west and east die edges. Static drop must stay at 2% or less per
+rail with 5 mW in each SRAM.
+
+Test
+----
+
+Scan flops replace every register after the floorplan, and the chains are stitched by location after the first
+global placement. There are eight chains, seven on ``core_clk`` and one on ``apb_pclk``, so no chain mixes
+clocks and none needs a lockup latch. No chain ends on a synchronizer's first stage. A project script shifts a
+pattern through every chain in simulation of the netlist.
