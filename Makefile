@@ -1,0 +1,112 @@
+# Ortanique-HSC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+-include mk/*.mk
+
+BUILD := build
+GRADE := $(BUILD)/grade
+SYNTH_OUT := $(BUILD)/synth
+FLOW_OUT := $(BUILD)/flow
+KIT := $(PDK_ROOT)/sky130A/libs.ref
+STAMP := flow/stamp.sh
+
+.PHONY: help grade synth floorplan power scan global stitch place picture checks check-floorplan ci ci-flow ci-equiv clean-flow FORCE
+
+help:
+	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
+	@echo "make synth       netlist and cell counts by unit in $(SYNTH_OUT)"
+	@echo "make floorplan   die, macros and pins; power, scan, global, stitch and place follow in that order"
+	@echo "make picture     layout picture of the placed design in doc/images"
+	@echo "make ci-flow     synthesis to the stitched global placement, with the flow's checks"
+	@echo "make ci-equiv    equivalence of the stitched netlist with the RTL"
+
+# Grade
+GRADE_SOURCES := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+                 $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib \
+                 $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+                 $(KIT)/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                 $(KIT)/sky130_sram_macros/lib/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib \
+                 $(KIT)/sky130_sram_macros/lef/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                 $(KIT)/sky130_sram_macros/lef/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+
+$(GRADE)/inputs.sha: FORCE
+	@$(STAMP) $@ "grade" flow/grade.tcl $(GRADE_SOURCES)
+
+$(GRADE)/done: $(GRADE)/inputs.sha
+	tclsh flow/grade.tcl $(GRADE) | tee $(GRADE)/grade.log
+	touch $@
+
+grade: $(GRADE)/done
+
+# Synthesis
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | tr -s ' \t' '\n' | grep -v '^[-+]' | grep .)
+CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+
+$(SYNTH_OUT)/inputs.sha: FORCE $(GRADE)/done
+	@$(STAMP) $@ "$(SYNTH_VERSION)" $(SYNTH_SCRIPT) $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(GRADE)/*.lib
+
+$(SYNTH_OUT)/hsc.v: $(SYNTH_OUT)/inputs.sha
+	$(SYNTH_RUN) $(SYNTH_OUT) $(RTL_LIST) 2>&1 | tee $(SYNTH_OUT)/synth.log
+
+synth: $(SYNTH_OUT)/hsc.v
+
+# Flow stages
+# Each stage reads the database of the one before and is redone only when the content of an input changed
+FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) $(GRADE)/inputs.sha
+
+define flow_stage
+$(FLOW_OUT)/$(1).sha: FORCE $(3)
+	@$$(STAMP) $$@ "$$(PNR_VERSION)" flow/$(2).tcl $(FLOW_COMMON) $(3)
+
+$(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha
+	mkdir -p $(FLOW_OUT)/logs
+	$$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(FLOW_OUT)/logs/$(1).log
+
+endef
+
+$(eval $(call flow_stage,1_floorplan,floorplan,$(SYNTH_OUT)/hsc.v))
+$(eval $(call flow_stage,2_power,power,$(FLOW_OUT)/1_floorplan.odb))
+$(eval $(call flow_stage,3_scan,scan_swap,$(FLOW_OUT)/2_power.odb))
+$(eval $(call flow_stage,4_global,global,$(FLOW_OUT)/3_scan.odb))
+$(eval $(call flow_stage,5_stitch,scan_stitch,$(FLOW_OUT)/4_global.odb))
+$(eval $(call flow_stage,6_place,place,$(FLOW_OUT)/5_stitch.odb))
+
+floorplan: $(FLOW_OUT)/1_floorplan.odb
+power: $(FLOW_OUT)/2_power.odb
+scan: $(FLOW_OUT)/3_scan.odb
+global: $(FLOW_OUT)/4_global.odb
+stitch: $(FLOW_OUT)/5_stitch.odb
+place: $(FLOW_OUT)/6_place.odb
+
+# Picture of the placed design
+doc/images/hsc_placed.png: $(FLOW_OUT)/6_place.odb flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_DEF=$(FLOW_OUT)/6_place.def PICTURE_IMAGE=$(CURDIR)/$@ $(PICTURE_RUN) flow/picture.tcl
+
+picture: doc/images/hsc_placed.png
+
+# Flow checks on the stitched global placement
+checks: $(FLOW_OUT)/5_stitch.odb
+	$(PNR_RUN) flow/checks.tcl 2>&1 | tee $(FLOW_OUT)/logs/checks.log
+
+check-floorplan: $(FLOW_OUT)/5_stitch.odb
+	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_floorplan.log
+
+# Continuous integration
+ci: ci-flow ci-equiv
+
+ci-flow: checks check-floorplan
+
+ci-equiv: $(FLOW_OUT)/5_stitch.odb
+	$(MAKE) -f tools/equiv.mk equiv
+
+clean-flow:
+	rm -rf $(FLOW_OUT)
+
+FORCE:
