@@ -275,16 +275,27 @@ def tiles_from_packets(packets):
     return finished
 
 
+def tile_key(tile):
+    return (tile['tile'], tile['band'], tile['seq'])
+
+
+def reference_key(tile):
+    return (tile['tile'], tile['band'] - 1, (tile['seq'] - 1) % 4)
+
+
 def decode_tiles(tiles, weight_of):
-    decoded = []
-    for number, tile in enumerate(tiles):
-        previous = None
-        if tile['predict']:
-            assert number > 0, 'predicted band tile without a previous band tile'
-            previous = decoded[number - 1]
-            assert previous['tile'] == tile['tile'] and previous['band'] == tile['band'] - 1
-            assert previous['seq'] == (tile['seq'] - 1) % 4
-        result = decode_tile_samples(bytes(tile['data']), tile['planes'], previous, weight_of(tile))
-        result.update({'tile': tile['tile'], 'band': tile['band'], 'seq': tile['seq']})
-        decoded.append(result)
+    # Decode in any order that puts each predicted band tile after its reference, which the key
+    # (tile, band - 1, seq - 1) names
+    keys = [tile_key(tile) for tile in tiles]
+    assert len(set(keys)) == len(keys), 'two band tiles share a key'
+    decoded = {}
+    pending = list(tiles)
+    while pending:
+        ready = [tile for tile in pending if not tile['predict'] or reference_key(tile) in decoded]
+        assert ready, 'predicted band tile without its reference'
+        for tile in ready:
+            previous = decoded[reference_key(tile)] if tile['predict'] else None
+            result = decode_tile_samples(bytes(tile['data']), tile['planes'], previous, weight_of(tile))
+            decoded[tile_key(tile)] = result
+            pending.remove(tile)
     return decoded

@@ -532,3 +532,267 @@ def encode_planes(words, planes, previous_image, predict):
 
 def cycle_estimate(step_decisions):
     return LOAD_CYCLES + sum(max(2, count) for count in step_decisions)
+
+
+# Input beats
+
+KIND_BEAT = 0
+KIND_RESET = 2
+KIND_END = 3
+
+
+class Beat(NamedTuple):
+    kind: int
+    last: int
+    user: int
+    data: int
+
+
+def header_beat(tile, band, weight):
+    return Beat(KIND_BEAT, 0, 1, (tile << 24) | (band << 16) | (weight & 0xFFFF))
+
+
+def sample_beat(samples, index, last=None):
+    even = samples[2 * index]
+    odd = samples[2 * index + 1]
+    if last is None:
+        last = 1 if index == BEATS_PER_TILE - 1 else 0
+    return Beat(KIND_BEAT, last, 0, (odd << 16) | even)
+
+
+def tile_beats(tile, band, weight, samples):
+    beats = [header_beat(tile, band, weight)]
+    beats.extend(sample_beat(samples, index) for index in range(BEATS_PER_TILE))
+    return beats
+
+
+def reset_point(wait):
+    return Beat(KIND_RESET, 0, 0, wait)
+
+
+def end_of_input():
+    return Beat(KIND_END, 0, 0, 0)
+
+
+def input_word(beat):
+    return (beat.kind << 34) | (beat.last << 33) | (beat.user << 32) | beat.data
+
+
+def beat_from_word(word):
+    return Beat((word >> 34) & 3, (word >> 33) & 1, (word >> 32) & 1, word & 0xFFFFFFFF)
+
+
+# Stream input and the whole block
+
+@dataclass
+class Record:
+    tile: int
+    band: int
+    segment: int
+    planes: int
+    flag: int
+    predict: int
+    seq: int
+    data: bytes
+    number: int = 0
+    weight: int = 0
+    samples: list = field(default_factory=list)
+    decisions: int = 0
+    cycles: int = 0
+
+    def header_word(self):
+        return ((self.tile << 24) | (self.band << 16) | (self.segment << 8) | (self.planes << 4)
+                | (self.flag << 3) | (self.predict << 2) | self.seq)
+
+
+def lane_of(number):
+    return number % LANES
+
+
+def slot_of(number):
+    return (number // LANES) % 2
+
+
+class Counters(NamedTuple):
+    tiles_in: int
+    tiles_out: int
+    framing_errors: int
+    flagged_tiles: int
+
+
+@dataclass
+class OpenTile:
+    tile: int
+    band: int
+    weight: int
+    predict: int
+    flag: int
+    samples: list = field(default_factory=lambda: [0] * TILE_PIXELS)
+    count: int = 0
+
+
+class Block:
+    def __init__(self):
+        self.records = []
+        self.segment = 0
+        self.reset()
+
+    def reset(self):
+        self.reference = None
+        self.reference_samples = None
+        self.reference_codes = None
+        self.open = None
+        self.number = 0
+        self.tiles_in = 0
+        self.framing_errors = 0
+        self.flagged_tiles = 0
+
+    def counters(self):
+        return Counters(self.tiles_in, self.tiles_in, self.framing_errors, self.flagged_tiles)
+
+    def discard(self):
+        self.open = None
+        self.framing_errors += 1
+        self.reference = None
+
+    def header(self, data):
+        if self.open is not None:
+            self.discard()
+        tile = (data >> 24) & 0xFF
+        band = (data >> 16) & 0xFF
+        weight = signed16(data)
+        predict = 1 if band > 0 and self.reference == (tile, band - 1) else 0
+        flag = 1 if band > 0 and not predict else 0
+        self.open = OpenTile(tile, band, weight, predict, flag)
+
+    def sample(self, last, data):
+        current = self.open
+        if current is None:
+            return
+        index = current.count
+        current.samples[2 * index] = data & 0xFFF
+        current.samples[2 * index + 1] = (data >> 16) & 0xFFF
+        current.count += 1
+        if index < BEATS_PER_TILE - 1:
+            if last:
+                self.discard()
+        elif not last:
+            self.discard()
+        else:
+            self.open = None
+            self.finish(current)
+
+    def finish(self, current):
+        previous_samples = self.reference_samples if current.predict else None
+        previous_codes = self.reference_codes if current.predict else None
+        residuals = predict_tile(current.samples, previous_samples, current.weight)
+        coefficients = lift_tile(residuals)
+        scan = scan_tile(coefficients, previous_codes)
+        record = Record(
+            tile=current.tile, band=current.band, segment=self.segment, planes=scan.planes,
+            flag=current.flag, predict=current.predict, seq=self.number % 4,
+            data=mq_encode(scan.decisions), number=self.number, weight=current.weight, samples=current.samples,
+            decisions=len(scan.decisions), cycles=cycle_estimate(scan.step_decisions))
+        self.records.append(record)
+        self.number += 1
+        self.tiles_in += 1
+        self.flagged_tiles += current.flag
+        self.reference = (current.tile, current.band)
+        self.reference_samples = current.samples
+        self.reference_codes = scan.codes
+
+    def beat(self, beat):
+        if beat.kind == KIND_RESET:
+            self.segment += 1
+            self.reset()
+        elif beat.user:
+            self.header(beat.data)
+        else:
+            self.sample(beat.last, beat.data)
+
+
+def run_stream(beats):
+    block = Block()
+    for beat in beats:
+        if beat.kind == KIND_END:
+            break
+        block.beat(beat)
+    return block.records, block.counters()
+
+
+# Case files
+
+def read_hex(path):
+    with open(path) as handle:
+        return [int(line, 16) for line in handle if line.strip()]
+
+
+def write_hex(path, words, digits):
+    with open(path, 'w') as handle:
+        for word in words:
+            handle.write(f'{word:0{digits}x}\n')
+
+
+def byte_words(data):
+    padded = bytes(data) + bytes(-len(data) % 4)
+    return [int.from_bytes(padded[k:k + 4], 'little') for k in range(0, len(padded), 4)]
+
+
+def expect_words(records):
+    words = [len(records)]
+    for record in records:
+        words.append(record.header_word())
+        words.append(len(record.data))
+        words.extend(byte_words(record.data))
+    return words
+
+
+def records_from_expect_words(words):
+    count = words[0]
+    position = 1
+    records = []
+    for _ in range(count):
+        header = words[position]
+        length = words[position + 1]
+        position += 2
+        size = (length + 3) // 4
+        data = b''.join(word.to_bytes(4, 'little') for word in words[position:position + size])[:length]
+        position += size
+        records.append(Record(
+            tile=header >> 24, band=(header >> 16) & 0xFF, segment=(header >> 8) & 0xFF,
+            planes=(header >> 4) & 0xF, flag=(header >> 3) & 1, predict=(header >> 2) & 1,
+            seq=header & 3, data=data))
+    assert position == len(words), 'trailing words in the expected output'
+    return records
+
+
+# Packets
+
+def packet_header_word(record, count, first, last):
+    return ((record.tile << 24) | (record.band << 16) | (count << 10) | (record.planes << 6)
+            | (first << 5) | (last << 4) | (record.flag << 3) | (record.predict << 2) | record.seq)
+
+
+def packets_of_record(record, size=60):
+    packets = []
+    data = record.data
+    for start in range(0, len(data), size):
+        chunk = data[start:start + size]
+        header = packet_header_word(record, len(chunk), int(start == 0), int(start + size >= len(data)))
+        packets.append((header, byte_words(chunk)))
+    return packets
+
+
+def interleave_packets(records, rng, size=60):
+    queues = [packets_of_record(record, size) for record in records]
+    output = []
+    active = []
+    waiting = list(range(len(queues)))
+    while waiting or active:
+        while waiting and len(active) < LANES:
+            active.append(waiting.pop(0))
+        choice = active[rng.randrange(len(active))] if rng else active[0]
+        output.append(queues[choice].pop(0))
+        if not queues[choice]:
+            active.remove(choice)
+    return output
