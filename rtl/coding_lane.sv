@@ -1,0 +1,420 @@
+// Coding lane
+
+module coding_lane (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                scan_en,
+  output logic                lane_clk,
+  input  logic                next_lane_clk,
+  input  logic                assign_valid,
+  input  logic                start_valid,
+  input  hsc_pkg::tile_desc_t desc,
+  output logic                idle,
+  output logic                done,
+  input  logic                buf_wr_en,
+  input  logic [8:0]          buf_wr_addr,
+  input  logic [31:0]         buf_wr_data,
+  output logic                nb_rd_en,
+  output logic [9:0]          nb_rd_addr,
+  input  logic [7:0]          nb_rd_data,
+  input  logic [1:0][3:0]     nb_progress,
+  input  logic                next_rd_en,
+  input  logic [9:0]          next_rd_addr,
+  output logic [7:0]          next_rd_data,
+  output logic [1:0][3:0]     progress,
+  output logic [31:0]         out_bytes,
+  output logic [6:0]          out_count,
+  output logic                out_end,
+  output hsc_pkg::tile_desc_t out_desc,
+  input  logic [2:0]          out_pop,
+  output logic                cycles_valid,
+  output logic [15:0]         cycles_value
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    CLEAR,
+    WAIT_START,
+    PLANE_WAIT,
+    PLANE_RUN,
+    PLANE_DRAIN,
+    FLUSH
+  } lane_state_t;
+
+  lane_state_t         state;
+  hsc_pkg::tile_desc_t desc_q;
+  logic                start_seen;
+  logic [3:0]          plane;
+  logic [1:0][3:0]     nb_progress_q;
+  logic                nb_ready;
+  logic [15:0]         cycle_count;
+  logic [3:0]          start_planes;
+  logic                clock_enable;
+
+  // Control strobes
+  logic tile_start;
+  logic plane_start;
+  logic plane_finish;
+  logic flush_request;
+  logic mq_init;
+
+  // State port 0
+  logic       p0_en;
+  logic       p0_we;
+  logic       p0_queue;
+  logic [9:0] p0_addr;
+  logic [7:0] p0_din;
+  logic       hold;
+  logic       write_done;
+  logic [9:0] clear_count;
+  logic [9:0] clear_present;
+  logic       clearing;
+  logic [7:0] state_dout;
+  logic       state_en0;
+
+  // Lane buffer port 1
+  logic        planes_en;
+  logic [8:0]  planes_addr;
+  logic [31:0] planes_dout;
+
+  // Fetch to modeler
+  logic        state_read;
+  logic [9:0]  state_read_addr;
+  logic        column_valid;
+  logic [15:0] column_code;
+  logic [3:0]  column_magnitude;
+  logic [3:0]  column_sign;
+  logic [3:0]  column_previous;
+  logic        column_pop;
+  logic        fetch_busy;
+
+  // Modeler to state writes and MQ coder
+  logic        plane_done;
+  logic [2:0]  write_count;
+  logic [9:0]  write_addr;
+  logic [7:0]  write_data;
+  logic [9:0]  write_next_addr;
+  logic [7:0]  write_next_data;
+  logic        write_pop;
+  logic        decision_valid;
+  logic [4:0]  decision_context;
+  logic        decision_bit;
+  logic        decision_flush;
+  logic        decision_ready;
+  logic        modeler_busy;
+
+  // MQ coder to byte FIFO
+  logic       mq_out_valid;
+  logic       mq_out_ready;
+  logic [7:0] mq_out_byte;
+  logic       mq_out_last;
+  logic       mq_idle;
+  logic       byte_push;
+  logic       last_push;
+
+  // Gate the lane clock
+  // The strobes open the gate in their own cycle, so the gated registers see them.
+  assign clock_enable = state != IDLE || assign_valid || start_valid || out_count != 7'd0 || done || cycles_valid || !mq_idle;
+
+  clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (clock_enable),
+    .scan_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  // Lane buffer: the loader writes on the core clock, the lane reads
+  sram_512x32 u_planes (
+    .clk0   (clk),
+    .en0    (buf_wr_en),
+    .we0    (buf_wr_en),
+    .wmask0 (4'hF),
+    .addr0  (buf_wr_addr),
+    .din0   (buf_wr_data),
+    .dout0  (),
+    .clk1   (lane_clk),
+    .en1    (planes_en),
+    .addr1  (planes_addr),
+    .dout1  (planes_dout)
+  );
+
+  // State macro: the lane reads and writes, the next lane reads
+  // Hold a write for a cycle when the next lane reads the same byte, because the macro returns undefined data.
+  assign hold = next_rd_en && next_rd_addr == p0_addr;
+  assign write_done = p0_en && p0_we && !hold;
+  assign state_en0 = p0_en && !(p0_we && hold);
+
+  sram_1024x8 u_state (
+    .clk0  (lane_clk),
+    .en0   (state_en0),
+    .we0   (p0_we),
+    .addr0 (p0_addr),
+    .din0  (p0_din),
+    .dout0 (state_dout),
+    .clk1  (next_lane_clk),
+    .en1   (next_rd_en),
+    .addr1 (next_rd_addr),
+    .dout1 (next_rd_data)
+  );
+
+  // Choose the next port 0 access
+  // Reads come first, so their data lands on a fixed schedule; a write repeats until it is not held.
+  assign clearing = state == CLEAR;
+  assign clear_present = clear_count + 10'(write_done && clearing);
+  assign write_pop = write_done && p0_queue;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p0_en <= 1'b0;
+      p0_we <= 1'b0;
+      p0_queue <= 1'b0;
+      p0_addr <= '0;
+      p0_din <= '0;
+    end else if (state_read) begin
+      p0_en <= 1'b1;
+      p0_we <= 1'b0;
+      p0_queue <= 1'b0;
+      p0_addr <= state_read_addr;
+    end else if (clearing && clear_present != 10'd512) begin
+      p0_en <= 1'b1;
+      p0_we <= 1'b1;
+      p0_queue <= 1'b0;
+      p0_addr <= {desc_q.slot, clear_present[8:0]};
+      p0_din <= 8'd0;
+    end else if (write_pop && write_count >= 3'd2) begin
+      p0_en <= 1'b1;
+      p0_we <= 1'b1;
+      p0_queue <= 1'b1;
+      p0_addr <= write_next_addr;
+      p0_din <= write_next_data;
+    end else if (!write_pop && write_count != 3'd0) begin
+      p0_en <= 1'b1;
+      p0_we <= 1'b1;
+      p0_queue <= 1'b1;
+      p0_addr <= write_addr;
+      p0_din <= write_data;
+    end else begin
+      p0_en <= 1'b0;
+      p0_we <= 1'b0;
+      p0_queue <= 1'b0;
+    end
+  end
+
+  // Count the slot clear
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      clear_count <= '0;
+    end else if (assign_valid) begin
+      clear_count <= '0;
+    end else if (write_done && clearing) begin
+      clear_count <= clear_count + 10'd1;
+    end
+  end
+
+  // Register the neighbour's progress on arrival
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      nb_progress_q <= '0;
+    end else begin
+      nb_progress_q <= nb_progress;
+    end
+  end
+
+  assign nb_ready = !desc_q.predict || nb_progress_q[desc_q.prev_slot] <= plane;
+
+  // Step the tile through its planes
+  assign tile_start = state == WAIT_START && (start_seen || start_valid);
+  assign plane_start = state == PLANE_WAIT && nb_ready;
+  assign plane_finish = state == PLANE_DRAIN && write_count == 3'd0 && !p0_we;
+  assign start_planes = start_seen ? desc_q.planes : desc.planes;
+  assign flush_request = (tile_start && start_planes == 4'd0) || (plane_finish && plane == 4'd0);
+  assign mq_init = tile_start;
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      desc_q <= '0;
+      start_seen <= 1'b0;
+      plane <= '0;
+      progress <= '0;
+    end else begin
+      if (assign_valid) begin
+        desc_q <= desc;
+        progress[desc.slot] <= 4'd15;
+        start_seen <= 1'b0;
+        state <= CLEAR;
+      end
+      if (start_valid) begin
+        desc_q <= desc;
+        start_seen <= 1'b1;
+      end
+      if (state == CLEAR && clear_count == 10'd512) begin
+        state <= WAIT_START;
+      end
+      if (tile_start) begin
+        start_seen <= 1'b0;
+        progress[desc_q.slot] <= start_planes;
+        plane <= start_planes - 4'd1;
+        state <= start_planes == 4'd0 ? FLUSH : PLANE_WAIT;
+      end
+      if (plane_start) begin
+        state <= PLANE_RUN;
+      end
+      if (state == PLANE_RUN && plane_done) begin
+        state <= PLANE_DRAIN;
+      end
+      if (plane_finish) begin
+        progress[desc_q.slot] <= plane;
+        plane <= plane - 4'd1;
+        state <= plane == 4'd0 ? FLUSH : PLANE_WAIT;
+      end
+      if (state == FLUSH && last_push) begin
+        state <= IDLE;
+      end
+    end
+  end
+
+  // Fetch the columns of each plane
+  column_fetch u_fetch (
+    .clk              (lane_clk),
+    .rst_n            (rst_n),
+    .plane_start      (plane_start),
+    .plane            (plane),
+    .slot             (desc_q.slot),
+    .prev_slot        (desc_q.prev_slot),
+    .predict          (desc_q.predict),
+    .state_read       (state_read),
+    .state_read_addr  (state_read_addr),
+    .state_data       (state_dout),
+    .planes_en        (planes_en),
+    .planes_addr      (planes_addr),
+    .planes_data      (planes_dout),
+    .nb_rd_en         (nb_rd_en),
+    .nb_rd_addr       (nb_rd_addr),
+    .nb_rd_data       (nb_rd_data),
+    .column_valid     (column_valid),
+    .column_code      (column_code),
+    .column_magnitude (column_magnitude),
+    .column_sign      (column_sign),
+    .column_previous  (column_previous),
+    .column_pop       (column_pop),
+    .busy             (fetch_busy)
+  );
+
+  // Model the contexts
+  context_modeler u_modeler (
+    .clk              (lane_clk),
+    .rst_n            (rst_n),
+    .tile_start       (tile_start),
+    .plane_start      (plane_start),
+    .plane            (plane),
+    .slot             (desc_q.slot),
+    .plane_done       (plane_done),
+    .column_valid     (column_valid),
+    .column_code      (column_code),
+    .column_magnitude (column_magnitude),
+    .column_sign      (column_sign),
+    .column_previous  (column_previous),
+    .column_pop       (column_pop),
+    .write_count      (write_count),
+    .write_addr       (write_addr),
+    .write_data       (write_data),
+    .write_next_addr  (write_next_addr),
+    .write_next_data  (write_next_data),
+    .write_pop        (write_pop),
+    .flush_request    (flush_request),
+    .decision_valid   (decision_valid),
+    .decision_context (decision_context),
+    .decision_bit     (decision_bit),
+    .decision_flush   (decision_flush),
+    .decision_ready   (decision_ready),
+    .busy             (modeler_busy)
+  );
+
+  // Code the decisions
+  mq_coder u_mq (
+    .clk        (lane_clk),
+    .rst_n      (rst_n),
+    .init       (mq_init),
+    .in_valid   (decision_valid),
+    .in_ready   (decision_ready),
+    .in_context (decision_context),
+    .in_bit     (decision_bit),
+    .in_flush   (decision_flush),
+    .out_valid  (mq_out_valid),
+    .out_ready  (mq_out_ready),
+    .out_byte   (mq_out_byte),
+    .out_last   (mq_out_last),
+    .idle       (mq_idle)
+  );
+
+  // Hold the code bytes for the packer
+  assign byte_push = mq_out_valid && mq_out_ready;
+  assign last_push = byte_push && mq_out_last;
+
+  byte_fifo u_bytes (
+    .clk        (lane_clk),
+    .rst_n      (rst_n),
+    .push       (mq_out_valid),
+    .push_byte  (mq_out_byte),
+    .push_ready (mq_out_ready),
+    .head_bytes (out_bytes),
+    .count      (out_count),
+    .pop        (out_pop)
+  );
+
+  // Mark the tile's last byte while it is held
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_end <= 1'b0;
+    end else if (last_push) begin
+      out_end <= 1'b1;
+    end else if (7'(out_pop) == out_count) begin
+      out_end <= 1'b0;
+    end
+  end
+
+  // Count the tile's cycles from its assignment to its last byte
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_count <= '0;
+    end else if (assign_valid) begin
+      cycle_count <= 16'd1;
+    end else if (state != IDLE && cycle_count != 16'hFFFF) begin
+      cycle_count <= cycle_count + 16'd1;
+    end
+  end
+
+  // Report the tile's end
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      done <= 1'b0;
+      cycles_valid <= 1'b0;
+      cycles_value <= '0;
+    end else begin
+      done <= last_push;
+      cycles_valid <= last_push;
+      if (last_push) begin
+        cycles_value <= cycle_count;
+      end
+    end
+  end
+
+  assign idle = state == IDLE && out_count == 7'd0 && !out_end;
+  assign out_desc = desc_q;
+
+`ifndef SYNTHESIS
+  // Check the lane's invariants
+  assert property (@(posedge lane_clk) disable iff (!rst_n) !(state_en0 && p0_we && next_rd_en && next_rd_addr == p0_addr))
+    else $error("state write and neighbour read of one byte");
+  assert property (@(posedge lane_clk) disable iff (!rst_n) !(assign_valid && state != IDLE))
+    else $error("tile assigned to a busy lane");
+  assert property (@(posedge lane_clk) disable iff (!rst_n) !(start_valid && state != CLEAR && state != WAIT_START))
+    else $error("tile started without an assignment");
+  assert property (@(posedge lane_clk) disable iff (!rst_n) !(plane_start && fetch_busy))
+    else $error("plane started while columns are in flight");
+  assert property (@(posedge lane_clk) disable iff (!rst_n) !(state_read && clearing))
+    else $error("fetch during the slot clear");
+`endif
+
+endmodule
