@@ -132,8 +132,8 @@ module spectral_predictor (
       scaled_even <= 14'sd0;
       scaled_odd <= 14'sd0;
     end else begin
-      scaled_even <= product_even[27:14];
-      scaled_odd <= product_odd[27:14];
+      scaled_even <= 14'(product_even >>> 14);
+      scaled_odd <= 14'(product_odd >>> 14);
     end
   end
 
