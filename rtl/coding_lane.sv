@@ -114,7 +114,7 @@ module coding_lane (
 
   // Gate the lane clock
   // The strobes open the gate in their own cycle, so the gated registers see them.
-  assign clock_enable = state != IDLE || assign_valid || start_valid || out_count != 7'd0 || done || cycles_valid || !mq_idle;
+  assign clock_enable = state != IDLE || assign_valid || start_valid || out_count != 7'd0 || done || cycles_valid || !mq_idle || modeler_busy || fetch_busy;
 
   clock_gate u_clock_gate (
     .clk     (clk),
