@@ -9,7 +9,7 @@ FRONT_CASES := random lanes edges framing
 # Runs as name, case, input gap percent, lane cycles (least and most), ENABLE-off rate per 1000 cycles and seed
 FRONT_RUNS := random:random:0:100:3000:0:1 random_gaps:random:30:100:3000:0:2 \
   lanes_slow:lanes:0:2000:14000:0:3 lanes_fast:lanes:10:10:200:0:4 \
-  edges:edges:0:100:3000:0:5 framing:framing:0:100:3000:0:6 framing_enable:framing:20:100:2000:20:7
+  edges:edges:0:100:3000:0:5 framing:framing:0:100:3000:0:6 framing_enable:framing:0:100:2000:300:7 random_enable:random:10:100:2000:100:8
 
 .PHONY: unit-front front-cases
 
@@ -41,7 +41,7 @@ unit-front: $(FRONT_BUILD)/obj/front_end_tb
 	    +verilator+seed+$$7 > $$log 2>&1; \
 	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
 	    echo "unit-front: $$1: pass ($$(grep -c 'words differ' $$log) tiles)"; \
-	    grep 'cycles per tile\|grants waited' $$log | sed 's/^front_end_tb:/  /'; \
+	    grep 'cycles per tile\|waited' $$log | sed 's/^front_end_tb:/  /'; \
 	  else \
 	    echo "unit-front: $$1: FAIL, see $$log"; \
 	    tail -5 $$log; \

@@ -258,6 +258,8 @@ module front_end_tb;
   int          flagged_count;
   int          slot_waits;
   int          lane_waits;
+  int          skid_cycles;
+  int          skid_deepest;
   logic        input_done;
 
   // Lane models
@@ -470,6 +472,17 @@ module front_end_tb;
     end
   end
 
+  // Count the cycles in which beats wait in the input skid queue
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      skid_cycles = 0;
+      skid_deepest = 0;
+    end else if (u_stream_in.queue_count != 2'd0) begin
+      skid_cycles++;
+      skid_deepest = int'(u_stream_in.queue_count) > skid_deepest ? int'(u_stream_in.queue_count) : skid_deepest;
+    end
+  end
+
   // Check the input protocol at the pins
   always @(posedge clk) begin
     if (rst_n && hdr_valid && (smp_valid || end_valid)) begin
@@ -648,6 +661,7 @@ module front_end_tb;
     report_cycles("input", input_cycles);
     report_cycles("lift", lift_cycles);
     report_cycles("load", load_cycles);
+    $display("front_end_tb: beats waited in the skid queue in %0d cycles, at most %0d at once", skid_cycles, skid_deepest);
     $display("front_end_tb: grants waited %0d cycles for a lane and %0d cycles for a slot release", lane_waits, slot_waits);
     $display("front_end_tb: %0d tiles checked, %0d errors, %0d cycles", tiles_started, errors, cycle);
     if (errors == 0) begin

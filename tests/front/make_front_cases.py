@@ -31,9 +31,9 @@ def partial_beats(tile, band, samples, count, last_at=None):
     return beats
 
 
-def stray_beats(rng, count):
+def stray_beats(rng, count, last=0):
     samples = random_tile(rng, 0, 4095)
-    return [model.sample_beat(samples, index, 0) for index in range(count)]
+    return [model.sample_beat(samples, index, last if index == count - 1 else 0) for index in range(count)]
 
 
 # Sign pattern that drives one level-2 high-pass output to its peak
@@ -118,8 +118,9 @@ def case_framing(rng):
     beats += model.tile_beats(0, 1, UNITY, random_tile(rng, 0, 4095))
     beats += model.tile_beats(0, 2, UNITY, random_tile(rng, 0, 4095))
 
-    # Add a missing tlast on beat 511
+    # Add a missing tlast on beat 511, then 512 stray beats that end with tlast
     beats += partial_beats(0, 3, random_tile(rng, 0, 4095), 512)
+    beats += stray_beats(rng, 512, last=1)
     beats += model.tile_beats(0, 3, UNITY, random_tile(rng, 0, 4095))
     beats += model.tile_beats(0, 4, UNITY, random_tile(rng, 0, 4095))
 
