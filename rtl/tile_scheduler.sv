@@ -34,11 +34,25 @@ module tile_scheduler (
   // Lane being loaded
   logic       loading;
   logic [1:0] load_lane;
+  logic       next_idle;
+  logic       next_released;
   logic       grant_now;
   logic       release_meets_grant;
 
+  // Select the state of the next tile's lane and slot
+  always_comb begin
+    next_idle = 1'b0;
+    next_released = 1'b0;
+    for (int k = 0; k < LANES; k++) begin
+      if (next_lane == 2'(k)) begin
+        next_idle = lane_idle[k];
+        next_released = released[k][next_slot];
+      end
+    end
+  end
+
   // Grant when the lane has sent its last tile and the slot is released
-  assign grant_now = load_req & ~loading & ~grant & lane_idle[next_lane] & released[next_lane][next_slot];
+  assign grant_now = load_req & ~loading & ~grant & next_idle & next_released;
 
   // Number the tiles and grant their lanes
   always_ff @(posedge clk or negedge rst_n) begin
