@@ -6,7 +6,7 @@ MISC_VERILATOR_FLAGS := --binary --timing --assert --timescale 1ns/1ps -j 4 -Wno
 MISC_SEED ?= 1
 
 PACKER_BENCH_SOURCES := rtl/hsc_pkg.sv rtl/packer.sv tb/unit/packer_tb.sv
-APB_REGS_BENCH_SOURCES := rtl/hsc_pkg.sv rtl/sync_bit.sv rtl/cdc_handshake.sv rtl/clock_gate.sv \
+APB_REGS_BENCH_SOURCES := rtl/hsc_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/cdc_handshake.sv rtl/clock_gate.sv \
   rtl/apb_regs.sv tb/unit/apb_regs_tb.sv
 
 .PHONY: unit-misc unit-packer unit-apb-regs

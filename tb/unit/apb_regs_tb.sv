@@ -1,0 +1,480 @@
+// Register file unit testbench
+
+`timescale 1ns/1ps
+
+module apb_regs_tb;
+
+  localparam int LANES = hsc_pkg::LANES;
+
+  // Register offsets
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_CTRL = 12'h004;
+  localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
+  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
+  localparam logic [11:0] REG_TILES_IN = 12'h014;
+  localparam logic [11:0] REG_TILES_OUT = 12'h018;
+  localparam logic [11:0] REG_FRAMING_ERRORS = 12'h01C;
+  localparam logic [11:0] REG_FLAGGED_TILES = 12'h020;
+  localparam logic [11:0] REG_TILE_CYCLES_MAX = 12'h024;
+
+  // Event order of the bench
+  localparam int EVENT_ACCEPTED = 0;
+  localparam int EVENT_TILE_DONE = 1;
+  localparam int EVENT_ERROR = 2;
+  localparam int EVENT_FLAGGED = 3;
+
+  logic                               apb_pclk;
+  logic                               apb_presetn;
+  logic                               apb_rst_n;
+  logic [11:0]                        apb_paddr;
+  logic                               apb_psel;
+  logic                               apb_penable;
+  logic                               apb_pwrite;
+  logic [31:0]                        apb_pwdata;
+  logic [31:0]                        apb_prdata;
+  logic                               apb_pready;
+  logic                               apb_pslverr;
+  logic                               apb_irq;
+  logic                               core_clk;
+  logic                               core_reset_port;
+  logic                               core_rst_n;
+  logic                               ev_accepted;
+  logic                               ev_error;
+  logic                               ev_flagged;
+  logic                               ev_tile_done;
+  logic [LANES-1:0]                   cycles_valid;
+  logic [LANES-1:0][15:0]             cycles_value;
+  logic                               core_busy;
+  logic                               core_enable;
+
+  // Bench state
+  int                                 issued [4];
+  int                                 seed;
+  int                                 coincidences;
+  longint                             apb_cycle;
+
+  reset_sync u_apb_reset (
+    .clk       (apb_pclk),
+    .rst_in_n  (apb_presetn),
+    .test_mode (1'b0),
+    .rst_out_n (apb_rst_n)
+  );
+
+  reset_sync u_core_reset (
+    .clk       (core_clk),
+    .rst_in_n  (core_reset_port),
+    .test_mode (1'b0),
+    .rst_out_n (core_rst_n)
+  );
+
+  apb_regs dut (
+    .apb_pclk     (apb_pclk),
+    .apb_rst_n    (apb_rst_n),
+    .scan_en      (1'b0),
+    .apb_paddr    (apb_paddr),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .apb_irq      (apb_irq),
+    .core_clk     (core_clk),
+    .core_rst_n   (core_rst_n),
+    .ev_accepted  (ev_accepted),
+    .ev_error     (ev_error),
+    .ev_flagged   (ev_flagged),
+    .ev_tile_done (ev_tile_done),
+    .cycles_valid (cycles_valid),
+    .cycles_value (cycles_value),
+    .core_busy    (core_busy),
+    .core_enable  (core_enable)
+  );
+
+  // Clocks, 25 MHz and 75 MHz, unrelated
+  initial begin
+    apb_pclk = 1'b0;
+    forever #20 apb_pclk = ~apb_pclk;
+  end
+
+  initial begin
+    core_clk = 1'b0;
+    #3.7;
+    forever #6.6665 core_clk = ~core_clk;
+  end
+
+  always @(posedge apb_pclk) begin
+    apb_cycle++;
+  end
+
+  // Stop at the first mismatch
+  task automatic fail(input string message);
+    $display("BENCH FAIL: APB cycle %0d: %s", apb_cycle, message);
+    $fatal(1, "register file bench failed");
+  endtask
+
+  // Run one APB transfer
+  // The task starts just after a rising edge and returns just after the edge that ends the transfer,
+  // so calls follow each other back to back. Waits are counted at the falling edges.
+  task automatic transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, input int waits_allowed);
+    int waits;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > 50) fail($sformatf("no apb_pready for address %h", address));
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    if (waits_allowed == 1 && waits != 1) fail($sformatf("%0d wait states at address %h, want 1", waits, address));
+    @(posedge apb_pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] read_data;
+    bit error;
+    transfer(1'b1, address, data, read_data, error, 1);
+    if (error) fail($sformatf("write to %h flagged an error", address));
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] data);
+    bit error;
+    transfer(1'b0, address, 32'h0, data, error, 1);
+    if (error) fail($sformatf("read of %h flagged an error", address));
+  endtask
+
+  task automatic expect_register(input logic [11:0] address, input logic [31:0] want, input string name);
+    logic [31:0] data;
+    read_register(address, data);
+    if (data !== want) fail($sformatf("%s reads %h, want %h", name, data, want));
+  endtask
+
+  task automatic idle_apb(input int cycles);
+    repeat (cycles) @(posedge apb_pclk);
+    #1;
+  endtask
+
+  // Pulse one core event
+  task automatic core_event(input int kind);
+    @(posedge core_clk);
+    #1;
+    case (kind)
+      EVENT_ACCEPTED: ev_accepted = 1'b1;
+      EVENT_TILE_DONE: ev_tile_done = 1'b1;
+      EVENT_ERROR: ev_error = 1'b1;
+      default: ev_flagged = 1'b1;
+    endcase
+    issued[kind]++;
+    @(posedge core_clk);
+    #1;
+    ev_accepted = 1'b0;
+    ev_tile_done = 1'b0;
+    ev_error = 1'b0;
+    ev_flagged = 1'b0;
+  endtask
+
+  // Compare the four counters with the events issued
+  task automatic expect_counters(input string when);
+    expect_register(REG_TILES_IN, issued[EVENT_ACCEPTED], {"TILES_IN ", when});
+    expect_register(REG_TILES_OUT, issued[EVENT_TILE_DONE], {"TILES_OUT ", when});
+    expect_register(REG_FRAMING_ERRORS, issued[EVENT_ERROR], {"FRAMING_ERRORS ", when});
+    expect_register(REG_FLAGGED_TILES, issued[EVENT_FLAGGED], {"FLAGGED_TILES ", when});
+  endtask
+
+  // Report a tile's cycle count from one or more lanes at once
+  task automatic report_cycles(input logic [LANES-1:0] lanes, input logic [LANES-1:0][15:0] values);
+    @(posedge core_clk);
+    #1;
+    cycles_valid = lanes;
+    cycles_value = values;
+    @(posedge core_clk);
+    #1;
+    cycles_valid = '0;
+    cycles_value = '0;
+  endtask
+
+  // Check the set-wins rule whenever a write clears a bit in the cycle that an event sets it
+  always @(posedge apb_pclk) begin
+    logic [1:0] met;
+    met = (apb_rst_n && dut.write_strobe && dut.address == 10'h003) ? (dut.write_data & dut.irq_set) : 2'b00;
+    if (met != 2'b00) begin
+      coincidences++;
+      #1;
+      if ((dut.irq_status & met) != met) fail("a W1C write in the cycle of a new event cleared its bit");
+    end
+  end
+
+  // Check that apb_pready stays low in reset
+  always @(negedge apb_pclk) begin
+    if (!apb_rst_n && apb_pready) fail("apb_pready high during reset");
+  end
+
+  initial begin
+    logic [31:0] data;
+    bit error;
+    int waits;
+    logic [15:0] max_value;
+    logic [LANES-1:0][15:0] values;
+    logic [11:0] unmapped [4];
+    unmapped = '{12'h028, 12'h02C, 12'h3FC, 12'hFFC};
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    void'($urandom(seed));
+    $display("apb_regs bench: seed %0d", seed);
+    apb_cycle = 0;
+    coincidences = 0;
+    for (int e = 0; e < 4; e++) issued[e] = 0;
+    apb_presetn = 1'b0;
+    core_reset_port = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = '0;
+    apb_pwdata = '0;
+    ev_accepted = 1'b0;
+    ev_error = 1'b0;
+    ev_flagged = 1'b0;
+    ev_tile_done = 1'b0;
+    cycles_valid = '0;
+    cycles_value = '0;
+    core_busy = 1'b0;
+    idle_apb(4);
+    apb_presetn = 1'b1;
+    #7;
+    core_reset_port = 1'b1;
+    idle_apb(4);
+
+    // Reset values
+    $display("apb_regs bench: reset values and the register map");
+    expect_register(REG_ID, 32'h4853_4301, "ID");
+    expect_register(REG_CTRL, 32'h0, "CTRL");
+    expect_register(REG_STATUS, 32'h1, "STATUS");
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE");
+    expect_register(REG_TILE_CYCLES_MAX, 32'h0, "TILE_CYCLES_MAX");
+    expect_counters("after reset");
+
+    // Low address bits are ignored
+    expect_register(12'h003, 32'h4853_4301, "ID at byte offset 3");
+
+    // Unmapped addresses flag an error, read 0 and change nothing
+    for (int i = 0; i < 4; i++) begin
+      logic [11:0] address;
+      address = unmapped[i];
+      transfer(1'b0, address, 32'h0, data, error, 1);
+      if (!error || data !== 32'h0) fail($sformatf("read of unmapped %h: error %0d data %h", address, error, data));
+      transfer(1'b1, address, 32'hFFFF_FFFF, data, error, 1);
+      if (!error) fail($sformatf("write to unmapped %h gave no error", address));
+    end
+    expect_register(REG_CTRL, 32'h0, "CTRL after unmapped writes");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after unmapped writes");
+
+    // Read-only registers ignore writes
+    write_register(REG_ID, 32'h0);
+    write_register(REG_STATUS, 32'hFFFF_FFFF);
+    write_register(REG_TILES_IN, 32'h1234);
+    write_register(REG_TILE_CYCLES_MAX, 32'hFFFF);
+    expect_register(REG_ID, 32'h4853_4301, "ID after a write");
+    expect_register(REG_TILES_IN, 32'h0, "TILES_IN after a write");
+    expect_register(REG_TILE_CYCLES_MAX, 32'h0, "TILE_CYCLES_MAX after a write");
+
+    // Control and enable crossing
+    $display("apb_regs bench: CTRL.ENABLE and STATUS");
+    write_register(REG_CTRL, 32'hFFFF_FFFF);
+    expect_register(REG_CTRL, 32'h1, "CTRL");
+    repeat (4) @(posedge core_clk);
+    if (core_enable !== 1'b1) fail("core_enable did not follow CTRL.ENABLE");
+    write_register(REG_CTRL, 32'h0);
+    repeat (4) @(posedge core_clk);
+    if (core_enable !== 1'b0) fail("core_enable did not follow CTRL.ENABLE cleared");
+    write_register(REG_CTRL, 32'h1);
+    core_busy = 1'b1;
+    idle_apb(4);
+    expect_register(REG_STATUS, 32'h3, "STATUS with the core busy");
+    core_busy = 1'b0;
+    idle_apb(4);
+    expect_register(REG_STATUS, 32'h1, "STATUS with the core idle");
+
+    // Events, spaced and in bursts
+    $display("apb_regs bench: event counters");
+    for (int i = 0; i < 200; i++) begin
+      core_event($urandom_range(0, 3));
+      repeat ($urandom_range(0, 40)) @(posedge core_clk);
+    end
+    for (int i = 0; i < 12; i++) begin
+      core_event(EVENT_ERROR);
+    end
+    idle_apb(80);
+    expect_counters("after spaced events and a burst");
+
+    // Interrupt status, enable and the pin
+    $display("apb_regs bench: interrupt");
+    expect_register(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after events");
+    if (apb_irq) fail("apb_irq high with no enable");
+    write_register(REG_IRQ_ENABLE, 32'h2);
+    idle_apb(2);
+    if (!apb_irq) fail("apb_irq low with FRAMING_ERROR set and enabled");
+    write_register(REG_IRQ_STATUS, 32'h2);
+    idle_apb(2);
+    if (apb_irq) fail("apb_irq high after FRAMING_ERROR was cleared");
+    expect_register(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing bit 1");
+    write_register(REG_IRQ_ENABLE, 32'h3);
+    idle_apb(2);
+    if (!apb_irq) fail("apb_irq low with TILE_DONE set and enabled");
+    write_register(REG_IRQ_STATUS, 32'h1);
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing bit 0");
+    idle_apb(2);
+    if (apb_irq) fail("apb_irq high with IRQ_STATUS clear");
+    core_event(EVENT_TILE_DONE);
+    idle_apb(10);
+    if (!apb_irq) fail("apb_irq low after a tile done");
+
+    // Clear while events keep arriving, until the two meet in one cycle several times
+    $display("apb_regs bench: W1C write against new events");
+    fork
+      begin
+        while (coincidences < 4) begin
+          write_register(REG_IRQ_STATUS, 32'h3);
+          idle_apb($urandom_range(0, 3));
+        end
+      end
+      begin
+        while (coincidences < 4) begin
+          core_event($urandom_range(0, 1) ? EVENT_TILE_DONE : EVENT_ERROR);
+          repeat ($urandom_range(0, 30)) @(posedge core_clk);
+        end
+      end
+    join
+    idle_apb(80);
+    expect_counters("after the W1C runs");
+
+    // TILE_CYCLES_MAX: a new maximum is copied, a smaller value is not
+    $display("apb_regs bench: TILE_CYCLES_MAX");
+    max_value = 0;
+    for (int i = 0; i < 60; i++) begin
+      logic [LANES-1:0] lanes;
+      lanes = LANES'($urandom_range(1, (1 << LANES) - 1));
+      for (int k = 0; k < LANES; k++) begin
+        values[k] = 16'($urandom_range(0, 12000 + 400 * i));
+        if (i == 40 && k == 0) values[k] = 16'hFFFF;
+        if (lanes[k] && values[k] > max_value) max_value = values[k];
+      end
+      report_cycles(lanes, values);
+      repeat ($urandom_range(0, 20)) @(posedge core_clk);
+    end
+    idle_apb(20);
+    expect_register(REG_TILE_CYCLES_MAX, {16'h0, max_value}, "TILE_CYCLES_MAX");
+
+    // Core reset alone: counters and the copy stay, the core side starts again
+    $display("apb_regs bench: core reset alone");
+    core_reset_port = 1'b0;
+    idle_apb(3);
+    expect_register(REG_STATUS, 32'h0, "STATUS during core reset");
+    if (core_enable !== 1'b0) fail("core_enable high during core reset");
+    expect_counters("during core reset");
+    expect_register(REG_TILE_CYCLES_MAX, {16'h0, max_value}, "TILE_CYCLES_MAX during core reset");
+    #3;
+    core_reset_port = 1'b1;
+    idle_apb(4);
+    expect_register(REG_STATUS, 32'h1, "STATUS after core reset");
+    repeat (4) @(posedge core_clk);
+    if (core_enable !== 1'b1) fail("core_enable did not return after core reset");
+    values = '0;
+    values[LANES-1] = 16'd777;
+    report_cycles({1'b1, {(LANES-1){1'b0}}}, values);
+    idle_apb(20);
+    expect_register(REG_TILE_CYCLES_MAX, 32'd777, "TILE_CYCLES_MAX after core reset and a new tile");
+
+    // Core reset in the middle of a burst: events may be lost, none is counted twice
+    $display("apb_regs bench: core reset in a burst of events");
+    fork
+      begin
+        for (int i = 0; i < 14; i++) core_event(EVENT_ACCEPTED);
+      end
+      begin
+        repeat (9) @(posedge core_clk);
+        #2;
+        core_reset_port = 1'b0;
+        #30;
+        core_reset_port = 1'b1;
+      end
+    join
+    idle_apb(80);
+    read_register(REG_TILES_IN, data);
+    if (data > issued[EVENT_ACCEPTED] || data < issued[EVENT_ACCEPTED] - 14) begin
+      fail($sformatf("TILES_IN %0d after a core reset in a burst of %0d issued", data, issued[EVENT_ACCEPTED]));
+    end
+    $display("apb_regs bench: %0d of the burst's events lost to the core reset", issued[EVENT_ACCEPTED] - int'(data));
+    issued[EVENT_ACCEPTED] = int'(data);
+
+    // APB reset alone: everything returns to reset, events that wait are counted afterwards
+    $display("apb_regs bench: APB reset alone, with events waiting");
+    idle_apb(20);
+    apb_presetn = 1'b0;
+    for (int e = 0; e < 4; e++) issued[e] = 0;
+    for (int i = 0; i < 10; i++) core_event(i % 4);
+    // A transfer that starts in the reset is held and completes normally
+    @(posedge apb_pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = REG_ID;
+    @(posedge apb_pclk);
+    #1;
+    apb_penable = 1'b1;
+    idle_apb(3);
+    apb_presetn = 1'b1;
+    waits = 0;
+    forever begin
+      @(negedge apb_pclk);
+      if (apb_pready) break;
+      waits++;
+      if (waits > 20) fail("a transfer started in reset never completed");
+    end
+    if (apb_prdata !== 32'h4853_4301 || apb_pslverr) fail("a transfer started in reset read the wrong data");
+    @(posedge apb_pclk);
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    // An access in the first cycle after that one
+    expect_register(REG_CTRL, 32'h0, "CTRL after APB reset");
+    repeat (4) @(posedge core_clk);
+    if (core_enable !== 1'b0) fail("core_enable still high after APB reset");
+    idle_apb(80);
+    expect_counters("after APB reset with events waiting");
+    expect_register(REG_TILE_CYCLES_MAX, 32'h0, "TILE_CYCLES_MAX after APB reset");
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after APB reset");
+
+    // An access in the first cycle that the reset allows
+    $display("apb_regs bench: access at once after an APB reset");
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    idle_apb(2);
+    apb_presetn = 1'b1;
+    #1;
+    transfer(1'b0, REG_ID, 32'h0, data, error, 3);
+    if (data !== 32'h4853_4301 || error) fail("the first access after an APB reset read the wrong data");
+
+    if (coincidences < 4) fail("the W1C and event coincidence was not reached");
+    $display("apb_regs bench: %0d W1C writes met a new event in the same cycle", coincidences);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
