@@ -368,6 +368,9 @@ module lifting_engine (
     end
   end
 
+  // Check that a start never comes while a tile is lifted
+  start_idle: assert property (@(posedge clk) disable iff (!rst_n) !(start & busy));
+
   // Check that a pair's second write never meets the next pair's first
   pending_free: assert property (@(posedge clk) disable iff (!rst_n) !(stage_tag[3].valid & pending));
 

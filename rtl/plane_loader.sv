@@ -246,6 +246,10 @@ module plane_loader (
     end
   end
 
+  // Check that a tile arrives only when the last one is loaded, and a grant only when requested
+  start_idle: assert property (@(posedge clk) disable iff (!rst_n) !(start & busy));
+  grant_requested: assert property (@(posedge clk) disable iff (!rst_n) !(grant & ~load_req));
+
   // Check that the plane output keeps step with the reads
   output_step: assert property (@(posedge clk) disable iff (!rst_n) !(in_valid & out_run & (in_index[3:0] != out_index[3:0])));
 

@@ -193,4 +193,7 @@ module spectral_predictor (
 
   assign busy = tile_active | (|stage_valid) | (|stage_end) | lift_start;
 
+  // Check that samples come only inside a tile
+  sample_in_tile: assert property (@(posedge clk) disable iff (!rst_n) !(smp_valid & ~tile_active));
+
 endmodule
