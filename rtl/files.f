@@ -14,6 +14,7 @@ rtl/tile_scheduler.sv
 rtl/mq_table.sv
 rtl/mq_coder.sv
 rtl/byte_fifo.sv
+rtl/column_fetch.sv
 rtl/context_modeler.sv
 rtl/coding_lane.sv
 rtl/packer.sv
