@@ -19,8 +19,9 @@ $(MISC_BUILD)/packer/Vpacker_tb: $(PACKER_BENCH_SOURCES)
 	$(VERILATOR) $(MISC_VERILATOR_FLAGS) --top-module packer_tb -Mdir $(MISC_BUILD)/packer $(PACKER_BENCH_SOURCES)
 
 unit-packer: $(MISC_BUILD)/packer/Vpacker_tb
-	$< +seed=$(MISC_SEED) | tee $(MISC_BUILD)/packer/run.log
-	@grep -q "^BENCH PASS" $(MISC_BUILD)/packer/run.log
+	$< +seed=$(MISC_SEED) > $(MISC_BUILD)/packer/run.log 2>&1; \
+	  status=$$?; cat $(MISC_BUILD)/packer/run.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(MISC_BUILD)/packer/run.log
 
 # Build and run the register file bench, with the kit's clock gate model
 $(MISC_BUILD)/apb_regs/Vapb_regs_tb: $(APB_REGS_BENCH_SOURCES) tb/sim_cells.f
@@ -29,5 +30,6 @@ $(MISC_BUILD)/apb_regs/Vapb_regs_tb: $(APB_REGS_BENCH_SOURCES) tb/sim_cells.f
 	  -f tb/sim_cells.f $(APB_REGS_BENCH_SOURCES)
 
 unit-apb-regs: $(MISC_BUILD)/apb_regs/Vapb_regs_tb
-	$< +seed=$(MISC_SEED) | tee $(MISC_BUILD)/apb_regs/run.log
-	@grep -q "^BENCH PASS" $(MISC_BUILD)/apb_regs/run.log
+	$< +seed=$(MISC_SEED) > $(MISC_BUILD)/apb_regs/run.log 2>&1; \
+	  status=$$?; cat $(MISC_BUILD)/apb_regs/run.log; \
+	  test $$status -eq 0 && grep -q "^BENCH PASS" $(MISC_BUILD)/apb_regs/run.log
