@@ -4,12 +4,13 @@ FRONT_BUILD := build/unit/front
 FRONT_UNITS := rtl/stream_in.sv rtl/spectral_predictor.sv rtl/lifting_datapath.sv rtl/lifting_engine.sv \
   rtl/plane_loader.sv rtl/tile_scheduler.sv
 FRONT_SOURCES := rtl/hsc_pkg.sv rtl/clock_gate.sv rtl/sram_512x32.sv $(FRONT_UNITS) tb/unit/front_end_tb.sv
-FRONT_CASES := random lanes edges framing
+FRONT_CASES := random lanes edges framing reset
 
 # Runs as name, case, input gap percent, lane cycles (least and most), ENABLE-off rate per 1000 cycles and seed
 FRONT_RUNS := random:random:0:100:3000:0:1 random_gaps:random:30:100:3000:0:2 \
   lanes_slow:lanes:0:2000:14000:0:3 lanes_fast:lanes:10:10:200:0:4 \
-  edges:edges:0:100:3000:0:5 framing:framing:0:100:3000:0:6 framing_enable:framing:0:100:2000:300:7 random_enable:random:10:100:2000:100:8
+  edges:edges:0:100:3000:0:5 framing:framing:0:100:3000:0:6 framing_enable:framing:0:100:2000:300:7 random_enable:random:10:100:2000:100:8 \
+  reset:reset:0:100:2000:0:9 reset_gaps:reset:20:1000:5000:50:10
 
 .PHONY: unit-front front-cases
 

@@ -244,6 +244,9 @@ module front_end_tb;
   logic [31:0] expect_words [$];
   logic [31:0] counter_words [$];
   int          tile_count;
+  int          segment;
+  int          segment_base;
+  int          segment_tiles;
 
   // Progress and results
   longint      cycle = 0;
@@ -253,6 +256,8 @@ module front_end_tb;
   int          tiles_assigned;
   int          tiles_started;
   int          tiles_finished;
+  int          tiles_checked;
+  int          tiles_lost;
   int          accepted_count;
   int          error_count;
   int          flagged_count;
@@ -337,10 +342,43 @@ module front_end_tb;
     end
   endfunction
 
-  // Expected descriptor word of tile n
+  // Expected descriptor word of tile n of the current segment
   function automatic logic [31:0] expected_descriptor(input int n);
-    return expect_words[1 + n * 513];
+    return expect_words[1 + (segment_base + n) * 513];
   endfunction
+
+  // Expected lane buffer word of tile n of the current segment
+  function automatic logic [31:0] expected_word(input int n, input int address);
+    return expect_words[2 + (segment_base + n) * 513 + address];
+  endfunction
+
+  // Find the tiles of the current segment
+  function automatic void find_segment();
+    segment_base = tile_count;
+    segment_tiles = 0;
+    for (int t = tile_count - 1; t >= 0; t--) begin
+      if (int'(expect_words[1 + t * 513][15:8]) == segment) begin
+        segment_base = t;
+        segment_tiles++;
+      end
+    end
+  endfunction
+
+  // Pulse the core reset, after which tiles are numbered from 0 again
+  task automatic reset_pulse(input int wait_cycles);
+    @(negedge clk);
+    s_axis_tvalid = 1'b0;
+    repeat (wait_cycles) @(negedge clk);
+    tiles_lost += segment_tiles - tiles_started;
+    $display("front_end_tb: core reset at cycle %0d, %0d of %0d tiles of segment %0d reached the lanes", cycle,
+             tiles_started, segment_tiles, segment);
+    segment++;
+    find_segment();
+    rst_n = 1'b0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    last_progress = cycle;
+  endtask
 
   // Send one beat, with random idle cycles before it
   task automatic send_beat(input logic [35:0] word);
@@ -383,6 +421,10 @@ module front_end_tb;
              case_folder, input_words.size(), tile_count, gap_percent, lane_min, lane_max, enable_percent);
     errors = 0;
     beats_sent = 0;
+    tiles_checked = 0;
+    tiles_lost = 0;
+    segment = 0;
+    find_segment();
     input_done = 1'b0;
     last_progress = 0;
     scan_en = 1'b0;
@@ -397,6 +439,10 @@ module front_end_tb;
     foreach (input_words[k]) begin
       if (input_words[k][35:34] == 2'd3) begin
         break;
+      end
+      if (input_words[k][35:34] == 2'd2) begin
+        reset_pulse(int'(input_words[k][31:0]));
+        continue;
       end
       if (input_words[k][35:34] != 2'd0) begin
         $fatal(1, "front_end_tb: input word %0d has kind %0d, which this bench does not drive", k, input_words[k][35:34]);
@@ -543,8 +589,8 @@ module front_end_tb;
           n = tiles_assigned;
           tiles_assigned++;
           last_progress = cycle;
-          if (n >= tile_count) begin
-            fail($sformatf("lane %0d assigned tile %0d, but the case has %0d", k, n, tile_count));
+          if (n >= segment_tiles) begin
+            fail($sformatf("lane %0d assigned tile %0d, but the segment has %0d", k, n, segment_tiles));
           end else begin
             expected = expected_descriptor(n);
             if (k != n % LANES) begin
@@ -588,7 +634,7 @@ module front_end_tb;
           n = lane_tile[k];
           tiles_started++;
           last_progress = cycle;
-          if (!lane_loading[k] || n < 0 || n >= tile_count) begin
+          if (!lane_loading[k] || n < 0 || n >= segment_tiles) begin
             fail($sformatf("lane %0d started without a load", k));
           end else begin
             mismatches = 0;
@@ -600,14 +646,15 @@ module front_end_tb;
               fail($sformatf("tile %0d loaded with %0d writes", n, lane_writes[k]));
             end
             for (int a = 0; a < 512; a++) begin
-              if (lane_buffer[k][a] !== expect_words[2 + n * 513 + a]) begin
+              if (lane_buffer[k][a] !== expected_word(n, a)) begin
                 mismatches++;
                 if (mismatches <= 4) begin
                   fail($sformatf("tile %0d lane %0d word %0d (plane %0d stripe %0d block %0d) %08x, expected %08x", n, k, a,
-                                 a / 32, (a % 32) / 4, a % 4, lane_buffer[k][a], expect_words[2 + n * 513 + a]));
+                                 a / 32, (a % 32) / 4, a % 4, lane_buffer[k][a], expected_word(n, a)));
                 end
               end
             end
+            tiles_checked++;
             $display("front_end_tb: tile %0d (tile %0d band %0d) in lane %0d slot %0d: %0d planes, %0d words differ",
                      n, lane_desc.tile, lane_desc.band, k, lane_desc.slot, lane_desc.planes, mismatches);
           end
@@ -641,7 +688,7 @@ module front_end_tb;
     wait (rst_n === 1'b1);
     forever begin
       @(posedge clk);
-      if (input_done && tiles_finished == tile_count && lane_idle == '1 && !input_busy && !predictor_busy && !lifting_busy && !loader_busy) begin
+      if (input_done && tiles_finished == segment_tiles && lane_idle == '1 && !input_busy && !predictor_busy && !lifting_busy && !loader_busy) begin
         repeat (100) @(posedge clk);
         break;
       end
@@ -651,8 +698,9 @@ module front_end_tb;
         break;
       end
     end
-    if (tiles_assigned != tile_count || tiles_started != tile_count) begin
-      fail($sformatf("%0d tiles assigned and %0d started, expected %0d", tiles_assigned, tiles_started, tile_count));
+    if (tiles_assigned != segment_tiles || tiles_started != segment_tiles) begin
+      fail($sformatf("%0d tiles assigned and %0d started after the last reset, expected %0d", tiles_assigned, tiles_started,
+                     segment_tiles));
     end
     if (accepted_count != counter_words[0] || error_count != counter_words[1] || flagged_count != counter_words[2]) begin
       fail($sformatf("counted %0d accepted, %0d errors, %0d flagged, expected %0d, %0d, %0d", accepted_count, error_count,
@@ -663,7 +711,8 @@ module front_end_tb;
     report_cycles("load", load_cycles);
     $display("front_end_tb: beats waited in the skid queue in %0d cycles, at most %0d at once", skid_cycles, skid_deepest);
     $display("front_end_tb: grants waited %0d cycles for a lane and %0d cycles for a slot release", lane_waits, slot_waits);
-    $display("front_end_tb: %0d tiles checked, %0d errors, %0d cycles", tiles_started, errors, cycle);
+    $display("front_end_tb: %0d tiles checked, %0d cut by a reset, %0d errors, %0d cycles", tiles_checked, tiles_lost, errors,
+             cycle);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin

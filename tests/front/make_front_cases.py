@@ -140,11 +140,35 @@ def case_framing(rng):
     return beats
 
 
+def case_reset(rng):
+    beats = []
+    samples = random_tile(rng, 0, 255)
+    for band in range(3):
+        samples = near_tile(rng, samples, 30)
+        beats += model.tile_beats(0, band, UNITY, samples)
+
+    # Reset in the middle of a tile's input
+    beats += partial_beats(0, 3, near_tile(rng, samples, 30), 200)
+    beats.append(model.reset_point(3))
+
+    # Reset while the last tile is lifted, then while it is loaded, then while the lanes code
+    for band, wait in ((0, 300), (2, 1700), (4, 4000)):
+        for offset in range(2):
+            samples = near_tile(rng, samples, 30)
+            beats += model.tile_beats(1, band + offset, UNITY, samples)
+        beats.append(model.reset_point(wait))
+    for band in range(4):
+        samples = near_tile(rng, samples, 30)
+        beats += model.tile_beats(2, band, UNITY, samples)
+    return beats
+
+
 CASES = {
     'random': (case_random, 2001),
     'lanes': (case_lanes, 2002),
     'edges': (case_edges, 2003),
     'framing': (case_framing, 2004),
+    'reset': (case_reset, 2005),
 }
 
 
@@ -161,8 +185,8 @@ def tile_words(records):
             residuals = list(record.samples)
         words, planes = model.plane_words(model.lift_tile(residuals))
         assert planes == record.planes
-        descriptor = ((record.tile << 24) | (record.band << 16) | (planes << 4) | (record.flag << 3)
-                      | (record.predict << 2) | record.seq)
+        descriptor = ((record.tile << 24) | (record.band << 16) | (record.segment << 8) | (planes << 4)
+                      | (record.flag << 3) | (record.predict << 2) | record.seq)
         result.append((descriptor, words))
         previous = record
     return result
@@ -183,7 +207,7 @@ def write_case(folder, beats):
                     [counters.tiles_in, counters.framing_errors, counters.flagged_tiles], 8)
     largest = max((descriptor >> 4) & 0xF for descriptor, _ in tiles)
     print(f'  {len(beats) - 1} beats, {len(tiles)} tiles, top plane count {largest}, '
-          f'{counters.framing_errors} framing errors, {counters.flagged_tiles} flagged')
+          f'{counters.framing_errors} framing errors, {counters.flagged_tiles} flagged, {len(set(r.segment for r in records))} segments')
 
 
 def main():
