@@ -259,7 +259,9 @@ module coding_lane_tb;
     int count;
     count = int'(out_count);
     allowed = count < 4 ? count : 4;
-    if (stall_left > 0) begin
+    if (rst_n !== 1'b1) begin
+      out_pop = 3'd0;
+    end else if (stall_left > 0) begin
       stall_left = stall_left - 1;
       out_pop = 3'd0;
     end else if ($urandom_range(999) < 2 * stall_percent) begin
@@ -270,7 +272,7 @@ module coding_lane_tb;
     end else begin
       out_pop = 3'($urandom_range(allowed));
     end
-    if (out_end && byte_index + count != expected.size()) begin
+    if (rst_n === 1'b1 && out_end && byte_index + count != expected.size()) begin
       fail($sformatf("out_end with %0d bytes held after %0d of %0d", count, byte_index, expected.size()));
     end
     for (int k = 0; k < int'(out_pop); k++) begin
