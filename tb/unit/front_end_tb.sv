@@ -285,6 +285,8 @@ module front_end_tb;
   longint      input_cycles [$];
   longint      lift_cycles [$];
   longint      load_cycles [$];
+  longint      period_cycles [$];
+  logic        header_seen;
 
   // Clock
   initial begin
@@ -423,6 +425,7 @@ module front_end_tb;
     beats_sent = 0;
     tiles_checked = 0;
     tiles_lost = 0;
+    header_seen = 1'b0;
     segment = 0;
     find_segment();
     input_done = 1'b0;
@@ -484,6 +487,10 @@ module front_end_tb;
         flagged_count++;
       end
       if (hdr_valid) begin
+        if (header_seen) begin
+          period_cycles.push_back(cycle - header_at);
+        end
+        header_seen = 1'b1;
         header_at = cycle;
       end
       if (end_valid & end_clean) begin
@@ -709,6 +716,7 @@ module front_end_tb;
     report_cycles("input", input_cycles);
     report_cycles("lift", lift_cycles);
     report_cycles("load", load_cycles);
+    report_cycles("header to header", period_cycles);
     $display("front_end_tb: beats waited in the skid queue in %0d cycles, at most %0d at once", skid_cycles, skid_deepest);
     $display("front_end_tb: grants waited %0d cycles for a lane and %0d cycles for a slot release", lane_waits, slot_waits);
     $display("front_end_tb: %0d tiles checked, %0d cut by a reset, %0d errors, %0d cycles", tiles_checked, tiles_lost, errors,
