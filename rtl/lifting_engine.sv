@@ -167,6 +167,8 @@ module lifting_engine (
   assign finish = (state == DRAIN) & pipe_empty;
 
   // Sequence the reads of each pass, a gap and a flush
+  // A pass does not wait for the last one to drain: the order writes every word at least 22 cycles before the next pass
+  // reads it, as the front end bench measures. The gap keeps the flushed pair's writes clear of the last pair's.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;

@@ -97,6 +97,7 @@ module stream_in (
   assign head_data = head[31:0];
 
   // Decide what the head beat does
+  // A header inside a tile closes the tile in this cycle and is taken in the next, against the cleared record.
   assign header_free = enable & ~tile_held;
   assign abort_now = head_valid & tile_open & (head_user | (head_last != (beat_count == 9'd511)));
   assign header_take = head_valid & head_user & ~tile_open & header_free;
@@ -143,6 +144,8 @@ module stream_in (
   end
 
   // Ready for the beat after the one that may be in flight
+  // The registered tready lets one more beat arrive after it falls, so the count keeps that beat inside the tile and the
+  // queue holds any beat that cannot be taken at once.
   always_comb begin
     ready_next = 1'b0;
     if ((queue_count_next == 2'd0) & ~(head_valid & ~consume)) begin

@@ -286,6 +286,8 @@ module front_end_tb;
   longint      lift_cycles [$];
   longint      load_cycles [$];
   longint      period_cycles [$];
+  longint      word_written_at [512];
+  longint      reread_least;
   logic        header_seen;
 
   // Clock
@@ -426,6 +428,7 @@ module front_end_tb;
     tiles_checked = 0;
     tiles_lost = 0;
     header_seen = 1'b0;
+    reread_least = 1 << 30;
     segment = 0;
     find_segment();
     input_done = 1'b0;
@@ -533,6 +536,23 @@ module front_end_tb;
     end else if (u_stream_in.queue_count != 2'd0) begin
       skid_cycles++;
       skid_deepest = int'(u_stream_in.queue_count) > skid_deepest ? int'(u_stream_in.queue_count) : skid_deepest;
+    end
+  end
+
+  // Find the least distance from a lifting write to the next read of the same word
+  always @(posedge clk) begin
+    if (!rst_n || lift_start) begin
+      for (int a = 0; a < 512; a++) begin
+        word_written_at[a] = -1;
+      end
+    end else if (lifting_busy) begin
+      if (work_rd_en && word_written_at[work_rd_addr] >= 0) begin
+        reread_least = (cycle - word_written_at[work_rd_addr]) < reread_least ? cycle - word_written_at[work_rd_addr] : reread_least;
+        word_written_at[work_rd_addr] = -1;
+      end
+      if (work_wr_en) begin
+        word_written_at[work_wr_addr] = cycle;
+      end
     end
   end
 
@@ -717,6 +737,7 @@ module front_end_tb;
     report_cycles("lift", lift_cycles);
     report_cycles("load", load_cycles);
     report_cycles("header to header", period_cycles);
+    $display("front_end_tb: lifting reads a word at least %0d cycles after writing it", reread_least);
     $display("front_end_tb: beats waited in the skid queue in %0d cycles, at most %0d at once", skid_cycles, skid_deepest);
     $display("front_end_tb: grants waited %0d cycles for a lane and %0d cycles for a slot release", lane_waits, slot_waits);
     $display("front_end_tb: %0d tiles checked, %0d cut by a reset, %0d errors, %0d cycles", tiles_checked, tiles_lost, errors,
