@@ -68,6 +68,8 @@ module coding_lane (
   logic       write_done;
   logic [9:0] clear_count;
   logic [9:0] clear_present;
+  logic [9:0] clear_following;
+  logic       clear_more;
   logic       clearing;
   logic [7:0] state_dout;
   logic       state_en0;
@@ -159,8 +161,11 @@ module coding_lane (
 
   // Choose the next port 0 access
   // Reads come first, so their data lands on a fixed schedule; a write repeats until it is not held.
+  // The hold decides late in the cycle, so it only selects between candidates that are ready.
   assign clearing = state == CLEAR;
-  assign clear_present = clear_count + 10'(write_done && clearing);
+  assign clear_following = clear_count + 10'd1;
+  assign clear_present = write_done ? clear_following : clear_count;
+  assign clear_more = write_done ? clear_count != 10'd511 : clear_count != 10'd512;
   assign write_pop = write_done && p0_queue;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -175,7 +180,7 @@ module coding_lane (
       p0_we <= 1'b0;
       p0_queue <= 1'b0;
       p0_addr <= state_read_addr;
-    end else if (clearing && clear_present != 10'd512) begin
+    end else if (clearing && clear_more) begin
       p0_en <= 1'b1;
       p0_we <= 1'b1;
       p0_queue <= 1'b0;
