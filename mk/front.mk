@@ -6,6 +6,7 @@ FRONT_UNITS := rtl/stream_in.sv rtl/spectral_predictor.sv rtl/lifting_datapath.s
 FRONT_SOURCES := rtl/hsc_pkg.sv rtl/clock_gate.sv rtl/sram_512x32.sv $(FRONT_UNITS) tb/unit/front_end_tb.sv
 FRONT_CASES := random lanes edges framing reset
 
+# X from the macro models and unreset bench state becomes random values, so a read taken in the wrong cycle fails.
 # Runs as name, case, input gap percent, lane cycles (least and most), ENABLE-off rate per 1000 cycles and seed
 FRONT_RUNS := random:random:0:100:3000:0:1 random_gaps:random:30:100:3000:0:2 \
   lanes_slow:lanes:0:2000:14000:0:3 lanes_fast:lanes:10:10:200:0:4 \
@@ -24,7 +25,7 @@ $(FRONT_BUILD)/obj/front_end_tb: $(FRONT_SOURCES) tb/sim_cells.f
 	  verilator --lint-only -Wall -Wno-SYNCASYNCNET -Wno-UNUSEDPARAM -f tb/sim_cells.f --top-module $$unit \
 	    rtl/hsc_pkg.sv rtl/clock_gate.sv $(FRONT_UNITS) || exit 1; \
 	done
-	verilator --binary --timing --assert -Wno-fatal -Wno-SYNCASYNCNET -j 4 -f tb/sim_cells.f \
+	verilator --binary --timing --assert --x-assign unique --x-initial unique -Wno-fatal -Wno-SYNCASYNCNET -j 4 -f tb/sim_cells.f \
 	  -Mdir $(FRONT_BUILD)/obj --top-module front_end_tb -o front_end_tb $(FRONT_SOURCES)
 
 # Regenerate the cases, require the committed ones to match, then run each and fail on a missing BENCH PASS
@@ -38,11 +39,10 @@ unit-front: $(FRONT_BUILD)/obj/front_end_tb
 	for run in $(FRONT_RUNS); do \
 	  set -- $$(echo $$run | tr ':' ' '); \
 	  log=$(FRONT_BUILD)/$$1.log; \
-	  $(FRONT_BUILD)/obj/front_end_tb +case=tests/cases/front/$$2 +gap=$$3 +lane_min=$$4 +lane_max=$$5 +enable_off=$$6 \
-	    +verilator+seed+$$7 > $$log 2>&1; \
-	  if [ $$? -eq 0 ] && grep -q '^BENCH PASS' $$log; then \
+	  if $(FRONT_BUILD)/obj/front_end_tb +case=tests/cases/front/$$2 +gap=$$3 +lane_min=$$4 +lane_max=$$5 \
+	      +enable_off=$$6 +verilator+seed+$$7 +verilator+rand+reset+2 > $$log 2>&1 && grep -q '^BENCH PASS' $$log; then \
 	    echo "unit-front: $$1: pass ($$(grep -c 'words differ' $$log) tiles)"; \
-	    grep 'cycles per tile\|waited' $$log | sed 's/^front_end_tb:/  /'; \
+	    grep 'cycles per tile\|waited\|at least' $$log | sed 's/^front_end_tb:/  /' || true; \
 	  else \
 	    echo "unit-front: $$1: FAIL, see $$log"; \
 	    tail -5 $$log; \

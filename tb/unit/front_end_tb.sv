@@ -438,6 +438,10 @@ module front_end_tb;
     s_axis_tdata = 32'd0;
     s_axis_tuser = 1'b0;
     s_axis_tlast = 1'b0;
+
+    // Give the reset a falling edge, since the gated registers see no clock edge while their gate is shut
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     repeat (5) @(posedge clk);
     @(negedge clk);
