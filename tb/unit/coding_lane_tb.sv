@@ -5,6 +5,7 @@ module coding_lane_tb;
   logic                clk;
   logic                rst_n;
   logic                lane_clk;
+  logic                next_lane_clk;
   logic                assign_valid;
   logic                start_valid;
   hsc_pkg::tile_desc_t desc;
@@ -34,7 +35,7 @@ module coding_lane_tb;
     .rst_n         (rst_n),
     .scan_en       (1'b0),
     .lane_clk      (lane_clk),
-    .next_lane_clk (clk),
+    .next_lane_clk (next_lane_clk),
     .assign_valid  (assign_valid),
     .start_valid   (start_valid),
     .desc          (desc),
@@ -58,6 +59,14 @@ module coding_lane_tb;
     .out_pop       (out_pop),
     .cycles_valid  (cycles_valid),
     .cycles_value  (cycles_value)
+  );
+
+  // Next lane's clock, behind a gate like the lane's own, so both edges come at the same step
+  clock_gate u_next_gate (
+    .clk     (clk),
+    .enable  (1'b1),
+    .scan_en (1'b0),
+    .gclk    (next_lane_clk)
   );
 
   // Case data
@@ -89,6 +98,7 @@ module coding_lane_tb;
   int     failures;
   longint assign_cycle;
   int     lane_cycles;
+  int     holds;
   logic   request_valid;
   logic [9:0] request_addr;
 
@@ -217,17 +227,28 @@ module coding_lane_tb;
     request_addr <= nb_rd_addr;
   end
 
-  // Lane k+1: random reads of the slot being coded, often of the byte waiting to be written
-  always @(posedge clk) begin
+  // Lane k+1: random reads of the slot being coded, often of the byte written next
+  always @(posedge next_lane_clk) begin
+    int choice;
+    choice = $urandom_range(2);
     if (rst_n && $urandom_range(99) < 30) begin
       next_rd_en <= 1'b1;
-      if ($urandom_range(1) == 1) begin
+      if (choice == 0 && u_dut.u_modeler.write_count != 3'd0) begin
         next_rd_addr <= u_dut.u_modeler.write_addr;
+      end else if (choice == 1 && u_dut.clearing) begin
+        next_rd_addr <= u_dut.p0_addr + 10'd1;
       end else begin
         next_rd_addr <= {own_slot, 9'($urandom)};
       end
     end else begin
       next_rd_en <= 1'b0;
+    end
+  end
+
+  // Count the writes held for the next lane's read
+  always @(posedge lane_clk) begin
+    if (rst_n && u_dut.p0_en && u_dut.p0_we && u_dut.hold) begin
+      holds = holds + 1;
     end
   end
 
@@ -322,6 +343,7 @@ module coding_lane_tb;
     flushes = 0;
     byte_index = 0;
     done_count = 0;
+    holds = 0;
     if (progress_mode == "slow") begin
       nb_progress[previous_slot] = previous_top;
     end else begin
@@ -406,8 +428,8 @@ module coding_lane_tb;
                        u_dut.u_state.u_macro.mem[512 * slot + k], final_image[k]));
       end
     end
-    $display("coding_lane_tb: tile %0d in slot %0d: %0d decisions and %0d bytes match, lane cycles %0d, state slot matches",
-             tile_number, slot, decision_index, byte_index, lane_cycles);
+    $display("coding_lane_tb: tile %0d in slot %0d: %0d decisions and %0d bytes match, lane cycles %0d, state slot matches, %0d writes held",
+             tile_number, slot, decision_index, byte_index, lane_cycles, holds);
     tile_number = tile_number + 1;
   endtask
 
