@@ -264,7 +264,9 @@ module packer_tb;
       for (int k = 0; k < LANES; k++) begin
         int pushes;
         int n;
-        if (int'(lane_pop[k]) > fifo_size[k]) fail($sformatf("lane %0d popped %0d of %0d bytes", k, lane_pop[k], fifo_size[k]));
+        if (int'(lane_pop[k]) > fifo_size[k]) begin
+          fail($sformatf("lane %0d popped %0d of %0d bytes", k, lane_pop[k], fifo_size[k]));
+        end
         if (int'(lane_pop[k]) > 4) fail("a pop of more than four bytes");
         fifo_head[k] = (fifo_head[k] + int'(lane_pop[k])) % FIFO_BYTES;
         fifo_size[k] -= int'(lane_pop[k]);
