@@ -10,7 +10,8 @@ unit-misc-simulator: unit-packer-simulator unit-apb-regs-simulator
 # Run the packer bench in the four-state simulator
 unit-packer-simulator: $(PACKER_BENCH_SOURCES)
 	mkdir -p $(MISC_BUILD)/packer
-	$(SIMULATOR_RUN) $(PACKER_BENCH_SOURCES) --top packer_tb +seed=$(MISC_SEED) > $(MISC_BUILD)/packer/simulator.log 2>&1; \
+	$(SIMULATOR_RUN) $(PACKER_BENCH_SOURCES) --top packer_tb +seed=$(MISC_SEED) \
+	  > $(MISC_BUILD)/packer/simulator.log 2>&1; \
 	  status=$$?; cat $(MISC_BUILD)/packer/simulator.log; \
 	  test $$status -eq 0 && grep -q "^BENCH PASS" $(MISC_BUILD)/packer/simulator.log
 
