@@ -74,7 +74,10 @@ module coding_lane (
   logic [7:0] state_dout;
   logic       state_en0;
 
-  // Lane buffer port 1
+  // Lane buffer ports
+  logic        buffer_en;
+  logic [8:0]  buffer_addr;
+  logic [31:0] buffer_data;
   logic        planes_en;
   logic [8:0]  planes_addr;
   logic [31:0] planes_dout;
@@ -125,14 +128,29 @@ module coding_lane (
     .gclk    (lane_clk)
   );
 
+  // Register the loader's writes at the buffer
+  // The hop from the loader is long, so it has a register at each end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_en <= 1'b0;
+    end else begin
+      buffer_en <= buf_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    buffer_addr <= buf_wr_addr;
+    buffer_data <= buf_wr_data;
+  end
+
   // Lane buffer: the loader writes on the core clock, the lane reads
   sram_512x32 u_planes (
     .clk0   (clk),
-    .en0    (buf_wr_en),
-    .we0    (buf_wr_en),
+    .en0    (buffer_en),
+    .we0    (buffer_en),
     .wmask0 (4'hF),
-    .addr0  (buf_wr_addr),
-    .din0   (buf_wr_data),
+    .addr0  (buffer_addr),
+    .din0   (buffer_data),
     .dout0  (),
     .clk1   (lane_clk),
     .en1    (planes_en),
