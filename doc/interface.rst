@@ -8,7 +8,10 @@ algorithm that turns input tiles into code bytes is in the specification (Ortani
 Ports
 -----
 
-Every stream and APB input and output meets a flip-flop at the pin. Ports are driven by
+Every stream and APB input and output meets a flip-flop at the pin. ``m_axis_tready`` also drives the load
+enable of the output registers directly, because AXI4-Stream requires a word to hold until it is taken; that
+path has one multiplexer level and the 8 ns that the input budget leaves. APB inputs that no register reads
+(``apb_paddr[1:0]`` and ``apb_pwdata[31:2]``) have no flip-flop. Ports are driven by
 ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
 
 ================== ===== ===== ========== ==================================================================
@@ -115,9 +118,8 @@ Output stream
 
 The output is a sequence of packets. Each packet is one header word (``m_axis_tuser`` = 1) followed by one
 to 15 data words; ``m_axis_tlast`` is high on the last data word. A word transfers when ``m_axis_tvalid`` and
-``m_axis_tready`` are both high at a rising edge. Because ``m_axis_tready`` is registered at the pin before it
-is used, ``m_axis_tvalid`` is high on at most every other cycle, so the output carries at most one word per
-two cycles.
+``m_axis_tready`` are both high at a rising edge. Once ``m_axis_tvalid`` is high, it stays high and the word
+stays unchanged until the transfer. The output carries one word a cycle while ``m_axis_tready`` is high.
 
 Packet header word:
 
@@ -172,9 +174,11 @@ Offset  Name             Access Reset    Fields
 ``apb_irq`` is high while any bit of IRQ_STATUS is set together with its enable.
 
 The counters and TILE_CYCLES_MAX are kept on ``apb_pclk`` and follow the core with a delay of a few APB
-cycles, since each core event crosses the clock boundary by handshake. Core reset does not clear them.
-TILE_CYCLES_MAX is a copy of a core-side maximum, which core reset clears; the copy is updated whenever the
-core-side value changes.
+cycles, since each core event crosses the clock boundary by handshake. The core holds up to 15 events of each
+kind waiting to cross; a burst of more than that within about 20 core cycles loses the excess, which the input
+framing rules never produce. Core reset does not clear the counters. TILE_CYCLES_MAX is a copy of a core-side
+maximum, which core reset clears: the register keeps its old value until the core side has a new maximum,
+which then replaces it even if it is smaller.
 
 CTRL.ENABLE is taken between tiles. Clearing it while a tile is arriving lets that tile finish; the block
 then holds ``s_axis_tready`` low until ENABLE is set again. Band tiles already accepted are coded and sent

@@ -1,0 +1,61 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. Each fault
+below was shown with a failing case, and the specification carries its fix. Rows S1 to S5 come from a second
+review of the plan. The last column names the test or run that covers each fix; the README and the run records
+say which of them have passed.
+
+======= ======================================================== ======== ============================================ ==================================
+ID      Failing case                                             Severity Fix                                          Covered by
+======= ======================================================== ======== ============================================ ==================================
+R1      Progress kept per lane: from the fourth tile on, lane 1  high     Progress kept per state slot (lowest         bench run ``workload`` (three tile
+        waits on band b+2 of lane 0, which waits on lane 1                finished plane, held until the slot is       positions of six bands)
+                                                                          reassigned); planes above the top plane
+                                                                          count as finished
+R2      State macro port 1 behind the owner's clock gate: the    high     Each SRAM port runs on the clock of the      bench run ``owner_idle``; clock
+        follower reads stale or X codes while the owner idles             unit that reads through it                   gate mutants
+R3      Reference judged by band + 1 alone: an early tlast, a    high     Reference record (valid, tile, band) set     bench runs ``framing`` and
+        reset or a tile change predicts from the wrong tile               by a clean tile only, cleared by reset and   ``core_reset``
+                                                                          every framing error
+R4      Plain MQ loop is 11.5 ns of slow-corner cells against    high     Context entry prefetched with bypass, both   placed timing at the slow corner,
+        10.4 ns                                                           next states in parallel, four-way            MQ loop paths in the run record
+                                                                          renormalizing select, code register a
+                                                                          stage behind
+R5      A stalled SRAM read pipeline loses data: the macro       medium   Reads issued only with a credit for their    bench runs ``backpressure`` and
+        drives X 1 ns after the next edge                                 landing place, or skid buffers               ``deadlock``; lane assertions
+R6      Saturation at a gain of 9 that can never be reached      medium   No saturation; 17-bit sums, 16-bit words;    bench run ``worstcase``; model
+                                                                          bound of 2.5 x 2.5 x 4095 derived            decoder on every case
+R7      Two lanes chosen by cell count miss the throughput       medium   LANES chosen for throughput first (3)        bench figures of ``workload``;
+                                                                                                                       first synthesis count
+R8      A paced source gets about 160 samples per 1,000 cycles   medium   The interface states the burst condition;    bench run ``paced``
+                                                                          the paced figure is reported
+R9      No corner given for the insertion limit; far registers   medium   Measured at the slow corner from the clock   floorplan estimate; insertion and
+        exceed it                                                         pin; registers within about 3 mm of it;      skew check on the routed database
+                                                                          gates at the leaf level
+R10     Register budget ignored scan flops and the derates on    medium   Budget corrected to 10.4 ns local and        placed timing at the slow corner
+        unshared clock                                                    9.4 ns across trunk branches
+R11     SRAM figures rest on a typical view; the only hot view   medium   Figures through SRAMs marked as estimates;   run records (worst SRAM read
+        is not credible                                                   capture register at the macro; hot view      paths)
+                                                                          not used
+R12     The cell limit and the SRAM power read differently from  low      Kept as the specification's ceiling; extra   none needed
+        the plan                                                          SRAM power is on the safe side
+R13     A three-column window cannot hold column c-2 for the     low      Four-column window (c-2 to c+1)              every bench run, against the model
+        merged scan
+S1      SRAM read data can be lost at its capture register: a    high     Each capture register balanced with its      capture-hold check on the routed
+        late capture clock (skew and derates, about 1.08 ns)              macro's clock pin; a check of both           database, every corner
+        passes the 1 ns data hold, while timing launches from             arrivals at every corner
+        the falling edge and shows false slack
+S2      A state slot that no later tile reads is never released, high     A slot is released when the next tile in     bench run ``workload`` (band 2 of
+        and input stops at band 2 of the third tile position              sequence has finished, whether or not it     tile position 2 needs such a slot)
+                                                                          read the slot
+S3      The packer waits for a lane in mid-packet while that     high     A packet holds only bytes already in the     bench run ``deadlock``
+        lane waits on a neighbour whose FIFO is full                      FIFO when it opens; the packer is part of
+                                                                          the deadlock argument
+S4      A tile that breaks framing is undefined: coded with      medium   A broken tile is discarded before lifting    bench run ``framing``
+        stale coefficients, or a tuser beat may or may not start          and counted; a header always starts a new
+        a tile                                                            tile; other beats are dropped until the
+                                                                          next header
+S5      The output wire has about 2.9 ns, not 8 ns, once clock   medium   Budget corrected; output registers placed    placed and routed timing of the
+        latency and the register are counted                              within that reach of the east pins           ``m_axis_`` outputs
+======= ======================================================== ======== ============================================ ==================================
