@@ -175,8 +175,8 @@ Offset  Name             Access Reset    Fields
 
 The counters and TILE_CYCLES_MAX are kept on ``apb_pclk`` and follow the core with a delay of a few APB
 cycles, since each core event crosses the clock boundary by handshake. The core holds up to 15 events of each
-kind waiting to cross; a burst of more than that within about 20 core cycles loses the excess, which the input
-framing rules never produce. Core reset does not clear the counters. TILE_CYCLES_MAX is a copy of a core-side
+kind waiting to cross; a burst of more than that within about 20 core cycles loses the excess, which only headers on
+nearly consecutive beats can cause. Core reset does not clear the counters. TILE_CYCLES_MAX is a copy of a core-side
 maximum, which core reset clears: the register keeps its old value until the core side has a new maximum,
 which then replaces it even if it is smaller.
 
