@@ -42,11 +42,11 @@ module coding_lane (
   } lane_state_t;
 
   lane_state_t         state;
-  hsc_pkg::tile_desc_t desc_q;
+  hsc_pkg::tile_desc_t tile_desc;
   logic                start_seen;
   logic [3:0]          plane;
-  logic [1:0][3:0]     nb_progress_q;
-  logic                nb_ready;
+  logic [1:0][3:0]     neighbour_progress;
+  logic                neighbour_ready;
   logic [15:0]         cycle_count;
   logic [3:0]          start_planes;
   logic                clock_enable;
@@ -59,11 +59,11 @@ module coding_lane (
   logic mq_init;
 
   // State port 0
-  logic       p0_en;
-  logic       p0_we;
-  logic       p0_queue;
-  logic [9:0] p0_addr;
-  logic [7:0] p0_din;
+  logic       port0_en;
+  logic       port0_we;
+  logic       port0_queue;
+  logic [9:0] port0_addr;
+  logic [7:0] port0_din;
   logic       hold;
   logic       write_done;
   logic [9:0] clear_count;
@@ -72,7 +72,7 @@ module coding_lane (
   logic       clear_more;
   logic       clearing;
   logic [7:0] state_dout;
-  logic       state_en0;
+  logic       state_port0_en;
 
   // Lane buffer ports
   logic        buffer_en;
@@ -160,16 +160,16 @@ module coding_lane (
 
   // State macro: the lane reads and writes, the next lane reads
   // Hold a write for a cycle when the next lane reads the same byte, because the macro returns undefined data.
-  assign hold = next_rd_en && next_rd_addr == p0_addr;
-  assign write_done = p0_en && p0_we && !hold;
-  assign state_en0 = p0_en && !(p0_we && hold);
+  assign hold = next_rd_en && next_rd_addr == port0_addr;
+  assign write_done = port0_en && port0_we && !hold;
+  assign state_port0_en = port0_en && !(port0_we && hold);
 
   sram_1024x8 u_state (
     .clk0  (lane_clk),
-    .en0   (state_en0),
-    .we0   (p0_we),
-    .addr0 (p0_addr),
-    .din0  (p0_din),
+    .en0   (state_port0_en),
+    .we0   (port0_we),
+    .addr0 (port0_addr),
+    .din0  (port0_din),
     .dout0 (state_dout),
     .clk1  (next_lane_clk),
     .en1   (next_rd_en),
@@ -184,42 +184,42 @@ module coding_lane (
   assign clear_following = clear_count + 10'd1;
   assign clear_present = write_done ? clear_following : clear_count;
   assign clear_more = write_done ? clear_count != 10'd511 : clear_count != 10'd512;
-  assign write_pop = write_done && p0_queue;
+  assign write_pop = write_done && port0_queue;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      p0_en <= 1'b0;
-      p0_we <= 1'b0;
-      p0_queue <= 1'b0;
-      p0_addr <= '0;
-      p0_din <= '0;
+      port0_en <= 1'b0;
+      port0_we <= 1'b0;
+      port0_queue <= 1'b0;
+      port0_addr <= '0;
+      port0_din <= '0;
     end else if (state_read) begin
-      p0_en <= 1'b1;
-      p0_we <= 1'b0;
-      p0_queue <= 1'b0;
-      p0_addr <= state_read_addr;
+      port0_en <= 1'b1;
+      port0_we <= 1'b0;
+      port0_queue <= 1'b0;
+      port0_addr <= state_read_addr;
     end else if (clearing && clear_more) begin
-      p0_en <= 1'b1;
-      p0_we <= 1'b1;
-      p0_queue <= 1'b0;
-      p0_addr <= {desc_q.slot, clear_present[8:0]};
-      p0_din <= 8'd0;
+      port0_en <= 1'b1;
+      port0_we <= 1'b1;
+      port0_queue <= 1'b0;
+      port0_addr <= {tile_desc.slot, clear_present[8:0]};
+      port0_din <= 8'd0;
     end else if (write_pop && write_count >= 3'd2) begin
-      p0_en <= 1'b1;
-      p0_we <= 1'b1;
-      p0_queue <= 1'b1;
-      p0_addr <= write_next_addr;
-      p0_din <= write_next_data;
+      port0_en <= 1'b1;
+      port0_we <= 1'b1;
+      port0_queue <= 1'b1;
+      port0_addr <= write_next_addr;
+      port0_din <= write_next_data;
     end else if (!write_pop && write_count != 3'd0) begin
-      p0_en <= 1'b1;
-      p0_we <= 1'b1;
-      p0_queue <= 1'b1;
-      p0_addr <= write_addr;
-      p0_din <= write_data;
+      port0_en <= 1'b1;
+      port0_we <= 1'b1;
+      port0_queue <= 1'b1;
+      port0_addr <= write_addr;
+      port0_din <= write_data;
     end else begin
-      p0_en <= 1'b0;
-      p0_we <= 1'b0;
-      p0_queue <= 1'b0;
+      port0_en <= 1'b0;
+      port0_we <= 1'b0;
+      port0_queue <= 1'b0;
     end
   end
 
@@ -237,38 +237,38 @@ module coding_lane (
   // Register the neighbour's progress on arrival
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      nb_progress_q <= '0;
+      neighbour_progress <= '0;
     end else begin
-      nb_progress_q <= nb_progress;
+      neighbour_progress <= nb_progress;
     end
   end
 
-  assign nb_ready = !desc_q.predict || nb_progress_q[desc_q.prev_slot] <= plane;
+  assign neighbour_ready = !tile_desc.predict || neighbour_progress[tile_desc.prev_slot] <= plane;
 
   // Step the tile through its planes
   assign tile_start = state == WAIT_START && (start_seen || start_valid);
-  assign plane_start = state == PLANE_WAIT && nb_ready;
-  assign plane_finish = state == PLANE_DRAIN && write_count == 3'd0 && !p0_we;
-  assign start_planes = start_seen ? desc_q.planes : desc.planes;
+  assign plane_start = state == PLANE_WAIT && neighbour_ready;
+  assign plane_finish = state == PLANE_DRAIN && write_count == 3'd0 && !port0_we;
+  assign start_planes = start_seen ? tile_desc.planes : desc.planes;
   assign flush_request = (tile_start && start_planes == 4'd0) || (plane_finish && plane == 4'd0);
   assign mq_init = tile_start;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
-      desc_q <= '0;
+      tile_desc <= '0;
       start_seen <= 1'b0;
       plane <= '0;
       progress <= '0;
     end else begin
       if (assign_valid) begin
-        desc_q <= desc;
+        tile_desc <= desc;
         progress[desc.slot] <= 4'd15;
         start_seen <= 1'b0;
         state <= CLEAR;
       end
       if (start_valid) begin
-        desc_q <= desc;
+        tile_desc <= desc;
         start_seen <= 1'b1;
       end
       if (state == CLEAR && clear_count == 10'd512) begin
@@ -276,7 +276,7 @@ module coding_lane (
       end
       if (tile_start) begin
         start_seen <= 1'b0;
-        progress[desc_q.slot] <= start_planes;
+        progress[tile_desc.slot] <= start_planes;
         plane <= start_planes - 4'd1;
         state <= start_planes == 4'd0 ? FLUSH : PLANE_WAIT;
       end
@@ -287,7 +287,7 @@ module coding_lane (
         state <= PLANE_DRAIN;
       end
       if (plane_finish) begin
-        progress[desc_q.slot] <= plane;
+        progress[tile_desc.slot] <= plane;
         plane <= plane - 4'd1;
         state <= plane == 4'd0 ? FLUSH : PLANE_WAIT;
       end
@@ -303,9 +303,9 @@ module coding_lane (
     .rst_n            (rst_n),
     .plane_start      (plane_start),
     .plane            (plane),
-    .slot             (desc_q.slot),
-    .prev_slot        (desc_q.prev_slot),
-    .predict          (desc_q.predict),
+    .slot             (tile_desc.slot),
+    .prev_slot        (tile_desc.prev_slot),
+    .predict          (tile_desc.predict),
     .state_read       (state_read),
     .state_read_addr  (state_read_addr),
     .state_data       (state_dout),
@@ -331,7 +331,7 @@ module coding_lane (
     .tile_start       (tile_start),
     .plane_start      (plane_start),
     .plane            (plane),
-    .slot             (desc_q.slot),
+    .slot             (tile_desc.slot),
     .plane_done       (plane_done),
     .column_valid     (column_valid),
     .column_code      (column_code),
@@ -424,11 +424,11 @@ module coding_lane (
   end
 
   assign idle = state == IDLE && out_count == 7'd0 && !out_end;
-  assign out_desc = desc_q;
+  assign out_desc = tile_desc;
 
 `ifndef SYNTHESIS
   // Check the lane's invariants
-  assert property (@(posedge lane_clk) disable iff (!rst_n) !(state_en0 && p0_we && next_rd_en && next_rd_addr == p0_addr))
+  assert property (@(posedge lane_clk) disable iff (!rst_n) !(state_port0_en && port0_we && next_rd_en && next_rd_addr == port0_addr))
     else $error("state write and neighbour read of one byte");
   assert property (@(posedge lane_clk) disable iff (!rst_n) !(assign_valid && state != IDLE))
     else $error("tile assigned to a busy lane");

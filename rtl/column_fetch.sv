@@ -46,8 +46,8 @@ module column_fetch (
   logic [15:0]     own_code;
   logic [3:0]      own_magnitude;
   logic [3:0]      own_sign;
-  logic [7:0]      nb_arrival;
-  logic [7:0]      nb_low_byte;
+  logic [7:0]      neighbour_arrival;
+  logic [7:0]      neighbour_low_byte;
   logic [15:0]     previous_code;
   logic [3:0]      previous_bit;
   logic            block_start_landing;
@@ -133,7 +133,7 @@ module column_fetch (
   // Land the reads
   // Own data lands two and three cycles after the request, the neighbour's three and four.
   always_ff @(posedge clk) begin
-    nb_arrival <= nb_rd_data;
+    neighbour_arrival <= nb_rd_data;
     if (first_stage[2]) begin
       low_byte <= state_data;
     end
@@ -144,7 +144,7 @@ module column_fetch (
       own_code <= {state_data, low_byte};
       own_magnitude <= block_magnitude[4*landing_low +: 4];
       own_sign <= sign_word[4*landing_low +: 4];
-      nb_low_byte <= nb_arrival;
+      neighbour_low_byte <= neighbour_arrival;
     end
     if (first_stage[3] && block_start_landing) begin
       block_sign <= planes_data;
@@ -152,7 +152,7 @@ module column_fetch (
   end
 
   // Mark the previous band's coefficients significant at this plane or above
-  assign previous_code = {nb_arrival, nb_low_byte};
+  assign previous_code = {neighbour_arrival, neighbour_low_byte};
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin

@@ -63,18 +63,18 @@ module context_modeler (
 
   // Sign context and XOR bit from the four direct neighbours
   function automatic logic [5:0] sign_context(
-    input logic left_sig, input logic left_neg, input logic right_sig, input logic right_neg,
-    input logic up_sig, input logic up_neg, input logic down_sig, input logic down_neg);
-    logic h_pos;
-    logic h_neg;
-    logic v_pos;
-    logic v_neg;
+    input logic left_significant, input logic left_negative, input logic right_significant, input logic right_negative,
+    input logic up_significant, input logic up_negative, input logic down_significant, input logic down_negative);
+    logic h_positive;
+    logic h_negative;
+    logic v_positive;
+    logic v_negative;
     logic [5:0] entry;
-    h_pos = ((left_sig && !left_neg) || (right_sig && !right_neg)) && !((left_sig && left_neg) || (right_sig && right_neg));
-    h_neg = ((left_sig && left_neg) || (right_sig && right_neg)) && !((left_sig && !left_neg) || (right_sig && !right_neg));
-    v_pos = ((up_sig && !up_neg) || (down_sig && !down_neg)) && !((up_sig && up_neg) || (down_sig && down_neg));
-    v_neg = ((up_sig && up_neg) || (down_sig && down_neg)) && !((up_sig && !up_neg) || (down_sig && !down_neg));
-    case ({h_pos, h_neg, v_pos, v_neg})
+    h_positive = ((left_significant && !left_negative) || (right_significant && !right_negative)) && !((left_significant && left_negative) || (right_significant && right_negative));
+    h_negative = ((left_significant && left_negative) || (right_significant && right_negative)) && !((left_significant && !left_negative) || (right_significant && !right_negative));
+    v_positive = ((up_significant && !up_negative) || (down_significant && !down_negative)) && !((up_significant && up_negative) || (down_significant && down_negative));
+    v_negative = ((up_significant && up_negative) || (down_significant && down_negative)) && !((up_significant && !up_negative) || (down_significant && !down_negative));
+    case ({h_positive, h_negative, v_positive, v_negative})
       4'b1010: entry = {5'd13, 1'b0};
       4'b1000: entry = {5'd12, 1'b0};
       4'b1001: entry = {5'd11, 1'b0};
@@ -90,7 +90,7 @@ module context_modeler (
 
   // Window of columns c-2 to c+1, position 2 is column c
   logic [3:0][3:0][3:0] window_code;
-  logic [3:0][3:0]      window_sig;
+  logic [3:0][3:0]      window_significant;
   logic [3:0][3:0]      window_new;
   logic [3:0][3:0]      window_visited;
   logic [3:0][3:0]      window_first;
@@ -103,10 +103,10 @@ module context_modeler (
   logic [2:0] stripe;
   logic [5:0] shift_index;
   logic       needs_column;
-  logic       makes_snapshot;
+  logic       makes_step;
   logic       makes_write;
   logic       fire;
-  logic       significance_active;
+  logic       propagation_active;
   logic       cleanup_active;
   logic [4:0] write_column;
   logic [3:0] new_code;
@@ -114,52 +114,52 @@ module context_modeler (
 
   // Incoming column
   logic [3:0][3:0] incoming_code;
-  logic [3:0]      incoming_sig;
+  logic [3:0]      incoming_significant;
   logic [3:0]      incoming_first;
 
   // Significance propagation of column c
-  logic [5:0] left_sig_ext;
-  logic [5:0] right_sig_ext;
-  logic [5:0] column_sig_ext;
-  logic [3:0] other_sig;
-  logic [3:0] sp_coded;
-  logic [4:0] sp_sig_chain;
-  logic [3:0] sp_sig;
-  logic [3:0] sp_becomes;
+  logic [5:0] left_column_padded;
+  logic [5:0] right_column_padded;
+  logic [5:0] center_column_padded;
+  logic [3:0] neighbour_significant;
+  logic [3:0] propagation_coded;
+  logic [4:0] propagation_chain;
+  logic [3:0] propagation_significant;
+  logic [3:0] propagation_new;
 
   // Refinement and cleanup of column c-1
   logic       run;
-  logic [3:0] cu_new;
-  logic [3:0] cu_sig;
-  logic [3:0] cu_changed;
-  logic [3:0][3:0] cu_code;
-  logic [3:0][3:0] sp_code;
+  logic [3:0] cleanup_new;
+  logic [3:0] cleanup_significant;
+  logic [3:0] cleanup_changed;
+  logic [3:0][3:0] cleanup_code;
+  logic [3:0][3:0] propagation_code;
 
-  // Step snapshot for the context stage
-  logic       snap_valid;
-  logic       snap_free;
-  logic       snap_sp_active;
-  logic       snap_cu_active;
-  logic       snap_run;
-  logic [3:0] snap_sp_coded;
-  logic [3:0] snap_sp_sig;
-  logic [3:0] snap_x_sig;
-  logic [3:0] snap_x_sign;
-  logic [3:0] snap_x_bit;
-  logic [3:0] snap_x_previous;
-  logic [3:0] snap_left_sig;
-  logic [3:0] snap_left_sign;
-  logic [3:0] snap_left_new;
-  logic [3:0] snap_left_visited;
-  logic [3:0] snap_left_first;
-  logic [3:0] snap_left_bit;
-  logic [3:0] snap_left_previous;
-  logic [3:0] snap_right_sig;
-  logic [3:0] snap_right_sign;
-  logic [3:0] snap_far_sig;
-  logic [3:0] snap_far_sign;
-  logic [3:0] snap_far_new;
-  logic [3:0] snap_far_visited;
+  // Step held for the context stage
+  logic       step_valid;
+  logic       step_free;
+  logic       step_propagation_active;
+  logic       step_cleanup_active;
+  logic       step_run;
+  logic [3:0] step_propagation_coded;
+  logic [3:0] step_propagation_significant;
+  logic [3:0] step_column_significant;
+  logic [3:0] step_column_sign;
+  logic [3:0] step_column_bit;
+  logic [3:0] step_column_previous;
+  logic [3:0] step_left_significant;
+  logic [3:0] step_left_sign;
+  logic [3:0] step_left_new;
+  logic [3:0] step_left_visited;
+  logic [3:0] step_left_first;
+  logic [3:0] step_left_bit;
+  logic [3:0] step_left_previous;
+  logic [3:0] step_right_significant;
+  logic [3:0] step_right_sign;
+  logic [3:0] step_far_significant;
+  logic [3:0] step_far_sign;
+  logic [3:0] step_far_new;
+  logic [3:0] step_far_visited;
 
   // Decision slots of one step: 8 for significance propagation, 4 for the run, 8 for the cleanup rows
   logic [SLOTS-1:0]      slot_valid;
@@ -192,13 +192,13 @@ module context_modeler (
 
   // Schedule the shifts of a stripe
   assign needs_column = shift_index <= 6'd31;
-  assign makes_snapshot = shift_index >= 6'd2;
+  assign makes_step = shift_index >= 6'd2;
   assign makes_write = shift_index >= 6'd3;
-  assign significance_active = shift_index >= 6'd2 && shift_index <= 6'd33;
+  assign propagation_active = shift_index >= 6'd2 && shift_index <= 6'd33;
   assign cleanup_active = shift_index >= 6'd3;
   assign write_column = 5'(shift_index - 6'd3);
   assign write_room = write_count <= 3'd2;
-  assign fire = active && (!needs_column || column_valid) && (!makes_snapshot || snap_free) && (!makes_write || write_room);
+  assign fire = active && (!needs_column || column_valid) && (!makes_step || step_free) && (!makes_write || write_room);
   assign column_pop = fire && needs_column;
   assign plane_done = fire && shift_index == 6'd34 && stripe == 3'd7;
 
@@ -229,38 +229,38 @@ module context_modeler (
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       incoming_code[r] = needs_column ? column_code[4*r +: 4] : 4'd0;
-      incoming_sig[r] = incoming_code[r] != 4'd0;
+      incoming_significant[r] = incoming_code[r] != 4'd0;
       incoming_first[r] = incoming_code[r] == refine_code;
     end
   end
 
   // Resolve significance propagation of column c row by row
   // A row is coded when any neighbour is significant, and a row that becomes significant passes it down.
-  assign left_sig_ext = {1'b0, window_sig[1], 1'b0};
-  assign right_sig_ext = {1'b0, window_sig[3], 1'b0};
-  assign column_sig_ext = {1'b0, window_sig[2], 1'b0};
+  assign left_column_padded = {1'b0, window_significant[1], 1'b0};
+  assign right_column_padded = {1'b0, window_significant[3], 1'b0};
+  assign center_column_padded = {1'b0, window_significant[2], 1'b0};
 
-  assign sp_sig_chain[0] = 1'b0;
+  assign propagation_chain[0] = 1'b0;
 
-  for (genvar r = 0; r < 4; r++) begin : g_sp_row
-    assign other_sig[r] = |left_sig_ext[r +: 3] || |right_sig_ext[r +: 3] || column_sig_ext[r + 2];
-    assign sp_coded[r] = significance_active && !window_sig[2][r] && (other_sig[r] || sp_sig_chain[r]);
-    assign sp_becomes[r] = sp_coded[r] && window_bit[2][r];
-    assign sp_sig[r] = window_sig[2][r] || sp_becomes[r];
-    assign sp_sig_chain[r + 1] = sp_sig[r];
-    assign sp_code[r] = sp_becomes[r] ? new_code : window_code[2][r];
+  for (genvar r = 0; r < 4; r++) begin : g_propagation_row
+    assign neighbour_significant[r] = |left_column_padded[r +: 3] || |right_column_padded[r +: 3] || center_column_padded[r + 2];
+    assign propagation_coded[r] = propagation_active && !window_significant[2][r] && (neighbour_significant[r] || propagation_chain[r]);
+    assign propagation_new[r] = propagation_coded[r] && window_bit[2][r];
+    assign propagation_significant[r] = window_significant[2][r] || propagation_new[r];
+    assign propagation_chain[r + 1] = propagation_significant[r];
+    assign propagation_code[r] = propagation_new[r] ? new_code : window_code[2][r];
   end
 
   // Resolve refinement and cleanup of column c-1
   // After the cleanup a coefficient is significant exactly when its magnitude has reached this plane.
-  assign run = cleanup_active && window_sig[1] == 4'd0 && window_visited[1] == 4'd0 && window_sig[0] == 4'd0 && sp_sig == 4'd0;
+  assign run = cleanup_active && window_significant[1] == 4'd0 && window_visited[1] == 4'd0 && window_significant[0] == 4'd0 && propagation_significant == 4'd0;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      cu_new[r] = !window_sig[1][r] && window_bit[1][r];
-      cu_sig[r] = window_sig[1][r] || window_bit[1][r];
-      cu_changed[r] = window_new[1][r] || cu_new[r];
-      cu_code[r] = cu_new[r] ? new_code : window_code[1][r];
+      cleanup_new[r] = !window_significant[1][r] && window_bit[1][r];
+      cleanup_significant[r] = window_significant[1][r] || window_bit[1][r];
+      cleanup_changed[r] = window_new[1][r] || cleanup_new[r];
+      cleanup_code[r] = cleanup_new[r] ? new_code : window_code[1][r];
     end
   end
 
@@ -268,7 +268,7 @@ module context_modeler (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       window_code <= '0;
-      window_sig <= '0;
+      window_significant <= '0;
       window_new <= '0;
       window_visited <= '0;
       window_first <= '0;
@@ -277,7 +277,7 @@ module context_modeler (
       window_previous <= '0;
     end else if (tile_start) begin
       window_code <= '0;
-      window_sig <= '0;
+      window_significant <= '0;
       window_new <= '0;
       window_visited <= '0;
       window_first <= '0;
@@ -285,10 +285,10 @@ module context_modeler (
       window_bit <= '0;
       window_previous <= '0;
     end else if (fire) begin
-      window_code <= {incoming_code, window_code[3], sp_code, cu_code};
-      window_sig <= {incoming_sig, window_sig[3], sp_sig, cu_sig};
-      window_new <= {4'd0, 4'd0, sp_becomes, cu_changed};
-      window_visited <= {4'd0, 4'd0, sp_coded, window_visited[1]};
+      window_code <= {incoming_code, window_code[3], propagation_code, cleanup_code};
+      window_significant <= {incoming_significant, window_significant[3], propagation_significant, cleanup_significant};
+      window_new <= {4'd0, 4'd0, propagation_new, cleanup_changed};
+      window_visited <= {4'd0, 4'd0, propagation_coded, window_visited[1]};
       window_first <= {incoming_first, window_first[3:1]};
       window_sign <= {needs_column ? column_sign : 4'd0, window_sign[3:1]};
       window_bit <= {needs_column ? column_magnitude : 4'd0, window_bit[3:1]};
@@ -296,98 +296,98 @@ module context_modeler (
     end
   end
 
-  // Take a snapshot of the step for the context stage
+  // Hold the step for the context stage
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      snap_valid <= 1'b0;
-    end else if (fire && makes_snapshot) begin
-      snap_valid <= 1'b1;
+      step_valid <= 1'b0;
+    end else if (fire && makes_step) begin
+      step_valid <= 1'b1;
     end else if (vector_load) begin
-      snap_valid <= 1'b0;
+      step_valid <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (fire && makes_snapshot) begin
-      snap_sp_active <= significance_active;
-      snap_cu_active <= cleanup_active;
-      snap_run <= run;
-      snap_sp_coded <= sp_coded;
-      snap_sp_sig <= sp_sig;
-      snap_x_sig <= window_sig[2];
-      snap_x_sign <= window_sign[2];
-      snap_x_bit <= window_bit[2];
-      snap_x_previous <= window_previous[2];
-      snap_left_sig <= window_sig[1];
-      snap_left_sign <= window_sign[1];
-      snap_left_new <= window_new[1];
-      snap_left_visited <= window_visited[1];
-      snap_left_first <= window_first[1];
-      snap_left_bit <= window_bit[1];
-      snap_left_previous <= window_previous[1];
-      snap_right_sig <= window_sig[3];
-      snap_right_sign <= window_sign[3];
-      snap_far_sig <= window_sig[0];
-      snap_far_sign <= window_sign[0];
-      snap_far_new <= window_new[0];
-      snap_far_visited <= window_visited[0];
+    if (fire && makes_step) begin
+      step_propagation_active <= propagation_active;
+      step_cleanup_active <= cleanup_active;
+      step_run <= run;
+      step_propagation_coded <= propagation_coded;
+      step_propagation_significant <= propagation_significant;
+      step_column_significant <= window_significant[2];
+      step_column_sign <= window_sign[2];
+      step_column_bit <= window_bit[2];
+      step_column_previous <= window_previous[2];
+      step_left_significant <= window_significant[1];
+      step_left_sign <= window_sign[1];
+      step_left_new <= window_new[1];
+      step_left_visited <= window_visited[1];
+      step_left_first <= window_first[1];
+      step_left_bit <= window_bit[1];
+      step_left_previous <= window_previous[1];
+      step_right_significant <= window_significant[3];
+      step_right_sign <= window_sign[3];
+      step_far_significant <= window_significant[0];
+      step_far_sign <= window_sign[0];
+      step_far_new <= window_new[0];
+      step_far_visited <= window_visited[0];
     end
   end
 
-  assign snap_free = !snap_valid || vector_load;
+  assign step_free = !step_valid || vector_load;
 
   // Contexts of every decision of the step
-  logic [5:0] sx_sig_ext;
-  logic [5:0] sx_sign_ext;
-  logic [5:0] sp_sig_ext;
-  logic [5:0] sl_sig_ext;
-  logic [5:0] sl_sign_ext;
-  logic [5:0] sr_sig_ext;
-  logic [5:0] sf_sig_ext;
-  logic [5:0] cu_sig_ext;
-  logic [5:0] sf_refine_ext;
-  logic [3:0] cu_sig_snap;
-  logic [3:0] far_refine;
-  logic [3:0] run_hits;
+  logic [5:0] step_column_padded;
+  logic [5:0] step_column_sign_padded;
+  logic [5:0] step_propagation_padded;
+  logic [5:0] step_left_padded;
+  logic [5:0] step_left_sign_padded;
+  logic [5:0] step_right_padded;
+  logic [5:0] step_far_padded;
+  logic [5:0] step_cleanup_padded;
+  logic [5:0] step_far_refine_padded;
+  logic [3:0] step_cleanup_significant;
+  logic [3:0] far_refine_significant;
+  logic [3:0] run_bits;
   logic       run_any;
   logic [1:0] run_row;
   logic [3:0] after_run;
-  logic [3:0] cu_coded;
+  logic [3:0] cleanup_coded;
   logic [3:0] refine_row;
-  logic [3:0][3:0] sp_label;
-  logic [3:0][3:0] cu_label;
-  logic [3:0][5:0] sp_sign_entry;
-  logic [3:0][5:0] cu_sign_entry;
+  logic [3:0][3:0] propagation_label;
+  logic [3:0][3:0] cleanup_label;
+  logic [3:0][5:0] propagation_sign_entry;
+  logic [3:0][5:0] cleanup_sign_entry;
   logic [3:0][4:0] refine_context;
   logic [3:0]      refine_busy;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      cu_sig_snap[r] = snap_left_sig[r] || snap_left_bit[r];
-      far_refine[r] = snap_far_sig[r] && (!snap_far_new[r] || snap_far_visited[r]);
+      step_cleanup_significant[r] = step_left_significant[r] || step_left_bit[r];
+      far_refine_significant[r] = step_far_significant[r] && (!step_far_new[r] || step_far_visited[r]);
     end
   end
 
-  assign sx_sig_ext = {1'b0, snap_x_sig, 1'b0};
-  assign sx_sign_ext = {1'b0, snap_x_sign, 1'b0};
-  assign sp_sig_ext = {1'b0, snap_sp_sig, 1'b0};
-  assign sl_sig_ext = {1'b0, snap_left_sig, 1'b0};
-  assign sl_sign_ext = {1'b0, snap_left_sign, 1'b0};
-  assign sr_sig_ext = {1'b0, snap_right_sig, 1'b0};
-  assign sf_sig_ext = {1'b0, snap_far_sig, 1'b0};
-  assign cu_sig_ext = {1'b0, cu_sig_snap, 1'b0};
-  assign sf_refine_ext = {1'b0, far_refine, 1'b0};
+  assign step_column_padded = {1'b0, step_column_significant, 1'b0};
+  assign step_column_sign_padded = {1'b0, step_column_sign, 1'b0};
+  assign step_propagation_padded = {1'b0, step_propagation_significant, 1'b0};
+  assign step_left_padded = {1'b0, step_left_significant, 1'b0};
+  assign step_left_sign_padded = {1'b0, step_left_sign, 1'b0};
+  assign step_right_padded = {1'b0, step_right_significant, 1'b0};
+  assign step_far_padded = {1'b0, step_far_significant, 1'b0};
+  assign step_cleanup_padded = {1'b0, step_cleanup_significant, 1'b0};
+  assign step_far_refine_padded = {1'b0, far_refine_significant, 1'b0};
 
   // Find the first row of a run that becomes significant
-  assign run_hits = snap_left_bit;
-  assign run_any = run_hits != 4'd0;
-  assign run_row = run_hits[0] ? 2'd0 : run_hits[1] ? 2'd1 : run_hits[2] ? 2'd2 : 2'd3;
+  assign run_bits = step_left_bit;
+  assign run_any = run_bits != 4'd0;
+  assign run_row = run_bits[0] ? 2'd0 : run_bits[1] ? 2'd1 : run_bits[2] ? 2'd2 : 2'd3;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      after_run[r] = !snap_run || (run_any && 2'(r) > run_row);
-      cu_coded[r] = snap_cu_active && !snap_left_sig[r] && !snap_left_visited[r] && after_run[r];
-      refine_row[r] = snap_cu_active && snap_left_sig[r] && !snap_left_new[r];
+      after_run[r] = !step_run || (run_any && 2'(r) > run_row);
+      cleanup_coded[r] = step_cleanup_active && !step_left_significant[r] && !step_left_visited[r] && after_run[r];
+      refine_row[r] = step_cleanup_active && step_left_significant[r] && !step_left_new[r];
     end
   end
 
@@ -395,46 +395,46 @@ module context_modeler (
   // Ext index r + 1 is row r, so r and r + 2 are the rows above and below.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      sp_label[r] = zero_label(
-        2'(sl_sig_ext[r + 1]) + 2'(sr_sig_ext[r + 1]),
-        2'(sp_sig_ext[r]) + 2'(sx_sig_ext[r + 2]),
-        3'(sl_sig_ext[r]) + 3'(sl_sig_ext[r + 2]) + 3'(sr_sig_ext[r]) + 3'(sr_sig_ext[r + 2]));
-      sp_sign_entry[r] = sign_context(
-        sl_sig_ext[r + 1], snap_left_sign[r], sr_sig_ext[r + 1], snap_right_sign[r],
-        sp_sig_ext[r], sx_sign_ext[r], sx_sig_ext[r + 2], sx_sign_ext[r + 2]);
-      cu_label[r] = zero_label(
-        2'(sf_sig_ext[r + 1]) + 2'(sp_sig_ext[r + 1]),
-        2'(cu_sig_ext[r]) + 2'(sl_sig_ext[r + 2]),
-        3'(sf_sig_ext[r]) + 3'(sf_sig_ext[r + 2]) + 3'(sp_sig_ext[r]) + 3'(sp_sig_ext[r + 2]));
-      cu_sign_entry[r] = sign_context(
-        sf_sig_ext[r + 1], snap_far_sign[r], sp_sig_ext[r + 1], snap_x_sign[r],
-        cu_sig_ext[r], sl_sign_ext[r], sl_sig_ext[r + 2], sl_sign_ext[r + 2]);
-      refine_busy[r] = |sf_refine_ext[r +: 3] || |sp_sig_ext[r +: 3] || sl_sig_ext[r] || sl_sig_ext[r + 2];
-      refine_context[r] = !snap_left_first[r] ? 5'd16 : refine_busy[r] ? 5'd15 : 5'd14;
+      propagation_label[r] = zero_label(
+        2'(step_left_padded[r + 1]) + 2'(step_right_padded[r + 1]),
+        2'(step_propagation_padded[r]) + 2'(step_column_padded[r + 2]),
+        3'(step_left_padded[r]) + 3'(step_left_padded[r + 2]) + 3'(step_right_padded[r]) + 3'(step_right_padded[r + 2]));
+      propagation_sign_entry[r] = sign_context(
+        step_left_padded[r + 1], step_left_sign[r], step_right_padded[r + 1], step_right_sign[r],
+        step_propagation_padded[r], step_column_sign_padded[r], step_column_padded[r + 2], step_column_sign_padded[r + 2]);
+      cleanup_label[r] = zero_label(
+        2'(step_far_padded[r + 1]) + 2'(step_propagation_padded[r + 1]),
+        2'(step_cleanup_padded[r]) + 2'(step_left_padded[r + 2]),
+        3'(step_far_padded[r]) + 3'(step_far_padded[r + 2]) + 3'(step_propagation_padded[r]) + 3'(step_propagation_padded[r + 2]));
+      cleanup_sign_entry[r] = sign_context(
+        step_far_padded[r + 1], step_far_sign[r], step_propagation_padded[r + 1], step_column_sign[r],
+        step_cleanup_padded[r], step_left_sign_padded[r], step_left_padded[r + 2], step_left_sign_padded[r + 2]);
+      refine_busy[r] = |step_far_refine_padded[r +: 3] || |step_propagation_padded[r +: 3] || step_left_padded[r] || step_left_padded[r + 2];
+      refine_context[r] = !step_left_first[r] ? 5'd16 : refine_busy[r] ? 5'd15 : 5'd14;
     end
   end
 
   // Fill the slots in coding order
   always_comb begin
     for (int r = 0; r < 4; r++) begin
-      slot_valid[2*r] = snap_sp_active && snap_sp_coded[r];
-      slot_entry[2*r] = {zero_context(sp_label[r], snap_x_previous[r]), snap_x_bit[r]};
-      slot_valid[2*r + 1] = snap_sp_active && snap_sp_coded[r] && snap_x_bit[r];
-      slot_entry[2*r + 1] = {sp_sign_entry[r][5:1], snap_x_sign[r] ^ sp_sign_entry[r][0]};
+      slot_valid[2*r] = step_propagation_active && step_propagation_coded[r];
+      slot_entry[2*r] = {zero_context(propagation_label[r], step_column_previous[r]), step_column_bit[r]};
+      slot_valid[2*r + 1] = step_propagation_active && step_propagation_coded[r] && step_column_bit[r];
+      slot_entry[2*r + 1] = {propagation_sign_entry[r][5:1], step_column_sign[r] ^ propagation_sign_entry[r][0]};
     end
-    slot_valid[8] = snap_run;
+    slot_valid[8] = step_run;
     slot_entry[8] = {5'd17, run_any};
-    slot_valid[9] = snap_run && run_any;
+    slot_valid[9] = step_run && run_any;
     slot_entry[9] = {5'd18, run_row[1]};
-    slot_valid[10] = snap_run && run_any;
+    slot_valid[10] = step_run && run_any;
     slot_entry[10] = {5'd18, run_row[0]};
-    slot_valid[11] = snap_run && run_any;
-    slot_entry[11] = {cu_sign_entry[run_row][5:1], snap_left_sign[run_row] ^ cu_sign_entry[run_row][0]};
+    slot_valid[11] = step_run && run_any;
+    slot_entry[11] = {cleanup_sign_entry[run_row][5:1], step_left_sign[run_row] ^ cleanup_sign_entry[run_row][0]};
     for (int r = 0; r < 4; r++) begin
-      slot_valid[12 + 2*r] = refine_row[r] || cu_coded[r];
-      slot_entry[12 + 2*r] = {refine_row[r] ? refine_context[r] : zero_context(cu_label[r], snap_left_previous[r]), snap_left_bit[r]};
-      slot_valid[13 + 2*r] = cu_coded[r] && snap_left_bit[r];
-      slot_entry[13 + 2*r] = {cu_sign_entry[r][5:1], snap_left_sign[r] ^ cu_sign_entry[r][0]};
+      slot_valid[12 + 2*r] = refine_row[r] || cleanup_coded[r];
+      slot_entry[12 + 2*r] = {refine_row[r] ? refine_context[r] : zero_context(cleanup_label[r], step_left_previous[r]), step_left_bit[r]};
+      slot_valid[13 + 2*r] = cleanup_coded[r] && step_left_bit[r];
+      slot_entry[13 + 2*r] = {cleanup_sign_entry[r][5:1], step_left_sign[r] ^ cleanup_sign_entry[r][0]};
     end
   end
 
@@ -444,7 +444,7 @@ module context_modeler (
   assign vector_rest = vector_valid & ~vector_first;
   assign vector_emit = vector_any && decision_ready;
   assign vector_free = !vector_any || (vector_emit && vector_rest == '0);
-  assign vector_load = vector_free && snap_valid;
+  assign vector_load = vector_free && step_valid;
 
   always_comb begin
     vector_head = '0;
@@ -470,7 +470,7 @@ module context_modeler (
   end
 
   // Send the flush once every decision has gone
-  assign flush_emit = flush_pending && !active && !snap_valid && !vector_any && decision_ready;
+  assign flush_emit = flush_pending && !active && !step_valid && !vector_any && decision_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -482,19 +482,19 @@ module context_modeler (
     end
   end
 
-  assign decision_valid = vector_any || (flush_pending && !active && !snap_valid);
+  assign decision_valid = vector_any || (flush_pending && !active && !step_valid);
   assign decision_context = vector_any ? vector_head[5:1] : 5'd0;
   assign decision_bit = vector_any ? vector_head[0] : 1'b0;
   assign decision_flush = !vector_any;
 
   // Queue the changed bytes of column c-1
-  assign write_item_low = {slot, stripe, write_column, 1'b0, cu_code[1], cu_code[0]};
-  assign write_item_high = {slot, stripe, write_column, 1'b1, cu_code[3], cu_code[2]};
-  assign write_push_count = fire && makes_write ? 2'(cu_changed[1:0] != 2'd0) + 2'(cu_changed[3:2] != 2'd0) : 2'd0;
+  assign write_item_low = {slot, stripe, write_column, 1'b0, cleanup_code[1], cleanup_code[0]};
+  assign write_item_high = {slot, stripe, write_column, 1'b1, cleanup_code[3], cleanup_code[2]};
+  assign write_push_count = fire && makes_write ? 2'(cleanup_changed[1:0] != 2'd0) + 2'(cleanup_changed[3:2] != 2'd0) : 2'd0;
 
   always_ff @(posedge clk) begin
     if (write_push_count != 2'd0) begin
-      write_queue[write_write] <= cu_changed[1:0] != 2'd0 ? write_item_low : write_item_high;
+      write_queue[write_write] <= cleanup_changed[1:0] != 2'd0 ? write_item_low : write_item_high;
     end
     if (write_push_count == 2'd2) begin
       write_queue[2'(write_write + 2'd1)] <= write_item_high;
@@ -517,7 +517,7 @@ module context_modeler (
 
   assign {write_addr, write_data} = write_queue[write_read];
   assign {write_next_addr, write_next_data} = write_queue[2'(write_read + 2'd1)];
-  assign busy = active || snap_valid || vector_any || flush_pending;
+  assign busy = active || step_valid || vector_any || flush_pending;
 
 `ifndef SYNTHESIS
   // Check the queues and the handshakes

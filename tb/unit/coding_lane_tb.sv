@@ -236,7 +236,7 @@ module coding_lane_tb;
       if (choice == 0 && u_dut.u_modeler.write_count != 3'd0) begin
         next_rd_addr <= u_dut.u_modeler.write_addr;
       end else if (choice == 1 && u_dut.clearing) begin
-        next_rd_addr <= u_dut.p0_addr + 10'd1;
+        next_rd_addr <= u_dut.port0_addr + 10'd1;
       end else begin
         next_rd_addr <= {own_slot, 9'($urandom)};
       end
@@ -247,7 +247,7 @@ module coding_lane_tb;
 
   // Count the writes held for the next lane's read
   always @(posedge lane_clk) begin
-    if (rst_n && u_dut.p0_en && u_dut.p0_we && u_dut.hold) begin
+    if (rst_n && u_dut.port0_en && u_dut.port0_we && u_dut.hold) begin
       holds = holds + 1;
     end
   end
