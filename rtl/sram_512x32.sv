@@ -31,12 +31,6 @@ module sram_512x32 (
     .dout1  (macro_dout1)
   );
 
-  // Silence the model's message on every read
-  // Synthesis refuses a parameter on a Liberty cell, so only the simulator gets the override.
-`ifndef SYNTHESIS
-  defparam u_macro.VERBOSE = 0;
-`endif
-
   // Capture read data at the macro
   // The macro's output is valid only up to 1 ns after the rising edge, so no logic may sit in front.
   always_ff @(posedge clk0) begin
