@@ -334,7 +334,9 @@ module context_modeler (
     end
   end
 
-  assign step_free = !step_valid || vector_load;
+  // Advance the window only into an empty step register
+  // Waiting for the slots to drain in the same cycle would put the decision emit in front of the window's enable.
+  assign step_free = !step_valid;
 
   // Contexts of every decision of the step
   logic [5:0] step_column_padded;

@@ -423,9 +423,9 @@ module coding_lane_tb;
 
     // Compare the state slot with the codes the planes give
     for (int k = 0; k < 512; k++) begin
-      if (u_dut.u_state.u_macro.mem[512 * slot + k] !== final_image[k]) begin
+      if (u_dut.u_state.u_macro.memory[512 * slot + k] !== final_image[k]) begin
         fail($sformatf("state byte %0d of slot %0d is %02x, expected %02x", k, slot,
-                       u_dut.u_state.u_macro.mem[512 * slot + k], final_image[k]));
+                       u_dut.u_state.u_macro.memory[512 * slot + k], final_image[k]));
       end
     end
     $display("coding_lane_tb: tile %0d in slot %0d: %0d decisions and %0d bytes match, lane cycles %0d, state slot matches, %0d writes held",
@@ -472,7 +472,7 @@ module coding_lane_tb;
 
     // Fill the state macro with garbage, which the slot clear must remove
     for (int k = 0; k < 1024; k++) begin
-      u_dut.u_state.u_macro.mem[k] = 8'($urandom);
+      u_dut.u_state.u_macro.memory[k] = 8'($urandom);
     end
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
