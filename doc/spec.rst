@@ -305,8 +305,9 @@ Progress and the neighbour read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each lane keeps, for each slot, the lowest plane ``F`` whose coding is complete with all of its state writes
-done. ``F`` is set to ``NP`` when the tile starts (planes above the top plane count as finished) and to ``p``
-when plane ``p`` is complete; the value holds until the slot is assigned again. A lane that uses inter-band
+done. ``F`` is set to 15 when the slot is assigned (nothing finished while the slot is cleared), to ``NP`` when
+the tile starts (planes above the top plane count as finished) and to ``p`` when plane ``p`` is complete; the
+value holds until the slot is assigned again. A lane that uses inter-band
 contexts starts plane ``p`` only when the previous tile's slot shows ``F <= p``. It therefore trails the
 previous band by at least one plane, and the codes that it reads at plane ``p`` can still change only to values
 ``<= p``, which give ``B`` = 0 either way.
