@@ -20,6 +20,10 @@ module packer (
   localparam int LANES = hsc_pkg::LANES;
   localparam logic [6:0] PACKET_BYTES = 7'd60;
 
+  // A word is decided two cycles before it lands in the queue, and the queue learns of a load into the output
+  // register one cycle late. Four entries cover both delays at one word a cycle.
+  localparam int DEPTH = 4;
+
   // Lane outputs, registered at the packer
   logic [LANES-1:0][31:0]             sampled_bytes;
   logic [LANES-1:0][6:0]              sampled_count;
@@ -33,40 +37,55 @@ module packer (
   logic [5:0]                         remaining;
   logic                               packet_last;
   logic [LANES-1:0]                   first_pending;
+  logic [31:0]                        header_word;
 
-  // Pop in flight
-  logic                               pop_valid;
-  logic [2:0]                         pop_count;
-  logic                               pop_final;
+  // Words in flight
+  logic                               issue_valid;
+  logic                               issue_header;
+  logic [1:0]                         issue_lane;
+  logic [2:0]                         issue_count;
+  logic                               issue_last;
+  logic                               issue_tile_end;
+  logic                               land_valid;
+  logic                               land_header;
+  logic [1:0]                         land_lane;
+  logic [2:0]                         land_count;
+  logic                               land_last;
+  logic                               land_tile_end;
 
-  // Word waiting for the output register
-  logic                               stage_valid;
-  logic [31:0]                        stage_data;
-  logic                               stage_last;
-  logic                               stage_user;
-  logic                               stage_tile_end;
+  // Queue in front of the output register
+  logic [DEPTH-1:0][31:0]             queue_data;
+  logic [DEPTH-1:0]                   queue_last;
+  logic [DEPTH-1:0]                   queue_user;
+  logic [DEPTH-1:0]                   queue_tile_end;
+  logic [1:0]                         read_pointer;
+  logic [1:0]                         write_pointer;
+  logic [2:0]                         queue_count;
 
-  // Output register
-  logic                               ready_in;
-  logic                               out_held;
-  logic                               offered;
+  // Output register and its history
   logic                               out_tile_end;
+  logic                               ready_in;
+  logic                               valid_before;
+  logic                               offer_before;
+  logic                               tile_end_before;
 
-  logic                               accepted;
-  logic                               out_free;
-  logic                               stage_moves;
-  logic                               stage_free;
+  logic                               loaded;
+  logic [1:0]                         offer_index;
+  logic [2:0]                         queue_held;
+  logic                               offer_valid;
+  logic [2:0]                         in_flight;
+  logic                               room;
+  logic                               stale;
   logic                               check;
   logic                               eligible;
   logic                               open_packet;
   logic [6:0]                         open_count;
   logic                               open_last;
-  logic [31:0]                        header;
   logic                               pop_next;
   logic [2:0]                         pop_amount;
   logic                               pop_ends;
-  logic [31:0]                        pop_word;
-  logic [31:0]                        selected_bytes;
+  logic [31:0]                        land_bytes;
+  logic [31:0]                        land_word;
   logic [6:0]                         selected_count;
   logic                               selected_end;
   logic                               selected_first;
@@ -87,32 +106,29 @@ module packer (
     end
   end
 
-  // Judge the word offered in the previous cycle
-  // m_axis_tready is registered at the pin, so the word offered in cycle t is known to be taken only in
-  // cycle t+1. The output therefore offers a word on every other cycle at most, and offers it again,
-  // unchanged, until it is taken.
-  assign accepted = offered && ready_in;
-  assign out_free = !out_held || accepted;
-  assign stage_moves = stage_valid && out_free;
-  assign stage_free = !stage_valid || stage_moves;
+  // Account for the load of the previous cycle
+  // The output register loads straight from m_axis_tready, so the queue hears of that load only now, through
+  // the pin register. Until it moves its read pointer, the word on offer is the one after the loaded one.
+  assign loaded = offer_before && (ready_in || !valid_before);
+  assign offer_index = read_pointer + 2'(loaded);
+  assign queue_held = queue_count - 3'(loaded);
+  assign offer_valid = queue_held != 3'd0;
+
+  // Decide a word only when the queue has room for it and for those in flight
+  assign in_flight = 3'(issue_valid) + 3'(land_valid);
+  assign room = (queue_held + in_flight) < 3'(DEPTH);
 
   // Step the lane pointer
   assign next_lane = (current == 2'(LANES - 1)) ? 2'd0 : current + 2'd1;
 
-  // Look at one lane per cycle between packets
-  // A lane's count returns two cycles after a pop, so the lane just served is looked at no sooner.
-  assign check = !active && !pop_valid && stage_free;
-
   // Select the current lane
   always_comb begin
-    selected_bytes = '0;
     selected_count = '0;
     selected_end = 1'b0;
     selected_first = 1'b0;
     desc = '0;
     for (int k = 0; k < LANES; k++) begin
       if (current == 2'(k)) begin
-        selected_bytes = sampled_bytes[k];
         selected_count = sampled_count[k];
         selected_end = sampled_end[k];
         selected_first = first_pending[k];
@@ -121,28 +137,24 @@ module packer (
     end
   end
 
+  // Look at one lane per cycle between packets
+  // A lane's count comes back two cycles after its pop, so a lane with a pop in flight is looked at later.
+  assign stale = (issue_valid && !issue_header && issue_lane == current)
+                 || (land_valid && !land_header && land_lane == current);
+  assign check = !active && room && !stale;
+
   // Open a packet of at most 60 bytes, all of them held already
   assign eligible = selected_end || (selected_count >= PACKET_BYTES);
   assign open_packet = check && eligible;
   assign open_count = (selected_count >= PACKET_BYTES) ? PACKET_BYTES : selected_count;
   assign open_last = selected_end && (selected_count <= PACKET_BYTES);
 
-  // Build the header word
-  assign header = {desc.tile,
-                   desc.band,
-                   open_count[5:0],
-                   desc.planes,
-                   selected_first,
-                   open_last,
-                   desc.flag,
-                   desc.predict,
-                   desc.seq};
-
-  // Pop up to four bytes when the stage is free next cycle
-  assign pop_next = active && !pop_valid && stage_free;
+  // Pop up to four bytes a cycle
+  assign pop_next = active && room;
   assign pop_ends = remaining <= 6'd4;
   assign pop_amount = pop_ends ? remaining[2:0] : 3'd4;
 
+  // Keep the packet state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current <= '0;
@@ -150,10 +162,20 @@ module packer (
       remaining <= '0;
       packet_last <= 1'b0;
       first_pending <= '1;
+      header_word <= '0;
     end else if (open_packet) begin
       active <= 1'b1;
       remaining <= open_count[5:0];
       packet_last <= open_last;
+      header_word <= {desc.tile,
+                      desc.band,
+                      open_count[5:0],
+                      desc.planes,
+                      selected_first,
+                      open_last,
+                      desc.flag,
+                      desc.predict,
+                      desc.seq};
       for (int k = 0; k < LANES; k++) begin
         if (current == 2'(k)) begin
           first_pending[k] <= open_last;
@@ -164,113 +186,159 @@ module packer (
     end else if (pop_next) begin
       remaining <= remaining - 6'(pop_amount);
       active <= !pop_ends;
-    end else if (pop_valid && pop_final) begin
-      current <= next_lane;
+      if (pop_ends) begin
+        current <= next_lane;
+      end
     end
   end
 
-  // Drive the pops from registers
+  // Issue the header or the pop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pop_valid <= 1'b0;
-      pop_count <= '0;
-      pop_final <= 1'b0;
+      issue_valid <= 1'b0;
+      issue_header <= 1'b0;
+      issue_lane <= '0;
+      issue_count <= '0;
+      issue_last <= 1'b0;
+      issue_tile_end <= 1'b0;
       lane_pop <= '0;
     end else begin
-      pop_valid <= pop_next;
-      pop_count <= pop_amount;
-      pop_final <= pop_ends;
+      issue_valid <= open_packet || pop_next;
+      issue_header <= open_packet;
+      issue_lane <= current;
+      issue_count <= pop_amount;
+      issue_last <= pop_ends;
+      issue_tile_end <= pop_ends && packet_last;
       for (int k = 0; k < LANES; k++) begin
         lane_pop[k] <= (pop_next && (current == 2'(k))) ? pop_amount : 3'd0;
       end
     end
   end
 
-  // Keep the popped bytes, zero the unused ones
+  // Wait for the popped bytes to come back
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      land_valid <= 1'b0;
+      land_header <= 1'b0;
+      land_lane <= '0;
+      land_count <= '0;
+      land_last <= 1'b0;
+      land_tile_end <= 1'b0;
+    end else begin
+      land_valid <= issue_valid;
+      land_header <= issue_header;
+      land_lane <= issue_lane;
+      land_count <= issue_count;
+      land_last <= issue_last;
+      land_tile_end <= issue_tile_end;
+    end
+  end
+
+  // Take the popped bytes, zero the unused ones
   always_comb begin
-    pop_word = selected_bytes;
+    land_bytes = '0;
+    for (int k = 0; k < LANES; k++) begin
+      if (land_lane == 2'(k)) begin
+        land_bytes = sampled_bytes[k];
+      end
+    end
     for (int b = 1; b < 4; b++) begin
-      if (3'(b) >= pop_count) begin
-        pop_word[8*b +: 8] = 8'd0;
+      if (3'(b) >= land_count) begin
+        land_bytes[8*b +: 8] = 8'd0;
       end
     end
   end
 
-  // Fill the stage
+  // Choose the header or the bytes
+  // One header register is enough, because a packet holds at least one data word and the next header is
+  // decided two cycles after this one at the earliest.
+  assign land_word = land_header ? header_word : land_bytes;
+
+  // Write the landing word into the queue
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_valid <= 1'b0;
-      stage_data <= '0;
-      stage_last <= 1'b0;
-      stage_user <= 1'b0;
-      stage_tile_end <= 1'b0;
-    end else if (pop_valid) begin
-      stage_valid <= 1'b1;
-      stage_data <= pop_word;
-      stage_last <= pop_final;
-      stage_user <= 1'b0;
-      stage_tile_end <= pop_final && packet_last;
-    end else if (open_packet) begin
-      stage_valid <= 1'b1;
-      stage_data <= header;
-      stage_last <= 1'b0;
-      stage_user <= 1'b1;
-      stage_tile_end <= 1'b0;
-    end else if (stage_moves) begin
-      stage_valid <= 1'b0;
+      queue_data <= '0;
+      queue_last <= '0;
+      queue_user <= '0;
+      queue_tile_end <= '0;
+    end else if (land_valid) begin
+      queue_data[write_pointer] <= land_word;
+      queue_last[write_pointer] <= !land_header && land_last;
+      queue_user[write_pointer] <= land_header;
+      queue_tile_end[write_pointer] <= !land_header && land_tile_end;
     end
   end
 
-  // Register the output pins
+  // Move the queue pointers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_in <= 1'b0;
-      offered <= 1'b0;
-      out_held <= 1'b0;
-      out_tile_end <= 1'b0;
+      read_pointer <= '0;
+      write_pointer <= '0;
+      queue_count <= '0;
+    end else begin
+      read_pointer <= offer_index;
+      write_pointer <= write_pointer + 2'(land_valid);
+      queue_count <= queue_held + 3'(land_valid);
+    end
+  end
+
+  // Load the output register
+  // m_axis_tready drives the load enable directly, so a word stays on the pins until it is taken and the next
+  // one follows in the cycle after.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       m_axis_tvalid <= 1'b0;
       m_axis_tdata <= '0;
       m_axis_tlast <= 1'b0;
       m_axis_tuser <= 1'b0;
-      ev_tile_done <= 1'b0;
-    end else begin
-      ready_in <= m_axis_tready;
-      offered <= m_axis_tvalid;
-      out_held <= stage_moves || (out_held && !accepted);
-      m_axis_tvalid <= stage_moves || (offered && !ready_in);
-      ev_tile_done <= accepted && out_tile_end;
-      if (stage_moves) begin
-        m_axis_tdata <= stage_data;
-        m_axis_tlast <= stage_last;
-        m_axis_tuser <= stage_user;
-        out_tile_end <= stage_tile_end;
+      out_tile_end <= 1'b0;
+    end else if (m_axis_tready || !m_axis_tvalid) begin
+      m_axis_tvalid <= offer_valid;
+      if (offer_valid) begin
+        m_axis_tdata <= queue_data[offer_index];
+        m_axis_tlast <= queue_last[offer_index];
+        m_axis_tuser <= queue_user[offer_index];
+        out_tile_end <= queue_tile_end[offer_index];
       end
     end
   end
 
-  assign busy = active || pop_valid || stage_valid || out_held;
+  // Register the pin and the output state for the queue
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_in <= 1'b0;
+      valid_before <= 1'b0;
+      offer_before <= 1'b0;
+      tile_end_before <= 1'b0;
+      ev_tile_done <= 1'b0;
+    end else begin
+      ready_in <= m_axis_tready;
+      valid_before <= m_axis_tvalid;
+      offer_before <= offer_valid;
+      tile_end_before <= out_tile_end;
+      ev_tile_done <= valid_before && ready_in && tile_end_before;
+    end
+  end
+
+  assign busy = active || issue_valid || land_valid || offer_valid || m_axis_tvalid;
 
 `ifndef SYNTHESIS
-  // Offer a word on every other cycle at most
-  assert_gap : assert property (@(posedge clk) disable iff (!rst_n)
-    m_axis_tvalid |=> !m_axis_tvalid);
+  // Hold a word and its valid until it is taken
+  assert_hold : assert property (@(posedge clk) disable iff (!rst_n)
+    (m_axis_tvalid && !m_axis_tready) |=> (m_axis_tvalid
+      && $stable({m_axis_tdata, m_axis_tlast, m_axis_tuser})));
 
-  // Offer a refused word again, unchanged
-  assert_repeat : assert property (@(posedge clk) disable iff (!rst_n)
-    (offered && !ready_in) |=> (m_axis_tvalid && ({m_axis_tdata, m_axis_tlast, m_axis_tuser} ==
-      $past({m_axis_tdata, m_axis_tlast, m_axis_tuser}, 2))));
+  // Load the next word in the cycle after a transfer
+  assert_rate : assert property (@(posedge clk) disable iff (!rst_n)
+    (offer_valid && (m_axis_tready || !m_axis_tvalid)) |=> m_axis_tvalid);
 
-  // Replace the output word only after it was taken
-  assert_no_loss : assert property (@(posedge clk) disable iff (!rst_n)
-    stage_moves |-> (!out_held || accepted));
+  // Keep the queue and the words in flight within its entries
+  assert_room : assert property (@(posedge clk) disable iff (!rst_n)
+    (queue_held + in_flight) <= 3'(DEPTH) && queue_count <= 3'(DEPTH));
 
-  // Offer a taken word never again
-  assert_no_duplicate : assert property (@(posedge clk) disable iff (!rst_n)
-    (accepted && !stage_valid) |=> (!m_axis_tvalid && !out_held));
-
-  // Capture popped bytes only into a free stage
-  assert_stage_free : assert property (@(posedge clk) disable iff (!rst_n)
-    pop_valid |-> stage_free);
+  // Use the header word before the next packet replaces it
+  assert_header_kept : assert property (@(posedge clk) disable iff (!rst_n)
+    open_packet |-> !(issue_valid && issue_header));
 
   // Pop no more than the lane holds
   for (genvar k = 0; k < LANES; k++) begin : gen_pop_check

@@ -6,9 +6,10 @@ module packer_tb;
 
   localparam int LANES = hsc_pkg::LANES;
   localparam int FIFO_BYTES = 64;
-  localparam int PHASES = 8;
+  localparam int PHASES = 10;
   localparam int TILES_PER_PHASE = 40;
   localparam int WATCHDOG_CYCLES = 400000;
+  localparam int FILL_CYCLES = 8;
 
   logic                                      clk;
   logic                                      rst_n;
@@ -64,6 +65,7 @@ module packer_tb;
   int                    gap [LANES];
   int                    push_percent [LANES];
   int                    push_most [LANES];
+  bit                    long_tiles;
 
   // Monitor state
   bit                    want_header;
@@ -71,7 +73,11 @@ module packer_tb;
   int                    packet_bytes_left;
   int                    packet_words_left;
   bit                    packet_last;
-  bit                    previous_valid;
+  bit                    held;
+  logic [33:0]           held_word;
+  bit                    valid_before;
+  bit                    ready_before;
+  int                    full_streak;
 
   // Counts
   int                    serial;
@@ -80,6 +86,10 @@ module packer_tb;
   int                    done_events;
   int                    done_events_lost;
   int                    words_taken;
+  int                    holds_seen;
+  int                    early_ready_seen;
+  int                    alternate_taken;
+  int                    full_ready_seen;
   longint                cycle;
   int                    phase;
   int                    stall_left;
@@ -96,6 +106,7 @@ module packer_tb;
   // Pick a tile length, with the packet boundaries well covered
   function automatic int pick_length();
     int choice;
+    if (long_tiles) return $urandom_range(400, 512);
     choice = $urandom_range(0, 9);
     case (choice)
       0: return $urandom_range(1, 4);
@@ -161,8 +172,8 @@ module packer_tb;
   task automatic set_phase(input int p);
     phase = p;
     for (int k = 0; k < LANES; k++) begin
-      push_percent[k] = (p == 0) ? 100 : $urandom_range(5, 100);
-      push_most[k] = (p == 0) ? 2 : $urandom_range(1, 2);
+      push_percent[k] = (p == 9) ? $urandom_range(5, 20) : $urandom_range(5, 100);
+      push_most[k] = $urandom_range(1, 2);
     end
     stall_left = 0;
     stall_low = 1'b0;
@@ -171,7 +182,8 @@ module packer_tb;
 
   // Choose m_axis_tready for the next cycle
   // Phases: 0 always ready, 1 random half, 2 rarely ready, 3 long stalls, 4 and 5 ready on one cycle
-  // parity only, 6 ready one cycle in three, 7 mostly ready.
+  // parity with rare exceptions, 6 ready one cycle in three, 7 mostly ready, 8 ready changing every cycle,
+  // 9 always ready with slow lanes, so that m_axis_tvalid rises while m_axis_tready is already high.
   function automatic bit next_ready();
     case (phase)
       0: return 1'b1;
@@ -188,6 +200,8 @@ module packer_tb;
       4: return (cycle % 2 == 0) || ($urandom_range(0, 49) == 0);
       5: return (cycle % 2 == 1) || ($urandom_range(0, 49) == 0);
       6: return cycle % 3 == 0;
+      8: return !m_axis_tready;
+      9: return 1'b1;
       default: return $urandom_range(0, 9) != 0;
     endcase
   endfunction
@@ -252,6 +266,14 @@ module packer_tb;
     end
   endtask
 
+  // Tell whether every lane offers the packer a packet
+  function automatic bit lanes_hold_packets();
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_count[k] < 7'd60 && !lane_end[k]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // Clock
   initial begin
     clk = 1'b0;
@@ -273,6 +295,7 @@ module packer_tb;
         if (tile_open[k]) begin
           n = lane_serial[k];
           pushes = ($urandom_range(1, 100) <= push_percent[k]) ? $urandom_range(1, push_most[k]) : 0;
+          if (long_tiles) pushes = 4;
           while (pushes > 0 && pushed[k] < tile_length[n] && fifo_size[k] < FIFO_BYTES) begin
             fifo[k][(fifo_head[k] + fifo_size[k]) % FIFO_BYTES] = tile_bytes[n][pushed[k]];
             fifo_size[k]++;
@@ -281,7 +304,7 @@ module packer_tb;
           end
           if (pushed[k] == tile_length[n] && fifo_size[k] == 0) begin
             tile_open[k] = 1'b0;
-            gap[k] = $urandom_range(0, 30);
+            gap[k] = long_tiles ? 0 : $urandom_range(0, 30);
           end
         end else if (gap[k] > 0) begin
           gap[k]--;
@@ -302,15 +325,45 @@ module packer_tb;
     end
   end
 
-  // Output: drive tready, check every transferred word
+  // Output: drive tready, check the handshake and every transferred word
   always @(posedge clk) begin
     cycle++;
     if (rst_n) begin
-      if (previous_valid && m_axis_tvalid) fail("m_axis_tvalid high on two cycles in a row");
+      // Check that a word offered and not taken stays, unchanged
+      if (held && !m_axis_tvalid) fail($sformatf("m_axis_tvalid withdrawn before word %h was taken", held_word[31:0]));
+      if (held && {m_axis_tuser, m_axis_tlast, m_axis_tdata} != held_word) begin
+        fail($sformatf("word %h changed to %h before it was taken", held_word[31:0], m_axis_tdata));
+      end
+
+      // Check one word a cycle inside a packet while m_axis_tready is high
+      if (!want_header && m_axis_tready && !m_axis_tvalid) fail("no word inside a packet while m_axis_tready is high");
+
+      // Check one word a cycle while every lane holds a packet and m_axis_tready is high
+      // The first word of a packet reaches the pins a few cycles after the lane counts do, so the lanes must
+      // have held packets for FILL_CYCLES before an empty output is a fault.
+      full_streak = lanes_hold_packets() ? full_streak + 1 : 0;
+      if (full_streak > FILL_CYCLES && m_axis_tready) begin
+        full_ready_seen++;
+        if (!m_axis_tvalid) fail("no word while every lane holds a packet and m_axis_tready is high");
+      end
+
+      // Count the cases the handshake checks need
+      if (m_axis_tvalid && !m_axis_tready) holds_seen++;
+      if (m_axis_tvalid && !valid_before && ready_before && m_axis_tready) early_ready_seen++;
+      if (phase == 8 && m_axis_tvalid && m_axis_tready) alternate_taken++;
+
       if (m_axis_tvalid && m_axis_tready) take_word(m_axis_tdata, m_axis_tlast, m_axis_tuser);
       if (ev_tile_done) done_events++;
+      held = m_axis_tvalid && !m_axis_tready;
+      held_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+      valid_before = m_axis_tvalid;
+      ready_before = m_axis_tready;
+    end else begin
+      held = 1'b0;
+      valid_before = 1'b0;
+      ready_before = 1'b0;
+      full_streak = 0;
     end
-    previous_valid = m_axis_tvalid;
     m_axis_tready <= next_ready();
   end
 
@@ -357,21 +410,22 @@ module packer_tb;
     end
   endtask
 
-  // Measure the rate with a ready output and full lanes
+  // Measure the rate with a ready output and lanes that nearly always hold a packet
+  // Long tiles with no gap, at four bytes a cycle a lane, leave a lane without a packet at its turn only
+  // just after its tile's end, while it refills. Two lanes lose up to 4% of the cycles to that, three lanes
+  // well under 1%.
   task automatic measure_rate();
     int words_before;
     int rate_permille;
     set_phase(0);
-    for (int k = 0; k < LANES; k++) begin
-      push_percent[k] = 100;
-      push_most[k] = 2;
-    end
+    long_tiles = 1'b1;
     repeat (500) @(posedge clk);
     words_before = words_taken;
     repeat (4000) @(posedge clk);
     rate_permille = (words_taken - words_before) * 1000 / 4000;
-    $display("packer bench: %0d words per 1000 cycles with a ready output, ceiling 500", rate_permille);
-    if (rate_permille < 450) fail("output rate below 450 words per 1000 cycles");
+    long_tiles = 1'b0;
+    $display("packer bench: %0d words per 1000 cycles with a ready output, ceiling 1000", rate_permille);
+    if (rate_permille < 950) fail("output rate below 950 words per 1000 cycles");
   endtask
 
   initial begin
@@ -412,6 +466,12 @@ module packer_tb;
     if (done_events != tiles_done) fail($sformatf("%0d ev_tile_done pulses for %0d tiles", done_events, tiles_done));
     if (resets_done != 1) fail("the reset in traffic did not happen");
     if (tiles_done != tiles_made) fail($sformatf("%0d tiles made, %0d done", tiles_made, tiles_done));
+    $display("packer bench: %0d held cycles, %0d words offered to a ready output, %0d taken with tready alternating",
+             holds_seen, early_ready_seen, alternate_taken);
+    $display("packer bench: %0d ready cycles with every lane holding a packet", full_ready_seen);
+    if (holds_seen == 0 || early_ready_seen == 0 || alternate_taken == 0 || full_ready_seen == 0) begin
+      fail("a handshake case was never reached");
+    end
     $display("packer bench: %0d tiles, %0d words, %0d done pulses lost to reset, %0d cycles",
              tiles_done, words_taken, done_events_lost, cycle);
     $display("BENCH PASS");
