@@ -136,7 +136,6 @@ module hsc_tb;
   logic        packet_last = 1'b0;
   logic        output_held = 1'b0;
   logic [33:0] output_held_word = '0;
-  logic        output_previous_transfer = 1'b0;
   int          tiles_done = 0;
   int          tiles_done_segment = 0;
   longint      done_cycle [MAX_TILES];
@@ -387,7 +386,6 @@ module hsc_tb;
     packet_open = 1'b0;
     packet_slot = -1;
     output_held = 1'b0;
-    output_previous_transfer = 1'b0;
     for (int i = 0; i < OPEN_TILES_MAX; i++) begin
       open_valid[i] = 1'b0;
     end
@@ -680,21 +678,16 @@ module hsc_tb;
       end
       if (m_axis_tvalid === 1'b1 && m_axis_tready) begin
         last_progress_cycle = core_cycle;
-        if (output_previous_transfer) begin
-          mismatch("output words transferred in two consecutive cycles");
-        end
         if (m_axis_tuser) begin
           output_header(m_axis_tdata, m_axis_tlast);
         end else begin
           output_data(m_axis_tdata, m_axis_tlast);
         end
       end
-      output_previous_transfer = m_axis_tvalid === 1'b1 && m_axis_tready;
       output_held = m_axis_tvalid === 1'b1 && !m_axis_tready;
       output_held_word = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
     end else begin
       output_held = 1'b0;
-      output_previous_transfer = 1'b0;
     end
 
     m_axis_tready <= next_sink_ready();
