@@ -39,6 +39,12 @@ def check_t88():
     require(data == bytes.fromhex(T88_OUTPUT), f'T.88 test sequence gives {data.hex()}')
 
 
+def check_codeword(data, name):
+    require(len(data) >= 2 and data[-1] != 0xFF, f'{name}: codeword is short or ends in 0xFF')
+    require(all(not (a == 0xFF and b > 0x8F) for a, b in zip(data, data[1:])),
+            f'{name}: 0xFF followed by a byte above 0x8F')
+
+
 # Standard pass order
 
 def three_pass_decisions(coefficients, previous_codes, plane_total):
@@ -189,6 +195,7 @@ def check_stream_case(folder, summary):
     try:
         require(len(expected) == len(records), f'{len(expected)} band tiles expected, model gives {len(records)}')
         for index, (want, have) in enumerate(zip(expected, records)):
+            check_codeword(have.data, f'band tile {index}')
             require(want.header_word() == have.header_word(), f'band tile {index}: header differs')
             require(want.data == have.data, f'band tile {index}: code bytes differ')
         require(expected_words == model.expect_words(records), 'expect.hex differs from the model')
@@ -235,6 +242,7 @@ def check_lane_case(folder, summary):
     data, codes, planes_found, decisions = model.encode_planes(words, planes, image, predict)
     require(read_byte_list(os.path.join(folder, 'expect.hex')) == data, 'code bytes differ from the model')
     require(read_decisions(folder) == decisions, 'decisions differ from the model')
+    check_codeword(data, 'lane codeword')
     previous_codes = model.codes_from_slot_image(image) if predict else None
     coefficients, decoded_codes, count = decoder.decode_tile(data, planes, previous_codes)
     require(coefficients == model.coefficients_from_planes(words), 'codeword does not decode to the planes')
@@ -246,6 +254,7 @@ def check_lane_case(folder, summary):
 def check_mq_case(folder, summary):
     decisions = read_decisions(folder)
     data = model.mq_encode(decisions)
+    check_codeword(data, 'MQ codeword')
     require(read_byte_list(os.path.join(folder, 'expect.hex')) == data, 'code bytes differ from the model')
     mq = decoder.MqDecoder(data)
     require(all(mq.decode(context) == bit for context, bit in decisions), 'codeword does not decode')

@@ -296,6 +296,38 @@ def skewed_decisions(rng, count):
     return decisions[:count]
 
 
+def state_decisions(rng):
+    # Start with an MPS run in context 0, which takes it from state 4 to 5, add rounds of short patterns
+    # with an early LPS in every context until the fast-attack states are reached, then a
+    # 15,000-decision MPS run in one context to climb to the last state; half of the contexts prefer 1
+    # so that their MPS switches
+    majority = [context % 2 for context in range(model.CONTEXTS)]
+    patterns = ((0, 1), (0, 0, 1), (0, 0, 0, 1), (1, 0, 1), (0, 1, 1))
+    climb = [(5, majority[5])] * 15000
+    decisions = [(0, majority[0])] * 100
+    for _ in range(20):
+        if states_visited(decisions + climb) == len(model.QE):
+            break
+        for context in range(model.CONTEXTS):
+            pattern = rng.choice(patterns) + (0,) * rng.randint(2, 60)
+            decisions += [(context, majority[context] ^ rare) for rare in pattern]
+    assert states_visited(decisions + climb) == len(model.QE), 'state case misses a state'
+    decisions += climb
+    for _ in range(3000):
+        context = rng.choice((5, 5, 5, rng.randrange(model.CONTEXTS)))
+        decisions.append((context, majority[context] ^ int(rng.random() < 0.01)))
+    return decisions
+
+
+def states_visited(decisions):
+    encoder = model.MqEncoder()
+    seen = set(encoder.index)
+    for context, bit in decisions:
+        encoder.encode(context, bit)
+        seen.add(encoder.index[context])
+    return len(seen)
+
+
 def uniform_decisions(rng, count):
     return [(rng.randrange(model.CONTEXTS), rng.randrange(2)) for _ in range(count)]
 
@@ -317,11 +349,13 @@ def make_mq_cases(root, rng):
     cases = [
         ('skewed', skewed_decisions(rng, 5000)),
         ('uniform', uniform_decisions(rng, 5000)),
+        ('states', state_decisions(rng)),
         ('empty', []),
     ]
     for name, decisions in cases:
         size, carries, stuffed = write_mq_case(os.path.join(root, name), decisions)
-        print(f'  mq/{name}: decisions {len(decisions)}, bytes {size}, carries {carries}, 0xFF bytes {stuffed}')
+        print(f'  mq/{name}: decisions {len(decisions)}, bytes {size}, carries {carries}, 0xFF bytes {stuffed}, '
+              f'states visited {states_visited(decisions)} of {len(model.QE)}')
 
 
 README = '''Test cases
