@@ -126,9 +126,10 @@ module apb_regs (
     );
 
     // Gate the counter's clock to its events
+    // The gate is open during reset, so that the counter takes its reset at a clock edge.
     clock_gate u_counter_gate (
       .clk     (apb_pclk),
-      .enable  (event_counted[e]),
+      .enable  (event_counted[e] | !apb_rst_n),
       .scan_en (scan_en),
       .gclk    (counter_clock)
     );

@@ -118,8 +118,9 @@ module coding_lane (
   logic       last_push;
 
   // Gate the lane clock
-  // The strobes open the gate in their own cycle, so the gated registers see them.
-  assign clock_enable = state != IDLE || assign_valid || start_valid || out_count != 7'd0 || done || cycles_valid || !mq_idle || modeler_busy || fetch_busy;
+  // The strobes open the gate in their own cycle, so the gated registers see them. The gate is also open
+  // during reset, so that gated registers take their reset at a clock edge whatever state the gate starts in.
+  assign clock_enable = !rst_n || state != IDLE || assign_valid || start_valid || out_count != 7'd0 || done || cycles_valid || !mq_idle || modeler_busy || fetch_busy;
 
   clock_gate u_clock_gate (
     .clk     (clk),

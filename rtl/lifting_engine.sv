@@ -97,9 +97,10 @@ module lifting_engine (
   logic [8:0]  second_offset;
 
   // Gate the clock while the engine is idle
+  // The gate is open during reset, so that gated registers take their reset at a clock edge.
   clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (start | busy),
+    .enable  (start | busy | !rst_n),
     .scan_en (scan_en),
     .gclk    (gated_clk)
   );

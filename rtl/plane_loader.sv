@@ -59,9 +59,10 @@ module plane_loader (
   logic [31:0] plane_word;
 
   // Gate the transpose buffer's clock to the cycles that fill it
+  // The gate is open during reset, so that gated registers take their reset at a clock edge.
   clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (in_valid),
+    .enable  (in_valid | !rst_n),
     .scan_en (scan_en),
     .gclk    (gated_clk)
   );

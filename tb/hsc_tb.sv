@@ -618,18 +618,22 @@ module hsc_tb;
     ready = 1'b1;
     case (sink_mode)
       SINK_RANDOM: begin
-        ready = (next_random(sink_random) % 4) != 0;
+        sink_random = next_random(sink_random);
+        ready = (sink_random % 4) != 0;
       end
       SINK_LONG: begin
         if (sink_stall_left > 0) begin
           ready = 1'b0;
           sink_stall_left = sink_stall_left - 1;
         end else if (sink_active_left > 0) begin
-          ready = (next_random(sink_random) % 4) != 0;
+          sink_random = next_random(sink_random);
+          ready = (sink_random % 4) != 0;
           sink_active_left = sink_active_left - 1;
         end else begin
-          sink_stall_left = 200 + int'(next_random(sink_random) % 2800);
-          sink_active_left = 500 + int'(next_random(sink_random) % 2500);
+          sink_random = next_random(sink_random);
+          sink_stall_left = 200 + int'(sink_random % 2800);
+          sink_random = next_random(sink_random);
+          sink_active_left = 500 + int'(sink_random % 2500);
         end
       end
       default: begin
@@ -756,8 +760,10 @@ module hsc_tb;
     int  gap;
     logic blocked;
     gap = 0;
-    if (source_mode == SOURCE_GAPS && next_random(random_state) % 8 == 0) begin
-      gap = 1 + int'(next_random(random_state) % 4);
+    random_state = next_random(random_state);
+    if (source_mode == SOURCE_GAPS && random_state % 8 == 0) begin
+      random_state = next_random(random_state);
+      gap = 1 + int'(random_state % 4);
     end else if (source_mode == SOURCE_PACED) begin
       gap = 7;
     end

@@ -60,11 +60,15 @@ package hsc_tb_pkg;
   } sink_mode_t;
 
   // Step a xorshift generator, so that runs repeat in every simulator
-  function automatic int unsigned next_random(inout int unsigned state);
-    state = state ^ (state << 13);
-    state = state ^ (state >> 17);
-    state = state ^ (state << 5);
-    return state;
+  // Step the xorshift generator
+  // The state is passed by value and returned, because one build of the simulator lost the copy-back of an
+  // inout argument and left the generator stuck.
+  function automatic int unsigned next_random(input int unsigned state);
+    int unsigned value;
+    value = state ^ (state << 13);
+    value = value ^ (value >> 17);
+    value = value ^ (value << 5);
+    return value;
   endfunction
 
 endpackage
