@@ -140,10 +140,12 @@ Bits        Field
 Data words carry the code bytes in order, the first byte in bits [7:0], then [15:8], [23:16] and [31:24].
 Unused bytes of the last word are zero.
 
-The code bytes of one band tile are its MQ codeword (specification, section Termination). They come in
-packets in order, the first with bit 5 set and the last with bit 4 set. Packets of different band tiles may
-interleave: the order between band tiles is free, and you reassemble each band tile by the key (tile, band,
-sequence number). A packet holds only bytes that the block had already produced when the packet started, so
+The code bytes of one band tile are the input header's prediction weight (two bytes, low byte first) and then
+the MQ codeword (specification, section Termination). They come in packets in order, the first with bit 5 set
+and the last with bit 4 set. Packets of different band tiles may interleave: the order between band tiles is
+free, and you reassemble each band tile by the key (tile, band, sequence number). The key is unique among the
+band tiles in flight as long as the input does not repeat a (tile, band) pair within four cleanly framed
+tiles. A packet holds only bytes that the block had already produced when the packet started, so
 a stalled lane never holds the output in mid-packet.
 
 Register map

@@ -148,7 +148,9 @@ at the start of each stripe scan.
 
 A coefficient is *significant* when its code is not 0. A coefficient is *significant for refinement* when it is
 significant and not (code = ``p+1`` and not visited); that is, coefficients that became significant in this
-plane's cleanup do not count.
+plane's cleanup do not count. Note that the rule changes no context: a neighbour of a coefficient that was
+significant before plane ``p`` has ``Z`` > 0 in its significance propagation step, so it is visited and never
+becomes significant in the cleanup. A lane may therefore use the codes alone for the refinement context.
 
 Contexts
 ~~~~~~~~
@@ -271,11 +273,15 @@ After plane 0 (or at once when ``NP`` = 0) the coder runs FLUSH: ``T = C + A``; 
 codeword is every byte that BYTEOUT moved out of ``B`` (the placeholder excluded) followed by the final ``B``,
 except that a final ``B`` of 0xFF is dropped. A tile with ``NP`` = 0 gives the two bytes 0xFF 0x7F.
 
+The code bytes of a band tile are the header's prediction weight, low byte first, followed by the codeword, so
+a decoder needs nothing but the output to undo the prediction. The weight is sent for every band tile, also
+for one that is not predicted.
+
 Decoding
 ~~~~~~~~
 
-The model's decoder reads the packet headers, runs the T.800 MQ decoder over each band tile's codeword (bytes
-past the end read as 0xFF), repeats the scan above with the same state rules, rebuilds the coefficients,
+The model's decoder reads the packet headers, takes the weight from the first two code bytes, runs the T.800
+MQ decoder over the rest of the band tile's bytes (bytes past the end read as 0xFF), repeats the scan above with the same state rules, rebuilds the coefficients,
 inverts the lifting and the prediction, and so rebuilds the cube. Every test case is decoded, which shows that
 the format can be decoded.
 
