@@ -10,7 +10,5 @@ PNR_RUN = $(PNR) -threads 4 -no_splash -exit
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -1)
 
 EQUIV := eqcheck
-EQUIV_JOB := tools/equiv.yaml
-EQUIV_VERSION := $(shell $(EQUIV) --version 2>/dev/null | head -1)
 
-PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -gui -exit
