@@ -15,15 +15,17 @@ FLOW_OUT := $(BUILD)/flow
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 STAMP := flow/stamp.sh
 
-.PHONY: help grade synth floorplan power scan global stitch place picture checks check-floorplan ci ci-flow ci-equiv clean-flow FORCE
+.PHONY: help grade synth floorplan power scan global stitch place report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
 	@echo "make synth       netlist and cell counts by unit in $(SYNTH_OUT)"
 	@echo "make floorplan   die, macros and pins; power, scan, global, stitch and place follow in that order"
+	@echo "make report      placed timing of the functional mode in $(FLOW_OUT)/reports"
 	@echo "make picture     layout picture of the placed design in doc/images"
 	@echo "make ci-flow     synthesis to the stitched global placement, with the flow's checks"
 	@echo "make ci-equiv    equivalence of the stitched netlist with the RTL"
+	@echo "make ci-early    sign-off's early run on the stitched placement"
 
 # Grade
 GRADE_SOURCES := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
@@ -46,13 +48,15 @@ grade: $(GRADE)/done
 # Synthesis
 RTL_LIST := rtl/files.f
 RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(RTL_LIST) | tr -s ' \t' '\n' | grep -v '^[-+]' | grep .)
-CONSTRAINTS := constraints/func.sdc constraints/shift.sdc constraints/flow.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+SYNTH_CONSTRAINTS := constraints/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl
+CONSTRAINTS := $(SYNTH_CONSTRAINTS) constraints/shift.sdc constraints/flow.sdc
 
 $(SYNTH_OUT)/inputs.sha: FORCE $(GRADE)/done
-	@$(STAMP) $@ "$(SYNTH_VERSION)" $(SYNTH_SCRIPT) $(RTL_LIST) $(RTL_FILES) $(CONSTRAINTS) $(GRADE)/*.lib
+	@$(STAMP) $@ "$(SYNTH_VERSION)" $(SYNTH_SCRIPT) $(RTL_LIST) $(RTL_FILES) $(SYNTH_CONSTRAINTS) $(GRADE)/*.lib
 
 $(SYNTH_OUT)/hsc.v: $(SYNTH_OUT)/inputs.sha
-	$(SYNTH_RUN) $(SYNTH_OUT) $(RTL_LIST) 2>&1 | tee $(SYNTH_OUT)/synth.log
+	$(SYNTH_RUN) $(SYNTH_OUT) $(RTL_LIST) netlist 2>&1 | tee $(SYNTH_OUT)/synth.log
+	$(SYNTH_RUN) $(SYNTH_OUT) $(RTL_LIST) units 2>&1 | tee $(SYNTH_OUT)/units.log
 
 synth: $(SYNTH_OUT)/hsc.v
 
@@ -84,6 +88,10 @@ global: $(FLOW_OUT)/4_global.odb
 stitch: $(FLOW_OUT)/5_stitch.odb
 place: $(FLOW_OUT)/6_place.odb
 
+# Placed timing in the functional mode
+report: $(FLOW_OUT)/6_place.odb
+	$(PNR_RUN) flow/report.tcl 2>&1 | tee $(FLOW_OUT)/logs/report.log
+
 # Picture of the placed design
 doc/images/hsc_placed.png: $(FLOW_OUT)/6_place.odb flow/picture.tcl
 	mkdir -p doc/images
@@ -92,19 +100,30 @@ doc/images/hsc_placed.png: $(FLOW_OUT)/6_place.odb flow/picture.tcl
 picture: doc/images/hsc_placed.png
 
 # Flow checks on the stitched global placement
-checks: $(FLOW_OUT)/5_stitch.odb
-	$(PNR_RUN) flow/checks.tcl 2>&1 | tee $(FLOW_OUT)/logs/checks.log
+CHECK_STAGE := 5_stitch
+checks: $(FLOW_OUT)/$(CHECK_STAGE).odb
+	for mode in func shift flow; do \
+	  CHECK_STAGE=$(CHECK_STAGE) CHECK_SDC=constraints/$$mode.sdc $(PNR_RUN) flow/check_constraints.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_$$mode.log; \
+	done
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_layout.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_layout.log
 
-check-floorplan: $(FLOW_OUT)/5_stitch.odb
-	$(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_floorplan.log
+check-floorplan: $(FLOW_OUT)/$(CHECK_STAGE).odb
+	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_floorplan.log
+
+# Sign-off's early run on the stitched placement
+early: $(FLOW_OUT)/5_stitch.odb
+	signoff run signoff/hsc.toml --early $(FLOW_OUT)/5_stitch.def
 
 # Continuous integration
-ci: ci-flow ci-equiv
+ci: ci-flow ci-equiv ci-early
 
 ci-flow: checks check-floorplan
 
-ci-equiv: $(FLOW_OUT)/5_stitch.odb
-	$(MAKE) -f tools/equiv.mk equiv
+ci-equiv: equiv
+
+ci-early: early
+
+include tools/equiv.mk
 
 clean-flow:
 	rm -rf $(FLOW_OUT)

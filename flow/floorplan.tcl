@@ -1,0 +1,208 @@
+# Ortanique-HSC floorplan
+
+source flow/settings.tcl
+read_views
+puts "flow: reading $netlist"
+read_verilog $netlist
+link_design hsc
+read_sdc $flow_sdc
+set_wire_values
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cell and macro area
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+puts [format "flow: %.0f um2 of cells and %.0f um2 in %d macros" $cell_area $macro_area [llength $macros]]
+
+# Die and core
+# Choose the row count whose 3:2 die gives a core nearest the starting utilization
+set row_height 2.72
+set site_width 0.46
+set target [expr {($cell_area + $macro_area) / $utilization}]
+set best {}
+for {set rows 100} {$rows < 2000} {incr rows} {
+    set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
+    set die_width [expr {round($die_height * $aspect * 200) / 200.0}]
+    set sites [expr {int(floor(($die_width - 2 * $core_margin_x) / $site_width))}]
+    set core [expr {$rows * $row_height * $sites * $site_width}]
+    set error [expr {abs($core - $target)}]
+    if {$best eq "" || $error < [lindex $best 0]} {
+        set best [list $error $rows $sites $die_width $die_height]
+    }
+}
+lassign $best error rows sites die_width die_height
+set core_x0 $core_margin_x
+set core_y0 $core_margin_y
+set core_x1 [expr {$core_x0 + $sites * $site_width}]
+set core_y1 [expr {$core_y0 + $rows * $row_height}]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
+puts [format "flow: die %.2f x %.2f um, core %.2f x %.2f um, %d rows of %d sites, utilization %.2f%%" \
+    $die_width $die_height $core_width $core_height $rows $sites \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+make_tracks
+
+# Macros by role
+# Find each macro by its master and the unit in its instance name
+set roles {}
+foreach inst $macros {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[regexp {prev_tile} $name]} {
+        set role prev
+    } elseif {[regexp {work_tile} $name]} {
+        set role work
+    } elseif {[regexp {lane[^0-9]*([0-9]+)[^a-z]*.*planes} $name -> lane]} {
+        set role planes$lane
+    } elseif {[regexp {lane[^0-9]*([0-9]+)[^a-z]*.*state} $name -> lane]} {
+        set role state$lane
+    } else {
+        error "flow: macro $name has no role in the floorplan"
+    }
+    set expected [expr {[string match state* $role] ? "sky130_sram_1kbyte_1rw1r_8x1024_8" : "sky130_sram_2kbyte_1rw1r_32x512_8"}]
+    if {$master ne $expected} {
+        error "flow: macro $name is a $master, the floorplan expects a $expected"
+    }
+    if {[dict exists $roles $role]} {
+        error "flow: macros [[dict get $roles $role] getName] and $name both take the role $role"
+    }
+    dict set roles $role $inst
+}
+foreach role {prev work planes0 planes1 planes2 state0 state1 state2} {
+    if {![dict exists $roles $role]} {
+        error "flow: no macro takes the role $role"
+    }
+}
+
+# Macro size in microns
+proc macro_size {inst} {
+    global dbu
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+
+# Place a macro by its lower left corner, on the manufacturing grid
+proc put_macro {role x y orient} {
+    global roles
+    set inst [dict get $roles $role]
+    set x [expr {round($x * 200) / 200.0}]
+    set y [expr {round($y * 200) / 200.0}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lassign [macro_size $inst] width height
+    puts [format "flow: %-8s %-45s at %8.2f %8.2f %s" $role [$inst getName] $x $y $orient]
+    return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+}
+
+# Three macro rows
+# Rows a, b and c run from the north-west to the south-east, so that every macro pin lies within the
+# clock reach. Logic fills the channels between the rows, the west block and the south band.
+lassign [macro_size [dict get $roles state0]] state_width row_height_macro
+lassign [macro_size [dict get $roles planes0]] planes_width planes_height
+set row_a_top [expr {$core_y1 - $macro_channel}]
+set row_c_bottom [expr {$core_y0 + $south_band}]
+set row_channel [expr {($row_a_top - $row_c_bottom - 3 * $row_height_macro) / 2.0}]
+set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $row_channel}]
+puts [format "flow: macro rows with %.1f um channels between them" $row_channel]
+
+# Row a: the previous-band tile turns its read port down to the predictor,
+# lane 0's state its own port down to lane 0
+set box [put_macro prev [expr {$core_x0 + $macro_channel}] [expr {$row_a_top - $planes_height}] MX]
+set box [put_macro state0 [expr {[lindex $box 2] + $macro_gap}] [expr {$row_a_top - $row_height_macro}] R0]
+set row_a_east [lindex $box 2]
+
+# Row b: the working tile turns its write port up to the predictor,
+# lane 0's buffer its read port up to lane 0, lane 1's state its own port down to lane 1
+set box [put_macro work [expr {$core_x0 + $macro_channel}] $row_b_bottom MX]
+set box [put_macro planes0 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom R0]
+set box [put_macro state1 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom R0]
+
+# Row c from the east: lane 2's state turns its own port up to lane 2,
+# the buffers of lanes 1 and 2 their read ports up to their lanes
+set x [expr {$core_x1 - $east_channel - $state_width}]
+set box [put_macro state2 $x $row_c_bottom MX]
+set x [expr {[lindex $box 0] - $macro_gap - $planes_width}]
+set box [put_macro planes2 $x $row_c_bottom R0]
+set x [expr {[lindex $box 0] - $macro_gap - $planes_width}]
+set box [put_macro planes1 $x $row_c_bottom R0]
+set row_c_west [lindex $box 0]
+
+# Rows beyond the clock reach
+# Cut each row where its far corner passes the clock reach from the clock pin at the die's south-west corner
+set site_dbu [expr {round($site_width * $dbu)}]
+set cut 0
+set removed 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set top [expr {double([$box yMax]) / $dbu}]
+    set x_limit [expr {$clock_reach - $top}]
+    set x_start [expr {double([$box xMin]) / $dbu}]
+    set keep [expr {int(floor(($x_limit - $x_start) / $site_width))}]
+    if {$keep >= [$row getSiteCount]} continue
+    set name [$row getName]
+    set site_object [$row getSite]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    if {$keep < 20} {
+        incr removed
+        continue
+    }
+    odb::dbRow_create $block $name $site_object [lindex $origin 0] [lindex $origin 1] $orient HORIZONTAL $keep $site_dbu
+    incr cut
+}
+puts "flow: $cut rows cut at the clock reach of $clock_reach um, $removed removed"
+
+# Soft blockages between macros of a row
+# Keep the gaps between neighbouring macros for their side pins and the wires that pass
+foreach {left right} {prev state0 work planes0 planes0 state1 planes1 planes2 planes2 state2} {
+    set a [[dict get $roles $left] getBBox]
+    set b [[dict get $roles $right] getBBox]
+    set x0 [expr {double([$a xMax]) / $dbu}]
+    set x1 [expr {double([$b xMin]) / $dbu}]
+    set y0 [expr {double(max([$a yMin], [$b yMin])) / $dbu}]
+    set y1 [expr {double(min([$a yMax], [$b yMax])) / $dbu}]
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+}
+
+# Pins by edge
+# The core clock enters at the south-west corner with the core reset beside it
+place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$core_x0 + 2.0}] 0] -force_to_die_boundary
+place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$core_x0 + 8.0}] 0] -force_to_die_boundary
+
+# Stream input on the west edge beside the front end
+set west [get_ports {s_axis_*}]
+set_io_pin_constraint -pin_names $west -region left:[expr {int($core_y0 + 150)}]-[expr {int($row_b_bottom - 100)}]
+
+# Stream output on the east edge, low enough for the output registers to reach
+set east [get_ports {m_axis_*}]
+set east_top [expr {int(min($row_c_bottom + 300, $clock_reach - $die_width + 300))}]
+set_io_pin_constraint -pin_names $east -region right:[expr {int($core_y0 + 20)}]-$east_top
+
+# APB on the south edge beside the register file
+set south [get_ports {apb_*}]
+set_io_pin_constraint -pin_names $south -region bottom:[expr {int($core_x0 + 40)}]-[expr {int($row_c_west - 40)}]
+
+# Scan and test on the north edge, within reach of the registers
+set north [get_ports {scan_* test_mode}]
+set north_end [expr {int(min($row_a_east, $clock_reach - $die_height) - 100)}]
+set_io_pin_constraint -pin_names $north -region top:[expr {int($core_x0 + 100)}]-$north_end
+
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+
+write_stage 1_floorplan

@@ -1,0 +1,30 @@
+# Layout picture
+
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set def $::env(PICTURE_DEF)
+set image $::env(PICTURE_IMAGE)
+read_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+read_lef $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+read_lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef
+read_lef build/grade/runtime/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+read_lef build/grade/runtime/sky130_sram_1kbyte_1rw1r_8x1024_8.lef
+read_def $def
+
+# Show cells, macros and pins, without the supply grid and the taps
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Shape Types/*" visible true
+gui::set_display_controls "Shape Types/Routing/*" visible false
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Misc/Instances/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+gui::set_display_controls "Misc/Detailed view" visible true
+
+# Draw the whole die
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set dbu [$block getDbUnitsPerMicron]
+save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width 720 $image
+puts "picture: wrote $image"

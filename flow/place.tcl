@@ -1,0 +1,32 @@
+# Ortanique-HSC placement with timing repair
+
+source flow/settings.tcl
+read_stage 5_stitch
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Port buffers
+buffer_ports -inputs -outputs
+# Buffer test_mode by hand, as the port buffers pass over a port under case analysis
+insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
+
+# Tie cells
+# Keep a site free beside each tie cell, which next to some cells breaks the kit's npc.2 rule
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Design rules
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Setup
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+write_stage 6_place

@@ -1,0 +1,95 @@
+# Flow settings
+
+# Folders
+set kit $::env(PDK_ROOT)/sky130A/libs.ref
+set grade build/grade
+set flow_out build/flow
+set netlist build/synth/hsc.v
+
+# Views
+set tech_lef $kit/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+set cell_lefs [list $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $kit/sky130_fd_sc_hd/lef/sky130_ef_sc_hd.lef]
+set macro_masters {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+    lappend macro_lefs $grade/runtime/$master.lef
+    lappend macro_libs $grade/runtime/${master}_TT_1p8V_25C.lib
+}
+set slow_lib $grade/sky130_fd_sc_hd__ss_100C_1v60.lib
+set fast_lib $grade/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set flow_sdc constraints/flow.sdc
+
+# Cells
+set site unithd
+set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
+
+# Floorplan
+set utilization 0.46
+set aspect 1.5
+# Keep the core on the site and row grid, about 10 um inside the die
+set core_margin_x [expr {22 * 0.46}]
+set core_margin_y [expr {4 * 2.72}]
+set macro_channel 60.0
+set macro_gap 60.0
+set south_band 140.0
+set east_channel 100.0
+set macro_halo 10.0
+# Registers stay within this distance of the clock pin along the trunk, which keeps the insertion delay
+# of a gated register under 3.5 ns at 0.45 ns a millimetre, 0.7 ns for the gate and 1.1 ns for the leaves
+set clock_reach 3300.0
+
+# Layers
+set signal_layers met1-met4
+set clock_layers met3-met4
+set pin_layer_horizontal met3
+set pin_layer_vertical met2
+
+# Threads
+set threads 4
+
+# Read the abstracts and the libraries of both corners
+proc read_views {} {
+    global tech_lef cell_lefs macro_lefs slow_lib fast_lib macro_libs threads
+    set_thread_count $threads
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lef $macro_lefs { read_lef $lef }
+    define_corners slow fast
+    read_liberty -corner slow $slow_lib
+    read_liberty -corner fast $fast_lib
+    foreach lib $macro_libs {
+        read_liberty -corner slow $lib
+        read_liberty -corner fast $lib
+    }
+}
+
+# Set the wire values of the kit, as the flow's platform gives them
+proc set_wire_values {} {
+    source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+}
+
+# Read the previous stage's database with the constraints
+proc read_stage {name {sdc ""}} {
+    global flow_out flow_sdc dont_use_cells
+    if {$sdc eq ""} { set sdc $flow_sdc }
+    read_views
+    puts "flow: reading $flow_out/$name.odb"
+    read_db $flow_out/$name.odb
+    read_sdc $sdc
+    set_wire_values
+    set_dont_use $dont_use_cells
+}
+
+# Write this stage's database and DEF
+proc write_stage {name} {
+    global flow_out
+    write_db $flow_out/$name.odb
+    write_def $flow_out/$name.def
+    puts "flow: wrote $flow_out/$name.odb and $flow_out/$name.def"
+}
+
+# Placement
+set place_density 0.55
