@@ -1,0 +1,7 @@
+run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
+001-first-synthesis,synthesis,,,,,,362102
+002-equivalence-names,equivalence,,,,,,
+003-scan-enable-crossing,global placement,-6.92,-52508.20,,,,458174
+004-early-signoff-ports,global placement,,,,,,
+005-first-placement,placement,1.199,0.000,0.061,0,,462251
+006-check-faults,global placement,,,,,,
