@@ -3,6 +3,58 @@
 source flow/settings.tcl
 read_stage 3_scan
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Capture registers at their macros
+# Hold the registers that sample each macro's read data in a strip along its data pins, so that no long
+# wire stands between a macro and its capture register
+set core [$block getCoreArea]
+set halo [expr {round($macro_halo * $dbu)}]
+set depth [expr {round($capture_depth * $dbu)}]
+set held 0
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    foreach bus {dout0 dout1} {
+        set registers {}
+        set x0 ""
+        foreach iterm [$macro getITerms] {
+            if {![string match "$bus\\\[*" [[$iterm getMTerm] getName]]} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL"} continue
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {[[$load getMTerm] getName] ne "D" || ![regexp {__se?df} [[$inst getMaster] getName]]} continue
+                lappend registers $inst
+            }
+            set pin [$iterm getBBox]
+            if {$x0 eq ""} {
+                lassign [list [$pin xMin] [$pin xMax] [$pin yMin]] x0 x1 y
+            }
+            set x0 [expr {min($x0, [$pin xMin])}]
+            set x1 [expr {max($x1, [$pin xMax])}]
+        }
+        if {![llength $registers]} continue
+        if {$y < ([$box yMin] + [$box yMax]) / 2} {
+            set strip [list [expr {$x0 - $halo}] [expr {[$box yMin] - $halo - $depth}] [expr {$x1 + $halo}] [expr {[$box yMin] - $halo}]]
+        } else {
+            set strip [list [expr {$x0 - $halo}] [expr {[$box yMax] + $halo}] [expr {$x1 + $halo}] [expr {[$box yMax] + $halo + $depth}]]
+        }
+        lassign $strip sx0 sy0 sx1 sy1
+        set sy0 [expr {max($sy0, [$core yMin])}]
+        set sy1 [expr {min($sy1, [$core yMax])}]
+        set name "capture_[string map {\\ "" [ _ ] _ . _} [$macro getName]]_$bus"
+        set region [odb::dbRegion_create $block $name]
+        odb::dbBox_create $region $sx0 $sy0 $sx1 $sy1
+        set group [odb::dbGroup_create $region $name]
+        foreach register [lsort -unique $registers] {
+            $group addInst $register
+            incr held
+        }
+    }
+}
+puts "flow: $held capture registers held beside their macros"
 
 # Spread the cells
 # The logic area is large beside the macros, so a moderate density keeps each unit together

@@ -93,3 +93,4 @@ proc write_stage {name} {
 
 # Placement
 set place_density 0.55
+set capture_depth 24.0

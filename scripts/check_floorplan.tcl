@@ -115,6 +115,47 @@ foreach macro $macros {
     }
 }
 
+# Capture registers at their macros
+# Find the registers that a macro's read data reaches through buffers alone
+proc data_registers {net depth} {
+    set found {}
+    foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} continue
+        set inst [$load getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$load getMTerm] getName] eq "D" && [regexp {__se?df} $master]} {
+            lappend found $inst
+        } elseif {$depth < 4 && [regexp {__(buf|clkbuf|inv|clkinv)_[0-9]+$} $master]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[data_registers [$out getNet] [expr {$depth + 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+set reach [expr {round(($macro_halo + $capture_depth + 5.0) * $dbu)}]
+set captured 0
+set apart 0
+foreach macro $macros {
+    set keep [$macro getBBox]
+    foreach iterm [$macro getITerms] {
+        if {![string match {dout*} [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+        foreach inst [data_registers [$iterm getNet] 0] {
+            incr captured
+            set box [$inst getBBox]
+            set gap_x [expr {max([$keep xMin] - [$box xMax], [$box xMin] - [$keep xMax], 0)}]
+            set gap_y [expr {max([$keep yMin] - [$box yMax], [$box yMin] - [$keep yMax], 0)}]
+            if {$gap_x + $gap_y > $reach} {
+                if {$apart < 10} { fail "capture register [$inst getName] lies [expr {($gap_x + $gap_y) / $dbu}] um from [$macro getName]" }
+                incr apart
+            }
+        }
+    }
+}
+puts "check: $captured capture registers, $apart of them away from their macro"
+
 # Registers within the clock reach
 set clock_pin [$block findBTerm core_clk]
 set pin_box [$clock_pin getBBox]
