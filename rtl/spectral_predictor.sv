@@ -34,7 +34,6 @@ module spectral_predictor (
 
   // Tile header
   logic        tile_active;
-  logic [15:0] weight;
   logic        predict;
 
   // Sample pipeline, stage k valid in cycle k after the strobe
@@ -59,13 +58,12 @@ module spectral_predictor (
   // Header registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      weight <= 16'd0;
       predict <= 1'b0;
       lift_desc <= '0;
     end else if (hdr_valid) begin
-      weight <= hdr_weight;
       predict <= hdr_predict;
       lift_desc <= '0;
+      lift_desc.weight <= hdr_weight;
       lift_desc.tile <= hdr_tile;
       lift_desc.band <= hdr_band;
       lift_desc.flag <= hdr_flag;
@@ -117,8 +115,8 @@ module spectral_predictor (
       end
     end else begin
       for (int g = 0; g < 3; g++) begin
-        part_even[g] <= $signed(weight) * $signed({1'b0, prev_rd_data[4*g +: 4]});
-        part_odd[g] <= $signed(weight) * $signed({1'b0, prev_rd_data[16 + 4*g +: 4]});
+        part_even[g] <= $signed(lift_desc.weight) * $signed({1'b0, prev_rd_data[4*g +: 4]});
+        part_odd[g] <= $signed(lift_desc.weight) * $signed({1'b0, prev_rd_data[16 + 4*g +: 4]});
       end
     end
   end

@@ -4,6 +4,7 @@ module front_end_tb;
 
   localparam int LANES = hsc_pkg::LANES;
   localparam int MAX_TILES = 256;
+  localparam int TILE_WORDS = 514;
   localparam int MAX_BEATS = 1 << 17;
   localparam int WATCHDOG = 200000;
 
@@ -333,7 +334,7 @@ module front_end_tb;
       $fatal(1, "front_end_tb: %s has no expected tiles or counters", case_folder);
     end
     tile_count = expect_words[0];
-    if (expect_words.size() != 1 + tile_count * 513 || tile_count > MAX_TILES) begin
+    if (expect_words.size() != 1 + tile_count * TILE_WORDS || tile_count > MAX_TILES) begin
       $fatal(1, "front_end_tb: %s/expect.hex holds %0d words for %0d tiles", case_folder, expect_words.size(), tile_count);
     end
   endtask
@@ -348,12 +349,17 @@ module front_end_tb;
 
   // Expected descriptor word of tile n of the current segment
   function automatic logic [31:0] expected_descriptor(input int n);
-    return expect_words[1 + (segment_base + n) * 513];
+    return expect_words[1 + (segment_base + n) * TILE_WORDS];
+  endfunction
+
+  // Expected weight of tile n of the current segment
+  function automatic logic [15:0] expected_weight(input int n);
+    return expect_words[2 + (segment_base + n) * TILE_WORDS][15:0];
   endfunction
 
   // Expected lane buffer word of tile n of the current segment
   function automatic logic [31:0] expected_word(input int n, input int address);
-    return expect_words[2 + (segment_base + n) * 513 + address];
+    return expect_words[3 + (segment_base + n) * TILE_WORDS + address];
   endfunction
 
   // Find the tiles of the current segment
@@ -361,7 +367,7 @@ module front_end_tb;
     segment_base = tile_count;
     segment_tiles = 0;
     for (int t = tile_count - 1; t >= 0; t--) begin
-      if (int'(expect_words[1 + t * 513][15:8]) == segment) begin
+      if (int'(expect_words[1 + t * TILE_WORDS][15:8]) == segment) begin
         segment_base = t;
         segment_tiles++;
       end
@@ -638,6 +644,9 @@ module front_end_tb;
               fail($sformatf("tile %0d descriptor tile %0d band %0d flag %0d predict %0d seq %0d, expected %08x",
                              n, lane_desc.tile, lane_desc.band, lane_desc.flag, lane_desc.predict, lane_desc.seq, expected));
             end
+            if (lane_desc.weight != expected_weight(n)) begin
+              fail($sformatf("tile %0d weight %04x at the assignment, expected %04x", n, lane_desc.weight, expected_weight(n)));
+            end
             if (lane_desc.slot != 1'((n / LANES) % 2) || lane_desc.prev_valid != (n > 0)
                 || (n > 0 && lane_desc.prev_slot != 1'(((n - 1) / LANES) % 2))) begin
               fail($sformatf("tile %0d slot %0d, previous slot %0d, previous valid %0d", n, lane_desc.slot,
@@ -672,6 +681,9 @@ module front_end_tb;
             expected = expected_descriptor(n);
             if (lane_desc.planes != expected[7:4]) begin
               fail($sformatf("tile %0d planes %0d, expected %0d", n, lane_desc.planes, expected[7:4]));
+            end
+            if (lane_desc.weight != expected_weight(n)) begin
+              fail($sformatf("tile %0d weight %04x at the start, expected %04x", n, lane_desc.weight, expected_weight(n)));
             end
             if (lane_writes[k] != 512) begin
               fail($sformatf("tile %0d loaded with %0d writes", n, lane_writes[k]));

@@ -187,7 +187,7 @@ def tile_words(records):
         assert planes == record.planes
         descriptor = ((record.tile << 24) | (record.band << 16) | (record.segment << 8) | (planes << 4)
                       | (record.flag << 3) | (record.predict << 2) | record.seq)
-        result.append((descriptor, words))
+        result.append((descriptor, record.weight & 0xFFFF, words))
         previous = record
     return result
 
@@ -197,15 +197,16 @@ def write_case(folder, beats):
     records, counters = model.run_stream(beats)
     tiles = tile_words(records)
     expect = [len(tiles)]
-    for descriptor, words in tiles:
+    for descriptor, weight, words in tiles:
         expect.append(descriptor)
+        expect.append(weight)
         expect.extend(words)
     os.makedirs(folder, exist_ok=True)
     model.write_hex(os.path.join(folder, 'input.hex'), [model.input_word(beat) for beat in beats], 9)
     model.write_hex(os.path.join(folder, 'expect.hex'), expect, 8)
     model.write_hex(os.path.join(folder, 'counters.hex'),
                     [counters.tiles_in, counters.framing_errors, counters.flagged_tiles], 8)
-    largest = max((descriptor >> 4) & 0xF for descriptor, _ in tiles)
+    largest = max((descriptor >> 4) & 0xF for descriptor, _, _ in tiles)
     print(f'  {len(beats) - 1} beats, {len(tiles)} tiles, top plane count {largest}, '
           f'{counters.framing_errors} framing errors, {counters.flagged_tiles} flagged, {len(set(r.segment for r in records))} segments')
 
