@@ -152,18 +152,17 @@ def check_pass_order():
 
 # Stream cases
 
-def decode_segment(records, weights, rng):
+def decode_segment(records, rng):
     packets = model.interleave_packets(records, rng)
     tiles = decoder.tiles_from_packets(packets)
-    return decoder.decode_tiles(tiles, lambda tile: weights[decoder.tile_key(tile)])
+    return decoder.decode_tiles(tiles)
 
 
 def check_decoded(records, expected, rng):
     require(len(expected) == len(records), 'band tile count differs from the input')
     for segment in sorted({record.segment for record in expected}):
         chosen = [index for index, record in enumerate(expected) if record.segment == segment]
-        weights = {(records[i].tile, records[i].band, records[i].seq): records[i].weight for i in chosen}
-        decoded = decode_segment([expected[i] for i in chosen], weights, rng)
+        decoded = decode_segment([expected[i] for i in chosen], rng)
         require(len(decoded) == len(chosen), 'decoder lost a band tile')
         for index in chosen:
             record = records[index]
@@ -195,7 +194,8 @@ def check_stream_case(folder, summary):
     try:
         require(len(expected) == len(records), f'{len(expected)} band tiles expected, model gives {len(records)}')
         for index, (want, have) in enumerate(zip(expected, records)):
-            check_codeword(have.data, f'band tile {index}')
+            require(want.data[:2] == model.code_bytes(have.weight, b''), f'band tile {index}: weight bytes differ')
+            check_codeword(have.data[2:], f'band tile {index}')
             require(want.header_word() == have.header_word(), f'band tile {index}: header differs')
             require(want.data == have.data, f'band tile {index}: code bytes differ')
         require(expected_words == model.expect_words(records), 'expect.hex differs from the model')
@@ -239,6 +239,7 @@ def check_lane_case(folder, summary):
     require(len(words) == 512 and len(image) == 512 and len(descriptor) == 1, 'lane case file sizes')
     planes = descriptor[0] & 0xF
     predict = (descriptor[0] >> 4) & 1
+    require(descriptor[0] >> 16 != 0, 'lane case without a weight')
     data, codes, planes_found, decisions = model.encode_planes(words, planes, image, predict)
     require(read_byte_list(os.path.join(folder, 'expect.hex')) == data, 'code bytes differ from the model')
     require(read_decisions(folder) == decisions, 'decisions differ from the model')

@@ -3,7 +3,7 @@
 from hsc_model import (
     QE, NMPS, NLPS, SWITCH, CONTEXTS, START_STATES, TILE_SIZE, TILE_PIXELS,
     INTERBAND_BASE, RUN_CONTEXT, UNIFORM_CONTEXT, REFINE_FIRST_QUIET, REFINE_FIRST_BUSY, REFINE_LATER,
-    code_index, unlift_tile, predict_sample,
+    code_index, unlift_tile, predict_sample, signed16,
 )
 
 
@@ -223,9 +223,11 @@ def decode_tile(data, planes, previous_codes=None):
     return coefficients, codes, decoder.decisions
 
 
-def decode_tile_samples(data, planes, previous, weight):
+def decode_tile_samples(data, planes, previous):
+    assert len(data) >= 2, 'band tile without its weight bytes'
+    weight = signed16(int.from_bytes(data[:2], 'little'))
     previous_codes = previous['codes'] if previous is not None else None
-    coefficients, codes, decisions = decode_tile(data, planes, previous_codes)
+    coefficients, codes, decisions = decode_tile(data[2:], planes, previous_codes)
     residuals = unlift_tile(coefficients)
     if previous is None:
         samples = residuals
@@ -283,7 +285,7 @@ def reference_key(tile):
     return (tile['tile'], tile['band'] - 1, (tile['seq'] - 1) % 4)
 
 
-def decode_tiles(tiles, weight_of):
+def decode_tiles(tiles):
     # Decode in any order that puts each predicted band tile after its reference, which the key
     # (tile, band - 1, seq - 1) names
     keys = [tile_key(tile) for tile in tiles]
@@ -295,7 +297,7 @@ def decode_tiles(tiles, weight_of):
         assert ready, 'predicted band tile without its reference'
         for tile in ready:
             previous = decoded[reference_key(tile)] if tile['predict'] else None
-            result = decode_tile_samples(bytes(tile['data']), tile['planes'], previous, weight_of(tile))
+            result = decode_tile_samples(bytes(tile['data']), tile['planes'], previous)
             decoded[tile_key(tile)] = result
             pending.remove(tile)
     return decoded

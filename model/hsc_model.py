@@ -605,6 +605,10 @@ class Record:
                 | (self.flag << 3) | (self.predict << 2) | self.seq)
 
 
+def code_bytes(weight, codeword):
+    return (weight & 0xFFFF).to_bytes(2, 'little') + codeword
+
+
 def lane_of(number):
     return number % LANES
 
@@ -691,7 +695,7 @@ class Block:
         record = Record(
             tile=current.tile, band=current.band, segment=self.segment, planes=scan.planes,
             flag=current.flag, predict=current.predict, seq=self.number % 4,
-            data=mq_encode(scan.decisions), number=self.number, weight=current.weight, samples=current.samples,
+            data=code_bytes(current.weight, mq_encode(scan.decisions)), number=self.number, weight=current.weight, samples=current.samples,
             decisions=len(scan.decisions), cycles=cycle_estimate(scan.step_decisions))
         self.records.append(record)
         self.number += 1

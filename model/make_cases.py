@@ -226,13 +226,13 @@ def write_byte_list(path, data):
 
 
 
-def write_lane_case(folder, coefficients, previous_image, predict):
+def write_lane_case(folder, coefficients, previous_image, predict, weight):
     words, planes = model.plane_words(coefficients)
     data, codes, planes, decisions = model.encode_planes(words, planes, previous_image, predict)
     os.makedirs(folder, exist_ok=True)
     model.write_hex(os.path.join(folder, 'planes.hex'), words, 8)
     model.write_hex(os.path.join(folder, 'prev.hex'), previous_image, 2)
-    model.write_hex(os.path.join(folder, 'desc.hex'), [planes | (predict << 4)], 2)
+    model.write_hex(os.path.join(folder, 'desc.hex'), [(weight << 16) | (predict << 4) | planes], 8)
     write_byte_list(os.path.join(folder, 'expect.hex'), data)
     model.write_hex(os.path.join(folder, 'decisions.hex'), [(context << 1) | bit for context, bit in decisions], 2)
     model.write_hex(os.path.join(folder, 'count.hex'), [len(decisions)], 8)
@@ -271,17 +271,18 @@ def make_lane_cases(root, rng):
     worst = model.lift_tile([4095 * sign for sign in signs])
     sparse = run_mode_coefficients(rng)
     print(f'  run interruptions by row in run_mode: {run_mode_counts(sparse)}')
+    # Give each case its own weight, with two different bytes, so the bench sees their order
     cases = [
-        ('workload_intra', band0, zero_image, 0),
-        ('workload_inter', band1, model.slot_image(codes0), 1),
-        ('full_range', full, model.slot_image(codes0), 0),
-        ('worst_case', worst, zero_image, 0),
-        ('all_zero', [0] * model.TILE_PIXELS, zero_image, 0),
-        ('run_mode', sparse, zero_image, 0),
+        ('workload_intra', band0, zero_image, 0, 0x3E81),
+        ('workload_inter', band1, model.slot_image(codes0), 1, 0x4123),
+        ('full_range', full, model.slot_image(codes0), 0, 0xC5A7),
+        ('worst_case', worst, zero_image, 0, 0x7FFF),
+        ('all_zero', [0] * model.TILE_PIXELS, zero_image, 0, 0x8001),
+        ('run_mode', sparse, zero_image, 0, 0x0102),
     ]
-    for name, coefficients, image, predict in cases:
-        planes, size, decisions, _ = write_lane_case(os.path.join(root, name), coefficients, image, predict)
-        print(f'  lane/{name}: planes {planes}, predict {predict}, bytes {size}, decisions {decisions}')
+    for name, coefficients, image, predict, weight in cases:
+        planes, size, decisions, _ = write_lane_case(os.path.join(root, name), coefficients, image, predict, weight)
+        print(f'  lane/{name}: planes {planes}, predict {predict}, weight {weight:04x}, bytes {size}, decisions {decisions}')
 
 
 # MQ cases
@@ -375,11 +376,13 @@ File              Content
 ================= ==========================================================================================
 ``planes.hex``    512 lane buffer words, one per line, at the addresses of the specification
 ``prev.hex``      512 bytes of the previous band tile's state slot, or zeros
-``desc.hex``      One word: ``NP`` in bits [3:0], ``predict`` in bit [4]
-``expect.hex``    The number of code bytes ``N``, then the ``N`` bytes of the codeword, one per line
+``desc.hex``      One word: ``NP`` in bits [3:0], ``predict`` in bit [4], the weight in bits [31:16]
+``expect.hex``    The number of codeword bytes ``N``, then the ``N`` bytes of the codeword, one per line
 ``decisions.hex`` One line per decision fed to the MQ coder: ``{context[4:0], bit}``
 ``count.hex``     One word: the number of decisions (``decisions.hex`` is empty when it is 0)
 ================= ==========================================================================================
+
+The lane's code bytes are the weight, low byte first, and then the codeword of ``expect.hex``.
 
 ``mq/NAME/`` holds the cases of the MQ coder's unit bench: ``decisions.hex``, ``count.hex`` and
 ``expect.hex`` as above, for one band tile's codeword from the start states.

@@ -117,6 +117,12 @@ module coding_lane (
   logic       byte_push;
   logic       last_push;
 
+  // Weight bytes ahead of the codeword
+  logic [1:0] weight_left;
+  logic       fifo_push;
+  logic [7:0] fifo_byte;
+  logic       fifo_ready;
+
   // Gate the lane clock
   // The strobes open the gate in their own cycle, so the gated registers see them. The gate is also open
   // during reset, so that gated registers take their reset at a clock edge whatever state the gate starts in.
@@ -372,16 +378,40 @@ module coding_lane (
     .idle       (mq_idle)
   );
 
-  // Hold the code bytes for the packer
+  // Count the weight bytes still to push
+  // The FIFO is empty when a tile starts, since a lane is assigned only when idle, so the weight goes first.
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      weight_left <= 2'd0;
+    end else if (start_valid) begin
+      weight_left <= 2'd2;
+    end else if (weight_left != 2'd0 && fifo_ready) begin
+      weight_left <= weight_left - 2'd1;
+    end
+  end
+
+  // Hold the MQ bytes until both weight bytes are in
+  assign fifo_push = weight_left != 2'd0 || mq_out_valid;
+
+  always_comb begin
+    case (weight_left)
+      2'd2: fifo_byte = tile_desc.weight[7:0];
+      2'd1: fifo_byte = tile_desc.weight[15:8];
+      default: fifo_byte = mq_out_byte;
+    endcase
+  end
+
+  assign mq_out_ready = weight_left == 2'd0 && fifo_ready;
   assign byte_push = mq_out_valid && mq_out_ready;
   assign last_push = byte_push && mq_out_last;
 
+  // Hold the code bytes for the packer
   byte_fifo u_bytes (
     .clk        (lane_clk),
     .rst_n      (rst_n),
-    .push       (mq_out_valid),
-    .push_byte  (mq_out_byte),
-    .push_ready (mq_out_ready),
+    .push       (fifo_push),
+    .push_byte  (fifo_byte),
+    .push_ready (fifo_ready),
     .head_bytes (out_bytes),
     .count      (out_count),
     .pop        (out_pop)
@@ -435,6 +465,8 @@ module coding_lane (
     else $error("tile assigned to a busy lane");
   assert property (@(posedge lane_clk) disable iff (!rst_n) !(start_valid && state != CLEAR && state != WAIT_START))
     else $error("tile started without an assignment");
+  assert property (@(posedge lane_clk) disable iff (!rst_n) !(start_valid && (out_count != 7'd0 || out_end)))
+    else $error("tile started with code bytes of another tile held");
   assert property (@(posedge lane_clk) disable iff (!rst_n) !(plane_start && fetch_busy))
     else $error("plane started while columns are in flight");
   assert property (@(posedge lane_clk) disable iff (!rst_n) !(state_read && clearing))

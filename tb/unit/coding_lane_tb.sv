@@ -79,6 +79,7 @@ module coding_lane_tb;
   logic [7:0]  previous_image[512];
   logic [3:0]  tile_planes;
   logic        tile_predict;
+  logic [15:0] tile_weight;
   logic [5:0]  decisions[$];
   logic [7:0]  expected[$];
   logic [7:0]  final_image[512];
@@ -163,6 +164,7 @@ module coding_lane_tb;
     read_hex({case_folder, "/desc.hex"}, values);
     tile_planes = values[0][3:0];
     tile_predict = values[0][4];
+    tile_weight = values[0][31:16];
     read_hex({case_folder, "/decisions.hex"}, values);
     foreach (values[k]) begin
       decisions.push_back(6'(values[k]));
@@ -175,6 +177,10 @@ module coding_lane_tb;
     if (values[0] != values.size() - 1) begin
       $fatal(1, "coding_lane_tb: expect.hex gives %0d bytes, holds %0d", values[0], values.size() - 1);
     end
+
+    // Expect the weight, low byte first, ahead of the codeword
+    expected.push_back(tile_weight[7:0]);
+    expected.push_back(tile_weight[15:8]);
     for (int k = 1; k < values.size(); k++) begin
       expected.push_back(8'(values[k]));
     end
@@ -198,8 +204,8 @@ module coding_lane_tb;
         end
       end
     end
-    $display("coding_lane_tb: case %s, NP %0d, predict %0d, %0d decisions, %0d bytes, progress %s, stalls %0d%%",
-             case_folder, tile_planes, tile_predict, decisions.size(), expected.size(), progress_mode, stall_percent);
+    $display("coding_lane_tb: case %s, NP %0d, predict %0d, weight %04x, %0d decisions, %0d bytes, progress %s, stalls %0d%%",
+             case_folder, tile_planes, tile_predict, tile_weight, decisions.size(), expected.size(), progress_mode, stall_percent);
   endtask
 
   // Previous band's view at the neighbour's progress
@@ -355,6 +361,7 @@ module coding_lane_tb;
     end
 
     // Assign with a descriptor whose plane count is not yet known
+    desc.weight = 16'($urandom);
     desc.tile = 8'($urandom);
     desc.band = 8'($urandom);
     desc.planes = 4'($urandom);
@@ -368,7 +375,7 @@ module coding_lane_tb;
     assign_cycle = cycle;
     @(negedge clk);
     assign_valid = 1'b0;
-    desc = hsc_pkg::tile_desc_t'($urandom);
+    desc = hsc_pkg::tile_desc_t'({$urandom, $urandom});
 
     // Fill the buffer with gaps, as the loader does
     written = 0;
@@ -390,6 +397,7 @@ module coding_lane_tb;
     end
 
     // Start with the full descriptor
+    desc.weight = tile_weight;
     desc.tile = 8'(tile_number);
     desc.band = 8'(tile_number + 1);
     desc.planes = tile_planes;
@@ -402,7 +410,7 @@ module coding_lane_tb;
     start_valid = 1'b1;
     @(negedge clk);
     start_valid = 1'b0;
-    desc = hsc_pkg::tile_desc_t'($urandom);
+    desc = hsc_pkg::tile_desc_t'({$urandom, $urandom});
 
     // Wait for the last byte to leave
     while (byte_index < expected.size() || !idle) begin
@@ -417,7 +425,7 @@ module coding_lane_tb;
     if (progress[slot] != 4'd0 && tile_planes != 4'd0) begin
       fail($sformatf("slot progress %0d at the end", progress[slot]));
     end
-    if (out_desc.tile != 8'(tile_number) || out_desc.planes != tile_planes) begin
+    if (out_desc.tile != 8'(tile_number) || out_desc.planes != tile_planes || out_desc.weight != tile_weight) begin
       fail("out_desc is not the started tile's descriptor");
     end
 
