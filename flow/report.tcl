@@ -26,6 +26,33 @@ foreach {label value} [list setup_wns_ns $setup_wns setup_tns_ns $setup_tns hold
 }
 close $summary
 
+# Insertion delay from the placement
+# Estimate each register's clock arrival from its distance to the clock pin along the trunk: 0.45 ns a
+# millimetre of double-width trunk, 0.7 ns for a clock gate in front of it and 1.1 ns for two leaf levels
+set clock_box [[$block findBTerm core_clk] getBBox]
+set clock_x [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]
+set clock_y [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]
+set latest 0.0
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {__se?df} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $clock_x) + abs(([$box yMin] + [$box yMax]) / 2 - $clock_y)) / double($dbu)}]
+    set gated 0
+    set clock_net [[$inst findITerm CLK] getNet]
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {__s?dlclkp_} [[[$iterm getInst] getMaster] getName]]} { set gated 1 }
+    }
+    set arrival [expr {0.45 * $distance / 1000.0 + 0.7 * $gated + 1.1}]
+    set farthest [expr {max($farthest, $distance)}]
+    set latest [expr {max($latest, $arrival)}]
+}
+set summary [open $reports/summary.txt a]
+puts $summary [format "%-16s %12.3f" farthest_register_um $farthest]
+puts $summary [format "%-16s %12.3f" insertion_estimate_ns $latest]
+close $summary
+puts [format "report: farthest register %.0f um from the clock pin, insertion delay estimate %.2f ns" $farthest $latest]
+
 # Worst paths of each clock
 report_checks -path_delay max -corner slow -path_group core_clk -group_path_count 10 -format full -fields {fanout cap slew} -digits 3 > $reports/worst_paths.txt
 report_checks -path_delay max -corner slow -path_group apb_pclk -group_path_count 3 -format full -fields {fanout cap slew} -digits 3 >> $reports/worst_paths.txt
