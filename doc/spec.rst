@@ -429,7 +429,7 @@ All units run on ``core_clk`` except the APB side of ``apb_regs``. Signals are a
   with its slot and sequence number when the rules of section Coding lanes allow, and tells the lane to clear
   its slot; the loader fills that lane's buffer through port 0, releases the working tile (the front end is then
   free), and reports ``NP``; the scheduler then starts the lane with the full descriptor.
-* Tile descriptor: tile, band, ``NP``, ``flag``, ``predict`` (which also selects inter-band contexts),
+* Tile descriptor: weight, tile, band, ``NP``, ``flag``, ``predict`` (which also selects inter-band contexts),
   sequence number, own slot, previous tile's slot, and whether a previous tile exists.
 * Lane ``k`` and lane ``k-1``: read enable and address from lane ``k`` to port 1 of lane ``k-1``'s state macro;
   the captured byte back; lane ``k-1``'s per-slot progress ``F``; lane ``k``'s clock to port 1 of lane

@@ -24,11 +24,21 @@ module packer (
   // register one cycle late. Four entries cover both delays at one word a cycle.
   localparam int DEPTH = 4;
 
+  // Descriptor fields that a packet header carries
+  typedef struct packed {
+    logic [7:0] tile;
+    logic [7:0] band;
+    logic [3:0] planes;
+    logic       flag;
+    logic       predict;
+    logic [1:0] seq;
+  } header_fields_t;
+
   // Lane outputs, registered at the packer
   logic [LANES-1:0][31:0]             sampled_bytes;
   logic [LANES-1:0][6:0]              sampled_count;
   logic [LANES-1:0]                   sampled_end;
-  hsc_pkg::tile_desc_t [LANES-1:0]    sampled_desc;
+  header_fields_t [LANES-1:0]         sampled_desc;
 
   // Packet state
   logic [1:0]                         current;
@@ -89,7 +99,7 @@ module packer (
   logic [6:0]                         selected_count;
   logic                               selected_end;
   logic                               selected_first;
-  hsc_pkg::tile_desc_t                desc;
+  header_fields_t                     desc;
 
   // Sample the lane outputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -102,7 +112,14 @@ module packer (
       sampled_bytes <= lane_bytes;
       sampled_count <= lane_count;
       sampled_end <= lane_end;
-      sampled_desc <= lane_desc;
+      for (int k = 0; k < LANES; k++) begin
+        sampled_desc[k].tile <= lane_desc[k].tile;
+        sampled_desc[k].band <= lane_desc[k].band;
+        sampled_desc[k].planes <= lane_desc[k].planes;
+        sampled_desc[k].flag <= lane_desc[k].flag;
+        sampled_desc[k].predict <= lane_desc[k].predict;
+        sampled_desc[k].seq <= lane_desc[k].seq;
+      end
     end
   end
 
