@@ -39,7 +39,7 @@ Path                                                               Slack (ns)
 ``u_predictor.part_odd[0][10]`` to ``scaled_odd[13]``              +2.059
 ``u_lifting.stage_tag[1][11]`` to ``u_datapath_b.total_3[15]``     +2.101
 ``gen_lane[0].u_lane.u_mq.fifo_read[1]`` to ``decision_row[43]``   +2.106
-MQ loop, ``interval`` to ``interval``, lanes 0, 1, 2               +3.309, +3.409, +3.802
+MQ loop into ``interval``, lanes 0, 1, 2                           +3.309, +3.409, +3.802
 ``u_prev_tile.u_macro`` read into ``dout1[25]`` (estimate)         +4.887
 ``u_prev_tile.dout1[9]`` into the predictor's multiply (estimate)  +2.020
 stream output ``m_axis_tdata``                                     +4.199
