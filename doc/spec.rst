@@ -404,6 +404,9 @@ The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`
 gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with ``SCE`` on ``scan_en``, in front of each
 lane, the lifting engine, the loader's transpose buffer and the register bank.
 
+The scan ports (``scan_en``, ``scan_in``, ``scan_out``) and, in shift mode, every port have an input and an
+output budget of 40% of the clock period, so that the tester's timing has as much room as the block's.
+
 Crossings
 ~~~~~~~~~
 
