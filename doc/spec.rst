@@ -498,18 +498,22 @@ margin), so ``LANES`` is 3.
 Size
 ----
 
-=================================================== =================
-Unit                                                Cells (planned)
-=================================================== =================
-Three coding lanes                                  22,500
-Predictor, lifting engine, loader, scheduler, input 9,500
-Packer                                              2,000
-Register file and crossings                         2,500
-Clock gates, resets, wrappers                       500
-Total                                               37,000
-=================================================== =================
+The plan counted 37,000 cells. The first synthesis of the full RTL (run 001) gave 28,597 cells, of which
+8,661 are registers, and these figures replace the plan's:
 
-The count at the first synthesis replaces these figures; nothing is padded or cut to meet them.
+=================================================== ================= =================
+Unit                                                Planned cells     First synthesis
+=================================================== ================= =================
+Three coding lanes                                  22,500            17,590
+Predictor, lifting engine, loader, scheduler, input 9,500             7,280
+Packer                                              2,000             2,479
+Register file and crossings                         2,500             1,060
+Clock gates, resets, wrappers                       500               188
+Total                                               37,000            28,597
+=================================================== ================= =================
+
+Nothing is padded or cut to meet the plan. ``LANES`` stays at 3, because throughput sets it. Scan flops, the
+clock tree and timing repair add to the count after synthesis; the run records give the placed figures.
 
 Floorplan
 ---------
