@@ -6,3 +6,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 005-first-placement,placement,1.199,0.000,0.061,0,,462251
 006-check-faults,global placement,,,,,,
 007-capture-registers,placement,1.887,0.000,0.061,0,,468614
+008-first-bench,rtl simulation,,,,,,
