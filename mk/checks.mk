@@ -1,0 +1,69 @@
+# Project checks: four-state reset, scan shift and SDC targets
+
+include tools/checks.mk
+
+CHECKS_BUILD := build/checks
+CHECK_TIMEOUT := 900
+
+.PHONY: project-checks check-faults check-reset check-reset-fault
+
+# Every check, and every check's run on a broken copy, which must fail
+project-checks: check-reset
+check-faults: check-reset-fault
+
+# Run a check and judge it by its exit status and the line that its pass prints
+# $(1) name, $(2) log, $(3) command, $(4) pass line
+define check_run
+	@mkdir -p $(dir $(2)); \
+	start=$$(date +%s); \
+	status=0; \
+	timeout $(CHECK_TIMEOUT) $(3) 2>&1 | tee $(2) || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && grep -qx '$(4)' $(2); then \
+	  echo "$(1): PASS in $$seconds s"; \
+	else \
+	  echo "$(1): FAIL (exit $$status) in $$seconds s, log in $(2)"; \
+	  exit 1; \
+	fi
+endef
+
+# Run a check on a broken copy, which passes only when the check runs and fails with its own verdict
+# $(1) name, $(2) log, $(3) command, $(4) start of the line that its failure prints
+define check_fault_run
+	@mkdir -p $(dir $(2)); \
+	start=$$(date +%s); \
+	status=0; \
+	timeout $(CHECK_TIMEOUT) $(3) 2>&1 | tee $(2) || status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -ne 0 ] && [ $$status -ne 124 ] && grep -q '^$(4)' $(2); then \
+	  echo "$(1): PASS, the check fails on the broken copy (exit $$status) in $$seconds s"; \
+	else \
+	  echo "$(1): FAIL, the check does not fail on the broken copy (exit $$status) in $$seconds s, log in $(2)"; \
+	  exit 1; \
+	fi
+endef
+
+# Four-state reset check of the RTL
+RESET_CHECK_BUILD := $(CHECKS_BUILD)/reset
+RESET_FAULT_BUILD := $(CHECKS_BUILD)/reset-fault
+
+RESET_CHECK_COMMAND = $(call reset_check_command,rtl/files.f)
+RESET_FAULT_COMMAND = $(call reset_check_command,$(RESET_FAULT_BUILD)/files.f)
+
+check-reset:
+	@echo "check-reset: four-state simulation of the RTL from an unknown start, log in $(RESET_CHECK_BUILD)"
+	$(call check_run,check-reset,$(RESET_CHECK_BUILD)/check.log,$(RESET_CHECK_COMMAND),RESET CHECK PASS)
+
+# Remove the reset of CTRL.ENABLE in a copy of the RTL
+check-reset-fault:
+	@echo "check-reset-fault: copy of the RTL without the reset of CTRL.ENABLE in $(RESET_FAULT_BUILD)"
+	@rm -rf $(RESET_FAULT_BUILD)
+	@mkdir -p $(RESET_FAULT_BUILD)/rtl
+	@cp rtl/*.sv $(RESET_FAULT_BUILD)/rtl/
+	@sed -i '/^      ctrl_enable <= 1.b0;$$/d' $(RESET_FAULT_BUILD)/rtl/apb_regs.sv
+	@if cmp -s rtl/apb_regs.sv $(RESET_FAULT_BUILD)/rtl/apb_regs.sv; then \
+	  echo "check-reset-fault: FAIL, the reset of CTRL.ENABLE was not found in rtl/apb_regs.sv"; \
+	  exit 1; \
+	fi
+	@sed 's#^rtl/#$(RESET_FAULT_BUILD)/rtl/#' rtl/files.f > $(RESET_FAULT_BUILD)/files.f
+	$(call check_fault_run,check-reset-fault,$(RESET_FAULT_BUILD)/check.log,$(RESET_FAULT_COMMAND),RESET CHECK FAIL)
