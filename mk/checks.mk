@@ -5,11 +5,11 @@ include tools/checks.mk
 CHECKS_BUILD := build/checks
 CHECK_TIMEOUT := 900
 
-.PHONY: project-checks check-faults check-reset check-reset-fault
+.PHONY: project-checks check-faults check-reset check-reset-fault check-scan check-scan-fault
 
 # Every check, and every check's run on a broken copy, which must fail
-project-checks: check-reset
-check-faults: check-reset-fault
+project-checks: check-reset check-scan
+check-faults: check-reset-fault check-scan-fault
 
 # Run a check and judge it by its exit status and the line that its pass prints
 # $(1) name, $(2) log, $(3) command, $(4) pass line
@@ -67,3 +67,33 @@ check-reset-fault:
 	fi
 	@sed 's#^rtl/#$(RESET_FAULT_BUILD)/rtl/#' rtl/files.f > $(RESET_FAULT_BUILD)/files.f
 	$(call check_fault_run,check-reset-fault,$(RESET_FAULT_BUILD)/check.log,$(RESET_FAULT_COMMAND),RESET CHECK FAIL)
+
+# Scan shift check of the stitched netlist, or of the flow's latest netlist when there is one
+SCAN_NETLIST ?= build/flow/$(shell ls build/flow 2>/dev/null | grep -E '^[0-9]+_[a-z_]+\.v$$' | sort -n | tail -n 1)
+SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_CHECK_BUILD := $(CHECKS_BUILD)/scan
+SCAN_FAULT_BUILD := $(CHECKS_BUILD)/scan-fault
+SCAN_FAULT_CHAIN := 3
+SCAN_FAULT_FLOP := 600
+SCAN_CHECK_COMMAND = $(call scan_check_command,$(SCAN_NETLIST),$(SCAN_CHECK_BUILD)/lengths.f)
+SCAN_FAULT_COMMAND = $(call scan_check_command,$(SCAN_FAULT_BUILD)/hsc.v,$(SCAN_FAULT_BUILD)/lengths.f)
+
+check-scan:
+	@mkdir -p $(SCAN_CHECK_BUILD)
+	@if [ ! -f "$(SCAN_NETLIST)" ]; then \
+	  echo "check-scan: FAIL, no netlist '$(SCAN_NETLIST)', which make stitch writes"; \
+	  exit 1; \
+	fi
+	@echo "check-scan: shift simulation of $(SCAN_NETLIST) with the chains of $(SCAN_CHAINS)"
+	@tclsh checks/scan_lengths.tcl $(SCAN_CHAINS) $(SCAN_CHECK_BUILD)/lengths.f
+	$(call check_run,check-scan,$(SCAN_CHECK_BUILD)/check.log,$(SCAN_CHECK_COMMAND),SCAN CHECK PASS)
+
+# Bypass one flop of one chain in a copy of the netlist
+check-scan-fault:
+	@rm -rf $(SCAN_FAULT_BUILD)
+	@mkdir -p $(SCAN_FAULT_BUILD)
+	@echo "check-scan-fault: copy of $(SCAN_NETLIST) with flop $(SCAN_FAULT_FLOP) of chain $(SCAN_FAULT_CHAIN) bypassed"
+	@tclsh checks/break_scan_chain.tcl $(SCAN_NETLIST) $(SCAN_CHAINS) $(SCAN_FAULT_CHAIN) $(SCAN_FAULT_FLOP) \
+	  $(SCAN_FAULT_BUILD)/hsc.v
+	@tclsh checks/scan_lengths.tcl $(SCAN_CHAINS) $(SCAN_FAULT_BUILD)/lengths.f
+	$(call check_fault_run,check-scan-fault,$(SCAN_FAULT_BUILD)/check.log,$(SCAN_FAULT_COMMAND),SCAN CHECK FAIL)
