@@ -5,11 +5,11 @@ include tools/checks.mk
 CHECKS_BUILD := build/checks
 CHECK_TIMEOUT := 900
 
-.PHONY: project-checks check-faults check-reset check-reset-fault check-scan check-scan-fault
+.PHONY: project-checks check-faults check-reset check-reset-fault check-scan check-scan-fault check-sdc check-sdc-fault
 
 # Every check, and every check's run on a broken copy, which must fail
-project-checks: check-reset check-scan
-check-faults: check-reset-fault check-scan-fault
+project-checks: check-reset check-scan check-sdc
+check-faults: check-reset-fault check-scan-fault check-sdc-fault
 
 # Run a check and judge it by its exit status and the line that its pass prints
 # $(1) name, $(2) log, $(3) command, $(4) pass line
@@ -97,3 +97,67 @@ check-scan-fault:
 	  $(SCAN_FAULT_BUILD)/hsc.v
 	@tclsh checks/scan_lengths.tcl $(SCAN_CHAINS) $(SCAN_FAULT_BUILD)/lengths.f
 	$(call check_fault_run,check-scan-fault,$(SCAN_FAULT_BUILD)/check.log,$(SCAN_FAULT_COMMAND),SCAN CHECK FAIL)
+
+# SDC target check of each mode in the timer
+SDC_NETLIST ?= build/synth/hsc.v
+SDC_LIMITS := signoff/hsc.limits.toml
+SDC_MODES := func shift
+SDC_LIBERTY := build/grade/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  build/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+  build/grade/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
+SDC_CHECK_BUILD := $(CHECKS_BUILD)/sdc
+SDC_FAULT_BUILD := $(CHECKS_BUILD)/sdc-fault
+
+# Check every mode's SDC under one constraints folder, and count the modes that fail and those that ran to
+# a verdict with findings
+# $(1) folder that holds constraints/, $(2) log folder
+define sdc_check
+	mkdir -p $(2); \
+	start=$$(date +%s); \
+	failed=0; \
+	found=0; \
+	for mode in $(SDC_MODES); do \
+	  status=0; \
+	  SDC_CHECK_MODE=$$mode SDC_CHECK_ROOT=$(1) SDC_CHECK_NETLIST=$(SDC_NETLIST) SDC_CHECK_LIMITS=$(SDC_LIMITS) \
+	    SDC_CHECK_LIBERTY="$(SDC_LIBERTY)" timeout $(CHECK_TIMEOUT) sta -no_splash -exit checks/check_sdc.tcl \
+	    > $(2)/$$mode.log 2>&1 || status=$$?; \
+	  grep '^check-sdc' $(2)/$$mode.log || true; \
+	  if [ $$status -ne 0 ] || ! grep -qx "check-sdc $$mode: PASS" $(2)/$$mode.log; then \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	  if grep -qE "^check-sdc $$mode: FAIL: [0-9]+ findings$$" $(2)/$$mode.log; then \
+	    found=$$((found + 1)); \
+	  fi; \
+	done; \
+	seconds=$$(( $$(date +%s) - start ))
+endef
+
+check-sdc: build/grade/done
+	@echo "check-sdc: constraints/ in the timer with $(SDC_NETLIST), logs in $(SDC_CHECK_BUILD)"
+	@$(call sdc_check,.,$(SDC_CHECK_BUILD)); \
+	if [ $$failed -eq 0 ]; then \
+	  echo "check-sdc: PASS in $$seconds s"; \
+	else \
+	  echo "check-sdc: FAIL in $$failed of $(words $(SDC_MODES)) modes, $$seconds s"; \
+	  exit 1; \
+	fi
+
+# Lower the late cell derate to 1.05 in a copy of the constraints
+check-sdc-fault: build/grade/done
+	@rm -rf $(SDC_FAULT_BUILD)
+	@mkdir -p $(SDC_FAULT_BUILD)/constraints
+	@cp constraints/*.sdc $(SDC_FAULT_BUILD)/constraints/
+	@sed -i 's/^set_timing_derate -late -cell_delay 1.12$$/set_timing_derate -late -cell_delay 1.05/' \
+	  $(SDC_FAULT_BUILD)/constraints/common.sdc
+	@if cmp -s constraints/common.sdc $(SDC_FAULT_BUILD)/constraints/common.sdc; then \
+	  echo "check-sdc-fault: FAIL, the late cell derate was not found in constraints/common.sdc"; \
+	  exit 1; \
+	fi
+	@echo "check-sdc-fault: copy of constraints/ with a late cell derate of 1.05 in $(SDC_FAULT_BUILD)"
+	@$(call sdc_check,$(SDC_FAULT_BUILD),$(SDC_FAULT_BUILD)/logs); \
+	if [ $$found -eq $(words $(SDC_MODES)) ]; then \
+	  echo "check-sdc-fault: PASS, the check fails in every mode on the broken copy, $$seconds s"; \
+	else \
+	  echo "check-sdc-fault: FAIL, the check reports findings in $$found of $(words $(SDC_MODES)) modes"; \
+	  exit 1; \
+	fi
