@@ -341,24 +341,33 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024
     dict set timed $instance [list $from $to [arc_delay $from $to max] [arc_delay $from $to min]]
 }
 
-# Take the pin pairs from hold paths between registers, which no false path from a port or crossing removes,
-# and take them first, since a later report frees the path objects
-set candidates {}
+# Pin pairs of the combinational arcs on some paths
+# Read them before any further timing command, which frees the path objects.
+proc arc_candidates {path_ends} {
+    set pairs {}
+    foreach path_end $path_ends {
+        set pins [lreverse [[$path_end path] pins]]
+        for {set index 1} {$index < [llength $pins] - 1} {incr index} {
+            set from [lindex $pins $index]
+            set to [lindex $pins $index+1]
+            set instance [$from instance]
+            if {$instance ne [$to instance] || [sta::is_clock $from]} continue
+            if {[string match *sky130_sram_* [get_property $instance ref_name]]} continue
+            lappend pairs [list [get_full_name $from] [get_full_name $to]]
+        }
+    }
+    return $pairs
+}
+
+# Take the arcs from hold paths between registers, then to outputs, since a hold-only false path removes
+# others and shift mode leaves mostly the chains and the ports timed
 set launch [all_registers -edge_triggered -clock_pins]
 set capture [all_registers -edge_triggered -data_pins]
-foreach path_end [find_timing_paths -path_delay min -from $launch -to $capture -group_path_count 20 \
-        -endpoint_path_count 1] {
-    set pins [lreverse [[$path_end path] pins]]
-    for {set index 1} {$index < [llength $pins] - 1} {incr index} {
-        set from [lindex $pins $index]
-        set to [lindex $pins $index+1]
-        set instance [$from instance]
-        if {$instance ne [$to instance] || [sta::is_clock $from]} continue
-        if {[string match *sky130_sram_* [get_property $instance ref_name]]} continue
-        lappend candidates [list [get_full_name $from] [get_full_name $to]]
-    }
-}
-foreach candidate [lrange $candidates 0 19] {
+set candidates [arc_candidates [find_timing_paths -path_delay min -from $launch -to $capture \
+    -group_path_count 20 -endpoint_path_count 1]]
+lappend candidates {*}[arc_candidates [find_timing_paths -path_delay min -to [all_outputs] \
+    -group_path_count 20 -endpoint_path_count 1]]
+foreach candidate [lrange $candidates 0 29] {
     set from [get_pins [lindex $candidate 0]]
     set to [get_pins [lindex $candidate 1]]
     set late [arc_delay $from $to max]
