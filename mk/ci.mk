@@ -2,9 +2,9 @@
 
 SIGNOFF_THREADS ?= 8
 
-.PHONY: ci-model ci-function
+.PHONY: ci-model ci-function ci-checks
 
-ci: ci-model ci-function
+ci: ci-model ci-function ci-checks
 
 # Regenerate and decode every test case
 ci-model: model
@@ -12,3 +12,7 @@ ci-model: model
 # Bench, lock, design and mutants by the sign-off command
 ci-function: grade
 	signoff run signoff/hsc.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
+
+# Own checks on the stitched netlist, each also seen to fail on its broken copy
+ci-checks: ci-flow
+	$(MAKE) project-checks check-faults SCAN_NETLIST=build/flow/5_stitch.v
