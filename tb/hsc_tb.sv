@@ -113,6 +113,11 @@ module hsc_tb;
   int          tiles_clean_segment = 0;
   int          tiles_discarded = 0;
   longint      clean_cycle [MAX_TILES];
+  logic [15:0] clean_key [MAX_TILES];
+  logic [1:0]  clean_sequence [MAX_TILES];
+  int          clean_segment [MAX_TILES];
+  logic        clean_pending [MAX_TILES];
+  longint      span_max = 0;
   longint      window_start_cycle = 0;
   longint      window_end_cycle = 0;
   longint      window_samples = 0;
@@ -428,6 +433,10 @@ module hsc_tb;
         if (frame_beats == TILE_BEATS && last) begin
           frame_open = 1'b0;
           clean_cycle[tiles_clean] = core_cycle;
+          clean_key[tiles_clean] = {frame_tile, frame_band};
+          clean_sequence[tiles_clean] = 2'(tiles_clean_segment);
+          clean_segment[tiles_clean] = segment;
+          clean_pending[tiles_clean] = 1'b1;
           tiles_clean = tiles_clean + 1;
           tiles_clean_segment = tiles_clean_segment + 1;
           last_port_event_cycle = core_cycle;
@@ -538,6 +547,60 @@ module hsc_tb;
     packet_last = last_packet;
   endfunction
 
+  // Take the span from a band tile's last input beat to its last packet
+  // Tiles are numbered among the clean tiles since core reset, so the clean tile of the key is the oldest pending
+  // one of this segment with the same tile, band and sequence number.
+  function automatic void close_span(input logic [31:0] header);
+    for (int i = 0; i < tiles_clean; i++) begin
+      if (clean_pending[i] && clean_segment[i] == segment && clean_key[i] == header[31:16]
+          && clean_sequence[i] == header[1:0]) begin
+        clean_pending[i] = 1'b0;
+        if (core_cycle - clean_cycle[i] > span_max) begin
+          span_max = core_cycle - clean_cycle[i];
+        end
+        return;
+      end
+    end
+    mismatch($sformatf("band tile %s sent with no clean input tile of its key", key_text(header[31:24],
+                       header[23:16], header[1:0])));
+  endfunction
+
+  // Close the spans of the band tiles that a core reset abandons
+  function automatic void abandon_spans();
+    for (int i = 0; i < tiles_clean; i++) begin
+      if (clean_pending[i]) begin
+        clean_pending[i] = 1'b0;
+        if (core_cycle - clean_cycle[i] > span_max) begin
+          span_max = core_cycle - clean_cycle[i];
+        end
+      end
+    end
+  endfunction
+
+  // Bound TILE_CYCLES_MAX by the port events up to now
+  // A lane loads a band tile only after its last input beat, and its last code byte comes before the tile's last
+  // packet, or before the core reset that abandons it. A tile still in flight has spent at most the cycles since its
+  // last input beat.
+  function automatic longint tile_cycles_bound();
+    longint bound;
+    bound = span_max;
+    for (int i = 0; i < tiles_clean; i++) begin
+      if (clean_pending[i] && core_cycle - clean_cycle[i] > bound) begin
+        bound = core_cycle - clean_cycle[i];
+      end
+    end
+    return bound;
+  endfunction
+
+  function automatic void check_tile_cycles(input logic [15:0] value, input string when);
+    longint bound;
+    bound = tile_cycles_bound();
+    if (longint'(value) > bound) begin
+      mismatch($sformatf("TILE_CYCLES_MAX reads %0d %s, more than the %0d cycles from a band tile's last input %s",
+                         value, when, bound, "beat to its last packet"));
+    end
+  endfunction
+
   // Close a band tile after its last packet
   function automatic void output_tile_end(input int slot);
     int index;
@@ -552,6 +615,7 @@ module hsc_tb;
     end
     expect_received[index] = expect_received[index] + 1;
     segment_received[segment] = segment_received[segment] + 1;
+    close_span(header);
     verdict = open_failed[slot] ? "MISMATCH" : "match";
     $display("cycle %0d: output tile %0d band %0d seq %0d: %0d bytes in %0d packets, %s", core_cycle, header[31:24],
              header[23:16], header[1:0], open_bytes[slot], open_packets[slot], verdict);
@@ -817,6 +881,7 @@ module hsc_tb;
     tiles_clean_segment = 0;
     tiles_done_segment = 0;
     output_reset();
+    abandon_spans();
     repeat (RESET_PULSE) @(posedge core_clk);
     #(core_period_ns / 4.0);
     core_rst_n = 1'b1;
@@ -1103,14 +1168,35 @@ module hsc_tb;
     end
   endtask
 
+  // Read TILE_CYCLES_MAX in mid-traffic
+  // With no core reset the core-side maximum only grows, so the register never falls, and it stays within the
+  // port bound. Once a band tile has been out for the counters' lag, its count of at least 511 has arrived.
+  task automatic sample_tile_cycles(inout logic [15:0] previous);
+    logic [31:0] value;
+    longint      start_cycle;
+    start_cycle = core_cycle;
+    apb_read(REG_TILE_CYCLES_MAX, value);
+    if (value[15:0] < previous) begin
+      mismatch($sformatf("TILE_CYCLES_MAX reads %0d with no core reset after %0d read before", value[15:0],
+                         previous));
+    end
+    if (events_before(1, start_cycle - COUNTER_LAG) > 0 && value[15:0] < 16'd511) begin
+      mismatch($sformatf("TILE_CYCLES_MAX reads %0d after %0d band tiles", value[15:0], tiles_done));
+    end
+    check_tile_cycles(value[15:0], "in mid-traffic");
+    previous = value[15:0];
+  endtask
+
   // ENABLE cleared and set between tiles, W1C and the interrupt, counters in mid-traffic
   task automatic registers_scenario();
     logic [31:0] data;
     logic [31:0] previous [2];
+    logic [15:0] previous_cycles;
     int          accepted;
     int          waited;
     previous[0] = 32'h0;
     previous[1] = 32'h0;
+    previous_cycles = 16'h0;
 
     // Clear ENABLE while the fourth tile arrives
     wait_for_tile_beat(4, 100);
@@ -1145,6 +1231,7 @@ module hsc_tb;
     if (data[15:0] < 16'd511) begin
       mismatch($sformatf("TILE_CYCLES_MAX reads %0d after %0d band tiles", data[15:0], tiles_done));
     end
+    check_tile_cycles(data[15:0], "at rest");
 
     // Check W1C and the interrupt enables at rest
     apb_check(REG_IRQ_STATUS, 32'h3, 32'h1, "IRQ_STATUS after band tiles");
@@ -1185,6 +1272,7 @@ module hsc_tb;
     // Sample the counters while traffic runs
     while (!source_done) begin
       sample_counters(previous);
+      sample_tile_cycles(previous_cycles);
       apb_cycles(200);
     end
     $display("cycle %0d: counters sampled in mid-traffic", core_cycle);
@@ -1356,6 +1444,8 @@ module hsc_tb;
     if (tiles_done > 0 && !apb_reset_done && data[15:0] < 16'd511) begin
       mismatch($sformatf("TILE_CYCLES_MAX reads %0d after %0d band tiles", data[15:0], tiles_done));
     end
+    check_tile_cycles(data[15:0], "at the end");
+    $display("cycle %0d: TILE_CYCLES_MAX %0d, port bound %0d", core_cycle, data[15:0], tile_cycles_bound());
     if (test_name == "workload") begin
       $display("input window: %0d samples in %0d cycles", window_samples, window_end_cycle - window_start_cycle);
       $display("FIGURE tile_cycles %0d", data[15:0]);
