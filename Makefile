@@ -14,13 +14,16 @@ SYNTH_OUT := $(BUILD)/synth
 FLOW_OUT := $(BUILD)/flow
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 STAMP := flow/stamp.sh
+GDS_RUN := python3
 
-.PHONY: help grade synth floorplan power scan global stitch place report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: help grade synth floorplan power scan global stitch place cts global-route route fill eco gds report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
 	@echo "make synth       netlist and cell counts by unit in $(SYNTH_OUT)"
 	@echo "make floorplan   die, macros and pins; power, scan, global, stitch and place follow in that order"
+	@echo "make cts         clock tree with timing repair; global-route, route, fill and eco follow in that order"
+	@echo "make gds         GDS of the final layout in $(FLOW_OUT)/hsc.gds"
 	@echo "make report      placed timing of the functional mode in $(FLOW_OUT)/reports"
 	@echo "make picture     layout picture of the placed design in doc/images"
 	@echo "make ci-flow     synthesis to the stitched global placement, with the flow's checks"
@@ -80,6 +83,11 @@ $(eval $(call flow_stage,3_scan,scan_swap,$(FLOW_OUT)/2_power.odb))
 $(eval $(call flow_stage,4_global,global,$(FLOW_OUT)/3_scan.odb))
 $(eval $(call flow_stage,5_stitch,scan_stitch,$(FLOW_OUT)/4_global.odb))
 $(eval $(call flow_stage,6_place,place,$(FLOW_OUT)/5_stitch.odb))
+$(eval $(call flow_stage,7_cts,cts,$(FLOW_OUT)/6_place.odb))
+$(eval $(call flow_stage,8_global_route,global_route,$(FLOW_OUT)/7_cts.odb))
+$(eval $(call flow_stage,9_route,route,$(FLOW_OUT)/8_global_route.odb))
+$(eval $(call flow_stage,10_fill,fill,$(FLOW_OUT)/9_route.odb))
+$(eval $(call flow_stage,11_eco,eco,$(FLOW_OUT)/10_fill.odb))
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 power: $(FLOW_OUT)/2_power.odb
@@ -87,6 +95,17 @@ scan: $(FLOW_OUT)/3_scan.odb
 global: $(FLOW_OUT)/4_global.odb
 stitch: $(FLOW_OUT)/5_stitch.odb
 place: $(FLOW_OUT)/6_place.odb
+cts: $(FLOW_OUT)/7_cts.odb
+global-route: $(FLOW_OUT)/8_global_route.odb
+route: $(FLOW_OUT)/9_route.odb
+fill: $(FLOW_OUT)/10_fill.odb
+eco: $(FLOW_OUT)/11_eco.odb
+
+# GDS from the final DEF, with the kit's cell and SRAM layouts as installed
+$(FLOW_OUT)/hsc.gds: $(FLOW_OUT)/11_eco.odb flow/gds.py
+	$(GDS_RUN) flow/gds.py $(FLOW_OUT)/11_eco.def $@ 2>&1 | tee $(FLOW_OUT)/logs/gds.log
+
+gds: $(FLOW_OUT)/hsc.gds
 
 # Placed timing in the functional mode
 report: $(FLOW_OUT)/6_place.odb

@@ -1,0 +1,16 @@
+# Ortanique-HSC detailed route
+
+source flow/settings.tcl
+read_stage 8_global_route
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set reports $flow_out/reports
+file mkdir $reports
+
+# Route on eight threads
+# Signal nets stay on met1 to met4, below the met5 straps of the grid
+set_thread_count 8
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+check_antennas -report_file $reports/antennas_route.txt
+
+write_stage 9_route
