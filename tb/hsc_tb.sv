@@ -10,6 +10,8 @@ module hsc_tb;
   logic apb_pclk = 1'b0;
   logic core_rst_n = 1'b1;
   logic apb_presetn = 1'b1;
+  event resets_applied;
+  event source_start;
 
   // stream input
   logic [31:0] s_axis_tdata = '0;
@@ -1014,25 +1016,27 @@ module hsc_tb;
   endtask
 
   // Apply both resets at the start
+  // The APB release runs in a process of its own; the simulator's coverage build cannot compile a fork here.
   task automatic start_resets();
     #1.0;
     core_rst_n = 1'b0;
     apb_presetn = 1'b0;
-    fork
-      begin
-        core_cycles(RESET_PULSE);
-        #(core_period_ns / 4.0);
-        core_rst_n = 1'b1;
-      end
-      begin
-        apb_cycles(6);
-        #10.0;
-        apb_presetn = 1'b1;
-      end
-    join
+    -> resets_applied;
+    core_cycles(RESET_PULSE);
+    #(core_period_ns / 4.0);
+    core_rst_n = 1'b1;
+    wait (apb_presetn === 1'b1);
     outputs_known = 1'b1;
     last_progress_cycle = core_cycle;
   endtask
+
+  // Release the APB reset of the start
+  initial begin
+    @(resets_applied);
+    apb_cycles(6);
+    #10.0;
+    apb_presetn = 1'b1;
+  end
 
   // Wait for STATUS.CORE_READY, then check every register's reset value
   task automatic check_reset_values();
@@ -1468,6 +1472,12 @@ module hsc_tb;
     end
   endtask
 
+  // Drive the stream source beside the main sequence
+  initial begin
+    @(source_start);
+    run_source();
+  end
+
   // run
   initial begin
     for (int i = 0; i < OPEN_TILES_MAX; i++) begin
@@ -1476,9 +1486,7 @@ module hsc_tb;
     select_run();
     load_case();
     start_resets();
-    fork
-      run_source();
-    join_none
+    -> source_start;
     check_reset_values();
     if (test_name == "registers") begin
       check_register_access();
