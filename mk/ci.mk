@@ -9,9 +9,9 @@ ci: ci-model ci-function ci-checks
 # Regenerate and decode every test case
 ci-model: model
 
-# Bench, lock, design and mutants by the sign-off command
+# Lock, design, bench, coverage and mutants by the sign-off command
 ci-function: grade
-	signoff run signoff/hsc.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
+	signoff run signoff/hsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
 
 # Own checks on the stitched netlist, each also seen to fail on its broken copy
 ci-checks: ci-flow
