@@ -69,3 +69,65 @@ Run                 Case               What it shows
 ``deadlock``        ``deadlock``       A noisy band followed by a quiet one with long output stalls, so that a
                                        lane waits on its neighbour while the packer serves others
 =================== ================== ==========================================================================
+
+Every run also bounds TILE_CYCLES_MAX from the ports: a lane's count can be no longer than the time from the
+band tile's last input beat to its last output packet, or to the core reset that abandons it. The
+``registers`` run reads the register in mid-traffic and checks that it never falls.
+
+A second bench, ``tb/extra/lane_cycles_tb.sv`` (run ``lane_cycles``), codes one band tile alone in each lane
+across core resets and checks that each lane gives the same count, that the register keeps its value over a
+core reset and is then replaced by the next count, and that it saturates at 65,535 with the output held off.
+Sign-off counts it for coverage and mutants, not at a release.
+
+Unit benches
+------------
+
+Each unit group has a self-checking bench of its own, run with ``make unit-front``, ``unit-lane``,
+``unit-mq`` and ``unit-misc``. The lane and MQ benches take their cases from ``tests/cases/lane`` and
+``tests/cases/mq``, which the model writes; the front-end bench takes its cases from ``tests/cases/front``,
+written by ``tests/front/make_front_cases.py`` from the model.
+
+Own checks
+----------
+
+========================= ====================================================================================
+Target                    What it checks
+========================= ====================================================================================
+``check-reset``           A four-state simulation of the RTL from an all-unknown start: no control output is
+                          unknown after reset, the stream and APB ports are quiet during their resets, and
+                          every register reads its reset value
+``check-scan``            The stitched netlist in shift mode: each chain returns a marked pattern after
+                          exactly the length that the flow listed
+``check-sdc``             The ageing and typical-view derates, the transition limits and the clock periods
+                          and uncertainties of both modes, as the timer reads them
+``check-floorplan``       Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of
+                          the placed design
+========================= ====================================================================================
+
+Each has a target ending in ``-fault`` (``check-floorplan`` has its faults in run 006) that runs it on a
+deliberately broken copy and passes only when the check fails.
+
+Mutants
+-------
+
+The mutant check passes its bars (28 of 30 over all modules, 16 of 20 in control logic in the latest run).
+The survivors change nothing that the ports can show, by the reasoning below; none was proved by a tool.
+
+========================================== =========================================================================
+Survivor                                   Why no port shows it
+========================================== =========================================================================
+Slot release condition always true         Grants go in order, so a slot's reader has always finished before its
+(``tile_scheduler``)                       lane is idle again; the release is never what holds a grant
+Address bit of a lifting issue tag outside Such tags are invalid or flushes; their address reaches no write
+its read state (``lifting_engine``)
+MQ output space term (``mq_coder``)        Differs only when the hold register is empty and the output register
+                                           full, which happens only after a codeword's last byte
+Bit 7 forced on a lane's held tile count   The held count is read only while counting or at saturation, where
+(``coding_lane``)                          bit 7 is already set
+A lane's tile count strobe stuck high      The value changes only with the strobe and then holds; a held value
+(``coding_lane``)                          cannot beat the maximum already taken. The lane's clock gate then stays
+                                           open, which costs power only
+Write queue flag during the slot clear     The 512 clear writes pop the empty queue; its 3-bit count and 2-bit
+(``coding_lane``)                          pointer wrap back to their starting values. The lane's own assertion
+                                           catches it in ``make bench``
+========================================== =========================================================================
