@@ -16,7 +16,7 @@ KIT := $(PDK_ROOT)/sky130A/libs.ref
 STAMP := flow/stamp.sh
 GDS_RUN := python3
 
-.PHONY: help grade synth floorplan power scan global stitch place cts global-route route fill eco gds report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: help grade synth floorplan power scan global stitch place cts global-route route fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -24,6 +24,9 @@ help:
 	@echo "make floorplan   die, macros and pins; power, scan, global, stitch and place follow in that order"
 	@echo "make cts         clock tree with timing repair; global-route, route, fill and eco follow in that order"
 	@echo "make gds         GDS of the final layout in $(FLOW_OUT)/hsc.gds"
+	@echo "make layout-checks  insertion and skew, clock layers, SRAM capture hold and utilization of the final layout"
+	@echo "make layout-faults  each layout check on a damaged copy, where it must fail"
+	@echo "make signoff     clean rebuild to GDS, the whole sign-off run and the project's own checks"
 	@echo "make report      placed timing of the functional mode in $(FLOW_OUT)/reports"
 	@echo "make picture     layout picture of the placed design in doc/images"
 	@echo "make ci-flow     synthesis to the stitched global placement, with the flow's checks"
@@ -107,6 +110,33 @@ $(FLOW_OUT)/hsc.gds: $(FLOW_OUT)/11_eco.odb flow/gds.py
 
 gds: $(FLOW_OUT)/hsc.gds
 
+# Layout checks of the final database
+# Insertion delay and skew, clock layers, SRAM capture hold and utilization, each in its own session
+layout-checks: clock-tree clock-layers capture-hold utilization
+
+clock-tree clock-layers capture-hold utilization: $(FLOW_OUT)/11_eco.odb
+	mkdir -p $(FLOW_OUT)/logs
+	$(PNR_RUN) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(FLOW_OUT)/logs/$(subst -,_,$@).log
+
+# Each layout check on a damaged copy of the final database, where it must fail with its own verdict
+LAYOUT_FAULTS := clock_tree clock_layers capture_hold utilization
+layout-faults: $(FLOW_OUT)/11_eco.odb
+	mkdir -p $(FLOW_OUT)/logs
+	for check in $(LAYOUT_FAULTS); do \
+	  DAMAGE=$$check $(PNR_RUN) scripts/damage.tcl > $(FLOW_OUT)/logs/damage_$$check.log 2>&1 || { echo "$$check: the damaged copy was not made"; exit 1; }; \
+	  grep '^damage:' $(FLOW_OUT)/logs/damage_$$check.log; \
+	  status=0; \
+	  CHECK_STAGE=faults/$$check $(PNR_RUN) scripts/$$check.tcl > $(FLOW_OUT)/logs/fault_$$check.log 2>&1 || status=$$?; \
+	  verdict="$$(echo $$check | tr _ ' '): FAIL"; \
+	  if [ $$status -ne 0 ] && grep -q "^$$verdict" $(FLOW_OUT)/logs/fault_$$check.log; then \
+	    grep "^$$verdict" $(FLOW_OUT)/logs/fault_$$check.log | head -3; \
+	    echo "$$check: fails on the damaged copy, as it must"; \
+	  else \
+	    echo "$$check: does not fail on the damaged copy (exit $$status), log in $(FLOW_OUT)/logs/fault_$$check.log"; \
+	    exit 1; \
+	  fi; \
+	done
+
 # Placed timing in the functional mode
 report: $(FLOW_OUT)/6_place.odb
 	$(PNR_RUN) flow/report.tcl 2>&1 | tee $(FLOW_OUT)/logs/report.log
@@ -132,6 +162,16 @@ check-floorplan: $(FLOW_OUT)/$(CHECK_STAGE).odb
 # Sign-off's early run on the stitched placement
 early: $(FLOW_OUT)/5_stitch.odb
 	signoff run signoff/hsc.toml --early $(FLOW_OUT)/5_stitch.def
+
+# Sign-off
+# Rebuild every stage whose inputs changed, run the whole sign-off and then the project's own checks on the
+# final netlist and layout; a failure of any of them fails the target after all have run
+SIGNOFF_JOBS ?= 8
+signoff: $(FLOW_OUT)/hsc.gds
+	status=0; \
+	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(FLOW_OUT)/logs/signoff.log || status=1; \
+	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/11_eco.v || status=1; \
+	exit $$status
 
 # Continuous integration
 ci: ci-flow ci-equiv ci-early

@@ -111,7 +111,7 @@ proc upper_clock_nets {} {
             set master [$inst getMaster]
             if {[$master isBlock] || [regexp {__se?df} [$master getName]]} {
                 set sink 1
-            } elseif {[regexp {__(clkbuf|clkinv|buf|inv|s?dlclkp)_} [$master getName]]} {
+            } elseif {[regexp {__(clkbuf|clkinv|buf|inv|bufinv|bufbuf|s?dlclkp)_} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 }
@@ -132,7 +132,11 @@ report_clock_latency
 report_clock_skew
 
 # Design rules
+# Free test_mode for this repair, which else leaves its net to every reset multiplexer unbuffered because
+# of its case analysis
+unset_case_analysis [get_ports test_mode]
 repair_design
+read_sdc $flow_sdc
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
