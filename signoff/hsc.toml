@@ -4,7 +4,8 @@ patience = 3
 
 [files]
 synth = "build/synth/hsc.v"
-def = "build/flow/5_stitch.def"
+def = "build/flow/11_eco.def"
+gds = "build/flow/hsc.gds"
 
 [[mode]]
 name = "func"
@@ -30,11 +31,13 @@ lib = "build/grade/sky130_fd_sc_hd__ff_n40C_1v95.lib"
 # SRAMs: a graded typical view only; own simulation models without the kit model's message on every read
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/grade/runtime/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 lib = { typical = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
+lef = "build/grade/runtime/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
 lib = { typical = "build/grade/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib" }
 model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
