@@ -70,3 +70,40 @@ top = "lane_cycles_tb"
 files = ["tb/hsc_tb_pkg.sv", "tb/extra/lane_cycles_tb.sv"]
 plusargs = ["+test=lane_cycles"]
 timescale = "1ns/1ps"
+
+# APB address bits below the word and write data above the widest register field are unused
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word-aligned and no register field lies above bit 1, so these APB bits are ignored, as the interface document states"
+
+# clock-domain crossings, all in the register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.core_busy_held", "u_regs.ctrl_enable", "u_regs.gen_event[*].u_crossing.acknowledge", "u_regs.gen_event[*].u_crossing.request", "u_regs.u_cycles_crossing.acknowledge", "u_regs.u_cycles_crossing.request"]
+reason = "status and control levels, and the requests and acknowledges of the four-phase event handshakes, each into two flip-flops of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
+modes = ["func"]
+reason = "the core reset port is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.second_stage"]
+modes = ["func"]
+reason = "the APB reset port is asserted asynchronously and released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_regs.core_ready"]
+reason = "the synchronized core reset, read on the APB clock as STATUS.CORE_READY through two flip-flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_cycles_crossing.held_data"]
+to = ["u_regs.u_cycles_crossing.dst_data"]
+reason = "TILE_CYCLES_MAX is held stable on the core side while its handshake request is high, and the APB side loads it when the synchronized request rises"
