@@ -15,20 +15,21 @@ FLOW_OUT := $(BUILD)/flow
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 STAMP := flow/stamp.sh
 GDS_RUN := python3
+CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: help grade synth floorplan power scan global stitch place cts global-route route fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
 	@echo "make synth       netlist and cell counts by unit in $(SYNTH_OUT)"
 	@echo "make floorplan   die, macros and pins; power, scan, global, stitch and place follow in that order"
-	@echo "make cts         clock tree with timing repair; global-route, route, fill and eco follow in that order"
+	@echo "make cts         clock tree with timing repair; global-route, route, antenna, fill and eco follow in that order"
 	@echo "make gds         GDS of the final layout in $(FLOW_OUT)/hsc.gds"
 	@echo "make layout-checks  insertion and skew, clock layers, SRAM capture hold and utilization of the final layout"
 	@echo "make layout-faults  each layout check on a damaged copy, where it must fail"
 	@echo "make signoff     clean rebuild to GDS, the whole sign-off run and the project's own checks"
 	@echo "make report      placed timing of the functional mode in $(FLOW_OUT)/reports"
-	@echo "make picture     layout picture of the placed design in doc/images"
+	@echo "make picture     layout pictures of the placed and the routed design in doc/images"
 	@echo "make ci-flow     synthesis to the stitched global placement, with the flow's checks"
 	@echo "make ci-equiv    equivalence of the stitched netlist with the RTL"
 	@echo "make ci-early    sign-off's early run on the stitched placement"
@@ -89,8 +90,32 @@ $(eval $(call flow_stage,6_place,place,$(FLOW_OUT)/5_stitch.odb))
 $(eval $(call flow_stage,7_cts,cts,$(FLOW_OUT)/6_place.odb))
 $(eval $(call flow_stage,8_global_route,global_route,$(FLOW_OUT)/7_cts.odb))
 $(eval $(call flow_stage,9_route,route,$(FLOW_OUT)/8_global_route.odb))
-$(eval $(call flow_stage,10_fill,fill,$(FLOW_OUT)/9_route.odb))
-$(eval $(call flow_stage,11_eco,eco,$(FLOW_OUT)/10_fill.odb))
+$(eval $(call flow_stage,11_fill,fill,$(FLOW_OUT)/10_antenna.odb))
+$(eval $(call flow_stage,12_eco,eco,$(FLOW_OUT)/11_fill.odb))
+
+# Antenna repair
+# The router's own antenna check passes long met4 wires into the SRAM inputs that the technology LEF's rules
+# break, so an open checker reads each routed DEF, and the stage buffers the gate pins that it lists, for
+# at most two rounds
+ANTENNA_CHECK = ANTENNA_DEF=$(FLOW_OUT)/$$from.def ANTENNA_REPORT=$(FLOW_OUT)/reports/antenna_$$round.rpt \
+                ANTENNA_PINS=$(FLOW_OUT)/reports/antenna_pins.txt $(CHECK_RUN) flow/antenna_check.tcl
+$(FLOW_OUT)/10_antenna.sha: FORCE $(FLOW_OUT)/9_route.odb
+	@$(STAMP) $@ "$(PNR_VERSION)" flow/antenna.tcl flow/antenna_check.tcl $(FLOW_COMMON) $(FLOW_OUT)/9_route.odb
+
+$(FLOW_OUT)/10_antenna.odb: $(FLOW_OUT)/10_antenna.sha
+	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	from=9_route; \
+	for round in 1 2 3; do \
+	  $(ANTENNA_CHECK) 2>&1 | tee $(FLOW_OUT)/logs/antenna_check_$$round.log; \
+	  if [ ! -s $(FLOW_OUT)/reports/antenna_pins.txt ]; then break; fi; \
+	  if [ $$round -eq 3 ]; then echo "flow: antenna faults are left after two rounds of repair"; exit 1; fi; \
+	  ANTENNA_FROM=$$from $(PNR_RUN) flow/antenna.tcl 2>&1 | tee $(FLOW_OUT)/logs/10_antenna_$$round.log; \
+	  from=10_antenna; \
+	done; \
+	if [ $$from = 9_route ]; then \
+	  cp $(FLOW_OUT)/9_route.def $(FLOW_OUT)/10_antenna.def; \
+	  cp $(FLOW_OUT)/9_route.odb $(FLOW_OUT)/10_antenna.odb; \
+	fi
 
 floorplan: $(FLOW_OUT)/1_floorplan.odb
 power: $(FLOW_OUT)/2_power.odb
@@ -101,12 +126,13 @@ place: $(FLOW_OUT)/6_place.odb
 cts: $(FLOW_OUT)/7_cts.odb
 global-route: $(FLOW_OUT)/8_global_route.odb
 route: $(FLOW_OUT)/9_route.odb
-fill: $(FLOW_OUT)/10_fill.odb
-eco: $(FLOW_OUT)/11_eco.odb
+antenna: $(FLOW_OUT)/10_antenna.odb
+fill: $(FLOW_OUT)/11_fill.odb
+eco: $(FLOW_OUT)/12_eco.odb
 
 # GDS from the final DEF, with the kit's cell and SRAM layouts as installed
-$(FLOW_OUT)/hsc.gds: $(FLOW_OUT)/11_eco.odb flow/gds.py
-	$(GDS_RUN) flow/gds.py $(FLOW_OUT)/11_eco.def $@ 2>&1 | tee $(FLOW_OUT)/logs/gds.log
+$(FLOW_OUT)/hsc.gds: $(FLOW_OUT)/12_eco.odb flow/gds.py
+	$(GDS_RUN) flow/gds.py $(FLOW_OUT)/12_eco.def $@ 2>&1 | tee $(FLOW_OUT)/logs/gds.log
 
 gds: $(FLOW_OUT)/hsc.gds
 
@@ -114,13 +140,13 @@ gds: $(FLOW_OUT)/hsc.gds
 # Insertion delay and skew, clock layers, SRAM capture hold and utilization, each in its own session
 layout-checks: clock-tree clock-layers capture-hold utilization
 
-clock-tree clock-layers capture-hold utilization: $(FLOW_OUT)/11_eco.odb
+clock-tree clock-layers capture-hold utilization: $(FLOW_OUT)/12_eco.odb
 	mkdir -p $(FLOW_OUT)/logs
 	$(PNR_RUN) scripts/$(subst -,_,$@).tcl 2>&1 | tee $(FLOW_OUT)/logs/$(subst -,_,$@).log
 
 # Each layout check on a damaged copy of the final database, where it must fail with its own verdict
 LAYOUT_FAULTS := clock_tree clock_layers capture_hold utilization
-layout-faults: $(FLOW_OUT)/11_eco.odb
+layout-faults: $(FLOW_OUT)/12_eco.odb
 	mkdir -p $(FLOW_OUT)/logs
 	for check in $(LAYOUT_FAULTS); do \
 	  DAMAGE=$$check $(PNR_RUN) scripts/damage.tcl > $(FLOW_OUT)/logs/damage_$$check.log 2>&1 || { echo "$$check: the damaged copy was not made"; exit 1; }; \
@@ -146,7 +172,12 @@ doc/images/hsc_placed.png: $(FLOW_OUT)/6_place.odb flow/picture.tcl
 	mkdir -p doc/images
 	PICTURE_DEF=$(FLOW_OUT)/6_place.def PICTURE_IMAGE=$(CURDIR)/$@ $(PICTURE_RUN) flow/picture.tcl
 
-picture: doc/images/hsc_placed.png
+# Picture of the routed design, narrower so that the wires keep it small
+doc/images/hsc_routed.png: $(FLOW_OUT)/12_eco.odb flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_ROUTING=1 PICTURE_WIDTH=600 PICTURE_DEF=$(FLOW_OUT)/12_eco.def PICTURE_IMAGE=$(CURDIR)/$@ $(PICTURE_RUN) flow/picture.tcl
+
+picture: doc/images/hsc_placed.png doc/images/hsc_routed.png
 
 # Flow checks on the stitched global placement
 CHECK_STAGE := 5_stitch
@@ -167,10 +198,11 @@ early: $(FLOW_OUT)/5_stitch.odb
 # Rebuild every stage whose inputs changed, run the whole sign-off and then the project's own checks on the
 # final netlist and layout; a failure of any of them fails the target after all have run
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 signoff: $(FLOW_OUT)/hsc.gds
 	status=0; \
-	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(FLOW_OUT)/logs/signoff.log || status=1; \
-	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/11_eco.v || status=1; \
+	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_OUT)/logs/signoff.log || status=1; \
+	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/12_eco.v || status=1; \
 	exit $$status
 
 # Continuous integration

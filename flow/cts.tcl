@@ -53,7 +53,7 @@ foreach gate [$block getInsts] {
     }
 }
 global_connect
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 puts "flow: $copies clock gate copies at the leaf level"
 
@@ -137,7 +137,7 @@ report_clock_skew
 unset_case_analysis [get_ports test_mode]
 repair_design
 read_sdc $flow_sdc
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
 # Setup at the slow corner and hold at both
@@ -147,7 +147,7 @@ set hold_margin 0.12
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 check_placement
 

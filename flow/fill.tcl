@@ -1,7 +1,7 @@
 # Ortanique-HSC filler cells
 
 source flow/settings.tcl
-read_stage 9_route
+read_stage 10_antenna
 
 # Fill every gap in the rows
 # Plain fill cells carry only the rails, so they cannot break spacing to the routed wires
@@ -9,4 +9,4 @@ filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_h
 global_connect
 check_placement
 
-write_stage 10_fill
+write_stage 11_fill

@@ -120,3 +120,29 @@ foreach macro $macros {
     close $output
     puts "grade: runtime/$macro.lef: gate area on $added input pins"
 }
+
+# Write the cell abstracts without a gate area on the antenna diode
+# The kit's abstract gives the diode's pin a gate area as large as its diffusion, so a router that reads it
+# counts each diode as gate and finds no fault on long wires into small gates, which sign-off's abstract,
+# with diffusion alone, does find
+set source $kit/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set inside 0
+set removed 0
+set lines {}
+foreach line [split [read_file $source] "\n"] {
+    if {[regexp {^MACRO sky130_fd_sc_hd__diode_} $line]} { set inside 1 }
+    if {[regexp {^END sky130_fd_sc_hd__diode_} $line]} { set inside 0 }
+    if {$inside && [regexp {^\s*ANTENNAGATEAREA } $line]} {
+        incr removed
+        continue
+    }
+    lappend lines $line
+}
+if {$removed == 0} {
+    puts stderr "grade: no gate area found on the diode cells of [file tail $source]"
+    exit 1
+}
+set output [open [file join $runtime sky130_fd_sc_hd.lef] w]
+puts -nonewline $output [join $lines "\n"]
+close $output
+puts "grade: runtime/sky130_fd_sc_hd.lef: gate area taken off $removed diode pins"

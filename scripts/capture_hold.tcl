@@ -1,7 +1,7 @@
 # SRAM read capture hold
 
 source flow/settings.tcl
-set stage 11_eco
+set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
 set window 1.0
 set margin 0.05

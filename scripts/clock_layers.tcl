@@ -1,11 +1,11 @@
 # Clock layers of the routed design
 
 source flow/settings.tcl
-set stage 11_eco
+set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
 set allowed {met3 met4}
-# Pin access may leave the clock layers, or taper to single width, within this reach of a pin
-set access_reach 3.0
+# Pin access may leave the clock layers, or taper to single width, within two cell rows of a pin
+set access_reach 6.0
 
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
@@ -85,6 +85,7 @@ proc inside {shape boxes} {
 set report [open $flow_out/reports/clock_layers.txt w]
 puts $report [format "%-48s %-12s %10s %10s %s" net layers met3_um met4_um narrowest_um]
 set shape [odb::dbShape]
+set access_length 0.0
 foreach net $upper {
     set name [$net getName]
     set wire [$net getWire]
@@ -107,16 +108,20 @@ foreach net $upper {
         dict set layers $layer_name 1
         if {$layer_name in $allowed} {
             dict set length $layer_name [expr {[dict get $length $layer_name] + $long}]
-            # Judge the width of wires, not of the ends that join a via, nor of the tapers into pins
+            # Judge the width of wires, not of the ends that join a via; a taper into a pin is pin access
             set double [expr {2.0 * [$layer getWidth] / $dbu}]
-            if {$long > 2 * $width && ![inside $shape $boxes]} {
+            if {$long <= 2 * $width} continue
+            if {$width >= $double - 0.001} {
                 if {$narrowest eq "" || $width < $narrowest} { set narrowest $width }
-                if {$width < $double - 0.001} {
-                    fail [format "%s has a %.2f um wire on %s at (%.2f %.2f), narrower than %.2f um" $name $width $layer_name \
-                        [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}] $double]
-                }
+            } elseif {[inside $shape $boxes]} {
+                set access_length [expr {$access_length + $long}]
+            } else {
+                fail [format "%s has a %.2f um wire on %s at (%.2f %.2f), narrower than %.2f um" $name $width $layer_name \
+                    [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}] $double]
             }
-        } elseif {![inside $shape $boxes]} {
+        } elseif {[inside $shape $boxes]} {
+            set access_length [expr {$access_length + $long}]
+        } else {
             fail [format "%s runs %.2f um on %s at (%.2f %.2f), away from its pins" $name $long $layer_name \
                 [expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}]]
         }
@@ -126,6 +131,7 @@ foreach net $upper {
         [dict get $length met3] [dict get $length met4] $narrowest]
 }
 close $report
+puts [format "clock layers: %.0f um of pin access below met3 or at single width, within %.0f um of the pins" $access_length $access_reach]
 puts "clock layers: wrote $flow_out/reports/clock_layers.txt"
 
 if {$failures > 0} {

@@ -1,7 +1,7 @@
 # Clock insertion delay and skew
 
 source flow/settings.tcl
-set stage 11_eco
+set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
 set insertion_limit 3.5
 set skew_limit 0.6

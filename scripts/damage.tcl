@@ -5,7 +5,7 @@ set kind $::env(DAMAGE)
 read_lef $tech_lef
 foreach lef $cell_lefs { read_lef $lef }
 foreach lef $macro_lefs { read_lef $lef }
-read_db $flow_out/11_eco.odb
+read_db $flow_out/12_eco.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]

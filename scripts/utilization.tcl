@@ -1,7 +1,7 @@
 # Core utilization
 
 source flow/settings.tcl
-set stage 11_eco
+set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
 set tolerance 0.005
 
