@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/hsc.v"
-def = "build/flow/11_eco.def"
+def = "build/flow/12_eco.def"
 gds = "build/flow/hsc.gds"
 
 [[mode]]
