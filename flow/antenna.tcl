@@ -15,6 +15,7 @@ close $channel
 puts "flow: [llength $pins] gate pins to protect"
 
 # Hold every placed cell, so that only the new buffers move
+remove_fillers
 set held {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
