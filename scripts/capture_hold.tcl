@@ -3,6 +3,10 @@
 source flow/settings.tcl
 set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+
+# Keep the reports beside the database, so that a damaged copy writes its own
+set reports [file join [file dirname $flow_out/$stage] reports]
+file mkdir $reports
 set window 1.0
 set margin 0.05
 set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
@@ -28,7 +32,7 @@ set_wire_values
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
-set spef $flow_out/reports/capture_hold.spef
+set spef $reports/capture_hold.spef
 extract_parasitics -ext_model_file $rules
 write_spef $spef
 read_spef $spef
@@ -91,7 +95,7 @@ proc hold_time {register corner} {
 # The register's late clock arrival less the macro port's early one must stay below the read data's 1 ns
 # of validity after the edge, less the register's hold time and the margin
 set failures 0
-set report [open $flow_out/reports/capture_hold.txt w]
+set report [open $reports/capture_hold.txt w]
 puts $report [format "%-8s %-56s %9s %9s %9s %9s" corner register register macro hold slack]
 foreach corner {slow typical fast} {
     set worst ""
@@ -114,7 +118,7 @@ foreach corner {slow typical fast} {
         $corner $register [expr {$late - $early}] $macro_pin $hold $slack]
 }
 close $report
-puts "capture hold: wrote $flow_out/reports/capture_hold.txt"
+puts "capture hold: wrote $reports/capture_hold.txt"
 
 if {$failures > 0} {
     puts "capture hold: FAIL, $failures register and corner pairs over the read data's window"

@@ -3,6 +3,10 @@
 source flow/settings.tcl
 set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+
+# Keep the reports beside the database, so that a damaged copy writes its own
+set reports [file join [file dirname $flow_out/$stage] reports]
+file mkdir $reports
 set allowed {met3 met4}
 # Pin access may leave the clock layers, or taper to single width, within two cell rows of a pin
 set access_reach 6.0
@@ -82,7 +86,7 @@ proc inside {shape boxes} {
 }
 
 # Layers and widths of each upper net
-set report [open $flow_out/reports/clock_layers.txt w]
+set report [open $reports/clock_layers.txt w]
 puts $report [format "%-48s %-12s %10s %10s %s" net layers met3_um met4_um narrowest_um]
 set shape [odb::dbShape]
 set access_length 0.0
@@ -132,7 +136,7 @@ foreach net $upper {
 }
 close $report
 puts [format "clock layers: %.0f um of pin access below met3 or at single width, within %.0f um of the pins" $access_length $access_reach]
-puts "clock layers: wrote $flow_out/reports/clock_layers.txt"
+puts "clock layers: wrote $reports/clock_layers.txt"
 
 if {$failures > 0} {
     puts "clock layers: FAIL, $failures faults on the clock nets above the leaf level"

@@ -3,6 +3,10 @@
 source flow/settings.tcl
 set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+
+# Keep the reports beside the database, so that a damaged copy writes its own
+set reports [file join [file dirname $flow_out/$stage] reports]
+file mkdir $reports
 set insertion_limit 3.5
 set skew_limit 0.6
 set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
@@ -25,7 +29,7 @@ foreach net [$block getNets] {
     }
 }
 if {$routed} {
-    set spef $flow_out/reports/clock_tree.spef
+    set spef $reports/clock_tree.spef
     extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef $spef
@@ -64,7 +68,7 @@ proc extremes {found} {
 # Figures of both readings
 # The tree's own delays come without the OCV and ageing derates, the derated figures with them
 set failures 0
-set report [open $flow_out/reports/clock_tree.txt w]
+set report [open $reports/clock_tree.txt w]
 foreach clock {core_clk apb_pclk} {
     unset_timing_derate
     set plain [arrivals $clock]

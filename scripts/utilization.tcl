@@ -3,6 +3,10 @@
 source flow/settings.tcl
 set stage 12_eco
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+
+# Keep the reports beside the database, so that a damaged copy writes its own
+set reports [file join [file dirname $flow_out/$stage] reports]
+file mkdir $reports
 set tolerance 0.005
 
 read_lef $tech_lef
@@ -76,7 +80,7 @@ foreach inst [$block getInsts] {
 }
 set final [expr {($final_area + $tap_area + $macro_area) / $core_area}]
 
-set report [open $flow_out/reports/utilization.txt w]
+set report [open $reports/utilization.txt w]
 foreach line [list \
     [format "core %.0f um2, macros %.0f um2 in %d" $core_area $macro_area $macro_count] \
     [format "start: %d cells, %.0f um2, utilization %.2f%% (target %.0f%%)" $start_cells $start_area [expr {100 * $start}] [expr {100 * $utilization}]] \
