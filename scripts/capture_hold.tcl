@@ -9,7 +9,7 @@ set reports [file join [file dirname $flow_out/$stage] reports]
 file mkdir $reports
 set window 1.0
 set margin 0.05
-set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 set typical_lib $grade/sky130_fd_sc_hd__tt_025C_1v80.lib
 
 # Views of the three corners
@@ -32,10 +32,13 @@ set_wire_values
 set block [ord::get_db_block]
 
 # Parasitics of the routed wires
-set spef $reports/capture_hold.spef
-extract_parasitics -ext_model_file $rules
-write_spef $spef
-read_spef $spef
+# Extract with the kit's maximum, nominal and minimum RC for the slow, typical and fast corner
+foreach {corner rc} {slow max typical nom fast min} {
+    set spef $reports/capture_hold_$corner.spef
+    extract_parasitics -ext_model_file $rules.$rc.calibre
+    write_spef $spef
+    read_spef -corner $corner $spef
+}
 
 # Capture registers
 # A capture register takes a macro's read data on its D pin, directly or through the buffers and inverters

@@ -9,7 +9,8 @@ set reports [file join [file dirname $flow_out/$stage] reports]
 file mkdir $reports
 set insertion_limit 3.5
 set skew_limit 0.6
-set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+# Extract with the kit's maximum RC, which goes with the slow corner
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 
 read_views
 puts "clock tree: reading $flow_out/$stage.odb"
@@ -33,7 +34,7 @@ if {$routed} {
     extract_parasitics -ext_model_file $rules
     write_spef $spef
     read_spef $spef
-    puts "clock tree: extracted parasitics of the routed wires"
+    puts "clock tree: extracted parasitics of the routed wires with maximum RC"
 } else {
     estimate_parasitics -placement
     puts "clock tree: parasitics estimated from the placement"
@@ -51,6 +52,24 @@ proc arrivals {clock} {
         dict set found [get_full_name $pin] [list $early $late]
     }
     return $found
+}
+
+# Rising arrival at the clock pin itself
+# The constraints drive every input port through a cell outside the block; the tree's own delays start at
+# the pin, so take the arrival at the pin's first load, right behind it, as the start
+proc pin_arrival {clock} {
+    set start ""
+    foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $clock]] -filter "direction == input"] {
+        with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "clock tree: no rising arrival of $clock at [get_full_name $pin]: $text"
+        }
+        if {$start eq "" || $late < $start} { set start $late }
+    }
+    if {$start eq ""} {
+        error "clock tree: the pin $clock drives nothing"
+    }
+    return $start
 }
 
 # Latest and earliest sink of a clock
@@ -71,8 +90,10 @@ set failures 0
 set report [open $reports/clock_tree.txt w]
 foreach clock {core_clk apb_pclk} {
     unset_timing_derate
+    set start [pin_arrival $clock]
     set plain [arrivals $clock]
     read_sdc constraints/func.sdc
+    set derated_start [pin_arrival $clock]
     set derated [arrivals $clock]
 
     set macro_pins 0
@@ -81,15 +102,16 @@ foreach clock {core_clk apb_pclk} {
     }
     lassign [extremes $plain] earliest latest
     lassign [extremes $derated] derated_earliest derated_latest
-    set insertion [lindex $latest 1]
-    set skew [expr {$insertion - [lindex $earliest 1]}]
-    set derated_insertion [lindex $derated_latest 1]
-    set derated_skew [expr {$derated_insertion - [lindex $derated_earliest 1]}]
+    set insertion [expr {[lindex $latest 1] - $start}]
+    set skew [expr {[lindex $latest 1] - [lindex $earliest 1]}]
+    set derated_insertion [expr {[lindex $derated_latest 1] - $derated_start}]
+    set derated_skew [expr {[lindex $derated_latest 1] - [lindex $derated_earliest 1]}]
 
     set lines [list \
         [format "%s: %d sinks, %d of them SRAM clock pins" $clock [dict size $plain] $macro_pins] \
+        [format "%s: %.3f ns at the pin, from the driver outside it" $clock $start] \
         [format "%s: earliest %.3f ns at %s" $clock [lindex $earliest 1] [lindex $earliest 0]] \
-        [format "%s: latest %.3f ns at %s" $clock $insertion [lindex $latest 0]] \
+        [format "%s: latest %.3f ns at %s" $clock [lindex $latest 1] [lindex $latest 0]] \
         [format "%s: insertion %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" $clock $insertion $insertion_limit $skew $skew_limit] \
         [format "%s: derated insertion %.3f ns, derated skew %.3f ns (late against early, not judged)" $clock $derated_insertion $derated_skew]]
     foreach line $lines {
