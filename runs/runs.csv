@@ -7,3 +7,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 006-check-faults,global placement,,,,,,
 007-capture-registers,placement,1.887,0.000,0.061,0,,468614
 008-first-bench,rtl simulation,,,,,,
+009-clock-tree,clock tree,1.09,0.000,0.12,,,492480
+010-routing,routed with ECO,1.235,0.000,0.126,13,0,501861
+011-layout-check-faults,layout checks,,,,,,
+012-signoff,sign-off,1.219,0.000,0.121,13,0,501861
