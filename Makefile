@@ -27,7 +27,7 @@ help:
 	@echo "make gds         GDS of the final layout in $(FLOW_OUT)/hsc.gds"
 	@echo "make layout-checks  insertion and skew, clock layers, SRAM capture hold and utilization of the final layout"
 	@echo "make layout-faults  each layout check on a damaged copy, where it must fail"
-	@echo "make signoff     clean rebuild to GDS, the whole sign-off run and the project's own checks"
+	@echo "make signoff     every changed stage to GDS, the whole sign-off run and the project's own checks"
 	@echo "make report      placed timing of the functional mode in $(FLOW_OUT)/reports"
 	@echo "make picture     layout pictures of the placed and the routed design in doc/images"
 	@echo "make ci-flow     synthesis to the stitched global placement, with the flow's checks"
