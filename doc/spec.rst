@@ -518,15 +518,22 @@ clock tree and timing repair add to the count after synthesis; the run records g
 Floorplan
 ---------
 
-The die is a 3:2 rectangle whose core holds the cells and macros at 46% utilization. With the macros' 2.03 mm2
-and about 0.44 mm2 of cells, the core is about 2,840 um x 1,895 um; the outline is fixed at RTL freeze from the
-synthesized cell area.
+The die is a 3:2 rectangle whose core holds the cells and macros at 46% utilization. The plan estimated 0.44 mm2
+of cells. At RTL freeze the synthesized cells take 0.362 mm2 and the macros 2.033 mm2, which gives a die of
+2,823.36 um x 1,882.24 um and a core of 2,802.78 um x 1,860.48 um (run 005).
 
 The data flows west to east, from the input pins through the front end and the lanes to the packer. The
 previous-band and working tiles sit near the west edge beside the front-end logic. Each lane's buffer faces the
 loader with its port 0 and the lane's logic with its port 1, and each state macro faces its port 1 toward the
 lane that reads it. Macros are flush with the core edges or at least 60 um apart, and the rows beside them are
 either 14 um high or more, or blocked.
+
+The macros stand in three rows that run from the north-west to the south-east, so that every macro pin lies
+within 3.3 mm of the clock pin. Row a, at the north edge, holds the previous-band tile, its read port turned
+down to the predictor, and lane 0's state macro. Row b holds the working tile, its write port turned up to the
+predictor, lane 0's buffer and lane 1's state macro. Row c, at the south-east, holds the buffers of lanes 1
+and 2 and lane 2's state macro. The logic fills the channels between the rows, the west block and the south
+band. Placement rows beyond the clock reach are cut, which leaves the north-east corner empty.
 
 The clock enters at the southwest corner. Every net above the leaf level is routed on met3 and met4 at double
 width. Insertion delay must stay at 3.5 ns or less and skew at 0.6 ns or less, counting the SRAM clock pins as
