@@ -541,8 +541,9 @@ sinks, both measured at the slow corner from the clock pin with the tree's own d
 derate; the derated figure is reported beside them. A double-width trunk of ``clkbuf_16`` costs about 0.45 ns
 a millimetre at the slow corner, a clock gate about 0.7 ns and two leaf levels about 1.1 ns, so every register
 must sit within about 3 mm of the clock pin along the trunk. Registers, including the packer's, gather in the
-west and south of the die and along the trunk, and the macros fill the north and east with their port pins
-facing the logic. Clock gates sit at the leaf level, next to the registers that they gate.
+west of the die and in the channels between the macro rows, and the macros turn their port pins toward the
+logic. Clock gates sit at the leaf level, next to the registers that they gate; the clock tree stage copies
+each gate into every 100 um square that holds its registers (run 009).
 
 Signals use met1 to met4. The supply nets are ``VPWR`` and ``VGND``, with met1 rails, met4 straps and met5
 straps; the SRAMs' ``vccd1`` and ``vssd1`` join them through met5 straps across each macro. The block's supply
