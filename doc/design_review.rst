@@ -59,3 +59,21 @@ S4      A tile that breaks framing is undefined: coded with      medium   A brok
 S5      The output wire has about 2.9 ns, not 8 ns, once clock   medium   Budget corrected; output registers placed    placed and routed timing of the
         latency and the register are counted                              within that reach of the east pins           ``m_axis_`` outputs
 ======= ======================================================== ======== ============================================ ==================================
+
+Results
+-------
+
+Every bench run named above passes on the frozen RTL, in ``make bench`` and in sign-off's bench check of run
+012, and the model's decoder rebuilds every test cube. The layout findings stand as follows in run 012.
+
+======= ===========================================================================================================
+ID      Result
+======= ===========================================================================================================
+R4      The MQ loop meets the aged slow corner; the whole block's worst setup slack is +1.219 ns
+R9      Skew 0.480 ns meets its limit; insertion delay 3.508 ns misses 3.5 ns by 8 ps and is open in
+        ``signoff/pending``
+R10     Setup +1.219 ns at ss in the functional mode, with scan flops, derates and uncertainty
+R11     Paths through the SRAMs are marked as estimates in runs 007 and 012
+S1      ``make capture-hold`` passes at every corner; the worst margin is 0.328 ns at the slow corner
+S5      The stream outputs meet their budget after the clock tree; sign-off's slack check passes every port
+======= ===========================================================================================================
