@@ -35,19 +35,154 @@ proc misses {} {
 read_routed_timing
 set missed [misses]
 
-if {$missed} {
-    # Remember every cell's master and place, and hold the placed cells, so that only new and resized
-    # cells move and few wires are routed again
-    set before {}
-    set placed {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-        if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] 1 }
-    }
+# Remember every cell's master and place
+# Only new and resized cells move later, and the placed cells are held, so that few wires are routed again
+set before {}
+set placed {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[$inst getPlacementStatus] eq "PLACED"} { dict set placed [$inst getName] 1 }
+}
 
+# Clock insertion delay
+# Read the tree as the insertion check does, at the slow corner with the kit's maximum RC and without
+# derates, and size up the buffers, inverters and clock gate copies above the sinks that arrive later
+# than the aim. The aim keeps 0.1 ns of the specification's 3.5 ns in hand for the routes that change.
+set insertion_aim 3.4
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+write_spef $reports/eco_clock.spef
+read_spef $reports/eco_clock.spef
+unset_timing_derate
+
+# Late rising arrival of a clock pin at the slow corner
+proc rise_arrival {pin} {
+    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+    if {![regexp {\(core_clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+        error "flow: no rising arrival of core_clk at [get_full_name $pin]"
+    }
+    return $late
+}
+
+# Time that the sinks below a tree cell spend past the aim, and the latest of them
+proc lateness {sinks} {
+    global sink_aim
+    set sum 0.0
+    set latest 0.0
+    foreach pin $sinks {
+        set arrival [rise_arrival $pin]
+        if {$arrival > $sink_aim} { set sum [expr {$sum + $arrival - $sink_aim}] }
+        if {$arrival > $latest} { set latest $arrival }
+    }
+    list $sum $latest
+}
+
+# Walk the tree from the clock pin
+# Keep each buffer, inverter and clock gate with its depth, its parent and the sinks below it
+set port_net [[$block findBTerm core_clk] getNet]
+set sink_pins {}
+set sinks_below {}
+foreach pin [all_registers -clock_pins -clock core_clk] { dict set sink_pins [get_full_name $pin] $pin }
+set start_arrival ""
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]] -filter "direction == input"] {
+    set arrival [rise_arrival $pin]
+    if {$start_arrival eq "" || $arrival < $start_arrival} { set start_arrival $arrival }
+}
+set sink_aim [expr {$start_arrival + $insertion_aim}]
+set tree_cells {}
+set queue [list $port_net "" 0]
+while {[llength $queue]} {
+    set queue [lassign $queue net parent depth]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+        if {[dict exists $sink_pins $name]} {
+            set above $parent
+            while {$above ne ""} {
+                dict lappend sinks_below $above [dict get $sink_pins $name]
+                set above [dict get $tree_cells $above parent]
+            }
+        } elseif {[regexp {__(buf|clkbuf|inv|clkinv|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
+            dict set tree_cells [$inst getName] [list parent $parent depth $depth]
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend queue [$output getNet] [$inst getName] [expr {$depth + 1}]
+                }
+            }
+        }
+    }
+}
+set all_sinks [dict values $sink_pins]
+lassign [lateness $all_sinks] excess latest
+puts [format "flow: core_clk tree of %d cells, latest sink %.3f ns from the pin, %.1f ns past the aim in all" \
+    [dict size $tree_cells] [expr {$latest - $start_arrival}] $excess]
+
+# Size up the cells above late sinks, the trunk first
+# Keep a new size only where it takes time off the sinks below the cell's parent, which also see its
+# larger input load; the cell keeps its function, a buffer stays a buffer and an inverter an inverter
+set families {buf {buf clkbuf} clkbuf {buf clkbuf} inv {inv clkinv} clkinv {inv clkinv} sdlclkp sdlclkp dlclkp dlclkp}
+set sizes {1 2 4 6 8 12 16}
+set order [lsort -integer -index 1 [lmap {name info} $tree_cells { list $name [dict get $info depth] }]]
+set resized 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set changed 0
+    foreach entry $order {
+        set name [lindex $entry 0]
+        if {![dict exists $sinks_below $name]} continue
+        if {[lindex [lateness [dict get $sinks_below $name]] 1] <= $sink_aim} continue
+        set parent [dict get $tree_cells $name parent]
+        set affected [expr {$parent eq "" ? $all_sinks : [dict get $sinks_below $parent]}]
+        set cell [get_cells $name]
+        set master [get_property $cell ref_name]
+        regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix family size
+        set best $master
+        lassign [lateness $affected] best_excess best_latest
+        foreach other [dict get $families $family] {
+            foreach larger $sizes {
+                set candidate $prefix${other}_$larger
+                if {$larger < $size || $candidate eq $master || [get_lib_cells -quiet */$candidate] eq ""} continue
+                replace_cell $cell $candidate
+                lassign [lateness $affected] trial_excess trial_latest
+                if {$trial_excess < $best_excess - 0.001 && $trial_latest <= $best_latest + 0.001} {
+                    set best $candidate
+                    set best_excess $trial_excess
+                    set best_latest $trial_latest
+                }
+            }
+        }
+        replace_cell $cell $best
+        if {$best ne $master} {
+            puts "flow: $name $master -> $best"
+            incr changed
+        }
+    }
+    incr resized $changed
+    lassign [lateness $all_sinks] excess latest
+    puts [format "flow: pass %d, %d cells sized up, latest sink %.3f ns from the pin, %.1f ns past the aim in all" \
+        $pass $changed [expr {$latest - $start_arrival}] $excess]
+    if {$changed == 0 || $latest <= $sink_aim} break
+}
+puts "flow: $resized clock tree cells sized up"
+
+# Return to the flow's constraints and extraction for the repairs
+read_sdc $flow_sdc
+read_spef $spef
+
+if {$missed || $resized > 0} {
     # Repair on the extracted wires
     # Take the fillers out, so that new and larger cells find room
     remove_fillers
+
+    # Keep the upper clock nets on their layers
+    # Each keeps its double-width rule in the database, but the layer range is set again here
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set upper {}
+    foreach net [$block getNets] {
+        if {[$net getNonDefaultRule] ne "NULL"} { lappend upper [sta::find_net [$net getName]] }
+    }
+    set_net_routing -layers $clock_layers $upper
+    puts "flow: [llength $upper] upper clock nets kept on $clock_layers"
+
     # Keep 15% of each slew and load limit in hand, for sign-off's extraction at the slow corner
     global_route -start_incremental
     unset_case_analysis [get_ports test_mode]
