@@ -11,3 +11,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 010-routing,routed with ECO,1.235,0.000,0.126,13,0,501861
 011-layout-check-faults,layout checks,,,,,,
 012-signoff,sign-off,1.219,0.000,0.121,13,0,501861
+013-clock-insertion-eco,sign-off,1.302,0.000,0.121,13,0,501916
