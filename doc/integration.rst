@@ -6,8 +6,8 @@ with its cells, its eight SRAMs and its own power grid inside. You place it as o
 signal pins at the die edges, continue its met5 supply straps from the west or east edge, and time it by its
 Liberty views or flat by its netlist and parasitics.
 
-The figures in this document come from ``make handoff HANDOFF_STAGE=11_eco`` on the routed database of
-2026-12-20. They move with every new layout, so take them from your own build of the views.
+The figures in this document come from ``make handoff`` on the final routed database (stage ``12_eco``) of
+run 013. They move with every new layout, so take them from your own build of the views.
 
 Views
 -----
@@ -81,13 +81,14 @@ Clocks
 
 ``core_clk`` (75 MHz) and ``apb_pclk`` (25 MHz) are asynchronous to each other. Inside the block each reaches
 its registers through its own tree. The timing views give the tree's delay from the pin to the earliest and
-the latest register as the clock-tree path arcs of each clock pin. At an input slew of 0 ns:
+the latest register as the clock-tree path arcs of each clock pin. For a rising edge at the pin, at the tables'
+smallest input slew:
 
 ============= ===================== ===================== =====================
 Clock         ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
 ============= ===================== ===================== =====================
-``core_clk``  3.01 to 3.48 ns       1.64 to 1.89 ns       1.07 to 1.24 ns
-``apb_pclk``  1.13 to 1.28 ns       0.62 to 0.69 ns       0.41 to 0.45 ns
+``core_clk``  2.77 to 3.25 ns       1.54 to 1.79 ns       1.03 to 1.20 ns
+``apb_pclk``  1.04 to 1.22 ns       0.55 to 0.65 ns       0.36 to 0.43 ns
 ============= ===================== ===================== =====================
 
 These delays do not include the block's derates. Because the block's registers are clocked this late, its
@@ -165,12 +166,12 @@ clocks at 0 ns at the block's pins:
 ====================================== ============== ============== ==============
 Arc                                    ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ====================================== ============== ============== ==============
-``core_clk`` to ``m_axis_tdata[0]``    5.831 ns       3.155 ns       2.056 ns
-``apb_pclk`` to ``apb_prdata[0]``      2.704 ns       1.435 ns       0.932 ns
-Setup of ``s_axis_tdata[0]``           -0.879 ns      -0.647 ns      -0.454 ns
-Hold of ``s_axis_tdata[0]``            2.192 ns       1.268 ns       0.831 ns
-Setup of ``apb_psel``                  0.311 ns       0.144 ns       0.062 ns
-Minimum period of ``core_clk``         11.25 ns       6.05 ns        4.09 ns
+``core_clk`` to ``m_axis_tdata[0]``    5.727 ns       3.126 ns       2.047 ns
+``apb_pclk`` to ``apb_prdata[0]``      2.642 ns       1.406 ns       0.917 ns
+Setup of ``s_axis_tdata[0]``           -0.901 ns      -0.658 ns      -0.480 ns
+Hold of ``s_axis_tdata[0]``            2.163 ns       1.244 ns       0.838 ns
+Setup of ``apb_psel``                  0.331 ns       0.160 ns       0.077 ns
+Minimum period of ``core_clk``         12.12 ns       6.21 ns        4.14 ns
 ====================================== ============== ============== ==============
 
 Estimates
