@@ -22,29 +22,31 @@ Data flow
 A band tile moves through the block in this order. The front end (stream input, predictor, lifting engine,
 plane loader) holds one tile at a time; the lanes take tiles in turn.
 
-===================== ======================= ========================================================== ====================
-Unit                  Module                  Function                                                   Memory
-===================== ======================= ========================================================== ====================
-Stream input          ``stream_in``           Registers the input at the pins, parses headers, checks    none
-                                              framing, keeps the reference record
-Spectral predictor    ``spectral_predictor``  Forms the residual, writes ``x`` back as the next band's   previous-band tile
-                                              reference
-Lifting engine        ``lifting_engine``      Two levels of reversible 5/3 lifting, rows then columns,   working tile
-                                              in place
-Plane loader          ``plane_loader``        Turns the working tile into sign-magnitude bit-plane      working tile (read),
-                                              words, finds the top plane, fills a lane's buffer          lane buffers (write)
-Tile scheduler        ``tile_scheduler``      Assigns band tiles to lanes in turn, owns state slots      none
-Coding lane (x3)      ``coding_lane``         Context modeler, MQ coder, byte FIFO, neighbour read       lane buffer, state
-                                                                                                         macro
-Packer                ``packer``              Drains the lane FIFOs into packets on the output           none
-Register file         ``apb_regs``            APB3 slave, control, status, counters, interrupt           none
-Crossings             ``sync_bit``,           Every signal between the clocks and each reset's release   none
-                      ``cdc_handshake``,
-                      ``reset_sync``
-Wrappers              ``clock_gate``,         The kit's clock gate and SRAMs; no other module            the eight macros
-                      ``sram_512x32``,        instantiates a kit cell
-                      ``sram_1024x8``
-===================== ======================= ========================================================== ====================
+================== ======================== ================================================== ======================
+Unit               Module                   Function                                           Memory
+================== ======================== ================================================== ======================
+Stream input       ``stream_in``            Registers the input at the pins, parses headers,   none
+                                            checks framing, keeps the reference record
+Spectral predictor ``spectral_predictor``   Forms the residual, writes ``x`` back as the next  previous-band tile
+                                            band's reference
+Lifting engine     ``lifting_engine``       Two levels of reversible 5/3 lifting, rows then    working tile
+                                            columns, in place
+Plane loader       ``plane_loader``         Turns the working tile into sign-magnitude         working tile (read),
+                                            bit-plane words, finds the top plane, fills a      lane buffers (write)
+                                            lane's buffer
+Tile scheduler     ``tile_scheduler``       Assigns band tiles to lanes in turn, owns state    none
+                                            slots
+Coding lane (x3)   ``coding_lane``          Context modeler, MQ coder, byte FIFO, neighbour    lane buffer, state
+                                            read                                               macro
+Packer             ``packer``               Drains the lane FIFOs into packets on the output   none
+Register file      ``apb_regs``             APB3 slave, control, status, counters, interrupt   none
+Crossings          ``sync_bit``,            Every signal between the clocks and each reset's   none
+                   ``cdc_handshake``,       release
+                   ``reset_sync``
+Wrappers           ``clock_gate``,          The kit's clock gate and SRAMs; no other module    the eight macros
+                   ``sram_512x32``,         instantiates a kit cell
+                   ``sram_1024x8``
+================== ======================== ================================================== ======================
 
 ``LANES`` in ``hsc_pkg`` sets the number of lanes, 2 to 4; it is 3.
 
