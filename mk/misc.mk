@@ -7,7 +7,7 @@ MISC_SEED ?= 1
 
 PACKER_BENCH_SOURCES := rtl/hsc_pkg.sv rtl/packer.sv tb/unit/packer_tb.sv
 APB_REGS_BENCH_SOURCES := rtl/hsc_pkg.sv rtl/sync_bit.sv rtl/reset_sync.sv rtl/cdc_handshake.sv rtl/clock_gate.sv \
-  rtl/apb_regs.sv tb/unit/apb_regs_tb.sv
+  rtl/apb_regs.sv tb/hsc_tb_pkg.sv tb/unit/apb_regs_tb.sv
 
 .PHONY: unit-misc unit-packer unit-apb-regs
 

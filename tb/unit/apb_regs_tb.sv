@@ -4,19 +4,9 @@
 
 module apb_regs_tb;
 
-  localparam int LANES = hsc_pkg::LANES;
+  import hsc_tb_pkg::*;
 
-  // Register offsets
-  localparam logic [11:0] REG_ID = 12'h000;
-  localparam logic [11:0] REG_CTRL = 12'h004;
-  localparam logic [11:0] REG_STATUS = 12'h008;
-  localparam logic [11:0] REG_IRQ_STATUS = 12'h00C;
-  localparam logic [11:0] REG_IRQ_ENABLE = 12'h010;
-  localparam logic [11:0] REG_TILES_IN = 12'h014;
-  localparam logic [11:0] REG_TILES_OUT = 12'h018;
-  localparam logic [11:0] REG_FRAMING_ERRORS = 12'h01C;
-  localparam logic [11:0] REG_FLAGGED_TILES = 12'h020;
-  localparam logic [11:0] REG_TILE_CYCLES_MAX = 12'h024;
+  localparam int LANES = hsc_pkg::LANES;
 
   // Event order of the bench
   localparam int EVENT_ACCEPTED = 0;
@@ -261,7 +251,7 @@ module apb_regs_tb;
 
     // Reset values
     $display("apb_regs bench: reset values and the register map");
-    expect_register(REG_ID, 32'h4853_4301, "ID");
+    expect_register(REG_ID, ID_VALUE, "ID");
     expect_register(REG_CTRL, 32'h0, "CTRL");
     expect_register(REG_STATUS, 32'h1, "STATUS");
     expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS");
@@ -270,7 +260,7 @@ module apb_regs_tb;
     expect_counters("after reset");
 
     // Low address bits are ignored
-    expect_register(12'h003, 32'h4853_4301, "ID at byte offset 3");
+    expect_register(12'h003, ID_VALUE, "ID at byte offset 3");
 
     // Unmapped addresses flag an error, read 0 and change nothing
     for (int i = 0; i < 4; i++) begin
@@ -289,7 +279,7 @@ module apb_regs_tb;
     write_register(REG_STATUS, 32'hFFFF_FFFF);
     write_register(REG_TILES_IN, 32'h1234);
     write_register(REG_TILE_CYCLES_MAX, 32'hFFFF);
-    expect_register(REG_ID, 32'h4853_4301, "ID after a write");
+    expect_register(REG_ID, ID_VALUE, "ID after a write");
     expect_register(REG_TILES_IN, 32'h0, "TILES_IN after a write");
     expect_register(REG_TILE_CYCLES_MAX, 32'h0, "TILE_CYCLES_MAX after a write");
 
@@ -447,7 +437,7 @@ module apb_regs_tb;
       waits++;
       if (waits > 20) fail("a transfer started in reset never completed");
     end
-    if (apb_prdata !== 32'h4853_4301 || apb_pslverr) fail("a transfer started in reset read the wrong data");
+    if (apb_prdata !== ID_VALUE || apb_pslverr) fail("a transfer started in reset read the wrong data");
     @(posedge apb_pclk);
     #1;
     apb_psel = 1'b0;
@@ -469,7 +459,7 @@ module apb_regs_tb;
     apb_presetn = 1'b1;
     #1;
     transfer(1'b0, REG_ID, 32'h0, data, error, 3);
-    if (data !== 32'h4853_4301 || error) fail("the first access after an APB reset read the wrong data");
+    if (data !== ID_VALUE || error) fail("the first access after an APB reset read the wrong data");
 
     if (coincidences < 4) fail("the W1C and event coincidence was not reached");
     $display("apb_regs bench: %0d W1C writes met a new event in the same cycle", coincidences);
