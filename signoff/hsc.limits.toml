@@ -96,3 +96,9 @@ max = 12000
 [[goal]]
 figure = "bench_samples_per_kcycle"
 min = 250
+
+# outline fixed at RTL freeze: 3:2 die of 2,823.36 um x 1,882.24 um at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 5314000
+max = 5314500
