@@ -11,7 +11,8 @@ include tools/tools.mk
 BUILD := build
 GRADE := $(BUILD)/grade
 SYNTH_OUT := $(BUILD)/synth
-FLOW_OUT := $(BUILD)/flow
+FLOW_OUT ?= $(BUILD)/flow
+export FLOW_OUT
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 STAMP := flow/stamp.sh
 GDS_RUN := python3

@@ -3,7 +3,9 @@
 # Folders
 set kit $::env(PDK_ROOT)/sky130A/libs.ref
 set grade build/grade
+# Another folder may hold a trial of the stages
 set flow_out build/flow
+if {[info exists ::env(FLOW_OUT)]} { set flow_out $::env(FLOW_OUT) }
 set netlist build/synth/hsc.v
 
 # Views
