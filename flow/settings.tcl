@@ -99,3 +99,6 @@ proc write_stage {name} {
 # Placement
 set place_density 0.55
 set capture_depth 24.0
+
+# A trial may override any setting above from a file of its own
+if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }
