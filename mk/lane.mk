@@ -10,7 +10,10 @@ LANE_CASES := $(sort $(dir $(wildcard tests/cases/lane/*/planes.hex)))
 # X from the macro models and unreset registers becomes random values, so a read taken in the wrong cycle fails.
 LANE_RUNS := finished:finished:20:1 slow:slow:20:2 stalled:finished:85:3
 
-.PHONY: unit-lane
+LANE_SIM_FLAGS := --binary --timing --assert --x-assign unique --x-initial unique --timescale 1ns/1ps -Wno-fatal -Wno-lint \
+  -Wno-style -j 4
+
+.PHONY: unit-lane unit-lane-fault
 
 $(LANE_BUILD)/obj/coding_lane_tb: $(LANE_SOURCES) tb/sim_cells.f
 	mkdir -p $(LANE_BUILD)
@@ -19,8 +22,7 @@ $(LANE_BUILD)/obj/coding_lane_tb: $(LANE_SOURCES) tb/sim_cells.f
 	@if grep '^%' $(LANE_BUILD)/lint.log | grep -q 'rtl/\(coding_lane\|context_modeler\|column_fetch\|byte_fifo\)'; then \
 	  grep '^%' $(LANE_BUILD)/lint.log | grep 'rtl/\(coding_lane\|context_modeler\|column_fetch\|byte_fifo\)'; \
 	  echo "unit-lane: lint warnings in the lane"; exit 1; fi
-	verilator --binary --timing --assert --x-assign unique --x-initial unique --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 4 \
-	  -Mdir $(LANE_BUILD)/obj --top-module coding_lane_tb -o coding_lane_tb -f tb/sim_cells.f $(LANE_SOURCES)
+	verilator $(LANE_SIM_FLAGS) -Mdir $(LANE_BUILD)/obj --top-module coding_lane_tb -o coding_lane_tb -f tb/sim_cells.f $(LANE_SOURCES)
 
 # Run every lane case in each run, and fail on a missing BENCH PASS
 unit-lane: $(LANE_BUILD)/obj/coding_lane_tb
@@ -40,5 +42,46 @@ unit-lane: $(LANE_BUILD)/obj/coding_lane_tb
 	      failed=1; \
 	    fi; \
 	  done; \
+	done; \
+	test $$failed -eq 0
+
+# Faults in a copy of the lane that the bench must catch
+# The copies are built without the RTL's assertions, as the sign-off's mutant runs are, so that only the bench's
+# own checks can stop them. The copy without a fault must pass.
+LANE_FAULTS := none cycles_valid_stuck clock_enable_open clear_pops_queue
+LANE_FAULT_BUILD = $(LANE_BUILD)/fault
+LANE_FAULT_CASE := tests/cases/lane/all_zero
+
+unit-lane-fault: $(LANE_SOURCES) tb/sim_cells.f tb/unit/lane_fault.py
+	@test -f $(LANE_FAULT_CASE)/planes.hex || { echo "unit-lane-fault: no case in $(LANE_FAULT_CASE)"; exit 1; }
+	@failed=0; \
+	for fault in $(LANE_FAULTS); do \
+	  folder=$(LANE_FAULT_BUILD)/$$fault; \
+	  mkdir -p $$folder; \
+	  echo "unit-lane-fault: $$fault: build in $$folder"; \
+	  message=$$(python3 tb/unit/lane_fault.py $$fault rtl/coding_lane.sv $$folder/coding_lane.sv) || { failed=1; continue; }; \
+	  verilator $(LANE_SIM_FLAGS) -DSYNTHESIS -Mdir $$folder/obj --top-module coding_lane_tb -o coding_lane_tb \
+	    -f tb/sim_cells.f $(filter-out rtl/coding_lane.sv,$(LANE_RTL)) $$folder/coding_lane.sv tb/unit/coding_lane_tb.sv \
+	    > $$folder/build.log 2>&1 || { echo "unit-lane-fault: $$fault: build FAILED, see $$folder/build.log"; failed=1; continue; }; \
+	  $$folder/obj/coding_lane_tb +case=$(LANE_FAULT_CASE) +progress=finished +stall=20 +verilator+seed+1 \
+	    +verilator+rand+reset+2 > $$folder/run.log 2>&1; \
+	  status=$$?; \
+	  if [ $$fault = none ]; then \
+	    if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $$folder/run.log; then \
+	      echo "unit-lane-fault: $$fault: passes, as it must"; \
+	    else \
+	      echo "unit-lane-fault: $$fault: FAIL, the copy without a fault does not pass, see $$folder/run.log"; \
+	      failed=1; \
+	    fi; \
+	  elif grep -q '^BENCH PASS' $$folder/run.log; then \
+	    echo "unit-lane-fault: $$fault: FAIL, the bench passes with the fault"; \
+	    failed=1; \
+	  elif grep -E -q "$$message" $$folder/run.log && grep -q '^BENCH FAIL' $$folder/run.log; then \
+	    echo "unit-lane-fault: $$fault: caught, $$(grep -E -m 1 -o "$$message" $$folder/run.log)"; \
+	  else \
+	    echo "unit-lane-fault: $$fault: FAIL, the run ended without the expected message, see $$folder/run.log"; \
+	    tail -n 3 $$folder/run.log; \
+	    failed=1; \
+	  fi; \
 	done; \
 	test $$failed -eq 0

@@ -94,6 +94,10 @@ module coding_lane_tb;
   int     flushes;
   int     byte_index;
   int     done_count;
+  int     strobe_count;
+  logic   strobe_before;
+  logic   clock_stopped;
+  int     idle_cycles;
   int     quiet;
   int     stall_left;
   int     failures;
@@ -325,6 +329,45 @@ module coding_lane_tb;
     end
   end
 
+  // Check the tile-count strobe: one cycle per tile, never while the lane is idle
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && cycles_valid !== 1'b0) begin
+      if (idle !== 1'b0) begin
+        fail("cycles_valid high while the lane is idle");
+      end
+      if (strobe_before) begin
+        fail("cycles_valid high for a second cycle");
+      end
+      strobe_count = strobe_count + 1;
+    end
+    strobe_before = rst_n === 1'b1 && cycles_valid !== 1'b0;
+  end
+
+  // Expect the lane clock to stop while the lane is idle and no tile comes in
+  // The flag is taken after the inputs change at the falling edge and holds up to the next rising edge, where
+  // the clock gate decides.
+  always @(negedge clk) begin
+    #1;
+    clock_stopped = rst_n === 1'b1 && idle === 1'b1 && !assign_valid && !start_valid;
+    if (clock_stopped) begin
+      idle_cycles = idle_cycles + 1;
+    end
+  end
+
+  always @(posedge lane_clk) begin
+    if (clock_stopped === 1'b1) begin
+      fail("lane_clk pulses while the lane is idle");
+    end
+  end
+
+  // Check that the slot clear leaves the write queue empty
+  // The clear writes take port 0 ahead of the queue, and a lane is assigned only with its queue drained.
+  always @(negedge clk) begin
+    if (rst_n === 1'b1 && u_dut.clearing && u_dut.u_modeler.write_count !== 3'd0) begin
+      fail($sformatf("write queue holds %0d entries during the slot clear", u_dut.u_modeler.write_count));
+    end
+  end
+
   // Stop a run that makes no progress
   always @(negedge clk) begin
     quiet = quiet + 1;
@@ -349,6 +392,7 @@ module coding_lane_tb;
     flushes = 0;
     byte_index = 0;
     done_count = 0;
+    strobe_count = 0;
     holds = 0;
     if (progress_mode == "slow") begin
       nb_progress[previous_slot] = previous_top;
@@ -422,6 +466,9 @@ module coding_lane_tb;
     if (done_count != 1) begin
       fail($sformatf("%0d done strobes", done_count));
     end
+    if (strobe_count != 1) begin
+      fail($sformatf("%0d cycles_valid strobes", strobe_count));
+    end
     if (progress[slot] != 4'd0 && tile_planes != 4'd0) begin
       fail($sformatf("slot progress %0d at the end", progress[slot]));
     end
@@ -436,8 +483,15 @@ module coding_lane_tb;
                        u_dut.u_state.u_macro.memory[512 * slot + k], final_image[k]));
       end
     end
-    $display("coding_lane_tb: tile %0d in slot %0d: %0d decisions and %0d bytes match, lane cycles %0d, state slot matches, %0d writes held",
-             tile_number, slot, decision_index, byte_index, lane_cycles, holds);
+
+    // Leave the lane idle for a while with its clock stopped
+    idle_cycles = 0;
+    repeat ($urandom_range(40, 8)) @(negedge clk);
+    if (idle_cycles == 0) begin
+      fail("no idle cycle checked after the tile");
+    end
+    $display("coding_lane_tb: tile %0d in slot %0d: %0d decisions and %0d bytes match, lane cycles %0d, state slot matches, %0d writes held, clock stopped for %0d idle cycles",
+             tile_number, slot, decision_index, byte_index, lane_cycles, holds, idle_cycles);
     tile_number = tile_number + 1;
   endtask
 
@@ -464,6 +518,9 @@ module coding_lane_tb;
     quiet = 0;
     stall_left = 0;
     tile_number = 0;
+    strobe_before = 1'b0;
+    clock_stopped = 1'b0;
+    idle_cycles = 0;
     rst_n = 1'b0;
     assign_valid = 1'b0;
     start_valid = 1'b0;
