@@ -77,7 +77,8 @@ band tile's last input beat to its last output packet, or to the core reset that
 A second bench, ``tb/extra/lane_cycles_tb.sv`` (run ``lane_cycles``), codes one band tile alone in each lane
 across core resets and checks that each lane gives the same count, that the register keeps its value over a
 core reset and is then replaced by the next count, and that it saturates at 65,535 with the output held off.
-Sign-off counts it for coverage and mutants, not at a release.
+Sign-off counts it for coverage and mutants, not at a release. The main bench meets both bars without it (see
+Mutants below), so its cases stay in their own bench.
 
 Unit benches
 ------------
@@ -86,6 +87,26 @@ Each unit group has a self-checking bench of its own, run with ``make unit-front
 ``unit-mq`` and ``unit-misc``. The lane and MQ benches take their cases from ``tests/cases/lane`` and
 ``tests/cases/mq``, which the model writes; the front-end bench takes its cases from ``tests/cases/front``,
 written by ``tests/front/make_front_cases.py`` from the model.
+
+The lane bench instantiates ``coding_lane`` alone, so it can watch what the top hides: the lane's gated clock
+(``lane_clk``) and the inside of the lane. After each band tile it leaves the lane idle for 8 to 40 cycles and
+checks the following.
+
+* ``lane_clk`` has no rising edge while ``idle`` is high and neither ``assign_valid`` nor ``start_valid`` is.
+* ``cycles_valid`` is high for exactly one cycle per band tile, and never while ``idle`` is high.
+* The context modeler's state write queue stays empty during the slot clear.
+
+``make unit-lane-fault`` builds copies of the lane, without the RTL's assertions as in the sign-off's mutant
+runs, and runs the ``all_zero`` case on each. The copy without a fault must pass. Each faulted copy must fail
+with the message of the check that it targets:
+
+======================= ========================================================= ================================
+Fault                   Change in ``coding_lane``                                  Check that stops it
+======================= ========================================================= ================================
+``cycles_valid_stuck``  ``cycles_valid`` stuck at 1                                ``cycles_valid`` while idle
+``clock_enable_open``   The ``cycles_valid`` term of the clock gate enable at 1    ``lane_clk`` while idle
+``clear_pops_queue``    ``port0_queue`` set by the slot clear's writes             Write queue during the clear
+======================= ========================================================= ================================
 
 Own checks
 ----------
@@ -110,24 +131,47 @@ deliberately broken copy and passes only when the check fails.
 Mutants
 -------
 
-The mutant check passes its bars (28 of 30 over all modules, 16 of 20 in control logic in the latest run).
-The survivors change nothing that the ports can show, by the reasoning below; none was proved by a tool.
+The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and must catch 26
+and 14 of them. Its runs leave out the RTL's assertions, so a mutant that only an assertion sees survives there.
+At a release only the main bench counts. The figures below were taken at commit ``6221fc9``, whose RTL and
+top-level benches are those of run 013:
+
+* with the extra bench: ``signoff run signoff/hsc.toml --only mutants`` (coverage from run 013);
+* main bench alone: ``signoff run --only coverage,mutants`` on a copy of ``signoff/hsc.toml`` without its
+  ``[[extra_bench]]`` entry.
+
+=================== ================= ================= ============ ============
+Benches             Mutants, all      Control logic     Lines        Branches
+=================== ================= ================= ============ ============
+Main and extra      28 of 30          16 of 20          99.0%        97.5%
+Main alone          28 of 30          15 of 20          99.0%        97.4%
+=================== ================= ================= ============ ============
+
+The survivors are listed below. None was proved equivalent by a tool, and the reasons are argued from the RTL.
 
 ========================================== =========================================================================
-Survivor                                   Why no port shows it
+Survivor                                   Why it survives
 ========================================== =========================================================================
 Slot release condition always true         Grants go in order, so a slot's reader has always finished before its
-(``tile_scheduler``)                       lane is idle again; the release is never what holds a grant
-Address bit of a lifting issue tag outside Such tags are invalid or flushes; their address reaches no write
+(``tile_scheduler``)                       lane is idle again. The release is never what holds a grant
+Address bit of a lifting issue tag outside Such tags are invalid or flushes. Their address reaches no write
 its read state (``lifting_engine``)
 MQ output space term (``mq_coder``)        Differs only when the hold register is empty and the output register
                                            full, which happens only after a codeword's last byte
 Bit 7 forced on a lane's held tile count   The held count is read only while counting or at saturation, where
 (``coding_lane``)                          bit 7 is already set
-A lane's tile count strobe stuck high      The value changes only with the strobe and then holds; a held value
-(``coding_lane``)                          cannot beat the maximum already taken. The lane's clock gate then stays
-                                           open, which costs power only
-Write queue flag during the slot clear     The 512 clear writes pop the empty queue; its 3-bit count and 2-bit
-(``coding_lane``)                          pointer wrap back to their starting values. The lane's own assertion
-                                           catches it in ``make bench``
+A lane's tile count strobe stuck high      The count changes only at a tile's end and then holds, so the register
+(``coding_lane``)                          file's maximum takes nothing new from the extra strobes. The stuck
+                                           strobe holds the lane's clock gate open while the lane is idle, which
+                                           costs power only. The lane's unit bench catches it
+Write queue flag during the slot clear     The clear writes take port 0 ahead of the queue, so each of the 512
+(``coding_lane``)                          clear writes pops the empty queue. Its 3-bit count and 2-bit read
+                                           pointer wrap back to their starting values by the end of the clear,
+                                           and its entries, the state macro and the lane's ports are unchanged.
+                                           The modeler's assertion catches it in ``make bench``, and the lane's
+                                           unit bench catches it without assertions
+Start value of a lane's tile count         Main bench alone. The count starts at 17, not 1. The main bench bounds
+(``coding_lane``)                          TILE_CYCLES_MAX only by the port events, and a count 16 cycles too
+                                           long stays within that bound. The extra bench's ``lane_cycles`` run
+                                           catches it by comparing the lanes' counts on one tile
 ========================================== =========================================================================
