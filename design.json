@@ -72,7 +72,8 @@
    "+test=registers",
    "+test=worstcase",
    "+test=owner_idle",
-   "+test=deadlock"
+   "+test=deadlock",
+   "+test=lane_cycles"
   ]
  },
  "spec": "doc/spec.rst",

@@ -64,13 +64,6 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# the same band tile coded alone in each lane, TILE_CYCLES_MAX across core resets, and its saturation
-[[extra_bench]]
-top = "lane_cycles_tb"
-files = ["tb/hsc_tb_pkg.sv", "tb/extra/lane_cycles_tb.sv"]
-plusargs = ["+test=lane_cycles"]
-timescale = "1ns/1ps"
-
 # APB address bits below the word and write data above the widest register field are unused
 [[allow]]
 what = "unread_input"

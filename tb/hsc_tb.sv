@@ -160,6 +160,7 @@ module hsc_tb;
   int unsigned sink_random = 1;
   int          sink_stall_left = 0;
   int          sink_active_left = 0;
+  logic        sink_hold = 1'b0;
 
   // register side
   logic [31:0] counter_base [4];
@@ -254,6 +255,10 @@ module hsc_tb;
       "deadlock": begin
         case_name = "deadlock";
         sink_mode = SINK_LONG;
+      end
+      "lane_cycles": begin
+        case_name = "workload";
+        sink_mode = SINK_READY;
       end
       default: begin
         finish_fail($sformatf("unknown run %s", test_name));
@@ -682,6 +687,9 @@ module hsc_tb;
   function automatic logic next_sink_ready();
     logic ready;
     ready = 1'b1;
+    if (sink_hold) begin
+      return 1'b0;
+    end
     case (sink_mode)
       SINK_RANDOM: begin
         sink_random = next_random(sink_random);
@@ -1390,6 +1398,215 @@ module hsc_tb;
     end
   endtask
 
+  // Settings of the lane_cycles run
+  localparam int ZERO_TILE_FIRST = 128;
+  localparam int SETTLE_CYCLES   = 400;
+  localparam int SATURATE_STALL  = 70_000;
+  localparam int READ_REPEATS    = 3;
+
+  // Weight of the k-th all-zero band tile of a segment
+  function automatic logic [15:0] zero_weight(input int k);
+    return 16'hA55A ^ 16'(k);
+  endfunction
+
+  // Add one band 0 tile to the expected band tiles
+  function automatic void plan_tile(input logic [7:0] tile, input int segment_number, input logic [3:0] planes,
+                                    input logic [1:0] sequence_number, input int bytes, input int offset);
+    expect_header[expect_tiles] = {tile, 8'd0, 8'(segment_number), planes, 2'b00, sequence_number};
+    expect_bytes[expect_tiles] = bytes;
+    expect_offset[expect_tiles] = offset;
+    expect_received[expect_tiles] = 0;
+    segment_tiles[segment_number] = segment_tiles[segment_number] + 1;
+    expect_tiles = expect_tiles + 1;
+  endfunction
+
+  // Replace the case's band tiles by those of the lane_cycles run
+  // Segment s below LANE_COUNT holds s all-zero band tiles and then the case's first band tile, so that tile is
+  // coded in lane s. The last segment holds that tile alone, for the saturation. An all-zero tile has no coded
+  // plane, and its codeword (0xFF 0x7F after the weight) is kept in the last words of expect_words, which no case
+  // reaches.
+  task automatic plan_lane_cycles();
+    logic [31:0] header;
+    int          bytes;
+    int          zero_offset;
+
+    // Check that the case opens with a whole band 0 tile 0, listed first, unflagged and unpredicted
+    if (input_words[0][35:32] != {KIND_BEAT, 2'b01} || input_words[0][31:16] != 16'h0000) begin
+      finish_fail("the lane_cycles run needs a case that opens with the header of tile 0 band 0");
+    end
+    for (int j = 1; j <= TILE_BEATS; j++) begin
+      if (input_words[j][35:32] != {KIND_BEAT, j == TILE_BEATS, 1'b0}) begin
+        finish_fail($sformatf("input word %0d is not sample beat %0d of the case's first tile", j, j - 1));
+      end
+    end
+    header = expect_header[0];
+    bytes = expect_bytes[0];
+    if (expect_tiles < 1 || header[31:8] != 24'h0 || header[3:0] != 4'h0 || bytes < 3) begin
+      finish_fail("the lane_cycles run needs a case whose first expected band tile is tile 0 band 0, unflagged");
+    end
+    zero_offset = EXPECT_DEPTH - (LANE_COUNT - 1);
+    for (int k = 0; k < LANE_COUNT - 1; k++) begin
+      if (expect_words[zero_offset + k] != 32'hFFFF_FFFF) begin
+        finish_fail("expect.hex reaches the words that the lane_cycles run keeps for its all-zero tiles");
+      end
+      expect_words[zero_offset + k] = {8'h7F, 8'hFF, zero_weight(k)};
+    end
+
+    // List the run's band tiles by segment
+    expect_tiles = 0;
+    for (int s = 0; s < MAX_SEGMENTS; s++) begin
+      segment_tiles[s] = 0;
+    end
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      for (int k = 0; k < lane; k++) begin
+        plan_tile(8'(ZERO_TILE_FIRST + k), lane, 4'd0, 2'(k), 4, zero_offset + k);
+      end
+      plan_tile(8'd0, lane, header[7:4], 2'(lane), bytes, expect_offset[0]);
+    end
+    plan_tile(8'd0, LANE_COUNT, header[7:4], 2'd0, bytes, expect_offset[0]);
+
+    // Expect one tile in and out after the last core reset
+    counter_words[0] = 32'd1;
+    counter_words[1] = 32'd1;
+    counter_words[2] = 32'd0;
+    counter_words[3] = 32'd0;
+    $display("lane_cycles: band tile 0 of %0d planes and %0d code bytes in each of %0d lanes", header[7:4], bytes,
+             LANE_COUNT);
+  endtask
+
+  // Send one band 0 tile as a burst and wait until its last packet is out
+  // A stall holds m_axis_tready low from the header until that many cycles after the last input beat.
+  task automatic code_tile(input logic [7:0] index, input logic [15:0] weight, input logic from_case,
+                           input int stall_cycles, output longint span);
+    int unsigned random_state;
+    int          count;
+    random_state = 1;
+    count = segment_received[segment] + 1;
+    @(posedge core_clk);
+    #(DRIVE_DELAY);
+    sink_hold = stall_cycles > 0;
+    send_beat(1'b0, 1'b1, {index, 8'd0, weight}, random_state);
+    for (int j = 1; j <= TILE_BEATS; j++) begin
+      send_beat(j == TILE_BEATS, 1'b0, from_case ? input_words[j][31:0] : 32'h0, random_state);
+    end
+    if (stall_cycles > 0) begin
+      core_cycles(stall_cycles);
+      #(DRIVE_DELAY);
+      sink_hold = 1'b0;
+    end
+    while (segment_received[segment] < count) begin
+      @(posedge core_clk);
+    end
+    span = done_cycle[tiles_done - 1] - clean_cycle[tiles_clean - 1];
+    $display("cycle %0d: tile %0d band 0 of segment %0d out, %0d cycles from its last input beat", core_cycle, index,
+             segment, span);
+  endtask
+
+  // Read TILE_CYCLES_MAX after the block has come to rest, and see that it holds
+  task automatic read_tile_cycles(output logic [15:0] value);
+    logic [31:0] data;
+    logic [31:0] again;
+    core_cycles(SETTLE_CYCLES);
+    apb_read(REG_TILE_CYCLES_MAX, data);
+    for (int i = 1; i < READ_REPEATS; i++) begin
+      apb_read(REG_TILE_CYCLES_MAX, again);
+      if (again !== data) begin
+        mismatch($sformatf("TILE_CYCLES_MAX reads %0d, then %0d with the block at rest", data[15:0], again[15:0]));
+      end
+    end
+    value = data[15:0];
+  endtask
+
+  // Bound a tile's count by its own port events
+  // The load starts after the tile's last input beat and the last code byte comes before its last packet.
+  function automatic void check_span(input logic [15:0] value, input longint span, input string name);
+    if (value < 16'd511 || longint'(value) > span) begin
+      mismatch($sformatf("TILE_CYCLES_MAX reads %0d after %s, outside 511 to %0d", value, name, span));
+    end
+  endfunction
+
+  // Pulse core reset with nothing in flight, wait for STATUS.CORE_READY and take the counters as the new base
+  task automatic lane_cycles_reset();
+    logic [31:0] data;
+    int          polls;
+    core_reset_point(1);
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls = polls + 1;
+    end while (data[STATUS_CORE_READY] !== 1'b1 && polls < 40);
+    if (data[STATUS_CORE_READY] !== 1'b1) begin
+      finish_fail("STATUS.CORE_READY never reads 1 after core reset");
+    end
+    read_counters(counter_base);
+    last_progress_cycle = core_cycle;
+    $display("cycle %0d: core reset done, segment %0d", core_cycle, segment);
+  endtask
+
+  // The case's first band tile alone in each lane, then TILE_CYCLES_MAX across core resets and its saturation
+  task automatic lane_cycles_scenario();
+    logic [15:0] case_cycles [LANE_COUNT];
+    logic [15:0] zero_cycles;
+    logic [15:0] value;
+    logic [31:0] data;
+    longint      span;
+    zero_cycles = '0;
+
+    // Code the case's tile in each lane, after all-zero tiles in the lanes before it
+    for (int lane = 0; lane < LANE_COUNT; lane++) begin
+      if (lane > 0) begin
+        lane_cycles_reset();
+        apb_read(REG_TILE_CYCLES_MAX, data);
+        if (data[15:0] !== case_cycles[lane - 1]) begin
+          mismatch($sformatf("TILE_CYCLES_MAX reads %0d after core reset, %0d before it", data[15:0],
+                             case_cycles[lane - 1]));
+        end
+      end
+      for (int k = 0; k < lane; k++) begin
+        code_tile(8'(ZERO_TILE_FIRST + k), zero_weight(k), 1'b0, 0, span);
+        read_tile_cycles(value);
+        check_span(value, span, $sformatf("an all-zero tile in lane %0d", k));
+        $display("cycle %0d: TILE_CYCLES_MAX reads %0d after an all-zero tile in lane %0d", core_cycle, value, k);
+
+        // Check that the first band tile after a core reset replaces the kept value, even a larger one
+        if (lane == 1) begin
+          zero_cycles = value;
+          if (value >= case_cycles[0]) begin
+            mismatch($sformatf("TILE_CYCLES_MAX reads %0d after an all-zero tile, not below the %0d kept before",
+                               value, case_cycles[0]));
+          end
+        end else if (value !== zero_cycles) begin
+          mismatch($sformatf("TILE_CYCLES_MAX reads %0d after an all-zero tile in lane %0d, %0d in lane 0", value,
+                             k, zero_cycles));
+        end
+      end
+      code_tile(8'd0, input_words[0][15:0], 1'b1, 0, span);
+      read_tile_cycles(case_cycles[lane]);
+      check_span(case_cycles[lane], span, $sformatf("the case's tile in lane %0d", lane));
+      $display("cycle %0d: lane %0d took %0d cycles on the case's tile", core_cycle, lane, case_cycles[lane]);
+
+      // Check that each lane takes exactly as long on the same tile
+      // The lanes are identical, a band 0 tile waits on no neighbour, nothing else is in flight and the output is
+      // always ready, so the count cannot depend on the lane.
+      if (case_cycles[lane] !== case_cycles[0]) begin
+        mismatch($sformatf("lane %0d took %0d cycles on the case's tile, lane 0 took %0d", lane, case_cycles[lane],
+                           case_cycles[0]));
+      end
+    end
+
+    // Hold the output until the count saturates
+    lane_cycles_reset();
+    code_tile(8'd0, input_words[0][15:0], 1'b1, SATURATE_STALL, span);
+    read_tile_cycles(value);
+    check_span(value, span, "the stalled tile");
+    if (value !== 16'hFFFF) begin
+      mismatch($sformatf("TILE_CYCLES_MAX reads %0d after a tile that the output held for %0d cycles", value,
+                         SATURATE_STALL));
+    end
+    $display("cycle %0d: TILE_CYCLES_MAX reads %0d after the stalled tile", core_cycle, value);
+    source_done = 1'b1;
+  endtask
+
   // Wait until the last segment's band tiles are all out, then let the block settle
   task automatic wait_traffic_done();
     while (!(source_done && segment_received[segment] == segment_tiles[segment])) begin
@@ -1485,8 +1702,13 @@ module hsc_tb;
     end
     select_run();
     load_case();
+    if (test_name == "lane_cycles") begin
+      plan_lane_cycles();
+    end
     start_resets();
-    -> source_start;
+    if (test_name != "lane_cycles") begin
+      -> source_start;
+    end
     check_reset_values();
     if (test_name == "registers") begin
       check_register_access();
@@ -1503,6 +1725,9 @@ module hsc_tb;
     end
     if (test_name == "core_reset") begin
       core_reset_scenario();
+    end
+    if (test_name == "lane_cycles") begin
+      lane_cycles_scenario();
     end
     wait_traffic_done();
     final_checks();

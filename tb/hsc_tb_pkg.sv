@@ -39,6 +39,9 @@ package hsc_tb_pkg;
   // Drive inputs this long after a clock edge, so no input changes on an edge
   localparam real DRIVE_DELAY = 1.0;
 
+  // block
+  localparam int LANE_COUNT = 3;
+
   // bench limits
   localparam int     OPEN_TILES_MAX   = 8;
   localparam int     APB_WAIT_LIMIT   = 64;
