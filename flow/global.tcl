@@ -57,8 +57,10 @@ foreach macro [$block getInsts] {
 puts "flow: $held capture registers held beside their macros"
 
 # Spread the cells
-# The logic area is large beside the macros, so a moderate density keeps each unit together
-global_placement -timing_driven -density $place_density -random_seed 1
+# The logic area is large beside the macros, so a moderate density keeps each unit together. The density
+# and a site of padding on each side keep the densest register banks and coders below what the channels
+# between the macro rows can route.
+global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding -random_seed 1
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -97,7 +97,8 @@ proc write_stage {name} {
 }
 
 # Placement
-set place_density 0.55
+set place_density 0.45
+set place_padding 1
 set capture_depth 24.0
 
 # A trial may override any setting above from a file of its own
