@@ -13,6 +13,6 @@ ci-model: model
 ci-function: grade
 	signoff run signoff/hsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
 
-# Own checks on the stitched netlist, each also seen to fail on its broken copy
+# Own checks on the stitched netlist, each also seen to fail on its broken copy, and the lane bench's fault runs
 ci-checks: ci-flow
-	$(MAKE) project-checks check-faults SCAN_NETLIST=build/flow/5_stitch.v
+	$(MAKE) project-checks check-faults unit-lane-fault SCAN_NETLIST=build/flow/5_stitch.v
