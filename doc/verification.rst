@@ -68,17 +68,29 @@ Run                 Case               What it shows
                                        its state macro (R2)
 ``deadlock``        ``deadlock``       A noisy band followed by a quiet one with long output stalls, so that a
                                        lane waits on its neighbour while the packer serves others
+``lane_cycles``     ``workload``       The case's first band tile coded alone in each lane in turn, each time
+                                       after a core reset and all-zero tiles in the lanes before it, with the
+                                       output always ready. Then the same tile with the output held off for
+                                       70,000 cycles
 =================== ================== ==========================================================================
 
 Every run also bounds TILE_CYCLES_MAX from the ports: a lane's count can be no longer than the time from the
 band tile's last input beat to its last output packet, or to the core reset that abandons it. The
 ``registers`` run reads the register in mid-traffic and checks that it never falls.
 
-A second bench, ``tb/extra/lane_cycles_tb.sv`` (run ``lane_cycles``), codes one band tile alone in each lane
-across core resets and checks that each lane gives the same count, that the register keeps its value over a
-core reset and is then replaced by the next count, and that it saturates at 65,535 with the output held off.
-Sign-off counts it for coverage and mutants, not at a release. The main bench meets both bars without it (see
-Mutants below), so its cases stay in their own bench.
+The ``lane_cycles`` run holds TILE_CYCLES_MAX to tighter rules, read with the block at rest after each band
+tile:
+
+* every count lies between 511 and the tile's own span from its last input beat to its last packet;
+* each lane gives the same count on the case's tile;
+* the register keeps its value over a core reset, and the next count replaces it even when it is smaller;
+* the register reads 65,535 after the tile whose output was held off.
+
+The run builds its own list of expected band tiles from the case's first tile and the all-zero tiles, whose
+code bytes are the weight followed by 0xFF 0x7F. Its cases were first written as a second testbench, which
+sign-off counts for coverage and mutants but not at a release. They now run in the main testbench, so the
+second testbench and its sign-off entry were removed, because a second copy of the same test would only add
+run time.
 
 Unit benches
 ------------
@@ -98,7 +110,8 @@ checks the following.
 
 ``make unit-lane-fault`` builds copies of the lane, without the RTL's assertions as in the sign-off's mutant
 runs, and runs the ``all_zero`` case on each. The copy without a fault must pass. Each faulted copy must fail
-with the message of the check that it targets:
+with the message of the check that it targets. CI runs it with the other fault runs (``make ci-checks``). At
+commit ``7e5ee74`` it passed in 126 s from an empty build folder, on a machine shared with other jobs.
 
 ======================= ========================================================= ================================
 Fault                   Change in ``coding_lane``                                  Check that stops it
@@ -133,19 +146,28 @@ Mutants
 
 The sign-off's mutant check draws 30 mutants over all modules and 20 more in control logic, and must catch 26
 and 14 of them. Its runs leave out the RTL's assertions, so a mutant that only an assertion sees survives there.
-At a release only the main bench counts. The figures below were taken at commit ``6221fc9``, whose RTL and
-top-level benches are those of run 013:
+At a release only the main testbench counts, and it is now the only one.
 
-* with the extra bench: ``signoff run signoff/hsc.toml --only mutants`` (coverage from run 013);
-* main bench alone: ``signoff run --only coverage,mutants`` on a copy of ``signoff/hsc.toml`` without its
-  ``[[extra_bench]]`` entry.
+The figures below were taken at commit ``7e5ee74``, whose RTL is that of run 013, with the following commands:
 
-=================== ================= ================= ============ ============
-Benches             Mutants, all      Control logic     Lines        Branches
-=================== ================= ================= ============ ============
-Main and extra      28 of 30          16 of 20          99.0%        97.5%
-Main alone          28 of 30          15 of 20          99.0%        97.4%
-=================== ================= ================= ============ ============
+* ``signoff run signoff/hsc.toml --only design,bench --out build/signoff/tests2-bench -j 8``: all 12 runs
+  pass, in 18.2 s of simulation together (1.5 s of it ``lane_cycles``);
+* ``signoff run signoff/hsc.toml --only coverage,mutants --out build/signoff/tests2-cm -j 8``.
+
+The row before the move repeats the figures of the main testbench alone at commit ``6221fc9``, taken with
+``signoff run --only coverage,mutants`` on a copy of ``signoff/hsc.toml`` without its ``[[extra_bench]]``
+entry.
+
+==================== ============= ============ ============= ===================== =====================
+Main testbench       Commit        Mutants, all Control logic Lines                 Branches
+==================== ============= ============ ============= ===================== =====================
+Before the move      ``6221fc9``   28 of 30     15 of 20      99.0%                 97.4%
+With ``lane_cycles`` ``7e5ee74``   28 of 30     16 of 20      98.97% (1540 of 1556) 97.52% (630 of 646)
+==================== ============= ============ ============= ===================== =====================
+
+Mutant 104, in the update of lane 0's tile count, survived the main testbench alone before the move. The
+``lane_cycles`` run now catches it: after the held tile TILE_CYCLES_MAX reads 65,504, not 65,535. The
+comparison of the lanes' counts does not see this mutant, because the same tile gave 8,355 cycles in every lane.
 
 The survivors are listed below. None was proved equivalent by a tool, and the reasons are argued from the RTL.
 
@@ -170,8 +192,4 @@ Write queue flag during the slot clear     The clear writes take port 0 ahead of
                                            and its entries, the state macro and the lane's ports are unchanged.
                                            The modeler's assertion catches it in ``make bench``, and the lane's
                                            unit bench catches it without assertions
-Start value of a lane's tile count         Main bench alone. The count starts at 17, not 1. The main bench bounds
-(``coding_lane``)                          TILE_CYCLES_MAX only by the port events, and a count 16 cycles too
-                                           long stays within that bound. The extra bench's ``lane_cycles`` run
-                                           catches it by comparing the lanes' counts on one tile
 ========================================== =========================================================================
