@@ -1,6 +1,6 @@
 # Top-level testbench runs
 
-BENCH_RUNS := workload random backpressure paced framing core_reset apb_reset registers worstcase owner_idle deadlock
+BENCH_RUNS := workload random backpressure paced framing core_reset apb_reset registers worstcase owner_idle deadlock lane_cycles
 BENCH_BUILD := build/bench
 BENCH_BINARY := $(BENCH_BUILD)/obj/hsc_tb
 BENCH_SEED ?= 1
