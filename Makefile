@@ -18,7 +18,7 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: congestion-map help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -163,6 +163,18 @@ layout-faults: $(FLOW_OUT)/12_eco.odb
 	    exit 1; \
 	  fi; \
 	done
+
+# Routing demand of the global route
+# A picture of the channel between macro rows b and c, with the gcells at edges over their adjusted capacity
+# in white, and the nets that pass the channel's east mouth by unit and layer
+CONGESTION_WINDOW ?= 700 520 2560 920
+MOUTH_WINDOW ?= 2011 567 2100 757
+congestion-map: $(FLOW_OUT)/8_global_route.odb
+	mkdir -p $(FLOW_OUT)/logs doc/images
+	CHECK_STAGE=8_global_route MAP_DATA=$(FLOW_OUT)/reports/congestion_map.txt $(PNR_RUN) scripts/congestion_map.tcl 2>&1 | tee $(FLOW_OUT)/logs/congestion_map.log
+	python3 scripts/congestion_map.py $(FLOW_OUT)/reports/congestion_map.txt $(FLOW_OUT)/reports/congestion_repaired.rpt \
+	  doc/images/hsc_congestion_channel.png $(CONGESTION_WINDOW) 3 2>&1 | tee -a $(FLOW_OUT)/logs/congestion_map.log
+	CHECK_STAGE=8_global_route WINDOW="$(MOUTH_WINDOW)" $(PNR_RUN) scripts/channel_demand.tcl 2>&1 | tee $(FLOW_OUT)/logs/channel_demand.log
 
 # Placed timing in the functional mode
 report: $(FLOW_OUT)/6_place.odb
