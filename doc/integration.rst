@@ -181,13 +181,11 @@ The SRAMs have a typical view only (tt, 1.8 V, 25 C, graded), which every corner
 Every figure that passes through an SRAM is therefore an estimate, and so is each view's minimum period, which
 covers the paths inside the block. The port arcs themselves start or end at the registers at the pins.
 
-The parasitics come from the router's extraction with the kit's rules. On this layout at ss, it reads 7% more
-capacitance in total than sign-off's extraction with the same rules (23% more to ground, 13% less coupling),
-and 3% less resistance. Against a view written from sign-off's parasitics, the delivered ss view has a
-minimum period up to 0.5 ns longer, clock-tree arcs up to 0.11 ns longer, hold checks up to 0.16 ns larger and
-clock-to-output arcs within 8 ps. Its setup checks lie from 0.15 ns smaller to 0.07 ns larger, because the
-later clock inside the block gives the inputs more room. The views are therefore pessimistic for hold and up
-to 0.15 ns optimistic for setup at the inputs.
+The parasitics come from OpenROAD's extractor, which sign-off runs as well, with the kit's rules of each
+corner and the cut resistances of the technology LEF. On the layout of run 013 they match sign-off's to within
+0.01% of total capacitance at every corner (see Parasitics of the views). At the stream and APB ports, the slow
+view's slack lies within 0.11 ns of sign-off's. Its setup checks at the inputs are up to 0.10 ns optimistic and
+its hold checks there up to 0.11 ns pessimistic, and its output arcs are within 0.02 ns.
 
 The model leaves out the path exceptions that name ``-to``. In the block these are the bounds between its two
 clocks. A port path that crossed from one clock to the other would be timed in the view without that bound.
@@ -212,3 +210,197 @@ constraints, the graded libraries, the extraction rules or the scripts), so a se
 nothing. A clean build of all views and the check takes about a minute. The views come from the flow's final
 stage, ``12_eco``. To take them from another stage, give its name, for example
 ``make handoff HANDOFF_STAGE=9_route``. The GDS is always the flow's final one.
+
+Hand-off reports
+----------------
+
+``make handoff`` also writes three reports beside the views: the aged-corner slack, the clock layers and the
+parasitics of the views against sign-off's. It reads the routed database, its DEF and the GDS as inputs and
+rebuilds no flow stage. The slack and parasitics reports are compared with a sign-off run that must have
+read the same DEF (its SHA-256 is looked up among the run's inputs). ``make handoff`` stops where it did not,
+where a section of a report is empty or cannot be parsed, and where the clock layers fail. These variables name other copies of the inputs and the output:
+
+==================== ============================== ==================================================
+Variable             Default                        Content
+==================== ============================== ==================================================
+``HANDOFF_OUT``      ``build/handoff``              Views and reports
+``HANDOFF_DB``       ``build/flow/12_eco.odb``      Routed database
+``HANDOFF_DEF``      the DEF beside the database    Layout that the extraction and the timing read
+``HANDOFF_GDS``      ``build/flow/hsc.gds``         GDS
+``HANDOFF_SIGNOFF``  ``build/signoff/hsc``          Sign-off run of the same layout
+==================== ============================== ==================================================
+
+The excerpts below come from a copy of the layout of run 013 (commit 198e1f2), taken with its GDS and with
+sign-off's parasitics, timing reports and ``report.json`` of run 013, which passed on the same DEF::
+
+  make handoff HANDOFF_OUT=build/handoff_dev/out HANDOFF_DB=build/handoff_dev/snapshot/12_eco.odb \
+    HANDOFF_GDS=build/handoff_dev/snapshot/hsc.gds HANDOFF_SIGNOFF=build/handoff_dev/snapshot/signoff
+
+``make handoff-faults`` runs the views' check on an abstract without ``apb_irq``, the clock-layer report on a
+copy of the database with one trunk net rerouted, the parasitics comparison of the slow SPEF against sign-off's
+fast one and the slack report with an empty part. Each of them must fail, and on run 013 each did.
+
+Aged-corner slack
+~~~~~~~~~~~~~~~~~
+
+``hsc_slack.txt`` gives setup at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, in the functional
+and the shift mode. Each mode and corner is timed in a session of its own, with the graded Liberty of that
+corner, the graded typical SRAM views, the SPEF of that corner and the mode's constraints read with the built
+tree, so the derates for on-chip variation and end of life apply. For each group of endpoints it gives the
+WNS, the TNS and the count of failing endpoints, the three worst paths, and for every port the slack against
+its budget. The report gives figures only.
+
+============== ==========================================================================================
+Group          Paths
+============== ==========================================================================================
+``core_clk``   Every endpoint that ``core_clk`` captures: registers, SRAM pins and output ports
+``apb_pclk``   Every endpoint that ``apb_pclk`` captures: registers and output ports
+``s_axis``     From ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` and ``s_axis_tuser``, and to
+               ``s_axis_tready``
+``m_axis``     From ``m_axis_tready``, and to ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast`` and
+               ``m_axis_tuser``
+``apb``        From the APB inputs, and to ``apb_prdata``, ``apb_pready``, ``apb_pslverr`` and ``apb_irq``
+``scan``       From ``scan_in``, ``scan_en`` and ``test_mode``, and to ``scan_out``
+``reset``      From ``core_rst_n`` and ``apb_presetn``, and every recovery and removal check
+``crossings``  Between ``core_clk`` and ``apb_pclk`` in either direction, bounded by ``set_max_delay``
+============== ==========================================================================================
+
+The timing runs in OpenROAD, whose timer sign-off uses. The router's timer, on the same layout and SPEF, gave
+1.6 ps less setup slack and 1.5 ps less hold slack at ss, and its copy of the budget helper referred the core
+ports to another register than sign-off's. On run 013 the functional mode at ss reads::
+
+  Worst slack of each kind of check (ns)
+    max  output_setup     3.8062  u_packer.m_axis_tvalid$_DFFE_PP0P_/Q -> m_axis_tvalid
+    max  recovery         3.3852  u_core_reset.second_stage$_DFF_PN0_/Q -> gen_lane[0].u_lane.u_mq.context_state[132]$_DFFE_PP1P_/SET_B
+    max  setup            1.3021  u_predictor.lift_desc[31]$_DFFE_PP0P_/Q -> u_predictor.part_odd[0][18]$_DFF_PP0_/D
+    min  hold             0.4531  gen_lane[1].u_lane.buffer_addr[1]$_DFF_P_/Q -> gen_lane[1].u_lane.u_planes.u_macro/addr0[1]
+    min  output_hold      0.9836  u_regs.apb_pready$_DFF_PP0_/Q -> apb_pready
+    min  removal          0.4460  u_apb_reset.second_stage$_DFF_PN0_/Q -> u_regs.counters[92]$_DFF_PP0_/RESET_B
+
+    group      side       WNS       TNS  failing
+    core_clk   max     1.3021    0.0000        0
+    core_clk   min     0.4531    0.0000        0
+    apb_pclk   max    10.6115    0.0000        0
+    apb_pclk   min     0.4460    0.0000        0
+    s_axis     max     3.9371    0.0000        0
+    s_axis     min     0.5678    0.0000        0
+    m_axis     max     2.1032    0.0000        0
+    m_axis     min     1.1700    0.0000        0
+    apb        max    21.2877    0.0000        0
+    apb        min     0.5592    0.0000        0
+    scan       max     4.6373    0.0000        0
+    scan       min     0.7147    0.0000        0
+    reset      max     3.3852    0.0000        0
+    reset      min     0.4460    0.0000        0
+    crossings  max    10.6115    0.0000        0
+    crossings  min  no hold check (set_false_path -hold between the clocks)
+
+    port               dir    clock         max     min     setup      hold
+    s_axis_tdata[17]   input  core_clk    6.000   0.000    3.9371    1.1333
+    s_axis_tdata[18]   input  core_clk    6.000   0.000    4.6550    0.5678
+    m_axis_tvalid      output core_clk    5.300   0.000    3.8062    3.1076
+    apb_pwdata[1]      input  apb_pclk   16.000   0.000   22.0153    0.5592
+
+At ff_n40C_1v95 the worst hold slack is 0.1209 ns in both modes, from ``u_lifting.u_datapath_b.even_2[2]`` to
+``even_3[2]``. Thirty-four ports have no timed path in the functional mode: ``apb_paddr[1:0]`` and
+``apb_pwdata[31:2]``, which the register file does not read, and ``scan_en`` and ``test_mode``, which the mode
+holds constant. At ff the two reset ports join them, because they have no hold check.
+
+The report ends with the comparison with sign-off. On run 013 every worst slack agrees with sign-off's to its
+last printed digit (0.3 ps at most, on the recovery slack of 24.0497 ns in shift, which sign-off prints as
+24.05 ns), and the slack of every port agrees with sign-off's endpoint table to 0.1 ps::
+
+    mode   corner        check             report   sign-off diff (ps)
+    func   ss_100C_1v60  setup             1.3021     1.3021      -0.0
+    func   ss_100C_1v60  hold              0.4531    0.45315      -0.0
+    func   ss_100C_1v60  removal           0.4460    0.44603      -0.0
+    shift  ss_100C_1v60  setup            17.8091     17.809      +0.1
+    shift  ss_100C_1v60  recovery         24.0497      24.05      -0.3
+    func   ff_n40C_1v95  hold              0.1209    0.12087      +0.0
+    func   ff_n40C_1v95  removal           0.1429    0.14286      +0.0
+
+    func   ss_100C_1v60    278 port slacks, largest difference 0.1 ps at scan_in[4] (max)
+    func   ff_n40C_1v95    138 port slacks, largest difference 0.0 ps at s_axis_tdata[6] (min)
+
+Clock layers
+~~~~~~~~~~~~
+
+``hsc_clock_layers.txt`` is the project's check of the clock-layer target, read from the routed database in
+the same script as ``make clock-layers``. A net above the leaf level drives no register or SRAM clock pin. It
+must run on met3 and met4 at twice the layer's minimum width (0.60 um on both). Within 6 um of a pin it may
+leave these layers or taper to single width. For each such net the report gives its layers, length, width
+and driver, and it counts the leaf nets apart. On run 013 it reads::
+
+  598 nets above the leaf level
+  net                                                                layers               length_um   met3_um   met4_um width_um    driver
+  core_clk                                                           met2,met3,met4           187.4      35.5     151.6  0.60-0.60  port core_clk
+  clknet_0_core_clk                                                  met1,met2,met3,met4      731.0     550.8     179.0  0.60-0.60  clkbuf_0_core_clk (sky130_fd_sc_hd__buf_16)
+  clknet_1_0_0_core_clk                                              met2,met3,met4          1310.2     780.6     528.6  0.60-0.60  clkbuf_1_0_0_core_clk (sky130_fd_sc_hd__inv_16)
+
+  1134 nets at the leaf level, not held to the clock layers, 73678 um in all:
+    met1      33690 um
+    met2      39069 um
+    met3        897 um
+    met4         21 um
+
+  1291 um of pin access below met3 or at single width
+  clock layers: PASS, every clock net above the leaf level is on met3 and met4 at double width
+
+The 598 upper nets have 80.6 mm of wire, 40.6 mm of it on met3 and 38.7 mm on met4. On the damaged copy, in
+which ``clknet_0_core_clk`` runs 200 um on met2 and 200 um on met3 at single width, the report ends with::
+
+  clock layers: FAIL, 2 faults on the clock nets above the leaf level
+
+Parasitics of the views
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``hsc_parasitics.txt`` compares the views' SPEF with sign-off's at each corner, by ground, coupling and total
+capacitance and by resistance, and fails where the totals differ by more than 2%. Each coupling capacitor
+counts under both of its nets, as the timer sees it.
+
+The views were first extracted by the router, which read more capacitance than sign-off on the same layout.
+Both read the same rules file at each corner (the kit's maximum, nominal and minimum rules at ss, tt and ff),
+both ground a coupling under 0.1 fF, and both take the same cut resistances (9.3, 4.5, 3.41, 3.41 and 0.38 ohm
+from mcon to via4). So the difference lies in the router's own extraction model, which counts more to ground.
+On the 873 nets made of one met1 wire between two contacts from li1, it reads about the same capacitance per
+length as sign-off (0.169 against 0.164 fF/um) but 0.30 fF at the ends against 0.10 fF, all of it to ground.
+Along the wires it also books a smaller share of the side capacitance as coupling. None of its options closed
+the gap at ss: its older extraction versions read 2.1% more in total (9% more to ground, 7% less coupling), a
+coupling reach of one track 1.8% more but half the coupling, a context depth of 0 13.9% less, and depths of 1
+to 5 from 5.6% to 7.6% more. The views' SPEF therefore comes from OpenROAD's extractor, which sign-off runs,
+on the layout read from the DEF.
+
+============== ================================= =================================
+Corner         Router's extraction               OpenROAD's extraction
+               (ground, coupling, total)         (ground, coupling, total)
+============== ================================= =================================
+ss_100C_1v60   +23.8%, -13.5%, +7.6%             +0.00%, +0.00%, +0.00%
+tt_025C_1v80   +21.3%, -14.1%, +4.8%             +0.00%, +0.00%, +0.00%
+ff_n40C_1v95   +21.0%, -15.0%, +4.0%             +0.00%, +0.00%, +0.00%
+============== ================================= =================================
+
+The figures are differences from sign-off's SPEF of run 013. Its totals are 462.08 pF at ss, 427.35 pF at tt
+and 381.67 pF at ff, and the two extractions of OpenROAD differ by less than 1.5 fF. The router's extraction
+read 2% to 3% less resistance as well.
+
+The report then times the slow view on a top with one instance, with each stream and APB port driven or held
+as in the flat run, and compares the view's slack at each port with sign-off's. A positive difference means
+that the view is optimistic. With the router's parasitics the view was up to 0.21 ns optimistic for setup at
+the stream inputs. With OpenROAD's parasitics, which match sign-off's, the remaining difference comes from the timing model:
+
+========================== ================== ====================== ======================
+Ports                      Check              Router's parasitics    OpenROAD's parasitics
+========================== ================== ====================== ======================
+``s_axis_*`` inputs        setup              +108 to +214 ps        +34 to +97 ps
+``s_axis_*`` inputs        hold               -239 to -105 ps        -104 to -17 ps
+``s_axis_tready``          setup, hold        -154 ps, +136 ps       -9 ps, +12 ps
+``m_axis_tready``          setup, hold        +105 ps, -151 ps       +45 ps, -31 ps
+``m_axis_*`` outputs       setup              -235 to -53 ps         -19 to -8 ps
+``m_axis_*`` outputs       hold               +65 to +186 ps         +8 to +12 ps
+APB inputs                 setup              +53 to +89 ps          +39 to +55 ps
+APB inputs                 hold               -87 to -50 ps          -49 to -30 ps
+APB outputs                setup              -110 to -33 ps         +0 to +3 ps
+APB outputs                hold               +40 to +91 ps          +7 to +8 ps
+========================== ================== ====================== ======================
+
+``apb_presetn`` is left out, because its bound is a ``set_max_delay`` that the view does not hold.
