@@ -266,8 +266,8 @@ Group          Paths
 ============== ==========================================================================================
 
 The timing runs in OpenROAD, whose timer sign-off uses. The router's timer, on the same layout and SPEF, gave
-1.6 ps less setup slack and 1.5 ps less hold slack at ss, and its copy of the budget helper referred the core
-ports to another register than sign-off's. On run 013 the functional mode at ss reads::
+1.6 ps less setup slack and 1.5 ps less hold slack at ss, and there the budget helper referred the core ports
+to another register than in sign-off. On run 013 the functional mode at ss reads::
 
   Worst slack of each kind of check (ns)
     max  output_setup     3.8062  u_packer.m_axis_tvalid$_DFFE_PP0P_/Q -> m_axis_tvalid
