@@ -9,6 +9,11 @@ buffer_ports -inputs -outputs
 # Buffer test_mode by hand, as the port buffers pass over a port under case analysis
 insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net test_mode -buffer_name test_mode_buffer -net_name test_mode_buffered
 
+# Test control trees
+# Plan the scan_en and test_mode trees by region ahead of the repairs. Their cells and nets are marked
+# dont_touch, so that every later repair leaves them as they are.
+source flow/scan_tree.tcl
+
 # Tie cells
 # Keep a site free beside each tie cell, which next to some cells breaks the kit's npc.2 rule
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
