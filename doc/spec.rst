@@ -559,3 +559,50 @@ Scan flops replace every register after the floorplan, and the chains are stitch
 global placement. There are eight chains, seven on ``core_clk`` and one on ``apb_pclk``, so no chain mixes
 clocks and none needs a lockup latch. No chain ends on a synchronizer's first stage. A project script shifts a
 pattern through every chain in simulation of the netlist.
+
+Test control trees
+~~~~~~~~~~~~~~~~~~
+
+``scan_en`` enters on the north edge and reaches 8,772 pins: the ``SCE`` pins of 8,538 flops on ``core_clk``,
+225 flops on ``apb_pclk`` and the nine clock gates. ``test_mode`` also enters on the north edge and selects
+the two reset multiplexers in the south, 1.5 mm away. The placement stage plans a buffer tree for each of them
+by region, after the port buffers and before any repair, and marks every cell and net of the tree
+``dont_touch`` in the database. The later repairs, the clock tree stage and the ECO therefore leave the trees
+as they are, so the trees must meet the slew limit on the routed wires by their own sizing.
+
+Each tree starts at its port buffer, which is sized up to ``buf_16``. The loads are cut into regions by
+halving the longer side of a region until it fits one leaf buffer, and each region's buffer stands on the
+load nearest to the region's centre, which keeps it off the macros and the empty corner. An upper buffer
+takes the halves of the regions below it, the largest first, for as long as its fanout and load allow.
+A wire longer than 800 um gets repeaters at equal steps.
+
+================= ============================ ======================================================
+Level             Cell                         Bound
+================= ============================ ======================================================
+Leaf              ``buf_12``                   32 loads, all within 300 um, 0.28 pF
+Upper             ``buf_16``                   8 buffers, 0.32 pF
+Repeater          ``inv_16`` in pairs          one every 800 um or less
+Clock gate        ``buf_8``                    one for each gate, on the gate's own enable net
+================= ============================ ======================================================
+
+The bounds come from the slow corner (ss, 100 C, 1.60 V, with the grade) and aim at a 0.5 ns edge, which
+leaves a third of the 0.75 ns limit to the routed wires and the extraction, because no repair can mend a
+tree later. At a 0.3 ns input edge, ``buf_12`` gives a 0.5 ns rising edge at 0.28 pF and ``buf_16`` at
+0.32 pF. An ``SCE`` pin takes at most 4.0 fF, so 32 of them take 0.13 pF and leave 0.15 pF, about 870 um
+of wire at the placement estimate's 0.172 fF/um. Eight ``buf_16`` inputs take 0.11 pF and leave about
+1,200 um. An 800 um step with the next repeater's input takes 0.17 pF, half of an upper buffer's bound, so
+the port buffer can drive the first wires of two branches. A row of repeaters is all inverters when it is
+even, and starts with a ``buf_16`` when it is odd; ``inv_16`` is about 0.1 ns faster than ``buf_16`` on
+such a wire.
+
+``scan_en`` has two branches. The ``core_clk`` flops take the main one. The ``apb_pclk`` flops take an early
+branch of their own, since their paths leave from the port's ``core_clk`` budget and are bounded as
+crossings. Each clock gate gets a ``buf_8`` of its own, in the branch whose loads lie nearer, and hangs on
+the highest upper buffer within 800 um that has load to spare, because its enable is checked against the
+early clock at the gate. The clock tree stage later copies each gate next to its registers onto that
+gate's own enable net, so these nine nets are the only ones that the repairs may buffer.
+
+A branch that grows deeper than 10 cells from the port, the port buffer included, stops the placement
+stage. The flow's constraints time the paths of ``scan_en`` at the shift period of 40 ns, since it changes
+only between shift cycles; at the functional period the clock tree stage and the repairs would take them for
+the critical paths.
