@@ -1,13 +1,16 @@
 Ortanique-HSC integration
 =========================
 
-The block ``hsc`` is delivered to the payload top as a hardened macro of 2,823.36 um x 1,882.24 um on sky130,
-with its cells, its eight SRAMs and its own power grid inside. You place it as one instance, connect its
-signal pins at the die edges, continue its met5 supply straps from the west or east edge, and time it by its
-Liberty views or flat by its netlist and parasitics.
+The block ``hsc`` is delivered to the payload top as a hardened macro of 2,823.36 um x 1,882.24 um on sky130.
+It contains its standard cells, its eight SRAMs and its own power grid. You place it as one instance, connect
+its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
+its Liberty views or flat by its netlist and parasitics.
 
-The figures in this document come from ``make handoff`` on the final routed database (stage ``12_eco``) of
-run 013. They move with every new layout, so take them from your own build of the views.
+The hand-off views were rebuilt from the final routed database (flow stage ``12_eco``) of run 013, commit
+198e1f2. Their parasitics and timing were taken from the DEF of that database, the same file (SHA-256
+d9baa29fbda2...) that sign-off read when it gave SIGNOFF PASS on run 013. Every figure below comes from these
+views, from the hand-off reports written with them or from that sign-off report, and each table names its
+run. The figures move with every new layout, so take them from the views of the build that you integrate.
 
 Views
 -----
@@ -17,15 +20,19 @@ Views
 ========================== ============================================================================
 File                       Content
 ========================== ============================================================================
-``hsc.gds``                Layout, as the flow's GDS merge wrote it, with the pin shapes on the drawing
-                           datatype
+``hsc.gds``                Layout, as the flow's GDS merge wrote it, with the pin shapes copied to the
+                           drawing datatype
 ``hsc.lef``                Abstract: pins, obstructions, antenna areas of each pin
-``hsc.v``                  Netlist of the routed block, without taps and fill
+``hsc.v``                  Netlist of the routed block without taps and fill (39,219 cells, 8 of them
+                           SRAMs, in run 013)
 ``hsc_ss_100C_1v60.lib``   Timing view at ss, 1.60 V, 100 C
 ``hsc_tt_025C_1v80.lib``   Timing view at tt, 1.80 V, 25 C
 ``hsc_ff_n40C_1v95.lib``   Timing view at ff, 1.95 V, -40 C
 ``hsc_<corner>.spef``      Parasitics of the routed block at each of the three corners
 ``hsc.sdc``                Functional constraints of the block, written after the clock tree
+``hsc_slack.txt``          Aged-corner slack (see Hand-off reports)
+``hsc_clock_layers.txt``   Clock-layer report of the routed database
+``hsc_parasitics.txt``     Parasitics and port slack of the views against sign-off's
 ========================== ============================================================================
 
 The netlist has no supply connections. For LVS at the top, extract the block from its GDS.
@@ -33,108 +40,317 @@ The netlist has no supply connections. For LVS at the top, extract the block fro
 Outline and pins
 ----------------
 
-The abstract is of class ``BLOCK`` with its origin at the lower left corner. It blocks the whole outline on
-li1 and met1 to met4, so the top routes no signal across the block. On met5 only the supply straps are
-blocked (see Supply). A top wire on met5 between the straps is not counted in the block's parasitics.
+The abstract is of class ``BLOCK`` with its origin at the lower left corner and its size equal to the die
+(2,823.36 um x 1,882.24 um in run 013). It has 176 signal pins and the two supply pins ``VPWR`` and ``VGND``.
 
-Every signal pin is a stub of minimum width at the die edge, on met2 at the south and north edges and on met3
-at the west and east edges. Reach each pin from outside the outline on its own layer. The spans below are the
-pins' centres in the current layout.
+Every signal pin is a stub at the die edge. At the south and north edges it is 0.14 um wide and 0.485 um deep
+on met2, and at the west and east edges 0.80 um deep and 0.30 um wide on met3. Reach each pin from outside
+the outline on its own layer. The tables give the pins' centres along their edge, in um from the block's
+origin, as placed in run 013. Within a span the bits are not in index order, so take the position of each bit
+from ``hsc.lef``.
 
-========================================================= ====== ===== ============================
-Pins                                                      Edge   Layer Span (um)
-========================================================= ====== ===== ============================
-``core_clk``                                              south  met2  x = 12.19
-``core_rst_n``                                            south  met2  x = 18.19
-``apb_paddr``, ``apb_pwdata``, ``apb_psel``,              south  met2  x = 50.4 to 694.4
-``apb_penable``, ``apb_pwrite``
-``apb_pclk``, ``apb_presetn``, ``apb_prdata``,            south  met2  x = 697.1 to 730.2
-``apb_pready``, ``apb_pslverr``, ``apb_irq``
-``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tready``,   west   met3  y = 608.3 to 655.9
-``s_axis_tlast``, ``s_axis_tuser``
-``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tready``,   east   met3  y = 401.5 to 449.1
-``m_axis_tlast``, ``m_axis_tuser``
-``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``     north  met2  x = 110.2 to 1,167.2
-========================================================= ====== ===== ============================
+West edge (x = 0, met3, 1.36 um pitch), run 013:
 
-The core clock pin is at the southwest corner, where the payload's clock generator sits. The functions of the
-ports are in the Ortanique-HSC interface document, section Ports. In functional mode tie ``scan_en`` and
-``test_mode`` to 0.
+========================= ===== ======================
+Pins                      Dir   Centre y (um)
+========================= ===== ======================
+``s_axis_tvalid``         in    608.26
+``s_axis_tuser``          in    609.62
+``s_axis_tready``         out   610.98
+``s_axis_tlast``          in    612.34
+``s_axis_tdata[31:0]``    in    613.70 to 655.86
+========================= ===== ======================
+
+East edge (x = 2,823.36, met3, 1.36 um pitch), run 013:
+
+========================= ===== ======================
+Pins                      Dir   Centre y (um)
+========================= ===== ======================
+``m_axis_tvalid``         out   401.54
+``m_axis_tuser``          out   402.90
+``m_axis_tready``         in    404.26
+``m_axis_tlast``          out   405.62
+``m_axis_tdata[31:0]``    out   406.98 to 449.14
+========================= ===== ======================
+
+South edge (y = 0, met2, 0.92 um pitch within a span), run 013:
+
+======================================================================= ============ ======================
+Pins                                                                    Dir          Centre x (um)
+======================================================================= ============ ======================
+``core_clk``                                                            in           12.19
+``core_rst_n``                                                          in           18.17
+``apb_paddr[1:0]``, ``apb_pwdata[31:10]``, ``apb_pwdata[5:2]``          in, unread   50.37 to 75.21
+``apb_pwdata[9:6]``                                                     in, unread   664.93 to 667.69
+``apb_paddr[11:2]``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``,     in           680.57 to 695.29
+``apb_pwdata[1:0]``
+``apb_pclk``                                                            in           697.13
+``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``, ``apb_irq``      out          698.05 to 730.25
+``apb_presetn``                                                         in           708.17
+======================================================================= ============ ======================
+
+North edge (y = 1,882.24, met2, 0.92 um pitch within a span), run 013:
+
+========================================= ========== ======================
+Pins                                      Dir        Centre x (um)
+========================================= ========== ======================
+``scan_in[7]``, ``scan_in[6]``            in         110.17, 111.09
+``test_mode``                             in         758.77
+``scan_en``                               in         959.33
+``scan_out[7:0]``, ``scan_in[5:0]``       out, in    1,154.37 to 1,167.25
+========================================= ========== ======================
+
+The position of each scan pin is in the chain table (see Test). The core clock pin is at the southwest
+corner, where the payload's clock generator sits. The functions of all ports are given in the Ortanique-HSC
+interface document, section Ports, which also states that the unread APB inputs have no flip-flop behind
+them.
 
 Supply
 ------
 
-The supply nets are ``VPWR`` and ``VGND``. Each has 37 straps on met5, 3.2 um wide, that run the full width of
-the block at a pitch of 50 um. The ``VGND`` straps are centred at y = 35.88 + 50 k um and the ``VPWR`` straps
-at y = 60.88 + 50 k um, for k = 0 to 36. The last 10 um of each strap at the west and the east edge is a supply
-pin, so each net has 74 pins. The SRAMs are fed from the same straps inside the block.
+The supply nets are ``VPWR`` and ``VGND``. Each has 37 straps on met5 that run the full width of the block.
+The last 10 um of each strap at the west and the east edge is a supply pin, so each net has 74 pin shapes.
+Inside the block the straps feed met4 straps and the met1 rails of the rows, and they cross every SRAM to
+feed its ``vccd1`` and ``vssd1``.
 
-Continue the straps from the west edge, the east edge or both, on met5 at the same width and position. The
-abstract blocks each strap between its two pins, so the top must not cross the straps on met5.
+Straps of run 013, read from ``hsc.lef``:
 
-The block's own static drop, from the strap ends to its cells and SRAMs, must stay within the specification's
-2% of the supply per rail, with 5 mW in each SRAM. The drop of the top's grid up to the strap ends adds to it,
-so the top's share of the chip's limit is what remains after those 2%.
+======== ======= ======= ======= ================================== ==================================
+Net      Straps  Width   Pitch   Centres (y, um)                    Pins (x, um)
+======== ======= ======= ======= ================================== ==================================
+VGND     37      3.2 um  50 um   35.88 + 50 k, k = 0 to 36          0 to 10 and 2,813.36 to 2,823.36
+VPWR     37      3.2 um  50 um   60.88 + 50 k, k = 0 to 36          0 to 10 and 2,813.36 to 2,823.36
+======== ======= ======= ======= ================================== ==================================
+
+The straps of the two nets alternate, 25 um apart from centre to centre. The lowest is ``VGND`` at
+y = 34.28 to 37.48 um and the highest is ``VPWR`` at y = 1,859.28 to 1,862.48 um.
+
+Connect the top's met5 grid to every strap end at both edges, at the same width and position. The block's
+drop figure below was computed with all 74 pin shapes of each net held at the supply. A top that feeds the
+straps from one edge only lengthens the path to the far side of the block, and that case was not analysed.
+
+Static drop
+~~~~~~~~~~~
+
+The specification allows 2% of the supply per rail for the static drop from the chip's supply to the cells.
+The drop of the top's grid up to the strap ends adds to the block's own drop, so the top may spend what the
+block leaves. Sign-off's IR check of run 013 is static, at tt and 1.80 V, with the power of the workload
+run and with every strap end held at the supply. It gives:
+
+====== ====================== =========================================================== ==================
+Rail   Block's drop, run 013  Worst point                                                 Left for the top
+====== ====================== =========================================================== ==================
+VGND   6.21 mV, 0.345%        ``gen_lane[0].u_lane.u_planes.u_macro`` (1,154.77, 966.16)  29.8 mV, 1.655%
+VPWR   5.92 mV, 0.329%        ``clkbuf_4_3_0_core_clk`` (1,437.50, 737.12)                30.1 mV, 1.671%
+====== ====================== =========================================================== ==================
+
+Both drops are estimates, because the SRAMs' power comes from their typical view and the 5 mW per macro
+that the specification assumes (see Estimates). The workload drew 112.5 mW in all, 66.7 mW of it in the
+eight SRAMs.
 
 Clocks
 ------
 
-``core_clk`` (75 MHz) and ``apb_pclk`` (25 MHz) are asynchronous to each other. Inside the block each reaches
-its registers through its own tree. The timing views give the tree's delay from the pin to the earliest and
-the latest register as the clock-tree path arcs of each clock pin. For a rising edge at the pin, at the tables'
-smallest input slew:
+``core_clk`` (75 MHz) and ``apb_pclk`` (25 MHz) are asynchronous to each other, and inside the block each
+reaches its registers through its own tree. In shift mode both run at 40 ns.
 
-============= ===================== ===================== =====================
-Clock         ss_100C_1v60          tt_025C_1v80          ff_n40C_1v95
-============= ===================== ===================== =====================
-``core_clk``  2.77 to 3.25 ns       1.54 to 1.79 ns       1.03 to 1.20 ns
-``apb_pclk``  1.04 to 1.22 ns       0.55 to 0.65 ns       0.36 to 0.43 ns
-============= ===================== ===================== =====================
+Insertion of run 013 in ns, by corner:
 
-These delays do not include the block's derates. Because the block's registers are clocked this late, its
-inputs ask for hold long after the edge at the pin: up to 2.3 ns at ss and 0.9 ns at ff on the stream inputs.
-Balance the top's tree so that ``core_clk`` reaches the block's pin earlier than the top registers that talk
-to it, by about the block's insertion delay.
+============ ============================================= ============= ============= =============
+Clock        Figure                                        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+============ ============================================= ============= ============= =============
+``core_clk`` Views' clock-tree arcs, earliest to latest    2.712 to      1.540 to      1.034 to
+                                                           3.144         1.773         1.194
+``core_clk`` Sign-off's mean arrival at the port registers 3.402         1.905         1.275
+``core_clk`` Sign-off's earliest port register             3.111         1.752         1.174
+``core_clk`` Pin capacitance in the views (fF)             33.6          32.5          31.7
+``apb_pclk`` Views' clock-tree arcs, earliest to latest    1.019 to      0.548 to      0.360 to
+                                                           1.192         0.645         0.427
+``apb_pclk`` Sign-off's mean arrival at the port registers 1.368         0.746         0.495
+``apb_pclk`` Sign-off's earliest port register             1.287         0.713         0.476
+``apb_pclk`` Pin capacitance in the views (fF)             21.4          20.2          19.4
+============ ============================================= ============= ============= =============
 
-Constraints at the top
-----------------------
+The views' arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) give the tree's delay for a rising edge
+at the pin, at the tables' smallest input slew, without the block's derates. Sign-off's figures are the
+clock arrivals at the registers on port paths, 87 on ``core_clk`` and 52 on ``apb_pclk``, timed with the
+block's constraints, which drive each clock pin by a ``sky130_fd_sc_hd__buf_2``. At ss every port register
+lies within 0.291 ns of the mean on ``core_clk`` and within 0.081 ns on ``apb_pclk``.
 
-``hsc.sdc`` is the block's functional constraints as the timer held them once the tree was built: both
-clocks with their uncertainty (0.4 ns setup, 0.05 ns hold), the case analysis of ``scan_en`` and
+The port budgets count from the mean arrival, which this document calls T. Balance the top's tree so that
+``core_clk`` reaches the block's pin about T before it reaches the top registers that exchange data with the
+block, and likewise for ``apb_pclk``. A top that clocks those registers at the time of the edge at the block's
+pin sees the stream inputs ask for hold up to 2.32 ns after that edge at ss and 0.94 ns at ff (the views'
+hold checks at their smallest slews).
+
+The block's constraints limit every clock-path transition to 0.5 ns, the clock port included, so drive each
+clock pin with an edge of 0.5 ns or less.
+
+Port budgets
+------------
+
+A budget is the outside delay that the block accepts at a port, counted from T of the port's clock. For an
+input it is the time from the launching edge to valid data at the pin. For an output it is the time that the
+top needs from the pin to its capturing register. Every minimum is 0 ns, and the block's sign-off meets
+every budget in both modes.
+
+=========== ========================================================= ======== ============ ============
+Edge        Ports                                                     Clock    Functional   Shift
+=========== ========================================================= ======== ============ ============
+West        ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,    core     6.0 ns       16.0 ns
+            ``s_axis_tuser`` (in)
+West        ``s_axis_tready`` (out)                                   core     6.0 ns       16.0 ns
+East        ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,    core     5.3 ns       16.0 ns
+            ``m_axis_tuser`` (out)
+East        ``m_axis_tready`` (in)                                    core     5.3 ns       16.0 ns
+South       APB inputs                                                APB      16.0 ns      16.0 ns
+South       APB outputs                                               APB      16.0 ns      16.0 ns
+North       ``scan_in[6:0]`` (in), ``scan_out[6:0]`` (out)            core     5.333 ns     16.0 ns
+North       ``scan_in[7]`` (in), ``scan_out[7]`` (out)                APB      16.0 ns      16.0 ns
+North       ``scan_en``, ``test_mode`` (in)                           core     held         held
+South       ``core_rst_n``, ``apb_presetn`` (in)                      own      bound        bound
+=========== ========================================================= ======== ============ ============
+
+So the top must meet these conditions at each port, with its own clock measured from T:
+
+* At an input, the top's clock arrival, its register's clock-to-output and its wires to the pin take at
+  most the budget at the slow corner, and at least 0 ns at the fast corner.
+* At an output, the top's wires from the pin and its register's setup, less its clock arrival, take at most
+  the budget at the slow corner. The top's hold requirement at its register, less its wires, is at most 0 ns
+  at the fast corner.
+* The scan ports and, in shift mode, every port take 40% of the clock period, so that the tester's timing
+  has as much room as the block's (Ortanique-HSC specification, section Clocks, resets and modes).
+* ``scan_en`` and ``test_mode`` are held constant in each mode and have no timed path (see Test).
+* Each reset port is bounded at one period of its own clock from the pin (13.333 ns for ``core_rst_n`` and
+  40 ns for ``apb_presetn``) and has no hold check, because the block releases each reset through a
+  synchronizer.
+
+The block's worst slack against these budgets in run 013, from ``hsc_slack.txt``, in ns:
+
+=============================== ============ =========== ===========
+Ports                           Setup, ss    Hold, ss    Hold, ff
+=============================== ============ =========== ===========
+``s_axis`` inputs               3.9371       0.5678      0.1238
+``s_axis_tready``               4.1622       1.9435      0.6232
+``m_axis`` outputs              3.8062       2.1125      0.6864
+``m_axis_tready``               2.1032       1.1700      0.3594
+APB inputs                      21.2877      0.5592      0.1244
+APB outputs                     21.7407      0.9836      0.2908
+``scan_in[6:0]``, shift         20.9985      0.7147      0.1858
+``scan_out[6:0]``, shift        20.6375      1.4275      0.4331
+``scan_in[7]``, shift           21.0951      1.5264      0.5097
+``scan_out[7]``, shift          20.4686      2.4214      0.8393
+``core_rst_n``, functional      5.7622       none        none
+``apb_presetn``, functional     37.5539      none        none
+=============================== ============ =========== ===========
+
+The rows without a mode are the functional mode. The slack is the block's own margin behind the budget.
+It is not a margin that the top may take, because the next layout can spend it. Thirty-two APB inputs
+(``apb_paddr[1:0]`` and ``apb_pwdata[31:2]``) have no timed path, because no register reads them.
+
+Constraints for the top
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``hsc.sdc`` holds the block's functional constraints as the timer held them once the tree was built. These
+are both clocks with their uncertainty (0.4 ns setup, 0.05 ns hold), the case analysis of ``scan_en`` and
 ``test_mode``, the derates, the transition limits, the port delays and loads, and the bounds of the clock
 crossings and resets. Each port delay refers to the clock pin of the register nearest the mean clock arrival
-(``-reference_pin``), so the port budgets count from the mean arrival at the block's registers at every corner,
-not from the clock pin. The driving cell of the inputs (``sky130_fd_sc_hd__buf_2``) names no library, so that
-each corner takes its own. The file carries no comments. The reason for each exception stands in the block's
-source constraints, ``constraints/func.sdc`` and ``constraints/common.sdc``.
+(``-reference_pin``), so the budgets count from T at every corner. The driving cell of the inputs
+(``sky130_fd_sc_hd__buf_2``) names no library, so that each corner takes its own. The file carries no
+comments. The reason for each exception stands in the block's source constraints, ``constraints/func.sdc``
+and ``constraints/common.sdc``.
 
 Use ``hsc.sdc`` for a flat run of the block in place, with ``hsc.v`` and the SPEF of the corner read for the
-instance (``read_spef -path``). In the top's own constraints, give the block's ports these budgets:
+instance (``read_spef -path``). In the top's own constraints, give the block's ports the budgets above.
+Constrain the paths between ``core_clk`` and ``apb_pclk`` as the block does, bounded to one core period with
+no hold check, or as asynchronous groups.
 
-========================== =============== ================= ============================================
-Ports                      Clock           Budget            Measured from
-========================== =============== ================= ============================================
-``s_axis_*`` inputs        ``core_clk``    6.0 ns            mean clock arrival at the block's registers
-``s_axis_tready``          ``core_clk``    6.0 ns            mean clock arrival at the block's registers
-``m_axis_*`` outputs       ``core_clk``    5.3 ns            mean clock arrival at the block's registers
-``m_axis_tready``          ``core_clk``    5.3 ns            mean clock arrival at the block's registers
-``apb_*``                  ``apb_pclk``    16 ns             mean clock arrival at the block's registers
-``scan_in``, ``scan_out``  ``core_clk``,   40% of the period mean clock arrival at the block's registers
-                           ``apb_pclk`` on
-                           chain 7
-``scan_en``, ``test_mode`` ``core_clk``    40% of the period mean clock arrival at the block's registers
-========================== =============== ================= ============================================
+Resets
+------
 
-A budget is the outside delay that the block accepts, an input delay for an input and an output delay for an
-output. Constrain the paths between ``core_clk`` and ``apb_pclk`` as the block does, bounded to one core period
-with no hold check, or as asynchronous groups.
+The Ortanique-HSC interface document, section Resets, gives the full behaviour. Each reset is asserted
+asynchronously and released through a synchronizer in its own domain, so the logic leaves reset two to three
+cycles of its own clock after the port rises. Keep that clock running while the reset is released. A reset of
+one domain leaves the other domain running.
+
+=================== ==========================================================================================
+Reset alone         What the top sees
+=================== ==========================================================================================
+``core_rst_n``      ``s_axis_tready`` and ``m_axis_tvalid`` go low at once and stay low until the core is out
+                    of reset. Every tile in flight is abandoned. A packet in transfer is cut short with no
+                    ``m_axis_tlast``, so the downstream must drop a packet whose next word is a header. The
+                    first input beat after the release is taken as a new header or dropped. The APB side keeps
+                    running, and STATUS.CORE_READY reads 0 during the reset.
+``apb_presetn``     ``apb_pready`` is low during the reset. Every register returns to its reset value, so
+                    CTRL.ENABLE is 0 and no further header is accepted until software sets it again. Tiles
+                    already accepted are coded and sent normally. An access that starts during the reset or in
+                    the first cycles after it is held with ``apb_pready`` low and completes normally.
+=================== ==========================================================================================
+
+Test
+----
+
+Every register is a scan flop. The block has eight scan chains, seven on ``core_clk`` and one on
+``apb_pclk``, so no chain mixes clocks and none needs a lockup latch (Ortanique-HSC specification, section
+Test). Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock.
+
+Chains of run 013:
+
+====== ============ ======== ======================== =========================
+Chain  Clock        Flops    ``scan_in[i]`` at x (um)  ``scan_out[i]`` at x (um)
+====== ============ ======== ======================== =========================
+0      ``core_clk`` 1,219    1,167.25                 1,154.37
+1      ``core_clk`` 1,220    1,166.33                 1,155.29
+2      ``core_clk`` 1,220    1,165.41                 1,156.21
+3      ``core_clk`` 1,219    1,164.49                 1,158.05
+4      ``core_clk`` 1,220    1,159.89                 1,158.97
+5      ``core_clk`` 1,220    1,157.13                 1,160.81
+6      ``core_clk`` 1,220    111.09                   1,161.73
+7      ``apb_pclk`` 225      110.17                   1,162.65
+====== ============ ======== ======================== =========================
+
+The chains hold 8,763 flops, every register of the block. All scan pins are on the north edge.
+
+Set the two test controls as follows in each mode:
+
+============== ============= =========== ============== ==============
+Mode           ``test_mode`` ``scan_en`` ``core_clk``   ``apb_pclk``
+============== ============= =========== ============== ==============
+Functional     0             0           13.333 ns      40 ns
+Shift          1             1           40 ns          40 ns
+============== ============= =========== ============== ==============
+
+In shift mode ``scan_en`` selects every flop's scan input and opens every clock gate, and ``test_mode`` takes
+each reset port straight to its flops. Hold ``core_rst_n`` and ``apb_presetn`` high while you shift. Only
+these two modes are signed off. Each mode holds ``scan_en`` and ``test_mode`` constant, so no path from them
+is timed in sign-off or in the views. Change them only while both clocks are stopped.
+
+Routing keep-outs
+-----------------
+
+The abstract blocks these layers for the top (run 013, ``hsc.lef``):
+
+=============================== ======================================================================
+Layers                          Obstruction
+=============================== ======================================================================
+nwell, pwell, li1, met1 to met4 The whole outline, (0, 0) to (2,823.36, 1,882.24)
+met5                            The 74 straps, 3.2 um each, from x = 10 to 2,813.36, with the supply pins
+                                on the 10 um at each end
+=============================== ======================================================================
+
+So the top routes no signal across the block below met5. On met5 it may cross the block in the 21.8 um
+between neighbouring straps, below the lowest strap (y = 0 to 34.28 um) and above the highest
+(y = 1,862.48 to 1,882.24 um), at met5's spacing from the straps. Below met5 the block has 246.9 mm of
+signal wire on met4 in run 013, 38.7 mm of it in the clock nets above the leaf level. A top wire on met5
+over the block couples to them, and neither the block's SPEF nor its timing views count that coupling. Keep
+top signals over the block short, or time them flat with an extraction of both levels.
 
 Timing views
 ------------
 
-Each view is a single cell ``hsc`` in a library ``hsc_<corner>``. It was written in a session with that corner
-alone, from the routed block with its parasitics of that corner and the functional constraints without the
-ports' driving cell, because the model would count that cell into every arc.
+Each view is a single cell ``hsc`` in a library ``hsc_<corner>``. The router wrote it in a session with that
+corner alone, from the routed block with its parasitics of that corner and the functional constraints
+without the ports' driving cell, because the model would count that cell into every arc.
 
 ============================ ============================== ============================== ================
 Corner                       Cells                          SRAMs                          Extraction rules
@@ -160,26 +376,45 @@ So apply your own uncertainty, and your cell derates to the instance as to any c
 the block's derates and need none of yours. The views model the functional mode only. Scan shift timing
 through the block is not in them.
 
-The check of the views (see Rebuilding the views) reads them back and times these arcs at 20 fF, with both
-clocks at 0 ns at the block's pins:
+The check of the views (see Rebuilding the views) reads the views of run 013 back and times these arcs at
+20 fF, with both clocks at 0 ns at the block's pins:
 
 ====================================== ============== ============== ==============
-Arc                                    ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+Arc, run 013                           ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ====================================== ============== ============== ==============
-``core_clk`` to ``m_axis_tdata[0]``    5.727 ns       3.126 ns       2.047 ns
-``apb_pclk`` to ``apb_prdata[0]``      2.642 ns       1.406 ns       0.917 ns
-Setup of ``s_axis_tdata[0]``           -0.901 ns      -0.658 ns      -0.480 ns
-Hold of ``s_axis_tdata[0]``            2.163 ns       1.244 ns       0.838 ns
-Setup of ``apb_psel``                  0.331 ns       0.160 ns       0.077 ns
-Minimum period of ``core_clk``         12.12 ns       6.21 ns        4.14 ns
+``core_clk`` to ``m_axis_tdata[0]``    5.660 ns       3.150 ns       2.068 ns
+``apb_pclk`` to ``apb_prdata[0]``      2.594 ns       1.395 ns       0.911 ns
+Setup of ``s_axis_tdata[0]``           -0.830 ns      -0.659 ns      -0.487 ns
+Hold of ``s_axis_tdata[0]``            2.077 ns       1.244 ns       0.845 ns
+Setup of ``apb_psel``                  0.344 ns       0.160 ns       0.076 ns
 ====================================== ============== ============== ==============
+
+The views' minimum periods in run 013 are 12.03, 6.19 and 4.15 ns for ``core_clk`` and 12.71, 6.45 and
+4.13 ns for ``apb_pclk`` (ss, tt, ff). They cover the paths inside the block, SRAMs included, and are
+estimates.
+
+The model leaves out the path exceptions that name ``-to``. In the block these are the bounds between its two
+clocks. A port path that crossed from one clock to the other would be timed in the view without that bound.
 
 Estimates
-~~~~~~~~~
+---------
 
-The SRAMs have a typical view only (tt, 1.8 V, 25 C, graded), which every corner uses with the derates above.
-Every figure that passes through an SRAM is therefore an estimate, and so is each view's minimum period, which
-covers the paths inside the block. The port arcs themselves start or end at the registers at the pins.
+The SRAMs have a typical view only (tt, 1.8 V, 25 C, graded), which every corner uses with 10% more derate
+than the cells. These figures of this document rest on that view and are estimates:
+
+=================================================== ==========================================================
+Figure                                              How it rests on the SRAMs' typical view
+=================================================== ==========================================================
+Static drop of both rails, and the power behind it  The macros' power comes from that view and the
+                                                    specification's 5 mW per macro
+Views' minimum periods                              They cover the paths through the SRAMs
+Any arc or slack on a path to or from an SRAM pin   The macro's own timing arcs and checks
+Clock insertion, in part                            The eight SRAM clock pins load their leaf nets with that
+                                                    view's capacitance
+=================================================== ==========================================================
+
+The port arcs and the port slack start or end at the registers at the pins, and no port path passes through
+an SRAM.
 
 The parasitics come from OpenROAD's extractor, which sign-off runs as well, with the kit's rules of each
 corner and the cut resistances of the technology LEF. On the layout of run 013 they match sign-off's to within
@@ -187,58 +422,65 @@ corner and the cut resistances of the technology LEF. On the layout of run 013 t
 view's slack lies within 0.11 ns of sign-off's. Its setup checks at the inputs are up to 0.10 ns optimistic and
 its hold checks there up to 0.11 ns pessimistic, and its output arcs are within 0.02 ns.
 
-The model leaves out the path exceptions that name ``-to``. In the block these are the bounds between its two
-clocks. A port path that crossed from one clock to the other would be timed in the view without that bound.
-
 Rebuilding the views
 --------------------
 
-Run::
+Build the layout and sign it off first, then write the views::
 
+  make gds
+  make signoff
   make handoff
 
-It builds the flow up to the final routed database and its GDS if they are out of date, then writes the
-views, and reads them back in a session of OpenROAD (``make handoff-check``): the abstract's pins by layer and
-its obstructions, the pins of each timing view against the abstract, the arcs above on a top with one
-instance of the block, the netlist linked against the kit's cells and SRAM abstracts as installed, its ports
-against the abstract, and ``hsc.sdc`` on that netlist with every query matching an object. The check prints
-``handoff check: PASS`` twice, and the target fails on any ``FAIL`` line. ``make handoff-check-fault`` runs the
-same check on a copy whose abstract lacks ``apb_irq``, where it must fail.
+``make handoff`` takes the routed database, its DEF and the flow's GDS as inputs and rebuilds no flow stage.
+A missing input stops it at the first stamp that reads it. It also needs a sign-off run of the same layout.
+The slack and parasitics reports read that run's ``report.json``, its endpoint tables
+(``timing/<mode>/<corner>/sta.tsv``) and its SPEF of each corner, and they stop where the run read another
+DEF (the DEF's SHA-256 is looked up among the run's inputs). ``make handoff`` also stops where a section of a
+report is empty or cannot be parsed, and where the clock layers fail.
 
-Every view is rebuilt only when the content of one of its inputs changed (the database, the GDS, the
-constraints, the graded libraries, the extraction rules or the scripts), so a second ``make handoff`` writes
-nothing. A clean build of all views and the check takes about a minute. The views come from the flow's final
-stage, ``12_eco``. To take them from another stage, give its name, for example
-``make handoff HANDOFF_STAGE=9_route``. The GDS is always the flow's final one.
+The check of the views (``make handoff-check``) reads them back in a session of OpenROAD. It checks the
+abstract's pins by layer and its obstructions, the pins of each timing view against the abstract, and the arcs
+above on a top with one instance of the block. It links the netlist against the kit's cells and SRAM abstracts
+as installed, compares its ports with the abstract, and reads ``hsc.sdc`` on that netlist with every query
+matching an object. The check prints ``handoff check: PASS`` twice, and the target fails on any ``FAIL``
+line.
 
-Hand-off reports
-----------------
-
-``make handoff`` also writes three reports beside the views: the aged-corner slack, the clock layers and the
-parasitics of the views against sign-off's. It reads the routed database, its DEF and the GDS as inputs and
-rebuilds no flow stage. The slack and parasitics reports are compared with a sign-off run that must have
-read the same DEF (its SHA-256 is looked up among the run's inputs). ``make handoff`` stops where it did not,
-where a section of a report is empty or cannot be parsed, and where the clock layers fail. These variables name other copies of the inputs and the output:
+Every view and report is rebuilt only when the content of one of its inputs changed (the database, the DEF,
+the GDS, the sign-off run, the constraints, the graded libraries, the extraction rules or the scripts), so a
+second ``make handoff`` writes nothing. A clean build of all views, the check and the reports takes about 10
+minutes. These variables name other copies of the inputs and the output:
 
 ==================== ============================== ==================================================
 Variable             Default                        Content
 ==================== ============================== ==================================================
 ``HANDOFF_OUT``      ``build/handoff``              Views and reports
+``HANDOFF_STAGE``    ``12_eco``                     Flow stage whose database is read
 ``HANDOFF_DB``       ``build/flow/12_eco.odb``      Routed database
 ``HANDOFF_DEF``      the DEF beside the database    Layout that the extraction and the timing read
 ``HANDOFF_GDS``      ``build/flow/hsc.gds``         GDS
 ``HANDOFF_SIGNOFF``  ``build/signoff/hsc``          Sign-off run of the same layout
 ==================== ============================== ==================================================
 
-The excerpts below come from a copy of the layout of run 013 (commit 198e1f2), taken with its GDS and with
-sign-off's parasitics, timing reports and ``report.json`` of run 013, which passed on the same DEF::
+To take the views from another stage, give its name, for example ``make handoff HANDOFF_STAGE=9_route``. The
+sign-off run must then have read that stage's DEF, and the GDS is still the flow's final one.
+
+The views and reports of this document were built from a copy of the layout of run 013 (commit 198e1f2),
+taken with its GDS and with sign-off's parasitics, endpoint tables and ``report.json`` of run 013, which
+passed on the same DEF::
 
   make handoff HANDOFF_OUT=build/handoff_dev/out HANDOFF_DB=build/handoff_dev/snapshot/12_eco.odb \
     HANDOFF_GDS=build/handoff_dev/snapshot/hsc.gds HANDOFF_SIGNOFF=build/handoff_dev/snapshot/signoff
 
-``make handoff-faults`` runs the views' check on an abstract without ``apb_irq``, the clock-layer report on a
-copy of the database with one trunk net rerouted, the parasitics comparison of the slow SPEF against sign-off's
-fast one and the slack report with an empty part. Each of them must fail, and on run 013 each did.
+``make handoff-check-fault`` runs the check on a copy whose abstract lacks ``apb_irq``. ``make handoff-faults``
+runs that, the clock-layer report on a copy of the database with one trunk net rerouted, the parasitics
+comparison of the slow SPEF against sign-off's fast one and the slack report with an empty part. Each of them
+must fail, and on run 013 each did.
+
+Hand-off reports
+----------------
+
+``make handoff`` writes three reports beside the views: the aged-corner slack, the clock layers and the
+parasitics of the views against sign-off's. The excerpts below are those of run 013.
 
 Aged-corner slack
 ~~~~~~~~~~~~~~~~~
@@ -266,8 +508,8 @@ Group          Paths
 ============== ==========================================================================================
 
 The timing runs in OpenROAD, whose timer sign-off uses. The router's timer, on the same layout and SPEF, gave
-1.6 ps less setup slack and 1.5 ps less hold slack at ss, and there the budget helper referred the core ports
-to another register than in sign-off. On run 013 the functional mode at ss reads::
+1.6 ps less setup slack and 1.5 ps less hold slack at ss, and there the core ports' budgets referred to
+another register than in sign-off. On run 013 the functional mode at ss reads::
 
   Worst slack of each kind of check (ns)
     max  output_setup     3.8062  u_packer.m_axis_tvalid$_DFFE_PP0P_/Q -> m_axis_tvalid
@@ -301,10 +543,11 @@ to another register than in sign-off. On run 013 the functional mode at ss reads
     m_axis_tvalid      output core_clk    5.300   0.000    3.8062    3.1076
     apb_pwdata[1]      input  apb_pclk   16.000   0.000   22.0153    0.5592
 
-At ff_n40C_1v95 the worst hold slack is 0.1209 ns in both modes, from ``u_lifting.u_datapath_b.even_2[2]`` to
-``even_3[2]``. Thirty-four ports have no timed path in the functional mode: ``apb_paddr[1:0]`` and
-``apb_pwdata[31:2]``, which the register file does not read, and ``scan_en`` and ``test_mode``, which the mode
-holds constant. At ff the two reset ports join them, because they have no hold check.
+The worst hold path at ss ends at an SRAM address pin, so its figure is an estimate. At ff_n40C_1v95 the worst
+hold slack is 0.1209 ns in both modes, from ``u_lifting.u_datapath_b.even_2[2]`` to ``even_3[2]``.
+Thirty-four ports have no timed path in the functional mode: ``apb_paddr[1:0]`` and ``apb_pwdata[31:2]``,
+which the register file does not read, and ``scan_en`` and ``test_mode``, which the mode holds constant. At ff
+the two reset ports join them, because they have no hold check.
 
 The report ends with the comparison with sign-off. On run 013 every worst slack agrees with sign-off's to its
 last printed digit (0.3 ps at most, on the recovery slack of 24.0497 ns in shift, which sign-off prints as
@@ -386,7 +629,8 @@ read 2% to 3% less resistance as well.
 The report then times the slow view on a top with one instance, with each stream and APB port driven or held
 as in the flat run, and compares the view's slack at each port with sign-off's. A positive difference means
 that the view is optimistic. With the router's parasitics the view was up to 0.21 ns optimistic for setup at
-the stream inputs. With OpenROAD's parasitics, which match sign-off's, the remaining difference comes from the timing model:
+the stream inputs. With OpenROAD's parasitics, which match sign-off's, the remaining difference comes from the
+timing model:
 
 ========================== ================== ====================== ======================
 Ports                      Check              Router's parasitics    OpenROAD's parasitics
