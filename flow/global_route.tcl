@@ -15,8 +15,21 @@ set_global_routing_layer_adjustment met2 0.25
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
+# Edges over their adjusted capacity
+# The router writes its congestion report only when some edge is over, so take away the last one first
+# and leave an empty report where it wrote none
+proc crowded_edges {report} {
+    if {![file exists $report]} { close [open $report w] }
+    set file [open $report]
+    set count [regexp -all {violation type:} [read $file]]
+    close $file
+    return $count
+}
+
 # Route
+file delete -force $reports/congestion.rpt $reports/congestion_repaired.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+puts "flow: [crowded_edges $reports/congestion.rpt] gcell edges over their adjusted capacity after global route"
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -33,6 +46,7 @@ repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+puts "flow: [crowded_edges $reports/congestion_repaired.rpt] gcell edges over their adjusted capacity after timing repair"
 
 # Antennas
 # Keep 30% below each ratio, which also covers the gate area given to the SRAM inputs
