@@ -12,6 +12,14 @@ set gate_square 100.0
 set dbu [$block getDbUnitsPerMicron]
 set step [expr {round($gate_square * $dbu)}]
 set copies 0
+
+# Place of a clock sink: a register by its middle, an SRAM by its clock pin
+proc sink_place {iterm} {
+    set inst [$iterm getInst]
+    set box [expr {[[$inst getMaster] isBlock] ? [$iterm getBBox] : [$inst getBBox]}]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 foreach gate [$block getInsts] {
     if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} continue
     set gated [[$gate findITerm GCLK] getNet]
@@ -20,36 +28,42 @@ foreach gate [$block getInsts] {
     set squares {}
     foreach iterm [$gated getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set box [[$iterm getInst] getBBox]
-        set key "[expr {([$box xMin] + [$box xMax]) / 2 / $step}] [expr {([$box yMin] + [$box yMax]) / 2 / $step}]"
-        dict lappend squares $key $iterm
+        lassign [sink_place $iterm] x y
+        dict lappend squares "[expr {$x / $step}] [expr {$y / $step}]" $iterm
     }
 
-    # Give every square but the first a copy at the centre of its registers
+    # Give every square but the first a copy, and stand each gate at the centre of its own square's pins
+    # The gate itself keeps the first square; left where placement put it, at the middle of all its
+    # registers, it would drive its first square (an SRAM clock pin among them) from afar
     set index 0
     dict for {key iterms} $squares {
         incr index
-        if {$index == 1} continue
-        set name "[$gate getName]_copy$index"
-        set copy [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach pin {CLK GATE SCE} {
-            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        if {$index == 1} {
+            set cell $gate
+        } else {
+            set name "[$gate getName]_copy$index"
+            set cell [odb::dbInst_create $block [$gate getMaster] $name]
+            foreach pin {CLK GATE SCE} {
+                [$cell findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "${name}_clock"]
+            $net setSigType CLOCK
+            [$cell findITerm GCLK] connect $net
+            foreach iterm $iterms {
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr copies
         }
-        set net [odb::dbNet_create $block "${name}_clock"]
-        $net setSigType CLOCK
-        [$copy findITerm GCLK] connect $net
         set sum_x 0
         set sum_y 0
         foreach iterm $iterms {
-            $iterm disconnect
-            $iterm connect $net
-            set box [[$iterm getInst] getBBox]
-            incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-            incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+            lassign [sink_place $iterm] x y
+            incr sum_x $x
+            incr sum_y $y
         }
-        $copy setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
-        $copy setPlacementStatus PLACED
-        incr copies
+        $cell setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $cell setPlacementStatus PLACED
     }
 }
 global_connect
@@ -57,28 +71,37 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 puts "flow: $copies clock gate copies at the leaf level"
 
-# Clock tree
+# Core clock trunk from the pin to the taps, and the root of the APB clock
+source flow/clock_trunk.tcl
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+
+# Trees below the taps and behind every clock gate
 # Aim the register clock pins at 0.27 ns of slew at the slow corner, which keeps them near 0.15 ns at the
-# typical one, and let the levels above reach 0.4 ns so that the tree stays shallow enough for the
-# insertion limit. Small leaf clusters keep the leaves strong.
-set clock_root_cell sky130_fd_sc_hd__clkbuf_16
+# typical one, and the levels above them at 0.4 ns. Small leaf clusters keep the leaves strong. The tree
+# builder takes only the taps' register nets and the gated nets, since it would buffer the trunk again.
+# The low-power inverters stay out of the trees, which the clock layer check and the ECO walk through the
+# plain buffer, inverter and gate families only.
 set clock_tree_slew 0.4
 set clock_sink_slew 0.27
 set clock_tree_skew 0.5
 set leaf_size 32
 set leaf_diameter 60
-
-# Build one tree a clock from its pin, with the SRAM clock pins among the sinks, so that each capture
-# register is balanced with its macro's clock pin. The skew bound keeps the tree from spending skew on
-# timing, and leaves a reserve of the specification's 0.6 ns for routing.
-clock_tree_synthesis -root_buf $clock_root_cell -max_slew $clock_tree_slew -max_sink_slew $clock_sink_slew \
-    -max_skew $clock_tree_skew -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter \
-    -apply_ndr none
+set tree_nets $clock_tree_nets
+foreach gate [$block getInsts] {
+    if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} continue
+    lappend tree_nets [[[$gate findITerm GCLK] getNet] getName]
+}
+set_dont_use [get_lib_cells */sky130_fd_sc_hd__clkinvlp_*]
+clock_tree_synthesis -clk_nets $tree_nets -max_slew $clock_tree_slew \
+    -max_sink_slew $clock_sink_slew -max_skew $clock_tree_skew -sink_clustering_size $leaf_size \
+    -sink_clustering_max_diameter $leaf_diameter -apply_ndr none
+unset_dont_use [get_lib_cells */sky130_fd_sc_hd__clkinvlp_*]
 report_cts -out_file $flow_out/reports/cts.txt
 
 # Drivers of the SRAM clock pins
 # The tree balances a lone macro pin with the smallest cells, whose edge is too slow for the macro's clock
-# pin; give each such driver the next size up
+# pin, which takes 0.15 ns at the typical corner from a size 2; give each such driver size 4
 foreach macro [$block getInsts] {
     if {![[$macro getMaster] isBlock]} continue
     foreach pin {clk0 clk1} {
@@ -87,13 +110,19 @@ foreach macro [$block getInsts] {
             if {![$iterm isOutputSignal]} continue
             set driver [$iterm getInst]
             set master [[$driver getMaster] getName]
-            if {[regexp {^(.*_)1$} $master -> family]} {
-                replace_cell $driver ${family}2
-                puts "flow: [$driver getName] drives [$macro getName]/$pin, now ${family}2"
+            if {[regexp {^(.*_)[12]$} $master -> family]} {
+                replace_cell $driver ${family}4
+                puts "flow: [$driver getName] drives [$macro getName]/$pin, now ${family}4"
             }
         }
     }
 }
+
+# Branches of both clocks
+balance_clock core_clk $clock_taps
+balance_clock apb_pclk $clock_apb_taps
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
 
 # Clock nets above the leaf level
 # Walk each clock from its pin through buffers, inverters and clock gates, and keep the nets that drive no
@@ -152,8 +181,10 @@ detailed_placement
 check_placement
 
 # Double-width rule on the upper clock nets
-# Route every net above the leaf level on met3 and met4 at twice the width and spacing
-create_ndr -name clock_double -width {met3:met4 *2} -spacing {met3:met4 *2}
+# Route every net above the leaf level on met3 and met4 at twice the width. The rule keeps the layers' own
+# spacing: at twice the spacing the router joined neighbouring tracks of the many-pin tap nets by short
+# single-width jogs on met3, away from any pin, which the clock layer check rejects.
+create_ndr -name clock_double -width {met3:met4 *2}
 set upper [upper_clock_nets]
 foreach net $upper {
     assign_ndr -ndr clock_double -net [$net getName]
