@@ -18,7 +18,7 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: congestion-map help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: congestion-map test-trees help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -88,7 +88,7 @@ $(eval $(call flow_stage,3_scan,scan_swap,$(FLOW_OUT)/2_power.odb))
 $(eval $(call flow_stage,4_global,global,$(FLOW_OUT)/3_scan.odb))
 $(eval $(call flow_stage,5_stitch,scan_stitch,$(FLOW_OUT)/4_global.odb))
 $(eval $(call flow_stage,6_place,place,$(FLOW_OUT)/5_stitch.odb flow/scan_tree.tcl))
-$(eval $(call flow_stage,7_cts,cts,$(FLOW_OUT)/6_place.odb))
+$(eval $(call flow_stage,7_cts,cts,$(FLOW_OUT)/6_place.odb flow/clock_trunk.tcl))
 $(eval $(call flow_stage,8_global_route,global_route,$(FLOW_OUT)/7_cts.odb))
 $(eval $(call flow_stage,9_route,route,$(FLOW_OUT)/8_global_route.odb))
 $(eval $(call flow_stage,11_fill,fill,$(FLOW_OUT)/10_antenna.odb))
@@ -175,6 +175,14 @@ congestion-map: $(FLOW_OUT)/8_global_route.odb
 	python3 scripts/congestion_map.py $(FLOW_OUT)/reports/congestion_map.txt $(FLOW_OUT)/reports/congestion_repaired.rpt \
 	  doc/images/hsc_congestion_channel.png $(CONGESTION_WINDOW) 3 2>&1 | tee -a $(FLOW_OUT)/logs/congestion_map.log
 	CHECK_STAGE=8_global_route WINDOW="$(MOUTH_WINDOW)" $(PNR_RUN) scripts/channel_demand.tcl 2>&1 | tee $(FLOW_OUT)/logs/channel_demand.log
+
+# Test control trees of the final layout in the shift mode, at the slow and the fast corner
+test-trees: $(FLOW_OUT)/12_eco.odb
+	mkdir -p $(FLOW_OUT)/logs
+	for corner in slow fast; do \
+	  DB=$(FLOW_OUT)/12_eco.odb CORNER=$$corner SDC=constraints/shift.sdc WIRES=$(FLOW_OUT)/reports/eco.spef TREE=1 \
+	    $(PNR_RUN) scripts/test_trees.tcl 2>&1 | grep '^report '; \
+	done | tee $(FLOW_OUT)/logs/test_trees.log
 
 # Placed timing in the functional mode
 report: $(FLOW_OUT)/6_place.odb
