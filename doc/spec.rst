@@ -500,8 +500,30 @@ margin), so ``LANES`` is 3.
 Size
 ----
 
-The plan counted 37,000 cells. The first synthesis of the full RTL (run 001) gave 28,597 cells, of which
-8,661 are registers, and these figures replace the plan's:
+The requirements place the block as about 37,000 standard cells and eight SRAM macros. The plan counted
+37,000 cells for three lanes. The RTL has three lanes and the eight macros, and gives fewer cells:
+
+=================================================== ================= =================================
+Count                                               Cells             Source
+=================================================== ================= =================================
+Plan                                                37,000            architecture estimate
+First synthesis of the full RTL                     28,597            run 001
+Synthesis of the frozen RTL                         28,850            ``make utilization``, run 017
+Placed and routed, without taps and fill            39,980            ``make utilization``, run 017
+Four lanes and ten SRAM macros, units kept apart    35,160            scratch synthesis, run 017
+=================================================== ================= =================================
+
+Scan flops replace the registers one for one, and the placed count adds the clock tree, the planned test
+control trees, the port buffers and the timing and hold repairs to the synthesized netlist. Nothing is padded
+or cut to meet the plan's figure. The four-lane count comes from the synthesis that keeps the units apart,
+which gives 28,877 cells for three lanes.
+
+``LANES`` stays at 3. Two lanes cannot meet 250 samples per 1,000 cycles (each would need under 8,192 cycles
+a tile, with no margin; see Throughput). Four lanes would bring the synthesized count to about 35,000, but
+each lane has its own buffer and state macro, so four lanes need ten SRAM macros where the requirements fix
+eight.
+
+By unit, the first synthesis gave:
 
 =================================================== ================= =================
 Unit                                                Planned cells     First synthesis
@@ -513,9 +535,6 @@ Register file and crossings                         2,500             1,060
 Clock gates, resets, wrappers                       500               188
 Total                                               37,000            28,597
 =================================================== ================= =================
-
-Nothing is padded or cut to meet the plan. ``LANES`` stays at 3, because throughput sets it. Scan flops, the
-clock tree and timing repair add to the count after synthesis; the run records give the placed figures.
 
 Floorplan
 ---------
@@ -606,3 +625,22 @@ A branch that grows deeper than 10 cells from the port, the port buffer included
 stage. The flow's constraints time the paths of ``scan_en`` at the shift period of 40 ns, since it changes
 only between shift cycles; at the functional period the clock tree stage and the repairs would take them for
 the critical paths.
+
+On the final layout (run 017, ``make test-trees``, the flow's extraction, shift mode with the case analysis
+lifted), the trees give:
+
+======================================== ===================== =====================
+Figure                                   Slow corner           Fast corner
+======================================== ===================== =====================
+``scan_en`` cells to a flop              9                     9
+``scan_en`` cells to a clock gate        13                    13
+``scan_en`` insertion to the flops       1.75 to 4.97 ns       0.75 to 1.98 ns
+``scan_en`` latest clock gate enable     6.88 ns               2.78 ns
+``scan_en`` worst edge                   0.48 ns               0.28 ns
+``test_mode`` cells to a multiplexer     5                     5
+``test_mode`` insertion                  1.15 to 1.35 ns       0.49 to 0.60 ns
+``test_mode`` worst edge                 0.21 ns               0.12 ns
+======================================== ===================== =====================
+
+Insertion counts from the port buffer's input. The clock gate enables are the nine nets that the repairs
+buffer behind the planned cells, which the gate copies of the clock tree stage make 286 pins.
