@@ -83,3 +83,35 @@ band. The settings were not chosen by seed; the flow keeps its seed of 1.
 With the scan enable tree of run 016 and the clock tree of run 013 on this placement, the channel's east
 mouth held 468 passing nets, 82 of them lane 2's MQ coder, and global route ended with one edge over its
 capacity, in lane 2's MQ context registers (``u_mq.context_state``), before and after the repair.
+
+Result
+------
+
+The final build of run 017 (commit cf710b2, with the clock trunk of run 015) ends global route with one gcell
+edge over its adjusted capacity, by one track, before and after the timing repair, where run 013 had 16 and
+13. It lies at (1449, 635) um, at the north-east corner of lane 1's buffer, among lane 1's byte FIFO
+registers (``u_bytes.bank``), not at the east mouth. ``make congestion-map`` on that build::
+
+  flow: 1 gcell edges over their adjusted capacity after global route
+  flow: 1 gcell edges over their adjusted capacity after timing repair
+  [INFO GRT-9011] Tightest area (1890.6, 69.0) (1918.2, 96.6) um: 102% of what detailed routing can fill; 0.0% of the die is above 100%.
+  channel demand: 443 nets pass the window (2011.0 567.0) (2100.0 757.0) of 8_global_route
+  channel demand:    79  gen_lane[2].u_lane.u_mq
+
+.. image:: ../doc/images/hsc_congestion_channel.png
+
+========================================= ================ ================
+Figure                                    Run 013          Run 017
+========================================= ================ ================
+Edges over capacity after global route    16               1
+Edges over capacity after timing repair   13               1
+Tightest area                             113%             102%
+Share of the die above 100%               0.4%             0.0%
+Nets through the east mouth               633              443
+Lane 2's MQ coder nets there              270              79
+Detailed route violations                 0                0
+========================================= ================ ================
+
+The target of no edge over capacity is not met: one edge remains, by one track, and the detailed router
+closes it. An earlier build of the same placement with an earlier version of the trunk ended with none, so
+the residue moves with small changes of the tree, as it does with the placement seed.
