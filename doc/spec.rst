@@ -556,15 +556,88 @@ predictor, lane 0's buffer and lane 1's state macro. Row c, at the south-east, h
 and 2 and lane 2's state macro. The logic fills the channels between the rows, the west block and the south
 band. Placement rows beyond the clock reach are cut, which leaves the north-east corner empty.
 
-The clock enters at the southwest corner. Every net above the leaf level is routed on met3 and met4 at double
-width. Insertion delay must stay at 3.5 ns or less and skew at 0.6 ns or less, counting the SRAM clock pins as
+Registers, including the packer's, gather in the west of the die and in the channels between the macro rows,
+and the macros turn their port pins toward the logic.
+
+Clock trunk
+~~~~~~~~~~~
+
+The core clock enters at the south-west corner and reaches the registers and SRAM clock pins through a
+trunk that the clock tree stage lays from the pin, and trees that the tree builder adds below the trunk's
+taps. Insertion delay must stay at 3.5 ns or less and skew at 0.6 ns or less, counting the SRAM clock pins as
 sinks, both measured at the slow corner from the clock pin with the tree's own delays and no OCV or ageing
-derate; the derated figure is reported beside them. A double-width trunk of ``clkbuf_16`` costs about 0.45 ns
-a millimetre at the slow corner, a clock gate about 0.7 ns and two leaf levels about 1.1 ns, so every register
-must sit within about 3 mm of the clock pin along the trunk. Registers, including the packer's, gather in the
-west of the die and in the channels between the macro rows, and the macros turn their port pins toward the
-logic. Clock gates sit at the leaf level, next to the registers that they gate; the clock tree stage copies
-each gate into every 100 um square that holds its registers (run 009).
+derate; the derated figure is reported beside them. Every net above the leaf level is routed on met3 and met4
+at double width.
+
+The trunk has four parts:
+
+* a root buffer (``buf_16``) at the pin, whose small input leaves the edge at the pin as the driver outside
+  the block gives it;
+* a spine of ``clkinv_16`` stages up the west edge of the core;
+* lines of ``clkinv_16`` stages along the middle of the free bands between the macro rows (the south band,
+  the channels between rows c and b and between rows b and a, and the strip above row a). The taps of a band
+  are split from west to east into lines of at most 1.2 mm, and each line leaves the spine through its own
+  junction inverter and runs bare to its first tap, so that the far taps share no stage and no load with the
+  near ones;
+* taps. The sinks are grouped in 350 um squares, and each group has one tap on the nearest band's line. A tap
+  on an inverted line is a ``clkinv_8``, or a ``clkinv_16`` where its own net comes to more than 0.2 pF, and
+  a tap on a true line is a ``buf_16``. A tap drives its clock gates directly, its registers through a
+  ``clkbuf_8`` and the tree below it, and each SRAM clock pin through a ``clkbuf_8`` of its own beside the pin.
+
+The script finds the macro rows, bands, sinks and taps in the placed database, so it serves any floorplan
+that keeps the clock pin at the south-west corner and the macros in rows.
+
+Each clock gate is copied into every 100 um square that holds its registers, and each copy, and the gate
+itself for its own square, stands at the centre of the pins that it drives; an SRAM counts at its clock pin.
+The tree builder then builds the trees below the taps' register buffers and behind every clock gate. It
+balances each of these trees on its own, so the stage delays the early branches: a line at its junction,
+then a tap at its input, then each branch below a tap (a gate, a register buffer or an SRAM buffer) at its
+input, with ``bufbuf_8`` and ``clkbuf_2`` cells, until every branch ends within one cell of the latest.
+
+The APB clock serves one corner of the south band, and its root at the pin is a single tap of the same kind.
+
+Stage delay
+^^^^^^^^^^^
+
+A stage of the trunk is one inverter and the wire that it drives. On met3 at double width (0.6 um) the wire
+has 0.047 ohm a square, or 78 ohm a millimetre, and about 0.19 fF a micron in the placement estimate, so a
+millimetre of trunk adds 0.19 pF and only 0.5 x 78 ohm x 0.19 pF = 7 ps of its own RC delay. The delay of a
+stage is therefore the cell's, set by its load:
+
+=============================== ================ ================= ================
+Cell, slow corner, 0.25 ns edge Input (pF)       Rise at 0.2 pF    Rise at 0.3 pF
+=============================== ================ ================= ================
+``clkinv_16``                   0.038            0.28 ns           0.35 ns
+``buf_16``                      0.013            0.44 ns           0.55 ns
+``clkbuf_16``                   0.007            0.50 ns           0.61 ns
+=============================== ================ ================= ================
+
+An inverter stage takes about half of a buffer stage, so the trunk is made of inverters, and a tap takes the
+inverter or the buffer that gives its sinks the true clock. A stage may drive at most 0.32 pF, which keeps its
+edge near 0.3 ns at the slow corner and under 0.5 ns once routed. Bare, that is (0.32 - 0.038) / 0.19 fF,
+about 1.5 mm of line; a repeater otherwise stands at the last tap before the stage would pass the load.
+
+The stages of the latest path after routing, read with the kit's maximum RC at the slow corner (run 015):
+
+============================================ ============ ================
+Level                                        Drives       Delay
+============================================ ============ ================
+Root ``buf_16``                              0.68 mm, 4   0.33 ns
+Spine ``clkinv_16``                          0.63 mm, 4   0.28 ns
+Line junction ``clkinv_16``, bare            1.23 mm, 2   0.26 ns
+Line repeater ``clkinv_16`` with taps        0.60 mm, 5   0.37 ns
+Tap ``clkinv_8``                             0.56 mm, 9   0.34 ns
+Clock gate ``sdlclkp_4``                     one stage    0.31 ns
+Tree behind the gate, three levels           100 um       0.46 ns
+============================================ ============ ================
+
+A bare stage thus costs about 0.22 ns a millimetre and a stage that carries taps about 0.6 ns a millimetre.
+The farthest sinks lie about 3.3 mm from the pin along the trunk: root and spine 0.6 ns, a junction and one or
+two line stages 0.6 to 1.0 ns, the tap 0.35 ns, the gate 0.3 to 0.45 ns and its tree 0.45 to 0.5 ns give 2.3
+to 2.9 ns before the balance, and the branches below the largest taps end up to 0.2 ns later. The delay cells
+lift every branch to the latest one. The stage's estimate reads 3.08 ns of insertion and 0.21 ns of skew, and
+the routed tree 3.22 ns and 0.36 ns with the kit's maximum RC (run 015), which leaves 0.28 ns of the 3.5 ns
+limit for changes of the placement.
 
 Signals use met1 to met4. The supply nets are ``VPWR`` and ``VGND``, with met1 rails, met4 straps and met5
 straps; the SRAMs' ``vccd1`` and ``vssd1`` join them through met5 straps across each macro. The block's supply
