@@ -102,7 +102,7 @@ while {[llength $queue]} {
                 dict lappend sinks_below $above [dict get $sink_pins $name]
                 set above [dict get $tree_cells $above parent]
             }
-        } elseif {[regexp {__(buf|clkbuf|inv|clkinv|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
             dict set tree_cells [$inst getName] [list parent $parent depth $depth]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -120,7 +120,7 @@ puts [format "flow: core_clk tree of %d cells, latest sink %.3f ns from the pin,
 # Size up the cells above late sinks, the trunk first
 # Keep a new size only where it takes time off the sinks below the cell's parent, which also see its
 # larger input load; the cell keeps its function, a buffer stays a buffer and an inverter an inverter
-set families {buf {buf clkbuf} clkbuf {buf clkbuf} inv {inv clkinv} clkinv {inv clkinv} sdlclkp sdlclkp dlclkp dlclkp}
+set families {buf {buf clkbuf} bufbuf bufbuf clkbuf {buf clkbuf} inv {inv clkinv} clkinv {inv clkinv} sdlclkp sdlclkp dlclkp dlclkp}
 set sizes {1 2 4 6 8 12 16}
 set order [lsort -integer -index 1 [lmap {name info} $tree_cells { list $name [dict get $info depth] }]]
 set resized 0

@@ -354,7 +354,7 @@ foreach tree_name {scan_en test_mode} {
     set centres [lmap branch {main early} { expr {[llength [set $branch]] ? [tree_centre [set $branch]] : [continue]} }]
     foreach iterm $gate_pins {
         set location [tree_location $iterm]
-        set name "[string map {\\ {}} [[$iterm getInst] getName]]_${tree_name}_buffer"
+        set name "[[$iterm getInst] getName]_${tree_name}_buffer"
         set buffer [tree_buffer $tree_gate_cell $location $name 0]
         $iterm connect [[$buffer findITerm X] getNet]
         set distances [lmap centre $centres {

@@ -43,7 +43,7 @@ set south_band 140.0
 set east_channel 100.0
 set macro_halo 10.0
 # Registers stay within this distance of the clock pin along the trunk, which keeps the insertion delay
-# of a gated register under 3.5 ns at 0.45 ns a millimetre, 0.7 ns for the gate and 1.1 ns for the leaves
+# of a gated register under 3.5 ns: the specification's clock trunk section gives the delay of each stage
 set clock_reach 3300.0
 
 # Layers
