@@ -77,7 +77,7 @@ $(FLOW_OUT)/$(1).sha: FORCE $(3)
 	@$$(STAMP) $$@ "$$(PNR_VERSION)" flow/$(2).tcl $(FLOW_COMMON) $(3)
 
 $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha
-	mkdir -p $(FLOW_OUT)/logs
+	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	$$(PNR_RUN) flow/$(2).tcl 2>&1 | tee $(FLOW_OUT)/logs/$(1).log
 
 endef
