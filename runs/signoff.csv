@@ -2,16 +2,16 @@ name,figure,value
 hsc,bench_paced_samples_per_kcycle,169
 hsc,bench_samples_per_kcycle,390
 hsc,bench_tile_cycles,8380
-hsc,cell_area_um2,501916
+hsc,cell_area_um2,519437
 hsc,core_area_um2,5.21452e+06
 hsc,die_area_um2,5.31424e+06
-hsc,excepted_endpoints,10394
+hsc,excepted_endpoints,10498
 hsc,exceptions,12
-hsc,hold_slack_ns,0.120872
+hsc,hold_slack_ns,0.107872
 hsc,max_delays_ns,53.333
 hsc,period_ns,13.333
-hsc,power_mw,112.504
-hsc,setup_slack_ns,1.30209
+hsc,power_mw,123.116
+hsc,setup_slack_ns,1.35857
 hsc,synth_cells,28850
-hsc,timed_endpoints,52524
-hsc,wire_length_um,2.49887e+06
+hsc,timed_endpoints,52628
+hsc,wire_length_um,2.8681e+06
