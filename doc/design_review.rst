@@ -64,16 +64,17 @@ Results
 -------
 
 Every bench run named above passes on the frozen RTL, in ``make bench`` and in sign-off's bench check of run
-013, and the model's decoder rebuilds every test cube. The layout findings stand as follows in run 013.
+017 (commit 55f9fc0), and the model's decoder rebuilds every test cube. The layout findings stand as follows
+in run 017.
 
 ======= ===========================================================================================================
 ID      Result
 ======= ===========================================================================================================
-R4      The MQ loop meets the aged slow corner; the whole block's worst setup slack is +1.302 ns
-R9      Insertion delay 3.353 ns and skew 0.490 ns at the slow corner from the clock pin meet 3.5 ns and 0.6 ns;
-        the clock ECO of run 013 took the insertion from 3.508 ns
-R10     Setup +1.302 ns at ss in the functional mode, with scan flops, derates and uncertainty
-R11     Paths through the SRAMs are marked as estimates in runs 007, 012 and 013
-S1      ``make capture-hold`` passes at every corner; the worst margin is 0.318 ns at the slow corner
+R4      The MQ loop meets the aged slow corner; the whole block's worst setup slack is +1.359 ns
+R9      Insertion delay 3.221 ns and skew 0.355 ns at the slow corner from the clock pin meet 3.5 ns and 0.6 ns;
+        the designed trunk of run 015 meets them at the tree stage, and the ECO sizes no clock cell
+R10     Setup +1.359 ns at ss in the functional mode, with scan flops, derates and uncertainty
+R11     Paths through the SRAMs are marked as estimates in runs 007, 012, 013 and 017
+S1      ``make capture-hold`` passes at every corner; the worst margin is 0.451 ns at the slow corner
 S5      The stream outputs meet their budget after the clock tree; sign-off's slack check passes every port
 ======= ===========================================================================================================

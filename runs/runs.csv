@@ -12,3 +12,7 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 011-layout-check-faults,layout checks,,,,,,
 012-signoff,sign-off,1.219,0.000,0.121,13,0,501861
 013-clock-insertion-eco,sign-off,1.302,0.000,0.121,13,0,501916
+014-channel-congestion,global route,1.14,0.000,0.11,1,,
+015-clock-trunk,routed with ECO,1.279,0.000,0.118,1,0,519437
+016-scan-trees,routed with ECO,1.279,0.000,0.118,1,0,519437
+017-signoff-closure,sign-off,1.359,0.000,0.108,1,0,519437
