@@ -6,11 +6,12 @@ It contains its standard cells, its eight SRAMs and its own power grid. You plac
 its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
 its Liberty views or flat by its netlist and parasitics.
 
-The hand-off views were rebuilt from the final routed database (flow stage ``12_eco``) of run 013, commit
-198e1f2. Their parasitics and timing were taken from the DEF of that database, the same file (SHA-256
-d9baa29fbda2...) that sign-off read when it gave SIGNOFF PASS on run 013. Every figure below comes from these
-views, from the hand-off reports written with them or from that sign-off report, and each table names its
-run. The figures move with every new layout, so take them from the views of the build that you integrate.
+The hand-off views were rebuilt by ``make handoff`` from the final routed database (flow stage ``12_eco``) of
+run 017, commit 55f9fc0, built from a clean clone. Their parasitics and timing were taken from the DEF of that
+database, the same file (SHA-256 4ccebae448e8...) that sign-off read when it gave SIGNOFF PASS on run 017.
+Every figure below comes from these views, from the hand-off reports written with them or from that sign-off
+report, and each table names its run. The figures move with every new layout, so take them from the views of
+the build that you integrate.
 
 Views
 -----
@@ -23,8 +24,8 @@ File                       Content
 ``hsc.gds``                Layout, as the flow's GDS merge wrote it, with the pin shapes copied to the
                            drawing datatype
 ``hsc.lef``                Abstract: pins, obstructions, antenna areas of each pin
-``hsc.v``                  Netlist of the routed block without taps and fill (39,219 cells, 8 of them
-                           SRAMs, in run 013)
+``hsc.v``                  Netlist of the routed block without taps and fill (39,988 cells, 8 of them
+                           SRAMs, in run 017)
 ``hsc_ss_100C_1v60.lib``   Timing view at ss, 1.60 V, 100 C
 ``hsc_tt_025C_1v80.lib``   Timing view at tt, 1.80 V, 25 C
 ``hsc_ff_n40C_1v95.lib``   Timing view at ff, 1.95 V, -40 C
@@ -41,15 +42,15 @@ Outline and pins
 ----------------
 
 The abstract is of class ``BLOCK`` with its origin at the lower left corner and its size equal to the die
-(2,823.36 um x 1,882.24 um in run 013). It has 176 signal pins and the two supply pins ``VPWR`` and ``VGND``.
+(2,823.36 um x 1,882.24 um in run 017). It has 176 signal pins and the two supply pins ``VPWR`` and ``VGND``.
 
 Every signal pin is a stub at the die edge. At the south and north edges it is 0.14 um wide and 0.485 um deep
-on met2, and at the west and east edges 0.80 um deep and 0.30 um wide on met3. Reach each pin from outside
-the outline on its own layer. The tables give the pins' centres along their edge, in um from the block's
-origin, as placed in run 013. Within a span the bits are not in index order, so take the position of each bit
-from ``hsc.lef``.
+on met2 (0.49 um for ``core_clk`` and ``core_rst_n``), and at the west and east edges 0.80 um deep and 0.30 um
+wide on met3. Reach each pin from outside the outline on its own layer. The tables give the pins' centres
+along their edge, in um from the block's origin, as placed in run 017. Within a span the bits are not in index
+order, so take the position of each bit from ``hsc.lef``.
 
-West edge (x = 0, met3, 1.36 um pitch), run 013:
+West edge (x = 0, met3, 1.36 um pitch), run 017:
 
 ========================= ===== ======================
 Pins                      Dir   Centre y (um)
@@ -61,7 +62,7 @@ Pins                      Dir   Centre y (um)
 ``s_axis_tdata[31:0]``    in    613.70 to 655.86
 ========================= ===== ======================
 
-East edge (x = 2,823.36, met3, 1.36 um pitch), run 013:
+East edge (x = 2,823.36, met3, 1.36 um pitch), run 017:
 
 ========================= ===== ======================
 Pins                      Dir   Centre y (um)
@@ -73,7 +74,7 @@ Pins                      Dir   Centre y (um)
 ``m_axis_tdata[31:0]``    out   406.98 to 449.14
 ========================= ===== ======================
 
-South edge (y = 0, met2, 0.92 um pitch within a span), run 013:
+South edge (y = 0, met2, 0.92 um pitch within a span), run 017:
 
 ======================================================================= ============ ======================
 Pins                                                                    Dir          Centre x (um)
@@ -89,7 +90,7 @@ Pins                                                                    Dir     
 ``apb_presetn``                                                         in           708.17
 ======================================================================= ============ ======================
 
-North edge (y = 1,882.24, met2, 0.92 um pitch within a span), run 013:
+North edge (y = 1,882.24, met2, 0.92 um pitch within a span), run 017:
 
 ========================================= ========== ======================
 Pins                                      Dir        Centre x (um)
@@ -113,7 +114,7 @@ The last 10 um of each strap at the west and the east edge is a supply pin, so e
 Inside the block the straps feed met4 straps and the met1 rails of the rows, and they cross every SRAM to
 feed its ``vccd1`` and ``vssd1``.
 
-Straps of run 013, read from ``hsc.lef``:
+Straps of run 017, read from ``hsc.lef``:
 
 ======== ======= ======= ======= ================================== ==================================
 Net      Straps  Width   Pitch   Centres (y, um)                    Pins (x, um)
@@ -134,53 +135,57 @@ Static drop
 
 The specification allows 2% of the supply per rail for the static drop from the chip's supply to the cells.
 The drop of the top's grid up to the strap ends adds to the block's own drop, so the top may spend what the
-block leaves. Sign-off's IR check of run 013 is static, at tt and 1.80 V, with the power of the workload
+block leaves. Sign-off's IR check of run 017 is static, at tt and 1.80 V, with the power of the workload
 run and with every strap end held at the supply. It gives:
 
 ====== ====================== =========================================================== ==================
-Rail   Block's drop, run 013  Worst point                                                 Left for the top
+Rail   Block's drop, run 017  Worst point                                                 Left for the top
 ====== ====================== =========================================================== ==================
-VGND   6.21 mV, 0.345%        ``gen_lane[0].u_lane.u_planes.u_macro`` (1,154.77, 966.16)  29.8 mV, 1.655%
-VPWR   5.92 mV, 0.329%        ``clkbuf_4_3_0_core_clk`` (1,437.50, 737.12)                30.1 mV, 1.671%
+VGND   6.36 mV, 0.353%        ``gen_lane[1].u_lane.u_planes.u_macro`` (1,112.95, 359.15)  29.6 mV, 1.647%
+VPWR   6.08 mV, 0.338%        ``gen_lane[1].u_lane.u_state.u_macro`` (1,783.97, 981.12)   29.9 mV, 1.662%
 ====== ====================== =========================================================== ==================
 
 Both drops are estimates, because the SRAMs' power comes from their typical view and the 5 mW per macro
-that the specification assumes (see Estimates). The workload drew 112.5 mW in all, 66.7 mW of it in the
+that the specification assumes (see Estimates). The workload drew 123.1 mW in all, 66.7 mW of it in the
 eight SRAMs.
 
 Clocks
 ------
 
 ``core_clk`` (75 MHz) and ``apb_pclk`` (25 MHz) are asynchronous to each other, and inside the block each
-reaches its registers through its own tree. In shift mode both run at 40 ns.
+reaches its registers through its own tree. ``core_clk`` runs from a root buffer at the pin through a designed
+trunk of inverters to taps near its sinks, and delay cells below the taps balance every branch to the latest
+one. ``apb_pclk`` has a single tap of the same kind at its pin (Ortanique-HSC specification, section Clock
+trunk). In shift mode both clocks run at 40 ns.
 
-Insertion of run 013 in ns, by corner:
+Insertion of run 017 in ns, by corner:
 
 ============ ============================================= ============= ============= =============
 Clock        Figure                                        ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ============ ============================================= ============= ============= =============
-``core_clk`` Views' clock-tree arcs, earliest to latest    2.712 to      1.540 to      1.034 to
-                                                           3.144         1.773         1.194
-``core_clk`` Sign-off's mean arrival at the port registers 3.402         1.905         1.275
-``core_clk`` Sign-off's earliest port register             3.111         1.752         1.174
-``core_clk`` Pin capacitance in the views (fF)             33.6          32.5          31.7
-``apb_pclk`` Views' clock-tree arcs, earliest to latest    1.019 to      0.548 to      0.360 to
-                                                           1.192         0.645         0.427
-``apb_pclk`` Sign-off's mean arrival at the port registers 1.368         0.746         0.495
-``apb_pclk`` Sign-off's earliest port register             1.287         0.713         0.476
-``apb_pclk`` Pin capacitance in the views (fF)             21.4          20.2          19.4
+``core_clk`` Views' clock-tree arcs, earliest to latest    2.752 to      1.517 to      1.017 to
+                                                           3.135         1.790         1.215
+``core_clk`` Sign-off's mean arrival at the port registers 3.240         1.813         1.222
+``core_clk`` Sign-off's port register farthest from mean   3.059         1.913         1.291
+``core_clk`` Pin capacitance in the views (fF)             16.9          17.1          17.0
+``apb_pclk`` Views' clock-tree arcs, earliest to latest    1.490 to      0.806 to      0.532 to
+                                                           1.665         0.957         0.655
+``apb_pclk`` Sign-off's mean arrival at the port registers 1.838         1.020         0.683
+``apb_pclk`` Sign-off's port register farthest from mean   1.740         0.945         0.622
+``apb_pclk`` Pin capacitance in the views (fF)             16.8          17.0          17.0
 ============ ============================================= ============= ============= =============
 
 The views' arcs (``min_clock_tree_path`` and ``max_clock_tree_path``) give the tree's delay for a rising edge
 at the pin, at the tables' smallest input slew, without the block's derates. Sign-off's figures are the
 clock arrivals at the registers on port paths, 87 on ``core_clk`` and 52 on ``apb_pclk``, timed with the
 block's constraints, which drive each clock pin by a ``sky130_fd_sc_hd__buf_2``. At ss every port register
-lies within 0.291 ns of the mean on ``core_clk`` and within 0.081 ns on ``apb_pclk``.
+lies within 0.181 ns of the mean on ``core_clk`` and within 0.098 ns on ``apb_pclk``. The farthest register
+is early at every corner on ``apb_pclk``, and on ``core_clk`` early at ss but late at tt and ff.
 
 The port budgets count from the mean arrival, which this document calls T. Balance the top's tree so that
 ``core_clk`` reaches the block's pin about T before it reaches the top registers that exchange data with the
 block, and likewise for ``apb_pclk``. A top that clocks those registers at the time of the edge at the block's
-pin sees the stream inputs ask for hold up to 2.32 ns after that edge at ss and 0.94 ns at ff (the views'
+pin sees the stream inputs ask for hold up to 2.26 ns after that edge at ss and 0.86 ns at ff (the views'
 hold checks at their smallest slews).
 
 The block's constraints limit every clock-path transition to 0.5 ns, the clock port included, so drive each
@@ -225,23 +230,23 @@ So the top must meet these conditions at each port, with its own clock measured 
   40 ns for ``apb_presetn``) and has no hold check, because the block releases each reset through a
   synchronizer.
 
-The block's worst slack against these budgets in run 013, from ``hsc_slack.txt``, in ns:
+The block's worst slack against these budgets in run 017, from ``hsc_slack.txt``, in ns:
 
 =============================== ============ =========== ===========
 Ports                           Setup, ss    Hold, ss    Hold, ff
 =============================== ============ =========== ===========
-``s_axis`` inputs               3.9371       0.5678      0.1238
-``s_axis_tready``               4.1622       1.9435      0.6232
-``m_axis`` outputs              3.8062       2.1125      0.6864
-``m_axis_tready``               2.1032       1.1700      0.3594
-APB inputs                      21.2877      0.5592      0.1244
-APB outputs                     21.7407      0.9836      0.2908
-``scan_in[6:0]``, shift         20.9985      0.7147      0.1858
-``scan_out[6:0]``, shift        20.6375      1.4275      0.4331
-``scan_in[7]``, shift           21.0951      1.5264      0.5097
-``scan_out[7]``, shift          20.4686      2.4214      0.8393
-``core_rst_n``, functional      5.7622       none        none
-``apb_presetn``, functional     37.5539      none        none
+``s_axis`` inputs               4.2824       0.5519      0.1779
+``s_axis_tready``               4.2340       2.2021      0.7189
+``m_axis`` outputs              4.1401       2.1997      0.7102
+``m_axis_tready``               2.1309       1.1696      0.4098
+APB inputs                      21.0326      0.9718      0.2454
+APB outputs                     21.2349      0.9964      0.3293
+``scan_in[6:0]``, shift         19.9135      0.7128      0.1588
+``scan_out[6:0]``, shift        20.4623      1.4361      0.4365
+``scan_in[7]``, shift           20.7453      1.6401      0.4965
+``scan_out[7]``, shift          20.3478      2.5417      0.8234
+``core_rst_n``, functional      6.4546       none        none
+``apb_presetn``, functional     37.2379      none        none
 =============================== ============ =========== ===========
 
 The rows without a mode are the functional mode. The slack is the block's own margin behind the budget.
@@ -294,7 +299,7 @@ Every register is a scan flop. The block has eight scan chains, seven on ``core_
 ``apb_pclk``, so no chain mixes clocks and none needs a lockup latch (Ortanique-HSC specification, section
 Test). Chain i runs from ``scan_in[i]`` to ``scan_out[i]`` and shifts on the rising edge of its clock.
 
-Chains of run 013:
+Chains of run 017:
 
 ====== ============ ======== ======================== =========================
 Chain  Clock        Flops    ``scan_in[i]`` at x (um)  ``scan_out[i]`` at x (um)
@@ -321,14 +326,16 @@ Shift          1             1           40 ns          40 ns
 ============== ============= =========== ============== ==============
 
 In shift mode ``scan_en`` selects every flop's scan input and opens every clock gate, and ``test_mode`` takes
-each reset port straight to its flops. Hold ``core_rst_n`` and ``apb_presetn`` high while you shift. Only
+each reset port straight to its flops. Each of the two controls reaches its loads through a buffer tree that
+the placement stage plans from the port and that the later stages leave as it is (Ortanique-HSC
+specification, section Test control trees). Hold ``core_rst_n`` and ``apb_presetn`` high while you shift. Only
 these two modes are signed off. Each mode holds ``scan_en`` and ``test_mode`` constant, so no path from them
 is timed in sign-off or in the views. Change them only while both clocks are stopped.
 
 Routing keep-outs
 -----------------
 
-The abstract blocks these layers for the top (run 013, ``hsc.lef``):
+The abstract blocks these layers for the top (run 017, ``hsc.lef``):
 
 =============================== ======================================================================
 Layers                          Obstruction
@@ -341,7 +348,7 @@ met5                            The 74 straps, 3.2 um each, from x = 10 to 2,813
 So the top routes no signal across the block below met5. On met5 it may cross the block in the 21.8 um
 between neighbouring straps, below the lowest strap (y = 0 to 34.28 um) and above the highest
 (y = 1,862.48 to 1,882.24 um), at met5's spacing from the straps. Below met5 the block has 246.9 mm of
-signal wire on met4 in run 013, 38.7 mm of it in the clock nets above the leaf level. A top wire on met5
+signal wire on met4 in run 017, 37.5 mm of it in the clock nets above the leaf level. A top wire on met5
 over the block couples to them, and neither the block's SPEF nor its timing views count that coupling. Keep
 top signals over the block short, or time them flat with an extraction of both levels.
 
@@ -376,21 +383,21 @@ So apply your own uncertainty, and your cell derates to the instance as to any c
 the block's derates and need none of yours. The views model the functional mode only. Scan shift timing
 through the block is not in them.
 
-The check of the views (see Rebuilding the views) reads the views of run 013 back and times these arcs at
+The check of the views (see Rebuilding the views) reads the views of run 017 back and times these arcs at
 20 fF, with both clocks at 0 ns at the block's pins:
 
 ====================================== ============== ============== ==============
-Arc, run 013                           ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+Arc, run 017                           ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ====================================== ============== ============== ==============
-``core_clk`` to ``m_axis_tdata[0]``    5.660 ns       3.150 ns       2.068 ns
-``apb_pclk`` to ``apb_prdata[0]``      2.594 ns       1.395 ns       0.911 ns
-Setup of ``s_axis_tdata[0]``           -0.830 ns      -0.659 ns      -0.487 ns
-Hold of ``s_axis_tdata[0]``            2.077 ns       1.244 ns       0.845 ns
-Setup of ``apb_psel``                  0.344 ns       0.160 ns       0.076 ns
+``core_clk`` to ``m_axis_tdata[0]``    5.551 ns       3.066 ns       2.033 ns
+``apb_pclk`` to ``apb_prdata[0]``      3.520 ns       1.926 ns       1.270 ns
+Setup of ``s_axis_tdata[0]``           -0.880 ns      -0.642 ns      -0.473 ns
+Hold of ``s_axis_tdata[0]``            2.110 ns       1.232 ns       0.829 ns
+Setup of ``apb_psel``                  0.411 ns       0.112 ns       0.016 ns
 ====================================== ============== ============== ==============
 
-The views' minimum periods in run 013 are 12.03, 6.19 and 4.15 ns for ``core_clk`` and 12.71, 6.45 and
-4.13 ns for ``apb_pclk`` (ss, tt, ff). They cover the paths inside the block, SRAMs included, and are
+The views' minimum periods in run 017 are 11.98, 6.26 and 4.28 ns for ``core_clk`` and 13.66, 6.90 and
+4.38 ns for ``apb_pclk`` (ss, tt, ff). They cover the paths inside the block, SRAMs included, and are
 estimates.
 
 The model leaves out the path exceptions that name ``-to``. In the block these are the bounds between its two
@@ -417,10 +424,10 @@ The port arcs and the port slack start or end at the registers at the pins, and 
 an SRAM.
 
 The parasitics come from OpenROAD's extractor, which sign-off runs as well, with the kit's rules of each
-corner and the cut resistances of the technology LEF. On the layout of run 013 they match sign-off's to within
+corner and the cut resistances of the technology LEF. On the layout of run 017 they match sign-off's to within
 0.01% of total capacitance at every corner (see Parasitics of the views). At the stream and APB ports, the slow
-view's slack lies within 0.11 ns of sign-off's. Its setup checks at the inputs are up to 0.10 ns optimistic and
-its hold checks there up to 0.11 ns pessimistic, and its output arcs are within 0.02 ns.
+view's slack lies within 0.05 ns of sign-off's. Its setup checks at the inputs are up to 0.05 ns optimistic and
+its hold checks there up to 0.05 ns pessimistic, and its output arcs are within 0.02 ns.
 
 Rebuilding the views
 --------------------
@@ -447,8 +454,8 @@ line.
 
 Every view and report is rebuilt only when the content of one of its inputs changed (the database, the DEF,
 the GDS, the sign-off run, the constraints, the graded libraries, the extraction rules or the scripts), so a
-second ``make handoff`` writes nothing. A clean build of all views, the check and the reports takes about 10
-minutes. These variables name other copies of the inputs and the output:
+second ``make handoff`` writes nothing. A clean build of all views, the check and the reports took about 7
+minutes on run 017. These variables name other copies of the inputs and the output:
 
 ==================== ============================== ==================================================
 Variable             Default                        Content
@@ -464,23 +471,23 @@ Variable             Default                        Content
 To take the views from another stage, give its name, for example ``make handoff HANDOFF_STAGE=9_route``. The
 sign-off run must then have read that stage's DEF, and the GDS is still the flow's final one.
 
-The views and reports of this document were built from a copy of the layout of run 013 (commit 198e1f2),
-taken with its GDS and with sign-off's parasitics, endpoint tables and ``report.json`` of run 013, which
-passed on the same DEF::
+The views and reports of this document were rebuilt from the database of run 017 (commit 55f9fc0) in a clean
+clone, after the whole sign-off of that run had passed on the same DEF, with the defaults above::
 
-  make handoff HANDOFF_OUT=build/handoff_dev/out HANDOFF_DB=build/handoff_dev/snapshot/12_eco.odb \
-    HANDOFF_GDS=build/handoff_dev/snapshot/hsc.gds HANDOFF_SIGNOFF=build/handoff_dev/snapshot/signoff
+  make handoff
 
 ``make handoff-check-fault`` runs the check on a copy whose abstract lacks ``apb_irq``. ``make handoff-faults``
 runs that, the clock-layer report on a copy of the database with one trunk net rerouted, the parasitics
 comparison of the slow SPEF against sign-off's fast one and the slack report with an empty part. Each of them
-must fail, and on run 013 each did.
+must fail, and on run 013 each did. They were not repeated on run 017. The clock-layer fault reroutes
+``clknet_0_core_clk``, a net of the tree of run 013 that the designed trunk of run 017 no longer has, so that
+fault run cannot run on run 017 as it stands.
 
 Hand-off reports
 ----------------
 
 ``make handoff`` writes three reports beside the views: the aged-corner slack, the clock layers and the
-parasitics of the views against sign-off's. The excerpts below are those of run 013.
+parasitics of the views against sign-off's. The excerpts below are those of run 017.
 
 Aged-corner slack
 ~~~~~~~~~~~~~~~~~
@@ -507,90 +514,94 @@ Group          Paths
 ``crossings``  Between ``core_clk`` and ``apb_pclk`` in either direction, bounded by ``set_max_delay``
 ============== ==========================================================================================
 
-The timing runs in OpenROAD, whose timer sign-off uses. The router's timer, on the same layout and SPEF, gave
-1.6 ps less setup slack and 1.5 ps less hold slack at ss, and there the core ports' budgets referred to
-another register than in sign-off. On run 013 the functional mode at ss reads::
+The timing runs in OpenROAD, whose timer sign-off uses. On run 013 the router's timer, on the same layout and
+SPEF, gave 1.6 ps less setup slack and 1.5 ps less hold slack at ss, and there the core ports' budgets referred
+to another register than in sign-off. That comparison was not repeated on run 017. On run 017 the functional
+mode at ss reads::
 
   Worst slack of each kind of check (ns)
-    max  output_setup     3.8062  u_packer.m_axis_tvalid$_DFFE_PP0P_/Q -> m_axis_tvalid
-    max  recovery         3.3852  u_core_reset.second_stage$_DFF_PN0_/Q -> gen_lane[0].u_lane.u_mq.context_state[132]$_DFFE_PP1P_/SET_B
-    max  setup            1.3021  u_predictor.lift_desc[31]$_DFFE_PP0P_/Q -> u_predictor.part_odd[0][18]$_DFF_PP0_/D
-    min  hold             0.4531  gen_lane[1].u_lane.buffer_addr[1]$_DFF_P_/Q -> gen_lane[1].u_lane.u_planes.u_macro/addr0[1]
-    min  output_hold      0.9836  u_regs.apb_pready$_DFF_PP0_/Q -> apb_pready
-    min  removal          0.4460  u_apb_reset.second_stage$_DFF_PN0_/Q -> u_regs.counters[92]$_DFF_PP0_/RESET_B
+    max  output_setup     4.1401  u_packer.m_axis_tvalid$_DFFE_PP0P_/Q -> m_axis_tvalid
+    max  recovery         2.4285  u_core_reset.second_stage$_DFF_PN0_/Q -> gen_lane[1].u_lane.start_seen$_DFFE_PP0P_/RESET_B
+    max  setup            1.3586  u_lifting.u_datapath_b.detail_last[1]$_DFFE_PP0P_/Q -> u_lifting.u_datapath_b.total_3[15]$_DFF_PP0_/D
+    min  hold             0.3039  gen_lane[1].u_lane.buffer_data[30]$_DFF_P_/Q -> gen_lane[1].u_lane.u_planes.u_macro/din0[30]
+    min  output_hold      0.9964  u_regs.apb_pslverr$_DFF_PP0_/Q -> apb_pslverr
+    min  removal          0.5675  u_apb_reset.second_stage$_DFF_PN0_/Q -> u_regs.apb_prdata[31]$_DFF_PP0_/RESET_B
 
     group      side       WNS       TNS  failing
-    core_clk   max     1.3021    0.0000        0
-    core_clk   min     0.4531    0.0000        0
-    apb_pclk   max    10.6115    0.0000        0
-    apb_pclk   min     0.4460    0.0000        0
-    s_axis     max     3.9371    0.0000        0
-    s_axis     min     0.5678    0.0000        0
-    m_axis     max     2.1032    0.0000        0
-    m_axis     min     1.1700    0.0000        0
-    apb        max    21.2877    0.0000        0
-    apb        min     0.5592    0.0000        0
-    scan       max     4.6373    0.0000        0
-    scan       min     0.7147    0.0000        0
-    reset      max     3.3852    0.0000        0
-    reset      min     0.4460    0.0000        0
-    crossings  max    10.6115    0.0000        0
+    core_clk   max     1.3586    0.0000        0
+    core_clk   min     0.3039    0.0000        0
+    apb_pclk   max    11.1106    0.0000        0
+    apb_pclk   min     0.5675    0.0000        0
+    s_axis     max     4.2340    0.0000        0
+    s_axis     min     0.5519    0.0000        0
+    m_axis     max     2.1309    0.0000        0
+    m_axis     min     1.1696    0.0000        0
+    apb        max    21.0326    0.0000        0
+    apb        min     0.9718    0.0000        0
+    scan       max     3.9133    0.0000        0
+    scan       min     0.7128    0.0000        0
+    reset      max     2.4285    0.0000        0
+    reset      min     0.5675    0.0000        0
+    crossings  max    11.1106    0.0000        0
     crossings  min  no hold check (set_false_path -hold between the clocks)
 
     port               dir    clock         max     min     setup      hold
-    s_axis_tdata[17]   input  core_clk    6.000   0.000    3.9371    1.1333
-    s_axis_tdata[18]   input  core_clk    6.000   0.000    4.6550    0.5678
-    m_axis_tvalid      output core_clk    5.300   0.000    3.8062    3.1076
-    apb_pwdata[1]      input  apb_pclk   16.000   0.000   22.0153    0.5592
+    s_axis_tuser       input  core_clk    6.000   0.000    4.2824    0.8240
+    s_axis_tdata[24]   input  core_clk    6.000   0.000    4.7807    0.5519
+    m_axis_tvalid      output core_clk    5.300   0.000    4.1401    2.6788
+    apb_paddr[7]       input  apb_pclk   16.000   0.000   21.2947    0.9718
 
-The worst hold path at ss ends at an SRAM address pin, so its figure is an estimate. At ff_n40C_1v95 the worst
-hold slack is 0.1209 ns in both modes, from ``u_lifting.u_datapath_b.even_2[2]`` to ``even_3[2]``.
+The worst hold path at ss ends at an SRAM data pin, so its figure is an estimate. At ff_n40C_1v95 the worst
+hold slack is 0.1079 ns in both modes, from ``gen_lane[1].u_lane.buffer_data[31]`` to the scan input of
+``buffer_data[17]``.
 Thirty-four ports have no timed path in the functional mode: ``apb_paddr[1:0]`` and ``apb_pwdata[31:2]``,
 which the register file does not read, and ``scan_en`` and ``test_mode``, which the mode holds constant. At ff
 the two reset ports join them, because they have no hold check.
 
-The report ends with the comparison with sign-off. On run 013 every worst slack agrees with sign-off's to its
-last printed digit (0.3 ps at most, on the recovery slack of 24.0497 ns in shift, which sign-off prints as
-24.05 ns), and the slack of every port agrees with sign-off's endpoint table to 0.1 ps::
+The report ends with the comparison with sign-off. On run 017 every worst slack agrees with sign-off's to its
+last printed digit (0.4 ps at most, on the setup slack of 17.7456 ns in shift, which sign-off prints as
+17.746 ns), and the slack of every port agrees with sign-off's endpoint table to within 0.05 ps::
 
     mode   corner        check             report   sign-off diff (ps)
-    func   ss_100C_1v60  setup             1.3021     1.3021      -0.0
-    func   ss_100C_1v60  hold              0.4531    0.45315      -0.0
-    func   ss_100C_1v60  removal           0.4460    0.44603      -0.0
-    shift  ss_100C_1v60  setup            17.8091     17.809      +0.1
-    shift  ss_100C_1v60  recovery         24.0497      24.05      -0.3
-    func   ff_n40C_1v95  hold              0.1209    0.12087      +0.0
-    func   ff_n40C_1v95  removal           0.1429    0.14286      +0.0
+    func   ss_100C_1v60  setup             1.3586     1.3586      -0.0
+    func   ss_100C_1v60  hold              0.3039    0.30386      +0.0
+    func   ss_100C_1v60  removal           0.5675    0.56755      -0.0
+    shift  ss_100C_1v60  setup            17.7456     17.746      -0.4
+    shift  ss_100C_1v60  recovery         23.8059     23.806      -0.1
+    func   ff_n40C_1v95  hold              0.1079    0.10787      +0.0
+    func   ff_n40C_1v95  removal           0.1712    0.17116      -0.0
 
-    func   ss_100C_1v60    278 port slacks, largest difference 0.1 ps at scan_in[4] (max)
-    func   ff_n40C_1v95    138 port slacks, largest difference 0.0 ps at s_axis_tdata[6] (min)
+    func   ss_100C_1v60    278 port slacks, largest difference 0.0 ps at m_axis_tdata[23] (min)
+    func   ff_n40C_1v95    138 port slacks, largest difference 0.0 ps at apb_prdata[29] (min)
 
 Clock layers
 ~~~~~~~~~~~~
 
 ``hsc_clock_layers.txt`` is the project's check of the clock-layer target, read from the routed database in
 the same script as ``make clock-layers``. A net above the leaf level drives no register or SRAM clock pin. It
-must run on met3 and met4 at twice the layer's minimum width (0.60 um on both). Within 6 um of a pin it may
-leave these layers or taper to single width. For each such net the report gives its layers, length, width
-and driver, and it counts the leaf nets apart. On run 013 it reads::
+must run on met3 and met4 at twice the layer's minimum width (0.60 um on both), at the layer's own spacing.
+Within 6 um of a pin it may leave these layers or taper to single width. For each such net the report gives
+its layers, length, width and driver, and it counts the leaf nets apart. On run 017 it reads, with the lines
+of the other upper nets left out::
 
-  598 nets above the leaf level
+  1006 nets above the leaf level
   net                                                                layers               length_um   met3_um   met4_um width_um    driver
-  core_clk                                                           met2,met3,met4           187.4      35.5     151.6  0.60-0.60  port core_clk
-  clknet_0_core_clk                                                  met1,met2,met3,met4      731.0     550.8     179.0  0.60-0.60  clkbuf_0_core_clk (sky130_fd_sc_hd__buf_16)
-  clknet_1_0_0_core_clk                                              met2,met3,met4          1310.2     780.6     528.6  0.60-0.60  clkbuf_1_0_0_core_clk (sky130_fd_sc_hd__inv_16)
+  core_clk                                                           met2,met3,met4            29.6      17.1      12.2  0.60-0.60  port core_clk
+  apb_pclk                                                           met2,met3,met4            17.6       5.2      12.2  0.60-0.60  port apb_pclk
+  clock_trunk_spine_0                                                met2,met3,met4           690.0      16.1     670.8  0.60-0.60  clock_trunk_root (sky130_fd_sc_hd__buf_16)
 
-  1134 nets at the leaf level, not held to the clock layers, 73678 um in all:
-    met1      33690 um
-    met2      39069 um
-    met3        897 um
-    met4         21 um
+  1440 nets at the leaf level, not held to the clock layers, 84787 um in all:
+    met1      40552 um
+    met2      43146 um
+    met3        891 um
+    met4        199 um
 
-  1291 um of pin access below met3 or at single width
+  1572 um of pin access below met3 or at single width
   clock layers: PASS, every clock net above the leaf level is on met3 and met4 at double width
 
-The 598 upper nets have 80.6 mm of wire, 40.6 mm of it on met3 and 38.7 mm on met4. On the damaged copy, in
-which ``clknet_0_core_clk`` runs 200 um on met2 and 200 um on met3 at single width, the report ends with::
+The 1,006 upper nets have 91.4 mm of wire, 52.3 mm of it on met3 and 37.5 mm on met4. On the damaged copy of
+run 013, in which ``clknet_0_core_clk`` runs 200 um on met2 and 200 um on met3 at single width, the report
+ended with::
 
   clock layers: FAIL, 2 faults on the clock nets above the leaf level
 
@@ -601,7 +612,8 @@ Parasitics of the views
 capacitance and by resistance, and fails where the totals differ by more than 2%. Each coupling capacitor
 counts under both of its nets, as the timer sees it.
 
-The views were first extracted by the router, which read more capacitance than sign-off on the same layout.
+The views were first extracted by the router, which read more capacitance than sign-off on the same layout
+(run 013).
 Both read the same rules file at each corner (the kit's maximum, nominal and minimum rules at ss, tt and ff),
 both ground a coupling under 0.1 fF, and both take the same cut resistances (9.3, 4.5, 3.41, 3.41 and 0.38 ohm
 from mcon to via4). So the difference lies in the router's own extraction model, which counts more to ground.
@@ -622,29 +634,30 @@ tt_025C_1v80   +21.3%, -14.1%, +4.8%             +0.00%, +0.00%, +0.00%
 ff_n40C_1v95   +21.0%, -15.0%, +4.0%             +0.00%, +0.00%, +0.00%
 ============== ================================= =================================
 
-The figures are differences from sign-off's SPEF of run 013. Its totals are 462.08 pF at ss, 427.35 pF at tt
-and 381.67 pF at ff, and the two extractions of OpenROAD differ by less than 1.5 fF. The router's extraction
-read 2% to 3% less resistance as well.
+The router's figures are differences from sign-off's SPEF of run 013, and the extraction by the router was
+not repeated on run 017. OpenROAD's figures are differences from sign-off's SPEF of run 017, whose totals are
+510.07 pF at ss, 473.65 pF at tt and 425.61 pF at ff. The two extractions of OpenROAD differ by less than
+1 fF in total at every corner. On run 013 the router's extraction read 2% to 3% less resistance as well.
 
 The report then times the slow view on a top with one instance, with each stream and APB port driven or held
 as in the flat run, and compares the view's slack at each port with sign-off's. A positive difference means
-that the view is optimistic. With the router's parasitics the view was up to 0.21 ns optimistic for setup at
-the stream inputs. With OpenROAD's parasitics, which match sign-off's, the remaining difference comes from the
-timing model:
+that the view is optimistic. With the router's parasitics the view of run 013 was up to 0.21 ns optimistic for
+setup at the stream inputs. With OpenROAD's parasitics, which match sign-off's, the remaining difference comes
+from the timing model. The router's column is of run 013 and OpenROAD's of run 017:
 
 ========================== ================== ====================== ======================
 Ports                      Check              Router's parasitics    OpenROAD's parasitics
 ========================== ================== ====================== ======================
-``s_axis_*`` inputs        setup              +108 to +214 ps        +34 to +97 ps
-``s_axis_*`` inputs        hold               -239 to -105 ps        -104 to -17 ps
-``s_axis_tready``          setup, hold        -154 ps, +136 ps       -9 ps, +12 ps
-``m_axis_tready``          setup, hold        +105 ps, -151 ps       +45 ps, -31 ps
-``m_axis_*`` outputs       setup              -235 to -53 ps         -19 to -8 ps
-``m_axis_*`` outputs       hold               +65 to +186 ps         +8 to +12 ps
-APB inputs                 setup              +53 to +89 ps          +39 to +55 ps
-APB inputs                 hold               -87 to -50 ps          -49 to -30 ps
-APB outputs                setup              -110 to -33 ps         +0 to +3 ps
-APB outputs                hold               +40 to +91 ps          +7 to +8 ps
+``s_axis_*`` inputs        setup              +108 to +214 ps        +29 to +48 ps
+``s_axis_*`` inputs        hold               -239 to -105 ps        -42 to -21 ps
+``s_axis_tready``          setup, hold        -154 ps, +136 ps       -9 ps, +4 ps
+``m_axis_tready``          setup, hold        +105 ps, -151 ps       +35 ps, -28 ps
+``m_axis_*`` outputs       setup              -235 to -53 ps         -18 to -10 ps
+``m_axis_*`` outputs       hold               +65 to +186 ps         +1 to +7 ps
+APB inputs                 setup              +53 to +89 ps          +30 to +45 ps
+APB inputs                 hold               -87 to -50 ps          -39 to -22 ps
+APB outputs                setup              -110 to -33 ps         -3 to -1 ps
+APB outputs                hold               +40 to +91 ps          +4 to +6 ps
 ========================== ================== ====================== ======================
 
 ``apb_presetn`` is left out, because its bound is a ``set_max_delay`` that the view does not hold.
