@@ -46,7 +46,17 @@ switch $kind {
     }
     clock_layers {
         # Replace the wire of one upper clock net with a single-width run on met2 and one on met3
-        set net [$block findNet clknet_0_core_clk]
+        # Take the net that the first cell behind the clock pin drives, whatever the tree names it
+        set root ""
+        foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { set root [$iterm getInst] }
+        }
+        if {$root eq ""} { error "damage: nothing behind the core_clk pin" }
+        set net ""
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal]} { set net [$iterm getNet] }
+        }
+        if {$net eq "" || $net eq "NULL"} { error "damage: [$root getName] drives no net" }
         odb::dbWire_destroy [$net getWire]
         set wire [odb::dbWire_create $net]
         set encoder [odb::dbWireEncoder]
@@ -59,7 +69,7 @@ switch $kind {
         $encoder addPoint 200000 300000
         $encoder addPoint 400000 300000
         $encoder end
-        puts "damage: clknet_0_core_clk runs 200 um on met2 and 200 um on met3 at single width"
+        puts "damage: [$net getName] runs 200 um on met2 and 200 um on met3 at single width"
     }
     capture_hold {
         # A capture register clocked far after its macro
