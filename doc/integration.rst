@@ -479,9 +479,8 @@ clone, after the whole sign-off of that run had passed on the same DEF, with the
 ``make handoff-check-fault`` runs the check on a copy whose abstract lacks ``apb_irq``. ``make handoff-faults``
 runs that, the clock-layer report on a copy of the database with one trunk net rerouted, the parasitics
 comparison of the slow SPEF against sign-off's fast one and the slack report with an empty part. Each of them
-must fail, and on run 013 each did. They were not repeated on run 017. The clock-layer fault reroutes
-``clknet_0_core_clk``, a net of the tree of run 013 that the designed trunk of run 017 no longer has, so that
-fault run cannot run on run 017 as it stands.
+must fail, and on the layout of run 017 each did (commit d35fe80, whose damage step takes the net behind the
+clock pin's first cell, ``clock_trunk_spine_0``, since the designed trunk has no net of the old tree's name).
 
 Hand-off reports
 ----------------
@@ -600,8 +599,8 @@ of the other upper nets left out::
   clock layers: PASS, every clock net above the leaf level is on met3 and met4 at double width
 
 The 1,006 upper nets have 91.4 mm of wire, 52.3 mm of it on met3 and 37.5 mm on met4. On the damaged copy of
-run 013, in which ``clknet_0_core_clk`` runs 200 um on met2 and 200 um on met3 at single width, the report
-ended with::
+run 017's layout, in which ``clock_trunk_spine_0`` runs 200 um on met2 and 200 um on met3 at single width, the
+report ended with::
 
   clock layers: FAIL, 2 faults on the clock nets above the leaf level
 
