@@ -16,3 +16,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 015-clock-trunk,routed with ECO,1.279,0.000,0.118,1,0,519437
 016-scan-trees,routed with ECO,1.279,0.000,0.118,1,0,519437
 017-signoff-closure,sign-off,1.359,0.000,0.108,1,0,519437
+018-release-1.0,release,1.359,0.000,0.108,1,0,519437
