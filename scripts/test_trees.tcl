@@ -34,6 +34,26 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 wires
 set block [ord::get_db_block]
+
+# Latest and earliest arrival and the worst setup and hold slack over a list of pins
+proc pin_extremes {names} {
+    set late 0.0
+    set early ""
+    set setup ""
+    set hold ""
+    foreach name $names {
+        set pin [get_pins $name]
+        set arrival [get_property $pin arrival_max]
+        if {$arrival > $late} { set late $arrival }
+        set arrival [get_property $pin arrival_min]
+        if {$early eq "" || $arrival < $early} { set early $arrival }
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack ne "INF" && ($setup eq "" || $slack < $setup)} { set setup $slack }
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack ne "INF" && ($hold eq "" || $slack < $hold)} { set hold $slack }
+    }
+    list $late $early $setup $hold
+}
 set pattern {__(clk)?(buf|inv|bufbuf|bufinv|invlp|dlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
 foreach port {scan_en test_mode} {
     set net [[$block findBTerm $port] getNet]
@@ -79,37 +99,12 @@ foreach port {scan_en test_mode} {
     set first [lindex [get_pins -of_objects [get_nets -of_objects [get_ports $port]] -filter "direction == input"] 0]
     set start_late [get_property $first arrival_max]
     set start_early [get_property $first arrival_min]
-    set late 0.0; set early ""; set slew 0.0; set slew_pin ""; set over 0
-    set setup ""; set hold ""
-    foreach name $loads {
-        set pin [get_pins $name]
-        set arrival [get_property $pin arrival_max]
-        if {$arrival > $late} { set late $arrival }
-        set arrival [get_property $pin arrival_min]
-        if {$early eq "" || $arrival < $early} { set early $arrival }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && ($setup eq "" || $slack < $setup)} { set setup $slack }
-        set slack [get_property $pin slack_min]
-        if {$slack ne "" && $slack ne "INF" && ($hold eq "" || $slack < $hold)} { set hold $slack }
-    }
-    set gate_late 0.0
-    set gate_setup ""
-    foreach name $gate_loads {
-        set pin [get_pins $name]
-        set arrival [get_property $pin arrival_max]
-        if {$arrival > $gate_late} { set gate_late $arrival }
-        set slack [get_property $pin slack_max]
-        if {$slack ne "" && $slack ne "INF" && ($gate_setup eq "" || $slack < $gate_setup)} { set gate_setup $slack }
-    }
-    set flop_late 0.0
-    set flop_early ""
-    foreach name $flop_loads {
-        set pin [get_pins $name]
-        set arrival [get_property $pin arrival_max]
-        if {$arrival > $flop_late} { set flop_late $arrival }
-        set arrival [get_property $pin arrival_min]
-        if {$flop_early eq "" || $arrival < $flop_early} { set flop_early $arrival }
-    }
+    lassign [pin_extremes $loads] late early setup hold
+    lassign [pin_extremes $gate_loads] gate_late - gate_setup -
+    lassign [pin_extremes $flop_loads] flop_late flop_early - -
+    set slew 0.0
+    set slew_pin ""
+    set over 0
     puts [format "%s: %s %d other loads, %d cells from the port, insertion %.3f to %.3f ns" $tag $port [llength $flop_loads] $flop_depth \
         [expr {$flop_early - $start_early}] [expr {$flop_late - $start_late}]]
     if {[llength $gate_loads]} {
