@@ -11,7 +11,8 @@ Ports
 Every stream and APB input and output meets a flip-flop at the pin. ``m_axis_tready`` also drives the load
 enable of the output registers directly, because AXI4-Stream requires a word to hold until it is taken; that
 path has one multiplexer level and the 8 ns that the input budget leaves. APB inputs that no register reads
-(``apb_paddr[1:0]`` and ``apb_pwdata[31:2]``) have no flip-flop. Ports are driven by
+have no flip-flop: ``apb_paddr[1:0]``, and ``apb_pwdata[31:3]`` in release 1.1 (``apb_pwdata[31:2]`` in
+release 1.0). Ports are driven by
 ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
 
 ================== ===== ===== ========== ==================================================================
@@ -159,12 +160,14 @@ addresses; bits [1:0] of ``apb_paddr`` are ignored.
 ======= ================ ====== ======== ===================================================================
 Offset  Name             Access Reset    Fields
 ======= ================ ====== ======== ===================================================================
-0x000   ID               RO     48534301 Block identifier
+0x000   ID               RO     48534302 Block identifier; 48534301 in release 1.0
 0x004   CTRL             RW     0        [0] ENABLE: accept input tiles
 0x008   STATUS           RO     0        [0] CORE_READY: core out of reset; [1] BUSY: a tile is in flight
 0x00C   IRQ_STATUS       W1C    0        [0] TILE_DONE: a band tile's last packet was sent;
-                                         [1] FRAMING_ERROR: a tile was discarded
-0x010   IRQ_ENABLE       RW     0        [1:0] enables for the IRQ_STATUS bits
+                                         [1] FRAMING_ERROR: a tile was discarded;
+                                         [2] FLAGGED: a tile was accepted with band > 0 and no valid
+                                         reference (release 1.1)
+0x010   IRQ_ENABLE       RW     0        [2:0] enables for the IRQ_STATUS bits ([1:0] in release 1.0)
 0x014   TILES_IN         RO     0        Cleanly framed tiles accepted (wraps at 2^32)
 0x018   TILES_OUT        RO     0        Band tiles whose last packet was sent
 0x01C   FRAMING_ERRORS   RO     0        Tiles discarded for framing
@@ -173,7 +176,20 @@ Offset  Name             Access Reset    Fields
                                          first write of its load to its last code byte; saturates at 65,535
 ======= ================ ====== ======== ===================================================================
 
-``apb_irq`` is high while any bit of IRQ_STATUS is set together with its enable.
+``apb_irq`` is high while any bit of IRQ_STATUS is set together with its enable. It is a register output, so
+it follows IRQ_STATUS and IRQ_ENABLE one ``apb_pclk`` cycle later.
+
+Each IRQ_STATUS bit is set by the same event that increments its counter, in the same ``apb_pclk`` cycle:
+TILE_DONE with TILES_OUT, FRAMING_ERROR with FRAMING_ERRORS and FLAGGED with FLAGGED_TILES. A bit and its
+counter therefore never disagree about an event, and the counter goes on counting while the bit stays set.
+A flagged tile is counted, and FLAGGED set, when its last sample beat is taken, the beat on which TILES_IN
+counts it. A tile discarded for framing, or abandoned by a core reset before its last beat, is neither counted
+nor flagged.
+
+Release 1.0 has no FLAGGED bit, so its software learns of a flagged tile only by reading FLAGGED_TILES.
+Bit 2 of IRQ_STATUS and IRQ_ENABLE reads 0 there, and writes to it are ignored. Software written for release
+1.0 that writes ones to every bit of IRQ_ENABLE enables FLAGGED on release 1.1, and its handler must then
+clear bit 2 as well, or ``apb_irq`` stays high.
 
 The counters and TILE_CYCLES_MAX are kept on ``apb_pclk`` and follow the core with a delay of a few APB
 cycles, since each core event crosses the clock boundary by handshake. The core holds up to 15 events of each
