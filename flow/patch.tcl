@@ -1,0 +1,374 @@
+# Ortanique-HSC functional patch on the routed database
+
+source flow/settings.tcl
+set patch_out $::env(PATCH_OUT)
+set cones $::env(PATCH_CONES)
+set prefix $::env(PATCH_PREFIX)
+read_stage 12_eco
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $patch_out/reports
+file mkdir $reports
+source $cones
+
+# Remember every cell's master and place
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+puts "patch: [dict size $eco_registers] registers and [dict size $eco_cells] logic cells from $cones"
+
+# Names as the database spells them
+# Instance and net names keep escaped brackets, as the rest of the netlist does, so that sign-off's parasitics match
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+
+proc find_instance {name} {
+    global block
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "patch: no instance $name in the database" }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "patch: [$inst getName]/$pin is not connected" }
+    return $net
+}
+
+# Connect a pin, also to a planned test control net
+# The scan enable and test mode trees are dont_touch against the repairs, so the mark is lifted for the
+# connection only
+proc attach {iterm net} {
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
+    $iterm connect $net
+    if {$held} { $net setDoNotTouch 1 }
+}
+
+proc detach {iterm} {
+    set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    if {$held} { $net setDoNotTouch 0 }
+    $iterm disconnect
+    if {$held} { $net setDoNotTouch 1 }
+}
+
+proc place_near {inst x y} {
+    global dbu
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+}
+
+proc location {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+# Start the incremental route before any change
+global_route -start_incremental
+
+# Remove the fillers, to be put back where no new cell lands
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__fill_* [[$inst getMaster] getName]]} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+}
+remove_fillers
+puts "patch: [llength $fillers] fillers taken out"
+
+# Create the new registers
+# Each takes the scan twin of its synthesized cell at the size of a like register, and that register's
+# clock, reset and scan enable nets
+set added {}
+set touched {}
+set new_registers {}
+dict for {name info} $eco_registers {
+    if {[dict get $info kind] ne "new"} continue
+    set model [find_instance [dict get $info model]]
+    set master [[$model getMaster] getName]
+    set inst [odb::dbInst_create $block [$db findMaster $master] [db_name $name]]
+    foreach pin {CLK RESET_B SCE} {
+        set net [pin_net $model $pin]
+        attach [$inst findITerm $pin] $net
+        dict set touched [$net getName] 1
+    }
+    set q [odb::dbNet_create $block [db_name [regsub {\$_[A-Z0-9_]+$} $name {}]]]
+    attach [$inst findITerm Q] $q
+    lassign [location $model] x y
+    place_near $inst $x $y
+    lappend added $name
+    lappend new_registers $name $inst
+    puts "patch: new register $name ($master) beside [$model getName]"
+}
+
+# Stitch the new registers as one segment of a scan chain
+# The segment goes just ahead of the first new register's like register, so that only one scan input of
+# the start changes
+set chains_in [open build/flow/scan_chains.txt r]
+set chain_lines [split [string trim [read $chains_in]] "\n"]
+close $chains_in
+if {[llength $new_registers]} {
+    set model_name [dict get $eco_registers [lindex $new_registers 0] model]
+    set model [find_instance $model_name]
+    set scan_net [pin_net $model SCD]
+    dict set touched [$scan_net getName] 1
+    foreach {name inst} $new_registers {
+        attach [$inst findITerm SCD] $scan_net
+        set scan_net [pin_net $inst Q]
+    }
+    detach [$model findITerm SCD]
+    attach [$model findITerm SCD] $scan_net
+    set lines {}
+    foreach line $chain_lines {
+        if {![string match #* $line]} {
+            set flops [lrange $line 3 end]
+            set at [lsearch -exact $flops $model_name]
+            if {$at >= 0} {
+                set flops [linsert $flops $at {*}[dict keys $new_registers]]
+                set line [concat [lrange $line 0 1] [llength $flops] $flops]
+                puts "patch: chain [lindex $line 0] takes [expr {[llength $new_registers] / 2}] new registers ahead of $model_name, [llength $flops] flops"
+            }
+        }
+        lappend lines $line
+    }
+    set chain_lines $lines
+}
+set chains_out [open $patch_out/scan_chains.txt w]
+puts $chains_out "# Generated by flow/scan_stitch.tcl and flow/patch.tcl: chain, clock, length, then the flops from scan_in to scan_out"
+puts $chains_out [join [lsearch -all -inline -not -glob $chain_lines #*] "\n"]
+close $chains_out
+
+# Nets of the cone leaves
+# A register's output is its net in the database; an input port is read behind a new input buffer like
+# those of the other APB inputs
+set leaf_nets {}
+dict for {net info} $eco_leaves {
+    switch [dict get $info kind] {
+        state {
+            set inst [find_instance [dict get $info instance]]
+            dict set leaf_nets $net [pin_net $inst [dict get $info pin]]
+        }
+        port {
+            set port [dict get $info port]
+            set port_net [[$block findBTerm $port] getNet]
+            set loads [$port_net getITerms]
+            if {[llength $loads] == 1} {
+                set buffer [[lindex $loads 0] getInst]
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm isOutputSignal]} { dict set leaf_nets $net [$iterm getNet] }
+                }
+            } elseif {[llength $loads] == 0} {
+                set model_port [regsub {\[[0-9]+\]$} $port {[0]}]
+                set model [[lindex [[[$block findBTerm $model_port] getNet] getITerms] 0] getInst]
+                set buffer_name "${prefix}_input_[regsub -all {[^a-z0-9]+} $port _]"
+                set buffer [odb::dbInst_create $block [$model getMaster] [string trimright $buffer_name _]]
+                set output [odb::dbNet_create $block "${prefix}_[regsub -all {[^a-z0-9]+} $port _]net"]
+                foreach iterm [$buffer getITerms] {
+                    if {[$iterm isInputSignal]} { attach $iterm $port_net }
+                    if {[$iterm isOutputSignal]} { attach $iterm $output }
+                }
+                lassign [location $model] x y
+                place_near $buffer $x $y
+                lappend added [$buffer getName]
+                dict set touched [$port_net getName] 1
+                dict set leaf_nets $net $output
+                puts "patch: input buffer [$buffer getName] ([[$model getMaster] getName]) on $port"
+            } else {
+                error "patch: port $port has [llength $loads] loads and no single input buffer"
+            }
+        }
+        default {
+            error "patch: leaf $net of kind [dict get $info kind] is not handled"
+        }
+    }
+}
+
+# Create the cone cells and their nets
+set cone_nets {}
+set cone_cells {}
+proc cone_net {name} {
+    global cone_nets leaf_nets block prefix
+    if {[dict exists $leaf_nets $name]} { return [dict get $leaf_nets $name] }
+    if {![dict exists $cone_nets $name]} {
+        dict set cone_nets $name [odb::dbNet_create $block "${prefix}_net[string trim $name _]"]
+    }
+    return [dict get $cone_nets $name]
+}
+dict for {name info} $eco_cells {
+    set master [$db findMaster [dict get $info master]]
+    if {$master eq "NULL"} { error "patch: no master [dict get $info master]" }
+    set inst [odb::dbInst_create $block $master "${prefix}_cell[string trim $name _]"]
+    dict for {pin net} [dict get $info pins] {
+        set dbnet [cone_net $net]
+        attach [$inst findITerm $pin] $dbnet
+        dict set touched [$dbnet getName] 1
+    }
+    lappend added [$inst getName]
+    lappend cone_cells $inst
+}
+
+# Connect the register inputs to their cones
+# The old input nets are kept to sweep the logic that only they read
+set freed {}
+dict for {name info} $eco_registers {
+    set inst [find_instance $name]
+    dict for {pin net} [dict get $info pins] {
+        set iterm [$inst findITerm $pin]
+        set old [$iterm getNet]
+        if {$old ne "NULL"} {
+            detach $iterm
+            lappend freed [$old getName]
+            dict set touched [$old getName] 1
+        }
+        set dbnet [cone_net $net]
+        attach $iterm $dbnet
+        dict set touched [$dbnet getName] 1
+    }
+}
+
+# Place each cone cell at the middle of the placed cells that it connects to
+# A cell whose neighbours are all new waits for a later pass
+set waiting $cone_cells
+for {set pass 0} {$pass < 10 && [llength $waiting]} {incr pass} {
+    set next {}
+    foreach inst $waiting {
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            foreach other [$net getITerms] {
+                set peer [$other getInst]
+                if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
+                lassign [location $peer] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs] == 0} {
+            lappend next $inst
+            continue
+        }
+        place_near $inst [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    }
+    set waiting $next
+}
+if {[llength $waiting]} { error "patch: [llength $waiting] cone cells connect to no placed cell" }
+
+# Sweep the logic that only the old register inputs read
+set removed {}
+set queue $freed
+while {[llength $queue]} {
+    set queue [lassign $queue name]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } else { incr loads }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0 || $driver eq ""} continue
+    set master [[$driver getMaster] getName]
+    if {[regexp {__(s?e?df[a-z]*|s?dlclkp|dlx[a-z]*|dlr[a-z]*|conb|tapvpwrvgnd|fill|decap|diode)_[0-9]+$} $master]} continue
+    set inputs {}
+    foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [[$iterm getNet] getName] }
+    }
+    lappend removed [list [$driver getName] $master]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach input $inputs {
+        dict set touched $input 1
+        lappend queue $input
+    }
+}
+puts "patch: [llength $removed] cells removed: [join [lmap cell $removed {lindex $cell 0}] {, }]"
+set added_count [llength $added]
+
+# Legalize the new cells only
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+set_placement_padding -masters $padded_cells -left 1 -right 1
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
+set moved 0
+foreach inst $held {
+    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { incr moved }
+}
+puts "patch: $added_count cells added, $moved held cells moved"
+
+# Put back every filler that no new cell overlaps, then fill the rest
+set boxes {}
+foreach name $added {
+    set box [[$block findInst $name] getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set restored 0
+foreach filler $fillers {
+    lassign $filler name master_name location orient
+    set master [$db findMaster $master_name]
+    lassign $location x y
+    set x2 [expr {$x + [$master getWidth]}]
+    set y2 [expr {$y + [$master getHeight]}]
+    set clear 1
+    foreach box $boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$x < $bx2 && $x2 > $bx1 && $y < $by2 && $y2 > $by1} {
+            set clear 0
+            break
+        }
+    }
+    if {!$clear} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr restored
+}
+filler_placement -prefix ${prefix}_FILLER_ {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+global_connect
+check_placement
+puts "patch: [llength $fillers] fillers taken out, $restored put back"
+
+# Timing of the changed paths on the placement estimate
+estimate_parasitics -placement
+set endpoints {}
+dict for {name info} $eco_registers {
+    foreach pin {D SCD} { lappend endpoints [get_pins "$name/$pin"] }
+}
+report_checks -to $endpoints -path_delay max -group_path_count 10 -format end
+report_checks -to $endpoints -path_delay min -group_path_count 10 -format end
+
+# Route the touched nets again
+set wired 0
+dict for {name flag} $touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wired
+    }
+}
+puts "patch: [dict size $touched] nets touched, $wired routed wires taken off"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set_thread_count 8
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+set_thread_count $threads
+check_antennas -report_file $reports/antennas.txt
+
+write_db $patch_out/patch.odb
+write_def $patch_out/patch.def
+write_verilog $patch_out/patch.v
+puts "patch: wrote $patch_out/patch.odb, patch.def and patch.v"
