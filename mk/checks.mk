@@ -47,11 +47,13 @@ endef
 RESET_CHECK_BUILD := $(CHECKS_BUILD)/reset
 RESET_FAULT_BUILD := $(CHECKS_BUILD)/reset-fault
 
-RESET_CHECK_COMMAND = $(call reset_check_command,rtl/files.f)
+RESET_RTL_LIST ?= rtl/files.f
+RESET_TB_PACKAGE ?= tb/hsc_tb_pkg.sv
+RESET_CHECK_COMMAND = $(call reset_check_command,$(RESET_RTL_LIST))
 RESET_FAULT_COMMAND = $(call reset_check_command,$(RESET_FAULT_BUILD)/files.f)
 
 check-reset:
-	@echo "check-reset: four-state simulation of the RTL from an unknown start, log in $(RESET_CHECK_BUILD)"
+	@echo "check-reset: four-state simulation of the RTL of $(RESET_RTL_LIST) from an unknown start, log in $(RESET_CHECK_BUILD)"
 	$(call check_run,check-reset,$(RESET_CHECK_BUILD)/check.log,$(RESET_CHECK_COMMAND),RESET CHECK PASS)
 
 # Remove the reset of CTRL.ENABLE in a copy of the RTL

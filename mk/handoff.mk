@@ -37,9 +37,16 @@ HANDOFF_OPEN_DB := $(HANDOFF_OUT)/open/hsc.odb
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF_OUT) \
               HANDOFF_OPEN_DB=$(HANDOFF_OPEN_DB)
 
-.PHONY: handoff handoff-check handoff-check-fault handoff-faults
+.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS)
+# Views of release 1.0 in build/handoff, and of release 1.1 from the patched database in build/handoff-1.1
+HANDOFF_1_1 := HANDOFF_DB=build/flag_irq/patch.odb HANDOFF_GDS=build/flag_irq/hsc.gds \
+               HANDOFF_OUT=build/handoff-1.1 HANDOFF_SIGNOFF=build/signoff/hsc_flag_irq
+
+handoff: handoff-views
+	$(MAKE) handoff-views $(HANDOFF_1_1)
+
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS)
 
 # GDS as the flow wrote it
 $(HANDOFF_OUT)/gds.sha: FORCE
