@@ -106,4 +106,5 @@ FLAG_IRQ_UNIT_SOURCES := $(addprefix $(FLAG_IRQ_SRC)/rtl/,hsc_pkg.sv sync_bit.sv
 
 flag-irq-unit: $(FLAG_IRQ_SRC)/done
 	rm -rf $(FLAG_IRQ)/unit
+	mkdir -p $(FLAG_IRQ)/unit
 	$(MAKE) unit-apb-regs MISC_BUILD=$(FLAG_IRQ)/unit APB_REGS_BENCH_SOURCES="$(FLAG_IRQ_UNIT_SOURCES)"

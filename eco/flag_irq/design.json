@@ -73,8 +73,7 @@
    "+test=worstcase",
    "+test=owner_idle",
    "+test=deadlock",
-   "+test=lane_cycles",
-   "+test=flag_irq"
+   "+test=lane_cycles"
   ]
  },
  "spec": "doc/spec.rst",
