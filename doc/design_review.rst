@@ -78,3 +78,41 @@ R11     Paths through the SRAMs are marked as estimates in runs 007, 012, 013 an
 S1      ``make capture-hold`` passes at every corner; the worst margin is 0.451 ns at the slow corner
 S5      The stream outputs meet their budget after the clock tree; sign-off's slack check passes every port
 ======= ===========================================================================================================
+
+Release 1.1 change
+------------------
+
+The flagged-tile interrupt of release 1.1 (IRQ_STATUS and IRQ_ENABLE bit 2, ID 0x48534302) was reviewed before
+its patch was built, by a reviewer who had only the requirements, the interface document and the change. Rows
+F1 to F12 are its cases. Cases that needed code outside the change were marked so by the review and are
+answered here from the release 1.0 RTL.
+
+======= ======================================================== ======== ============================================ ==================================
+ID      Failing case                                             Severity Fix                                          Covered by
+======= ======================================================== ======== ============================================ ==================================
+F1      A write of 1 to IRQ_STATUS bit 2 in the cycle that a     none     None needed: the update keeps a new event    bench run ``flag_irq`` (write swept
+        flagged event sets it                                             over a clear for every bit                   across the event edge); unit bench
+F2      FLAGGED_TILES and bit 2 disagree about an event          none     None needed: both take the same crossing's   every bench run's closing check of
+                                                                          pulse in the same APB cycle                  bit 2 against FLAGGED_TILES
+F3      A flagged tile discarded for framing or cut by core      low      The interface states that a flagged tile     bench runs ``framing`` and
+        reset: the interface did not say whether it counts                counts on its last sample beat, like         ``flag_irq``
+                                                                          TILES_IN, and a discarded one never
+F4      Core reset alone just after an event: the core side      none     None needed: the crossing's acknowledge      bench runs ``core_reset`` and
+        reads a stale acknowledge and drops the next event                synchronizer resets to busy, so the core     ``flag_irq`` (a flagged tile after
+                                                                          waits for a real low acknowledge             core reset sets bit 2)
+F5      An event crosses during an APB reset                     none     None needed: it is counted, and sets bit 2,  bench runs ``apb_reset`` and
+                                                                          once the APB side is out of reset            ``flag_irq``
+F6      ID after each reset                                      none     None needed                                  bench run ``flag_irq``, reset check
+F7      The change came without its bench: a 1.0 bench fails    medium   The bench patch goes with the RTL patch      sign-off's bench and mutants on the
+        on 1.1 and no test reaches bit 2                                                                               patched copy
+F8      Software for 1.0 wrote ones to every IRQ_ENABLE bit:     low      The interface tells 1.0 software to clear    bench run ``registers`` (ones read
+        on 1.1 FLAGGED is enabled and ``apb_irq`` stays high              bit 2 as well                                back as 7)
+F9      Three new APB flops lengthen scan chain 7, and           medium   Chain 7 takes the new flops (228), and the   ``make flag-irq-checks`` (scan
+        ``apb_pwdata[2]`` gets a flip-flop: the top's views               integration notes list the new views         shift of the patched netlist);
+        change                                                                                                         ``make handoff``
+F10     ``apb_irq`` stays high one APB cycle after the clear     none     None needed: it is a register output, as     unit bench (pin one edge after the
+                                                                          the interface states                         status)
+F11     Widths and bit order of the patch                        none     None needed                                  bench run ``registers``
+F12     A new clock crossing                                     none     None needed: the new flops read only APB     sign-off's crossings check of the
+                                                                          domain signals                               patch
+======= ======================================================== ======== ============================================ ==================================
