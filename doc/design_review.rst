@@ -90,19 +90,19 @@ answered here from the release 1.0 RTL.
 ======= ======================================================== ======== ============================================ ==================================
 ID      Failing case                                             Severity Fix                                          Covered by
 ======= ======================================================== ======== ============================================ ==================================
-F1      A write of 1 to IRQ_STATUS bit 2 in the cycle that a     none     None needed: the update keeps a new event    bench run ``flag_irq`` (write swept
+F1      A write of 1 to IRQ_STATUS bit 2 in the cycle that a     none     None needed: the update keeps a new event    bench run ``framing`` (write swept
         flagged event sets it                                             over a clear for every bit                   across the event edge); unit bench
 F2      FLAGGED_TILES and bit 2 disagree about an event          none     None needed: both take the same crossing's   every bench run's closing check of
                                                                           pulse in the same APB cycle                  bit 2 against FLAGGED_TILES
-F3      A flagged tile discarded for framing or cut by core      low      The interface states that a flagged tile     bench runs ``framing`` and
-        reset: the interface did not say whether it counts                counts on its last sample beat, like         ``flag_irq``
-                                                                          TILES_IN, and a discarded one never
+F3      A flagged tile discarded for framing or cut by core      low      The interface states that a flagged tile     bench run ``framing`` (broken
+        reset: the interface did not say whether it counts                counts on its last sample beat, like         tiles, with bit 2 against
+                                                                          TILES_IN, and a discarded one never          FLAGGED_TILES)
 F4      Core reset alone just after an event: the core side      none     None needed: the crossing's acknowledge      bench runs ``core_reset`` and
-        reads a stale acknowledge and drops the next event                synchronizer resets to busy, so the core     ``flag_irq`` (a flagged tile after
+        reads a stale acknowledge and drops the next event                synchronizer resets to busy, so the core     ``framing`` (a flagged tile after
                                                                           waits for a real low acknowledge             core reset sets bit 2)
 F5      An event crosses during an APB reset                     none     None needed: it is counted, and sets bit 2,  bench runs ``apb_reset`` and
-                                                                          once the APB side is out of reset            ``flag_irq``
-F6      ID after each reset                                      none     None needed                                  bench run ``flag_irq``, reset check
+                                                                          once the APB side is out of reset            ``framing``
+F6      ID after each reset                                      none     None needed                                  bench run ``framing``, reset check
 F7      The change came without its bench: a 1.0 bench fails    medium   The bench patch goes with the RTL patch      sign-off's bench and mutants on the
         on 1.1 and no test reaches bit 2                                                                               patched copy
 F8      Software for 1.0 wrote ones to every IRQ_ENABLE bit:     low      The interface tells 1.0 software to clear    bench run ``registers`` (ones read
