@@ -101,7 +101,7 @@ dict for {name info} $eco_registers {
     attach [$inst findITerm Q] $q
     lassign [location $model] x y
     place_near $inst $x $y
-    lappend added $name
+    lappend added [$inst getName]
     lappend new_registers $name $inst
     puts "patch: new register $name ($master) beside [$model getName]"
 }
@@ -307,6 +307,46 @@ foreach inst $held {
     if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { incr moved }
 }
 puts "patch: $added_count cells added, $moved held cells moved"
+
+# Repair slew and load on the new nets alone
+# The cone cells come from synthesis at its smallest sizes, and the decode now drives wires across the
+# register file; every cell and net of the start is held, so only new cells are sized and new nets buffered.
+# Keep 20% of each limit in hand for sign-off's extraction.
+estimate_parasitics -placement
+set marked_cells {}
+set marked_nets {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend marked_cells $inst
+    }
+}
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [string match ${prefix}_* [$net getName]]} continue
+    if {![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        lappend marked_nets $net
+    }
+}
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin 20 -cap_margin 20
+foreach inst $marked_cells { $inst setDoNotTouch 0 }
+foreach net $marked_nets { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] && [lsearch -exact $added $name] < 0} {
+        lappend added $name
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] 1 }
+        }
+    }
+}
+puts "patch: repair added [expr {[llength [$block getInsts]] - $cells_before}] buffers, [llength $added] cells added in all"
+foreach inst $held { $inst setPlacementStatus LOCKED }
+detailed_placement
+foreach inst $held { $inst setPlacementStatus PLACED }
+check_placement
 
 # Put back every filler that no new cell overlaps, then fill the rest
 set boxes {}
