@@ -717,3 +717,34 @@ Figure                                   Slow corner           Fast corner
 
 Insertion counts from the port buffer's input. The clock gate enables are the nine nets that the repairs
 buffer behind the planned cells, which the gate copies of the clock tree stage make 286 pins.
+
+Functional changes after a release
+----------------------------------
+
+A change to a released layout is made as a patch on its routed database, so that the released design stays
+as it is and ``make`` still rebuilds it. The RTL change and its bench change are patches in ``eco/NAME/``, which
+``make`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/NAME/src``. The copy is synthesized with the
+release's settings. Release 1.1 (``eco/flag_irq``) is the first such change.
+
+The changed registers are found by comparing the two synthesized netlists, register by register. Each register
+input is evaluated over 2,048 random patterns of register outputs and ports in both netlists, and the
+registers of the patched units are also proved equal by a solver, because random patterns rarely reach one
+address of a decoder. A register whose input differs, and every new register, gets its whole input cone from
+the new netlist. The stage then:
+
+#. checks that its start is the released database byte for byte (``eco/NAME/start.sha256``);
+#. creates each new register as the scan twin of its synthesized cell, on the clock, reset and scan enable
+   nets of a like register, and stitches the new registers as one segment of that register's chain;
+#. adds the cones, with an input buffer for each input port that nothing read before, and moves each changed
+   register's input to its new cone;
+#. removes the cells that only the old inputs read, repair buffers included;
+#. places each new cell at the middle of the cells it connects to and legalizes the new cells alone, with
+   every start cell held;
+#. repairs slew and load on the new nets alone, with a 20% margin;
+#. puts back every filler that no new cell overlaps, fills the rest, and routes the touched nets again in an
+   incremental global and detailed route.
+
+The change's sign-off configuration compares the result with the start (``[frozen]``) and holds it to goals on
+the cells added, removed and moved and the nets rerouted. The goals scale the synthesized change by the start
+layout's cells and nets per synthesized cell and net, because repair, tree and scan buffers make the layout
+larger than its netlist.
