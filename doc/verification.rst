@@ -193,3 +193,78 @@ Write queue flag during the slot clear     The clear writes take port 0 ahead of
                                            The modeler's assertion catches it in ``make bench``, and the lane's
                                            unit bench catches it without assertions
 ========================================== =========================================================================
+
+Release 1.1
+-----------
+
+Release 1.1 tests the flagged-tile interrupt with the bench patch ``eco/flag_irq/bench.patch``, which
+``make flag-irq-src`` applies with the RTL patch to a copy of the sources in ``build/flag_irq/src``. The bench
+keeps its twelve runs, since sign-off allows no more. The register checks expect the ID 0x48534302 and three
+IRQ bits, every run's closing checks hold IRQ_STATUS bit 2 to FLAGGED_TILES and ``apb_irq`` to all three
+bits, and the ``framing`` run, whose case holds flagged tiles, now also runs the interrupt's own sequence with
+only bit 2 enabled:
+
+* bit 2 is set by a flagged tile of the case in mid-traffic, and writes of 0 and of 1 to bits 0 and 1 leave it;
+* ``apb_irq`` follows IRQ_ENABLE bit 2, and a write of 1 clears the bit, which only a tile counted after the
+  clear sets again;
+* the framing error interrupt is checked with only bit 1 enabled, as in release 1.0;
+* the run then sends flagged all-zero tiles of its own and moves the write of 1 from two edges before to two
+  edges after the edge that counts the event. A write on or before that edge leaves the bit set, a later one
+  clears it and drops ``apb_irq`` one edge later, and the run fails if no write met the event's edge. It
+  prints ``FIGURE flag_event_apb_cycles`` (176 APB cycles from the header to the event) and
+  ``FIGURE flag_same_cycle_writes`` (1 with seed 1);
+* with bit 2 alone set, ``apb_irq`` is low for IRQ_ENABLE 3 and high for 7 and 4;
+* core reset alone keeps bit 2, its enable, FLAGGED_TILES and the ID, with an APB read that starts in the
+  cycle in which the reset ends, and the next tile comes out flagged and sets bit 2;
+* APB reset alone clears bit 2, its enable and the counters, the first access after it reads IRQ_STATUS 0,
+  and a further flagged tile sets bit 2 again.
+
+The register file's unit bench drives the events directly and checks bit 2 on the exact edge: set, held
+through writes of 0 and of bits 0 and 1, cleared by a write of 1, ``apb_irq`` one edge after the status or
+enable, and a flagged event moved one core cycle at a time across a write of 1 (seven times before, three on
+the same edge and once after). ``make flag-irq-unit`` runs it.
+
+Each new check was seen to fail on a copy of the patched register file with one fault planted, before the
+interrupt sequence moved into the ``framing`` run, and three of the faults again on that run:
+
+=================================================== =========================================== =====================
+Fault in the copy                                   First failure of the bench                  Unit bench
+=================================================== =========================================== =====================
+A clear wins over a new event (bit 2)               ``apb_irq`` never rose after the write on   fails
+                                                    the event's edge (``framing`` run as well)
+Bit 2 not cleared by APB reset                      IRQ_STATUS reads 4 after APB reset          fails
+ID left at 0x48534301                               ID after reset (``framing`` run as well)    fails
+Bit 2 does not drive ``apb_irq``                    ``apb_irq`` low with bit 2 set and enabled  fails
+                                                    (``framing`` run as well)
+Any write to IRQ_STATUS clears bit 2                IRQ_STATUS after writing 0                  fails
+Bit 2 cleared by core reset                         IRQ_STATUS after core reset                 fails
+IRQ_ENABLE bit 2 not writable                       ``apb_irq`` low with bit 2 set and enabled  fails
+Bit 2 set by the framing error event                bit 2 set with FLAGGED_TILES at 0           fails
+=================================================== =========================================== =====================
+
+No planted fault aimed at the check that a write one or two edges after the event drops ``apb_irq`` one edge
+later; that check passes on the patched RTL but was not seen to fail. The same-edge write was met once in the
+sweep, with seed 1; the sweep predicts the event from the previous tile's latency, which moved between 175 and
+176 APB cycles, and it fails after twelve tiles if it never meets the edge.
+
+``signoff run signoff/hsc_flag_irq.toml --only coverage,mutants`` at commit 3122ade gave lines 98.97% (1,540
+of 1,556), branches 97.52% (630 of 646), and 28 of 30 mutants over all modules and 16 of 20 in control logic.
+The survivors are the six of release 1.0 listed above; none lies in the register file, and the three mutants
+drawn there were caught.
+
+Proof of the RTL
+----------------
+
+Sign-off's rtl check proves the final netlist equal to the RTL register by register, and a compare point that
+its solver leaves undecided rests on 64 random runs of 20,000 cycles. On release 1.0
+(``signoff run signoff/hsc.toml --only rtl``, on the DEF of run 017 and 018, 433 s) 63 of its 26,876 compare
+points were undecided: the next states of 18 bits of each lane's ``u_modeler.vector_entry`` (54 in all) and of
+3 bits of each lane's ``u_mq.decision_row`` (9 in all). The random runs found no difference. Its list of what
+is not proved also names the 12 bits of ``u_fetch.block_sign`` (4 in each lane), which exist only in the RTL.
+Most of the undecided bits are constant, or nearly so, in the RTL's load value.
+
+``make ci-equiv`` does not prove them. Its equivalence check frees the registers, so it compares only the 71
+outputs and the 397 SRAM input pins, of the stitched netlist, and no register is a compare point. A copy of
+its job on the final netlist, with the resets named, proved the same outputs and pins equal, and again compared
+no register. The checker refuses to pair the registers one to one, because 211 registers of the RTL have no
+partner in the netlist. Nothing in the project proves these 63 points; they are listed as open in the README.
