@@ -5,7 +5,7 @@ FLAG_IRQ_SRC := $(FLAG_IRQ)/src
 FLAG_IRQ_PATCHES := eco/flag_irq/rtl.patch eco/flag_irq/bench.patch
 FLAG_IRQ_TB := tb/hsc_tb_pkg.sv tb/hsc_tb.sv tb/unit/apb_regs_tb.sv
 
-.PHONY: flag-irq-src flag-irq-synth flag-irq-patch flag-irq-gds flag-irq-bench flag-irq-function
+.PHONY: flag-irq-src flag-irq-synth flag-irq-patch flag-irq-gds
 
 # Patched copy of the RTL and the benches
 # The copy keeps the project's layout, so that the patch applies with the paths that it names
