@@ -31,11 +31,20 @@ gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 
-# Draw the whole die
+# Highlight the instances whose names match any of the given patterns
+if {[info exists ::env(PICTURE_HIGHLIGHT)]} {
+    foreach pattern $::env(PICTURE_HIGHLIGHT) {
+        select -type Inst -name $pattern -highlight 0
+    }
+}
+
+# Draw the whole die, or the given area in um
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
+set area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+if {[info exists ::env(PICTURE_AREA)]} { set area $::env(PICTURE_AREA) }
 set width 720
 if {[info exists ::env(PICTURE_WIDTH)]} { set width $::env(PICTURE_WIDTH) }
-save_image -area [list 0 0 [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]] -width $width $image
+save_image -area $area -width $width $image
 puts "picture: wrote $image"

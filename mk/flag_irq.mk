@@ -108,3 +108,14 @@ flag-irq-unit: $(FLAG_IRQ_SRC)/done
 	rm -rf $(FLAG_IRQ)/unit
 	mkdir -p $(FLAG_IRQ)/unit
 	$(MAKE) unit-apb-regs MISC_BUILD=$(FLAG_IRQ)/unit APB_REGS_BENCH_SOURCES="$(FLAG_IRQ_UNIT_SOURCES)"
+
+# Picture of the patched corner of the register file, with the cones, the input buffer and the new registers
+# in highlight
+FLAG_IRQ_PICTURE_AREA := 660 0 1060 140
+FLAG_IRQ_PICTURE_CELLS := flag_irq_cell* flag_irq_input* u_regs.irq_*2* u_regs.write_data*2*
+.PHONY: flag-irq-picture
+
+flag-irq-picture: $(FLAG_IRQ)/patch.odb flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_AREA="$(FLAG_IRQ_PICTURE_AREA)" PICTURE_HIGHLIGHT="$(FLAG_IRQ_PICTURE_CELLS)" PICTURE_WIDTH=800 \
+	  PICTURE_DEF=$(FLAG_IRQ)/patch.def PICTURE_IMAGE=$(CURDIR)/doc/images/hsc_flag_irq_patch.png $(PICTURE_RUN) flow/picture.tcl
