@@ -15,3 +15,21 @@ hsc,setup_slack_ns,1.35857
 hsc,synth_cells,28850
 hsc,timed_endpoints,52628
 hsc,wire_length_um,2.8681e+06
+hsc_flag_irq,bench_flag_event_apb_cycles,176
+hsc_flag_irq,bench_flag_same_cycle_writes,1
+hsc_flag_irq,bench_paced_samples_per_kcycle,169
+hsc_flag_irq,bench_samples_per_kcycle,390
+hsc_flag_irq,bench_tile_cycles,8380
+hsc_flag_irq,cell_area_um2,519743
+hsc_flag_irq,core_area_um2,5.21452e+06
+hsc_flag_irq,die_area_um2,5.31424e+06
+hsc_flag_irq,excepted_endpoints,10504
+hsc_flag_irq,exceptions,12
+hsc_flag_irq,hold_slack_ns,0.108336
+hsc_flag_irq,max_delays_ns,53.333
+hsc_flag_irq,period_ns,13.333
+hsc_flag_irq,power_mw,123.121
+hsc_flag_irq,setup_slack_ns,1.35904
+hsc_flag_irq,synth_cells,28817
+hsc_flag_irq,timed_endpoints,52646
+hsc_flag_irq,wire_length_um,2.87295e+06
