@@ -116,3 +116,7 @@ F11     Widths and bit order of the patch                        none     None n
 F12     A new clock crossing                                     none     None needed: the new flops read only APB     sign-off's crossings check of the
                                                                           domain signals                               patch
 ======= ======================================================== ======== ============================================ ==================================
+
+The bench runs and the unit bench named above pass on the patched copy, in sign-off's bench check of run 020
+and in ``make flag-irq-unit``, and the scan shift of the patched netlist passes with chain 7 at 228 flops
+(run 020).
