@@ -13,6 +13,45 @@ Every figure below comes from these views, from the hand-off reports written wit
 report, and each table names its run. The figures move with every new layout, so take them from the views of
 the build that you integrate.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 with the flagged-tile interrupt patched into its routed database (Ortanique-HSC
+specification, section Functional changes after a release). ``make handoff`` builds its views into
+``build/handoff-1.1/`` from ``build/flag_irq/patch.odb``, the layout of run 020 (DEF SHA-256 34f77169fddc...),
+and compares them with that run's sign-off. The rest of this document describes release 1.0 in
+``build/handoff/``, and it holds for release 1.1 except for the following.
+
+What changes for the payload top:
+
+========================= ==============================================================================
+Item                      Release 1.1
+========================= ==============================================================================
+ID                        Reads 0x48534302 (0x48534301 in release 1.0)
+Interrupt                 IRQ_STATUS and IRQ_ENABLE bit 2, FLAGGED; ``apb_irq`` also rises for a band tile
+                          accepted with band > 0 and no valid reference, once enabled
+``apb_pwdata[2]``         Now read, through an input buffer and a register at x = 688 to 735 um. Its pin
+                          stays at x = 70.61 um on the south edge, where release 1.0 placed the unread bit,
+                          so 617 um of wire lie between the pin and the buffer, and the slow view gives the
+                          pin 33.8 fF against 3.1 to 4.9 fF for bits 0 and 1. Its setup slack is 20.56 ns
+                          and its hold slack 1.68 ns at ss against the 16 ns budget (``hsc_slack.txt``).
+                          The abstract now gives the pin its gate and metal antenna areas
+Scan chain 7              228 flops (225 in release 1.0): the three new registers shift just ahead of
+                          IRQ_ENABLE[0]. Regenerate the chain's patterns; the other seven chains are as
+                          before
+``apb_pclk`` tree arcs    1.494 to 1.675 ns at ss, 0.809 to 0.964 ns at tt, 0.533 to 0.658 ns at ff
+                          (1.490 to 1.665, 0.806 to 0.957 and 0.532 to 0.655 ns in release 1.0)
+Views                     Every view is rebuilt: GDS, LEF, netlist (the patch's 71 new and 36 removed
+                          cells), Liberty and SPEF at three corners, SDC and the reports
+========================= ==============================================================================
+
+What does not change: the outline, every pin's position, layer, size and order, the supply straps and their
+feed, the ``core_clk`` tree (the ``core_clk`` arcs and the insertion of 3.221 ns are as before), the port
+budgets and the constraints, the test modes and the resets. Sign-off's frozen check holds the ports, pins, pin
+order and outline of release 1.1 to release 1.0 with no change (run 020). The views' parasitics match sign-off's
+within 0.00% of total capacitance at every corner (511.05 pF at ss), and the hand-off check reads the views back
+with PASS.
+
 Views
 -----
 

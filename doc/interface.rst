@@ -12,7 +12,8 @@ Every stream and APB input and output meets a flip-flop at the pin. ``m_axis_tre
 enable of the output registers directly, because AXI4-Stream requires a word to hold until it is taken; that
 path has one multiplexer level and the 8 ns that the input budget leaves. APB inputs that no register reads
 have no flip-flop: ``apb_paddr[1:0]``, and ``apb_pwdata[31:3]`` in release 1.1 (``apb_pwdata[31:2]`` in
-release 1.0). Ports are driven by
+release 1.0). In release 1.1 the flip-flop of ``apb_pwdata[2]`` stands 617 um from its pin, because release 1.0
+placed the pin as an unread bit and the patch keeps every pin where it was. Ports are driven by
 ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
 
 ================== ===== ===== ========== ==================================================================
