@@ -108,8 +108,9 @@ F7      The change came without its bench: a 1.0 bench fails    medium   The ben
 F8      Software for 1.0 wrote ones to every IRQ_ENABLE bit:     low      The interface tells 1.0 software to clear    bench run ``registers`` (ones read
         on 1.1 FLAGGED is enabled and ``apb_irq`` stays high              bit 2 as well                                back as 7)
 F9      Three new APB flops lengthen scan chain 7, and           medium   Chain 7 takes the new flops (228), and the   ``make flag-irq-checks`` (scan
-        ``apb_pwdata[2]`` gets a flip-flop: the top's views               integration notes list the new views         shift of the patched netlist);
-        change                                                                                                         ``make handoff``
+        ``apb_pwdata[2]`` gets a flip-flop: the top's views               integration notes list the new views. The    shift of the patched netlist);
+        change, and the flop belongs at the pin                           flop stands 617 um from its pin, which       ``make handoff``; the flop's
+                                                                          stays open                                   place is open
 F10     ``apb_irq`` stays high one APB cycle after the clear     none     None needed: it is a register output, as     unit bench (pin one edge after the
                                                                           the interface states                         status)
 F11     Widths and bit order of the patch                        none     None needed                                  bench run ``registers``
