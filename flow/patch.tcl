@@ -130,7 +130,7 @@ if {[llength $new_registers]} {
             set at [lsearch -exact $flops $model_name]
             if {$at >= 0} {
                 set flops [linsert $flops $at {*}[dict keys $new_registers]]
-                set line [concat [lrange $line 0 1] [llength $flops] $flops]
+                set line "[lindex $line 0] [lindex $line 1] [llength $flops] [join $flops { }]"
                 puts "patch: chain [lindex $line 0] takes [expr {[llength $new_registers] / 2}] new registers ahead of $model_name, [llength $flops] flops"
             }
         }
