@@ -19,3 +19,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 018-release-1.0,release,1.359,0.000,0.108,1,0,519437
 019-flag-irq-patch,patch,,,,,0,519743
 020-signoff-flag-irq,sign-off,1.359,0.000,0.108,,0,519743
+021-release-1.1,release,1.359,0.000,0.108,,0,519743
