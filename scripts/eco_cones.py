@@ -101,22 +101,13 @@ def unescape(name):
     return name
 
 
-# A Liberty function as a Python expression on bit vectors of PATTERNS random input patterns
+# Random patterns of the register outputs and ports
 PATTERNS = 2048
 MASK = (1 << PATTERNS) - 1
 
 
-def compile_function(text):
-    if text.strip() in ("0", "1"):
-        constant = MASK if text.strip() == "1" else 0
-        return lambda v: constant
-    expression = re.sub(r"\b([A-Za-z_][A-Za-z0-9_]*)\b", r"v['\1']", text)
-    expression = expression.replace("!", "~").replace("+", "|").replace("*", "&")
-    return eval("lambda v: (" + expression + ") & MASK")
-
-
-# A Liberty function as an SMT-LIB term, with ! before & before ^ before |
-def smt_term(text, pins):
+# A Liberty function as a tree, with ! and ' before & (or a space) before ^ before |
+def parse_function(text):
     tokens = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[01]|[!&|^()+*']", text)
     position = 0
 
@@ -125,25 +116,29 @@ def smt_term(text, pins):
 
     def take():
         nonlocal position
+        if position >= len(tokens):
+            raise SystemExit(f"eco cones: Liberty function '{text}' ends too early")
         position += 1
         return tokens[position - 1]
 
     def primary():
         token = take()
         if token == "!":
-            return f"(not {primary()})"
+            return ("not", primary())
         if token == "(":
-            inner = either()
-            take()
-            term = inner
+            tree = either()
+            if take() != ")":
+                raise SystemExit(f"eco cones: Liberty function '{text}' has an open bracket")
         elif token in ("0", "1"):
-            term = "true" if token == "1" else "false"
+            tree = ("constant", token == "1")
+        elif re.fullmatch(r"[A-Za-z_][A-Za-z0-9_]*", token):
+            tree = ("pin", token)
         else:
-            term = pins[token]
+            raise SystemExit(f"eco cones: Liberty function '{text}' has '{token}' where a pin belongs")
         while peek() == "'":
             take()
-            term = f"(not {term})"
-        return term
+            tree = ("not", tree)
+        return tree
 
     def both():
         terms = [primary()]
@@ -151,26 +146,59 @@ def smt_term(text, pins):
             if peek() in ("&", "*"):
                 take()
             terms.append(primary())
-        return terms[0] if len(terms) == 1 else "(and " + " ".join(terms) + ")"
+        return terms[0] if len(terms) == 1 else ("and", terms)
 
     def exclusive():
-        terms = [both()]
+        tree = both()
         while peek() == "^":
             take()
-            terms.append(both())
-        term = terms[0]
-        for other in terms[1:]:
-            term = f"(xor {term} {other})"
-        return term
+            tree = ("xor", [tree, both()])
+        return tree
 
     def either():
         terms = [exclusive()]
         while peek() in ("|", "+"):
             take()
             terms.append(exclusive())
-        return terms[0] if len(terms) == 1 else "(or " + " ".join(terms) + ")"
+        return terms[0] if len(terms) == 1 else ("or", terms)
 
-    return either()
+    tree = either()
+    if position != len(tokens):
+        raise SystemExit(f"eco cones: Liberty function '{text}' has more after its end")
+    return tree
+
+
+# Value of a function tree over the random patterns of its pins
+def evaluate(tree, values):
+    kind, operand = tree
+    if kind == "pin":
+        return values[operand]
+    if kind == "constant":
+        return MASK if operand else 0
+    if kind == "not":
+        return ~evaluate(operand, values) & MASK
+    parts = [evaluate(part, values) for part in operand]
+    result = parts[0]
+    for part in parts[1:]:
+        if kind == "and":
+            result &= part
+        elif kind == "or":
+            result |= part
+        else:
+            result ^= part
+    return result
+
+
+# SMT-LIB term of a function tree, its pins named by their terms
+def smt_term(tree, terms):
+    kind, operand = tree
+    if kind == "pin":
+        return terms[operand]
+    if kind == "constant":
+        return "true" if operand else "false"
+    if kind == "not":
+        return f"(not {smt_term(operand, terms)})"
+    return f"({kind} " + " ".join(smt_term(part, terms) for part in operand) + ")"
 
 
 def leaf_value(name):
@@ -183,7 +211,7 @@ class Design:
         self.ports, self.cells = read_netlist(path)
         self.directions = directions
         self.functions = functions
-        self.compiled = {}
+        self.trees = {}
         self.sequential = sequential
         self.driver = {}
         self.loads = defaultdict(list)
@@ -203,61 +231,16 @@ class Design:
     def is_state(self, name):
         return self.cells[name][0] in self.sequential
 
-    # Value of a net over the random patterns of register outputs, ports and constants
-    # Nets of equal value in both netlists are taken as equal; the equivalence check of the final netlist
-    # proves it
-    def signature(self, net):
-        if net in self.memo:
-            return self.memo[net]
-        if re.fullmatch(r"1'b[01]", net):
-            result = MASK if net.endswith("1") else 0
-        elif net not in self.driver:
-            if self.ports.get(net) == "input":
-                result = leaf_value("port:" + net)
-            else:
-                result = leaf_value("undriven:" + net)
-        else:
-            name, pin = self.driver[net]
-            master, pins = self.cells[name]
-            if self.is_state(name) or master not in self.functions or pin not in self.functions[master]:
-                result = leaf_value(f"state:{name}:{pin}")
-            else:
-                key = (master, pin)
-                if key not in self.compiled:
-                    self.compiled[key] = compile_function(self.functions[master][pin])
-                values = {p: self.signature(n) for p, n in self.input_pins(name).items()}
-                result = self.compiled[key](values)
-        self.memo[net] = result
-        return result
+    # Whether a net is a leaf of the cones: a constant, a port, or the output of a register, a macro or a
+    # cell without a function
+    def is_leaf(self, net):
+        if net not in self.driver:
+            return True
+        name, pin = self.driver[net]
+        master = self.cells[name][0]
+        return self.is_state(name) or pin not in self.functions.get(master, {})
 
-    # SMT-LIB definitions of the nets behind a net, with its leaves as free constants
-    def smt(self, net, prefix, leaves, lines, done):
-        stack = [net]
-        order = []
-        while stack:
-            current = stack.pop()
-            if current in done:
-                continue
-            kind = self.leaf(current) if (current not in self.driver or self.is_state(self.driver[current][0])
-                                          or self.cells[self.driver[current][0]][0] not in self.functions) else None
-            if kind is not None:
-                done[current] = smt_leaf(kind, leaves)
-                continue
-            name, pin = self.driver[current]
-            inputs = self.input_pins(name)
-            missing = [n for n in inputs.values() if n not in done]
-            if missing:
-                stack.append(current)
-                stack.extend(missing)
-                continue
-            symbol = f"{prefix}{len(done)}"
-            master = self.cells[name][0]
-            term = smt_term(self.functions[master][pin], {p: done[n] for p, n in inputs.items()})
-            lines.append(f"(define-fun {symbol} () Bool {term})")
-            done[current] = symbol
-        return done[net]
-
-    # Kind of a leaf net for the layout stage
+    # Kind of a leaf net, the same in both netlists for the same register, port or constant
     def leaf(self, net):
         if re.fullmatch(r"1'b[01]", net):
             return "constant:" + net[-1]
@@ -267,6 +250,55 @@ class Design:
             return "undriven:" + net
         name, pin = self.driver[net]
         return f"state:{name}:{pin}"
+
+    # Function tree of a cell's output pin
+    def tree(self, name, pin):
+        master = self.cells[name][0]
+        if (master, pin) not in self.trees:
+            self.trees[(master, pin)] = parse_function(self.functions[master][pin])
+        return self.trees[(master, pin)]
+
+    # Value of a net over the random patterns of register outputs, ports and constants
+    # Nets of equal value in both netlists are taken as equal; the equivalence check of the final netlist
+    # proves it
+    def signature(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        if self.is_leaf(net):
+            kind = self.leaf(net)
+            if kind.startswith("constant:"):
+                result = MASK if kind.endswith("1") else 0
+            else:
+                result = leaf_value(kind)
+        else:
+            name, pin = self.driver[net]
+            values = {p: self.signature(n) for p, n in self.input_pins(name).items()}
+            result = evaluate(self.tree(name, pin), values)
+        self.memo[net] = result
+        return result
+
+    # SMT-LIB definitions of the nets behind a net, with its leaves as free constants
+    def smt(self, net, prefix, leaves, lines, done):
+        stack = [net]
+        while stack:
+            current = stack.pop()
+            if current in done:
+                continue
+            if self.is_leaf(current):
+                done[current] = smt_leaf(self.leaf(current), leaves)
+                continue
+            name, pin = self.driver[current]
+            inputs = self.input_pins(name)
+            missing = [n for n in inputs.values() if n not in done]
+            if missing:
+                stack.append(current)
+                stack.extend(missing)
+                continue
+            symbol = f"{prefix}{len(done)}"
+            term = smt_term(self.tree(name, pin), {p: done[n] for p, n in inputs.items()})
+            lines.append(f"(define-fun {symbol} () Bool {term})")
+            done[current] = symbol
+        return done[net]
 
     def input_pins(self, name):
         master, pins = self.cells[name]
