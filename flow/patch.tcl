@@ -109,7 +109,7 @@ dict for {name info} $eco_registers {
 # Stitch the new registers as one segment of a scan chain
 # The segment goes just ahead of the first new register's like register, so that only one scan input of
 # the start changes
-set chains_in [open build/flow/scan_chains.txt r]
+set chains_in [open $flow_out/scan_chains.txt r]
 set chain_lines [split [string trim [read $chains_in]] "\n"]
 close $chains_in
 if {[llength $new_registers]} {
@@ -288,7 +288,6 @@ while {[llength $queue]} {
     }
 }
 puts "patch: [llength $removed] cells removed: [join [lmap cell $removed {lindex $cell 0}] {, }]"
-set added_count [llength $added]
 
 # Legalize the new cells only
 set held {}
@@ -302,11 +301,7 @@ set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
-set moved 0
-foreach inst $held {
-    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { incr moved }
-}
-puts "patch: $added_count cells added, $moved held cells moved"
+puts "patch: [llength $added] cells added"
 
 # Repair slew and load on the new nets alone
 # The cone cells come from synthesis at its smallest sizes, and the decode now drives wires across the
@@ -347,6 +342,14 @@ foreach inst $held { $inst setPlacementStatus LOCKED }
 detailed_placement
 foreach inst $held { $inst setPlacementStatus PLACED }
 check_placement
+
+# Count the held cells that moved or changed, which must be none
+set moved 0
+foreach inst $held {
+    if {[dict get $before [$inst getName]] ne [list [[$inst getMaster] getName] [$inst getLocation]]} { incr moved }
+}
+puts "patch: $moved held cells moved or resized"
+if {$moved > 0} { error "patch: $moved cells of the start moved or changed size" }
 
 # Put back every filler that no new cell overlaps, then fill the rest
 set boxes {}
