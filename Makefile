@@ -225,7 +225,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FLOW_OUT)/hsc.gds $(FLAG_IRQ)/hsc.gds $(FLAG_IRQ_SRC)/done
 	status=0; \
 	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_OUT)/logs/signoff.log || status=1; \
-	signoff run signoff/hsc_flag_irq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLAG_IRQ)/logs/signoff.log || status=1; \
+	$(FLAG_IRQ_SIGNOFF) || status=1; \
 	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/12_eco.v || status=1; \
 	$(MAKE) -k flag-irq-checks || status=1; \
 	exit $$status

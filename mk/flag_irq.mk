@@ -15,10 +15,8 @@ $(FLAG_IRQ_SRC)/inputs.sha: FORCE
 $(FLAG_IRQ_SRC)/done: $(FLAG_IRQ_SRC)/inputs.sha
 	@echo "flag-irq: applying $(FLAG_IRQ_PATCHES) to a copy of rtl/ and tb/ in $(FLAG_IRQ_SRC)"
 	rm -rf $(FLAG_IRQ_SRC)/rtl $(FLAG_IRQ_SRC)/tb
-	mkdir -p $(FLAG_IRQ_SRC)/tb/unit
-	cp -r rtl $(FLAG_IRQ_SRC)/rtl
-	cp $(FLAG_IRQ_TB) $(FLAG_IRQ_SRC)/tb/
-	mv $(FLAG_IRQ_SRC)/tb/apb_regs_tb.sv $(FLAG_IRQ_SRC)/tb/unit/
+	mkdir -p $(FLAG_IRQ_SRC)
+	cp --parents -r rtl $(FLAG_IRQ_TB) $(FLAG_IRQ_SRC)/
 	for patch in $(FLAG_IRQ_PATCHES); do \
 	  patch -p1 --no-backup-if-mismatch -d $(FLAG_IRQ_SRC) < $$patch || exit 1; \
 	done
@@ -95,9 +93,11 @@ flag-irq-project-checks: $(FLAG_IRQ_SRC)/done $(FLAG_IRQ)/patch.odb
 
 flag-irq-checks: flag-irq-layout-checks flag-irq-project-checks
 
-# Whole sign-off of the patched design
+# Whole sign-off of the patched design, alone and in make signoff
+FLAG_IRQ_SIGNOFF = signoff run signoff/hsc_flag_irq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLAG_IRQ)/logs/signoff.log
+
 flag-irq-signoff: $(FLAG_IRQ)/hsc.gds $(FLAG_IRQ_SRC)/done
-	signoff run signoff/hsc_flag_irq.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLAG_IRQ)/logs/signoff.log
+	$(FLAG_IRQ_SIGNOFF)
 
 # Register file unit bench of the patched copy
 FLAG_IRQ_UNIT_SOURCES := $(addprefix $(FLAG_IRQ_SRC)/rtl/,hsc_pkg.sv sync_bit.sv reset_sync.sv cdc_handshake.sv clock_gate.sv apb_regs.sv) \
