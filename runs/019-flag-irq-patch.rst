@@ -126,6 +126,12 @@ runs the same commands):
 
 These figures are of run d; run f's own are in run 020.
 
+Later commits (a78c696, 4343ab3) evaluate the Liberty functions for the patterns and the solver from one
+parser, and make the stage stop if any start cell moved or changed size after its last legalization. The
+cones and the patched DEF came out byte for byte the same (34f77169fddc). A copy of the stage that moves one
+held cell by one site before the count stops with ``patch: 1 cells of the start moved or changed size``, and
+the parser refuses ``(A&B``, ``A&&`` and ``A)``.
+
 Not checked here
 ----------------
 
