@@ -28,8 +28,7 @@ help:
 	@echo "make gds         GDS of the final layout in $(FLOW_OUT)/hsc.gds"
 	@echo "make layout-checks  insertion and skew, clock layers, SRAM capture hold and utilization of the final layout"
 	@echo "make layout-faults  each layout check on a damaged copy, where it must fail"
-	@echo "make signoff     every changed stage to GDS, release 1.0 and its 1.1 patch, the whole sign-off run of both and the project's own checks"
-	@echo "make flag-irq-gds   the release 1.1 patch of the routed release 1.0 database, with its GDS, in build/flag_irq"
+	@echo "make signoff     every changed stage to GDS, the whole sign-off run and the project's own checks"
 	@echo "make report      placed timing of the functional mode in $(FLOW_OUT)/reports"
 	@echo "make picture     layout pictures of the placed and the routed design in doc/images"
 	@echo "make ci-flow     synthesis to the stitched global placement, with the flow's checks"
@@ -217,17 +216,14 @@ early: $(FLOW_OUT)/5_stitch.odb
 	signoff run signoff/hsc.toml --early $(FLOW_OUT)/5_stitch.def
 
 # Sign-off
-# Rebuild every stage whose inputs changed, release 1.0 and the release 1.1 patch on it, run the whole sign-off
-# of both and then the project's own checks on both netlists and layouts; a failure of any of them fails the
-# target after all have run
+# Rebuild every stage whose inputs changed, run the whole sign-off and then the project's own checks on the
+# netlist and the layout; a failure of any of them fails the target after all have run
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_OUT)/hsc.gds $(FLAG_IRQ)/hsc.gds $(FLAG_IRQ_SRC)/done
+signoff: $(FLOW_OUT)/hsc.gds
 	status=0; \
 	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_OUT)/logs/signoff.log || status=1; \
-	$(FLAG_IRQ_SIGNOFF) || status=1; \
 	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/12_eco.v || status=1; \
-	$(MAKE) -k flag-irq-checks || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -17,8 +17,8 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 with the flagged-tile interrupt patched into its routed database (Ortanique-HSC
-specification, section Functional changes after a release). ``make handoff`` builds its views into
-``build/handoff-1.1/`` from ``build/flag_irq/patch.odb``, the layout of run 020 (DEF SHA-256 34f77169fddc...),
+specification, section Functional changes after a release). At its release commit
+(4f44e77), ``make handoff`` builds its views into ``build/handoff-1.1/`` from ``build/flag_irq/patch.odb``, the layout of run 020 (DEF SHA-256 34f77169fddc...),
 and compares them with that run's sign-off. The rest of this document describes release 1.0 in
 ``build/handoff/``, and it holds for release 1.1 except for the following.
 

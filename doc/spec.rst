@@ -724,7 +724,8 @@ Functional changes after a release
 A change to a released layout is made as a patch on its routed database, so that the released design stays
 as it is and ``make`` still rebuilds it. The RTL change and its bench change are patches in ``eco/NAME/``, which
 ``make`` applies to a copy of ``rtl/`` and ``tb/`` under ``build/NAME/src``. The copy is synthesized with the
-release's settings. Release 1.1 (``eco/flag_irq``) is the first such change.
+release's settings. Release 1.1 (``eco/flag_irq`` at commit 4f44e77) is the first such change; its function
+has since been folded into the RTL.
 
 The changed registers are found by comparing the two synthesized netlists, register by register. Each register
 input is evaluated over 2,048 random patterns of register outputs and ports in both netlists, and the

@@ -197,8 +197,9 @@ Write queue flag during the slot clear     The clear writes take port 0 ahead of
 Release 1.1
 -----------
 
-Release 1.1 tests the flagged-tile interrupt with the bench patch ``eco/flag_irq/bench.patch``, which
-``make flag-irq-src`` applies with the RTL patch to a copy of the sources in ``build/flag_irq/src``. The bench
+Release 1.1 tests the flagged-tile interrupt with the bench of its release commit (4f44e77), where a bench
+patch applied with the RTL patch to a copy of the sources. Both patches are now part of ``tb/`` and ``rtl/``,
+and the bench is held as release 1.1 has it. The bench
 keeps its twelve runs, since sign-off allows no more. The register checks expect the ID 0x48534302 and three
 IRQ bits, every run's closing checks hold IRQ_STATUS bit 2 to FLAGGED_TILES and ``apb_irq`` to all three
 bits, and the ``framing`` run, whose case holds flagged tiles, now also runs the interrupt's own sequence with
@@ -222,7 +223,7 @@ only bit 2 enabled:
 The register file's unit bench drives the events directly and checks bit 2 on the exact edge: set, held
 through writes of 0 and of bits 0 and 1, cleared by a write of 1, ``apb_irq`` one edge after the status or
 enable, and a flagged event moved one core cycle at a time across a write of 1 (seven times before, three on
-the same edge and once after). ``make flag-irq-unit`` runs it.
+the same edge and once after). ``make unit-apb-regs`` runs it.
 
 Each new check was seen to fail on a copy of the patched register file with one fault planted, before the
 interrupt sequence moved into the ``framing`` run, and three of the faults again on that run:

@@ -39,12 +39,8 @@ HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults
 
-# Views of release 1.0 in build/handoff, and of release 1.1 from the patched database in build/handoff-1.1
-HANDOFF_1_1 := HANDOFF_DB=$(FLAG_IRQ)/patch.odb HANDOFF_GDS=$(FLAG_IRQ)/hsc.gds \
-               HANDOFF_OUT=build/handoff-1.1 HANDOFF_SIGNOFF=build/signoff/hsc_flag_irq
-
+# Views of the release in build/handoff
 handoff: handoff-views
-	$(MAKE) handoff-views $(HANDOFF_1_1)
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS)
 

@@ -14,10 +14,12 @@ package hsc_tb_pkg;
   localparam logic [11:0] REG_TILE_CYCLES_MAX = 12'h024;
 
   // register fields
-  localparam logic [31:0] ID_VALUE           = 32'h4853_4301;
+  localparam logic [31:0] ID_VALUE           = 32'h4853_4302;
   localparam int          STATUS_CORE_READY  = 0;
   localparam int          IRQ_TILE_DONE      = 0;
   localparam int          IRQ_FRAMING_ERROR  = 1;
+  localparam int          IRQ_FLAGGED        = 2;
+  localparam logic [31:0] IRQ_BITS           = 32'h7;
 
   // case file sizes
   localparam int INPUT_DEPTH  = 1 << 17;

@@ -43,6 +43,10 @@ module apb_regs_tb;
   int                                 seed;
   int                                 coincidences;
   longint                             apb_cycle;
+  longint                             status_write_cycle;
+  longint                             flagged_cycle;
+  int                                 flagged_delay = -1;
+  int                                 flagged_step = 0;
 
   reset_sync u_apb_reset (
     .clk       (apb_pclk),
@@ -95,8 +99,11 @@ module apb_regs_tb;
     forever #6.6665 core_clk = ~core_clk;
   end
 
+  // Count APB cycles, and note the edges at which a write to IRQ_STATUS and a flagged event take effect
   always @(posedge apb_pclk) begin
     apb_cycle++;
+    if (apb_rst_n && dut.write_strobe && dut.address == 10'h003) status_write_cycle = apb_cycle;
+    if (apb_rst_n && dut.event_counted[EVENT_FLAGGED]) flagged_cycle = apb_cycle;
   end
 
   // Stop at the first mismatch
@@ -179,12 +186,145 @@ module apb_regs_tb;
     ev_flagged = 1'b0;
   endtask
 
+  // Pulse ev_flagged the given number of core cycles after it is asked for
+  // A process of its own stands in for a fork, which this simulator fails to build inside a loop.
+  initial begin
+    forever begin
+      wait (flagged_delay >= 0);
+      repeat (flagged_delay) @(posedge core_clk);
+      core_event(EVENT_FLAGGED);
+      flagged_delay = -1;
+    end
+  end
+
+  // Run the FLAGGED steps that the main sequence asks for
+  // They run in a process of their own, because a longer main sequence splits its forks apart in this simulator.
+  initial begin
+    forever begin
+      wait (flagged_step != 0);
+      if (flagged_step == 1) flagged_checks();
+      else flagged_apb_reset();
+      flagged_step = 0;
+    end
+  end
+
   // Compare the four counters with the events issued
   task automatic expect_counters(input string when);
     expect_register(REG_TILES_IN, issued[EVENT_ACCEPTED], {"TILES_IN ", when});
     expect_register(REG_TILES_OUT, issued[EVENT_TILE_DONE], {"TILES_OUT ", when});
     expect_register(REG_FRAMING_ERRORS, issued[EVENT_ERROR], {"FRAMING_ERRORS ", when});
     expect_register(REG_FLAGGED_TILES, issued[EVENT_FLAGGED], {"FLAGGED_TILES ", when});
+  endtask
+
+  // Check FLAGGED alone
+  task automatic expect_flagged(input bit want, input string when);
+    logic [31:0] data;
+    read_register(REG_IRQ_STATUS, data);
+    if (data[2] !== want) fail($sformatf("FLAGGED reads %0d %s, want %0d", data[2], when, want));
+  endtask
+
+  // Clear FLAGGED, pulse ev_flagged and check that FLAGGED sets at the edge that counts the event and the pin
+  // follows one edge later, with IRQ_ENABLE left at 4
+  task automatic flagged_event_pin();
+    int waits;
+    write_register(REG_IRQ_ENABLE, 32'h4);
+    write_register(REG_IRQ_STATUS, 32'h4);
+    if (apb_irq) fail("apb_irq high one cycle after FLAGGED was cleared");
+    flagged_cycle = -1;
+    core_event(EVENT_FLAGGED);
+    waits = 0;
+    while (flagged_cycle < 0) begin
+      @(negedge apb_pclk);
+      waits++;
+      if (waits > 20) fail("a flagged event was not counted within 20 APB cycles");
+    end
+    if (dut.irq_status[2] !== 1'b1) fail("FLAGGED not set at the edge that counts a flagged event");
+    if (apb_irq) fail("apb_irq high at the edge that sets FLAGGED, one cycle early");
+    @(negedge apb_pclk);
+    if (!apb_irq) fail("apb_irq low one cycle after FLAGGED was set with its enable");
+  endtask
+
+  // Move a flagged event across a write of 1 to FLAGGED, one core cycle a step, until the event comes before,
+  // with and after the write
+  task automatic flagged_write_sweep();
+    int orders [3];
+    int order;
+    bit want;
+    orders = '{0, 0, 0};
+    for (int delay = 0; delay <= 40 && (orders[0] == 0 || orders[1] < 2 || orders[2] == 0); delay++) begin
+      write_register(REG_IRQ_STATUS, 32'h4);
+      status_write_cycle = -1;
+      flagged_cycle = -1;
+      flagged_delay = delay;
+      idle_apb(5);
+      write_register(REG_IRQ_STATUS, 32'h4);
+      wait (flagged_delay < 0);
+      idle_apb(12);
+      if (status_write_cycle < 0 || flagged_cycle < 0) fail("the write or the flagged event was not seen");
+      order = (flagged_cycle < status_write_cycle) ? 0 : (flagged_cycle == status_write_cycle) ? 1 : 2;
+      orders[order]++;
+      want = order != 0;
+      expect_flagged(want, $sformatf("with its event at cycle %0d and the write at cycle %0d", flagged_cycle,
+                                     status_write_cycle));
+      if (apb_irq !== want) fail($sformatf("apb_irq %0d with FLAGGED %0d and enabled", apb_irq, want));
+    end
+    if (orders[0] == 0 || orders[1] < 2 || orders[2] == 0) begin
+      fail($sformatf("FLAGGED event before, with and after the write seen %0d, %0d and %0d times", orders[0],
+                     orders[1], orders[2]));
+    end
+    $display("apb_regs bench: FLAGGED event before, with and after the write %0d, %0d and %0d times", orders[0],
+             orders[1], orders[2]);
+  endtask
+
+  // FLAGGED: kept by writes of 0 and of bits 0 and 1, cleared by a write of 1, enabled into the pin
+  task automatic flagged_checks();
+    $display("apb_regs bench: FLAGGED");
+    write_register(REG_IRQ_STATUS, 32'h0);
+    expect_register(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after writing 0");
+    write_register(REG_IRQ_STATUS, 32'h3);
+    expect_register(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after writing 1 to bits 0 and 1");
+    write_register(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    expect_register(REG_IRQ_ENABLE, 32'h7, "IRQ_ENABLE after writing ones");
+    write_register(REG_IRQ_ENABLE, 32'h4);
+    if (!apb_irq) fail("apb_irq low one cycle after FLAGGED was enabled");
+    write_register(REG_IRQ_ENABLE, 32'h0);
+    if (apb_irq) fail("apb_irq high one cycle after the enables were cleared");
+    write_register(REG_IRQ_ENABLE, 32'h4);
+    write_register(REG_IRQ_STATUS, 32'h4);
+    if (apb_irq) fail("apb_irq high one cycle after FLAGGED was cleared");
+    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing bit 2");
+    expect_register(REG_FLAGGED_TILES, issued[EVENT_FLAGGED], "FLAGGED_TILES after clearing bit 2");
+    flagged_event_pin();
+    idle_apb(2);
+    expect_register(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after a flagged event");
+    expect_register(REG_FLAGGED_TILES, issued[EVENT_FLAGGED], "FLAGGED_TILES after a flagged event");
+
+    $display("apb_regs bench: FLAGGED write against its event, cycle by cycle");
+    flagged_write_sweep();
+    expect_register(REG_FLAGGED_TILES, issued[EVENT_FLAGGED], "FLAGGED_TILES after the sweep");
+    write_register(REG_IRQ_STATUS, 32'h4);
+    write_register(REG_IRQ_ENABLE, 32'h3);
+  endtask
+
+  // APB reset alone with FLAGGED set and enabled, and no event waiting
+  task automatic flagged_apb_reset();
+    logic [31:0] data;
+    bit error;
+    $display("apb_regs bench: APB reset alone with FLAGGED set");
+    flagged_event_pin();
+    idle_apb(20);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    #1;
+    if (apb_irq) fail("apb_irq high 1 ns into an APB reset");
+    idle_apb(3);
+    apb_presetn = 1'b1;
+    for (int e = 0; e < 4; e++) issued[e] = 0;
+    transfer(1'b0, REG_IRQ_STATUS, 32'h0, data, error, 3);
+    if (data !== 32'h0 || error) fail($sformatf("IRQ_STATUS reads %h at once after an APB reset", data));
+    expect_register(REG_IRQ_ENABLE, 32'h0, "IRQ_ENABLE after APB reset");
+    if (apb_irq) fail("apb_irq high after APB reset");
+    expect_counters("after APB reset with no event waiting");
   endtask
 
   // Report a tile's cycle count from one or more lanes at once
@@ -201,9 +341,9 @@ module apb_regs_tb;
 
   // Check the set-wins rule whenever a write clears a bit in the cycle that an event sets it
   always @(posedge apb_pclk) begin
-    logic [1:0] met;
-    met = (apb_rst_n && dut.write_strobe && dut.address == 10'h003) ? (dut.write_data & dut.irq_set) : 2'b00;
-    if (met != 2'b00) begin
+    logic [2:0] met;
+    met = (apb_rst_n && dut.write_strobe && dut.address == 10'h003) ? (dut.write_data & dut.irq_set) : 3'b000;
+    if (met != 3'b000) begin
       coincidences++;
       #1;
       if ((dut.irq_status & met) != met) fail("a W1C write in the cycle of a new event cleared its bit");
@@ -314,7 +454,7 @@ module apb_regs_tb;
 
     // Interrupt status, enable and the pin
     $display("apb_regs bench: interrupt");
-    expect_register(REG_IRQ_STATUS, 32'h3, "IRQ_STATUS after events");
+    expect_register(REG_IRQ_STATUS, 32'h7, "IRQ_STATUS after events");
     if (apb_irq) fail("apb_irq high with no enable");
     write_register(REG_IRQ_ENABLE, 32'h2);
     idle_apb(2);
@@ -322,14 +462,17 @@ module apb_regs_tb;
     write_register(REG_IRQ_STATUS, 32'h2);
     idle_apb(2);
     if (apb_irq) fail("apb_irq high after FRAMING_ERROR was cleared");
-    expect_register(REG_IRQ_STATUS, 32'h1, "IRQ_STATUS after clearing bit 1");
+    expect_register(REG_IRQ_STATUS, 32'h5, "IRQ_STATUS after clearing bit 1");
     write_register(REG_IRQ_ENABLE, 32'h3);
     idle_apb(2);
     if (!apb_irq) fail("apb_irq low with TILE_DONE set and enabled");
     write_register(REG_IRQ_STATUS, 32'h1);
-    expect_register(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS after clearing bit 0");
+    expect_register(REG_IRQ_STATUS, 32'h4, "IRQ_STATUS after clearing bit 0");
     idle_apb(2);
-    if (apb_irq) fail("apb_irq high with IRQ_STATUS clear");
+    if (apb_irq) fail("apb_irq high with FLAGGED alone set and not enabled");
+
+    flagged_step = 1;
+    wait (flagged_step == 0);
     core_event(EVENT_TILE_DONE);
     idle_apb(10);
     if (!apb_irq) fail("apb_irq low after a tile done");
@@ -339,13 +482,13 @@ module apb_regs_tb;
     fork
       begin
         while (coincidences < 4) begin
-          write_register(REG_IRQ_STATUS, 32'h3);
+          write_register(REG_IRQ_STATUS, 32'h7);
           idle_apb($urandom_range(0, 3));
         end
       end
       begin
         while (coincidences < 4) begin
-          core_event($urandom_range(0, 1) ? EVENT_TILE_DONE : EVENT_ERROR);
+          core_event($urandom_range(EVENT_TILE_DONE, EVENT_FLAGGED));
           repeat ($urandom_range(0, 30)) @(posedge core_clk);
         end
       end
@@ -372,8 +515,12 @@ module apb_regs_tb;
 
     // Core reset alone: counters and the copy stay, the core side starts again
     $display("apb_regs bench: core reset alone");
+    flagged_event_pin();
     core_reset_port = 1'b0;
     idle_apb(3);
+    if (!apb_irq) fail("apb_irq low during core reset with FLAGGED set and enabled");
+    expect_flagged(1'b1, "during core reset");
+    expect_register(REG_IRQ_ENABLE, 32'h4, "IRQ_ENABLE during core reset");
     expect_register(REG_STATUS, 32'h0, "STATUS during core reset");
     if (core_enable !== 1'b0) fail("core_enable high during core reset");
     expect_counters("during core reset");
@@ -382,6 +529,9 @@ module apb_regs_tb;
     core_reset_port = 1'b1;
     idle_apb(4);
     expect_register(REG_STATUS, 32'h1, "STATUS after core reset");
+    expect_flagged(1'b1, "after core reset");
+    expect_register(REG_IRQ_ENABLE, 32'h4, "IRQ_ENABLE after core reset");
+    if (!apb_irq) fail("apb_irq low after core reset with FLAGGED set and enabled");
     repeat (4) @(posedge core_clk);
     if (core_enable !== 1'b1) fail("core_enable did not return after core reset");
     values = '0;
@@ -411,6 +561,9 @@ module apb_regs_tb;
     end
     $display("apb_regs bench: %0d of the burst's events lost to the core reset", issued[EVENT_ACCEPTED] - int'(data));
     issued[EVENT_ACCEPTED] = int'(data);
+
+    flagged_step = 2;
+    wait (flagged_step == 0);
 
     // APB reset alone: everything returns to reset, events that wait are counted afterwards
     $display("apb_regs bench: APB reset alone, with events waiting");
