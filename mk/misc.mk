@@ -16,6 +16,7 @@ unit-misc: unit-packer unit-apb-regs
 # Build and run the packer bench
 $(MISC_BUILD)/packer/Vpacker_tb: $(PACKER_BENCH_SOURCES)
 	@echo "build packer bench"
+	mkdir -p $(MISC_BUILD)
 	$(VERILATOR) $(MISC_VERILATOR_FLAGS) --top-module packer_tb -Mdir $(MISC_BUILD)/packer $(PACKER_BENCH_SOURCES)
 
 unit-packer: $(MISC_BUILD)/packer/Vpacker_tb
@@ -26,6 +27,7 @@ unit-packer: $(MISC_BUILD)/packer/Vpacker_tb
 # Build and run the register file bench, with the kit's clock gate model
 $(MISC_BUILD)/apb_regs/Vapb_regs_tb: $(APB_REGS_BENCH_SOURCES) tb/sim_cells.f
 	@echo "build register file bench"
+	mkdir -p $(MISC_BUILD)
 	$(VERILATOR) $(MISC_VERILATOR_FLAGS) --top-module apb_regs_tb -Mdir $(MISC_BUILD)/apb_regs \
 	  -f tb/sim_cells.f $(APB_REGS_BENCH_SOURCES)
 
