@@ -9,10 +9,11 @@ ci: ci-model ci-function ci-checks
 # Regenerate and decode every test case
 ci-model: model
 
-# Lock, design, bench, coverage and mutants by the sign-off command, and the register file's unit bench
+# Lock, design, bench, coverage and mutants by the sign-off command, the register file's unit bench, and the
+# FLAGGED clear sweep with its planted faults
 ci-function: grade
 	signoff run signoff/hsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
-	$(MAKE) unit-apb-regs
+	$(MAKE) unit-apb-regs unit-flag-clear unit-flag-clear-fault
 
 # Own checks on the stitched netlist, each also seen to fail on its broken copy, and the lane bench's fault runs
 ci-checks: ci-flow
