@@ -18,7 +18,7 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: congestion-map test-trees help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: release-1.0 congestion-map test-trees help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -82,7 +82,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha
 
 endef
 
-$(eval $(call flow_stage,1_floorplan,floorplan,$(SYNTH_OUT)/hsc.v))
+$(eval $(call flow_stage,1_floorplan,floorplan,$(SYNTH_OUT)/hsc.v flow/pins.txt))
 $(eval $(call flow_stage,2_power,power,$(FLOW_OUT)/1_floorplan.odb))
 $(eval $(call flow_stage,3_scan,scan_swap,$(FLOW_OUT)/2_power.odb))
 $(eval $(call flow_stage,4_global,global,$(FLOW_OUT)/3_scan.odb))
@@ -215,12 +215,30 @@ check-floorplan: $(FLOW_OUT)/$(CHECK_STAGE).odb
 early: $(FLOW_OUT)/5_stitch.odb
 	signoff run signoff/hsc.toml --early $(FLOW_OUT)/5_stitch.def
 
+# Release 1.0's layout
+# Sign-off's frozen check holds the outline and pins against release 1.0's routed DEF, which make rebuilds from
+# its release commit in a worktree of its own and checks byte for byte before use
+RELEASE_1_0 := $(BUILD)/release-1.0
+RELEASE_1_0_COMMIT := 452668c
+RELEASE_1_0_DEF := $(RELEASE_1_0)/build/flow/12_eco.def
+
+$(RELEASE_1_0)/def.ok: flow/release-1.0.sha256
+	if [ ! -e $(RELEASE_1_0)/.git ]; then git worktree add --detach $(RELEASE_1_0) $(RELEASE_1_0_COMMIT); fi
+	test "$$(git -C $(RELEASE_1_0) rev-parse --short=7 HEAD)" = $(RELEASE_1_0_COMMIT)
+	mkdir -p $(RELEASE_1_0)/build
+	$(MAKE) -C $(RELEASE_1_0) build/flow/12_eco.odb FLOW_OUT=build/flow
+	cd $(RELEASE_1_0) && sha256sum -c $(CURDIR)/flow/release-1.0.sha256
+	touch $@
+
+release-1.0: $(RELEASE_1_0)/def.ok
+
 # Sign-off
-# Rebuild every stage whose inputs changed, run the whole sign-off and then the project's own checks on the
-# netlist and the layout; a failure of any of them fails the target after all have run
+# Rebuild every stage whose inputs changed and release 1.0's layout, run the whole sign-off and then the
+# project's own checks on the netlist and the layout; a failure of any of them fails the target after all
+# have run
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_OUT)/hsc.gds
+signoff: $(FLOW_OUT)/hsc.gds $(RELEASE_1_0)/def.ok
 	status=0; \
 	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_OUT)/logs/signoff.log || status=1; \
 	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/12_eco.v || status=1; \

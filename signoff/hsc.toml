@@ -100,3 +100,21 @@ scheme = "qualified"
 from = ["u_regs.u_cycles_crossing.held_data"]
 to = ["u_regs.u_cycles_crossing.dst_data"]
 reason = "TILE_CYCLES_MAX is held stable on the core side while its handshake request is high, and the APB side loads it when the synchronized request rises"
+
+# Release 1.2 keeps release 1.0's outline and pins, which release 1.1 kept, against release 1.0's routed DEF,
+# rebuilt by make from its release commit and checked against its SHA-256
+[frozen]
+start = "build/release-1.0/build/flow/12_eco.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.2 is a base-layer re-spin that the payload top places in release 1.0's footprint and routes to at release 1.0's pins"
+
+# Goals of release 1.2, set from the power breakdown of release 1.1's layout (specification, section Clock
+# power) before the first layout run: the clock trunk's recovery is to bring the clock group from 24.35 mW to
+# 18.0 mW at most, and the whole block from 123.12 mW to 117.0 mW at most
+[[goal]]
+figure = "clock_power_mw"
+max = 18.0
+
+[[goal]]
+figure = "power_mw"
+max = 117.0
