@@ -28,30 +28,19 @@ foreach inst [$block getInsts] {
 puts [format "flow: %.0f um2 of cells and %.0f um2 in %d macros" $cell_area $macro_area [llength $macros]]
 
 # Die and core
-# Choose the row count whose 3:2 die gives a core nearest the starting utilization
-set row_height 2.72
-set site_width 0.46
-set target [expr {($cell_area + $macro_area) / $utilization}]
-set best {}
-for {set rows 100} {$rows < 2000} {incr rows} {
-    set die_height [expr {$rows * $row_height + 2 * $core_margin_y}]
-    set die_width [expr {round($die_height * $aspect * 200) / 200.0}]
-    set sites [expr {int(floor(($die_width - 2 * $core_margin_x) / $site_width))}]
-    set core [expr {$rows * $row_height * $sites * $site_width}]
-    set error [expr {abs($core - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} {
-        set best [list $error $rows $sites $die_width $die_height]
-    }
-}
-lassign $best error rows sites die_width die_height
-set core_x0 $core_margin_x
-set core_y0 $core_margin_y
-set core_x1 [expr {$core_x0 + $sites * $site_width}]
-set core_y1 [expr {$core_y0 + $rows * $row_height}]
+# The outline is release 1.0's, which the payload top's floorplan holds: 684 rows of 6,093 sites, about
+# 10 um inside the die
+set die_width 2823.36
+set die_height 1882.24
+set core_x0 10.12
+set core_y0 10.88
+set core_x1 2812.90
+set core_y1 1871.36
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "flow: die %.2f x %.2f um, core %.2f x %.2f um, %d rows of %d sites, utilization %.2f%%" \
-    $die_width $die_height $core_width $core_height $rows $sites \
+set site_width 0.46
+puts [format "flow: die %.2f x %.2f um, core %.2f x %.2f um, utilization %.2f%%" \
+    $die_width $die_height $core_width $core_height \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
@@ -180,29 +169,31 @@ foreach {left right} {prev state0 work planes0 planes0 state1 planes1 planes2 pl
     create_blockage -region [list $x0 $y0 $x1 $y1] -soft
 }
 
-# Pins by edge
-# The core clock enters at the south-west corner with the core reset beside it
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list [expr {$core_x0 + 2.0}] 0] -force_to_die_boundary
-place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$core_x0 + 8.0}] 0] -force_to_die_boundary
-
-# Stream input on the west edge beside the front end
-set west [get_ports {s_axis_*}]
-set_io_pin_constraint -pin_names $west -region left:[expr {int($core_y0 + 150)}]-[expr {int($row_b_bottom - 100)}]
-
-# Stream output on the east edge, low enough for the output registers to reach
-set east [get_ports {m_axis_*}]
-set east_top [expr {int(min($row_c_bottom + 300, $clock_reach - $die_width + 300))}]
-set_io_pin_constraint -pin_names $east -region right:[expr {int($core_y0 + 20)}]-$east_top
-
-# APB on the south edge beside the register file
-set south [get_ports {apb_*}]
-set_io_pin_constraint -pin_names $south -region bottom:[expr {int($core_x0 + 40)}]-[expr {int($row_c_west - 40)}]
-
-# Scan and test on the north edge, within reach of the registers
-set north [get_ports {scan_* test_mode}]
-set north_end [expr {int(min($row_a_east, $clock_reach - $die_height) - 100)}]
-set_io_pin_constraint -pin_names $north -region top:[expr {int($core_x0 + 100)}]-$north_end
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+# Pins
+# Every signal pin stands where release 1.0 placed it, with its layer and shape, so that the payload top's
+# routing to the block does not change
+set pin_file flow/pins.txt
+set placed 0
+set channel [open $pin_file r]
+while {[gets $channel line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} continue
+    lassign $line name layer_name x0 y0 x1 y1 status
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} { error "flow: $pin_file names $name, which is no port of the netlist" }
+    set layer [[$block getTech] findLayer $layer_name]
+    if {$layer eq "NULL"} { error "flow: $pin_file gives $name the unknown layer $layer_name" }
+    foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer $x0 $y0 $x1 $y1
+    # A DEF's FIXED pin is a FIRM one in the database
+    $bpin setPlacementStatus [string map {FIXED FIRM} $status]
+    incr placed
+}
+close $channel
+foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    if {![llength [$bterm getBPins]]} { error "flow: port [$bterm getName] has no pin in $pin_file" }
+}
+puts "flow: $placed pins placed from $pin_file"
 
 write_stage 1_floorplan

@@ -56,6 +56,48 @@ foreach macro [$block getInsts] {
 }
 puts "flow: $held capture registers held beside their macros"
 
+# APB input registers at their pins
+# Hold the register that samples each APB input in a box at its pin, pins that stand close together sharing
+# one box, so that every input meets its register at the pin; a register whose pin stands apart from the
+# register file would else sit near its loads
+set apb_depth [expr {round($apb_register_depth * $dbu)}]
+set apb_pins {}
+foreach bterm [$block getBTerms] {
+    if {![string match apb_* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} continue
+    set registers {}
+    foreach load [[$bterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [regexp {__se?df} [[$inst getMaster] getName]]} {
+            lappend registers $inst
+        }
+    }
+    if {![llength $registers]} continue
+    set box [$bterm getBBox]
+    lappend apb_pins [list [$box xMin] [$box xMax] $registers]
+}
+set clusters {}
+foreach pin [lsort -integer -index 0 $apb_pins] {
+    lassign $pin x0 x1 registers
+    if {[llength $clusters] && $x0 - [lindex $clusters end 1] < 2 * $halo + $apb_depth} {
+        lset clusters end 1 [expr {max($x1, [lindex $clusters end 1])}]
+        lset clusters end 2 [concat [lindex $clusters end 2] $registers]
+    } else {
+        lappend clusters [list $x0 $x1 $registers]
+    }
+}
+set index 0
+foreach cluster $clusters {
+    lassign $cluster x0 x1 registers
+    set name apb_inputs_[incr index]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {$x0 - $halo - $apb_depth / 2}] [$core yMin] \
+        [expr {$x1 + $halo + $apb_depth / 2}] [expr {[$core yMin] + $apb_depth}]
+    set group [odb::dbGroup_create $region $name]
+    foreach register $registers { $group addInst $register }
+    puts [format "flow: %d APB input registers held at their pins from %.1f to %.1f um" \
+        [llength $registers] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}]]
+}
+
 # Spread the cells
 # The logic area is large beside the macros, so a moderate density keeps each unit together. The density
 # and a site of padding on each side keep the densest register banks and coders below what the channels

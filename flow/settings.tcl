@@ -100,6 +100,7 @@ proc write_stage {name} {
 set place_density 0.45
 set place_padding 1
 set capture_depth 24.0
+set apb_register_depth 24.0
 
 # A trial may override any setting above from a file of its own
 if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }
