@@ -351,26 +351,34 @@ puts "flow: clock trunk of $trunk_cells cells, [llength $clock_tree_nets] regist
 
 # Balance below the trunk
 # The tree builder balances each tree below a tap on its own, so a gate with few registers ends sooner than
-# one with many, and a near line or tap sooner than a far one. Delay each early line at its junction, each
-# early tap and then each early branch below a tap at its input, one delay cell a round from the largest
-# down, until the latest sink of each comes within the smallest cell of the latest sink of the clock. The
-# delays are the most that the cells take at the slow corner in front of each level's inputs (a trunk
-# inverter at a line, a tap cell at a tap, a clock gate or register buffer at a branch), so that a line or
-# a tap is never made later than the latest; a branch may come out later by the tolerance.
+# one with many, and a near line or tap sooner than a far one. Routing then moves single branches by -0.12
+# to +0.25 ns against the placement estimate (run 015), so the placed arrivals may spread by the 0.6 ns skew
+# limit less those 0.37 ns. Delay a line at its junction, a tap or a branch below a tap at its input only
+# where its earliest sink would otherwise end more than that target before the latest sink of the clock,
+# lines first, then taps, then branches. Each delay is the slow corner's for the load in front of that level
+# (a trunk inverter at a line, a tap cell at a tap, a clock gate or register buffer at a branch); the
+# smallest cell that meets the target is taken, and none that would make its point later than the latest.
+set skew_target 0.23
 set pad_cells {
-    lines {sky130_fd_sc_hd__bufbuf_8 0.55}
-    taps {sky130_fd_sc_hd__bufbuf_8 0.55 sky130_fd_sc_hd__clkbuf_2 0.40}
-    branches {sky130_fd_sc_hd__bufbuf_8 0.48 sky130_fd_sc_hd__clkbuf_2 0.22}
+    lines {sky130_fd_sc_hd__clkbuf_2 0.48 sky130_fd_sc_hd__clkdlybuf4s18_2 0.61 sky130_fd_sc_hd__clkdlybuf4s25_2 0.80
+        sky130_fd_sc_hd__clkdlybuf4s50_2 1.20}
+    taps {sky130_fd_sc_hd__clkbuf_2 0.37 sky130_fd_sc_hd__clkdlybuf4s18_2 0.53 sky130_fd_sc_hd__clkdlybuf4s25_2 0.70
+        sky130_fd_sc_hd__clkdlybuf4s50_2 1.10}
+    branches {sky130_fd_sc_hd__clkbuf_2 0.28 sky130_fd_sc_hd__clkdlybuf4s18_2 0.44 sky130_fd_sc_hd__clkdlybuf4s25_2 0.60
+        sky130_fd_sc_hd__clkdlybuf4s50_2 0.96}
 }
-set balance_tolerance 0.04
 
-# Late rising arrival of a clock at a pin, at the slow corner
-proc clock_arrival {clock pin} {
-    with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
-    if {![regexp "\\($clock \\^\\) r -?\[0-9.\]+:(-?\[0-9.\]+)" $text -> late]} {
-        error "flow: no rising arrival of $clock at [get_full_name $pin]"
+# Late rising arrival of a clock at every sink, at the slow corner
+proc sink_arrivals {clock} {
+    set found {}
+    foreach pin [all_registers -clock_pins -clock $clock] {
+        with_output_to_variable text { report_arrival -scene slow -digits 4 $pin }
+        if {![regexp "\\($clock \\^\\) r -?\[0-9.\]+:(-?\[0-9.\]+)" $text -> late]} {
+            error "flow: no rising arrival of $clock at [get_full_name $pin]"
+        }
+        dict set found [string map {\\ ""} [get_full_name $pin]] $late
     }
-    return $late
+    return $found
 }
 
 # Clock pins of the registers and SRAMs below a cell
@@ -387,7 +395,7 @@ proc sinks_below {inst} {
             set cell [$iterm getInst]
             set master [$cell getMaster]
             if {[$master isBlock] || [regexp {__se?df} [$master getName]]} {
-                lappend found "[$cell getName]/[[$iterm getMTerm] getName]"
+                lappend found [string map {\\ ""} "[$cell getName]/[[$iterm getMTerm] getName]"]
             } else {
                 foreach output [$cell getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
@@ -398,37 +406,38 @@ proc sinks_below {inst} {
     return $found
 }
 
-# Latest of some sink pins
-proc latest_of {clock pins} {
-    set latest ""
-    set latest_arrival 0.0
-    foreach pin $pins {
-        set arrival [clock_arrival $clock [get_pins $pin]]
-        if {$latest eq "" || $arrival > $latest_arrival} {
-            set latest $pin
-            set latest_arrival $arrival
-        }
-    }
-    return $latest
+# Earliest and latest arrival of some sinks
+proc spread_of {arrivals pins} {
+    set values [lmap pin $pins { dict get $arrivals $pin }]
+    list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
 # One round of delay cells
-# Put the largest cell that fits in front of each input pin whose latest sink is early, and legalize the
-# new cells before the next reading
-proc pad_round {clock level points target} {
-    global block dbu pad_cells balance_tolerance padded_cells
+# Put the smallest cell that brings each early point's earliest sink within the target in front of its
+# input pin, or the largest that fits below the latest if none does, and legalize the new cells before the
+# next reading
+proc pad_round {clock level points} {
+    global block dbu pad_cells skew_target padded_cells
+    set arrivals [sink_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set added 0
-    dict for {point latest} $points {
-        set need [expr {$target - [clock_arrival $clock [get_pins $latest]]}]
+    dict for {point pins} $points {
+        lassign [spread_of $arrivals $pins] early late
+        set need [expr {$latest - $skew_target - $early}]
+        set room [expr {$latest - $late}]
+        if {$need <= 0.0} continue
+        set chosen ""
         foreach {cell delay} [dict get $pad_cells $level] {
-            if {$need < $delay - ($level eq "branches" ? $balance_tolerance : 0.0)} continue
-            set inst [$block findInst [lindex [split $point /] 0]]
-            lassign [$inst getLocation] x y
-            insert_buffer -buffer_cell $cell -load_pins [get_pins $point] -buffer_name clock_pad -net_name clock_pad \
-                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-            incr added
-            break
+            if {$delay > $room} break
+            set chosen $cell
+            if {$delay >= $need} break
         }
+        if {$chosen eq ""} continue
+        set inst [$block findInst [lindex [split $point /] 0]]
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $chosen -load_pins [get_pins $point] -buffer_name clock_pad -net_name clock_pad \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        incr added
     }
     set_placement_padding -masters $padded_cells -left 1 -right 1
     detailed_placement
@@ -439,11 +448,11 @@ proc pad_round {clock level points target} {
 # Balance a clock
 # The taps are given by their own nets, in groups by the junction pin of their line, or by an empty name
 proc balance_clock {clock groups} {
-    global block
+    global block skew_target
     estimate_parasitics -placement
     unset_timing_derate
 
-    # Branches on each tap's own net, taps and lines, each with the pin of its latest sink
+    # Branches on each tap's own net, taps and lines, each with the pins of its sinks
     set branches {}
     set taps {}
     set lines {}
@@ -459,33 +468,30 @@ proc balance_clock {clock groups} {
                 }
                 set below [sinks_below $inst]
                 if {![llength $below]} continue
-                dict set branches "[$inst getName]/[[$iterm getMTerm] getName]" [latest_of $clock $below]
+                dict set branches "[$inst getName]/[[$iterm getMTerm] getName]" $below
                 lappend tap_sinks {*}$below
             }
             if {![llength $tap_sinks]} continue
-            dict set taps $driver/A [latest_of $clock $tap_sinks]
+            dict set taps $driver/A $tap_sinks
             lappend line_sinks {*}$tap_sinks
         }
-        if {$junction ne "" && [llength $line_sinks]} { dict set lines $junction [latest_of $clock $line_sinks] }
+        if {$junction ne "" && [llength $line_sinks]} { dict set lines $junction $line_sinks }
     }
-    set arrivals [lmap pin [dict values $branches] { clock_arrival $clock [get_pins $pin] }]
-    puts [format "flow: %s, %d lines, %d taps and %d branches end from %.3f to %.3f ns" $clock [dict size $lines] \
-        [dict size $taps] [dict size $branches] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    lassign [spread_of [sink_arrivals $clock] [concat {*}[dict values $branches]]] early late
+    puts [format "flow: %s, %d lines, %d taps and %d branches, sinks from %.3f to %.3f ns" $clock [dict size $lines] \
+        [dict size $taps] [dict size $branches] $early $late]
 
     # Lines first, then taps, then the branches within each tap
-    # A delay cell in front of a junction or a tap takes a large input off the net above it, so the latest
-    # branch can come out sooner; each level aims at the latest branch as it then stands
     set pads 0
     foreach {level points} [list lines $lines taps $taps branches $branches] {
-        set target [tcl::mathfunc::max {*}[lmap pin [dict values $branches] { clock_arrival $clock [get_pins $pin] }]]
         for {set round 1} {$round <= 10} {incr round} {
-            set added [pad_round $clock $level $points $target]
+            set added [pad_round $clock $level $points]
             if {$added == 0} break
             incr pads $added
         }
-        set arrivals [lmap pin [dict values $branches] { clock_arrival $clock [get_pins $pin] }]
-        puts [format "flow: %s, after the %s, branches end from %.3f to %.3f ns" $clock $level \
-            [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+        lassign [spread_of [sink_arrivals $clock] [concat {*}[dict values $branches]]] early late
+        puts [format "flow: %s, after the %s, sinks from %.3f to %.3f ns, %.3f ns apart against a target of %.2f ns" \
+            $clock $level $early $late [expr {$late - $early}] $skew_target]
     }
     puts "flow: $pads delay cells balance $clock"
 }

@@ -6,9 +6,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Clock gates at the leaf level
-# Copy each clock gate into every 100 um square that holds its registers, next to them, so that the gated
-# clock needs no subtree of its own and the gate stands at the leaf level as the floorplan intends
-set gate_square 100.0
+# Copy each clock gate into every 200 um square that holds its registers, next to them, so that the gate
+# stands at the leaf level as the floorplan intends. Squares of 100 um gave 288 gates, each on the tap nets
+# with a tree of its own, for 1.8 mW more of clock power (run 022).
+set gate_square 200.0
 set dbu [$block getDbUnitsPerMicron]
 set step [expr {round($gate_square * $dbu)}]
 set copies 0
@@ -78,15 +79,16 @@ detailed_placement
 
 # Trees below the taps and behind every clock gate
 # Aim the register clock pins at 0.27 ns of slew at the slow corner, which keeps them near 0.15 ns at the
-# typical one, and the levels above them at 0.4 ns. Small leaf clusters keep the leaves strong. The tree
+# typical one, and the levels above them at 0.4 ns. Leaf clusters of up to 48 pins within 120 um took a
+# fifth off the clock power of clusters of 32 within 60 um, at the same clock pin slew (run 022). The tree
 # builder takes only the taps' register nets and the gated nets, since it would buffer the trunk again.
 # The low-power inverters stay out of the trees, which the clock layer check and the ECO walk through the
 # plain buffer, inverter and gate families only.
 set clock_tree_slew 0.4
 set clock_sink_slew 0.27
 set clock_tree_skew 0.5
-set leaf_size 32
-set leaf_diameter 60
+set leaf_size 48
+set leaf_diameter 120
 set tree_nets $clock_tree_nets
 foreach gate [$block getInsts] {
     if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} continue
@@ -140,7 +142,7 @@ proc upper_clock_nets {} {
             set master [$inst getMaster]
             if {[$master isBlock] || [regexp {__se?df} [$master getName]]} {
                 set sink 1
-            } elseif {[regexp {__(clkbuf|clkinv|buf|inv|bufinv|bufbuf|s?dlclkp)_} [$master getName]]} {
+            } elseif {[regexp {__(clkbuf|clkinv|buf|inv|bufinv|bufbuf|clkdlybuf4s[0-9]+|s?dlclkp)_} [$master getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
                 }

@@ -102,7 +102,7 @@ while {[llength $queue]} {
                 dict lappend sinks_below $above [dict get $sink_pins $name]
                 set above [dict get $tree_cells $above parent]
             }
-        } elseif {[regexp {__(buf|bufbuf|clkbuf|inv|clkinv|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
+        } elseif {[regexp {__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|inv|clkinv|sdlclkp|dlclkp)_[0-9]+$} [[$inst getMaster] getName]]} {
             dict set tree_cells [$inst getName] [list parent $parent depth $depth]
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -134,7 +134,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
         set affected [expr {$parent eq "" ? $all_sinks : [dict get $sinks_below $parent]}]
         set cell [get_cells $name]
         set master [get_property $cell ref_name]
-        regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix family size
+        # Delay cells keep their size
+        if {![regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix family size] || ![dict exists $families $family]} continue
         set best $master
         lassign [lateness $affected] best_excess best_latest
         foreach other [dict get $families $family] {

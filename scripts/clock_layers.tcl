@@ -50,7 +50,7 @@ while {[llength $queue]} {
         set master [$inst getMaster]
         if {[$master isBlock] || [regexp {__se?df} [$master getName]]} {
             set sink 1
-        } elseif {[regexp {__(clkbuf|clkinv|buf|inv|bufinv|bufbuf|s?dlclkp)_} [$master getName]]} {
+        } elseif {[regexp {__(clkbuf|clkinv|buf|inv|bufinv|bufbuf|clkdlybuf4s[0-9]+|s?dlclkp)_} [$master getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend queue [$output getNet] }
             }
