@@ -18,12 +18,12 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: release-1.0 congestion-map test-trees help grade synth floorplan power scan global stitch place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: release-1.0 congestion-map test-trees help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
 	@echo "make synth       netlist and cell counts by unit in $(SYNTH_OUT)"
-	@echo "make floorplan   die, macros and pins; power, scan, global, stitch and place follow in that order"
+	@echo "make floorplan   die, macros and pins; power, scan, global, stitch, spares and place follow in that order"
 	@echo "make cts         clock tree with timing repair; global-route, route, antenna, fill and eco follow in that order"
 	@echo "make gds         GDS of the final layout in $(FLOW_OUT)/hsc.gds"
 	@echo "make layout-checks  insertion and skew, clock layers, SRAM capture hold and utilization of the final layout"
@@ -87,7 +87,8 @@ $(eval $(call flow_stage,2_power,power,$(FLOW_OUT)/1_floorplan.odb))
 $(eval $(call flow_stage,3_scan,scan_swap,$(FLOW_OUT)/2_power.odb))
 $(eval $(call flow_stage,4_global,global,$(FLOW_OUT)/3_scan.odb))
 $(eval $(call flow_stage,5_stitch,scan_stitch,$(FLOW_OUT)/4_global.odb))
-$(eval $(call flow_stage,6_place,place,$(FLOW_OUT)/5_stitch.odb flow/scan_tree.tcl))
+$(eval $(call flow_stage,5_spares,spares,$(FLOW_OUT)/5_stitch.odb))
+$(eval $(call flow_stage,6_place,place,$(FLOW_OUT)/5_spares.odb flow/scan_tree.tcl))
 $(eval $(call flow_stage,7_cts,cts,$(FLOW_OUT)/6_place.odb flow/clock_trunk.tcl))
 $(eval $(call flow_stage,8_global_route,global_route,$(FLOW_OUT)/7_cts.odb))
 $(eval $(call flow_stage,9_route,route,$(FLOW_OUT)/8_global_route.odb))
@@ -123,6 +124,7 @@ power: $(FLOW_OUT)/2_power.odb
 scan: $(FLOW_OUT)/3_scan.odb
 global: $(FLOW_OUT)/4_global.odb
 stitch: $(FLOW_OUT)/5_stitch.odb
+spares: $(FLOW_OUT)/5_spares.odb
 place: $(FLOW_OUT)/6_place.odb
 cts: $(FLOW_OUT)/7_cts.odb
 global-route: $(FLOW_OUT)/8_global_route.odb
@@ -208,8 +210,10 @@ checks: $(FLOW_OUT)/$(CHECK_STAGE).odb
 	done
 	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) flow/check_layout.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_layout.log
 
-check-floorplan: $(FLOW_OUT)/$(CHECK_STAGE).odb
-	CHECK_STAGE=$(CHECK_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_floorplan.log
+# Floorplan, spares and scan check on the placement with its spare cells
+FLOORPLAN_STAGE := 5_spares
+check-floorplan: $(FLOW_OUT)/$(FLOORPLAN_STAGE).odb
+	CHECK_STAGE=$(FLOORPLAN_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_floorplan.log
 
 # Sign-off's early run on the stitched placement
 early: $(FLOW_OUT)/5_stitch.odb

@@ -1,7 +1,7 @@
 # Ortanique-HSC placement with timing repair
 
 source flow/settings.tcl
-read_stage 5_stitch
+read_stage 5_spares
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Port buffers

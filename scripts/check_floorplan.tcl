@@ -1,7 +1,7 @@
 # Floorplan and scan check
 
 source flow/settings.tcl
-set stage 5_stitch
+set stage 5_spares
 if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
 read_views
 puts "check: reading $flow_out/$stage.odb"
@@ -33,6 +33,17 @@ if {abs($ratio - 1.5) > 0.001} {
     fail [format "the die is %.4f wide for its height, not 3:2" $ratio]
 }
 
+# Fixed outline
+# The re-spin keeps release 1.0's die and core, so the utilization is only reported
+set outline {die_width 2823.36 die_height 1882.24 core_x0 10.12 core_y0 10.88 core_x1 2812.90 core_y1 1871.36}
+set measured [list die_width [$die dx] die_height [$die dy] core_x0 [$core xMin] core_y0 [$core yMin] core_x1 [$core xMax] core_y1 [$core yMax]]
+foreach {name value} $measured {
+    if {$value != round([dict get $outline $name] * $dbu)} {
+        fail [format "%s is %.3f um, the fixed outline gives %.2f um" $name [microns $value] [dict get $outline $name]]
+    }
+}
+puts [format "check: core (%.2f, %.2f) to (%.2f, %.2f) um" [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+
 # Starting utilization from the synthesized netlist
 set cell_area 0.0
 set channel [open $netlist r]
@@ -57,11 +68,8 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start [expr {($cell_area + $macro_area) / $core_area}]
-puts [format "check: starting utilization %.2f%% (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core)" \
-    [expr {100 * $start}] $cell_area $macro_area $core_area]
-if {abs($start - $utilization) > 0.005} {
-    fail [format "starting utilization %.2f%% is not %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
-}
+puts [format "check: starting utilization %.2f%% of %s (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core)" \
+    [expr {100 * $start}] $netlist $cell_area $macro_area $core_area]
 
 # Macro orientation by role
 set orientations {prev_tile MX work_tile MX lane0_state R0 lane0_planes R0 lane1_state R0 lane1_planes R0 lane2_state MX lane2_planes R0}
@@ -115,6 +123,233 @@ foreach macro $macros {
     }
 }
 
+# Spare cells
+# Each group is named spare_<group>_<kind>_<n>, holds the kinds below and stands within the reach of every
+# logic cell; the spares make at least 1% of the placed cells
+set spare_reach 150.0
+set spare_share 0.01
+set spare_kinds {
+    nand2 {__nand2_[0-9]+$ 2} nor2 {__nor2_[0-9]+$ 2} inv {__inv_[0-9]+$ 2} mux2 {__mux2_[0-9]+$ 1}
+    aoi_oai {__[ao][0-9]+[ao]i_[0-9]+$ 1} buf {__buf_[0-9]+$ 1} flop {__sdfrtp_1$ 1} tie {__conb_1$ 1}
+}
+set spare_groups {}
+set spare_cells 0
+set placed 0
+set logic {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE" || [$master isFiller] || ![$inst isPlaced]} continue
+    incr placed
+    set box [$inst getBBox]
+    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    if {[regexp {^spare_([0-9]+)_[a-z0-9]+_[0-9]+$} [$inst getName] -> group]} {
+        dict lappend spare_groups $group [list $inst $x $y]
+        incr spare_cells
+    } else {
+        lappend logic [list [$inst getName] $x $y]
+    }
+}
+
+# Contents, ties and marks of each group
+# Every input of a spare is tied to a tie cell's low output and every output is open. The gates and tie
+# cells are dont_touch and the flops are not, since a dont_touch flop stops the tree builder.
+set full_groups {}
+set tie_faults 0
+dict for {group members} $spare_groups {
+    set counts {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        lassign $member inst x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set master [[$inst getMaster] getName]
+        set kind ""
+        dict for {name rule} $spare_kinds {
+            if {[regexp [lindex $rule 0] $master]} { set kind $name }
+        }
+        if {$kind eq ""} {
+            fail "spare [$inst getName] is a $master, which no kind of the group takes"
+            continue
+        }
+        dict incr counts $kind
+        set problems {}
+        if {[$inst isDoNotTouch] != ($kind ne "flop")} {
+            lappend problems [expr {$kind eq "flop" ? "is dont_touch" : "is not dont_touch"}]
+        }
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isOutputSignal]} {
+                if {$kind eq "tie" || $net eq "NULL"} continue
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} { lappend problems "drives $pin" }
+                continue
+            }
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "LO" &&
+                        [regexp {__conb_1$} [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+                }
+            }
+            if {!$tied} { lappend problems "has $pin not tied low" }
+        }
+        if {[llength $problems]} {
+            if {$tie_faults < 10} { fail "spare [$inst getName] [join $problems {, }]" }
+            incr tie_faults
+        }
+    }
+    set missing {}
+    dict for {kind rule} $spare_kinds {
+        set have [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}]
+        if {$have < [lindex $rule 1]} { lappend missing "$kind $have of [lindex $rule 1]" }
+    }
+    if {[llength $missing]} {
+        fail "spare group $group is short of [join $missing {, }]"
+    } else {
+        dict set full_groups $group [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+    }
+}
+set share [expr {$placed ? double($spare_cells) / $placed : 0.0}]
+puts [format "check: %d spare cells in %d groups, %d of them full, %.2f%% of %d placed cells, %d spares with a tie or mark fault" \
+    $spare_cells [dict size $spare_groups] [dict size $full_groups] [expr {100 * $share}] $placed $tie_faults]
+if {$share < $spare_share} {
+    fail [format "the spares are %.2f%% of the placed cells, under %.0f%%" [expr {100 * $share}] [expr {100 * $spare_share}]]
+}
+
+# Regions of the floorplan
+# Macros whose heights overlap form a row, lettered from the north. The channels between the rows must each
+# hold a full group, and so must the south and north bands, the west block and the sides of each row when
+# they hold 1% of the logic cells or more.
+set macro_rows {}
+foreach macro [lsort -real -index 0 [lmap inst $macros {
+    set box [$inst getBBox]
+    list [microns [$box yMin]] [microns [$box yMax]] [microns [$box xMin]] [microns [$box xMax]]
+}]] {
+    lassign $macro y0 y1 x0 x1
+    if {[llength $macro_rows] && $y0 < [lindex $macro_rows end 1]} {
+        lassign [lindex $macro_rows end] row_y0 row_y1 row_x0 row_x1
+        lset macro_rows end [list $row_y0 [expr {max($row_y1, $y1)}] [expr {min($row_x0, $x0)}] [expr {max($row_x1, $x1)}]]
+    } else {
+        lappend macro_rows $macro
+    }
+}
+set row_letters [lreverse [lrange {a b c d e f g h} 0 [expr {[llength $macro_rows] - 1}]]]
+
+proc region_of {x y} {
+    global macro_rows row_letters
+    set previous ""
+    foreach row $macro_rows letter $row_letters {
+        lassign $row y0 y1 x0 x1
+        if {$y < $y0} { return [expr {$previous eq "" ? "south_band" : "channel_$previous$letter"}] }
+        if {$y < $y1} {
+            if {$x < $x0} { return [expr {$previous eq "" ? "west_block" : "row_${letter}_west"}] }
+            if {$x > $x1} { return row_${letter}_east }
+            return row_${letter}_between
+        }
+        set previous $letter
+    }
+    return north_band
+}
+
+set region_logic {}
+foreach cell $logic { dict incr region_logic [region_of {*}[lrange $cell 1 2]] }
+set region_spares {}
+dict for {group members} $spare_groups {
+    foreach member $members { dict incr region_spares [region_of {*}[lrange $member 1 2]] }
+}
+set region_full {}
+dict for {group centre} $full_groups { dict incr region_full [region_of {*}$centre] }
+set required {}
+foreach lower [lrange $row_letters 0 end-1] upper [lrange $row_letters 1 end] { dict set required channel_$lower$upper 1 }
+dict for {region count} $region_logic {
+    if {$count >= 0.01 * [llength $logic]} { dict set required $region 1 }
+}
+foreach region [lsort [dict keys [dict merge $region_logic $required]]] {
+    set cells [expr {[dict exists $region_logic $region] ? [dict get $region_logic $region] : 0}]
+    set spares [expr {[dict exists $region_spares $region] ? [dict get $region_spares $region] : 0}]
+    set full [expr {[dict exists $region_full $region] ? [dict get $region_full $region] : 0}]
+    set need [dict exists $required $region]
+    puts [format "check: region %-16s %6d logic cells, %5d spare cells, %3d full groups%s" $region $cells $spares $full \
+        [expr {$need ? "" : ", none needed"}]]
+    if {$need && $full == 0} { fail "region $region holds no full spare group" }
+}
+
+# Areas of the lanes
+# A lane's area is every reach square of the core that holds ten or more of the lane's named cells
+proc square_of {x y} {
+    global core spare_reach
+    list [expr {int(($x - [microns [$core xMin]]) / $spare_reach)}] [expr {int(($y - [microns [$core yMin]]) / $spare_reach)}]
+}
+set lane_counts {}
+foreach cell $logic {
+    lassign $cell name x y
+    if {![regexp {^gen_lane\\?\[([0-9]+)\\?\]} $name -> lane]} continue
+    dict incr lane_counts [list $lane [square_of $x $y]]
+}
+set lanes [lsort -integer -unique [lmap key [dict keys $lane_counts] { lindex $key 0 }]]
+if {![llength $lanes]} { fail "no cell is named after a lane, gen_lane\[k\]" }
+foreach lane $lanes {
+    set area [dict filter $lane_counts script {key count} { expr {[lindex $key 0] == $lane && $count >= 10} }]
+    set squares [lmap key [dict keys $area] { lindex $key 1 }]
+    set full 0
+    set spares 0
+    dict for {group centre} $full_groups {
+        if {[lsearch -exact $squares [square_of {*}$centre]] < 0} continue
+        incr full
+        incr spares [llength [dict get $spare_groups $group]]
+    }
+    puts [format "check: lane %s area of %d squares of %.0f um, %d named cells in them, %d spare cells, %d full groups" $lane \
+        [llength $squares] $spare_reach [tcl::mathop::+ 0 {*}[dict values $area]] $spares $full]
+    if {$full == 0} { fail "lane $lane's area holds no full spare group" }
+}
+
+# Reach of the groups
+# Measure from each logic cell to the nearest full group's centre, along x and y
+set centre_bins {}
+dict for {group centre} $full_groups {
+    lassign $centre x y
+    dict lappend centre_bins [list [expr {int(floor($x / $spare_reach))}] [expr {int(floor($y / $spare_reach))}]] $centre
+}
+set worst 0.0
+set worst_cell ""
+set beyond 0
+if {![dict size $full_groups]} {
+    fail "no full spare group serves the [llength $logic] logic cells"
+} else {
+    foreach cell $logic {
+        lassign $cell name x y
+        set bx [expr {int(floor($x / $spare_reach))}]
+        set by [expr {int(floor($y / $spare_reach))}]
+        set nearest ""
+        foreach dx {-1 0 1} {
+            foreach dy {-1 0 1} {
+                set key [list [expr {$bx + $dx}] [expr {$by + $dy}]]
+                if {![dict exists $centre_bins $key]} continue
+                foreach centre [dict get $centre_bins $key] {
+                    set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
+                    if {$nearest eq "" || $distance < $nearest} { set nearest $distance }
+                }
+            }
+        }
+        if {$nearest eq "" || $nearest > $spare_reach} {
+            set nearest [tcl::mathfunc::min {*}[lmap centre [dict values $full_groups] {
+                expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}
+            }]]
+            if {$beyond < 10} { fail [format "%s at (%.1f, %.1f) lies %.1f um from the nearest spare group" $name $x $y $nearest] }
+            incr beyond
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_cell $name
+        }
+    }
+    puts [format "check: %d logic cells, the farthest %.1f um from a full spare group (%s), %d beyond %.0f um" \
+        [llength $logic] $worst $worst_cell $beyond $spare_reach]
+}
+
 # Capture registers at their macros
 # Find the registers that a macro's read data reaches through buffers alone
 proc data_registers {net depth} {
@@ -165,6 +400,7 @@ set farthest 0
 set registers 0
 foreach inst [$block getInsts] {
     if {![regexp {__se?df} [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
+    if {[string match spare_* [$inst getName]]} continue
     incr registers
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $clock_x) + abs(([$box yMin] + [$box yMax]) / 2 - $clock_y)}]
@@ -275,7 +511,7 @@ proc next_on_chain {net port depth} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        if {![regexp {__(buf|clkbuf|dlygate|dlymetal|inv|clkinv)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} continue
+        if {![regexp {__(buf|clkbuf|clkdlybuf|dlygate|dlymetal|inv|clkinv)[a-z0-9]*_[0-9]+$} [[$inst getMaster] getName]]} continue
         foreach out [$inst getITerms] {
             if {![$out isOutputSignal] || [$out getNet] eq "NULL"} continue
             set found [next_on_chain [$out getNet] $port [expr {$depth + 1}]]
