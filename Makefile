@@ -18,7 +18,7 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: release-1.0 congestion-map test-trees help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: release-1.0 integration-tables congestion-map test-trees help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -202,6 +202,10 @@ doc/images/hsc_routed.png: $(FLOW_OUT)/12_eco.odb flow/picture.tcl
 
 picture: doc/images/hsc_placed.png doc/images/hsc_routed.png
 
+# Tables of the integration notes: the spare groups and each APB input's register, from the final layout
+integration-tables: $(FLOW_OUT)/12_eco.odb scripts/integration_tables.tcl
+	TABLE_OUT=doc $(PNR_RUN) scripts/integration_tables.tcl 2>&1 | tee $(FLOW_OUT)/logs/integration_tables.log
+
 # Flow checks on the stitched global placement
 CHECK_STAGE := 5_stitch
 checks: $(FLOW_OUT)/$(CHECK_STAGE).odb
@@ -213,7 +217,7 @@ checks: $(FLOW_OUT)/$(CHECK_STAGE).odb
 # Floorplan, spares and scan check on the placement with its spare cells
 FLOORPLAN_STAGE := 5_spares
 check-floorplan: $(FLOW_OUT)/$(FLOORPLAN_STAGE).odb
-	CHECK_STAGE=$(FLOORPLAN_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_floorplan.log
+	CHECK_STAGE=$(FLOORPLAN_STAGE) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_OUT)/logs/check_floorplan_$(FLOORPLAN_STAGE).log
 
 # Sign-off's early run on the stitched placement
 early: $(FLOW_OUT)/5_stitch.odb
@@ -246,6 +250,7 @@ signoff: $(FLOW_OUT)/hsc.gds $(RELEASE_1_0)/def.ok
 	status=0; \
 	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FLOW_OUT)/logs/signoff.log || status=1; \
 	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/12_eco.v || status=1; \
+	$(MAKE) check-floorplan FLOORPLAN_STAGE=12_eco || status=1; \
 	exit $$status
 
 # Continuous integration
