@@ -543,6 +543,18 @@ The die is a 3:2 rectangle whose core holds the cells and macros at 46% utilizat
 of cells. At RTL freeze the synthesized cells take 0.362 mm2 and the macros 2.033 mm2, which gives a die of
 2,823.36 um x 1,882.24 um and a core of 2,802.78 um x 1,860.48 um (run 005).
 
+The payload top places the block in that footprint and routes to its pins, so from release 1.2 on the
+floorplan states the die and the core, (10.12, 10.88) to (2,812.90, 1,871.36) um, as fixed numbers. Every
+signal pin stands where release 1.0 placed it, with its layer and shape, from a table
+(``flow/pins.txt``) that ``scripts/release_pins.py`` generates from release 1.0's routed DEF. Release 1.1
+kept every pin. The starting utilization is only reported, 45.99% for release 1.2's netlist.
+
+Every APB input meets its register at the pin. Global placement holds each APB input's register in a box
+24 um deep along the south edge at its pin, and pins that stand close together share one box. Release 1.0
+placed the then unread ``apb_pwdata[2]`` pin at x = 70.61 um, far west of the other APB pins near x = 680 to
+700 um, and release 1.1's patch left its new register 617 um from it; release 1.2 holds it in a box of its
+own.
+
 The data flows west to east, from the input pins through the front end and the lanes to the packer. The
 previous-band and working tiles sit near the west edge beside the front-end logic. Each lane's buffer faces the
 loader with its port 0 and the lane's logic with its port 1, and each state macro faces its port 1 toward the
@@ -587,12 +599,21 @@ The trunk has four parts:
 The script finds the macro rows, bands, sinks and taps in the placed database, so it serves any floorplan
 that keeps the clock pin at the south-west corner and the macros in rows.
 
-Each clock gate is copied into every 100 um square that holds its registers, and each copy, and the gate
+Each clock gate is copied into every 200 um square that holds its registers, and each copy, and the gate
 itself for its own square, stands at the centre of the pins that it drives; an SRAM counts at its clock pin.
 The tree builder then builds the trees below the taps' register buffers and behind every clock gate. It
 balances each of these trees on its own, so the stage delays the early branches: a line at its junction,
 then a tap at its input, then each branch below a tap (a gate, a register buffer or an SRAM buffer) at its
-input, with ``bufbuf_8`` and ``clkbuf_2`` cells, until every branch ends within one cell of the latest.
+input.
+
+The balance aims at a skew target, not at the latest branch. Routing moved single branches by -0.12 to
++0.25 ns against the placement estimate on which the balance works (run 015), so the placed arrivals of all
+sinks may spread by the 0.6 ns limit less those 0.37 ns, or 0.23 ns. A line, tap or branch gets a delay
+cell only where its earliest sink ends more than 0.23 ns before the latest sink of the clock. The stage takes
+the smallest cell that brings that sink within the target, and never one that makes the point's latest sink
+later than the latest of the clock. The smallest cell adds about 0.27 ns at the slow corner, so a point
+whose need is smaller than that but whose room is smaller still stays early, and the placed spread ends a
+little above the target. Release 1.0 balanced every branch to within one cell of the latest with 481 cells.
 
 The APB clock serves one corner of the south band, and its root at the pin is a single tap of the same kind.
 
@@ -639,10 +660,191 @@ lift every branch to the latest one. The stage's estimate reads 3.08 ns of inser
 the routed tree 3.22 ns and 0.36 ns with the kit's maximum RC (run 015), which leaves 0.28 ns of the 3.5 ns
 limit for changes of the placement.
 
+Clock power
+^^^^^^^^^^^
+
+The power figures are sign-off's estimate at the typical corner in the functional mode, on the switching
+activity of the held bench's workload. The SRAMs' share rests on their typical view and on the 5 mW a macro
+that the limits add, so every power figure is an estimate. ``scripts/power_breakdown.py`` splits sign-off's
+table of instance power by the clock group of its report and by unit. On release 1.1's layout (run 020) the
+clock took 24.35 mW of 123.12 mW:
+
+==================================== ======= ========= ======
+Part of the clock                    Cells   Power     Share
+==================================== ======= ========= ======
+Trunk cells (root, spine, lines,     88      0.66 mW   2.7%
+taps, tap buffers)
+Trunk wires                                  2.08 mW   8.5%
+Delay cells                          481     3.27 mW   13.4%
+Clock gates and their copies         286     1.39 mW   5.7%
+Trees behind the gates               1,241   8.18 mW   33.6%
+Trees behind the register taps       348     2.98 mW   12.2%
+Leaf nets to the register and SRAM           5.79 mW   23.8%
+clock pins
+Clock in all                         2,444   24.35 mW
+==================================== ======= ========= ======
+
+A cell's internal power counts to its part, and the switching power of the net that it drives to the wires
+of its part, or to the leaf nets where the net reaches a register or SRAM clock pin. The rest of the block:
+
+==================== ======= ========== ========== ========== ==========
+Unit                 Cells   SRAMs      Registers  Logic      All
+==================== ======= ========== ========== ========== ==========
+Lanes 0, 1 and 2     22,795  18.39 mW   18.38 mW   4.73 mW    41.49 mW
+Working tile         62      4.18 mW    0.13 mW    0.01 mW    4.32 mW
+Previous-band tile   66      4.16 mW    0.08 mW    0.02 mW    4.26 mW
+Lifting engine       2,241              1.65 mW    0.57 mW    2.22 mW
+Packer               3,663              1.64 mW    0.24 mW    1.89 mW
+Predictor            2,270              1.64 mW    0.21 mW    1.85 mW
+Plane loader         4,029              1.07 mW    0.29 mW    1.36 mW
+Stream input         754                0.76 mW    0.01 mW    0.77 mW
+Register file, tile  1,716              0.63 mW               0.64 mW
+scheduler, resets
+SRAMs, the limits'                      40.00 mW                          40.00 mW
+5 mW a macro
+==================== ======= ========== ========== ========== ==========
+
+Logic cells without a unit in their name take the unit of the nearest named cell in their fan-out. The
+registers' own clock pins take the leaf nets' 5.79 mW, a quarter of the clock, against 11.16 mW in the trees
+above them and 6.01 mW in the trunk and its delay cells. Gating more register groups in the RTL would thus
+save less than the trees and the trunk's balance, so release 1.2 adds no clock gate and recovers the power
+in the tree:
+
+* The trunk is balanced to a skew target, not to within one cell of the latest branch, which
+  leaves most of the 481 delay cells out.
+* The delay cells are ``clkdlybuf4s18_2``, ``clkdlybuf4s25_2``, ``clkdlybuf4s50_2`` and ``clkbuf_2``.
+  ``bufbuf_8`` takes about twice their energy a transition for half their delay.
+* Each clock gate is copied into every 200 um square of its registers rather than every 100 um square, and
+  the tree builder forms leaf clusters of up to 48 pins within 120 um rather than 32 within 60 um. That
+  halves the gate copies on the tap nets, each of which had a tree of its own.
+
+The trunk's stage load stays at 0.32 pF. The routed trunk's worst edge was 0.44 ns against the 0.5 ns
+limit (run 017), and its cells take only 0.66 mW, so fewer and more loaded stages would save little and
+break the limit first.
+
+Release 1.2's goals were set from this table before its first layout: at most 18.0 mW for the clock and
+117.0 mW in all (``signoff/hsc.toml``). Those are 6.35 mW below release 1.1, which the delay cells and the
+trees behind the gates can give.
+
 Signals use met1 to met4. The supply nets are ``VPWR`` and ``VGND``, with met1 rails, met4 straps and met5
 straps; the SRAMs' ``vccd1`` and ``vssd1`` join them through met5 straps across each macro. The block's supply
 pins are the ends of its met5 straps at the west and east die edges. Static drop must stay at 2% or less per
 rail with 5 mW in each SRAM.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells stand in the base layers so that a later functional fix can be made in the metal layers alone.
+They come in groups, which a stage between the scan stitch and the placement stage places on the stitched
+global placement. You will find each group's name, centre, region and cell count in the stage's report
+(``reports/spares.txt`` in the flow's output folder), which the integration notes list.
+
+Each group contains these cells:
+
+======================= ======================== ======= ============================================
+Kind                    Cell                     Count   Inputs
+======================= ======================== ======= ============================================
+NAND                    ``nand2_2``              2       ``A``, ``B`` low
+NOR                     ``nor2_2``               2       ``A``, ``B`` low
+Inverter                ``inv_2``                2       ``A`` low
+Multiplexer             ``mux2_2``               1       ``A0``, ``A1``, ``S`` low
+AND-OR-invert           ``a21oi_2``              1       ``A1``, ``A2``, ``B1`` low
+OR-AND-invert           ``o21ai_2``              1       ``A1``, ``A2``, ``B1`` low
+Buffer                  ``buf_4``                1       ``A`` low
+Scan flop with reset    ``sdfrtp_1``             1       ``CLK``, ``D``, ``SCD``, ``SCE``, ``RESET_B`` low
+Tie                     ``conb_1``               1       ``LO`` holds the inputs, ``HI`` is open
+======================= ======================== ======= ============================================
+
+A fix usually taps nets up to the reach of a group away and drives more than one load, so the gates take
+the ``_2`` size rather than the smallest one, and the buffer the ``_4`` size, which can also drive a
+rerouted long net or split a load. Larger sizes would add area to every group and load on the nets that a
+fix taps. The flop is the design's own register type, so a new register can take the block's reset and be
+timed like the others.
+
+Names and marks
+^^^^^^^^^^^^^^^
+
+A spare is named ``spare_<group>_<kind>_<n>`` (for example ``spare_17_nand2_2``), and its group's tie net
+``spare_<group>_tie_low``. Groups are numbered from the south-west, row by row.
+
+The inputs of a group are tied to the low output of the group's tie cell, and the outputs are left open.
+The gates then hold a defined level and draw only leakage. The flop has its clock, data and scan inputs
+low and is held in reset by ``RESET_B`` low, so its output stays low and it never toggles. The tie
+cell's high output is free for a fix that needs a constant one.
+
+The gates, the tie cell and the tie net are marked ``dont_touch`` in the database, so the repairs neither
+resize nor remove them. The flop is not marked, because the clock tree builder stops on a ``dont_touch``
+flop. With its clock tied it is on no clock tree, and with ``SCD`` and ``SCE`` tied it is in no scan
+chain. A fix must lift the marks of the spare and of its tie net before it moves a pin off the tie net,
+because the database refuses to disconnect a pin of a marked cell. The tie cell keeps one free site on
+each side at every legalization, as the design's own tie cells do, because some neighbours break the
+kit's npc.2 rule when they abut it.
+
+Grid and reach
+^^^^^^^^^^^^^^
+
+Every logic cell must lie within 150 um of a group's centre, counted along x and y as a wire runs. The
+places within reach r of a centre then form a diamond of area 2r², and diamonds tile the core when the
+groups stand in rows r apart, with the groups of a row 2r apart and every second row shifted by r. The
+stage lays the groups out for r = 140 um, which leaves 10 um for legalization and for the spread of a
+group's cells (20.7 um x 5.44 um on two rows). The grid is thus 280 um x 140 um, and in the open it takes
+one group for every 0.039 mm².
+
+The stage finds the free places by query: the rows, cut at the macros with their 10 um halo and at the
+capture regions, and already cut beyond the clock reach. A grid point that falls on a macro moves to the
+nearest free spot within 70 um, or is dropped. The channels between the macro rows are only 160 to 190 um
+tall, so near the macro edges some places lie beyond the reach of every grid group. For each of these,
+from the south, the stage tries spots around it, 70 um apart, and takes the one that serves the most
+places still unserved. It then drops each grid group that the added ones cover. A group stands in a gap
+between two macros of a row only where no other spot serves. The groups serve all rows rather than only
+the cells placed so far, because the repair buffers and the clock tree's cells land on rows that were
+empty when the stage ran.
+
+The spares must make at least 1% of the placed cells. The reach, not that floor, sets the count, since a
+channel needs a line of groups about 130 um apart. In a trial on release 1.0's stitched placement
+the stage gave:
+
+=================================================== ====================
+Figure                                              Trial
+=================================================== ====================
+Groups on the grid, added, dropped, kept            70, 72, 10, 132
+Spare cells                                         1,584
+Share of the placed cells at the stage              4.10% of 38,605
+Share after placement and repair                    4.12% of 38,474
+Spare cell area                                     13,708 um²
+Farthest logic cell from a group after placement    141.6 um
+Largest move of a spare in the placement stage      9.1 um
+=================================================== ====================
+
+The spare area, from the cells' sizes, is 3.7% of the synthesized cell area and adds 0.26% of the core to
+the starting utilization.
+
+By region of the floorplan, after the placement stage of the same trial:
+
+=================================== ================ ============
+Region                              Logic cells      Groups
+=================================== ================ ============
+South band                          4,689            22
+West block (west of row c)          6,382            16
+Between the macros of row c         470              6
+East of row c                       67               3
+Channel between rows c and b        8,972            24
+West of row b                       319              2
+Between the macros of row b         550              10
+East of row b                       2,409            10
+Channel between rows b and a        7,583            16
+West of row a                       133              3
+Between the macros of row a         149              3
+East of row a                       4,550            8
+North band                          617              9
+=================================== ================ ============
+
+The floorplan check holds the layout to this plan. It fails where a channel between the macro rows, or
+another region that holds 1% or more of the logic cells, has no full group, and where a lane's area has
+none. A lane's area is every 150 um square of the core that holds ten or more of the lane's named cells;
+in the trial the areas of lanes 0, 1 and 2 held 33, 33 and 29 groups. It also fails where the spares make
+under 1% of the placed cells, where a logic cell lies more than 150 um from a full group, where a spare's
+input is not tied low or its output drives a net, and where a mark is missing or a flop is marked.
 
 Test
 ----
