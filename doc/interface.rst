@@ -13,7 +13,8 @@ enable of the output registers directly, because AXI4-Stream requires a word to 
 path has one multiplexer level and the 8 ns that the input budget leaves. APB inputs that no register reads
 have no flip-flop: ``apb_paddr[1:0]``, and ``apb_pwdata[31:3]`` in release 1.1 (``apb_pwdata[31:2]`` in
 release 1.0). In release 1.1 the flip-flop of ``apb_pwdata[2]`` stands 617 um from its pin, because release 1.0
-placed the pin as an unread bit and the patch keeps every pin where it was. Ports are driven by
+placed the pin as an unread bit and the patch keeps every pin where it was. Release 1.2 keeps the pin and puts
+the flip-flop at it. Ports are driven by
 ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
 
 ================== ===== ===== ========== ==================================================================
@@ -161,7 +162,7 @@ addresses; bits [1:0] of ``apb_paddr`` are ignored.
 ======= ================ ====== ======== ===================================================================
 Offset  Name             Access Reset    Fields
 ======= ================ ====== ======== ===================================================================
-0x000   ID               RO     48534302 Block identifier; 48534301 in release 1.0
+0x000   ID               RO     48534302 Block identifier; 48534301 in release 1.0, 48534302 from 1.1 on
 0x004   CTRL             RW     0        [0] ENABLE: accept input tiles
 0x008   STATUS           RO     0        [0] CORE_READY: core out of reset; [1] BUSY: a tile is in flight
 0x00C   IRQ_STATUS       W1C    0        [0] TILE_DONE: a band tile's last packet was sent;

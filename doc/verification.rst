@@ -243,10 +243,47 @@ IRQ_ENABLE bit 2 not writable                       ``apb_irq`` low with bit 2 s
 Bit 2 set by the framing error event                bit 2 set with FLAGGED_TILES at 0           fails
 =================================================== =========================================== =====================
 
-No planted fault aimed at the check that a write one or two edges after the event drops ``apb_irq`` one edge
-later; that check passes on the patched RTL but was not seen to fail. The same-edge write was met once in the
-sweep, with seed 1; the sweep predicts the event from the previous tile's latency, which moved between 175 and
-176 APB cycles, and it fails after twelve tiles if it never meets the edge.
+At release 1.1 no planted fault aimed at the check that a write one or two edges after the event drops
+``apb_irq`` one edge later, and the same-edge write was met once in the ``framing`` run's sweep, with seed 1.
+The sweep predicts the event from the previous tile's latency, which moved between 175 and 176 APB cycles, and
+it fails after twelve tiles if it never meets the edge.
+
+FLAGGED clear sweep
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds a unit bench of its own for that case, ``tb/unit/flag_clear_tb.sv`` (``make
+unit-flag-clear``), which drives the register file at its ports. For each offset from two APB edges before to
+two after the edge on which a flagged event sets IRQ_STATUS bit 2, it starts from bit 2 clear and enabled,
+sends the event and a write of 1 to bit 2 that takes effect at that offset. It finds the set edge from the
+event itself, by the rise of ``apb_irq`` one edge later, and prints the offset that each write met. Each
+offset runs in twelve phases, four alignments of the core clock to the APB clock times three core edges that
+launch the event, so that the event's edge falls 14.6 to 51.2 ns after the request. It checks on every edge
+that bit 2 ends set for a write on or before the set edge and clear for a later one, that FLAGGED_TILES
+counts every event, that ``apb_irq`` rises one edge after the status and drops exactly one edge after the
+clear, and that every transfer has one wait state. It fails if an offset is met in fewer than two phases.
+
+Every offset was met in 12 of 12 phases, offset 0 included, with 72 events and no failed check; the bench
+runs in 0.03 s and in continuous integration. ``make unit-flag-clear-fault`` builds the bench on copies of the
+register file with one fault each, made by an edit at build time, and passes only if each fails on the check
+that names it:
+
+=================================================== ============================================ ==========
+Fault in the copy                                   Check that fails                             Failures
+=================================================== ============================================ ==========
+``apb_irq`` stays high one edge longer after a      ``apb_irq drop``, offsets +1 and +2 and      72
+clear                                               every setup clear
+``apb_irq`` drops on the clear's own edge           ``apb_irq drop``                             72
+A write of 1 wins over an event on the same edge    ``IRQ_STATUS bit 2`` at offset 0, and        24
+                                                    ``apb_irq rise``
+=================================================== ============================================ ==========
+
+Two more checks were seen to fail on scratch copies only: FLAGGED_TILES on a register file that counts each
+event twice, and the offset count with the write moved three edges later in the bench. The transfer check was
+seen to fail only with its expected wait state changed in the bench, not on a faulty register file. In
+simulation of the RTL the event's edge is found exactly, so every phase meets offset 0 by construction; the
+bench shows the ordering of a write against an event, not the synchronizer's resolution.
+The four-state simulator gave the same log as the two-state one (``unit-flag-clear-simulator`` in
+``tools/``); the fault runs use the two-state simulator only.
 
 ``signoff run signoff/hsc_flag_irq.toml --only coverage,mutants`` at commit 3122ade gave lines 98.97% (1,540
 of 1,556), branches 97.52% (630 of 646), and 28 of 30 mutants over all modules and 16 of 20 in control logic.
