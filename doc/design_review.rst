@@ -103,8 +103,8 @@ F4      Core reset alone just after an event: the core side      none     None n
 F5      An event crosses during an APB reset                     none     None needed: it is counted, and sets bit 2,  bench runs ``apb_reset`` and
                                                                           once the APB side is out of reset            ``framing``
 F6      ID after each reset                                      none     None needed                                  bench run ``framing``, reset check
-F7      The change came without its bench: a 1.0 bench fails    medium   The bench patch goes with the RTL patch      sign-off's bench and mutants on the
-        on 1.1 and no test reaches bit 2                                                                               patched copy
+F7      The change came without its bench: a 1.0 bench           medium   The bench patch goes with the RTL patch      sign-off's bench and mutants on the
+        fails on 1.1 and no test reaches bit 2                                                                         patched copy
 F8      Software for 1.0 wrote ones to every IRQ_ENABLE bit:     low      The interface tells 1.0 software to clear    bench run ``registers`` (ones read
         on 1.1 FLAGGED is enabled and ``apb_irq`` stays high              bit 2 as well                                back as 7)
 F9      Three new APB flops lengthen scan chain 7, and           medium   Chain 7 takes the new flops (228), and the   ``make flag-irq-checks`` (scan
@@ -121,3 +121,85 @@ F12     A new clock crossing                                     none     None n
 The bench runs and the unit bench named above pass on the patched copy, in sign-off's bench check of run 020
 and in ``make flag-irq-unit``, and the scan shift of the patched netlist passes with chain 7 at 228 flops
 (run 020).
+
+Release 1.2 change
+------------------
+
+Release 1.2 is a base-layer re-spin: release 1.1's function in the RTL, a clock tree balanced to a skew target
+with low-power delay cells, spare cells, release 1.0's outline and pins as fixed numbers, and every APB input's
+register at its pin. The plan of the change was reviewed before the layout work by a reviewer who had no part
+in it and had only the requirements, the specification, the interface document and the plan. Rows P1 to P24
+are its cases, with the fix that the project took and the check that covers it.
+
+======= ======================================================== ======== ============================================ ==================================
+ID      Failing case                                             Severity Fix                                          Covered by
+======= ======================================================== ======== ============================================ ==================================
+P1      The placed skew target of 0.23 ns spends the whole       medium   Target kept as derived; the routed spread is own clock tree check on the routed
+        routing spread of run 015; routing could bring the skew           measured again on release 1.2 (placed 0.32   layout (run 023)
+        to the 0.6 ns limit                                               ns, routed 0.41 ns in run 022)
+P2      Hold between far branches and on scan hops across taps   medium   None beyond release 1.0's repairs: hold at   sign-off's hold check, func and
+        and gate copies, with a wider skew at the fast corner             both corners with 0.12 ns margin after the   shift, every corner; the scan
+                                                                          tree and 0.1 ns after global route, shift    shift check of every chain
+                                                                          paths included, since the flow leaves
+                                                                          scan_en free. Hold buffers are counted
+                                                                          against release 1.1's
+P3      SRAM read capture: a macro's clock branch and its        high     The project's capture check holds each       ``make capture-hold`` (run 023)
+        capture registers' branch may end up to the skew apart            capture register's clock to its macro's at
+                                                                          every corner on the routed layout; no
+                                                                          balance step of its own is added while that
+                                                                          check passes with margin. The typical-only
+                                                                          SRAM view stays an estimate
+P4      Synchronizer stage-to-stage hops and reset removal with  low      None needed                                  sign-off's crossings, hold and
+        a wider skew                                                                                                   removal checks
+P5      Skew judged at the slow corner only; delay cells scale   low      The fast corner is judged by sign-off's hold sign-off's hold and clocks checks
+        with corner unlike the trunk                                      check; the own check stays at the slow
+                                                                          corner, as the specification gives the limit
+P6      Gate copies in larger squares move the enable's timing   low      Every copy takes its gate's CLK, GATE and    sign-off's gating setup and
+        and the scan_en load                                              SCE nets; the gate copies fall from 288 to   equivalence checks; scan shift
+                                                                          116 (run 022)                                check
+P7      Tie cells: one conb_1 for 25 inputs, fanout limits,      medium   One tie cell a group, marked dont_touch with sign-off's electrical and DRC
+        later tie splitting, npc.2 abutment                               its net, one site of padding at every        checks; the floorplan check's tie
+                                                                          legalization                                 faults
+P8      Spare flops are not dont_touch and may be removed by a   medium   The floorplan check counts the spares at the floorplan check on the final
+        repair; the count is taken before the repairs                     spares stage (CI) and on the final layout    layout: 1,584 spares (run 023)
+                                                                          (``make signoff``)
+P9      Spare flops taken as clock sinks by the trunk, the gate  medium   None needed: the trunk takes the clock net's own clock tree check's sink count,
+        copies or the skew check                                          loads, and a spare's clock is on its tie net 8,554 with 16 SRAM pins
+P10     Equivalence of a netlist with unobservable spare cells   medium   Sign-off's equivalence check judges the      sign-off's equiv check (run 023)
+                                                                          final netlist, spares included
+P11     Spare flops as unclocked registers in timing; tie nets   low      None needed                                  sign-off's constrained, antenna
+        in antenna and LVS                                                                                             and LVS checks
+P12     Spare scan flops counted as unstitched by the scan       low      The floorplan check leaves spare flops out   floorplan check; scan shift check
+        checks                                                            of the chain totals
+P13     The apb_pwdata[2] register 610 um west of the other APB  medium   None beyond the tree builder's; its          own clock tree check (APB skew);
+        registers, on the APB tree                                        insertion and the port's budget are read     sign-off's port budgets
+P14     The wire from the apb_pwdata[2] register to the decode   none     None needed: a full 40 ns cycle              sign-off's setup and slew checks
+P15     Documents still give 617 um for apb_pwdata[2]            low      The interface and integration notes give     integration notes' APB table
+                                                                          release 1.2's distances and the unchanged ID
+P16     Utilization with the spares                              low      None needed: 1,584 cells, 13,708 um2         ``make utilization``
+P17     Static drop with the spares                              none     None needed: spares only leak                sign-off's IR check
+P18     Spares in a byte FIFO where the route is crowded         low      None: the crowded edges lie among the FIFO's global route overflow (open)
+                                                                          bank registers, and no trial placement
+                                                                          cleared them (run 022)
+P19     Outline and core as fixed numbers                        none     None needed                                  sign-off's frozen check
+P20     The frozen check does not compare macros or supply pins  low      Macros are placed from the fixed core by     floorplan check
+                                                                          release 1.0's code and orientations are
+                                                                          checked; the pin table is committed with its
+                                                                          generator
+P21     Release 1.0's DEF rebuilt from an old commit in a shared medium   A worktree with its own build folder under   ``make release-1.0`` in the record
+        cache folder                                                      build/release-1.0, checked by SHA-256 before and release runs
+                                                                          use; release 1.1's patch is built only at
+                                                                          its release commit
+P22     No configuration named for the frozen table; the limits  low      The frozen table is in ``signoff/hsc.toml``  sign-off's lock check
+        file is held
+P23     The power goals rest on the tree retune as well as on    low      Goals set from the breakdown and not         sign-off's power and goals checks
+        the delay cells                                                   changed; figures are estimates               (run 023)
+P24     The check that apb_irq drops one edge after the clear    low      The sweep expects the event to win at offset unit bench sweep with its planted
+        does not hold at offset 0                                         0 and a clear at +1 and +2                   faults
+======= ======================================================== ======== ============================================ ==================================
+
+
+P3 was the one high finding. The specification's capture rule is a limit on the lag of each capture register's
+clock behind its macro's clock pin, which the project's capture check measures on the routed layout at every
+corner; a separate balance step would duplicate it, so the check decides. The results of the checks named above
+are in run 023.
