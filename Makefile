@@ -200,7 +200,12 @@ doc/images/hsc_routed.png: $(FLOW_OUT)/12_eco.odb flow/picture.tcl
 	mkdir -p doc/images
 	PICTURE_ROUTING=1 PICTURE_WIDTH=600 PICTURE_DEF=$(FLOW_OUT)/12_eco.def PICTURE_IMAGE=$(CURDIR)/$@ $(PICTURE_RUN) flow/picture.tcl
 
-picture: doc/images/hsc_placed.png doc/images/hsc_routed.png
+# Picture of the final layout with the spare groups highlighted
+doc/images/hsc_spares.png: $(FLOW_OUT)/12_eco.odb flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_HIGHLIGHT="spare_*" PICTURE_DEF=$(FLOW_OUT)/12_eco.def PICTURE_IMAGE=$(CURDIR)/$@ $(PICTURE_RUN) flow/picture.tcl
+
+picture: doc/images/hsc_placed.png doc/images/hsc_routed.png doc/images/hsc_spares.png
 
 # Tables of the integration notes: the spare groups and each APB input's register, from the final layout
 integration-tables: $(FLOW_OUT)/12_eco.odb scripts/integration_tables.tcl
