@@ -6,12 +6,65 @@ It contains its standard cells, its eight SRAMs and its own power grid. You plac
 its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
 its Liberty views or flat by its netlist and parasitics.
 
-The hand-off views were rebuilt by ``make handoff`` from the final routed database (flow stage ``12_eco``) of
-run 017, commit 55f9fc0, built from a clean clone. Their parasitics and timing were taken from the DEF of that
+The current release is 1.2, whose changes for the top are in the next section. The figures of the later
+sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
+handoff`` from the final routed database (flow stage ``12_eco``) of run 017, commit 55f9fc0, built from a clean
+clone. Their parasitics and timing were taken from the DEF of that
 database, the same file (SHA-256 4ccebae448e8...) that sign-off read when it gave SIGNOFF PASS on run 017.
 Every figure below comes from these views, from the hand-off reports written with them or from that sign-off
 report, and each table names its run. The figures move with every new layout, so take them from the views of
 the build that you integrate.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new base-layer layout of the block with release 1.1's function in its RTL. It keeps release
+1.0's outline, every pin's position, layer, size and order, and the supply straps, so the top's floorplan and
+its routing to the block do not change. At its release commit ``make handoff`` builds its views into
+``build/handoff/`` from the layout of runs 023 and 024. Sections below that give no release 1.2 figure
+describe release 1.0 (run 017).
+
+What changes for the payload top:
+
+========================= ==============================================================================
+Item                      Release 1.2
+========================= ==============================================================================
+Function                  As release 1.1: ID 0x48534302, IRQ_STATUS and IRQ_ENABLE bit 2 (FLAGGED)
+``apb_pwdata[2]``         Its register now stands at its pin (x = 70.61 um), 42.1 um away, and no longer
+                          617 um away as in release 1.1. Every APB input's distance to its register is
+                          in the table below
+Clock tree                Balanced to a 0.23 ns placed skew target with 180 low-power delay cells (481
+                          in release 1.1), gate copies in 200 um squares. Sign-off's mean arrival at the
+                          port registers: ``core_clk`` 3.015, 1.725 and 1.172 ns at ss, tt and ff
+                          (3.240, 1.813 and 1.222 ns in release 1.1), ``apb_pclk`` 1.379, 0.768 and
+                          0.518 ns (1.838, 1.020 and 0.683 ns). Rebalance the top's tree to these
+Timing arcs               Every arc of the views is new: take them from ``build/handoff``
+Power                     114.50 mW in all and 15.88 mW in the clock (123.12 and 24.35 mW in release
+                          1.1), sign-off's estimate at tt on the bench's workload with 5 mW for each SRAM
+Spare cells               132 groups of 12 cells (1,584 in all) in the base layers, for a later fix in the
+                          metal layers; their places are in the table below
+Hold buffers              243 (371 in release 1.1)
+Views                     Every view is rebuilt: GDS, LEF, netlist (39,987 placed cells, of which 1,584
+                          spares), Liberty and SPEF at three corners, SDC and the reports
+========================= ==============================================================================
+
+What does not change: the outline, the pins (sign-off's frozen check holds ports, pins, pin order and outline
+to release 1.0's DEF with no change, run 023), the met4 and met5 straps and the supply pins (the same shapes as
+release 1.0's DEF), the eight scan chains and their lengths (1,219 to 1,220 flops on ``core_clk``, 228 on
+``apb_pclk``), the test modes, the resets, the port budgets and the constraints.
+
+Each APB input and the register that samples it, with the distance along x and y from the pin's centre to
+the register's (``make integration-tables``, from the layout of run 023):
+
+.. include:: apb_inputs.rst
+
+A spare group holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, a ``mux2_2``, an ``a21oi_2``, an
+``o21ai_2``, a ``buf_4``, an ``sdfrtp_1`` held in reset and one ``conb_1`` that ties every input low. Every
+logic cell lies within 150 um of a group (Ortanique-HSC specification, section Spare cells). A fix lifts the
+``dont_touch`` mark of the spare and of its group's tie net before it moves a pin. The groups, by the middle
+of their cells (``make integration-tables``, from the layout of run 023):
+
+.. include:: spare_groups.rst
 
 Release 1.1
 -----------
