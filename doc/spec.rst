@@ -801,48 +801,46 @@ the cells placed so far, because the repair buffers and the clock tree's cells l
 empty when the stage ran.
 
 The spares must make at least 1% of the placed cells. The reach, not that floor, sets the count, since a
-channel needs a line of groups about 130 um apart. In a trial on release 1.0's stitched placement
-the stage gave:
+channel needs a line of groups about 130 um apart. On release 1.2's layout (run 023) the stage gave:
 
 =================================================== ====================
-Figure                                              Trial
+Figure                                              Release 1.2
 =================================================== ====================
 Groups on the grid, added, dropped, kept            70, 72, 10, 132
 Spare cells                                         1,584
-Share of the placed cells at the stage              4.10% of 38,605
-Share after placement and repair                    4.12% of 38,474
+Share of the placed cells at the stage              4.16% of 38,121
+Share of the placed cells in the final layout       3.96% of 39,952
 Spare cell area                                     13,708 um²
-Farthest logic cell from a group after placement    141.6 um
-Largest move of a spare in the placement stage      9.1 um
+Farthest logic cell from a group, final layout      140.8 um
 =================================================== ====================
 
 The spare area, from the cells' sizes, is 3.7% of the synthesized cell area and adds 0.26% of the core to
 the starting utilization.
 
-By region of the floorplan, after the placement stage of the same trial:
+By region of the floorplan, in the final layout:
 
 =================================== ================ ============
 Region                              Logic cells      Groups
 =================================== ================ ============
-South band                          4,689            22
-West block (west of row c)          6,382            16
-Between the macros of row c         470              6
-East of row c                       67               3
-Channel between rows c and b        8,972            24
-West of row b                       319              2
-Between the macros of row b         550              10
-East of row b                       2,409            10
-Channel between rows b and a        7,583            16
-West of row a                       133              3
-Between the macros of row a         149              3
-East of row a                       4,550            8
-North band                          617              9
+South band                          5,510            22
+West block (west of row c)          6,589            16
+Between the macros of row c         414              6
+East of row c                       180              3
+Channel between rows c and b        9,102            24
+West of row b                       231              2
+Between the macros of row b         579              10
+East of row b                       2,122            10
+Channel between rows b and a        7,774            16
+West of row a                       219              3
+Between the macros of row a         172              3
+East of row a                       4,803            8
+North band                          673              9
 =================================== ================ ============
 
 The floorplan check holds the layout to this plan. It fails where a channel between the macro rows, or
 another region that holds 1% or more of the logic cells, has no full group, and where a lane's area has
 none. A lane's area is every 150 um square of the core that holds ten or more of the lane's named cells;
-in the trial the areas of lanes 0, 1 and 2 held 33, 33 and 29 groups. It also fails where the spares make
+in the final layout the areas of lanes 0, 1 and 2 hold 29, 33 and 32 groups. It also fails where the spares make
 under 1% of the placed cells, where a logic cell lies more than 150 um from a full group, where a spare's
 input is not tied low or its output drives a net, and where a mark is missing or a flop is marked.
 
