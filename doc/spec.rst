@@ -510,6 +510,8 @@ Plan                                                37,000            architectu
 First synthesis of the full RTL                     28,597            run 001
 Synthesis of the frozen RTL                         28,850            ``make utilization``, run 017
 Placed and routed, without taps and fill            39,980            ``make utilization``, run 017
+Release 1.2 synthesis (release 1.1's register file) 28,817            ``make utilization``, run 023
+Release 1.2 placed and routed, 1,584 spares of them 39,987            ``make utilization``, run 023
 Four lanes and ten SRAM macros, units kept apart    35,160            scratch synthesis, run 017
 =================================================== ================= =================================
 
@@ -655,10 +657,12 @@ Tree behind the gate, three levels           100 um       0.46 ns
 A bare stage thus costs about 0.22 ns a millimetre and a stage that carries taps about 0.6 ns a millimetre.
 The farthest sinks lie about 3.3 mm from the pin along the trunk: root and spine 0.6 ns, a junction and one or
 two line stages 0.6 to 1.0 ns, the tap 0.35 ns, the gate 0.3 to 0.45 ns and its tree 0.45 to 0.5 ns give 2.3
-to 2.9 ns before the balance, and the branches below the largest taps end up to 0.2 ns later. The delay cells
-lift every branch to the latest one. The stage's estimate reads 3.08 ns of insertion and 0.21 ns of skew, and
-the routed tree 3.22 ns and 0.36 ns with the kit's maximum RC (run 015), which leaves 0.28 ns of the 3.5 ns
-limit for changes of the placement.
+to 2.9 ns before the balance, and the branches below the largest taps end up to 0.2 ns later. In release 1.0
+the delay cells lifted every branch to the latest one: the stage's estimate read 3.08 ns of insertion and
+0.21 ns of skew, and the routed tree 3.22 ns and 0.36 ns with the kit's maximum RC (run 015). In release 1.2
+they lift only the branches that would miss the skew target, and the stage's estimate reads 2.90 ns and
+0.32 ns, the routed tree 3.058 ns and 0.407 ns (run 023). That leaves 0.29 ns of the 3.35 ns closure target
+for changes of the placement, and 0.19 ns of the 0.6 ns skew limit.
 
 Clock power
 ^^^^^^^^^^^
