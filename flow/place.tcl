@@ -15,8 +15,9 @@ insert_buffer -buffer_cell sky130_fd_sc_hd__buf_2 -net test_mode -buffer_name te
 source flow/scan_tree.tcl
 
 # Tie cells
-# Keep a site free beside each tie cell, which next to some cells breaks the kit's npc.2 rule
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+# Keep a site free beside each tie cell and the other cells of the padded list, which next to some cells
+# break the kit's npc.2 rule
+set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
 
 # Design rules

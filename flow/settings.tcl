@@ -28,8 +28,9 @@ set tap_cell sky130_fd_sc_hd__tapvpwrvgnd_1
 set tap_distance 14
 set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 # Keep a site free beside these cells from the clock tree on, since some of their neighbours break the kit's
-# npc.2 rule when they abut
-set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0}
+# npc.2 rule when they abut. scripts/npc_edges.py lists the cells whose nitride poly cut steps within the
+# rule's spacing of a side (conb_1 and and2_0); and2_0 beside a buf_1 left a marker in run 023.
+set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 
 # Floorplan
 set utilization 0.46
