@@ -33,18 +33,18 @@ Function                  As release 1.1: ID 0x48534302, IRQ_STATUS and IRQ_ENAB
 ``apb_pwdata[2]``         Its register now stands at its pin (x = 70.61 um), 42.1 um away, and no longer
                           617 um away as in release 1.1. Every APB input's distance to its register is
                           in the table below
-Clock tree                Balanced to a 0.23 ns placed skew target with 180 low-power delay cells (481
+Clock tree                Balanced to a 0.23 ns placed skew target with 179 low-power delay cells (481
                           in release 1.1), gate copies in 200 um squares. Sign-off's mean arrival at the
-                          port registers: ``core_clk`` 3.015, 1.725 and 1.172 ns at ss, tt and ff
-                          (3.240, 1.813 and 1.222 ns in release 1.1), ``apb_pclk`` 1.379, 0.768 and
+                          port registers: ``core_clk`` 3.013, 1.724 and 1.171 ns at ss, tt and ff
+                          (3.240, 1.813 and 1.222 ns in release 1.1), ``apb_pclk`` 1.381, 0.769 and
                           0.518 ns (1.838, 1.020 and 0.683 ns). Rebalance the top's tree to these
 Timing arcs               Every arc of the views is new: take them from ``build/handoff``
-Power                     114.50 mW in all and 15.88 mW in the clock (123.12 and 24.35 mW in release
+Power                     114.46 mW in all and 15.86 mW in the clock (123.12 and 24.35 mW in release
                           1.1), sign-off's estimate at tt on the bench's workload with 5 mW for each SRAM
 Spare cells               132 groups of 12 cells (1,584 in all) in the base layers, for a later fix in the
                           metal layers; their places are in the table below
-Hold buffers              243 (371 in release 1.1)
-Views                     Every view is rebuilt: GDS, LEF, netlist (39,987 placed cells, of which 1,584
+Hold buffers              252 (371 in release 1.1)
+Views                     Every view is rebuilt: GDS, LEF, netlist (39,979 placed cells, of which 1,584
                           spares), Liberty and SPEF at three corners, SDC and the reports
 ========================= ==============================================================================
 

@@ -511,7 +511,7 @@ First synthesis of the full RTL                     28,597            run 001
 Synthesis of the frozen RTL                         28,850            ``make utilization``, run 017
 Placed and routed, without taps and fill            39,980            ``make utilization``, run 017
 Release 1.2 synthesis (release 1.1's register file) 28,817            ``make utilization``, run 023
-Release 1.2 placed and routed, 1,584 spares of them 39,987            ``make utilization``, run 023
+Release 1.2 placed and routed, 1,584 spares of them 39,979            ``make utilization``, run 023
 Four lanes and ten SRAM macros, units kept apart    35,160            scratch synthesis, run 017
 =================================================== ================= =================================
 
@@ -660,9 +660,9 @@ two line stages 0.6 to 1.0 ns, the tap 0.35 ns, the gate 0.3 to 0.45 ns and its 
 to 2.9 ns before the balance, and the branches below the largest taps end up to 0.2 ns later. In release 1.0
 the delay cells lifted every branch to the latest one: the stage's estimate read 3.08 ns of insertion and
 0.21 ns of skew, and the routed tree 3.22 ns and 0.36 ns with the kit's maximum RC (run 015). In release 1.2
-they lift only the branches that would miss the skew target, and the stage's estimate reads 2.90 ns and
-0.32 ns, the routed tree 3.058 ns and 0.407 ns (run 023). That leaves 0.29 ns of the 3.35 ns closure target
-for changes of the placement, and 0.19 ns of the 0.6 ns skew limit.
+they lift only the branches that would miss the skew target, and the balance ends with the sinks
+0.28 ns apart, the routed tree 3.052 ns and 0.401 ns (run 023). That leaves 0.30 ns of the 3.35 ns closure target
+for changes of the placement, and 0.20 ns of the 0.6 ns skew limit.
 
 Clock power
 ^^^^^^^^^^^
@@ -813,7 +813,7 @@ Figure                                              Release 1.2
 Groups on the grid, added, dropped, kept            70, 72, 10, 132
 Spare cells                                         1,584
 Share of the placed cells at the stage              4.16% of 38,121
-Share of the placed cells in the final layout       3.96% of 39,952
+Share of the placed cells in the final layout       3.96% of 39,953
 Spare cell area                                     13,708 um²
 Farthest logic cell from a group, final layout      140.8 um
 =================================================== ====================
@@ -826,19 +826,19 @@ By region of the floorplan, in the final layout:
 =================================== ================ ============
 Region                              Logic cells      Groups
 =================================== ================ ============
-South band                          5,510            22
-West block (west of row c)          6,589            16
-Between the macros of row c         414              6
-East of row c                       180              3
-Channel between rows c and b        9,102            24
-West of row b                       231              2
-Between the macros of row b         579              10
-East of row b                       2,122            10
-Channel between rows b and a        7,774            16
-West of row a                       219              3
-Between the macros of row a         172              3
-East of row a                       4,803            8
-North band                          673              9
+South band                          5,508            22
+West block (west of row c)          6,620            16
+Between the macros of row c         420              6
+East of row c                       181              3
+Channel between rows c and b        9,097            24
+West of row b                       224              2
+Between the macros of row b         587              10
+East of row b                       2,119            10
+Channel between rows b and a        7,769            16
+West of row a                       225              3
+Between the macros of row a         165              3
+East of row a                       4,787            8
+North band                          667              9
 =================================== ================ ============
 
 The floorplan check holds the layout to this plan. It fails where a channel between the macro rows, or
