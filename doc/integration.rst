@@ -38,7 +38,11 @@ Clock tree                Balanced to a 0.23 ns placed skew target with 179 low-
                           port registers: ``core_clk`` 3.013, 1.724 and 1.171 ns at ss, tt and ff
                           (3.240, 1.813 and 1.222 ns in release 1.1), ``apb_pclk`` 1.381, 0.769 and
                           0.518 ns (1.838, 1.020 and 0.683 ns). Rebalance the top's tree to these
-Timing arcs               Every arc of the views is new: take them from ``build/handoff``
+Timing arcs               Every arc of the views is new. The clock-tree arcs, earliest to latest at the
+                          tables' smallest input slew: ``core_clk`` 2.542 to 2.978, 1.448 to 1.746 and
+                          0.971 to 1.202 ns at ss, tt and ff (2.752 to 3.135, 1.517 to 1.790 and 1.017
+                          to 1.215 ns in release 1.0); ``apb_pclk`` 0.957 to 1.276, 0.528 to 0.731 and
+                          0.350 to 0.504 ns (1.490 to 1.665, 0.806 to 0.957 and 0.532 to 0.655 ns)
 Power                     114.46 mW in all and 15.86 mW in the clock (123.12 and 24.35 mW in release
                           1.1), sign-off's estimate at tt on the bench's workload with 5 mW for each SRAM
 Spare cells               132 groups of 12 cells (1,584 in all) in the base layers, for a later fix in the

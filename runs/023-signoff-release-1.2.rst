@@ -60,6 +60,15 @@ The project's own checks then passed on the same layout: clock tree, clock layer
 the four-state reset check, the scan shift of all eight chains, the SDC check, and the floorplan check of the
 final layout (1,584 spares in 132 full groups, every logic cell within 140.8 um of one).
 
+The floorplan check fails, as it must, on a layout without spares: on this build's stitched placement
+(``CHECK_STAGE=5_stitch``), before the spares stage, it printed 13 failures and exited 1::
+
+  check: FAIL the spares are 0.00% of the placed cells, under 1%
+  check: FAIL region channel_ba holds no full spare group
+  check: FAIL lane 0's area holds no full spare group
+  check: FAIL no full spare group serves the 36537 logic cells
+  check: FAIL, 13 floorplan and scan checks failed
+
 Clock power
 -----------
 
