@@ -404,7 +404,9 @@ domain. The interface document gives what each reset alone does to traffic in fl
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at
 40 ns, and ``test_mode`` passes each reset port straight to its flops. Every register is a scan flop. Clock
 gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with ``SCE`` on ``scan_en``, in front of each
-lane, the lifting engine, the loader's transpose buffer and the register bank.
+lane, the lifting engine, the loader's transpose buffer and the register bank. No other register group is
+gated: the clock power's breakdown (section Clock power) found the registers' own clock pins a quarter of the
+clock's power in release 1.1, below its trees and its trunk's balance.
 
 The scan ports (``scan_en``, ``scan_in``, ``scan_out``) and, in shift mode, every port have an input and an
 output budget of 40% of the clock period, so that the tester's timing has as much room as the block's.
