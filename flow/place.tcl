@@ -29,6 +29,23 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement
+
+# Wire length after legalization
+# Legalization and the repairs leave the cells where the global placement's density spread them. The
+# placer's annealing then takes 6.9% off the half-perimeter wire length and 6.2% off the global route's
+# (run 025), and keeps the rows legal with the padding above; an effort of 4 adds a last pass in which the
+# timer judges the moves of cells on late paths. The spare groups keep the grid of the spare stage: they
+# are locked while it runs.
+set spare_cells_placed {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend spare_cells_placed $inst
+    }
+}
+improve_placement -effort 4 -random_seed 1
+foreach inst $spare_cells_placed { $inst setPlacementStatus PLACED }
+puts "flow: [llength $spare_cells_placed] spare cells kept in place"
 check_placement
 
 estimate_parasitics -placement
