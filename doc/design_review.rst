@@ -120,7 +120,9 @@ F12     A new clock crossing                                     none     None n
 
 The bench runs and the unit bench named above pass on the patched copy, in sign-off's bench check of run 020
 and in ``make flag-irq-unit``, and the scan shift of the patched netlist passes with chain 7 at 228 flops
-(run 020).
+(run 020). ``make flag-irq-checks`` and ``make flag-irq-unit`` are release 1.1's targets, built at its release
+commit 4f44e77; from release 1.2 on the change is in the RTL, and the bench and the project's checks cover it
+with the rest.
 
 Release 1.2 change
 ------------------
@@ -135,7 +137,7 @@ are its cases, with the fix that the project took and the check that covers it.
 ID      Failing case                                             Severity Fix                                          Covered by
 ======= ======================================================== ======== ============================================ ==================================
 P1      The placed skew target of 0.23 ns spends the whole       medium   Target kept as derived; the routed spread is own clock tree check on the routed
-        routing spread of run 015; routing could bring the skew           measured again on release 1.2 (placed 0.32   layout (run 023)
+        routing spread of run 015; routing could bring the skew           measured again on release 1.2 (placed 0.32   layout (run 026)
         to the 0.6 ns limit                                               ns, routed 0.41 ns in run 022)
 P2      Hold between far branches and on scan hops across taps   medium   None beyond release 1.0's repairs: hold at   sign-off's hold check, func and
         and gate copies, with a wider skew at the fast corner             both corners with 0.12 ns margin after the   shift, every corner; the scan
@@ -143,7 +145,7 @@ P2      Hold between far branches and on scan hops across taps   medium   None b
                                                                           paths included, since the flow leaves
                                                                           scan_en free. Hold buffers are counted
                                                                           against release 1.1's
-P3      SRAM read capture: a macro's clock branch and its        high     The project's capture check holds each       ``make capture-hold`` (run 023)
+P3      SRAM read capture: a macro's clock branch and its        high     The project's capture check holds each       ``make capture-hold`` (run 026)
         capture registers' branch may end up to the skew apart            capture register's clock to its macro's at
                                                                           every corner on the routed layout; no
                                                                           balance step of its own is added while that
@@ -161,11 +163,11 @@ P7      Tie cells: one conb_1 for 25 inputs, fanout limits,      medium   One ti
         later tie splitting, npc.2 abutment                               its net, one site of padding at every        checks; the floorplan check's tie
                                                                           legalization                                 faults
 P8      Spare flops are not dont_touch and may be removed by a   medium   The floorplan check counts the spares at the floorplan check on the final
-        repair; the count is taken before the repairs                     spares stage (CI) and on the final layout    layout: 1,584 spares (run 023)
+        repair; the count is taken before the repairs                     spares stage (CI) and on the final layout    layout: 1,584 spares (run 026)
                                                                           (``make signoff``)
 P9      Spare flops taken as clock sinks by the trunk, the gate  medium   None needed: the trunk takes the clock net's own clock tree check's sink count,
         copies or the skew check                                          loads, and a spare's clock is on its tie net 8,554 with 16 SRAM pins
-P10     Equivalence of a netlist with unobservable spare cells   medium   Sign-off's equivalence check judges the      sign-off's equiv check (run 023)
+P10     Equivalence of a netlist with unobservable spare cells   medium   Sign-off's equivalence check judges the      sign-off's equiv check (run 026)
                                                                           final netlist, spares included
 P11     Spare flops as unclocked registers in timing; tie nets   low      None needed                                  sign-off's constrained, antenna
         in antenna and LVS                                                                                             and LVS checks
@@ -178,9 +180,11 @@ P15     Documents still give 617 um for apb_pwdata[2]            low      The in
                                                                           release 1.2's distances and the unchanged ID
 P16     Utilization with the spares                              low      None needed: 1,584 cells, 13,708 um2         ``make utilization``
 P17     Static drop with the spares                              none     None needed: spares only leak                sign-off's IR check
-P18     Spares in a byte FIFO where the route is crowded         low      None: the crowded edges lie among the FIFO's global route overflow (open)
-                                                                          bank registers, and no trial placement
-                                                                          cleared them (run 022)
+P18     Spares in a byte FIFO where the route is crowded         low      None for the spares: the crowded edges lie   global route overflow: none on the
+                                                                          among the FIFO's bank registers. The         committed draw, one on other seeds
+                                                                          placement's annealing, with the spares       (run 025)
+                                                                          locked, leaves none on the committed draw
+                                                                          (run 025)
 P19     Outline and core as fixed numbers                        none     None needed                                  sign-off's frozen check
 P20     The frozen check does not compare macros or supply pins  low      Macros are placed from the fixed core by     floorplan check
                                                                           release 1.0's code and orientations are
@@ -193,7 +197,7 @@ P21     Release 1.0's DEF rebuilt from an old commit in a shared medium   A work
 P22     No configuration named for the frozen table; the limits  low      The frozen table is in ``signoff/hsc.toml``  sign-off's lock check
         file is held
 P23     The power goals rest on the tree retune as well as on    low      Goals set from the breakdown and not         sign-off's power and goals checks
-        the delay cells                                                   changed; figures are estimates               (run 023)
+        the delay cells                                                   changed; figures are estimates               (run 026)
 P24     The check that apb_irq drops one edge after the clear    low      The sweep expects the event to win at offset unit bench sweep with its planted
         does not hold at offset 0                                         0 and a clear at +1 and +2                   faults
 ======= ======================================================== ======== ============================================ ==================================
@@ -202,4 +206,4 @@ P24     The check that apb_irq drops one edge after the clear    low      The sw
 P3 was the one high finding. The specification's capture rule is a limit on the lag of each capture register's
 clock behind its macro's clock pin, which the project's capture check measures on the routed layout at every
 corner; a separate balance step would duplicate it, so the check decides. The results of the checks named above
-are in run 023.
+are in run 026, on the layout with the placement's annealing, and in run 023 on the layout before it.

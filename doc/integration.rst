@@ -21,7 +21,7 @@ Release 1.2
 Release 1.2 is a new base-layer layout of the block with release 1.1's function in its RTL. It keeps release
 1.0's outline, every pin's position, layer, size and order, and the supply straps, so the top's floorplan and
 its routing to the block do not change. At its release commit ``make handoff`` builds its views into
-``build/handoff/`` from the layout of runs 023 and 024. Sections below that give no release 1.2 figure
+``build/handoff/`` from the layout of runs 026 and 027. Sections below that give no release 1.2 figure
 describe release 1.0 (run 017).
 
 What changes for the payload top:
@@ -30,35 +30,35 @@ What changes for the payload top:
 Item                      Release 1.2
 ========================= ==============================================================================
 Function                  As release 1.1: ID 0x48534302, IRQ_STATUS and IRQ_ENABLE bit 2 (FLAGGED)
-``apb_pwdata[2]``         Its register now stands at its pin (x = 70.61 um), 42.1 um away, and no longer
+``apb_pwdata[2]``         Its register now stands at its pin (x = 70.61 um), 43.9 um away, and no longer
                           617 um away as in release 1.1. Every APB input's distance to its register is
                           in the table below
-Clock tree                Balanced to a 0.23 ns placed skew target with 179 low-power delay cells (481
+Clock tree                Balanced to a 0.23 ns placed skew target with 188 low-power delay cells (481
                           in release 1.1), gate copies in 200 um squares. Sign-off's mean arrival at the
-                          port registers: ``core_clk`` 3.013, 1.724 and 1.171 ns at ss, tt and ff
-                          (3.240, 1.813 and 1.222 ns in release 1.1), ``apb_pclk`` 1.381, 0.769 and
-                          0.518 ns (1.838, 1.020 and 0.683 ns). Rebalance the top's tree to these
+                          port registers: ``core_clk`` 3.087, 1.757 and 1.194 ns at ss, tt and ff
+                          (3.240, 1.813 and 1.222 ns in release 1.1), ``apb_pclk`` 1.388, 0.773 and
+                          0.523 ns (1.838, 1.020 and 0.683 ns). Rebalance the top's tree to these
 Timing arcs               Every arc of the views is new. The clock-tree arcs, earliest to latest at the
-                          tables' smallest input slew: ``core_clk`` 2.542 to 2.978, 1.448 to 1.746 and
-                          0.971 to 1.202 ns at ss, tt and ff (2.752 to 3.135, 1.517 to 1.790 and 1.017
-                          to 1.215 ns in release 1.0); ``apb_pclk`` 0.957 to 1.276, 0.528 to 0.731 and
-                          0.350 to 0.504 ns (1.490 to 1.665, 0.806 to 0.957 and 0.532 to 0.655 ns)
-Power                     114.46 mW in all and 15.86 mW in the clock (123.12 and 24.35 mW in release
+                          tables' smallest input slew: ``core_clk`` 2.590 to 3.045, 1.445 to 1.763 and
+                          0.977 to 1.215 ns at ss, tt and ff (2.752 to 3.135, 1.517 to 1.790 and 1.017
+                          to 1.215 ns in release 1.0); ``apb_pclk`` 0.992 to 1.281, 0.551 to 0.742 and
+                          0.366 to 0.514 ns (1.490 to 1.665, 0.806 to 0.957 and 0.532 to 0.655 ns)
+Power                     114.18 mW in all and 15.83 mW in the clock (123.12 and 24.35 mW in release
                           1.1), sign-off's estimate at tt on the bench's workload with 5 mW for each SRAM
 Spare cells               132 groups of 12 cells (1,584 in all) in the base layers, for a later fix in the
                           metal layers; their places are in the table below
-Hold buffers              252 (371 in release 1.1)
-Views                     Every view is rebuilt: GDS, LEF, netlist (39,979 placed cells, of which 1,584
+Hold buffers              315 (371 in release 1.1)
+Views                     Every view is rebuilt: GDS, LEF, netlist (39,948 placed cells, of which 1,584
                           spares), Liberty and SPEF at three corners, SDC and the reports
 ========================= ==============================================================================
 
 What does not change: the outline, the pins (sign-off's frozen check holds ports, pins, pin order and outline
-to release 1.0's DEF with no change, run 023), the met4 and met5 straps and the supply pins (the same shapes as
+to release 1.0's DEF with no change, run 026), the met4 and met5 straps and the supply pins (the same shapes as
 release 1.0's DEF), the eight scan chains and their lengths (1,219 to 1,220 flops on ``core_clk``, 228 on
 ``apb_pclk``), the test modes, the resets, the port budgets and the constraints.
 
 Each APB input and the register that samples it, with the distance along x and y from the pin's centre to
-the register's (``make integration-tables``, from the layout of run 023):
+the register's (``make integration-tables``, from the layout of run 026):
 
 .. include:: apb_inputs.rst
 
@@ -66,7 +66,7 @@ A spare group holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, a ``mux2_2``
 ``o21ai_2``, a ``buf_4``, an ``sdfrtp_1`` held in reset and one ``conb_1`` that ties every input low. Every
 logic cell lies within 150 um of a group (Ortanique-HSC specification, section Spare cells). A fix lifts the
 ``dont_touch`` mark of the spare and of its group's tie net before it moves a pin. The groups, by the middle
-of their cells (``make integration-tables``, from the layout of run 023):
+of their cells (``make integration-tables``, from the layout of run 026):
 
 .. include:: spare_groups.rst
 

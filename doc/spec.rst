@@ -512,8 +512,8 @@ Plan                                                37,000            architectu
 First synthesis of the full RTL                     28,597            run 001
 Synthesis of the frozen RTL                         28,850            ``make utilization``, run 017
 Placed and routed, without taps and fill            39,980            ``make utilization``, run 017
-Release 1.2 synthesis (release 1.1's register file) 28,817            ``make utilization``, run 023
-Release 1.2 placed and routed, 1,584 spares of them 39,979            ``make utilization``, run 023
+Release 1.2 synthesis (release 1.1's register file) 28,817            ``make utilization``, run 026
+Release 1.2 placed and routed, 1,584 spares of them 39,948            ``make utilization``, run 026
 Four lanes and ten SRAM macros, units kept apart    35,160            scratch synthesis, run 017
 =================================================== ================= =================================
 
@@ -574,6 +574,12 @@ band. Placement rows beyond the clock reach are cut, which leaves the north-east
 
 Registers, including the packer's, gather in the west of the die and in the channels between the macro rows,
 and the macros turn their port pins toward the logic.
+
+Global placement spreads the cells to a density of 0.45 with a site of padding on each side (run 014). After
+the setup repair the placer's annealing shortens the wires, with the spare groups held still, and the global
+route then leaves no gcell edge over its adjusted capacity (run 025). The lanes' byte FIFOs, whose bank
+registers and read multiplexers fill their channels, stay at that bound: other seeds of the annealing left
+one edge one track over there.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -663,8 +669,8 @@ to 2.9 ns before the balance, and the branches below the largest taps end up to 
 the delay cells lifted every branch to the latest one: the stage's estimate read 3.08 ns of insertion and
 0.21 ns of skew, and the routed tree 3.22 ns and 0.36 ns with the kit's maximum RC (run 015). In release 1.2
 they lift only the branches that would miss the skew target, and the balance ends with the sinks
-0.28 ns apart, the routed tree 3.052 ns and 0.401 ns (run 023). That leaves 0.30 ns of the 3.35 ns closure target
-for changes of the placement, and 0.20 ns of the 0.6 ns skew limit.
+0.28 ns apart, the routed tree 3.110 ns and 0.405 ns (run 026). That leaves 0.24 ns of the 3.35 ns closure target
+for changes of the placement, and 0.19 ns of the 0.6 ns skew limit.
 
 Clock power
 ^^^^^^^^^^^
@@ -807,7 +813,7 @@ the cells placed so far, because the repair buffers and the clock tree's cells l
 empty when the stage ran.
 
 The spares must make at least 1% of the placed cells. The reach, not that floor, sets the count, since a
-channel needs a line of groups about 130 um apart. On release 1.2's layout (run 023) the stage gave:
+channel needs a line of groups about 130 um apart. On release 1.2's layout (run 026) the stage gave:
 
 =================================================== ====================
 Figure                                              Release 1.2
@@ -815,9 +821,9 @@ Figure                                              Release 1.2
 Groups on the grid, added, dropped, kept            70, 72, 10, 132
 Spare cells                                         1,584
 Share of the placed cells at the stage              4.16% of 38,121
-Share of the placed cells in the final layout       3.96% of 39,953
+Share of the placed cells in the final layout       3.97% of 39,909
 Spare cell area                                     13,708 um²
-Farthest logic cell from a group, final layout      140.8 um
+Farthest logic cell from a group, final layout      141.1 um
 =================================================== ====================
 
 The spare area, from the cells' sizes, is 3.7% of the synthesized cell area and adds 0.26% of the core to
@@ -828,25 +834,25 @@ By region of the floorplan, in the final layout:
 =================================== ================ ============
 Region                              Logic cells      Groups
 =================================== ================ ============
-South band                          5,508            22
-West block (west of row c)          6,620            16
-Between the macros of row c         420              6
-East of row c                       181              3
-Channel between rows c and b        9,097            24
-West of row b                       224              2
-Between the macros of row b         587              10
-East of row b                       2,119            10
-Channel between rows b and a        7,769            16
-West of row a                       225              3
-Between the macros of row a         165              3
-East of row a                       4,787            8
-North band                          667              9
+South band                          5,497            22
+West block (west of row c)          6,617            16
+Between the macros of row c         434              6
+East of row c                       175              3
+Channel between rows c and b        9,034            24
+West of row b                       211              2
+Between the macros of row b         511              10
+East of row b                       2,159            10
+Channel between rows b and a        7,803            16
+West of row a                       222              3
+Between the macros of row a         173              3
+East of row a                       4,827            8
+North band                          662              9
 =================================== ================ ============
 
 The floorplan check holds the layout to this plan. It fails where a channel between the macro rows, or
 another region that holds 1% or more of the logic cells, has no full group, and where a lane's area has
 none. A lane's area is every 150 um square of the core that holds ten or more of the lane's named cells;
-in the final layout the areas of lanes 0, 1 and 2 hold 29, 33 and 32 groups. It also fails where the spares make
+in the final layout the areas of lanes 0, 1 and 2 hold 29, 32 and 32 groups. It also fails where the spares make
 under 1% of the placed cells, where a logic cell lies more than 150 um from a full group, where a spare's
 input is not tied low or its output drives a net, and where a mark is missing or a flop is marked.
 

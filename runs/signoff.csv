@@ -4,19 +4,19 @@ hsc,bench_flag_same_cycle_writes,1
 hsc,bench_paced_samples_per_kcycle,169
 hsc,bench_samples_per_kcycle,390
 hsc,bench_tile_cycles,8380
-hsc,cell_area_um2,514995
+hsc,cell_area_um2,512568
 hsc,core_area_um2,5.21452e+06
 hsc,die_area_um2,5.31424e+06
-hsc,excepted_endpoints,10184
+hsc,excepted_endpoints,10178
 hsc,exceptions,12
-hsc,hold_slack_ns,0.103016
+hsc,hold_slack_ns,0.107544
 hsc,max_delays_ns,53.333
 hsc,period_ns,13.333
-hsc,power_mw,114.461
-hsc,setup_slack_ns,1.48302
+hsc,power_mw,114.183
+hsc,setup_slack_ns,1.49606
 hsc,synth_cells,28817
-hsc,timed_endpoints,52325
-hsc,wire_length_um,2.81783e+06
+hsc,timed_endpoints,52320
+hsc,wire_length_um,2.65331e+06
 hsc_flag_irq,bench_flag_event_apb_cycles,176
 hsc_flag_irq,bench_flag_same_cycle_writes,1
 hsc_flag_irq,bench_paced_samples_per_kcycle,169
