@@ -38,9 +38,9 @@ e4lock lock, effort 4, seed 1                    -6.9%    0       0       3,517,
 ====== ========================================= ======== ======= ======= ============ ======= =======
 
 Every annealing trial shortened the global route's wires by 5.2 to 6.5%, and kept setup and hold within
-0.2 ns of the base or better. The crowded edges did not go with them: over the ten draws, two gave no edge
-after the repair, six one, one two and one three, and every edge lay again in a lane's byte FIFO, one track
-over. The lanes' byte FIFOs stay at the edge of what the channels hold, and the count of edges one track over
+0.2 ns of the base or better. The crowded edges did not go with them: of the nine distinct draws (``lock2``
+repeats ``lock``), two gave no edge after the repair, five one, one two and one three, and every edge lay
+again in a lane's byte FIFO, one track over. The lanes' byte FIFOs stay at the edge of what the channels hold, and the count of edges one track over
 is a draw of the annealing's seed. Runs ``lock`` and ``lock2`` gave the same database, byte for byte, so a
 draw repeats at the flow's fixed thread count.
 
