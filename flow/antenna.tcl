@@ -16,13 +16,7 @@ puts "flow: [llength $pins] gate pins to protect"
 
 # Hold every placed cell, so that only the new buffers move
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
+set held [hold_placed [$block getInsts]]
 
 # Buffer each pin
 # A buffer next to the pin takes the long wire off the small gate, which one or more diodes cannot
@@ -47,7 +41,7 @@ foreach name $pins {
 }
 set_placement_padding -masters $padded_cells -left 1 -right 1
 detailed_placement
-foreach inst $held { $inst setPlacementStatus PLACED }
+release_held $held
 check_placement
 
 # Route the changed nets again

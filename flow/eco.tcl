@@ -191,17 +191,17 @@ if {$missed || $resized > 0} {
     read_sdc $flow_sdc
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
-    set held {}
+    set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $placed $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-            $inst setPlacementStatus LOCKED
-            lappend held $inst
+            lappend unchanged $inst
         }
     }
+    set held [hold_placed $unchanged]
     set_placement_padding -masters $padded_cells -left 1 -right 1
     detailed_placement
-    foreach inst $held { $inst setPlacementStatus PLACED }
+    release_held $held
 
     # Free the wires of every net at a new, resized or moved cell
     set touched {}

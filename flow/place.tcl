@@ -36,16 +36,14 @@ detailed_placement
 # (run 025), and keeps the rows legal with the padding above; an effort of 4 adds a last pass in which the
 # timer judges the moves of cells on late paths. The spare groups keep the grid of the spare stage: they
 # are locked while it runs.
-set spare_cells_placed {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match spare_* [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend spare_cells_placed $inst
-    }
-}
+set spares [lmap inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    set inst
+}]
+set held [hold_placed $spares]
 improve_placement -effort 4 -random_seed 1
-foreach inst $spare_cells_placed { $inst setPlacementStatus PLACED }
-puts "flow: [llength $spare_cells_placed] spare cells kept in place"
+release_held $held
+puts "flow: [llength $held] of [llength $spares] spare cells kept in place"
 check_placement
 
 estimate_parasitics -placement

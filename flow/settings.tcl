@@ -89,6 +89,24 @@ proc read_stage {name {sdc ""}} {
     set_dont_use $dont_use_cells
 }
 
+# Hold cells around a legalization
+# Lock the placed cells among these, so that a legalization moves only the others, and give them back as
+# placed cells afterwards
+proc hold_placed {insts} {
+    set held {}
+    foreach inst $insts {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    return $held
+}
+
+proc release_held {held} {
+    foreach inst $held { $inst setPlacementStatus PLACED }
+}
+
 # Write this stage's database and DEF
 proc write_stage {name} {
     global flow_out
