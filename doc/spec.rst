@@ -669,7 +669,9 @@ to 2.9 ns before the balance, and the branches below the largest taps end up to 
 the delay cells lifted every branch to the latest one: the stage's estimate read 3.08 ns of insertion and
 0.21 ns of skew, and the routed tree 3.22 ns and 0.36 ns with the kit's maximum RC (run 015). In release 1.2
 they lift only the branches that would miss the skew target, and the balance ends with the sinks
-0.28 ns apart, the routed tree 3.110 ns and 0.405 ns (run 026). That leaves 0.24 ns of the 3.35 ns closure target
+0.28 ns apart, the routed tree 3.110 ns and 0.405 ns (run 026). The balance misses its target by 0.05 ns: each
+branch that is still early has 0.12 to 0.28 ns of room below the latest sink, less than the 0.28 ns of the
+smallest branch delay cell, so no cell fits (run 026). That leaves 0.24 ns of the 3.35 ns closure target
 for changes of the placement, and 0.19 ns of the 0.6 ns skew limit.
 
 Clock power

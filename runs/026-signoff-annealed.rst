@@ -104,6 +104,16 @@ worst. In run 023 the farthest APB register stood 48.5 um from its pin (``apb_pa
 until now as release 1.2's farthest was ``apb_pwdata[2]``'s alone. Here the farthest is ``apb_paddr[5]`` at
 51.7 um, and ``apb_pwdata[2]`` stands 43.9 um from its pin.
 
+Balance
+-------
+
+The tree stage's balance ended with the sinks of ``core_clk`` 0.281 ns apart at placement, against its
+target of 0.23 ns. A scratch script, not committed, read the tree stage's database of the working tree,
+whose final DEF is this run's byte for byte: it took every sink's slow-corner arrival, grouped the sinks by
+their branch below a tap, and listed the branches whose earliest sink ends more than 0.23 ns before the
+latest sink. Each of them had 0.124 to 0.277 ns between its own latest sink and the clock's latest, and the
+smallest branch delay cell adds 0.28 ns, so the stage put none in. ``signoff/pending`` lists the miss.
+
 Not run or not checked
 ----------------------
 
