@@ -58,9 +58,19 @@ aged-corner slack report gives setup +1.496 ns at ss in func, as sign-off does. 
 written in a session of its own, is byte for byte the one that the working tree built from the same layout,
 and its clock-tree arcs are those of the integration notes' section Release 1.2.
 
+Repeat after the flow's procedures changed
+------------------------------------------
+
+Commit 28b6ee7 gives the placement, antenna and ECO stages one pair of procedures to hold placed cells around
+a legalization, and commit e42c389 adds the own row of the clock balance's miss to ``signoff/pending``.
+``make signoff SIGNOFF_ARGS=--release`` in a fresh clone of e42c389 (34 minutes, without ``make handoff``)
+built release 1.2's DEF byte for byte again (a4c22b9e57ed...) and release 1.0's (4ccebae448e8...), gave
+SIGNOFF PASS with the release bars (31 checks, record 20 of 20), and every own check passed. The pending row
+of the project's own did not stop the release bars.
+
 Not run or not checked
 ----------------------
 
-- The release ran once; no check was repeated.
+- The release ran once at ae73704; the repeat at e42c389 did not rebuild the views.
 - The views were read by the hand-off check and compared with sign-off's parasitics; no top-level design read
   them.
