@@ -162,8 +162,11 @@ addresses; bits [1:0] of ``apb_paddr`` are ignored.
 ======= ================ ====== ======== ===================================================================
 Offset  Name             Access Reset    Fields
 ======= ================ ====== ======== ===================================================================
-0x000   ID               RO     48534302 Block identifier; 48534301 in release 1.0, 48534302 from 1.1 on
-0x004   CTRL             RW     0        [0] ENABLE: accept input tiles
+0x000   ID               RO     48534303 Block identifier; 48534301 in release 1.0, 48534302 in 1.1 and 1.2,
+                                         48534303 from 1.3 on
+0x004   CTRL             RW     0        [0] ENABLE: accept input tiles;
+                                         [1] HALT_ON_ERROR: a counted framing error clears ENABLE
+                                         (release 1.3)
 0x008   STATUS           RO     0        [0] CORE_READY: core out of reset; [1] BUSY: a tile is in flight
 0x00C   IRQ_STATUS       W1C    0        [0] TILE_DONE: a band tile's last packet was sent;
                                          [1] FRAMING_ERROR: a tile was discarded;
@@ -204,6 +207,93 @@ CTRL.ENABLE is taken between tiles. Clearing it while a tile is arriving lets th
 then holds ``s_axis_tready`` low until ENABLE is set again. Band tiles already accepted are coded and sent
 whatever ENABLE is.
 
+Halt on error (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds CTRL bit 1, HALT_ON_ERROR, read-write and reset to 0 by the APB reset, and reads the ID
+0x48534303. Nothing else changes at the ports or in the register map. Releases 1.0 to 1.2 read bit 1 of CTRL
+as 0 and ignore writes to it.
+
+While HALT_ON_ERROR is 1, the APB cycle in which a framing error is counted, the cycle whose closing edge
+increments FRAMING_ERRORS and sets IRQ_STATUS[1], also clears CTRL.ENABLE at that edge, with the same effect as
+a software write of 0 to ENABLE. The block then takes no further header until software sets ENABLE again; the
+tile that is arriving when ENABLE falls is completed, as after any clear of ENABLE, and tiles already accepted
+are coded and sent. HALT_ON_ERROR is read at the value that it holds during that cycle. With HALT_ON_ERROR at 0
+the block behaves exactly as release 1.2.
+
+The halt reaches the input through two clock crossings: the error event crosses to ``apb_pclk`` by its
+four-phase handshake, and ENABLE crosses back to ``core_clk`` through a two-flop synchronizer. Each
+synchronizer takes the new level at the first or the second of its clock edges after the level changes. Counted
+in edges of ``core_clk`` from the one at which the beat that shows the error transfers (edge 0), with T_core
+the ``core_clk`` period and T_APB the ``apb_pclk`` period:
+
+============================================== ==================================================================
+Step                                           Edges of ``core_clk`` after edge 0 (75 MHz core, 25 MHz APB)
+============================================== ==================================================================
+Error registered, event waiting to cross       1
+Handshake request raised                       3
+Error counted on ``apb_pclk``; ENABLE cleared  3 + 3 T_APB / T_core to 3 + 5 T_APB / T_core: 12 to 18
+ENABLE low at the input logic                  2 to 3 edges later: 14 to 21
+============================================== ==================================================================
+
+So a header whose beat transfers at edge 13 or earlier is always taken, and one that transfers at edge 21 or
+later never is; between the two, the phase of the clocks decides. The tiles after the one with the error that
+can still be accepted are:
+
+============================================== ==================================================================
+Error                                          Tiles accepted after the error, with HALT_ON_ERROR at 1
+============================================== ==================================================================
+``s_axis_tlast`` on sample beat 0 to 510, or   The tile whose header transfers within 20 ``core_clk`` cycles of
+beat 511 without ``s_axis_tlast``              the beat that shows the error, for example a header on the first
+                                               beat after the erroneous tile; it is completed and coded. No
+                                               other tile.
+Header beat before beat 511                    The tile that this header starts; it is completed and coded. No
+                                               other tile, since its 512 beats outlast the halt.
+============================================== ==================================================================
+
+At most one tile after the erroneous one is therefore accepted. The bound assumes that:
+
+* ``apb_pclk`` runs at its specified period of 40 ns (at a period T_APB it is 6 + 5 T_APB / T_core edges), and
+  the APB side is out of reset;
+* the error channel's handshake is idle when the error comes, which it is when no other framing error came in
+  the 40 ``core_clk`` cycles before (a round trip of the handshake takes at most 8 T_APB + 8 T_core, 32 cycles);
+  an error that meets a handshake in flight waits for it, and its halt comes up to 32 cycles later;
+* the beat that shows the error is the oldest beat at the input; the input holds at most two beats in its queue,
+  which can delay the error by up to two cycles and the header by as many.
+
+The outcomes where a CTRL write, or a reset, meets the halt:
+
+============================================== ==================================================================
+Case                                           Outcome
+============================================== ==================================================================
+CTRL write in the APB cycle in which a framing ENABLE ends at 0, whatever the write gives bit 0; HALT_ON_ERROR
+error is counted, HALT_ON_ERROR at 1           takes the written bit 1. The error was found in the core before
+                                               software could know of it, so the halt wins: software that sees
+                                               IRQ_STATUS[1] always finds ENABLE at 0, and sets it again only
+                                               after it has seen the error.
+CTRL write of HALT_ON_ERROR = 1 in the cycle   No halt for this error: HALT_ON_ERROR was 0 during the cycle. The
+in which an error is counted, HALT_ON_ERROR 0  write takes effect for the next error.
+``apb_presetn`` alone while halted             Every register returns to its reset value: ENABLE and
+                                               HALT_ON_ERROR are 0, the counters and IRQ_STATUS are cleared. The
+                                               block stays halted until software sets ENABLE.
+``core_rst_n`` alone while halted              The APB side keeps ENABLE at 0 and HALT_ON_ERROR at 1; the core
+                                               leaves reset with ENABLE low at its input, so the block stays
+                                               halted until software sets ENABLE.
+``apb_presetn`` alone between the error and    ENABLE is 0 by the reset, so no further header is taken; the
+the halt                                       event is counted after the reset with HALT_ON_ERROR at 0, so it
+                                               sets IRQ_STATUS[1] but changes nothing else.
+``core_rst_n`` alone between the error and     If the event had not yet been handed across when the reset came,
+the halt                                       it is lost, as any such event is: nothing is counted, ENABLE stays
+                                               1 and the core takes headers again after the reset. If its
+                                               handshake request had already risen, the APB side counts it, and
+                                               ENABLE is cleared as in the table above.
+============================================== ==================================================================
+
+Software written for release 1.2 that writes ones to every bit of CTRL to set ENABLE (0xFFFFFFFF, say) sets
+HALT_ON_ERROR on release 1.3, so the block stops at the first framing error. Such software either writes 1 to
+CTRL, which keeps release 1.2's behaviour, or sets ENABLE again in its FRAMING_ERROR handler. Software that
+reads the ID to tell releases apart reads 0x48534303.
+
 Resets
 ------
 
@@ -242,6 +332,9 @@ Lane writes a state byte that the next lane  The owner's write waits one cycle; 
 reads in the same cycle                      byte, which is correct since only codes of planes below the
                                              reader's plane can change (specification, section Coding lanes)
 Register write to CTRL while a tile arrives  Takes effect at the next header
+Register write to CTRL in the APB cycle in   ENABLE ends at 0; HALT_ON_ERROR takes the written bit (release
+which a framing error is counted with        1.3; section Halt on error)
+HALT_ON_ERROR at 1
 Register write to IRQ_STATUS in the cycle    The new event's bit is set; the write clears only the bits
 that an event sets a bit                     that were set before
 Register read of a counter as it changes     Returns either the old or the new value, never a mix

@@ -963,3 +963,50 @@ The change's sign-off configuration compares the result with the start (``[froze
 the cells added, removed and moved and the nets rerouted. The goals scale the synthesized change by the start
 layout's cells and nets per synthesized cell and net, because repair, tree and scan buffers make the layout
 larger than its netlist.
+
+Metal-only changes on spare cells
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 on, the base layers are fixed, and a functional change goes into the metal layers alone, on
+the spare groups that release 1.2 placed (section Spare cells). Release 1.3 (``eco/halt_on_error``) is the
+first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on error). Its plan:
+
+#. The patched copy is synthesized with the release's settings, and ``scripts/eco_cones.py`` compares it with
+   release 1.2's netlist as above. It finds four register inputs to change and one new register:
+   ``u_regs.apb_prdata[0]`` (ID bit 0), ``u_regs.apb_prdata[1]`` (CTRL bit 1 on read), ``u_regs.ctrl_enable``
+   (the halt) and the new ``u_regs.ctrl_halt``. Their new cones in the patched netlist hold 51 cells of any
+   type, so they are not copied. The change is written instead as new terms on the old register inputs
+   (``eco/halt_on_error/delta.sv``): each changed input is its old net combined with a term over nets that the
+   layout already has (the registered address, write and write data, the response strobe and the counted error
+   event), so that the old cones stay in place.
+#. The terms are synthesized onto the spare groups' gate types alone (``nand2_2``, ``nor2_2``, ``inv_2``,
+   ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``; every other cell barred), which gives 23 gates: 8 NOR,
+   6 NAND, 5 inverters, 2 OAI, 1 AOI and 1 multiplexer. The new register is the group's ``sdfrtp_1``.
+   Sign-off's equivalence check proves the patched netlist against the patched RTL's synthesis, register by
+   register.
+#. Each mapped cell takes the nearest free spare of its type to the pins that it joins (the least sum of
+   distances along x and y), the register first, then the gates in order from the inputs, and then each gate
+   again with all its neighbours placed. The new register is clocked from the nearest ``apb_pclk`` leaf net,
+   reset from the APB side's synchronized reset net of the nearest APB register, takes that register's
+   ``scan_en`` net, and is stitched into scan chain 7 ahead of the nearest register of that chain.
+#. The stage works on release 1.2's routed database, which it first checks against ``start.sha256``: it
+   starts an incremental global route, lifts the ``dont_touch`` marks of each used spare and its tie net, takes
+   the used spares' inputs off their tie nets, connects them, puts the marks back, destroys the wires of every
+   net whose pins changed, ends the incremental global route and routes in detail. It adds, removes, moves and
+   resizes no cell, fill and taps included, and stops with an error if any start cell differs in master,
+   place or orientation. Unused spares stay as they are.
+#. Hold is repaired, if needed, with spare buffers or by routing alone, and an antenna violation by a jumper
+   to an upper layer, since a diode is a base-layer cell. The nets of the change route on ``met1`` to
+   ``met3``: their incremental global route has no capacity on ``met4``. The router may still move a
+   neighbour's wire on ``met4``, where release 1.2 has signal wires too, so only ``via4`` and ``met5``, which
+   carry the straps alone, are held; the change's sign-off configuration compares them with release 1.2's, and
+   the run record lists every layer that differs.
+
+The bound on the rerouted nets follows from the mapped change. The change touches 24 new nets (19 inside
+the mapped logic, 4 new register inputs and the new register's output), 17 nets that it taps (the 10 address
+bits, write, write data bit 1, the response strobe, the counted error event and the three old register
+inputs), the new register's clock, reset and scan enable nets and the scan net that it takes over (4), and the
+tie net of each group that it uses, at most one for each of its 24 cells: 69 at most. The router also moves
+wires of nets beside the new ones; release 1.1's patch moved 25 such nets beside 173 touched ones
+(run 019). The bound allows as many neighbours as touched nets, so ``nets_rerouted`` is at most 138. Cells
+added, removed, moved and resized are each at most 0.

@@ -290,6 +290,35 @@ of 1,556), branches 97.52% (630 of 646), and 28 of 30 mutants over all modules a
 The survivors are the six of release 1.0 listed above; none lies in the register file, and the three mutants
 drawn there were caught.
 
+Release 1.3
+-----------
+
+Release 1.3 adds CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on error) as a metal-only
+change on release 1.2's spare cells. ``rtl/``, ``tb/`` and ``tests/cases/`` stay as release 1.2 has them; the
+bench change is a patch, ``eco/halt_on_error/bench.patch``, applied with the RTL patch to a copy of the sources
+under ``build/halt_on_error/src``, and the change's sign-off configuration runs the patched bench on the patched
+RTL and netlists. The patched bench keeps the twelve runs of release 1.2 and must show, from the interface
+text:
+
+* a halt after a framing error with HALT_ON_ERROR at 1, with a header on the first beat after the erroneous
+  tile: that tile is accepted and coded, the next header is not taken, ``s_axis_tready`` stays low, CTRL reads
+  ENABLE 0 and HALT_ON_ERROR 1, and FRAMING_ERRORS and IRQ_STATUS[1] count the error;
+* the resumption when software sets ENABLE again: the held header is taken and its tile coded;
+* with HALT_ON_ERROR at 0, the same input gives release 1.2's output, counters and ENABLE;
+* each reset alone in mid-traffic while halted, with an APB access in the first cycle after the reset ends:
+  outcomes as the interface's table gives them;
+* the ID 0x48534303, and CTRL bit 1 read back after writes of 0 and 1 and after each reset.
+
+A unit bench of its own drives the register file at its ports and sweeps a CTRL write deterministically from
+two APB edges before to two after the edge on which a framing error is counted, with HALT_ON_ERROR at 1 and
+writes of ENABLE 1 and of ENABLE 0, and checks ENABLE, HALT_ON_ERROR and the counter edge by edge. A copy of the
+register file with a planted fault (the write winning over the halt) must fail it.
+
+Coverage and mutant bars hold on the patched configuration, and a surviving mutant in the changed logic gets a
+better test. Gate simulation, equivalence and the rtl check run on the patched netlist; the scan shift runs
+through all eight chains of the patched layout, with chain 7 one register longer; and the four-state reset
+check runs on the patched RTL.
+
 Proof of the RTL
 ----------------
 
