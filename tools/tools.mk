@@ -3,6 +3,7 @@
 SYNTH := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_SPARES_RUN = $(SYNTH) tools/synth_spares.tcl
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -1)
 
 PNR := laypnr
