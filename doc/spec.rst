@@ -997,10 +997,9 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
    place or orientation. Unused spares stay as they are.
 #. Hold is repaired, if needed, with spare buffers or by routing alone, and an antenna violation by a jumper
    to an upper layer, since a diode is a base-layer cell. The nets of the change route on ``met1`` to
-   ``met3``: their incremental global route has no capacity on ``met4``. The router may still move a
-   neighbour's wire on ``met4``, where release 1.2 has signal wires too, so only ``via4`` and ``met5``, which
-   carry the straps alone, are held; the change's sign-off configuration compares them with release 1.2's, and
-   the run record lists every layer that differs.
+   ``met4``, as every signal does, and the router may move a neighbour's wire on any of them. ``via4`` and
+   ``met5`` carry the straps alone, so they are held, and the change's sign-off configuration compares them
+   with release 1.2's. The run record lists every layer that differs.
 
 The bound on the rerouted nets follows from the mapped change. The change touches 24 new nets (19 inside
 the mapped logic, 4 new register inputs and the new register's output), 17 nets that it taps (the 10 address

@@ -67,3 +67,25 @@ $(HALT)/delta/halt_on_error_delta.v: $(HALT)/delta/inputs.sha
 
 .PHONY: halt-delta
 halt-delta: $(HALT)/delta/halt_on_error_delta.v
+
+# Metal-only change on release 1.2's routed database, with the open antenna check and the GDS
+$(HALT)/eco.sha: FORCE build/flow/12_eco.odb $(HALT)/delta/halt_on_error_delta.v $(HALT)/cones.tcl
+	@$(STAMP) $@ "$(PNR_VERSION)" flow/spare_eco.tcl $(HALT_ECO)/spares.tcl $(FLOW_COMMON) build/flow/12_eco.odb \
+	  build/flow/12_eco.def build/flow/scan_chains.txt $(HALT)/delta/halt_on_error_delta.v $(HALT_ECO)/start.sha256
+
+$(HALT)/eco.odb: $(HALT)/eco.sha
+	mkdir -p $(HALT)/logs $(HALT)/reports
+	@echo "halt: the start must be release 1.2's routed database, byte for byte"
+	sha256sum -c $(HALT_ECO)/start.sha256
+	ECO_OUT=$(HALT) ECO_MAPPED=$(HALT)/delta/halt_on_error_delta.v ECO_TABLE=$(HALT_ECO)/spares.tcl ECO_PREFIX=halt \
+	  $(PNR_RUN) flow/spare_eco.tcl 2>&1 | tee $(HALT)/logs/eco.log
+	ANTENNA_DEF=$(HALT)/eco.def ANTENNA_REPORT=$(HALT)/reports/antenna.rpt \
+	  ANTENNA_PINS=$(HALT)/reports/antenna_pins.txt $(CHECK_RUN) flow/antenna_check.tcl 2>&1 | tee $(HALT)/logs/antenna_check.log
+	if [ -s $(HALT)/reports/antenna_pins.txt ]; then echo "halt: antenna faults on the changed layout"; exit 1; fi
+
+$(HALT)/hsc.gds: $(HALT)/eco.odb flow/gds.py
+	$(GDS_RUN) flow/gds.py $(HALT)/eco.def $@ 2>&1 | tee $(HALT)/logs/gds.log
+
+.PHONY: halt-eco halt-gds
+halt-eco: $(HALT)/eco.odb
+halt-gds: $(HALT)/hsc.gds

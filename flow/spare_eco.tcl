@@ -1,0 +1,434 @@
+# Ortanique-HSC metal-only change on the spare cells
+
+source flow/settings.tcl
+set eco_out $::env(ECO_OUT)
+set mapped $::env(ECO_MAPPED)
+set prefix $::env(ECO_PREFIX)
+read_stage 12_eco
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set reports $eco_out/reports
+file mkdir $reports
+source $::env(ECO_TABLE)
+
+# Remember every cell's master, place, orientation and status
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] \
+        [$inst getPlacementStatus]]
+}
+puts "eco: [dict size $before] cells in the start database"
+
+# Names as the database spells them
+proc db_name {name} { string map {[ \\[ ] \\]} $name }
+
+proc find_instance {name} {
+    global block
+    set inst [$block findInst [db_name $name]]
+    if {$inst eq "NULL"} { error "eco: no instance $name in the database" }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL"} { error "eco: [$inst getName]/$pin is not connected" }
+    return $net
+}
+
+proc centre {inst} {
+    global dbu
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+}
+
+proc distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Read the mapped change
+# Every line must be a port, a wire or a cell pin of the synthesis's flat netlist; anything else stops the stage
+set cells {}
+set ports {}
+set channel [open $mapped]
+set current ""
+foreach line [split [read $channel] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string match /* $line] || [string match module* $line] || [string match endmodule* $line]} continue
+    if {[regexp {^(input|output)\s+(\[(\d+):(\d+)\]\s+)?(\w+);$} $line -> direction bus high low name]} {
+        if {$bus eq ""} {
+            dict set ports $name $direction
+        } else {
+            for {set bit $low} {$bit <= $high} {incr bit} { dict set ports "$name\[$bit\]" $direction }
+        }
+        continue
+    }
+    if {[regexp {^wire\s+\w+;$} $line]} continue
+    if {[regexp {^(sky130_fd_sc_hd__\w+)\s+(\S+)\s+\($} $line -> master name]} {
+        set current $name
+        dict set cells $name [dict create master $master pins {}]
+        continue
+    }
+    if {$current ne "" && [regexp {^\.(\w+)\(([^)]+)\),?$} $line -> pin net]} {
+        dict set cells $current pins $pin [string trim $net]
+        continue
+    }
+    if {$current ne "" && $line eq ");"} {
+        set current ""
+        continue
+    }
+    if {$current eq "" && [regexp {^[\w\s,\[\]]+\)?;?$} $line]} continue
+    error "eco: $mapped: line not understood: $line"
+}
+close $channel
+puts "eco: [dict size $cells] mapped cells and [dict size $ports] ports from $mapped"
+
+# Check the ports against the connection table
+set register_q [dict get $eco_register q]
+set register_d [dict get $eco_register d]
+dict for {port direction} $ports {
+    if {$direction eq "input" && $port ne $register_q && ![dict exists $eco_inputs $port]} {
+        error "eco: input $port of the mapped change has no net in the table"
+    }
+    if {$direction eq "output" && $port ne $register_d && ![dict exists $eco_outputs $port]} {
+        error "eco: output $port of the mapped change has no register input in the table"
+    }
+}
+
+# Nets and places of the table
+# Resolve every input net before any pin moves, since an old register input is read as well as replaced
+set leaf_nets {}
+set leaf_places {}
+dict for {port target} $eco_inputs {
+    lassign $target name pin
+    set inst [find_instance $name]
+    set net [pin_net $inst $pin]
+    dict set leaf_nets $port $net
+    set driver [$net getFirstOutput]
+    dict set leaf_places $port [centre [expr {$driver ne "NULL" ? [$driver getInst] : $inst}]]
+}
+set sink_places {}
+dict for {port target} $eco_outputs {
+    lassign $target name pin
+    dict set sink_places $port [centre [find_instance $name]]
+}
+
+# Free spares by type
+# A spare is free while every input is on its group's tie net
+set kinds {}
+set free {}
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind number]} continue
+    if {$kind eq "tie"} continue
+    set tie [$block findNet spare_${group}_tie_low]
+    set unused 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne $tie} { set unused 0 }
+    }
+    if {!$unused} continue
+    set master [[$inst getMaster] getName]
+    dict lappend free $master [list [$inst getName] [centre $inst]]
+}
+dict for {master list} $free {
+    puts "eco: [llength $list] free spares of $master"
+}
+
+# Place of each net's known end
+# Ports read from the layout sit at their driver, ports into registers at the register, internal nets at their
+# mapped driver and loads once those have spares
+proc net_places {net self} {
+    global leaf_places sink_places cells chosen register_q register_d flop_place
+    set places {}
+    if {[dict exists $leaf_places $net]} { lappend places [dict get $leaf_places $net] }
+    if {[dict exists $sink_places $net]} { lappend places [dict get $sink_places $net] }
+    if {($net eq $register_q || $net eq $register_d) && $flop_place ne ""} { lappend places $flop_place }
+    dict for {name cell} $cells {
+        if {$name eq $self || ![dict exists $chosen $name]} continue
+        dict for {pin other} [dict get $cell pins] {
+            if {$other eq $net} { lappend places [lindex [dict get $chosen $name] 1] }
+        }
+    }
+    return $places
+}
+
+# Take the free spare of a master with the least sum of distances to the given places
+proc take_spare {master places} {
+    global free
+    set best -1
+    set best_cost 0
+    set index 0
+    foreach spare [dict get $free $master] {
+        set cost 0.0
+        foreach place $places { set cost [expr {$cost + [distance [lindex $spare 1] $place]}] }
+        if {$best < 0 || $cost < $best_cost} {
+            set best $index
+            set best_cost $cost
+        }
+        incr index
+    }
+    if {$best < 0} { error "eco: no free spare of $master is left" }
+    set spare [lindex [dict get $free $master] $best]
+    dict set free $master [lreplace [dict get $free $master] $best $best]
+    return $spare
+}
+
+proc give_back {master spare} {
+    global free
+    dict set free $master [lsort -index 0 [concat [dict get $free $master] [list $spare]]]
+}
+
+# Order the mapped cells from the inputs
+set order {}
+set known [dict keys $eco_inputs]
+lappend known $register_q
+set waiting [lsort [dict keys $cells]]
+while {[llength $waiting]} {
+    set progress 0
+    foreach name $waiting {
+        set ready 1
+        dict for {pin net} [dict get $cells $name pins] {
+            if {$pin ni {X Y} && $net ni $known} { set ready 0 }
+        }
+        if {$ready} {
+            lappend order $name
+            dict for {pin net} [dict get $cells $name pins] {
+                if {$pin in {X Y}} { lappend known $net }
+            }
+            set waiting [lsearch -all -inline -not -exact $waiting $name]
+            set progress 1
+        }
+    }
+    if {!$progress} { error "eco: the mapped change has a loop or an undriven net among [join $waiting]" }
+}
+
+# Choose the register's spare first, at the middle of the registers that the change reads and drives
+set flop_master sky130_fd_sc_hd__sdfrtp_1
+set flop_place ""
+set chosen {}
+set middle_places [concat [dict values $leaf_places] [dict values $sink_places]]
+set flop_spare [take_spare $flop_master $middle_places]
+set flop_place [lindex $flop_spare 1]
+
+# Choose each gate's spare from the inputs on, then again with every neighbour placed
+foreach name $order {
+    set places {}
+    dict for {pin net} [dict get $cells $name pins] { lappend places {*}[net_places $net $name] }
+    dict set chosen $name [take_spare [dict get $cells $name master] $places]
+}
+for {set round 1} {$round <= 2} {incr round} {
+    give_back $flop_master $flop_spare
+    set flop_place ""
+    set places [concat [net_places $register_d ""] [net_places $register_q ""]]
+    set flop_spare [take_spare $flop_master $places]
+    set flop_place [lindex $flop_spare 1]
+    foreach name $order {
+        set master [dict get $cells $name master]
+        give_back $master [dict get $chosen $name]
+        dict unset chosen $name
+        set places {}
+        dict for {pin net} [dict get $cells $name pins] { lappend places {*}[net_places $net $name] }
+        dict set chosen $name [take_spare $master $places]
+    }
+}
+
+# Report the choice
+set choice [open $reports/spares_used.txt w]
+puts $choice [format "%-10s %-26s %-22s %9s %9s" cell master spare x_um y_um]
+puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" register $flop_master [lindex $flop_spare 0] {*}[lindex $flop_spare 1]]
+foreach name $order {
+    lassign [dict get $chosen $name] spare place
+    puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" $name [dict get $cells $name master] $spare {*}$place]
+}
+close $choice
+puts "eco: spares chosen, listed in $reports/spares_used.txt"
+
+# Start the incremental route before any change, with the global route's layers and capacity
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment met1 0.25
+set_global_routing_layer_adjustment met2 0.25
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+global_route -start_incremental
+
+# Lift a mark for one connection
+# The spares and their tie nets are dont_touch against the repairs, and the database refuses to move a pin
+# of a marked cell or net
+set touched {}
+proc note_net {net} {
+    global touched
+    if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+}
+proc connect_pin {iterm net} {
+    set inst [$iterm getInst]
+    set inst_held [$inst isDoNotTouch]
+    set old [$iterm getNet]
+    set old_held [expr {$old ne "NULL" && [$old isDoNotTouch]}]
+    set net_held [$net isDoNotTouch]
+    if {$inst_held} { $inst setDoNotTouch 0 }
+    if {$old_held} { $old setDoNotTouch 0 }
+    if {$net_held} { $net setDoNotTouch 0 }
+    note_net $old
+    if {$old ne "NULL"} { $iterm disconnect }
+    $iterm connect $net
+    note_net $net
+    if {$net_held} { $net setDoNotTouch 1 }
+    if {$old_held} { $old setDoNotTouch 1 }
+    if {$inst_held} { $inst setDoNotTouch 1 }
+}
+
+# Nets of the change
+set nets {}
+dict for {port net} $leaf_nets { dict set nets $port $net }
+proc change_net {name} {
+    global nets block prefix
+    if {![dict exists $nets $name]} {
+        set net [odb::dbNet_create $block ${prefix}_[string trim $name _]]
+        if {$net eq "NULL"} { error "eco: net ${prefix}_$name could not be made" }
+        dict set nets $name $net
+    }
+    return [dict get $nets $name]
+}
+
+# Connect the register's spare: clock, reset, scan enable and chain
+# The clock is the nearest leaf net of the chain's clock that no clock gate drives, the reset and scan enable
+# those of the nearest register of the chain in the register file
+set chain [dict get $eco_register chain]
+set chains_in [open $flow_out/scan_chains.txt]
+set chain_lines [split [string trim [read $chains_in]] "\n"]
+close $chains_in
+set members {}
+foreach line $chain_lines {
+    if {[string match #* $line]} continue
+    if {[lindex $line 0] == $chain} { set members [lrange $line 3 end] }
+}
+if {![llength $members]} { error "eco: scan chain $chain is not in $flow_out/scan_chains.txt" }
+set flop [find_instance [lindex $flop_spare 0]]
+set flop_place [centre $flop]
+set nearest ""
+set nearest_distance 0
+set nearest_leaf ""
+set leaf_distance 0
+foreach member $members {
+    set inst [find_instance $member]
+    set away [distance [centre $inst] $flop_place]
+    set clock [pin_net $inst CLK]
+    set driver [[$clock getFirstOutput] getInst]
+    set gated [string match *dlclkp* [[$driver getMaster] getName]]
+    if {!$gated && ($nearest_leaf eq "" || $away < $leaf_distance)} {
+        set nearest_leaf $clock
+        set leaf_distance $away
+    }
+    if {[string match u_regs.* $member] && ($nearest eq "" || $away < $nearest_distance)} {
+        set nearest $inst
+        set nearest_distance $away
+    }
+}
+if {$nearest eq "" || $nearest_leaf eq ""} { error "eco: chain $chain has no register file register or leaf clock net" }
+connect_pin [$flop findITerm CLK] $nearest_leaf
+connect_pin [$flop findITerm RESET_B] [pin_net $nearest RESET_B]
+connect_pin [$flop findITerm SCE] [pin_net $nearest SCE]
+set scan_in [pin_net $nearest SCD]
+connect_pin [$flop findITerm SCD] $scan_in
+connect_pin [$flop findITerm Q] [change_net $register_q]
+connect_pin [$nearest findITerm SCD] [change_net $register_q]
+connect_pin [$flop findITerm D] [change_net $register_d]
+puts [format "eco: register %s on %s, clock %s (%.1f um to its nearest sink), reset %s" [lindex $flop_spare 0] \
+    [dict get $eco_register name] [$nearest_leaf getName] $leaf_distance [[pin_net $nearest RESET_B] getName]]
+puts [format "eco: scan chain %s takes it ahead of %s (%.1f um)" $chain [$nearest getName] $nearest_distance]
+
+# Write the chains with the new register
+set lines {}
+foreach line $chain_lines {
+    if {[string match #* $line]} continue
+    if {[lindex $line 0] == $chain} {
+        set flops [lrange $line 3 end]
+        set position [lsearch -exact $flops [string map {\\ ""} [$nearest getName]]]
+        if {$position < 0} { error "eco: [$nearest getName] is not in chain $chain" }
+        set flops [linsert $flops $position [lindex $flop_spare 0]]
+        set line [concat [lrange $line 0 1] [llength $flops] $flops]
+    }
+    lappend lines $line
+}
+set chains_out [open $eco_out/scan_chains.txt w]
+puts $chains_out "# Generated by flow/scan_stitch.tcl and flow/spare_eco.tcl: chain, clock, length, then the flops from scan_in to scan_out"
+puts $chains_out [join $lines "\n"]
+close $chains_out
+
+# Connect the gates' spares
+dict for {name cell} $cells {
+    set inst [find_instance [lindex [dict get $chosen $name] 0]]
+    dict for {pin net} [dict get $cell pins] {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} { error "eco: [$inst getName] has no pin $pin" }
+        connect_pin $iterm [change_net $net]
+    }
+}
+
+# Move the changed register inputs to the new nets
+dict for {port target} $eco_outputs {
+    lassign $target name pin
+    connect_pin [[find_instance $name] findITerm $pin] [change_net $port]
+}
+
+# Every input of a used spare must have left its tie net
+foreach inst [concat [list $flop] [lmap name [dict keys $cells] { find_instance [lindex [dict get $chosen $name] 0] }]] {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [string match spare_*_tie_low [$net getName]]} {
+            error "eco: [$inst getName]/[[$iterm getMTerm] getName] is still tied or open"
+        }
+    }
+}
+
+# Take off the wires of every net whose pins changed
+set wired 0
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr wired
+    }
+}
+puts "eco: [dict size $touched] nets touched, $wired routed wires taken off"
+set list [open $reports/touched_nets.txt w]
+puts $list [join [lsort [dict keys $touched]] "\n"]
+close $list
+
+# Route the touched nets
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+set_thread_count 8
+detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+set_thread_count $threads
+check_antennas -report_file $reports/antennas.txt
+
+# Stop on any start cell added, removed, moved, resized or turned
+set differ 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        puts "eco: cell $name was added"
+        incr differ
+        continue
+    }
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    if {$now ne [dict get $before $name]} {
+        puts "eco: cell $name changed from [dict get $before $name] to $now"
+        incr differ
+    }
+}
+set count [llength [$block getInsts]]
+if {$count != [dict size $before]} {
+    puts "eco: [expr {[dict size $before] - $count}] start cells are missing"
+    incr differ
+}
+if {$differ} { error "eco: $differ cells differ from the start database" }
+puts "eco: every one of the $count start cells keeps its master, place, orientation and status"
+
+# Final views
+write_db $eco_out/eco.odb
+write_def $eco_out/eco.def
+write_verilog $eco_out/eco.v
+puts "eco: wrote $eco_out/eco.odb, eco.def and eco.v"
