@@ -211,8 +211,9 @@ Halt on error (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3 adds CTRL bit 1, HALT_ON_ERROR, read-write and reset to 0 by the APB reset, and reads the ID
-0x48534303. Nothing else changes at the ports or in the register map. Releases 1.0 to 1.2 read bit 1 of CTRL
-as 0 and ignore writes to it.
+0x48534303. Nothing else changes at the ports or in the register map, except that scan chain 7 is one flop
+longer (integration notes, section Release 1.3). Releases 1.0 to 1.2 read bit 1 of CTRL as 0 and ignore
+writes to it. A write to CTRL takes effect at the ``apb_pclk`` edge at which ``apb_pready`` rises.
 
 While HALT_ON_ERROR is 1, the APB cycle in which a framing error is counted, the cycle whose closing edge
 increments FRAMING_ERRORS and sets IRQ_STATUS[1], also clears CTRL.ENABLE at that edge, with the same effect as
@@ -237,16 +238,17 @@ ENABLE low at the input logic                  2 to 3 edges later: 14 to 21
 ============================================== ==================================================================
 
 So a header whose beat transfers at edge 13 or earlier is always taken, and one that transfers at edge 21 or
-later never is; between the two, the phase of the clocks decides. The tiles after the one with the error that
-can still be accepted are:
+later never is; between the two, the phase of the clocks decides. After a tile is discarded,
+``s_axis_tready`` stays high while the block drops beats, so a header can follow on the next beat. The tiles
+after the one with the error that can still be accepted are:
 
 ============================================== ==================================================================
 Error                                          Tiles accepted after the error, with HALT_ON_ERROR at 1
 ============================================== ==================================================================
 ``s_axis_tlast`` on sample beat 0 to 510, or   The tile whose header transfers within 20 ``core_clk`` cycles of
-beat 511 without ``s_axis_tlast``              the beat that shows the error, for example a header on the first
-                                               beat after the erroneous tile; it is completed and coded. No
-                                               other tile.
+beat 511 without ``s_axis_tlast``              the beat that shows the error (22 with beats waiting in the
+                                               input's queue), for example a header on the first beat after the
+                                               erroneous tile; it is completed and coded. No other tile.
 Header beat before beat 511                    The tile that this header starts; it is completed and coded. No
                                                other tile, since its 512 beats outlast the halt.
 ============================================== ==================================================================
@@ -259,7 +261,10 @@ At most one tile after the erroneous one is therefore accepted. The bound assume
   the 40 ``core_clk`` cycles before (a round trip of the handshake takes at most 8 T_APB + 8 T_core, 32 cycles);
   an error that meets a handshake in flight waits for it, and its halt comes up to 32 cycles later;
 * the beat that shows the error is the oldest beat at the input; the input holds at most two beats in its queue,
-  which can delay the error by up to two cycles and the header by as many.
+  and beats waiting there move both edges up to two cycles later (15 and 23).
+
+The halt takes effect only while ``apb_pclk`` runs. While it is stopped, the input takes tiles as with
+HALT_ON_ERROR at 0, and the error is counted, and ENABLE cleared, once the clock runs again.
 
 The outcomes where a CTRL write, or a reset, meets the halt:
 
@@ -269,8 +274,8 @@ Case                                           Outcome
 CTRL write in the APB cycle in which a framing ENABLE ends at 0, whatever the write gives bit 0; HALT_ON_ERROR
 error is counted, HALT_ON_ERROR at 1           takes the written bit 1. The error was found in the core before
                                                software could know of it, so the halt wins: software that sees
-                                               IRQ_STATUS[1] always finds ENABLE at 0, and sets it again only
-                                               after it has seen the error.
+                                               IRQ_STATUS[1] set by an error counted with HALT_ON_ERROR at 1, and
+                                               has not written CTRL since, finds ENABLE at 0.
 CTRL write of HALT_ON_ERROR = 1 in the cycle   No halt for this error: HALT_ON_ERROR was 0 during the cycle. The
 in which an error is counted, HALT_ON_ERROR 0  write takes effect for the next error.
 ``apb_presetn`` alone while halted             Every register returns to its reset value: ENABLE and
@@ -280,19 +285,23 @@ in which an error is counted, HALT_ON_ERROR 0  write takes effect for the next e
                                                leaves reset with ENABLE low at its input, so the block stays
                                                halted until software sets ENABLE.
 ``apb_presetn`` alone between the error and    ENABLE is 0 by the reset, so no further header is taken; the
-the halt                                       event is counted after the reset with HALT_ON_ERROR at 0, so it
-                                               sets IRQ_STATUS[1] but changes nothing else.
+the halt                                       event is counted after the reset, and unless software has set
+                                               HALT_ON_ERROR and ENABLE before then, it sets IRQ_STATUS[1] and
+                                               changes nothing else.
 ``core_rst_n`` alone between the error and     If the event had not yet been handed across when the reset came,
 the halt                                       it is lost, as any such event is: nothing is counted, ENABLE stays
                                                1 and the core takes headers again after the reset. If its
-                                               handshake request had already risen, the APB side counts it, and
-                                               ENABLE is cleared as in the table above.
+                                               handshake request had risen and the APB side had sampled it, the
+                                               APB side counts it and ENABLE is cleared as in the table above; a
+                                               request that rose within two ``apb_pclk`` cycles of the reset may
+                                               be counted or lost.
 ============================================== ==================================================================
 
 Software written for release 1.2 that writes ones to every bit of CTRL to set ENABLE (0xFFFFFFFF, say) sets
 HALT_ON_ERROR on release 1.3, so the block stops at the first framing error. Such software either writes 1 to
-CTRL, which keeps release 1.2's behaviour, or sets ENABLE again in its FRAMING_ERROR handler. Software that
-reads the ID to tell releases apart reads 0x48534303.
+CTRL, which keeps release 1.2's behaviour, or sets ENABLE again in its FRAMING_ERROR handler. To resume after
+a halt with the halt kept, software writes 3 to CTRL, since a write of 1 also clears HALT_ON_ERROR. Software
+that reads the ID to tell releases apart reads 0x48534303.
 
 Resets
 ------
@@ -331,10 +340,13 @@ Packets of two band tiles ready together     Order free; the packer serves the l
 Lane writes a state byte that the next lane  The owner's write waits one cycle; the read returns the old
 reads in the same cycle                      byte, which is correct since only codes of planes below the
                                              reader's plane can change (specification, section Coding lanes)
-Register write to CTRL while a tile arrives  Takes effect at the next header
+Register write to CTRL while a tile arrives  ENABLE takes effect at the next header, HALT_ON_ERROR at the
+                                             next counted framing error
 Register write to CTRL in the APB cycle in   ENABLE ends at 0; HALT_ON_ERROR takes the written bit (release
 which a framing error is counted with        1.3; section Halt on error)
 HALT_ON_ERROR at 1
+Register read of CTRL in the APB cycle in    Returns the value before the edge (ENABLE 1), as a read of
+which a counted error clears ENABLE          FRAMING_ERRORS in that cycle returns the old count
 Register write to IRQ_STATUS in the cycle    The new event's bit is set; the write clears only the bits
 that an event sets a bit                     that were set before
 Register read of a counter as it changes     Returns either the old or the new value, never a mix

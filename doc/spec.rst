@@ -977,18 +977,24 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
    (the halt) and the new ``u_regs.ctrl_halt``. Their new cones in the patched netlist hold 51 cells of any
    type, so they are not copied. The change is written instead as new terms on the old register inputs
    (``eco/halt_on_error/delta.sv``): each changed input is its old net combined with a term over nets that the
-   layout already has (the registered address, write and write data, the response strobe and the counted error
-   event), so that the old cones stay in place.
+   layout already has, so that the old cones stay in place. The terms read the register file's own read
+   strobe, its decodes of word addresses 0 and 1, its CTRL write strobe, the registered write data bit 1 and the
+   framing error event as the APB side counts it (``u_regs.gen_event[2]``, the third of the event channels in
+   counter order, which counts FRAMING_ERRORS). The connection table (``eco/halt_on_error/spares.tcl``) names
+   the cell pin of release 1.2's layout that gives each of them.
 #. The terms are synthesized onto the spare groups' gate types alone (``nand2_2``, ``nor2_2``, ``inv_2``,
-   ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``; every other cell barred), which gives 23 gates: 8 NOR,
-   6 NAND, 5 inverters, 2 OAI, 1 AOI and 1 multiplexer. The new register is the group's ``sdfrtp_1``.
+   ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``; every other cell barred), which gives 10 gates: 4
+   inverters, 2 AOI, 1 OAI, 1 NAND, 1 NOR and 1 multiplexer. The new register is the group's ``sdfrtp_1``.
    Sign-off's equivalence check proves the patched netlist against the patched RTL's synthesis, register by
-   register.
+   register, and so proves the table's nets as well. A first mapping over the registered address bits alone
+   took 23 gates in five groups, and the long taps that it needed broke the slew limit (run 028).
 #. Each mapped cell takes the nearest free spare of its type to the pins that it joins (the least sum of
    distances along x and y), the register first, then the gates in order from the inputs, and then each gate
    again with all its neighbours placed. The new register is clocked from the nearest ``apb_pclk`` leaf net,
    reset from the APB side's synchronized reset net of the nearest APB register, takes that register's
-   ``scan_en`` net, and is stitched into scan chain 7 ahead of the nearest register of that chain.
+   ``scan_en`` net, and is stitched into scan chain 7 ahead of the nearest register of that chain, so that
+   chain 7 is one flop longer. A leaf net is one that a clock buffer drives, never a clock gate, and
+   ``u_regs.ctrl_enable`` is on such a net, so the halt needs no clock gate's enable.
 #. The stage works on release 1.2's routed database, which it first checks against ``start.sha256``: it
    starts an incremental global route, lifts the ``dont_touch`` marks of each used spare and its tie net, takes
    the used spares' inputs off their tie nets, connects them, puts the marks back, destroys the wires of every
@@ -999,13 +1005,22 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
    to an upper layer, since a diode is a base-layer cell. The nets of the change route on ``met1`` to
    ``met4``, as every signal does, and the router may move a neighbour's wire on any of them. ``via4`` and
    ``met5`` carry the straps alone, so they are held, and the change's sign-off configuration compares them
-   with release 1.2's. The run record lists every layer that differs.
+   with release 1.2's. The masks that may change are ``mcon`` to ``met4`` and their vias. The hand-off compares
+   every layer of the GDS with release 1.2's and fails on any base layer, and the run record lists every layer
+   that differs.
+#. The project's own checks run on the changed layout as on release 1.2's: clock tree, clock layers, SRAM
+   capture hold, utilization, scan shift, the four-state reset check and the floorplan check. The floorplan
+   check takes the stage's list of used spares, holds the unused ones to the tie, output and mark rules, and
+   requires every input of a used one on a net of the change. It judges reach against the groups as release
+   1.2 placed them, since reach is a property of the base layers.
 
-The bound on the rerouted nets follows from the mapped change. The change touches 24 new nets (19 inside
+The bound on the rerouted nets was set from the first mapping, before any layout run, and holds for the final
+one, which touches fewer nets. The first mapping touched 24 new nets (19 inside
 the mapped logic, 4 new register inputs and the new register's output), 17 nets that it taps (the 10 address
 bits, write, write data bit 1, the response strobe, the counted error event and the three old register
 inputs), the new register's clock, reset and scan enable nets and the scan net that it takes over (4), and the
 tie net of each group that it uses, at most one for each of its 24 cells: 69 at most. The router also moves
 wires of nets beside the new ones; release 1.1's patch moved 25 such nets beside 173 touched ones
 (run 019). The bound allows as many neighbours as touched nets, so ``nets_rerouted`` is at most 138. Cells
-added, removed, moved and resized are each at most 0.
+added, removed, moved and resized are each at most 0. A spare taken for hold or antenna repair would add its
+nets to the touched count.

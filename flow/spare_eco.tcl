@@ -404,6 +404,14 @@ detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer met1 -to
 set_thread_count $threads
 check_antennas -report_file $reports/antennas.txt
 
+# Move one start cell by a site when asked, so that the check below is seen to stop the stage
+if {[info exists ::env(ECO_PLANT_MOVE)]} {
+    set planted [find_instance $::env(ECO_PLANT_MOVE)]
+    lassign [$planted getLocation] x y
+    $planted setLocation [expr {$x + [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+    puts "eco: planted a move of [$planted getName] by one site"
+}
+
 # Stop on any start cell added, removed, moved, resized or turned
 set differ 0
 foreach inst [$block getInsts] {

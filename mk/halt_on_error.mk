@@ -89,3 +89,62 @@ $(HALT)/hsc.gds: $(HALT)/eco.odb flow/gds.py
 .PHONY: halt-eco halt-gds
 halt-eco: $(HALT)/eco.odb
 halt-gds: $(HALT)/hsc.gds
+
+# Own checks of the changed layout: insertion and skew, clock layers, SRAM capture hold, utilization and the
+# spare groups
+HALT_LAYOUT_CHECKS := clock_tree clock_layers capture_hold utilization
+.PHONY: halt-layout-checks halt-project-checks halt-checks halt-signoff
+
+halt-layout-checks: $(HALT)/eco.odb
+	mkdir -p $(HALT)/logs
+	status=0; \
+	for check in $(HALT_LAYOUT_CHECKS); do \
+	  FLOW_OUT=$(HALT) CHECK_STAGE=eco $(PNR_RUN) scripts/$$check.tcl 2>&1 | tee $(HALT)/logs/$$check.log || status=1; \
+	done; \
+	FLOW_OUT=$(HALT) CHECK_STAGE=eco SPARES_USED=$(HALT)/reports/spares_used.txt $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 \
+	  | tee $(HALT)/logs/check_floorplan.log || status=1; \
+	exit $$status
+
+# Own checks of the patched RTL and netlist: four-state reset, scan shift with chain 7 one register longer,
+# SDC targets
+halt-project-checks: $(HALT_SRC)/done $(HALT)/eco.odb
+	$(MAKE) -k check-reset check-scan check-sdc CHECKS_BUILD=$(HALT)/checks \
+	  RESET_RTL_LIST=$(HALT_SRC)/files.f RESET_TB_PACKAGE=$(HALT_SRC)/tb/hsc_tb_pkg.sv \
+	  SCAN_NETLIST=$(HALT)/eco.v SCAN_CHAINS=$(HALT)/scan_chains.txt SDC_NETLIST=$(HALT)/synth/hsc.v
+
+halt-checks: halt-layout-checks halt-project-checks
+
+# Whole sign-off of the changed design
+halt-signoff: $(HALT)/hsc.gds $(HALT_SRC)/done $(HALT)/synth/hsc.v
+	mkdir -p $(HALT)/logs
+	signoff run signoff/hsc_halt_on_error.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(HALT)/logs/signoff.log
+
+# The stage on a planted move of one start cell, where it must stop with its own error
+.PHONY: halt-eco-fault
+halt-eco-fault: $(HALT)/eco.odb
+	mkdir -p $(HALT)/fault/reports
+	status=0; \
+	ECO_OUT=$(HALT)/fault ECO_MAPPED=$(HALT)/delta/halt_on_error_delta.v ECO_TABLE=$(HALT_ECO)/spares.tcl ECO_PREFIX=halt \
+	  ECO_PLANT_MOVE='u_regs.write$$_DFF_PP0_' $(PNR_RUN) flow/spare_eco.tcl > $(HALT)/fault/eco.log 2>&1 || status=$$?; \
+	grep '^eco: \(planted\|cell\)\|cells differ' $(HALT)/fault/eco.log; \
+	if [ $$status -ne 0 ] && grep -q 'cells differ from the start database' $(HALT)/fault/eco.log; then \
+	  echo "halt-eco-fault: PASS, the stage stopped on the planted move"; \
+	else \
+	  echo "halt-eco-fault: FAIL, the stage did not stop on the planted move"; exit 1; \
+	fi
+
+# The floorplan check with an unused spare listed as used, where it must fail on that spare's tied inputs
+.PHONY: halt-floorplan-fault
+halt-floorplan-fault: $(HALT)/eco.odb
+	mkdir -p $(HALT)/fault
+	{ cat $(HALT)/reports/spares_used.txt; echo "planted sky130_fd_sc_hd__nor2_2 spare_7_nor2_1 0 0"; } \
+	  > $(HALT)/fault/spares_used.txt
+	status=0; \
+	FLOW_OUT=$(HALT) CHECK_STAGE=eco SPARES_USED=$(HALT)/fault/spares_used.txt $(PNR_RUN) scripts/check_floorplan.tcl \
+	  > $(HALT)/fault/check_floorplan.log 2>&1 || status=$$?; \
+	grep '^check: FAIL' $(HALT)/fault/check_floorplan.log || true; \
+	if [ $$status -ne 0 ] && grep -q '^check: FAIL spare spare_7_nor2_1 is in use with A still tied' $(HALT)/fault/check_floorplan.log; then \
+	  echo "halt-floorplan-fault: PASS, the check fails on the planted used spare"; \
+	else \
+	  echo "halt-floorplan-fault: FAIL, the check does not fail on the planted used spare"; exit 1; \
+	fi

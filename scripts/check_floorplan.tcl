@@ -134,6 +134,21 @@ set spare_kinds {
 }
 set spare_groups {}
 set spare_cells 0
+
+# Spares that a metal-only change has taken, from its stage's report
+# A used spare has every input on a net of the change and drives one; it keeps its group's place and counts
+# for the group's contents and reach, since the reach is a property of the base layers
+set used_spares {}
+if {[info exists ::env(SPARES_USED)]} {
+    set channel [open $::env(SPARES_USED)]
+    foreach line [lrange [split [string trim [read $channel]] "\n"] 1 end] {
+        set name [lindex $line 2]
+        if {![regexp {^spare_[0-9]+_[a-z0-9]+_[0-9]+$} $name]} { error "check: $::env(SPARES_USED): no spare in: $line" }
+        dict set used_spares $name 1
+    }
+    close $channel
+    puts "check: [dict size $used_spares] spares in use, from $::env(SPARES_USED)"
+}
 set placed 0
 set logic {}
 foreach inst [$block getInsts] {
@@ -175,6 +190,22 @@ dict for {group members} $spare_groups {
         }
         dict incr counts $kind
         set problems {}
+        if {[dict exists $used_spares [$inst getName]]} {
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+                set net [$iterm getNet]
+                set pin [[$iterm getMTerm] getName]
+                if {$net eq "NULL"} {
+                    lappend problems "is in use with $pin open"
+                } elseif {[$iterm isInputSignal] && [string match spare_*_tie_low [$net getName]]} {
+                    lappend problems "is in use with $pin still tied"
+                } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2} {
+                    lappend problems "is in use with $pin driving nothing"
+                }
+            }
+            if {[llength $problems]} { fail "spare [$inst getName] [join $problems {, }]" }
+            continue
+        }
         if {[$inst isDoNotTouch] != ($kind ne "flop")} {
             lappend problems [expr {$kind eq "flop" ? "is dont_touch" : "is not dont_touch"}]
         }
@@ -400,7 +431,7 @@ set farthest 0
 set registers 0
 foreach inst [$block getInsts] {
     if {![regexp {__se?df} [[$inst getMaster] getName]] || ![$inst isPlaced]} continue
-    if {[string match spare_* [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![dict exists $used_spares [$inst getName]]} continue
     incr registers
     set box [$inst getBBox]
     set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $clock_x) + abs(([$box yMin] + [$box yMax]) / 2 - $clock_y)}]

@@ -111,10 +111,10 @@ start = "build/flow/12_eco.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
 layers = ["via4", "met5"]
 # Excepted, as the check prints it:
-# - spare_5_flop_1 (clock_tree): the spare scan flop that now holds CTRL.HALT_ON_ERROR, whose clock pin moved from
+# - spare_6_flop_1 (clock_tree): the spare scan flop that now holds CTRL.HALT_ON_ERROR, whose clock pin moved from
 #   its group's tie cell to the nearest apb_pclk leaf net; it is the one new sink of the APB register clock
-except = ["spare_5_flop_1"]
-reason = "release 1.3 adds CTRL.HALT_ON_ERROR and the ID 0x48534303 in the metal layers alone, on release 1.2's spare cells; the spare flop spare_5_flop_1 holds the new register and joins the APB register clock's leaf net clknet_leaf_6, so the clock tree gains that one sink and nothing else"
+except = ["spare_6_flop_1"]
+reason = "release 1.3 adds CTRL.HALT_ON_ERROR and the ID 0x48534303 in the metal layers alone, on release 1.2's spare cells; the spare flop spare_6_flop_1 holds the new register and joins the APB register clock's leaf net clknet_leaf_9, so the clock tree gains that one sink and nothing else"
 
 # Targets of the change, from the mapped change (specification, section Metal-only changes on spare cells):
 # no cell added, removed, moved or resized; 69 touched nets at most, and as many neighbours again

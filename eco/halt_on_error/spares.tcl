@@ -1,25 +1,19 @@
 # Release 1.3 connections to release 1.2's layout
 
 # Nets of the layout that the mapped change reads
-# Each port of the mapped change takes the net at one pin of a release 1.2 register
+# Each port of the mapped change takes the net at one pin of a release 1.2 cell: the read strobe, address
+# decodes and CTRL write strobe of the register file's read and write logic, and register pins
 set eco_inputs {
-    respond           {u_regs.apb_pready$_DFF_PP0_ D}
-    write             {u_regs.write$_DFF_PP0_ Q}
-    address[0]        {u_regs.address[0]$_DFF_PP0_ Q}
-    address[1]        {u_regs.address[1]$_DFF_PP0_ Q}
-    address[2]        {u_regs.address[2]$_DFF_PP0_ Q}
-    address[3]        {u_regs.address[3]$_DFF_PP0_ Q}
-    address[4]        {u_regs.address[4]$_DFF_PP0_ Q}
-    address[5]        {u_regs.address[5]$_DFF_PP0_ Q}
-    address[6]        {u_regs.address[6]$_DFF_PP0_ Q}
-    address[7]        {u_regs.address[7]$_DFF_PP0_ Q}
-    address[8]        {u_regs.address[8]$_DFF_PP0_ Q}
-    address[9]        {u_regs.address[9]$_DFF_PP0_ Q}
-    write_data_1      {u_regs.write_data[1]$_DFF_PP0_ Q}
-    error_counted     {u_regs.gen_event[2].u_crossing.dst_valid$_DFF_PP0_ Q}
-    enable_next_old   {u_regs.ctrl_enable$_DFFE_PP0P_ D}
-    prdata_0_next_old {u_regs.apb_prdata[0]$_DFF_PP0_ D}
-    prdata_1_next_old {u_regs.apb_prdata[1]$_DFF_PP0_ D}
+    read_strobe_n      {_32898_ Y}
+    id_address         {_32900_ Y}
+    ctrl_address_low_n {_32883_ Y}
+    middle_address_nz  {_32880_ X}
+    ctrl_write         {_40588_ Y}
+    write_data_1       {u_regs.write_data[1]$_DFF_PP0_ Q}
+    error_counted      {u_regs.gen_event[2].u_crossing.dst_valid$_DFF_PP0_ Q}
+    enable_next_old    {u_regs.ctrl_enable$_DFFE_PP0P_ D}
+    prdata_0_next_old  {u_regs.apb_prdata[0]$_DFF_PP0_ D}
+    prdata_1_next_old  {u_regs.apb_prdata[1]$_DFF_PP0_ D}
 }
 
 # Register inputs that the mapped change drives instead
