@@ -977,20 +977,26 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
    (the halt) and the new ``u_regs.ctrl_halt``. Their new cones in the patched netlist hold 51 cells of any
    type, so they are not copied. The change is written instead as new terms on the old register inputs
    (``eco/halt_on_error/delta.sv``): each changed input is its old net combined with a term over nets that the
-   layout already has, so that the old cones stay in place. The terms read the register file's own read
-   strobe, its decodes of word addresses 0 and 1, its CTRL write strobe, the registered write data bit 1 and the
-   framing error event as the APB side counts it (``u_regs.gen_event[2]``, the third of the event channels in
-   counter order, which counts FRAMING_ERRORS). The connection table (``eco/halt_on_error/spares.tcl``) names
-   the cell pin of release 1.2's layout that gives each of them.
+   layout already has, so that the old cones stay in place. Release 1.2's read data registers each take
+   ``~((A & B ...) | read_strobe_n)`` from one final gate, so ID bit 0 and CTRL bit 1 enter as a new low-active
+   term on one buffered input of the final gates of ``apb_prdata[0]`` and ``apb_prdata[1]``, and the read
+   strobe stays theirs. The terms read registered address bits, the outputs of two OR cells and an AND cell of
+   the register file's decode, the registered write data bit 1, and the framing error event as the APB side
+   counts it (``u_regs.gen_event[2]``, the third of the event channels in counter order, which counts
+   FRAMING_ERRORS). Every tapped net is a register output or a non-inverting cell's output, because a group
+   can lie 150 um away and a smallest single-stage gate breaks the slew limit on a tap of 100 um (run 028).
+   The connection table (``eco/halt_on_error/spares.tcl``) names the cell pin of release 1.2's layout that
+   gives each of them.
 #. The terms are synthesized onto the spare groups' gate types alone (``nand2_2``, ``nor2_2``, ``inv_2``,
-   ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``; every other cell barred), which gives 10 gates: 4
-   inverters, 2 AOI, 1 OAI, 1 NAND, 1 NOR and 1 multiplexer. The new register is the group's ``sdfrtp_1``.
+   ``mux2_2``, ``a21oi_2``, ``o21ai_2`` and ``buf_4``; every other cell barred), which gives 13 gates: 4
+   inverters, 3 NAND, 2 NOR, 2 OAI, 1 AOI and 1 multiplexer. The new register is the group's ``sdfrtp_1``.
    Sign-off's equivalence check proves the patched netlist against the patched RTL's synthesis, register by
-   register, and so proves the table's nets as well. A first mapping over the registered address bits alone
-   took 23 gates in five groups, and the long taps that it needed broke the slew limit (run 028).
+   register, and so proves the table's nets as well. Two earlier mappings, over the address registers and
+   over the decode's own single-stage gates, broke the slew limit on their long taps (run 028).
 #. Each mapped cell takes the nearest free spare of its type to the pins that it joins (the least sum of
    distances along x and y), the register first, then the gates in order from the inputs, and then each gate
-   again with all its neighbours placed. The new register is clocked from the nearest ``apb_pclk`` leaf net,
+   again with all its neighbours placed. A tapped net whose driver lies beyond a group's reach (150 um) from a
+   gate that reads it is driven through the nearest free spare buffer to its driver. The new register is clocked from the nearest ``apb_pclk`` leaf net,
    reset from the APB side's synchronized reset net of the nearest APB register, takes that register's
    ``scan_en`` net, and is stitched into scan chain 7 ahead of the nearest register of that chain, so that
    chain 7 is one flop longer. A leaf net is one that a clock buffer drives, never a clock gate, and

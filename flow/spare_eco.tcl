@@ -233,6 +233,27 @@ for {set round 1} {$round <= 2} {incr round} {
     }
 }
 
+# Drive a far tap through a spare buffer
+# A tapped net whose driver lies beyond a group's reach from a gate that reads it takes the nearest free spare
+# buffer to its driver, which then drives the gates' inputs
+set reach 150.0
+set repeaters {}
+dict for {port place} $leaf_places {
+    set farthest 0.0
+    dict for {name cell} $cells {
+        dict for {pin net} [dict get $cell pins] {
+            if {$net eq $port && $pin ni {X Y}} {
+                set farthest [expr {max($farthest, [distance $place [lindex [dict get $chosen $name] 1]])}]
+            }
+        }
+    }
+    if {$farthest > $reach} {
+        dict set repeaters $port [take_spare sky130_fd_sc_hd__buf_4 [list $place]]
+        puts [format "eco: %s reaches %.1f um from its driver, so spare buffer %s drives it" $port $farthest \
+            [lindex [dict get $repeaters $port] 0]]
+    }
+}
+
 # Report the choice
 set choice [open $reports/spares_used.txt w]
 puts $choice [format "%-10s %-26s %-22s %9s %9s" cell master spare x_um y_um]
@@ -240,6 +261,9 @@ puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" register $flop_master [lind
 foreach name $order {
     lassign [dict get $chosen $name] spare place
     puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" $name [dict get $cells $name master] $spare {*}$place]
+}
+dict for {port spare} $repeaters {
+    puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" repeater sky130_fd_sc_hd__buf_4 [lindex $spare 0] {*}[lindex $spare 1]]
 }
 close $choice
 puts "eco: spares chosen, listed in $reports/spares_used.txt"
@@ -366,14 +390,31 @@ dict for {name cell} $cells {
     }
 }
 
-# Move the changed register inputs to the new nets
+# Connect the repeaters, between each far tap and the gates that read it
+dict for {port spare} $repeaters {
+    set inst [find_instance [lindex $spare 0]]
+    connect_pin [$inst findITerm A] [dict get $nets $port]
+    set repeated [odb::dbNet_create $block ${prefix}_${port}_repeated]
+    connect_pin [$inst findITerm X] $repeated
+    dict for {name cell} $cells {
+        dict for {pin net} [dict get $cell pins] {
+            if {$net eq $port && $pin ni {X Y}} {
+                connect_pin [[find_instance [lindex [dict get $chosen $name] 0]] findITerm $pin] $repeated
+            }
+        }
+    }
+}
+
+# Move the changed pins to the new nets
 dict for {port target} $eco_outputs {
     lassign $target name pin
     connect_pin [[find_instance $name] findITerm $pin] [change_net $port]
 }
 
 # Every input of a used spare must have left its tie net
-foreach inst [concat [list $flop] [lmap name [dict keys $cells] { find_instance [lindex [dict get $chosen $name] 0] }]] {
+set used [concat [list $flop] [lmap name [dict keys $cells] { find_instance [lindex [dict get $chosen $name] 0] }] \
+    [lmap spare [dict values $repeaters] { find_instance [lindex $spare 0] }]]
+foreach inst $used {
     foreach iterm [$inst getITerms] {
         if {![$iterm isInputSignal]} continue
         set net [$iterm getNet]

@@ -1,26 +1,28 @@
 # Release 1.3 connections to release 1.2's layout
 
 # Nets of the layout that the mapped change reads
-# Each port of the mapped change takes the net at one pin of a release 1.2 cell: the read strobe, address
-# decodes and CTRL write strobe of the register file's read and write logic, and register pins
+# Each port of the mapped change takes the net at one pin of a release 1.2 cell: register outputs, the
+# outputs of non-inverting cells of the register file's decode, and the old nets that the change replaces
 set eco_inputs {
-    read_strobe_n      {_32898_ Y}
-    id_address         {_32900_ Y}
-    ctrl_address_low_n {_32883_ Y}
+    address_0          {u_regs.address[0]$_DFF_PP0_ Q}
+    address_1          {u_regs.address[1]$_DFF_PP0_ Q}
+    address_8          {u_regs.address[8]$_DFF_PP0_ Q}
+    address_9          {u_regs.address[9]$_DFF_PP0_ Q}
     middle_address_nz  {_32880_ X}
-    ctrl_write         {_40588_ Y}
+    low_address_nz     {_32891_ X}
+    write_answered     {_33015_ X}
     write_data_1       {u_regs.write_data[1]$_DFF_PP0_ Q}
     error_counted      {u_regs.gen_event[2].u_crossing.dst_valid$_DFF_PP0_ Q}
     enable_next_old    {u_regs.ctrl_enable$_DFFE_PP0P_ D}
-    prdata_0_next_old  {u_regs.apb_prdata[0]$_DFF_PP0_ D}
-    prdata_1_next_old  {u_regs.apb_prdata[1]$_DFF_PP0_ D}
+    prdata_0_term_old  {_32899_ A2}
+    prdata_1_term_old  {_32906_ A3}
 }
 
-# Register inputs that the mapped change drives instead
+# Pins that the mapped change drives instead
 set eco_outputs {
     enable_next   {u_regs.ctrl_enable$_DFFE_PP0P_ D}
-    prdata_0_next {u_regs.apb_prdata[0]$_DFF_PP0_ D}
-    prdata_1_next {u_regs.apb_prdata[1]$_DFF_PP0_ D}
+    prdata_0_term {_32899_ A2}
+    prdata_1_term {_32906_ A3}
 }
 
 # New register: CTRL.HALT_ON_ERROR on a spare flop
