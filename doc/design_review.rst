@@ -207,3 +207,209 @@ P3 was the one high finding. The specification's capture rule is a limit on the 
 clock behind its macro's clock pin, which the project's capture check measures on the routed layout at every
 corner; a separate balance step would duplicate it, so the check decides. The results of the checks named above
 are in run 026, on the layout with the placement's annealing, and in run 023 on the layout before it.
+
+Release 1.3 change
+------------------
+
+Release 1.3 adds CTRL.HALT_ON_ERROR and the ID 0x48534303 as a metal-only change on release 1.2's spare cells.
+The review of its plan read the requirements, the interface document (the register map, section Halt on error,
+and the Framing, Resets and Shared resources tables), the specification's sections Spare cells and Functional
+changes after a release with its subsection Metal-only changes on spare cells, and the change written as terms on
+release 1.2's register inputs, which is part of that plan. Apart from the names of the checks in the verification
+plan, section Release 1.3, which the last column uses, it read nothing else. The RTL patch, the bench patch and
+the layout scripts were not read. Rows H1 to H26 are its cases, each with its failing case and, where the plan or
+the interface is wrong or silent, the text it needs. A row marked open cannot be settled from these sources and
+gives the reason.
+
+======= ======================================================== ======== ============================================ ==================================
+ID      Failing case                                             Severity Fix                                          Covered by
+======= ======================================================== ======== ============================================ ==================================
+H1      HALT_ON_ERROR at 1 at 75 MHz and 25 MHz, and a header on low      The bound holds. With T_APB = 3 T_core the   bench halt run (header on the
+        the first beat after the erroneous tile. That tile must           count falls between edges 12 and 18 and      first beat after the erroneous
+        be taken and coded, and the next header refused.                  ENABLE reaches the input between edges 14    tile)
+                                                                          and 21, so a header at edge 1 is taken and
+                                                                          the next one, at edge 514 or later, is not.
+                                                                          The example needs the header to transfer by
+                                                                          edge 13, and the interface does not say that
+                                                                          ``s_axis_tready`` stays high after a
+                                                                          discarded tile. The interface should say so,
+                                                                          or give the example as a header in the cycle
+                                                                          after the beat that shows the error.
+H2      The bound's steps cannot all be derived again from the   low      The interface should name the stages between bench halt run (first-beat case
+        text. The count lands on the fourth or fifth                      the request and the counting edge, and widen only). The window that the phase
+        ``apb_pclk`` edge after the request, two edges beyond             the edges by the queue, so that a header is  decides is free, so no run needs
+        the synchronizer, and the interface names neither stage.          always taken at edge 11 or earlier and never it
+        The input's queue can hold the header two cycles while            at edge 23 or later, with 22 cycles in the
+        the error beat does not wait, or the reverse, but edges           tile table. One tile at most still holds,
+        13 and 21 leave the queue out.                                    since 512 beats outlast edge 23.
+H3      ``apb_pclk`` stopped, or gated by the SoC while its bus  low      The interface assumes the 40 ns period and   None needed (a condition of use)
+        is idle, when a framing error comes. The error is not             gives the bound for other periods, but is
+        counted, ENABLE stays 1 and the input goes on taking              silent on a stopped clock. It should add
+        tiles.                                                            that the halt takes effect only while
+                                                                          ``apb_pclk`` runs, and that while it is
+                                                                          stopped the input takes tiles as with
+                                                                          HALT_ON_ERROR at 0.
+H4      HALT_ON_ERROR at 1 and a CTRL write in the APB cycle in  none     None needed. The terms give ENABLE its old   unit bench sweep from two edges
+        which a framing error is counted, with ENABLE written as          next value AND NOT (HALT_ON_ERROR AND        before to two after the count,
+        1 or 0 and bit 1 written as 1 or 0.                               count), so the halt wins over a write of     ENABLE written 1 and 0, with its
+                                                                          ENABLE 1, and HALT_ON_ERROR takes the        planted fault; sign-off's equiv
+                                                                          written bit 1, as the interface states.      check
+H5      HALT_ON_ERROR at 0 and a write of 3 to CTRL in the cycle low      The terms read the register's output, so the unit bench sweep, with the two
+        in which an error is counted, or HALT_ON_ERROR at 1 and           first case gives no halt and ENABLE 1, and   starts added
+        a write of 1 in that cycle.                                       the second halts and clears HALT_ON_ERROR,
+                                                                          as the interface states. The verification
+                                                                          plan sweeps only from HALT_ON_ERROR at 1 and
+                                                                          does not say which bit 1 is written, so both
+                                                                          starts must be added to the sweep.
+H6      A CTRL write and a count one APB edge apart. The         low      The register map should state that a write   unit bench sweep (outcome expected
+        interface does not say at which edge of a transfer a              takes effect at the ``apb_pclk`` edge at     edge by edge)
+        write takes effect. The terms load CTRL on the data               which ``apb_pready`` rises, so that the
+        input of ``apb_pready``, so a write takes effect at the           collision cycle of the halt table is
+        edge at which ``apb_pready`` rises, one cycle before the          defined.
+        transfer completes.
+H7      Software writes ENABLE 1 after an error was counted and  low      The first row of the halt table should say   None needed (wording)
+        before it reads IRQ_STATUS, or sets HALT_ON_ERROR after           that software that sees IRQ_STATUS[1] set by
+        the count. It then sees IRQ_STATUS[1] with ENABLE at 1,           an error counted with HALT_ON_ERROR at 1,
+        although the interface says it always finds ENABLE at 0.          and has not written CTRL since, finds ENABLE
+                                                                          at 0.
+H8      A CTRL read in the cycle in which the halt clears        low      The Shared resources table should give       unit bench, with a CTRL read at
+        ENABLE, and a write of HALT_ON_ERROR while a tile                 ENABLE at the next header and HALT_ON_ERROR  each offset of the sweep
+        arrives. The Shared resources table says that a CTRL              at the next counted error, and add a row for
+        write takes effect at the next header, which holds for            a CTRL read in the cycle in which a counted
+        ENABLE alone, and has no row for the read, which returns          error clears ENABLE. That read returns the
+        ENABLE at 1.                                                      value before the edge, as a read of
+                                                                          FRAMING_ERRORS in the same cycle does.
+H9      ``apb_presetn`` alone between the error and the halt,    low      The row of the halt table should say that    No run yet. The release 1.3 bench
+        then a write of 3 to CTRL. The error can wait a                   the event is counted after the reset and,    applies each reset only while
+        handshake round trip of 32 core cycles, or longer behind          unless software has set HALT_ON_ERROR before halted, and needs a run with each
+        other waiting events, so the write can complete first             then, sets IRQ_STATUS[1] and changes nothing reset between the error's beat and
+        and the error from before the reset then halts the                else.                                        edge 21
+        block.
+H10     ``core_rst_n`` alone after the handshake request has     low      Open, because the sources do not say whether No run yet (as H9)
+        risen but before the APB synchronizer has taken it. If            the request keeps its level through a core
+        the core reset clears the request, the event is counted           reset. If it does not, the row should say
+        or lost by the phase of the clocks, and the table gives           that a request that rose less than two
+        neither outcome for this case.                                    ``apb_pclk`` cycles before the reset may be
+                                                                          counted or lost.
+H11     Each reset alone while halted, with an APB access in the none     None needed. The halt table and the Resets   bench runs of each reset alone
+        first cycle after it ends. ``apb_presetn`` clears both            table agree, and the dropped header is the   while halted; four-state reset
+        bits and the block stays halted. ``core_rst_n`` keeps             Resets table's abandoned input tile.         check on the patched RTL
+        both, the core leaves reset with ENABLE low, and a
+        header already held at the input is dropped with the
+        input tile.
+H12     Clock gating is used throughout. If                      high     Open, since the sources do not say which APB gate simulation of the bench halt
+        ``u_regs.ctrl_enable`` is clocked through a gate that             registers are behind a clock gate. The plan  run on the patched netlist;
+        opens only on a CTRL write, its new data input is never           should state that the clock of               sign-off's equiv check
+        sampled in the cycle of the count, and the halt never             ``ctrl_enable`` is not gated, or else add
+        clears ENABLE. If the nearest ``apb_pclk`` leaf net of            the term HALT_ON_ERROR AND count to its
+        the new register is a gated leaf (the counters', say),            gate's enable with one more spare gate,
+        writes of HALT_ON_ERROR are lost.                                 counted in the change. The new register
+                                                                          should take the leaf net of ``ctrl_enable``,
+                                                                          which is open at every CTRL write.
+H13     The used spare flop has ``CLK``, ``D``, ``SCD``, ``SCE`` medium   The plan should say that the new register    scan shift check through chain 7
+        and ``RESET_B`` on its tie net. With the clock left tied          takes the clock, reset and ``scan_en`` nets  one flop longer; gate simulation
+        it never loads and chain 7 stops at it. With the reset            of ``u_regs.ctrl_enable`` and is stitched    of the bench (CTRL bit 1 after
+        left tied it stays at 0, so CTRL bit 1 reads 0 and chain          into chain 7 ahead of the nearest chain 7    writes and each reset); sign-off's
+        7 shifts zeros. With ``SCE`` left tied chain 7 breaks in          register on that clock net. All five inputs  crossings and removal checks
+        shift. On a ``core_clk`` leaf it makes a crossing with            leave the tie net, and ``Q`` drives the
+        no synchronizer and a chain that mixes clocks with no             ``SCD`` of that register.
+        lockup latch. The plan's rule, the synchronized reset of
+        the nearest APB register, can pick a register without
+        the APB reset, or a reset synchronizer's own flop, whose
+        reset is the raw port.
+H14     The interface says that nothing else changes at the      medium   The interface should say that nothing else   scan shift check; ``make handoff``
+        ports, but chain 7, from ``scan_in[7]`` to                        changes at the ports or in the register map,
+        ``scan_out[7]``, is one flop longer. The top's test               except that scan chain 7 is one flop longer.
+        patterns for release 1.2 shift chain 7 one bit short on           The hand-off scan views and the integration
+        release 1.3.                                                      notes must give the new length.
+H15     Hold at the fast corner with no hold cell. The new       low      The plan repairs hold with a spare           sign-off's hold check in the
+        register's ``SCD`` is a direct wire from its chain                ``buf_4``, which adds little delay, or by    functional and shift modes at both
+        predecessor, which may sit on another leaf. The data              routing. Clocking the register from its      corners; scan shift check
+        paths into the register and the changed inputs each pass          chain neighbour's leaf (H13) removes the
+        at least one spare gate, and the changed inputs only get          skew between leaves on the scan hop. Where
+        longer.                                                           more delay is needed, two spare inverters in
+                                                                          series serve, and their nets join the bound
+                                                                          (H19).
+H16     The eight NOR gates alone need four groups, so tapped    low      The plan should fix a violation on ``met1``  sign-off's antenna check
+        nets such as the ten address bits run a few hundred um            to ``met3`` by a jumper to the layer above
+        to the inputs of spare gates. A long run onto one gate            near the gate, and one on ``met4`` by
+        can exceed the antenna ratio. A jumper serves on                  routing the long stretch a layer lower with
+        ``met1`` to ``met3``, but a violation on ``met4`` would           a ``met4`` jumper at the gate, or by driving
+        need a jumper on ``met5``, which is held.                         the run from a spare buffer near its driver.
+H17     Too few spares of a type within reach. The change needs  none     None needed. Release 1.3 is the first change the stage's map of cells to
+        four groups for its 8 NOR, three for its 6 NAND and 5             on the spares, so every group is full, and   spares; sign-off's equiv and lvs
+        inverters, and two for its 2 OAI.                                 the south band, where the APB pins and their checks
+                                                                          pin registers stand, holds 22 groups.
+H18     A used group's tie net after the change. It loses the    none     None needed. The plan takes each used input  sign-off's lvs check; floorplan
+        used inputs and is routed again, and an input left on it          off the tie net before it connects it, puts  check (H21)
+        as well as on its new net would short a driver to the             the marks back, and leaves every unused
+        tie cell.                                                         input tied.
+H19     The ``nets_rerouted`` bound. Recomputed, 24 new nets, 17 low      The plan should add two nets to the touched  sign-off's frozen check
+        tapped nets, 4 register nets and at most 24 tie nets              count for each spare cell taken for hold or
+        give 69, and twice that 138. A spare cell added for hold          antenna, and keep the bound at twice the
+        or antenna adds its output net and possibly another               total.
+        group's tie net, which the bound leaves out.
+H20     The APB tree gains a sink. The stage destroys and routes medium   The plan should hold the wires of every      own clock_tree and clock_layers
+        again every net whose pins changed, so the whole leaf             clock net above the leaf level, take a net   checks on release 1.3; sign-off's
+        net, the reset net and the ``scan_en`` net are routed             that drives only clock pins, and run the     clocks and hold checks
+        afresh. The router may move a neighbour's wire on any             clock tree and clock-layer checks on release
+        layer from ``met1`` to ``met4``, clock nets above the             1.3's routed database, with the APB sink
+        leaf level included, which must stay on ``met3`` and              count one higher.
+        ``met4`` at double width, and only ``via4`` and ``met5``
+        are held. The plan does not say that the project's clock
+        tree and clock-layer checks run on release 1.3's layout.
+H21     The floorplan check on release 1.3's layout. It fails    low      The plan should say that on a layout with a  floorplan check on release 1.3's
+        where a spare's input is off the tie net or its output            metal-only change the check takes the        layout
+        drives a net, where a flop is marked, and where a logic           change's list of used spares, applies the
+        cell lies more than 150 um from a full group. The used            tie, output and mark rules to the unused
+        groups are no longer full, so cells near them can fail            ones, judges reach against the groups as
+        the reach rule, and the next change has less reach                release 1.2 placed them, and reports the
+        there.                                                            cells that no full group now serves. The
+                                                                          used flop gets no mark.
+H22     Base layers unchanged. The stage checks each cell's      low      The plan should list ``mcon`` to ``met4`` as sign-off's frozen, drc and lvs
+        master, place and orientation, and sign-off compares              the masks that may change, and have sign-off checks
+        only ``via4`` and ``met5`` with release 1.2. The plan             compare every layer below ``mcon`` with
+        does not say which masks may change. A route to a                 release 1.2's GDS, as it does ``via4`` and
+        spare's pin puts an ``mcon`` contact on the pin's                 ``met5``.
+        ``li1`` shape, so the changed masks run from ``mcon``
+        upward.
+H23     The used spare flop keeps its name                       low      The plan should rename the used flop         sign-off's equiv check
+        ``spare_<group>_sdfrtp_1``, while the patched RTL's               ``u_regs.ctrl_halt``, since a name is on no
+        synthesis calls the register ``u_regs.ctrl_halt``. A              mask, or give the equivalence check the
+        register by register proof cannot pair them, and the              pair.
+        floorplan check still counts the flop as a spare.
+H24     The terms tap                                            low      Open, because the sources do not give the    sign-off's equiv check; bench halt
+        ``u_regs.gen_event[2].u_crossing.dst_valid`` as the               channel order. The plan should say in its    run, and the run with
+        counted framing error. The sources do not show that               own text which event channel the count term  HALT_ON_ERROR at 0 against release
+        index 2 is the framing channel (in IRQ_STATUS order               takes.                                       1.2
+        framing is 1 and FLAGGED 2), and the connection table
+        that the terms cite lies among the layout scripts. On
+        the wrong channel the block halts on flagged or finished
+        tiles.
+H25     The ID and CTRL bit 1 on the read path, and the timing   none     None needed. A few gate levels and a few     sign-off's setup slack and
+        of the new terms. ID bit 0 and CTRL bit 1 are ORed into           hundred um of wire fit the 40 ns cycle with  crossings checks; bench ID read
+        the old inputs of ``apb_prdata[0]`` and                           a wide margin, and no new crossing appears.
+        ``apb_prdata[1]`` when the read data register loads, and
+        every term is on ``apb_pclk``.
+H26     Software resumes after a halt by writing 1 to CTRL, as   low      The software note should end by saying that  bench resumption run, with a write
+        it set ENABLE on release 1.2. The write also clears               software writes 3 to CTRL to resume with the of 3 and a second error
+        HALT_ON_ERROR, so the next error does not halt.                   halt kept, since a write of 1 also clears
+                                                                          HALT_ON_ERROR.
+======= ======================================================== ======== ============================================ ==================================
+
+H12 is the one high finding. It and H10 and H24 stay open until the plan states the facts that they
+name. Every other fault is a change of text in the interface or the plan, or a run to add, and none needs
+a cell in the base layers.
+
+The interface text and the plan were changed after the review for H1 to H3, H6 to H10, H13, H14, H19 to H22,
+H24 and H26, with the text that the rows give or its equivalent. H12 and H24 were then settled from release 1.2's
+netlist and the RTL, which the review had not read: ``u_regs.ctrl_enable`` is clocked by a leaf net that a clock
+buffer drives, with no clock gate, so the halt needs no gate's enable, and the stage takes only such leaf nets
+for the new register; ``u_regs.gen_event[2]`` is the framing error channel (the channels are in counter order:
+accepted, tile done, error, flagged), as the specification's plan now states. Sign-off's equivalence check on the
+changed layout covers both, and passed (runs 028 and 029). H10 is answered in the interface: a request that rose
+within two ``apb_pclk`` cycles of a core reset may be counted or lost, and the collision bench saw both outcomes.
+H23 needed no rename: sign-off's equivalence check pairs the used spare flop with ``u_regs.ctrl_halt`` by its
+logic and passed. H21's floorplan check now takes the stage's list of used spares. The mapping also changed after
+the review, because the first two mappings broke the slew limit on long taps (run 028): the final one taps only
+register outputs and non-inverting cells, and drives a tap beyond a group's reach through a spare buffer.

@@ -239,8 +239,9 @@ ENABLE low at the input logic                  2 to 3 edges later: 14 to 21
 
 So a header whose beat transfers at edge 13 or earlier is always taken, and one that transfers at edge 21 or
 later never is; between the two, the phase of the clocks decides. After a tile is discarded,
-``s_axis_tready`` stays high while the block drops beats, so a header can follow on the next beat. The tiles
-after the one with the error that can still be accepted are:
+``s_axis_tready`` stays high while the block drops beats, so a header can follow on the next beat. The one
+exception is a beat 511 without ``s_axis_tlast``: ``s_axis_tready`` is then low for one cycle, as after the last
+beat of every tile. The tiles after the one with the error that can still be accepted are:
 
 ============================================== ==================================================================
 Error                                          Tiles accepted after the error, with HALT_ON_ERROR at 1

@@ -319,6 +319,146 @@ better test. Gate simulation, equivalence and the rtl check run on the patched n
 through all eight chains of the patched layout, with chain 7 one register longer; and the four-state reset
 check runs on the patched RTL.
 
+Bench of release 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The bench patch expects the ID 0x48534303 in every run and compares the whole of CTRL wherever the bench reads it,
+so bit 1 must read 0 after each reset and after writes to unmapped addresses. Each run still sets ENABLE with a
+write of 1, so the case traffic of all twelve runs passes with HALT_ON_ERROR at 0, as under release 1.2's
+software. The new checks go into four existing runs. In three of them, once the case has drained, a halt sequence
+sends a tile with a framing error, then from the next beat a copy of the case's first tile under tile index 231,
+then an all-zero tile 232, both band 0. The bench lists these two as expected band tiles with the sequence numbers
+that the block must give them, so the header that the halt holds and the tile that a core reset abandons are in
+the bench's own expectations, and the model and its cases are unchanged.
+
+=============== ===================================================================================================
+Run             New checks
+=============== ===================================================================================================
+``registers``   Before traffic, CTRL reads 2 after a write of 0xFFFFFFFE and 0 after a write of 0. Then the
+                halt sequence with CTRL at 3 and ``s_axis_tlast`` on sample beat 200. IRQ_STATUS is polled from
+                the start, and CTRL reads 2 as soon as bit 1 is seen. FRAMING_ERRORS counts one error. Tile 231,
+                whose header transfers 1 cycle after the error, is taken, coded and sent. The header of tile 232
+                stays at the input with ``s_axis_tready`` low while 231 is sent and for 3,000 cycles more, and
+                then TILES_IN has counted 231 alone and STATUS reads idle. A write of 3 takes the held header.
+                The same input then runs with CTRL at 1: both tiles are taken with no write, CTRL reads 1
+                throughout, and the output and the counters are those of the model, as in release 1.2
+``apb_reset``   The halt sequence on a header after sample beat 299, then APB reset alone while the packets of
+                tile 231 are under way and the header of 232 is held. The first access starts in the first
+                cycle after the reset and reads CTRL 0. IRQ_STATUS, IRQ_ENABLE and the counters read 0, the
+                header stays held while 231 is sent, and a write of 1 takes it
+``core_reset``  The halt sequence on beat 511 without ``s_axis_tlast``, then core reset alone while the packets
+                of tile 231 are under way, with the header of 232 offered through the reset and from the first
+                cycle after it. The first APB access starts in the cycle in which the reset ends and reads
+                CTRL 2. IRQ_STATUS[1] and FRAMING_ERRORS keep their values, the header stays held for 3,000
+                cycles, and a write of 3 takes it as the first tile of the new segment
+``framing``     With HALT_ON_ERROR at 0, CTRL reads 1 after the case's six framing errors and after core reset
+                alone, and 0 after APB reset alone
+=============== ===================================================================================================
+
+Every run also checks that ``s_axis_tready`` stays high from a sample beat that discards its tile to the next
+header, for as long as the bench keeps ENABLE set, so that a header can follow on the next beat (interface,
+section Halt on error). As first written from the interface text, this check failed (run ``halt-bench-3``): after
+beat 511 without ``s_axis_tlast`` the block holds ``s_axis_tready`` low for one cycle, as after the last beat of
+every tile, and the header offered on the next beat transfers one cycle later. The ``framing`` run failed on it
+at cycle 12,501 and the ``core_reset`` run at cycle 30,639, each with no other mismatch, and the bench gave the
+same failure on release 1.2's RTL, so the input logic has always behaved this way. The interface text was wrong
+and now states the one low cycle. The check holds the corrected text: it allows one low cycle in the cycle after
+a beat 511 without ``s_axis_tlast`` and no other. The one cycle stays inside the bound on accepted tiles, and the
+header of tile 231 still transfers 2 cycles after the error. The allowance itself was not seen to fail on its
+own.
+
+The collision bench, ``tb/unit/halt_collision_tb.sv``, drives the patched register file at its ports, as the
+FLAGGED clear sweep does (``make halt-unit-collision``). In each of twelve phases it measures the edge that counts
+a framing error from the rise of ``apb_irq``, with only IRQ_ENABLE bit 1 set. It then moves five CTRL writes from
+two APB edges before that edge to two after it: 3, 1, 2 and 0 with CTRL at 3 before, and 3 with CTRL at 1 before.
+After each write it checks ENABLE, HALT_ON_ERROR, FRAMING_ERRORS and IRQ_STATUS[1] against the collision table. It
+also checks ``core_enable`` after every core edge against ENABLE as it stood two or three core edges before, which
+pins the edge of every change of ENABLE. A read of CTRL and a read of FRAMING_ERRORS are moved across the same
+edge: a read whose ``apb_pready`` rises on the counting edge returns ENABLE 1 and the old count, and a later one
+the new values. In four alignments of the clocks it then applies each reset alone while halted and between the
+error and the halt, with an access in the first cycle after the reset.
+
+Every offset of every write and read was met in 12 of 12 phases, with 448 framing errors and no failed check, in
+0.17 s. Continuous integration runs it with its planted fault. An APB reset between the error and the halt gave the count after
+the reset with CTRL at 1 in all four alignments. A core reset there lost the error in one alignment and counted
+it, with the halt, in the other three, and the count and the halt always agreed.
+
+``make halt-unit-collision-fault`` builds the bench on a copy of the patched register file with one fault, made by
+an edit at build time, and passes only when the bench fails on the ENABLE check at offset 0:
+
+================================= ===================================================================== ==========
+Fault in the copy                 Checks that fail                                                      Failures
+================================= ===================================================================== ==========
+Write wins over the halt          ``ENABLE`` at offset 0, for writes of 3 and of 1 with CTRL at 3       24 and 24
+                                  before, in every phase, and ``core_enable`` in the same trials
+================================= ===================================================================== ==========
+
+The edit adds an assignment from the CTRL write at the end of the block that holds ENABLE, so that the write
+overrides the halt on the edge that counts a framing error.
+
+The other checks of the collision bench were seen to fail only on scratch copies of the bench with their stimulus
+or expectation changed: HALT_ON_ERROR, FRAMING_ERRORS, IRQ_STATUS bit 1 (with the clear left out, which also
+failed ``apb_irq`` rise and the offset count), the APB transfer (two wait states expected), the offset count
+(write moved three edges later), the read in the counting cycle (the boundary moved one edge), and the reset check
+(APB reset while halted left out). The reset check was not seen to fail on the cases between the error and the
+halt, or on core reset while halted.
+
+The new checks of the main bench were seen to fail on release 1.2's RTL and on scratch copies of the bench with
+one change each:
+
+========================================== ======================================================================
+Input                                      First failures
+========================================== ======================================================================
+Patched bench on release 1.2's RTL         ID reads 0x48534302, CTRL reads 0 after a write of 0xFFFFFFFE, CTRL
+                                           reads 1 as IRQ_STATUS[1] is seen with HALT_ON_ERROR at 1, and an
+                                           input beat is accepted while ENABLE is clear
+CTRL set to 3 in the sequence at 0         CTRL reads 2 as IRQ_STATUS[1] is seen with HALT_ON_ERROR at 0, and
+                                           the next tile is not taken
+Tile 231's header 30 cycles late           Tile 231 is not taken, since its header comes after the halt
+APB reset pulse left out                   CTRL reads 2 at the first access, IRQ_STATUS and the counters are not
+                                           cleared, and CTRL, FRAMING_ERRORS and TILES_IN miss while halted
+Write of 1 at once after the APB reset     An input beat is accepted while ENABLE is clear
+Write of 3 at once after the core reset    An input beat is accepted while ENABLE is clear, and CTRL reads 3 in
+                                           the first APB cycle after the reset
+========================================== ======================================================================
+
+Not seen to fail: the CTRL checks of the ``framing`` run, STATUS and TILES_IN while halted, IRQ_STATUS[1] and
+FRAMING_ERRORS after core reset while halted, and the 13-cycle limit on the header after the error, because a late
+header was held by the halt before that check could see it.
+
+Each sign-off run was ``signoff run signoff/hsc_halt_on_error.toml --only CHECKS --out build/signoff/RUN -j 4`` on
+the working tree with this patch applied by ``make halt-src``, at commit 9a3603b for the first two runs and
+24ea000 for the third. The RTL patch, the cases and the function part of the sign-off configuration are the same
+at both commits.
+
+================ ======================= ========================================================================
+Run              Checks                  Result
+================ ======================= ========================================================================
+``halt-bench-1`` ``lock,design,bench``   Pass, 12 of 12 runs, 11.7 s of simulation. The patch did not yet have
+                                         the ``s_axis_tready`` check, or the read sweep of the unit bench
+``halt-bench-2`` ``coverage,mutants``    Pass on the same patch, with lines 98.97% (1,544 of 1,560), branches
+                                         97.52% (630 of 646), mutants 28 of 30 over all modules and 16 of 20 in
+                                         control logic
+``halt-bench-3`` ``lock,design,bench``   Fail, 10 of 12 runs pass, and ``framing`` and ``core_reset`` fail on
+                                         the ``s_axis_tready`` check alone, as first written
+``halt-bench-5`` ``lock,design,bench``   Pass, 12 of 12 runs, with the check holding the corrected interface
+                                         text (commit of this section)
+================ ======================= ========================================================================
+
+No line or branch of the register file is left uncovered. The mutant draw put two mutants in the register file, in
+the counters' adder and in the reset of the core-side cycle maximum, and both were caught. It put none in the
+logic that the change adds, so the mutant figures say nothing about that logic. The survivors are the six listed
+under Mutants above. The final patch's coverage, mutants and gate simulation are in the whole sign-off's run
+record.
+
+The register file's own unit bench in the patched copy expects CTRL to read 3 after a write of ones and 2 after a
+write of 2, and it passes on the patched register file (``make halt-unit-apb-regs``).
+
+Not run: the new benches in the four-state simulator, and a stopped ``apb_pclk`` (the interface's note on it is
+not tested). The top-level runs do not sweep a header across edges 14 to 21 after an error, and they test the
+resets between the error and the halt only in the collision bench. The four-state reset check runs on the patched
+RTL with the patched package, whose ID is 0x48534303 (``make halt-project-checks``).
+
 Proof of the RTL
 ----------------
 
