@@ -148,3 +148,12 @@ halt-floorplan-fault: $(HALT)/eco.odb
 	else \
 	  echo "halt-floorplan-fault: FAIL, the check does not fail on the planted used spare"; exit 1; \
 	fi
+
+# Picture of the changed corner of the register file, with the used spares in highlight
+HALT_PICTURE_AREA := 540 0 840 330
+.PHONY: halt-picture
+halt-picture: $(HALT)/eco.odb flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_AREA="$(HALT_PICTURE_AREA)" PICTURE_WIDTH=800 \
+	  PICTURE_HIGHLIGHT="$$(awk 'NR > 1 { print $$3 }' $(HALT)/reports/spares_used.txt | tr '\n' ' ')" \
+	  PICTURE_DEF=$(HALT)/eco.def PICTURE_IMAGE=$(CURDIR)/doc/images/hsc_halt_on_error_change.png $(PICTURE_RUN) flow/picture.tcl
