@@ -48,6 +48,10 @@ HANDOFF_1_3 := HANDOFF_DB=build/halt_on_error/eco.odb HANDOFF_GDS=build/halt_on_
 handoff: handoff-views
 	$(MAKE) handoff-views $(HANDOFF_1_3)
 	python3 scripts/lef_compare.py $(HANDOFF_OUT)/hsc.lef $(HANDOFF_1_3_OUT)/hsc.lef 2>&1 | tee $(HANDOFF_1_3_OUT)/lef_compare.txt
+	for corner in $(HANDOFF_CORNERS); do \
+	  python3 scripts/liberty_compare.py --pins 'apb_*' $(HANDOFF_OUT)/hsc_$$corner.lib $(HANDOFF_1_3_OUT)/hsc_$$corner.lib \
+	    2>&1 | tee $(HANDOFF_1_3_OUT)/liberty_compare_$$corner.txt || exit 1; \
+	done
 	$(MAKE) gds-layers GDS_BEFORE=$(HANDOFF_OUT)/hsc.gds GDS_AFTER=$(HANDOFF_1_3_OUT)/hsc.gds \
 	  GDS_LAYERS_TABLE=$(HANDOFF_1_3_OUT)/gds_layers.txt
 

@@ -26,3 +26,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 025-placement-annealing,global route,1.29,0.000,0.10,0,,512400
 026-signoff-annealed,sign-off,1.496,0.000,0.108,0,0,512568
 027-release-1.2,release,1.496,0.000,0.108,0,0,512568
+028-halt-on-error-spares,metal-only change,1.496,0.000,0.105,,0,512568
