@@ -976,7 +976,7 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
    ``u_regs.apb_prdata[0]`` (ID bit 0), ``u_regs.apb_prdata[1]`` (CTRL bit 1 on read), ``u_regs.ctrl_enable``
    (the halt) and the new ``u_regs.ctrl_halt``. Their new cones in the patched netlist hold 51 cells of any
    type, so they are not copied. The change is written instead as new terms on the old register inputs
-   (``eco/halt_on_error/delta.sv``): each changed input is its old net combined with a term over nets that the
+   (``eco/halt_on_error/delta.sv``): each changed pin takes its old net combined with a term over nets that the
    layout already has, so that the old cones stay in place. Release 1.2's read data registers each take
    ``~((A & B ...) | read_strobe_n)`` from one final gate, so ID bit 0 and CTRL bit 1 enter as a new low-active
    term on one buffered input of the final gates of ``apb_prdata[0]`` and ``apb_prdata[1]``, and the read
@@ -996,10 +996,10 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
 #. Each mapped cell takes the nearest free spare of its type to the pins that it joins (the least sum of
    distances along x and y), the register first, then the gates in order from the inputs, and then each gate
    again with all its neighbours placed. A tapped net whose driver lies beyond a group's reach (150 um) from a
-   gate that reads it is driven through the nearest free spare buffer to its driver. The new register is clocked from the nearest ``apb_pclk`` leaf net,
-   reset from the APB side's synchronized reset net of the nearest APB register, takes that register's
-   ``scan_en`` net, and is stitched into scan chain 7 ahead of the nearest register of that chain, so that
-   chain 7 is one flop longer. A leaf net is one that a clock buffer drives, never a clock gate, and
+   gate that reads it is driven through the nearest free spare buffer to its driver. The new register is
+   clocked from the nearest ``apb_pclk`` leaf net, reset from the APB side's synchronized reset net of the
+   nearest APB register, takes that register's ``scan_en`` net, and is stitched into scan chain 7 ahead of the
+   nearest register of that chain, so that chain 7 is one flop longer. A leaf net is one that a clock buffer drives, never a clock gate, and
    ``u_regs.ctrl_enable`` is on such a net, so the halt needs no clock gate's enable.
 #. The stage works on release 1.2's routed database, which it first checks against ``start.sha256``: it
    starts an incremental global route, lifts the ``dont_touch`` marks of each used spare and its tie net, takes
@@ -1011,7 +1011,7 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
    to an upper layer, since a diode is a base-layer cell. The nets of the change route on ``met1`` to
    ``met4``, as every signal does, and the router may move a neighbour's wire on any of them. ``via4`` and
    ``met5`` carry the straps alone, so they are held, and the change's sign-off configuration compares them
-   with release 1.2's. The masks that may change are ``mcon`` to ``met4`` and their vias. The hand-off compares
+   with release 1.2's. The masks that may change are ``li1`` to ``met4`` and the contacts and vias between them. The hand-off compares
    every layer of the GDS with release 1.2's and fails on any base layer, and the run record lists every layer
    that differs.
 #. The project's own checks run on the changed layout as on release 1.2's: clock tree, clock layers, SRAM
@@ -1021,11 +1021,11 @@ first: CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on erro
    1.2 placed them, since reach is a property of the base layers.
 
 The bound on the rerouted nets was set from the first mapping, before any layout run, and holds for the final
-one, which touches fewer nets. The first mapping touched 24 new nets (19 inside
-the mapped logic, 4 new register inputs and the new register's output), 17 nets that it taps (the 10 address
-bits, write, write data bit 1, the response strobe, the counted error event and the three old register
-inputs), the new register's clock, reset and scan enable nets and the scan net that it takes over (4), and the
-tie net of each group that it uses, at most one for each of its 24 cells: 69 at most. The router also moves
+one, which touches 35. The first mapping touched 24 new nets (19 inside the mapped logic, 4 new register inputs
+and the new register's output), 17 nets that it taps (the 10 address bits, write, write data bit 1, the
+response strobe, the counted error event and the three old register inputs), the new register's clock, reset
+and scan enable nets and the scan net that it takes over (4), and the tie net of each group that it uses, at
+most one for each of its 24 cells: 69 at most. The router also moves
 wires of nets beside the new ones; release 1.1's patch moved 25 such nets beside 173 touched ones
 (run 019). The bound allows as many neighbours as touched nets, so ``nets_rerouted`` is at most 138. Cells
 added, removed, moved and resized are each at most 0. A spare taken for hold or antenna repair would add its
