@@ -6,7 +6,8 @@ It contains its standard cells, its eight SRAMs and its own power grid. You plac
 its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
 its Liberty views or flat by its netlist and parasitics.
 
-The current release is 1.2, whose changes for the top are in the next section. The figures of the later
+The current release is 1.3, a change of release 1.2 in the metal layers alone, whose changes for the top are in
+the next section, and release 1.2's in the one after it. The figures of the later
 sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
 handoff`` from the final routed database (flow stage ``12_eco``) of run 017, commit 55f9fc0, built from a clean
 clone. Their parasitics and timing were taken from the DEF of that
@@ -14,6 +15,74 @@ database, the same file (SHA-256 4ccebae448e8...) that sign-off read when it gav
 Every figure below comes from these views, from the hand-off reports written with them or from that sign-off
 report, and each table names its run. The figures move with every new layout, so take them from the views of
 the build that you integrate.
+
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on
+error), made on the spare cells that release 1.2 placed, in the metal layers alone (specification, section
+Metal-only changes on spare cells). Every cell of release 1.2 keeps its master, place and orientation, fill and
+taps included, and so do the pins, the outline and the straps. At its release commit ``make handoff`` builds
+release 1.2's views in ``build/handoff/`` and release 1.3's in ``build/handoff-1.3/``, with the comparisons of
+its abstract, its Liberty views and its GDS with release 1.2's.
+
+What changes for the payload top:
+
+========================= ==============================================================================
+Item                      Release 1.3
+========================= ==============================================================================
+Function                  CTRL bit 1, HALT_ON_ERROR (reset 0): while it is 1, a counted framing error
+                          clears ENABLE. ID 0x48534303
+Software                  Software written for release 1.2 that writes ones to every bit of CTRL sets
+                          HALT_ON_ERROR and stops the block at the first framing error. Write 1 to CTRL
+                          to keep release 1.2's behaviour, and 3 to set ENABLE with the halt kept
+Scan chain 7              229 flops on ``apb_pclk`` (228 in release 1.2): the new register stands ahead of
+                          ``u_regs.counters[101]``. Regenerate the test program's chain 7 patterns; the
+                          other seven chains keep their lengths and order
+Clock tree                ``apb_pclk`` drives one more register, on its leaf net ``clknet_leaf_9``. The
+                          project's clock tree check gives ``apb_pclk`` an insertion of 1.395 ns and a skew
+                          of 0.299 ns at ss (1.393 and 0.302 ns in release 1.2); ``core_clk`` 3.110 and
+                          0.402 ns (3.110 and 0.405 ns)
+Masks                     Eight masks differ from release 1.2's GDS: ``mcon``, ``met1``, ``via``, ``met2``,
+                          ``via2``, ``met3``, ``via3`` and ``met4``, each only inside the box from (561,
+                          18) to (840, 312) um. Every base layer, ``li1``, ``via4`` and ``met5`` is the
+                          same (``gds_layers.txt`` in ``build/handoff-1.3``, run 029's layout)
+Abstract                  The LEF is identical to release 1.2's: 178 pins, 324 pin shapes and 81
+                          obstruction shapes (``lef_compare.txt`` in ``build/handoff-1.3``)
+Timing arcs               Every APB port's arcs move by a few picoseconds, since ``apb_pclk``'s tree has
+                          one more sink and the rerouted nets were extracted again. At ss the
+                          clock-to-output arcs move by -4.5 to +13.9 ps, the setup constraints by -4.2
+                          to -0.8 ps and the hold constraints by +1.0 to +3.6 ps, the clock tree path
+                          by +0.8 to +2.9 ps, and pin capacitances by 0.4 fF at most; at tt and ff by
+                          less (``liberty_compare_*.txt``). Time the top with release 1.3's views
+Power                     114.19 mW in all and 15.83 mW in the clock (114.18 and 15.83 mW in release
+                          1.2), sign-off's estimate (run 029)
+========================= ==============================================================================
+
+What does not change: the base layers (sign-off's frozen check finds no cell added, removed, moved or resized,
+and no change of ``base_layers``), the ports, pins, pin order and outline, the ``via4`` and ``met5`` shapes
+(straps), the clock tree's cells and places, the other scan chains, the modes, the resets, the port budgets
+and the constraints.
+
+The change takes 16 of the 1,584 spares, from three groups (``make halt-eco``, ``reports/spares_used.txt``,
+run 029). Their inputs leave their groups' tie nets; the tie cells and every other spare stay as release 1.2
+has them.
+
+====== ============================================================================================
+Group  Spares used
+====== ============================================================================================
+5      ``nand2_2``, ``nor2_2``, two ``inv_2``, ``a21oi_2``, ``o21ai_2``, ``buf_4``
+6      ``sdfrtp_1`` (the new register), ``nor2_2``, two ``nand2_2``, two ``inv_2``, ``mux2_2``,
+       ``o21ai_2``
+29     ``buf_4``
+====== ============================================================================================
+
+.. image:: images/hsc_halt_on_error_change.png
+   :width: 480
+
+The picture is the changed corner of the register file, 300 um by 330 um from x = 540 um at the south edge,
+with the used spares in green (``make halt-picture``): groups 5 and 6 at the bottom and group 29's buffer at the
+top left.
 
 Release 1.2
 -----------
