@@ -22,9 +22,10 @@ Release 1.3
 Release 1.3 is release 1.2's layout with CTRL.HALT_ON_ERROR and the ID 0x48534303 (interface, section Halt on
 error), made on the spare cells that release 1.2 placed, in the metal layers alone (specification, section
 Metal-only changes on spare cells). Every cell of release 1.2 keeps its master, place and orientation, fill and
-taps included, and so do the pins, the outline and the straps. At its release commit ``make handoff`` builds
-release 1.2's views in ``build/handoff/`` and release 1.3's in ``build/handoff-1.3/``, with the comparisons of
-its abstract, its Liberty views and its GDS with release 1.2's.
+taps included, and so do the pins, the outline and the straps. At its release commit, 1e92001, ``make
+handoff`` builds release 1.2's views in ``build/handoff/`` and release 1.3's in ``build/handoff-1.3/``, with the
+comparisons of its abstract, its Liberty views and its GDS with release 1.2's. The figures below come from the
+whole sign-off of run 029 and the release run 030, which gave the same views and comparisons.
 
 What changes for the payload top:
 
@@ -46,7 +47,7 @@ Clock tree                ``apb_pclk`` drives one more register, on its leaf net
 Masks                     Eight masks differ from release 1.2's GDS: ``mcon``, ``met1``, ``via``, ``met2``,
                           ``via2``, ``met3``, ``via3`` and ``met4``, each only inside the box from (561,
                           18) to (840, 312) um. Every base layer, ``li1``, ``via4`` and ``met5`` is the
-                          same (``gds_layers.txt`` in ``build/handoff-1.3``, run 029's layout)
+                          same (``gds_layers.txt`` in ``build/handoff-1.3``, runs 029 and 030)
 Abstract                  The LEF is identical to release 1.2's: 178 pins, 324 pin shapes and 81
                           obstruction shapes (``lef_compare.txt`` in ``build/handoff-1.3``)
 Timing arcs               Every APB port's arcs move by a few picoseconds, since ``apb_pclk``'s tree has

@@ -53,6 +53,11 @@ Coverage, lines and branches        98.97%, 97.52%             98.97% (1,544 of 
 Mutants, all and control            28 of 30, 16 of 20         28 of 30, 16 of 20
 Equivalence, rtl check              pass                       pass
 Scan chain 7                        228 flops                  229 flops
+GDS layers that differ (hand-off                               ``mcon``, ``met1``, ``via``,
+of this layout)                                                ``met2``, ``via2``, ``met3``,
+                                                               ``via3``, ``met4``; no base
+                                                               layer
+LEF                                                            identical
 =================================== ========================== ==========================
 
 The hold slack of release 1.3 is 2 ps less than release 1.2's at its worst endpoint, which the change does not
@@ -62,7 +67,9 @@ removed, moved or resized, 42 of at most 138 nets rerouted.
 
 The mutants of release 1.3 drew none in the changed logic, and the six survivors are release 1.0's; the
 register file's new behaviour is held by the bench and the collision unit bench with its planted fault
-(verification plan, section Release 1.3). The layers that differ between the two GDS files are in run 030's
-hand-off, which compares them.
+(verification plan, section Release 1.3). The GDS and LEF rows come from ``make handoff`` run afterwards in
+the same clone (16 minutes, hand-off check PASS for both releases), with the Liberty comparison of the APB
+ports run by hand there with ``scripts/liberty_compare.py``, which commit c3a9ac1 then added to ``make
+handoff``; run 030's hand-off gave the same files.
 
-Not run here: the hand-off (run 030) and the release bars (run 030).
+Not run here: the release bars (run 030).

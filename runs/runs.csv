@@ -28,3 +28,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 027-release-1.2,release,1.496,0.000,0.108,0,0,512568
 028-halt-on-error-spares,metal-only change,1.496,0.000,0.105,,0,512568
 029-signoff-release-1.3,sign-off,1.496,0.000,0.105,,0,512568
+030-release-1.3,release,1.496,0.000,0.105,,0,512568
