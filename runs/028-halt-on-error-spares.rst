@@ -92,7 +92,9 @@ and exceptions. ``make halt-checks`` passed every own check on the changed layou
 SRAM capture hold, utilization, the floorplan and scan check with the used spares, the four-state reset check
 on the patched RTL, the scan shift of all eight chains with chain 7 at 229 flops, and the SDC targets. The
 change stage stopped with its own error on a planted move of one start cell (``make halt-eco-fault``), and the
-floorplan check failed on an unused spare listed as used (``make halt-floorplan-fault``).
+floorplan check failed on an unused spare listed as used (``make halt-floorplan-fault``). The stage's reader of
+the mapped netlist stopped on a copy with one ``assign`` line added (``eco: ... line not understood``), run by
+hand with ``ECO_MAPPED`` pointing at the copy.
 
 Not run in these trials: the bench, coverage, mutants, gate simulation and the decks; the whole sign-off of
 run 029 runs them.
