@@ -39,6 +39,13 @@ def text(tokens):
     return " ".join(format(token.normalize(), "f") if isinstance(token, Decimal) else token for token in tokens)
 
 
+# Keep one field statement, a property by its name
+def field(fields, tokens):
+    named = tokens[0] == "PROPERTY"
+    key = " ".join(tokens[:2]) if named else tokens[0]
+    fields[key] = text(value(token) for token in tokens[2 if named else 1:])
+
+
 class Reader:
     def __init__(self, path):
         self.path = path
@@ -123,8 +130,7 @@ class Reader:
             elif tokens == ["OBS"]:
                 obstructions.update(self.geometry(line)["shapes"])
             elif keyword in MACRO_FIELDS:
-                key = keyword if keyword != "PROPERTY" else " ".join(tokens[:2])
-                fields[key] = text(value(token) for token in tokens[1 if keyword != "PROPERTY" else 2:])
+                field(fields, tokens)
             else:
                 self.fail(line, f"unexpected statement in macro {name}: {' '.join(tokens[:4])}")
 
@@ -151,8 +157,7 @@ class Reader:
                 prefix = [model] if model and ("GATE" in keyword or "CAR" in keyword) else []
                 antenna[text(prefix + [value(token) for token in tokens])] += 1
             elif keyword in PIN_FIELDS:
-                key = keyword if keyword != "PROPERTY" else " ".join(tokens[:2])
-                fields[key] = text(value(token) for token in tokens[1 if keyword != "PROPERTY" else 2:])
+                field(fields, tokens)
             else:
                 self.fail(line, f"unexpected statement in pin {name}: {' '.join(tokens[:4])}")
 
