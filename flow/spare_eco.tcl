@@ -117,7 +117,6 @@ dict for {port target} $eco_outputs {
 
 # Free spares by type
 # A spare is free while every input is on its group's tie net
-set kinds {}
 set free {}
 foreach inst [$block getInsts] {
     if {![regexp {^spare_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> group kind number]} continue
