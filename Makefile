@@ -246,25 +246,18 @@ $(RELEASE_1_0)/def.ok: flow/release-1.0.sha256
 release-1.0: $(RELEASE_1_0)/def.ok
 
 # Sign-off
-# Rebuild every stage whose inputs changed, release 1.0's layout and release 1.3's change, run the whole
-# sign-off of release 1.2 and of release 1.3 side by side, each with its log, and then the project's own checks
-# on both netlists and layouts; a failure of any of them fails the target after all have run
-SIGNOFF_JOBS ?= 7
+# Rebuild every stage whose inputs changed and release 1.0's layout, run the whole sign-off, and then the
+# project's own checks on the netlist and layout; a failure of any of them fails the target after all have run
+SIGNOFF_JOBS ?= 12
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_OUT)/hsc.gds $(RELEASE_1_0)/def.ok $(HALT)/hsc.gds $(HALT_SRC)/done $(HALT)/synth/hsc.v
-	mkdir -p $(FLOW_OUT)/logs $(HALT)/logs
+signoff: $(FLOW_OUT)/hsc.gds $(RELEASE_1_0)/def.ok
+	mkdir -p $(FLOW_OUT)/logs
 	status=0; \
-	echo "signoff: release 1.2 in $(FLOW_OUT)/logs/signoff.log, release 1.3 in $(HALT)/logs/signoff.log"; \
-	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_OUT)/logs/signoff.log 2>&1 & main=$$!; \
-	signoff run signoff/hsc_halt_on_error.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(HALT)/logs/signoff.log 2>&1 & \
-	halt=$$!; \
-	wait $$main || status=1; \
-	wait $$halt || status=1; \
+	echo "signoff: log in $(FLOW_OUT)/logs/signoff.log"; \
+	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_OUT)/logs/signoff.log 2>&1 || status=1; \
 	grep -v '^        pass' $(FLOW_OUT)/logs/signoff.log; \
-	grep -v '^        pass' $(HALT)/logs/signoff.log; \
 	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/12_eco.v || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_STAGE=12_eco || status=1; \
-	$(MAKE) -k halt-checks || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -14,10 +14,15 @@ here, ``eco/NAME``, with:
 make file (``mk/flag_irq.mk``) and sign-off configuration are in commit 4f44e77, and its function has since
 been folded into the RTL and bench.
 
-From release 1.2 on the base layers are fixed, and a change is made in the metal layers alone, on the spare
-cells that release 1.2 placed (specification, section Metal-only changes on spare cells). Such a folder also
-holds ``delta.sv``, the change written as terms on nets that the released layout already has, and
-``spares.tcl``, the table of those nets and of the pins that the terms drive. ``make`` maps the terms onto the
-spare gate types (``tools/synth_spares.tcl``), and ``flow/spare_eco.tcl`` connects the nearest free spares on the
-released routed database. Release 1.3, ``eco/halt_on_error``, is the first, with ``mk/halt_on_error.mk``,
-``mk/halt_bench.mk`` and ``signoff/hsc_halt_on_error.toml``.
+From release 1.2 on, a change to a released layout is made in the metal layers alone, on the spare cells that
+the flow places (specification, section Metal-only changes on spare cells). Such a folder also holds
+``delta.sv``, the change written as terms on nets that the released layout already has, and ``spares.tcl``, the
+table of those nets and of the pins that the terms drive. The terms are mapped onto the spare gate types by the
+spare-cell synthesis script in ``tools/``, and ``flow/spare_eco.tcl`` connects the nearest free spares on the
+released routed database.
+
+Release 1.3 was the first such change: CTRL.HALT_ON_ERROR and the ID 0x48534303 on release 1.2's spares. Its
+folder ``eco/halt_on_error`` (patches, design description, start SHA-256, ``delta.sv`` and ``spares.tcl``), its
+make file ``mk/halt_on_error.mk`` and its sign-off configuration ``signoff/hsc_halt_on_error.toml`` are in its
+release commit 1e92001, which rebuilds it (``make signoff`` and ``make handoff`` there). Release 1.4 folded its
+patches into ``rtl/`` and ``tb/``, and its collision bench runs as ``make unit-halt-collision``.

@@ -39,21 +39,8 @@ HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults
 
-# Views of release 1.2 in build/handoff, and of release 1.3 from the changed database in build/handoff-1.3 with
-# its abstract compared with release 1.2's and the GDS layers that differ from release 1.2's
-HANDOFF_1_3_OUT := build/handoff-1.3
-HANDOFF_1_3 := HANDOFF_DB=build/halt_on_error/eco.odb HANDOFF_GDS=build/halt_on_error/hsc.gds \
-               HANDOFF_OUT=$(HANDOFF_1_3_OUT) HANDOFF_SIGNOFF=build/signoff/hsc_halt_on_error
-
+# Views of the release in build/handoff
 handoff: handoff-views
-	$(MAKE) handoff-views $(HANDOFF_1_3)
-	python3 scripts/lef_compare.py $(HANDOFF_OUT)/hsc.lef $(HANDOFF_1_3_OUT)/hsc.lef 2>&1 | tee $(HANDOFF_1_3_OUT)/lef_compare.txt
-	for corner in $(HANDOFF_CORNERS); do \
-	  python3 scripts/liberty_compare.py --pins 'apb_*' $(HANDOFF_OUT)/hsc_$$corner.lib $(HANDOFF_1_3_OUT)/hsc_$$corner.lib \
-	    2>&1 | tee $(HANDOFF_1_3_OUT)/liberty_compare_$$corner.txt || exit 1; \
-	done
-	$(MAKE) gds-layers GDS_BEFORE=$(HANDOFF_OUT)/hsc.gds GDS_AFTER=$(HANDOFF_1_3_OUT)/hsc.gds \
-	  GDS_LAYERS_TABLE=$(HANDOFF_1_3_OUT)/gds_layers.txt
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS)
 

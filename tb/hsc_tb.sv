@@ -184,6 +184,18 @@ module hsc_tb;
   int          flag_expect_offset = 0;
   int          flag_coincidences = 0;
 
+  // tiles of the halt sequences
+  logic        halt_request = 1'b0;
+  int          halt_error_kind = 0;
+  logic        halt_hold_last = 1'b0;
+  int          halt_expect_offset = 0;
+  int          halt_clean_before = 0;
+  longint      discard_cycle = 0;
+  longint      header_cycle = 0;
+  logic        discard_follow = 1'b0;
+  logic        discard_end_low = 1'b0;
+  string       discard_text = "";
+
   // Report one mismatch
   function automatic void mismatch(input string text);
     mismatches = mismatches + 1;
@@ -432,8 +444,10 @@ module hsc_tb;
   // Track framing of the accepted input beats
   function automatic void input_beat(input logic user, input logic last, input logic [31:0] data);
     if (user) begin
+      discard_follow = 1'b0;
       if (frame_open) begin
         tiles_discarded = tiles_discarded + 1;
+        discard_cycle = core_cycle;
         $display("cycle %0d: input tile %0d band %0d discarded, header after %0d beats", core_cycle, frame_tile,
                  frame_band, frame_beats);
       end
@@ -442,6 +456,7 @@ module hsc_tb;
       frame_tile = data[31:24];
       frame_band = data[23:16];
       headers_seen = headers_seen + 1;
+      header_cycle = core_cycle;
       header_apb_edge = apb_edge;
       if (headers_seen == 2) begin
         window_start_cycle = core_cycle;
@@ -468,6 +483,11 @@ module hsc_tb;
         end else if (frame_beats == TILE_BEATS || last) begin
           frame_open = 1'b0;
           tiles_discarded = tiles_discarded + 1;
+          discard_cycle = core_cycle;
+          discard_follow = 1'b1;
+          discard_end_low = !last;
+          discard_text = $sformatf("tile %0d band %0d was discarded with tlast %0d at beat %0d", frame_tile, frame_band,
+                                   last, frame_beats - 1);
           $display("cycle %0d: input tile %0d band %0d discarded, tlast %0d at beat %0d", core_cycle, frame_tile,
                    frame_band, last, frame_beats - 1);
         end
@@ -753,6 +773,19 @@ module hsc_tb;
       end
     end
 
+    // Check that s_axis_tready stays high from a sample beat that discards its tile to the next header
+    // The check ends where the bench clears ENABLE, because the block then holds s_axis_tready low between tiles.
+    // After beat 511 without tlast it may be low for the one cycle that ends every tile.
+    if (!core_rst_n || headers_disabled) begin
+      discard_follow = 1'b0;
+    end
+    if (discard_follow && discard_end_low && s_axis_tready !== 1'b1 && core_cycle - discard_cycle <= 1) begin
+      discard_end_low = 1'b0;
+    end else if (discard_follow && s_axis_tready !== 1'b1) begin
+      mismatch($sformatf("s_axis_tready low on cycle %0d after %s", core_cycle - discard_cycle, discard_text));
+      discard_follow = 1'b0;
+    end
+
     // input transfers
     if (s_axis_tvalid && s_axis_tready === 1'b1) begin
       last_progress_cycle = core_cycle;
@@ -916,6 +949,12 @@ module hsc_tb;
       @(posedge core_clk);
       last_progress_cycle = core_cycle;
     end
+    pulse_core_reset();
+    first_beat_after_reset = 1'b1;
+  endtask
+
+  // Pulse core reset alone, leaving the input beat as it stands
+  task automatic pulse_core_reset();
     #(core_period_ns / 4.0);
     core_rst_n = 1'b0;
     segment = segment + 1;
@@ -932,7 +971,6 @@ module hsc_tb;
     #(core_period_ns / 4.0);
     core_rst_n = 1'b1;
     core_resets_released = core_resets_released + 1;
-    first_beat_after_reset = 1'b1;
     last_progress_cycle = core_cycle;
   endtask
 
@@ -1099,7 +1137,7 @@ module hsc_tb;
       mismatch("STATUS.CORE_READY never reads 1 after reset");
     end
     apb_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
-    apb_check(REG_CTRL, 32'h1, 32'h0, "CTRL");
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL");
     apb_check(REG_STATUS, 32'h3, 32'h1, "STATUS");
     apb_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS");
     apb_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE");
@@ -1150,8 +1188,14 @@ module hsc_tb;
     apb_unmapped(12'h404);
     apb_unmapped(12'h810);
     apb_unmapped(12'hFFC);
-    apb_check(REG_CTRL, 32'h1, 32'h0, "CTRL after unmapped writes");
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after unmapped writes");
     apb_check(REG_IRQ_ENABLE, IRQ_BITS, 32'h0, "IRQ_ENABLE after unmapped writes");
+
+    // Write and read back HALT_ON_ERROR with ENABLE left clear; the bits above it read 0
+    apb_write(REG_CTRL, 32'hFFFF_FFFE);
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h2, "CTRL after writing ones to every bit but ENABLE");
+    apb_write(REG_CTRL, 32'h0);
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after writing 0");
 
     // Write and read back IRQ_ENABLE, whose bits above the three enables read 0
     apb_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
@@ -1366,7 +1410,7 @@ module hsc_tb;
     apb_hold_allowed = 1'b1;
     apb_access(1'b0, REG_CTRL, 32'h0, data, error);
     apb_hold_allowed = 1'b0;
-    if (error !== 1'b0 || data[0] !== 1'b0) begin
+    if (error !== 1'b0 || data !== 32'h0) begin
       mismatch($sformatf("first read after APB reset: CTRL 0x%08h PSLVERR %0d", data, error));
     end
     apb_check(REG_IRQ_ENABLE, IRQ_BITS, 32'h0, "IRQ_ENABLE after APB reset");
@@ -1879,6 +1923,7 @@ module hsc_tb;
                          status[IRQ_FLAGGED], flagged_count, count_before, count_after));
     end
     $display("cycle %0d: case done, FLAGGED %0d, FLAGGED_TILES %0d", core_cycle, status[IRQ_FLAGGED], flagged_count);
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after the case's framing errors with HALT_ON_ERROR at 0");
     framing_interrupt_check();
     clear_flagged("at rest");
     apb_check(REG_FLAGGED_TILES, 32'hFFFF_FFFF, flagged_count, "FLAGGED_TILES after clearing FLAGGED");
@@ -1936,6 +1981,7 @@ module hsc_tb;
     apb_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h4, "IRQ_ENABLE after core reset");
     apb_check(REG_FLAGGED_TILES, 32'hFFFF_FFFF, flagged_count, "FLAGGED_TILES after core reset");
     apb_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after core reset");
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after core reset");
     if (irq_fall_edge != fall_edge || apb_irq !== 1'b1) begin
       mismatch("apb_irq fell during core reset alone with FLAGGED set and enabled");
     end
@@ -1985,7 +2031,7 @@ module hsc_tb;
     end
     apb_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after APB reset");
     apb_check(REG_FLAGGED_TILES, 32'hFFFF_FFFF, 32'h0, "FLAGGED_TILES after APB reset");
-    apb_check(REG_CTRL, 32'h1, 32'h0, "CTRL after APB reset");
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after APB reset");
     apb_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after APB reset");
     if (apb_irq !== 1'b0) begin
       mismatch("apb_irq high after APB reset");
@@ -2101,6 +2147,375 @@ module hsc_tb;
     apb_write(REG_IRQ_ENABLE, 32'h4);
   endtask
 
+  // Settings of the halt sequences
+  localparam logic [7:0]  HALT_TILE          = 8'd230;
+  localparam logic [15:0] HALT_WEIGHT        = 16'h2D4B;
+  localparam int          HALT_ERROR_BEAT    = 200;
+  localparam int          HALT_HEADER_BEAT   = 300;
+  localparam int          HALT_HOLD_CYCLES   = 3000;
+  localparam int          HALT_TAKEN_CYCLES  = 13;
+  localparam int          HALT_POLLS_MAX     = 200;
+  localparam int          ERROR_EARLY_TLAST  = 0;
+  localparam int          ERROR_NO_TLAST     = 1;
+  localparam int          ERROR_EARLY_HEADER = 2;
+
+  // Send the three tiles of a halt sequence as one burst
+  // A tile with a framing error, then from the first beat after the error the case's first tile under a new index,
+  // then an all-zero tile, whose header the halt holds when halt_hold_last is set.
+  initial begin
+    int unsigned random_state;
+    int          error_beats;
+    random_state = 1;
+    forever begin
+      wait (halt_request === 1'b1);
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      error_beats = HALT_HEADER_BEAT;
+      if (halt_error_kind == ERROR_EARLY_TLAST) begin
+        error_beats = HALT_ERROR_BEAT + 1;
+      end else if (halt_error_kind == ERROR_NO_TLAST) begin
+        error_beats = TILE_BEATS;
+      end
+      send_beat(1'b0, 1'b1, {HALT_TILE, 8'd0, HALT_WEIGHT}, random_state);
+      for (int j = 0; j < error_beats; j++) begin
+        send_beat(halt_error_kind == ERROR_EARLY_TLAST && j == HALT_ERROR_BEAT, 1'b0, 32'h0, random_state);
+      end
+      send_beat(1'b0, 1'b1, {HALT_TILE + 8'd1, 8'd0, input_words[0][15:0]}, random_state);
+      for (int j = 1; j <= TILE_BEATS; j++) begin
+        send_beat(j == TILE_BEATS, 1'b0, input_words[j][31:0], random_state);
+      end
+      if (halt_hold_last) begin
+        headers_disabled = 1'b1;
+        header_was_blocked = 1'b0;
+      end
+      send_beat(1'b0, 1'b1, {HALT_TILE + 8'd2, 8'd0, HALT_WEIGHT}, random_state);
+      for (int j = 1; j <= TILE_BEATS; j++) begin
+        send_beat(j == TILE_BEATS, 1'b0, 32'h0, random_state);
+      end
+      halt_request = 1'b0;
+    end
+  end
+
+  function automatic string error_text(input int kind);
+    if (kind == ERROR_EARLY_TLAST) begin
+      return $sformatf("s_axis_tlast on sample beat %0d", HALT_ERROR_BEAT);
+    end
+    if (kind == ERROR_NO_TLAST) begin
+      return "beat 511 without s_axis_tlast";
+    end
+    return $sformatf("a header after sample beat %0d", HALT_HEADER_BEAT - 1);
+  endfunction
+
+  // Check that the case opens with a whole band 0 tile, listed first, and keep a word for the all-zero tile
+  task automatic halt_case_check();
+    if (input_words[0][35:32] != {KIND_BEAT, 2'b01} || input_words[0][23:16] != 8'h00) begin
+      finish_fail("the halt sequence needs a case that opens with the header of a band 0 tile");
+    end
+    for (int j = 1; j <= TILE_BEATS; j++) begin
+      if (input_words[j][35:32] != {KIND_BEAT, j == TILE_BEATS, 1'b0}) begin
+        finish_fail($sformatf("input word %0d is not sample beat %0d of the case's first tile", j, j - 1));
+      end
+    end
+    if (expect_header[0][31:8] != {input_words[0][31:16], 8'd0} || expect_header[0][3:0] != 4'h0) begin
+      finish_fail("the halt sequence needs a case whose first expected band tile is its first input tile, unflagged");
+    end
+    halt_expect_offset = EXPECT_DEPTH - 3;
+    if (expect_words[halt_expect_offset] != 32'hFFFF_FFFF) begin
+      finish_fail("expect.hex reaches the word that the halt sequence keeps for its all-zero tile");
+    end
+    expect_words[halt_expect_offset] = {8'h7F, 8'hFF, HALT_WEIGHT};
+  endtask
+
+  // List one tile of a halt sequence in the current segment
+  // The case's first tile keeps its planes and code bytes under the new index. The all-zero tile has no coded
+  // plane, so its code bytes are the weight, 0xFF and 0x7F.
+  task automatic plan_halt_tile(input logic [7:0] tile, input logic from_case, input int sequence_number);
+    logic [31:0] header;
+    header = {tile, 8'd0, 8'(segment), from_case ? expect_header[0][7:4] : 4'd0, 2'b00, 2'(sequence_number)};
+    if (expect_tiles >= MAX_TILES) begin
+      finish_fail("no room to list the tiles of the halt sequence");
+    end
+    for (int i = 0; i < expect_tiles; i++) begin
+      if (expect_header[i][31:8] == header[31:8] && expect_header[i][1:0] == header[1:0]) begin
+        finish_fail($sformatf("halt sequence tile %0d shares a key with band tile %0d", tile, i));
+      end
+    end
+    expect_header[expect_tiles] = header;
+    expect_bytes[expect_tiles] = from_case ? expect_bytes[0] : 4;
+    expect_offset[expect_tiles] = from_case ? expect_offset[0] : halt_expect_offset;
+    expect_received[expect_tiles] = 0;
+    segment_tiles[segment] = segment_tiles[segment] + 1;
+    expect_tiles = expect_tiles + 1;
+    counter_words[0] = counter_words[0] + 1;
+    counter_words[1] = counter_words[1] + 1;
+  endtask
+
+  // Start a halt sequence and wait until its framing error is counted
+  // IRQ_STATUS is polled from the start, and CTRL is read as soon as bit 1 is seen, since software that sees the
+  // bit must find ENABLE already cleared.
+  task automatic halt_start(input int kind, input logic [31:0] ctrl, output logic [31:0] errors_before,
+                            output logic [31:0] tiles_in_before, output int first_index);
+    logic [31:0] status;
+    logic [31:0] data;
+    int          polls;
+    int          discards;
+
+    // Clear FRAMING_ERROR, set CTRL and list the tiles that the block must take
+    source_mode = SOURCE_BURST;
+    apb_write(REG_IRQ_STATUS, 32'h2);
+    apb_write(REG_CTRL, ctrl);
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, ctrl, "CTRL before the framing error");
+    apb_check(REG_IRQ_STATUS, 32'h2, 32'h0, "IRQ_STATUS before the framing error");
+    apb_read(REG_FRAMING_ERRORS, errors_before);
+    apb_read(REG_TILES_IN, tiles_in_before);
+    first_index = expect_tiles;
+    plan_halt_tile(HALT_TILE + 8'd1, 1'b1, tiles_clean_segment);
+    if (!ctrl[CTRL_HALT_ON_ERROR]) begin
+      plan_halt_tile(HALT_TILE + 8'd2, 1'b0, tiles_clean_segment + 1);
+    end
+    counter_words[2] = counter_words[2] + 1;
+
+    // Send the tiles and poll for the error
+    halt_error_kind = kind;
+    halt_hold_last = ctrl[CTRL_HALT_ON_ERROR];
+    discards = tiles_discarded;
+    halt_clean_before = tiles_clean;
+    halt_request = 1'b1;
+    $display("cycle %0d: halt sequence with CTRL 0x%08h and %s", core_cycle, ctrl, error_text(kind));
+    polls = 0;
+    do begin
+      apb_read(REG_IRQ_STATUS, status);
+      polls = polls + 1;
+    end while (status[IRQ_FRAMING_ERROR] !== 1'b1 && polls < HALT_POLLS_MAX);
+    if (status[IRQ_FRAMING_ERROR] !== 1'b1) begin
+      finish_fail($sformatf("IRQ_STATUS[1] not set after %0d polls with %s", polls, error_text(kind)));
+    end
+    apb_read(REG_CTRL, data);
+    if (data !== (ctrl[CTRL_HALT_ON_ERROR] ? 32'h2 : 32'h1)) begin
+      mismatch($sformatf("CTRL reads 0x%08h as IRQ_STATUS[1] is seen, HALT_ON_ERROR %0d", data,
+                         ctrl[CTRL_HALT_ON_ERROR]));
+    end
+    apb_check(REG_FRAMING_ERRORS, 32'hFFFF_FFFF, errors_before + 1, "FRAMING_ERRORS after the error");
+    if (tiles_discarded != discards + 1) begin
+      mismatch($sformatf("%0d tiles discarded at the port for one framing error", tiles_discarded - discards));
+    end
+    $display("cycle %0d: IRQ_STATUS[1] seen after %0d polls, %0d cycles after the beat %s",
+             core_cycle, polls, core_cycle - discard_cycle, "that shows the framing error");
+  endtask
+
+  // Wait until the tile from the first beat after the error is accepted
+  task automatic halt_wait_accepted();
+    longint delay;
+    while (tiles_clean == halt_clean_before) begin
+      @(posedge core_clk);
+      if (core_cycle - discard_cycle > 4 * TILE_BEATS) begin
+        finish_fail("the tile whose header came on the first beat after the framing error was not accepted");
+      end
+    end
+    delay = header_cycle - discard_cycle;
+    if (delay > HALT_TAKEN_CYCLES) begin
+      mismatch($sformatf("the header offered on the first beat after the error transferred %0d cycles after it, %s",
+                         delay, "too late to be sure of it"));
+    end
+    $display("cycle %0d: tile %0d accepted, its header %0d cycles after the beat that shows the error", core_cycle,
+             HALT_TILE + 8'd1, delay);
+  endtask
+
+  // Hold the halted block while the accepted tile is coded and sent, then check the registers
+  task automatic halt_hold(input int first_index, input logic [31:0] ctrl, input logic [31:0] errors,
+                           input logic [31:0] tiles_in, input string when);
+    longint start_cycle;
+    start_cycle = core_cycle;
+    while (expect_received[first_index] == 0) begin
+      @(posedge core_clk);
+    end
+    core_cycles(HALT_HOLD_CYCLES);
+    if (!header_was_blocked) begin
+      mismatch($sformatf("the source never offered the next header while halted %s", when));
+    end
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, ctrl, {"CTRL while halted ", when});
+    apb_check(REG_FRAMING_ERRORS, 32'hFFFF_FFFF, errors, {"FRAMING_ERRORS while halted ", when});
+    apb_check(REG_TILES_IN, 32'hFFFF_FFFF, tiles_in, {"TILES_IN while halted ", when});
+    apb_check(REG_STATUS, 32'h3, 32'h1, {"STATUS while halted ", when});
+    $display("cycle %0d: tile %0d coded and sent while halted, next header held for %0d cycles %s", core_cycle,
+             HALT_TILE + 8'd1, core_cycle - start_cycle, when);
+  endtask
+
+  // Set ENABLE again and see the held header taken
+  task automatic halt_resume(input logic [31:0] ctrl);
+    int     clean;
+    longint start_cycle;
+    clean = tiles_clean;
+    plan_halt_tile(HALT_TILE + 8'd2, 1'b0, tiles_clean_segment);
+    headers_disabled = 1'b0;
+    header_blocked_check = 1'b0;
+    apb_write(REG_CTRL, ctrl);
+    start_cycle = core_cycle;
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, ctrl, "CTRL after ENABLE is set again");
+    while (tiles_clean == clean) begin
+      @(posedge core_clk);
+      if (core_cycle - start_cycle > 4 * TILE_BEATS) begin
+        finish_fail("the held tile was not accepted after ENABLE was set again");
+      end
+    end
+    $display("cycle %0d: ENABLE set again with CTRL 0x%08h, held tile %0d accepted", core_cycle, ctrl,
+             HALT_TILE + 8'd2);
+  endtask
+
+  // Wait until every band tile of the segment is out
+  task automatic halt_drain();
+    while (segment_received[segment] < segment_tiles[segment] || halt_request) begin
+      @(posedge core_clk);
+    end
+    core_cycles(int'(COUNTER_LAG));
+  endtask
+
+  // Halt with ENABLE set again, then the same input with HALT_ON_ERROR at 0 as in release 1.2
+  task automatic halt_registers_scenario();
+    logic [31:0] errors;
+    logic [31:0] tiles_in;
+    int          first_index;
+    int          clean;
+    longint      start_cycle;
+    halt_case_check();
+    halt_start(ERROR_EARLY_TLAST, 32'h3, errors, tiles_in, first_index);
+    halt_wait_accepted();
+    halt_hold(first_index, 32'h2, errors + 1, tiles_in + 1, "");
+    apb_check(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS while halted");
+    halt_resume(32'h3);
+    halt_drain();
+    apb_check(REG_TILES_IN, 32'hFFFF_FFFF, tiles_in + 2, "TILES_IN after the halt sequence");
+
+    // Send the same input with HALT_ON_ERROR at 0; every tile is taken and ENABLE stays set
+    clean = tiles_clean;
+    halt_start(ERROR_EARLY_TLAST, 32'h1, errors, tiles_in, first_index);
+    halt_wait_accepted();
+    start_cycle = core_cycle;
+    while (tiles_clean < clean + 2) begin
+      @(posedge core_clk);
+      if (core_cycle - start_cycle > 20 * TILE_BEATS) begin
+        finish_fail("the next tile was not taken with HALT_ON_ERROR at 0");
+      end
+    end
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL after a framing error with HALT_ON_ERROR at 0");
+    halt_drain();
+    apb_check(REG_FRAMING_ERRORS, 32'hFFFF_FFFF, errors + 1, "FRAMING_ERRORS with HALT_ON_ERROR at 0");
+    apb_check(REG_TILES_IN, 32'hFFFF_FFFF, tiles_in + 2, "TILES_IN with HALT_ON_ERROR at 0");
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h1, "CTRL at rest with HALT_ON_ERROR at 0");
+    $display("cycle %0d: same input with HALT_ON_ERROR at 0: both tiles taken, ENABLE kept", core_cycle);
+  endtask
+
+  // APB reset alone while halted, with the accepted tile's packets under way
+  task automatic halt_apb_reset_scenario();
+    logic [31:0] errors;
+    logic [31:0] tiles_in;
+    logic [31:0] data;
+    logic [31:0] values [4];
+    logic        error;
+    int          first_index;
+    halt_case_check();
+    halt_start(ERROR_EARLY_HEADER, 32'h3, errors, tiles_in, first_index);
+    halt_wait_accepted();
+
+    // Find a point with the tile's packets under way and no port event close to it
+    while (!(open_tiles() > 0 && header_blocked_check && core_cycle - last_port_event_cycle >= COUNTER_LAG)) begin
+      @(posedge core_clk);
+      if (expect_received[first_index] > 0) begin
+        finish_fail("no quiet point in mid-traffic for the APB reset while halted");
+      end
+    end
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h2, "CTRL before the APB reset while halted");
+    port_base_in = tiles_clean;
+    port_base_out = tiles_done;
+    apb_reset_done = 1'b1;
+
+    // Pulse APB reset between clock edges
+    @(posedge apb_pclk);
+    #7.0;
+    apb_presetn = 1'b0;
+    $display("cycle %0d: APB reset asserted while halted, %0d band tiles open at the output", core_cycle,
+             open_tiles());
+    apb_cycles(8);
+    #10.0;
+    apb_presetn = 1'b1;
+
+    // Access in the first cycle after the release; it may be held
+    apb_hold_allowed = 1'b1;
+    apb_access(1'b0, REG_CTRL, 32'h0, data, error);
+    apb_hold_allowed = 1'b0;
+    if (error !== 1'b0 || data !== 32'h0) begin
+      mismatch($sformatf("first read after APB reset while halted: CTRL 0x%08h PSLVERR %0d", data, error));
+    end
+    if (tiles_done == port_base_out) begin
+      apb_check(REG_IRQ_STATUS, 32'hFFFF_FFFF, 32'h0, "IRQ_STATUS after APB reset while halted");
+    end
+    apb_check(REG_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE after APB reset while halted");
+    read_counters(values);
+    if (values[0] != 0 || int'(values[1]) > tiles_done - port_base_out || values[2] != 0 || values[3] != 0) begin
+      mismatch($sformatf("counters after APB reset while halted read %0d %0d %0d %0d", values[0], values[1],
+                         values[2], values[3]));
+    end
+    for (int i = 0; i < 4; i++) begin
+      counter_base[i] = 32'h0;
+    end
+    counter_words[2] = 32'h0;
+    counter_words[3] = 32'h0;
+    $display("cycle %0d: registers after APB reset while halted checked", core_cycle);
+
+    // The block stays halted while the accepted tile is sent; software then sets ENABLE alone
+    halt_hold(first_index, 32'h0, 32'h0, 32'h0, "after APB reset");
+    halt_resume(32'h1);
+  endtask
+
+  // Core reset alone while halted, with the accepted tile's packets under way and the next header offered
+  task automatic halt_core_reset_scenario();
+    logic [31:0] errors;
+    logic [31:0] tiles_in;
+    logic [31:0] data;
+    int          first_index;
+    int          polls;
+    halt_case_check();
+    halt_start(ERROR_NO_TLAST, 32'h3, errors, tiles_in, first_index);
+    halt_wait_accepted();
+
+    // Wait until the tile's packets are under way and the next header is held
+    while (!(open_tiles() > 0 && header_blocked_check)) begin
+      @(posedge core_clk);
+      if (expect_received[first_index] > 0) begin
+        finish_fail("no point in mid-traffic for the core reset while halted");
+      end
+    end
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h2, "CTRL before the core reset while halted");
+
+    // Pulse core reset with the header still offered; the first access starts in the APB cycle in which it ends
+    pulse_core_reset();
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h2, "CTRL in the first APB cycle after core reset while halted");
+    apb_check(REG_IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS after core reset while halted");
+    apb_check(REG_FRAMING_ERRORS, 32'hFFFF_FFFF, errors + 1, "FRAMING_ERRORS after core reset while halted");
+    polls = 0;
+    do begin
+      apb_read(REG_STATUS, data);
+      polls = polls + 1;
+    end while (data[STATUS_CORE_READY] !== 1'b1 && polls < 40);
+    if (data[STATUS_CORE_READY] !== 1'b1) begin
+      finish_fail("STATUS.CORE_READY never reads 1 after core reset while halted");
+    end
+    read_counters(counter_base);
+    for (int i = 0; i < 4; i++) begin
+      counter_words[i] = 32'h0;
+    end
+
+    // The block stays halted after the reset, then takes the held header as a new one
+    core_cycles(HALT_HOLD_CYCLES);
+    apb_check(REG_CTRL, 32'hFFFF_FFFF, 32'h2, "CTRL after core reset while halted");
+    if (!header_blocked_check) begin
+      mismatch("no header offered after core reset while halted");
+    end
+    $display("cycle %0d: core reset while halted: header held from the first cycle after the reset for %0d cycles",
+             core_cycle, HALT_HOLD_CYCLES);
+    halt_resume(32'h3);
+  endtask
+
   // Drive the stream source beside the main sequence
   initial begin
     @(source_start);
@@ -2143,6 +2558,18 @@ module hsc_tb;
     end
     if (test_name == "framing") begin
       flag_irq_scenario();
+    end
+    if (test_name == "registers" || test_name == "apb_reset" || test_name == "core_reset") begin
+      wait_traffic_done();
+    end
+    if (test_name == "registers") begin
+      halt_registers_scenario();
+    end
+    if (test_name == "apb_reset") begin
+      halt_apb_reset_scenario();
+    end
+    if (test_name == "core_reset") begin
+      halt_core_reset_scenario();
     end
     wait_traffic_done();
     final_checks();

@@ -14,7 +14,10 @@ package hsc_tb_pkg;
   localparam logic [11:0] REG_TILE_CYCLES_MAX = 12'h024;
 
   // register fields
-  localparam logic [31:0] ID_VALUE           = 32'h4853_4302;
+  localparam logic [31:0] ID_VALUE           = 32'h4853_4303;
+  localparam int          CTRL_ENABLE        = 0;
+  localparam int          CTRL_HALT_ON_ERROR = 1;
+  localparam logic [31:0] CTRL_BITS          = 32'h3;
   localparam int          STATUS_CORE_READY  = 0;
   localparam int          IRQ_TILE_DONE      = 0;
   localparam int          IRQ_FRAMING_ERROR  = 1;

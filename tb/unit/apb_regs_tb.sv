@@ -426,9 +426,13 @@ module apb_regs_tb;
     // Control and enable crossing
     $display("apb_regs bench: CTRL.ENABLE and STATUS");
     write_register(REG_CTRL, 32'hFFFF_FFFF);
-    expect_register(REG_CTRL, 32'h1, "CTRL");
+    expect_register(REG_CTRL, CTRL_BITS, "CTRL");
     repeat (4) @(posedge core_clk);
     if (core_enable !== 1'b1) fail("core_enable did not follow CTRL.ENABLE");
+    write_register(REG_CTRL, 32'h2);
+    expect_register(REG_CTRL, 32'h2, "CTRL with HALT_ON_ERROR alone");
+    repeat (4) @(posedge core_clk);
+    if (core_enable !== 1'b0) fail("core_enable high with HALT_ON_ERROR alone set");
     write_register(REG_CTRL, 32'h0);
     repeat (4) @(posedge core_clk);
     if (core_enable !== 1'b0) fail("core_enable did not follow CTRL.ENABLE cleared");
