@@ -101,20 +101,24 @@ from = ["u_regs.u_cycles_crossing.held_data"]
 to = ["u_regs.u_cycles_crossing.dst_data"]
 reason = "TILE_CYCLES_MAX is held stable on the core side while its handshake request is high, and the APB side loads it when the synchronized request rises"
 
-# Release 1.2 keeps release 1.0's outline and pins, which release 1.1 kept, against release 1.0's routed DEF,
-# rebuilt by make from its release commit and checked against its SHA-256
+# Release 1.4 keeps release 1.0's outline and pins, which releases 1.1 to 1.3 kept, against release 1.0's routed
+# DEF, rebuilt by make from its release commit and checked against its SHA-256
 [frozen]
 start = "build/release-1.0/build/flow/12_eco.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.2 is a base-layer re-spin that the payload top places in release 1.0's footprint and routes to at release 1.0's pins"
+reason = "release 1.4 is a base-layer re-spin at 90 MHz that the payload top places in release 1.0's footprint and routes to at release 1.0's pins"
 
-# Goals of release 1.2, set from the power breakdown of release 1.1's layout (specification, section Clock
-# power) before the first layout run: the clock trunk's recovery is to bring the clock group from 24.35 mW to
-# 18.0 mW at most, and the whole block from 123.12 mW to 117.0 mW at most
+# Goals of release 1.4, the 90 MHz grade, set before its first layout run: the core clock at 11.111 ns at most,
+# and no more energy per cycle than release 1.2, whose sign-off estimates of 114.18 mW in all and 15.83 mW in
+# the clock group at 13.333 ns (specification, section Clock power) scale by 90/75 to 137.0 and 19.0 mW
 [[goal]]
-figure = "clock_power_mw"
-max = 18.0
+figure = "period_ns"
+max = 11.111
 
 [[goal]]
 figure = "power_mw"
-max = 117.0
+max = 137.0
+
+[[goal]]
+figure = "clock_power_mw"
+max = 19.0
