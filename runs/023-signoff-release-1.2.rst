@@ -9,10 +9,10 @@ is its whole sign-off from a clean build, with the goals that run 022 set before
 Run
 ---
 
-``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the project beside its shared folder, with an empty
-``build/``: the grade, synthesis, every flow stage to the GDS, release 1.0's layout rebuilt in a worktree of
-commit 452668c and checked against its SHA-256 (``build/flow/12_eco.def: OK``), the whole sign-off on eight jobs,
-and then the project's own checks.
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of the project, with an empty ``build/``: the grade,
+synthesis, every flow stage to the GDS, release 1.0's layout rebuilt in a worktree of commit 452668c and
+checked against its SHA-256 (``build/flow/12_eco.def: OK``), the whole sign-off on eight jobs, and then the
+project's own checks.
 
 The first run, on commit ab6dc16 (50 minutes), failed one item of the DRC check and passed every other check::
 

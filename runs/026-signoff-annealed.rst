@@ -8,12 +8,11 @@ adjusted capacity. This run is the whole sign-off of that layout from a clean bu
 Run
 ---
 
-``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit b1b5bba beside the project's shared folder,
-with an empty ``build/``: the grade, synthesis, every flow stage to the GDS, release 1.0's layout rebuilt in a
-worktree of commit 452668c and checked against its SHA-256 (``build/flow/12_eco.def: OK``), the whole sign-off
-on eight jobs, and then the project's own checks. It took 38 minutes 29 seconds in all and wrote
-``runs/signoff.csv``. Its DEF (SHA-256 a4c22b9e57ed...) is byte for byte the one that the same flow built in
-the working tree.
+``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit b1b5bba, with an empty ``build/``: the
+grade, synthesis, every flow stage to the GDS, release 1.0's layout rebuilt in a worktree of commit 452668c
+and checked against its SHA-256 (``build/flow/12_eco.def: OK``), the whole sign-off on eight jobs, and then the
+project's own checks. It took 38 minutes 29 seconds in all and wrote ``runs/signoff.csv``. Its DEF (SHA-256
+a4c22b9e57ed...) is byte for byte the one that the same flow built in the working tree.
 
 Sign-off
 --------

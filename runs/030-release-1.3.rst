@@ -1,13 +1,14 @@
 Run 030: release 1.3
 ====================
 
-Release 1.3 was rebuilt and signed off from a clean clone of its release commit, 1e92001, beside the project's
-shared folder, with an empty ``build/``::
+Release 1.3 was rebuilt and signed off from a clean clone of its release commit, 1e92001, with an empty
+``build/``::
 
   make signoff SIGNOFF_ARGS=--release && make handoff
 
 The two commands took 58 minutes 30 seconds: the flow, release 1.0's layout, release 1.3's change, both
-sign-offs side by side, the own checks, and the hand-off of both releases with its comparisons.
+sign-offs side by side, the own checks, and the hand-off of both releases with its comparisons. Sign-off's lock
+check compared the clone's held files with the locked copies of that time.
 
 ::
 
