@@ -1,0 +1,260 @@
+Releases
+========
+
+Each release of ``hsc`` is a commit of this repository from which its layout, its sign-off and its hand-off
+views are rebuilt. Release 1.0 is the first tape-out, release 1.2 is a base-layer re-spin, and releases 1.1
+and 1.3 change the function of a released layout, 1.1 with a patch on release 1.0's routed database and 1.3
+in the metal layers alone on release 1.2's spare cells. The README gives the release list with its commits,
+and the targets and results of the current release.
+
+Rebuilding a release
+--------------------
+
+You rebuild a release from a clean clone of its commit, with an empty ``build/``. ``build/`` can be a link to
+an empty folder elsewhere, for example on a larger disk; without the link, ``make`` writes into the clone::
+
+  git clone REPOSITORY hsc-1.3 && cd hsc-1.3 && git checkout 1e92001
+  ln -s /path/to/an/empty/folder build
+  make signoff SIGNOFF_ARGS=--release && make handoff
+
+The same commands with ``452668c`` rebuild release 1.0, with ``4f44e77`` release 1.1 and with ``ae73704``
+release 1.2. Each section below says what the two targets build at its commit.
+
+Sign-off's lock check compares the clone's held files with the locked copies that the sign-off command reads
+(``signoff help lock``). Each release run below passed that check against the locked copies of its time. With
+the copies of a later release, the lock check fails on every held file that has changed since, and sign-off
+fails with it.
+
+Release 1.0
+-----------
+
+Release 1.0, commit 452668c, is the first tape-out of the block. Its RTL was frozen at commit f1dc703, and its
+outline with it. At 452668c ``make signoff`` builds and signs off release 1.0. Run 018 (51 minutes) is its
+release run: SIGNOFF PASS with the release bars, the project's checks and the hand-off check passed, and the
+layout came out byte for byte as signed off.
+
+The figures come from the whole sign-off of run 017 (``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+of commit 55f9fc0), and the release run 018 and run 020 gave the same. Runs 017, 018 and 020 give SIGNOFF PASS
+for release 1.0. The bench figures come from sign-off's bench check.
+
+================================== ========================== ============================== =============
+Target                             Limit                      Release 1.0                    Runs
+================================== ========================== ============================== =============
+Sign-off command                   SIGNOFF PASS               SIGNOFF PASS                   017, 018, 020
+Lane time per band tile            12,000 cycles at most      8,380                          017
+Input rate, bursting source        250 samples/kcycle min.    390                            017
+Cells                              about 37,000 and eight     28,850 synthesized, 39,980     017
+                                   SRAM macros                placed, 8 SRAMs
+Starting utilization               46%                        46.00% (49.9% final)           017
+Setup, ss 1.60 V 100 C, aged       0 ns                       +1.359 ns func, +17.75 ns      017
+                                                              shift
+Hold, every corner                 0 ns                       +0.108 ns (ff, both modes)     017
+Insertion delay, slow, from pin    3.5 ns at most (3.35 ns    3.221 ns                       017
+                                   before ECO)
+Clock skew, slow                   0.6 ns at most             0.355 ns                       017
+Clock layers above the leaves      met3 and met4, 2x width    all on met3/met4, 2x           017
+Max transition, data and clock     0.75 ns and 0.5 ns         pass                           017
+Clock pin slew, typical            150 ps at most             126 ps                         017
+Static IR drop                     2% per rail                0.35% (6.36 mV)                017
+DRC, LVS                           clean                      0 markers, clean               017
+Coverage, lines and branches       90%                        99.0%, 97.5%                   017
+Mutants, all and control           26 of 30, 14 of 20         28 of 30, 16 of 20             017
+Clock power (estimate)             18.0 mW at most (1.2 goal) 24.3 mW                        017
+Power (estimate)                   117.0 mW at most (1.2      123.1 mW                       017
+                                   goal)
+Global-route edges over capacity   none (closure target)      1                              014, 017
+after repair
+================================== ========================== ============================== =============
+
+Release 1.0's open items are listed in the README of its release commit.
+
+Release 1.1
+-----------
+
+Release 1.1, commit 4f44e77, is release 1.0's layout with a functional patch: IRQ_STATUS and IRQ_ENABLE bit 2
+(FLAGGED) and the ID 0x48534302. At 4f44e77 ``make signoff`` builds release 1.0, patches it (``eco/flag_irq``,
+``flow/patch.tcl``) and signs off both, and ``make handoff`` writes release 1.0's views in ``build/handoff``
+and release 1.1's in ``build/handoff-1.1``. The patch also needs ``patch`` and the Z3 solver. Run 021 (113
+minutes) is its release run: SIGNOFF PASS with the release bars, the project's checks and the hand-off check
+passed, and each layout came out byte for byte as signed off.
+
+The figures come from run 020 (commit 1b6455b), held by the release run 021 (commit 4f44e77), and runs 020
+and 021 give SIGNOFF PASS for release 1.1. The patch's goals scale the synthesized change by the start
+layout's cells and nets per synthesized cell and net (run 019).
+
+================================== ========================== ============================== =============
+Target                             Limit                      Release 1.1                    Runs
+================================== ========================== ============================== =============
+Sign-off command                   SIGNOFF PASS               SIGNOFF PASS                   020, 021
+Lane time per band tile            12,000 cycles at most      8,380                          020
+Input rate, bursting source        250 samples/kcycle min.    390                            020
+Cells                              about 37,000 and eight     28,825 synthesized, 40,015     020
+                                   SRAM macros                placed, 8 SRAMs
+Starting utilization               46%                        46.00% (49.92% final)          020
+Setup, ss 1.60 V 100 C, aged       0 ns                       +1.359 ns func, +17.75 ns      020
+                                                              shift
+Hold, every corner                 0 ns                       +0.108 ns (ff, both modes)     020
+Insertion delay, slow, from pin    3.5 ns at most (3.35 ns    3.221 ns                       020
+                                   before ECO)
+Clock skew, slow                   0.6 ns at most             0.355 ns                       020
+Clock layers above the leaves      met3 and met4, 2x width    all on met3/met4, 2x           020
+Max transition, data and clock     0.75 ns and 0.5 ns         pass                           020
+Clock pin slew, typical            150 ps at most             126 ps                         020
+Static IR drop                     2% per rail                0.35% (6.36 mV)                020
+DRC, LVS                           clean                      0 markers, clean               020
+Coverage, lines and branches       90%                        98.97%, 97.52%                 020
+Mutants, all and control           26 of 30, 14 of 20         28 of 30, 16 of 20             020
+Clock power (estimate)             18.0 mW at most (1.2 goal) 24.35 mW                       020
+Power (estimate)                   117.0 mW at most (1.2      123.12 mW                      020
+                                   goal)
+APB input to its register          at the pin                 617 um for ``apb_pwdata[2]``   020
+Global-route edges over capacity   none (closure target)      1 (release 1.0's route)        014, 017
+after repair
+Frozen ports, pins, outline        unchanged                  unchanged                      020
+Cells added, removed, moved by the 74, 79, 0 at most (1.1     71, 36, 0                      020
+patch                              goals)
+Nets rerouted by the patch         204 at most (1.1 goal)     198                            020
+================================== ========================== ============================== =============
+
+``runs/signoff.csv`` still holds the ``hsc_flag_irq`` rows that release 1.1's sign-off wrote, which the current
+configuration does not read. Release 1.1's open items are listed in the README of its release commit.
+
+Release 1.2
+-----------
+
+Release 1.2, commit ae73704, is a base-layer re-spin with release 1.1's function in the RTL, the clock tree's
+power recovered, spare cells, and release 1.0's outline and pins. It keeps the outline, every pin and the
+supply straps of release 1.0, so the payload top's floorplan and routing to the block stay as they are. Its
+clock tree is balanced to a skew target with 188 low-power delay cells in place of 481, which brought the clock
+power from 24.35 to 15.83 mW and the block's from 123.12 to 114.18 mW (sign-off's estimates, run 026). 132
+groups of spare cells in the base layers serve a later fix in metal alone, and the ``apb_pwdata[2]`` register
+stands at its pin.
+
+.. image:: images/hsc_spares.png
+   :width: 480
+
+The picture is release 1.2's layout with the spare groups in green (run 026).
+
+An earlier layout of release 1.2, without the placement's annealing, was signed off at commit 91e54ec (runs
+023 and 024) and replaced before hand-off by the layout of ae73704, which meets the global route's closure
+target (run 025).
+
+From release 1.2 on, ``make signoff`` builds the release and, in a worktree under ``build/release-1.0``,
+release 1.0's layout, whose DEF it checks by SHA-256 and hands to sign-off's frozen check. ``make handoff``
+writes release 1.2's views in ``build/handoff``. Run 027 (41 minutes) is its release run: SIGNOFF PASS with the
+release bars, the project's checks and the hand-off check passed, and both layouts came out byte for byte as
+signed off. After ae73704 the flow's stages share one pair of procedures to hold cells around a legalization
+(commit 28b6ee7), and a release run of e42c389 rebuilt release 1.2's layout byte for byte (run 027).
+Continuous integration took 626 s on ae73704 and 633 s on e42c389.
+
+Release 1.2 takes release 1.1's register file into the RTL (commit 5c10042). Sign-off's lock did not hold the
+RTL for it, and an RTL change needed a reason from a report, a review finding or a failing test. The bench and
+the test cases were held as release 1.1 has them.
+
+The figures come from run 026 (``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit b1b5bba,
+with the own checks' insertion and skew), held by the release run 027 (commit ae73704). Runs 026, 027, 029 and
+030 give SIGNOFF PASS for release 1.2. Its power goals were set from the breakdown of release 1.1's power
+before its first layout (run 022).
+
+================================== ========================== ============================== =============
+Target                             Limit or goal              Release 1.2                    Runs
+================================== ========================== ============================== =============
+Sign-off command                   SIGNOFF PASS               SIGNOFF PASS                   026, 027
+Lane time per band tile            12,000 cycles at most      8,380                          026
+Input rate, bursting source        250 samples/kcycle min.    390                            026
+Cells                              about 37,000 and eight     28,817 synthesized, 39,948     026
+                                   SRAM macros                placed (1,584 spares), 8 SRAMs
+Starting utilization               46%                        45.99% (49.78% final)          026
+Setup, ss 1.60 V 100 C, aged       0 ns                       +1.496 ns func, +17.56 ns      026
+                                                              shift
+Hold, every corner                 0 ns                       +0.108 ns (ff, both modes)     026
+Insertion delay, slow, from pin    3.5 ns at most (3.35 ns    3.110 ns                       026
+                                   before ECO)
+Clock skew, slow                   0.6 ns at most             0.405 ns                       026
+Clock layers above the leaves      met3 and met4, 2x width    all on met3/met4, 2x           026
+Max transition, data and clock     0.75 ns and 0.5 ns         pass                           026
+Clock pin slew, typical            150 ps at most             133 ps                         026
+Static IR drop                     2% per rail                0.34% (6.09 mV)                026
+DRC, LVS                           clean                      0 markers, clean               026
+Coverage, lines and branches       90%                        98.97%, 97.52%                 026
+Mutants, all and control           26 of 30, 14 of 20         28 of 30, 16 of 20             026
+Clock power (estimate)             18.0 mW at most (1.2 goal) 15.83 mW                       026
+Power (estimate)                   117.0 mW at most (1.2      114.18 mW                      026
+                                   goal)
+Spare cells                        1% of placed cells, in     3.97%, 132 groups, every       026
+                                   every region               region
+APB input to its register          at the pin                 51.7 um at most, 43.9 um for   026
+                                                              ``apb_pwdata[2]``
+Global-route edges over capacity   none (closure target)      0 (one draw, run 025)          025, 026
+after repair
+Frozen ports, pins, outline        unchanged                  unchanged                      026
+================================== ========================== ============================== =============
+
+Open, none of it against the requirements' targets:
+
+* The global route meets its closure target of no edge over its adjusted capacity on the committed draw of
+  the placement's annealing only: seeds 2 and 3 of the same step left one edge after the repair, each one
+  track over in a lane's byte FIFO (run 025). The byte FIFOs' bank registers (``sedfxtp_1``) and read
+  multiplexers stay at the edge of what the channels hold, and a change to the placement can bring such an
+  edge back. The detailed router has closed every such edge with no violation.
+* After the recovery the leaf nets, the registers' own clock pins, are the largest part of the clock power
+  (5.9 of 15.8 mW, run 026), against 4.5 mW in the trees behind the gates. Gating enabled register groups
+  in the RTL, the byte FIFOs' banks first, is the next step. Release 1.2 adds no clock gate, because the
+  leaf nets were a quarter of the clock when the goals were set and the goals are met without it.
+* The balance ends at 0.281 ns of placed spread against its 0.23 ns target. Every branch that is still early
+  has 0.12 to 0.28 ns of room below the latest sink, less than the 0.28 ns of the smallest branch delay cell
+  (run 026). The routed skew is 0.405 ns against the 0.6 ns limit. ``signoff/pending`` lists this miss.
+
+Release 1.3
+-----------
+
+Release 1.3, commit 1e92001, is release 1.2's layout with CTRL.HALT_ON_ERROR and the ID 0x48534303, changed
+in the metal layers alone on 16 of its spare cells. It is signed off against its own configuration,
+``signoff/hsc_halt_on_error.toml`` at its release commit, whose goals were committed from the plan's bound
+before its first layout run (commit 619866d). Its targets and results are the table of the README, section
+Targets and results, from runs 029 and 030, which give SIGNOFF PASS for it.
+
+At 1e92001 ``make signoff`` also applies ``eco/halt_on_error`` to copies of ``rtl/`` and ``tb/``, maps the
+change onto the spare cells of release 1.2's routed database (``flow/spare_eco.tcl``), and signs off release
+1.2 and release 1.3 side by side. ``make handoff`` writes release 1.3's views in ``build/handoff-1.3`` with the
+comparisons against release 1.2's. Run 030 (58 minutes) is its release run: SIGNOFF PASS with the release bars
+for both configurations, the project's checks and the hand-off check passed, release 1.2's layout byte for
+byte as run 026's and release 1.3's as run 029's. The commit also has ``make halt-eco`` (the change on the
+spare cells), ``halt-checks`` (the own checks on its layout), ``halt-unit-collision`` and
+``halt-unit-collision-fault``, ``halt-eco-fault`` and ``halt-floorplan-fault`` (the stage and the floorplan
+check on planted faults), ``gds-layers-fault`` (the GDS comparison on a planted base-layer edit) and
+``halt-picture``.
+
+For release 1.3, sign-off's lock held the RTL in ``rtl/``, the benches in ``tb/`` and the test cases as
+release 1.2 has them, because a metal-only change leaves the frozen design's RTL as it is. The change's RTL
+and bench patches stood in ``eco/halt_on_error`` and were applied to copies under ``build/halt_on_error``.
+
+Continuous integration took 705 s from a clean clone of commit a26f107 with an empty HOME, with release 1.3's
+bench and unit benches in it, and 760 s on 9c9eb70. After 1e92001 the change stage lost an unused variable
+(commit 5fb507a), and its rerun rebuilt release 1.3's DEF byte for byte (52e08dacd545, with the same spares
+and chains; no whole sign-off ran on it). The abstract comparison reads a LEF field in one place (commit
+e7456f5), with the same output on both releases' LEFs and on planted changes. Up to commit 0cf6415 the other
+later commits changed only the README, the integration notes and the run records. Commit 00a9548 then folded
+release 1.3's RTL and bench patches into ``rtl/`` and ``tb/`` for release 1.4, and release 1.3's folder, make
+file and sign-off configuration stay at its release commit.
+
+Open, none of it against the requirements' targets:
+
+* Release 1.3's mutant draw put no mutant in the logic that the change adds. That logic is held by the
+  bench's halt runs and the collision unit bench with its planted fault, not by the mutant bars.
+* Release 1.3's top-level runs do not sweep a header across the edges after an error where the clocks' phase
+  decides the halt (14 to 21 ``core_clk`` edges), and they test each reset between the error and the halt only
+  in the collision unit bench. A stopped ``apb_pclk`` is not tested. The bench's one-cycle allowance for
+  ``s_axis_tready`` after a beat 511 without ``s_axis_tlast`` was not seen to fail on its own.
+* The change stage reads release 1.2's layout by its cell names (``eco/halt_on_error/spares.tcl``), which hold
+  only for the start layout that ``start.sha256`` names. Sign-off's equivalence check proves the result.
+* Groups 5 and 6, the spare groups nearest the register file, are now partly used. A later change there finds
+  one NAND, one NOR, a multiplexer and a flop left in group 5 and one NOR, an AOI and a buffer in group 6. The
+  next groups (7, 25 and 29) lie 150 to 300 um from the register file's logic, so their taps need buffers.
+* ``runs/signoff.csv`` still holds the ``hsc_halt_on_error`` rows of run 029, which the current configuration
+  does not read.
+
+Release 1.4
+-----------
+
+Release 1.4, the 90 MHz grade, is a base-layer re-spin in progress. It has no measured figures yet.
