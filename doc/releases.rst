@@ -251,6 +251,8 @@ Open, none of it against the requirements' targets:
 * Groups 5 and 6, the spare groups nearest the register file, are now partly used. A later change there finds
   one NAND, one NOR, a multiplexer and a flop left in group 5 and one NOR, an AOI and a buffer in group 6. The
   next groups (7, 25 and 29) lie 150 to 300 um from the register file's logic, so their taps need buffers.
+* The change stage's incremental global route logs no count of gcell edges over capacity, so release 1.3's
+  global-route overflow was not measured in runs 028 to 030 (run 030).
 * ``runs/signoff.csv`` still holds the ``hsc_halt_on_error`` rows of run 029, which the current configuration
   does not read.
 

@@ -58,4 +58,13 @@ Comparisons with release 1.2
   -4.2 to -0.8 ps, the hold constraints by +1.0 to +3.6 ps, the ``apb_pclk`` clock tree path by +0.8 to +2.9
   ps and pin capacitances by 0.4 fF at most. The files are the same as those of run 029's layout.
 
+Global-route overflow
+---------------------
+
+The change stage routes the touched nets with an incremental global route, whose log gives no count of gcell
+edges over their adjusted capacity, and the stage counts none from its congestion report. Release 1.3's
+overflow was therefore not measured, in this run or in runs 028 and 029, and the run table leaves their
+overflow cells empty, as it does for every figure that a run did not measure. The detailed router left no
+violation (run 028), and sign-off's routing and DRC checks passed in runs 029 and 030.
+
 Not run here: the continuous integration, which ran on 9c9eb70 (760 s) and on the final commit (README).
