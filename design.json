@@ -28,8 +28,8 @@
  "clocks": [
   {
    "port": "core_clk",
-   "period_ns": 13.333,
-   "target_ns": 13.333
+   "period_ns": 11.111,
+   "target_ns": 11.111
   },
   {
    "port": "apb_pclk",

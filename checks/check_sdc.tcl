@@ -197,12 +197,25 @@ note "reading $sdc_file"
 read_sdc constraints/$mode.sdc
 
 # Clock periods
+# A period may be no longer than the limits state. Where the release sets a shorter target for a clock in this
+# mode (SDC_CHECK_TARGETS, pairs of mode:clock and period), the period must equal that target.
+set targets {}
+if {[info exists ::env(SDC_CHECK_TARGETS)]} { set targets $::env(SDC_CHECK_TARGETS) }
 set clocks [lmap clock [all_clocks] { get_name $clock }]
 foreach clock $clocks {
     set period [get_property [get_clocks $clock] period]
     set limit [clock_limit $clock_entries $clock period_ns]
     if {$limit eq ""} {
         fail "clock $clock has no period in the limits"
+    } elseif {[dict exists $targets $mode:$clock]} {
+        set target [dict get $targets $mode:$clock]
+        if {$target > $limit + $tolerance} {
+            fail [format "clock %s target %.3f ns is longer than the limits' %.3f ns" $clock $target $limit]
+        } elseif {abs($period - $target) > $tolerance} {
+            fail [format "clock %s period %.3f ns, the release's target is %.3f ns" $clock $period $target]
+        } else {
+            note [format "clock %s period %.3f ns, the release's target, within the limits' %.3f ns" $clock $period $limit]
+        }
     } elseif {abs($period - $limit) > $tolerance} {
         fail [format "clock %s period %.3f ns, the limits state %.3f ns" $clock $period $limit]
     } else {

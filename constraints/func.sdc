@@ -1,7 +1,7 @@
 # Ortanique-HSC functional mode
 
 # Core clock
-set core_period 13.333
+set core_period 11.111
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # APB clock

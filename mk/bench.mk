@@ -4,7 +4,7 @@ BENCH_RUNS := workload random backpressure paced framing core_reset apb_reset re
 BENCH_BUILD := build/bench
 BENCH_BINARY := $(BENCH_BUILD)/obj/hsc_tb
 BENCH_SEED ?= 1
-BENCH_PERIOD_NS ?= 13.333
+BENCH_PERIOD_NS ?= 11.111
 BENCH_RTL_LIST := rtl/files.f
 BENCH_RTL_FILES = $(shell sed -e 's#//.*##' -e 's/\#.*//' $(BENCH_RTL_LIST) 2>/dev/null \
   | tr -s ' \t' '\n' | grep -v '^[-+]' | grep .)

@@ -104,6 +104,8 @@ check-scan-fault:
 SDC_NETLIST ?= build/synth/hsc.v
 SDC_LIMITS := signoff/hsc.limits.toml
 SDC_MODES := func shift
+# Release 1.4's core clock target in the functional mode, shorter than the limits' 13.333 ns
+SDC_TARGETS := func:core_clk 11.111
 SDC_LIBERTY := build/grade/sky130_fd_sc_hd__ss_100C_1v60.lib \
   build/grade/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
   build/grade/sky130_sram_1kbyte_1rw1r_8x1024_8_TT_1p8V_25C.lib
@@ -120,7 +122,7 @@ define sdc_check
 	found=0; \
 	for mode in $(SDC_MODES); do \
 	  status=0; \
-	  SDC_CHECK_MODE=$$mode SDC_CHECK_ROOT=$(1) SDC_CHECK_NETLIST=$(SDC_NETLIST) SDC_CHECK_LIMITS=$(SDC_LIMITS) \
+	  SDC_CHECK_MODE=$$mode SDC_CHECK_ROOT=$(1) SDC_CHECK_NETLIST=$(SDC_NETLIST) SDC_CHECK_LIMITS=$(SDC_LIMITS) SDC_CHECK_TARGETS="$(SDC_TARGETS)" \
 	    SDC_CHECK_LIBERTY="$(SDC_LIBERTY)" timeout $(CHECK_TIMEOUT) sta -no_splash -exit checks/check_sdc.tcl \
 	    > $(2)/$$mode.log 2>&1 || status=$$?; \
 	  grep '^check-sdc' $(2)/$$mode.log || true; \
