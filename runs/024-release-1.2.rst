@@ -2,8 +2,8 @@
 ===============
 
 Release 1.2 is built from commit 91e54ec, which holds ``runs/signoff.csv`` of run 023. The run is ``make
-signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` in a fresh clone of that commit beside the project,
-with an empty ``build/``, so that the lock check reads the locked files and the record check holds the figures
+signoff SIGNOFF_ARGS=--release`` and then ``make handoff`` in a fresh clone of that commit, with an
+empty ``build/``, so that the lock check reads the locked files and the record check holds the figures
 to the committed ones. ``make signoff`` took 47.6 minutes (2,858 s) from the grade through release 1.2's flow,
 release 1.0's flow in its worktree, the sign-off on eight jobs and the own checks; ``make handoff`` then built
 release 1.2's views. Continuous integration ran in another clone beside it for part of that time.

@@ -1,8 +1,8 @@
 Run 029: whole sign-off of releases 1.2 and 1.3
 ===============================================
 
-``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit 6fa0b3d beside the project's shared
-folder, with an empty ``build/``, in 40 minutes 50 seconds. It rebuilt release 1.2's flow, release 1.0's layout
+``make signoff SIGNOFF_ARGS=--record`` ran from a clean clone of commit 6fa0b3d, with an empty ``build/``, in
+40 minutes 50 seconds. It rebuilt release 1.2's flow, release 1.0's layout
 in its worktree (DEF checked by SHA-256 against 4ccebae448e8...), release 1.3's patched copy, its synthesis, its
 changed registers, its mapped terms and the change on the spare cells, and then ran both sign-offs side by side
 (7 jobs each) and the project's own checks on both layouts.
