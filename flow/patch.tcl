@@ -1,6 +1,7 @@
 # Ortanique-HSC functional patch on the routed database
 
 source flow/settings.tcl
+source flow/eco_procs.tcl
 set patch_out $::env(PATCH_OUT)
 set cones $::env(PATCH_CONES)
 set prefix $::env(PATCH_PREFIX)
@@ -20,23 +21,6 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 puts "patch: [dict size $eco_registers] registers and [dict size $eco_cells] logic cells from $cones"
-
-# Names as the database spells them
-# Instance and net names keep escaped brackets, as the rest of the netlist does, so that sign-off's parasitics match
-proc db_name {name} { string map {[ \\[ ] \\]} $name }
-
-proc find_instance {name} {
-    global block
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "patch: no instance $name in the database" }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} { error "patch: [$inst getName]/$pin is not connected" }
-    return $net
-}
 
 # Connect a pin, also to a planned test control net
 # The scan enable and test mode trees are dont_touch against the repairs, so the mark is lifted for the
@@ -60,12 +44,6 @@ proc place_near {inst x y} {
     global dbu
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus PLACED
-}
-
-proc location {inst} {
-    global dbu
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
 # Start the incremental route before any change
@@ -99,7 +77,7 @@ dict for {name info} $eco_registers {
     }
     set q [odb::dbNet_create $block [db_name [regsub {\$_[A-Z0-9_]+$} $name {}]]]
     attach [$inst findITerm Q] $q
-    lassign [location $model] x y
+    lassign [centre $model] x y
     place_near $inst $x $y
     lappend added [$inst getName]
     lappend new_registers $name $inst
@@ -172,7 +150,7 @@ dict for {net info} $eco_leaves {
                     if {[$iterm isInputSignal]} { attach $iterm $port_net }
                     if {[$iterm isOutputSignal]} { attach $iterm $output }
                 }
-                lassign [location $model] x y
+                lassign [centre $model] x y
                 place_near $buffer $x $y
                 lappend added [$buffer getName]
                 dict set touched [$port_net getName] 1
@@ -245,7 +223,7 @@ for {set pass 0} {$pass < 10 && [llength $waiting]} {incr pass} {
             foreach other [$net getITerms] {
                 set peer [$other getInst]
                 if {$peer eq $inst || [$peer getPlacementStatus] eq "NONE"} continue
-                lassign [location $peer] x y
+                lassign [centre $peer] x y
                 lappend xs $x
                 lappend ys $y
             }

@@ -1,6 +1,7 @@
 # Ortanique-HSC metal-only change on the spare cells
 
 source flow/settings.tcl
+source flow/eco_procs.tcl
 set eco_out $::env(ECO_OUT)
 set mapped $::env(ECO_MAPPED)
 set prefix $::env(ECO_PREFIX)
@@ -8,8 +9,6 @@ read_stage 12_eco
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set block [ord::get_db_block]
-set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 set reports $eco_out/reports
 file mkdir $reports
 source $::env(ECO_TABLE)
@@ -22,28 +21,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [dict size $before] cells in the start database"
 
-# Names as the database spells them
-proc db_name {name} { string map {[ \\[ ] \\]} $name }
-
-proc find_instance {name} {
-    global block
-    set inst [$block findInst [db_name $name]]
-    if {$inst eq "NULL"} { error "eco: no instance $name in the database" }
-    return $inst
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} { error "eco: [$inst getName]/$pin is not connected" }
-    return $net
-}
-
-proc centre {inst} {
-    global dbu
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-}
-
+# Manhattan distance in microns
 proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
