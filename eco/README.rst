@@ -26,3 +26,43 @@ folder ``eco/halt_on_error`` (patches, design description, start SHA-256, ``delt
 make file ``mk/halt_on_error.mk`` and its sign-off configuration ``signoff/hsc_halt_on_error.toml`` are in its
 release commit 1e92001, which rebuilds it (``make signoff`` and ``make handoff`` there). Release 1.4 folded its
 patches into ``rtl/`` and ``tb/``, and its collision bench runs as ``make unit-halt-collision``.
+
+Running a metal-only change
+---------------------------
+
+``mk/spare_change.mk`` runs the metal-only stage for any change folder. You name the folder in
+``SPARE_CHANGE``, for example ``make spare-change-gds SPARE_CHANGE=eco/NAME``, and the results are written to
+``build/spare_change/NAME``. The folder must hold ``delta.sv``, whose module is named ``NAME_delta``,
+``spares.tcl`` and ``start.sha256``. A spare-change target stops before anything runs when ``SPARE_CHANGE`` is
+not given or the folder lacks one of these files.
+
+==================== ===============================================================================
+Target               Result
+==================== ===============================================================================
+spare-change-delta   ``delta/NAME_delta.v``, the terms on the spare gate types (any other cell stops it)
+spare-change-eco     ``eco.odb``, ``eco.def``, ``eco.v`` and ``scan_chains.txt``, with the spares used, the
+                     touched nets and the open antenna check in ``reports/`` (an antenna fault stops it)
+spare-change-gds     ``hsc.gds``, merged from ``eco.def``
+spare-change-fault   the stage again with one start cell moved by a site, which must stop it
+==================== ===============================================================================
+
+The start is the released routed database: ``12_eco.odb``, ``12_eco.def`` and ``scan_chains.txt`` in the
+folder given by ``SPARE_START``, which is ``build/flow`` unless you give another. Its DEF must match the
+SHA-256 in ``start.sha256`` byte for byte, so a change on an older release starts from that release's build in
+a clean clone of its commit. The new nets are named with the prefix ``SPARE_PREFIX``, which is the folder name
+unless you give another (release 1.3 used ``halt``). The fault run moves the first register of the start's
+first scan chain unless ``SPARE_FAULT_CELL`` names another cell.
+
+The make file builds the layout only. The patched RTL and its synthesis, the changed registers that
+``scripts/eco_cones.py`` finds, the bench, the sign-off configuration and the change's own checks stay in the
+change's own make file, as release 1.3's did. With release 1.3's folder, its start and ``SPARE_PREFIX=halt``,
+the make file writes release 1.3's DEF byte for byte.
+
+Shared procs
+------------
+
+``flow/patch.tcl`` and ``flow/spare_eco.tcl`` both source ``flow/eco_procs.tcl``, which holds the lookups that
+the two stages share: a name in the database's escaped form (``db_name``), an instance by its netlist name
+(``find_instance``), the net on a pin (``pin_net``) and the centre of a cell in microns (``centre``). Names
+from a cone list, a connection table or a chain list are written as in the netlist, with plain brackets, and
+are escaped before each lookup. A missing instance or an open pin stops the stage.
