@@ -394,7 +394,7 @@ Clocks, resets and modes
 =============== =============== ================================= ===============
 Clock           Port            Functional mode                   Shift mode
 =============== =============== ================================= ===============
-``core_clk``    ``core_clk``    13.333 ns (75 MHz)                40 ns
+``core_clk``    ``core_clk``    11.111 ns (90 MHz)                40 ns
 ``apb_pclk``    ``apb_pclk``    40 ns, asynchronous to core_clk   40 ns
 =============== =============== ================================= ===============
 
@@ -451,31 +451,55 @@ All units run on ``core_clk`` except the APB side of ``apb_regs``. Signals are a
 Timing budget
 -------------
 
-The clock is 13.333 ns at ss, 1.60 V, 100 C. Setup uncertainty is 0.4 ns and hold uncertainty 0.05 ns. Cells
-take a late derate of 1.12 (5% OCV and 7% end of life) and an early derate of 0.95 in every corner; nets take
-5% both ways; the SRAMs, with a typical view only, take 10% more.
+From release 1.4 the core clock is 11.111 ns (90 MHz) at ss, 1.60 V, 100 C; releases 1.0 to 1.3 ran at
+13.333 ns (75 MHz), and the figures at that period stand beside the new ones below. Setup uncertainty is 0.4 ns and hold
+uncertainty 0.05 ns. Cells take a late derate of 1.12 (5% OCV and 7% end of life) and an early derate of 0.95
+in every corner; nets take 5% both ways; the SRAMs, with a typical view only, take 10% more. ``apb_pclk`` and
+the scan shift stay at 40 ns.
 
 A scan flop takes about 0.75 ns from clock to output and 0.48 ns of setup at ss. Between registers on one leaf
-clock: 13.333 - 0.4 - 1.12 x 0.75 - 0.48 = 11.6 ns of derated path, or 11.6 / 1.12 = 10.4 ns of underated
-slow-corner cells, about eight full adders. Between registers on different trunk branches, about 2.5 ns of
-unshared clock costs (1.12 - 0.95) x 2.5 = 0.43 ns and the allowed skew up to 0.6 ns, which leaves about 9.4 ns.
-A path from an SRAM output register has a full cycle, since the register sits at the macro; the macro's own
-read lands after the falling edge, leaving about 5.4 ns of the half cycle for the macro's access, which is the
-macro's own timing arc.
+clock: 11.111 - 0.4 - 1.12 x 0.75 - 0.48 = 9.39 ns of derated path, or 9.39 / 1.12 = 8.4 ns of underated
+slow-corner cells, about seven full adders at 1.2 ns each (eight at 13.333 ns). Between registers on different
+trunk branches, about 2.5 ns of unshared clock costs (1.12 - 0.95) x 2.5 = 0.43 ns and the allowed skew up to
+0.6 ns, which leaves 8.36 ns derated, or about 7.5 ns of underated cells.
+
+SRAM read: the macro samples its address at the rising edge, and its read lands after the falling edge, on an
+arc that the typical view gives as 0.38 to 0.53 ns from ``clk0`` falling (0.47 to 0.65 ns with the 1.22
+derate). The half cycle is 5.556 ns; less the 0.4 ns uncertainty and a 0.48 ns setup it leaves 4.68 ns for
+that arc and the short wire to the capture register, which sits at the macro. This is an estimate on the
+typical view alone, as every SRAM figure is. A path from an SRAM output register has a full cycle.
 
 Paths that need pipelining from the first synthesis: the MQ loop (above), the predictor's 12x16 multiply
 (three stages), each lifting step (two stages), the zero-coding context sum, and the long hops from the loader
-to the lane buffers and between lanes (a register at each end).
+to the lane buffers and between lanes (a register at each end). At 11.111 ns the MQ coder keeps one decision a
+cycle; its loop is the interval register through the ``A - Qe`` subtraction and the four-way select, and its
+worst path after placement is 1.61 ns inside the period (run 031).
 
 SRAM read capture hold: read data stays valid until 1 ns after the next rising edge at the macro's clock pin,
 and the capture register samples at that same edge. Its clock may arrive later than the macro's by at most
 1 ns less the register's hold time and margin. The clock tree balances each capture register with its macro's
-clock pin, and a project check reads both arrivals from the routed database at every corner, derated.
+clock pin, and a project check reads both arrivals from the routed database at every corner, derated. The
+period does not enter this bound.
 
-Output ports: the output delay of 5.3 ns and the 0.4 ns uncertainty leave 13.333 - 5.3 - 0.4 = 7.6 ns from the
-clock edge at the pin to the data at the port. A register at the insertion limit launches at up to about
-3.9 ns after derating, and its clock-to-output takes 0.84 ns, so about 2.9 ns is left for the output buffer and
-the wire. The output registers therefore sit within that reach of the east pins.
+Neighbour read: lane ``k`` registers its request at edge 0, the macro of lane ``k-1`` samples it at edge 1,
+the capture register at that macro takes the byte at edge 2, and lane ``k``'s arrival register at edge 3
+delivers it to the context window at edge 4 (section Progress and the neighbour read). The one long hop is
+from the capture register at lane ``k-1``'s state macro to lane ``k``'s arrival register, about 2,000 um at
+most between the state macros of the three rows; with repeaters at about 0.5 ns a millimetre that is about
+1 ns of the 8.36 ns between trunk branches. The four cycles stay as they are.
+
+Output ports: the output delay of 5.3 ns and the 0.4 ns uncertainty leave 11.111 - 5.3 - 0.4 = 5.41 ns from
+the clock's mean arrival at the registers to the data at the port, since the port budgets count from that
+mean. A port register may take its clock up to 0.5 ns after the mean (sign-off's bound on port registers is
+3% of the period or 500 ps in a block with macros; run 031 measured 0.16 ns at ss), and its clock-to-output
+takes 0.84 ns derated, so at least 4.0 ns is left for the output buffer and the wire, against 6.2 ns at
+13.333 ns. The stream output's
+ready input ``m_axis_tready`` has the same 5.41 ns into the packer's pop logic. The output registers therefore sit within
+about 2 mm of wire of the east pins.
+
+Insertion delay: the limit of 3.5 ns is 31% of the period (26% at 13.333 ns). The port budgets count from the
+mean arrival and the crossings and reset bounds are set with ``-ignore_clock_latency``, so the insertion delay
+itself takes nothing from a path; the spread of arrivals does, through the skew limit of 0.6 ns.
 
 Throughput
 ----------
@@ -487,6 +511,11 @@ a tile, so three lanes are fed with margin when the upstream bursts (1,024 sampl
 samples per 1,000 cycles, against 250). An upstream that paces its beats evenly at the target rate gets only
 about 160 samples per 1,000 cycles, because the front end holds one tile at a time; the interface document
 states the burst condition, and the paced bench run reports its figure.
+
+Limits and bench figures count cycles of ``core_clk``, so they hold at any period. At 90 MHz the bench's
+figures of release 1.3 (8,380 cycles a band tile and 390 samples per 1,000 cycles, run 029) are 93.1 us a band
+tile in each lane and 35.1 million input samples a second from a bursting upstream; the target of 250 samples
+per 1,000 cycles is 22.5 million samples a second at 90 MHz, against 18.75 million at 75 MHz.
 
 =================================== ============================================================== ==============
 Figure                              Meaning                                                        Limit
@@ -580,6 +609,23 @@ the setup repair the placer's annealing shortens the wires, with the spare group
 route then leaves no gcell edge over its adjusted capacity (run 025). The lanes' byte FIFOs, whose bank
 registers and read multiplexers fill their channels, stay at that bound: other seeds of the annealing left
 one edge one track over there.
+
+Release 1.4 must leave no gcell edge over its adjusted capacity after global route and its repair on the
+committed layout and on two other draws of the placer's seed. At 11.111 ns with release 1.3's RTL (run 031)
+24 edges stayed over, all at the west mouth of the south band: lanes 1 and 2 turn their buffers' write
+ports, which the plane loader drives, down into the band, and lane 2's state macro its neighbour read port, so
+the mouth under the corner of lane 1's buffer carries those wires past the register file and the APB input
+registers at their pins. The plan mends both places at their cause:
+
+* Byte FIFOs (RTL): each byte of the banks on a clock gate of its own (section Clock power), which takes the
+  enable multiplexer out of each of the 512 bank registers of a lane; the read multiplexers stay.
+* Placement: global placement swells the cells where its own global routes, on the router's adjusted
+  capacities, find a channel over its capacity (routability-driven placement), and caps the cell density at
+  the south band's west mouth, above the APB input registers' boxes, while the cells spread. The cap is taken
+  out before legalization, so the taps under it stay legal.
+
+Each choice is judged at global route on three seeds of the placer (run 032), with the congestion map of the
+channel before and after.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -739,6 +785,29 @@ break the limit first.
 Release 1.2's goals were set from this table before its first layout: at most 18.0 mW for the clock and
 117.0 mW in all (``signoff/hsc.toml``). Those are 6.35 mW below release 1.1, which the delay cells and the
 trees behind the gates can give.
+
+Release 1.4 at 90 MHz
+'''''''''''''''''''''
+
+Release 1.4's goals keep release 1.2's energy per cycle: its 114.18 mW in all and 15.83 mW in the clock group
+at 13.333 ns (run 026) scale by 90/75 to 137.0 and 19.0 mW at 11.111 ns, where nearly all of the power is
+switching and internal power that follows the clock (leakage is 0.1 mW at the typical corner). They were set
+before the first layout (``signoff/hsc.toml``).
+
+The first layout at 11.111 ns (run 031, release 1.3's RTL unchanged) gave 130.75 mW in all and 20.41 mW in
+the clock group, 1.41 mW over its goal: the leaf nets took 7.13 mW and the trees behind the gates 6.34 mW,
+against 5.90 and 5.0 mW at 13.333 ns. Each lane's byte FIFO holds 512 of the lane's 1,920 registers, and they
+take every edge of the lane clock while only one byte is written in a cycle. The plan gates them in the RTL:
+each byte of the FIFO's banks runs on a clock gate of its own (``sdlclkp``, with ``scan_en`` opening it in
+shift) whose enable is the write of that byte, so 1,536 registers drop off the leaf nets, and their enable
+multiplexers, 512 in each lane's FIFO, drop out of the routing (section Floorplan). A gate at the leaf level
+clocks 8 registers; it is not copied by the tree stage, and its test enable is a leaf load of the ``scan_en``
+tree (section Test control trees).
+
+The repairs at the shorter period (upsizing, more repair and hold buffers) add to the logic's share, and the
+plan leaves for them the 6 mW between run 031's 130.75 mW and the 137.0 mW goal. Static drop grows with the
+power: run 031 read 0.38% on ``VGND`` and 0.36% on ``VPWR`` at 130.75 mW, against the 2% limit, so the grid
+needs no change.
 
 Signals use met1 to met4. The supply nets are ``VPWR`` and ``VGND``, with met1 rails, met4 straps and met5
 straps; the SRAMs' ``vccd1`` and ``vssd1`` join them through met5 straps across each macro. The block's supply
