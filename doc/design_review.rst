@@ -425,14 +425,13 @@ plan read the requirements, the specification at commit cdbc6ef (sections Timing
 resets and modes with Crossings, Progress and the neighbour read, Context modeler and MQ pipeline, MQ coder,
 Read pipelines, Floorplan with Clock trunk, Clock power and its subsection Release 1.4 at 90 MHz, Spare cells
 and Test control trees), the run record of the first synthesis and layout at 11.111 ns (run 031) and the
-earlier sections of this document. It did not read the RTL, the bench, the flow scripts or any layout. Rows S1
-to S24 are its cases, numbered apart from the S rows of the first table. Each works a case through the plan's
-own figures and, where the plan is wrong or silent, gives the figure or text that it needs.
+earlier sections of this document. It did not read the RTL, the bench, the flow scripts or any layout. Rows N1
+to N24 are its cases. Each works a case through the plan's own figures and, where the plan is wrong or silent, gives the figure or text that it needs.
 
 ======= ======================================================== ======== ============================================ ==================================
 ID      Failing case                                             Severity Fix                                          Covered by
 ======= ======================================================== ======== ============================================ ==================================
-S1      The MQ loop at 11.111 ns, one decision a cycle. The      medium   The setup path class report should split the sign-off's slack check at the slow
+N1      The MQ loop at 11.111 ns, one decision a cycle. The      medium   The setup path class report should split the sign-off's slack check at the slow
         specification gives the loop 1.61 ns after placement              MQ class into loop paths (ending at ``A``,   corner; the path class report on
         (run 031), but that is the worst path of the MQ coder's           the state index and ``MPS``) and code        the routed layout of each of three
         class, lane 1's ``entry_flush`` to ``code[15]``, which            register paths, on the placed and the routed seeds
@@ -449,7 +448,7 @@ S1      The MQ loop at 11.111 ns, one decision a cycle. The      medium   The se
         from 1.33 to 1.16 ns between placement and sign-off, and
         the ``m_axis_tready`` class lost 0.68 ns at global
         route.
-S2      The neighbour read across lanes. The budget names one    low      The budget should list the three paths with  sign-off's slack check at the slow
+N2      The neighbour read across lanes. The budget names one    low      The budget should list the three paths with  sign-off's slack check at the slow
         long hop, from the capture register at lane k-1's state           their lengths on the placed layout and mark  corner; the path class report's
         macro to lane k's arrival register, and measures it               the two that end at a macro as estimates.    lane to lane classes on the routed
         between state macros (about 2,000 um). The hop ends in            The four cycles stay.                        layout
@@ -464,7 +463,7 @@ S2      The neighbour read across lanes. The budget names one    low      The bu
         a millimetre even 3 mm takes 1.5 ns of the 8.36 ns, so
         the four cycles stand, but two of the three paths end at
         a macro.
-S3      An SRAM read in the shorter half cycle. The read lands   medium   The constraints should give ``core_clk`` the sign-off's slack check at the slow
+N3      An SRAM read in the shorter half cycle. The read lands   medium   The constraints should give ``core_clk`` the sign-off's slack check at the slow
         0.47 to 0.65 ns after the falling edge with the 1.22              worst duty cycle that the payload top's      corner (half-cycle paths and pulse
         derate, against 4.68 ns, so the typical view's arc could          clock generator guarantees, which the        widths at the SRAM clock pins)
         grow to about 3.8 ns before a read fails. The budget              integration notes should ask for. The run
@@ -476,8 +475,8 @@ S3      An SRAM read in the shorter half cycle. The read lands   medium   The co
         rise only). The macros' own minimum high and low times
         and cycle at 90 MHz, from the 25 C view, are not
         checked.
-S4      Hold at the fast corner after the setup repair. Run 031  medium   Balance the banks' clock with the lane's     sign-off's hold check at the fast
-        kept +0.106 ns of hold with release 1.3's RTL. The FIFO           (S13). The plan should estimate the hold     corner in the functional and shift
+N4      Hold at the fast corner after the setup repair. Run 031  medium   Balance the banks' clock with the lane's     sign-off's hold check at the fast
+        kept +0.106 ns of hold with release 1.3's RTL. The FIFO           (N13). The plan should estimate the hold     corner in the functional and shift
         gating puts 1,536 bank registers a gate stage later than          buffers from the placed layout at the fast   modes; global route count on three
         the registers that write them and takes the enable                corner in both modes and count them in the   seeds
         multiplexer out of each of their data inputs. Both cut            global route runs and the power.
@@ -486,7 +485,7 @@ S4      Hold at the fast corner after the setup repair. Run 031  medium   Balanc
         neighbours, so up to 3,072 pins may take hold buffers.
         These land in the lanes' FIFO channels, which
         release 1.2 left at the routing bound, and in the power.
-S5      SRAM read capture hold. Read data stays valid until 1 ns medium   The specification should give the window at  capture-hold check at every corner
+N5      SRAM read capture hold. Read data stays valid until 1 ns medium   The specification should give the window at  capture-hold check at every corner
         after the next rising edge on the typical view, and the           each corner with the SRAMs' early derate,    on the routed layout of each seed
         capture bound lets the register's clock lag the macro's           and the capture check should use it.
         by 1 ns less its hold time and margin at every corner,
@@ -495,8 +494,8 @@ S5      SRAM read capture hold. Read data stays valid until 1 ns medium   The sp
         If the SRAMs' 10% applies early as it does late, the
         window there is 0.85 ns, which takes 0.15 ns from every
         capture margin. The re-spin builds every lane tree anew
-        (S13).
-S6      Clock power after the FIFO gating. The plan needs        high     The plan should estimate the saving part by  the power check; the clock power
+        (N13).
+N6      Clock power after the FIFO gating. The plan needs        high     The plan should estimate the saving part by  the power check; the clock power
         1.41 mW from the gating and gives no estimate. The 1,536          part before the RTL change, with the         breakdown on the routed layout
         bank clock pins are 17.5% of the 8,783 register and SRAM          smallest gate that meets the clock slew on
         clock pins, about 1.25 mW of run 031's 7.13 mW in the             its eight registers, and name what it does
@@ -506,7 +505,7 @@ S6      Clock power after the FIFO gating. The plan needs        high     The pl
         for 122, 5.8 uW each) they cost about 1.1 mW in the
         clock group, and their clock pins stay on the leaf nets.
         The saving can thus fall short of 1.41 mW.
-S7      The cause of the 1.41 mW. Scaled by 90/75, release 1.2's medium   Compare run 031's clock table with           clock power breakdown of run 031
+N7      The cause of the 1.41 mW. Scaled by 90/75, release 1.2's medium   Compare run 031's clock table with           clock power breakdown of run 031
         leaf nets (5.90 mW) and trees behind the gates (5.0 mW)           release 1.2's part by part at 90 MHz, and    against run 026
         give 7.08 and 6.00 mW, against 7.13 and 6.34 mW in                find the 1.02 mW before the plan relies on
         run 031. These two parts are thus only 0.39 mW over, and          the gating alone.
@@ -514,21 +513,21 @@ S7      The cause of the 1.41 mW. Scaled by 90/75, release 1.2's medium   Compar
         cells, the gates and the trees behind the taps, which
         the plan does not examine. The byte FIFOs took every
         edge in release 1.2 as well, and it met its clock goal.
-S8      Total power against 137.0 mW. The plan leaves the        low      The plan should give the expected change by  the power check and its breakdown
+N8      Total power against 137.0 mW. The plan leaves the        low      The plan should give the expected change by  the power check and its breakdown
         6.25 mW between 130.75 and 137.0 mW to the repairs at             unit (the lanes' registers and logic, and    by unit
         the shorter period, but run 031's layout already carries          the clock group).
         the repairs at 11.111 ns. The re-spin adds
         routability-driven spreading, the gates' enable logic
-        and the hold buffers of S4. The gating removes the clock
+        and the hold buffers of N4. The gating removes the clock
         from 1,536 of the lanes' 5,760 registers, by count 27%
         of release 1.1's 18.38 mW in the lanes' registers at
         75 MHz. Neither side is counted, so the power run cannot
         show whether the gating took effect.
-S9      Static drop at the higher power. Run 031 read 0.38% on   none     None needed. The grid stays as it is.        sign-off's IR check
+N9      Static drop at the higher power. Run 031 read 0.38% on   none     None needed. The grid stays as it is.        sign-off's IR check
         ``VGND`` and 0.36% on ``VPWR`` at 130.75 mW. At the goal
         of 137.0 mW they scale to 0.40% and 0.38%, a fifth of
         the 2% limit, with the SRAMs held at 5 mW each.
-S10     Crossing bounds at the new period. The plan sets the     low      The specification should give the crossing   sign-off's crossings check and
+N10     Crossing bounds at the new period. The plan sets the     low      The specification should give the crossing   sign-off's crossings check and
         crossings and reset bounds to one core period, now                and reset bounds by mode (one core period of slack check in both modes at the
         11.111 ns, while the specification says only that they            that mode, 11.111 ns in the functional mode  slow corner
         ignore clock latency and gives no value by mode. The              and 40 ns in shift) with the written reason.
@@ -542,7 +541,7 @@ S10     Crossing bounds at the new period. The plan sets the     low      The sp
         and the path from lane 1's cycle count to
         ``cycles_changed`` (+1.961 ns after placement) it can
         stretch.
-S11     The APB side at 90 MHz. Release 1.3's halt bound was     low      The interface should give the halt bound for bench halt run and the reset and
+N11     The APB side at 90 MHz. Release 1.3's halt bound was     low      The interface should give the halt bound for bench halt run and the reset and
         worked with T_APB = 3 T_core (rows H1 and H2, a header            T_APB = 3.6 T_core, unless it already gives  collision runs at 11.111 ns and
         taken at edge 11 or earlier and never at edge 23 or               it as a formula in both periods (the         40 ns
         later). At 11.111 ns T_APB is 3.6 T_core, so each APB             interface was not read), and the
@@ -552,18 +551,18 @@ S11     The APB side at 90 MHz. Release 1.3's halt bound was     low      The in
         to up to about 38, which the pending counter's depth
         must cover at the fastest event rate. The specification
         gives neither.
-S12     The byte gates' enables. Each gate's enable is the write high     Register the enables. A write stage holds    sign-off's gating setup and hold
+N12     The byte gates' enables. Each gate's enable is the write high     Register the enables. A write stage holds    sign-off's gating setup and hold
         of its byte, a decode of the write position and the               the byte, its one-hot position and the       checks at both corners; the path
         write strobe with 64 enables a lane, and it must meet             strobe, so that each gate's enable is a      class report's FIFO class; bench
         the gate's setup at the gate's own clock pin, which sees          register output, or the AND of two, with no  run ``workload``
         the clock about 0.3 ns early if the banks are balanced            decode in its cycle. The count then counts a
-        with the lane (S13). The FIFO's class had the least               byte from the write stage, one cycle later,
+        with the lane (N13). The FIFO's class had the least               byte from the write stage, one cycle later,
         margin after placement in run 031 (count bit 5 to count           and TILE_CYCLES_MAX keeps its definition.
         bit 6, +1.333 ns), and the strobe depends on the FIFO's
         fill, since a full FIFO stops the MQ coder. The new path
         adds the decode, a fanout of 64 and the early clock to
         that class.
-S13     The byte gates in the clock tree. The plan puts 192      high     The plan should say how the tree builder     own clock tree check on the placed
+N13     The byte gates in the clock tree. The plan puts 192      high     The plan should say how the tree builder     own clock tree check on the placed
         gates at the leaf level of the lane trees and does not            treats a leaf gate (a sink that stands early and routed layouts of three seeds;
         say how the tree builder balances through them. Taken as          by the gate's delay, for example) and give   sign-off's clocks check
         sinks, they leave their 1,536 registers a gate stage              the expected insertion and spread. The own
@@ -573,9 +572,9 @@ S13     The byte gates in the clock tree. The plan puts 192      high     The pl
         insertion, over the 3.35 ns closure target, and up to
         0.7 ns of skew, over the 0.6 ns limit. Balanced through,
         the gates stand about 0.3 ns early, which the enables
-        pay (S12), or the balance lifts the rest of the clock
-        with delay cells, which the clock power pays (S6).
-S14     The byte gates' own nets. Each gate drives its eight     medium   The plan should give the gate's size for     sign-off's slew check; own clock
+        pay (N12), or the balance lifts the rest of the clock
+        with delay cells, which the clock power pays (N6).
+N14     The byte gates' own nets. Each gate drives its eight     medium   The plan should give the gate's size for     sign-off's slew check; own clock
         registers with no tree and no copy, but the tree builder          eight loads within a stated span, keep each  layer check; global route count on
         builds a tree behind every clock gate. It may add a               byte's registers within that span, have the  three seeds
         buffer behind each of the 192, or leave a gate to meet            tree builder add nothing behind these gates,
@@ -585,7 +584,7 @@ S14     The byte gates' own nets. Each gate drives its eight     medium   The pl
         put them on met3 and met4 at double width, in the lanes'
         FIFO channels, which release 1.2 left at the routing
         bound.
-S15     The ``scan_en`` tree with the byte gates. The tree       medium   The specification should give the gate's     the flow through global placement
+N15     The ``scan_en`` tree with the byte gates. The tree       medium   The specification should give the gate's     the flow through global placement
         reaches 8,772 pins, and its branch to a flop is 9 cells           ``SCE`` load, recount the tree with 8,964    in CI (its depth stop); the test
         deep (run 017) against the placement stage's stop at 10.          loads and the depth of each branch, and      tree report on the final layout;
         The plan adds 192 ``SCE`` pins as leaf loads, 8,964 in            write the rule for leaf-level gates into     scan shift check
@@ -595,14 +594,14 @@ S15     The ``scan_en`` tree with the byte gates. The tree       medium   The sp
         given. A branch that gains an upper level and a repeater
         stops the placement stage. Test control trees still
         counts nine gates, each with a ``buf_8`` of its own.
-S16     Equivalence of the gated banks. Every register of a bank medium   The plan should state, from the checker's    sign-off's equivalence check and
+N16     Equivalence of the gated banks. Every register of a bank medium   The plan should state, from the checker's    sign-off's equivalence check and
         takes its data from the same bit of the write bus, so a           documentation, that the equivalence checks   the one in CI; the bench's mutants
         proof that pairs registers and compares their data                in CI and in sign-off compare each           of the enable decode
         inputs alone passes a netlist in which two bytes' gates           register's clock gate and prove the gates'
         are swapped, or a gate's enable decodes the wrong                 enables equal, or that they model a gate as
         position. Only the clock pin's gate and that gate's               a register enable.
         enable tell the 64 bytes apart.
-S17     The gated banks in simulation. A bank register is        medium   The plan should state how the wrapper's      top-level bench on the RTL and on
+N17     The gated banks in simulation. A bank register is        medium   The plan should state how the wrapper's      top-level bench on the RTL and on
         clocked through two gate models behind ``core_clk`` and           simulation model forms the gated clock (a    the netlist (run ``workload``);
         samples a byte that a register on the lane's clock                latch on the low phase and a continuous AND, four-state reset check
         launches at the same edge. In zero-delay simulation of            in the same step as ``core_clk``) and run
@@ -612,7 +611,7 @@ S17     The gated banks in simulation. A bank register is        medium   The pl
         or a cell model with its own step) makes the bank take            edge after reset.
         the bus's next value instead of the byte written. The
         RTL and netlist runs can then disagree.
-S18     ``m_axis_tready`` at 11.111 ns. The budget gives this    medium   The budget should derive the input side with sign-off's port budget and slack
+N18     ``m_axis_tready`` at 11.111 ns. The budget gives this    medium   The budget should derive the input side with sign-off's port budget and slack
         input the same 5.41 ns into the packer's pop logic as             the setup and the capture clock. The plan    checks at the slow corner; path
         the outputs, but counts neither the capturing register's          should give this class's figure at sign-off  class report after global route on
         0.48 ns setup nor its clock, which may arrive up to               on each seed, and name the fallback, such as three seeds
@@ -622,7 +621,7 @@ S18     ``m_axis_tready`` at 11.111 ns. The budget gives this    medium   The bu
         logic. The class lost 0.68 ns between placement
         (+1.722 ns) and global route (+1.04 ns) in run 031,
         where it was the worst class after global route.
-S19     The west ports at 11.111 ns. The budget derives only the low      The budget should derive the west ports as   sign-off's port budget check at
+N19     The west ports at 11.111 ns. The budget derives only the low      The budget should derive the west ports as   sign-off's port budget check at
         east side. The stream input has                                   it does the east, say which budget           the slow corner
         11.111 - 6.0 - 0.4 = 4.71 ns, less the 0.48 ns setup and          ``s_axis_tready`` takes, and state that it
         up to 0.5 ns of early capture clock, about 3.7 ns to its          leaves a register at its pin.
@@ -631,7 +630,7 @@ S19     The west ports at 11.111 ns. The budget derives only the low      The bu
         takes. With the input's 6.0 ns it has
         4.71 - 0.5 - 0.84 = 3.37 ns for its buffer, wire and any
         logic, less than the east side's 4.0 ns.
-S20     The balance row that release 1.2 left open (P1). Its     medium   The balance needs a step finer than 0.27 ns, own clock tree check on the placed
+N20     The balance row that release 1.2 left open (P1). Its     medium   The balance needs a step finer than 0.27 ns, own clock tree check on the placed
         placed spread ended at 0.28 ns against the 0.23 ns                for example the resizing of a branch's own   and routed layouts of three seeds
         target, because the smallest delay cell adds about                buffer, so that the placed spread meets
         0.27 ns and the early branches had 0.12 to 0.28 ns of             0.23 ns. The routing spread should be
@@ -641,14 +640,14 @@ S20     The balance row that release 1.2 left open (P1). Its     medium   The ba
         0.405 ns, but the re-spin places and balances every
         branch anew, and the routing spread was measured on
         release 1.0 alone.
-S21     Insertion against the shorter period. The budget between low      Derive the budget from the insertion limit,  sign-off's slack check at the slow
+N21     Insertion against the shorter period. The budget between low      Derive the budget from the insertion limit,  sign-off's slack check at the slow
         trunk branches takes 2.5 ns of unshared clock,                    or from the 3.35 ns closure target (0.47 ns, corner
         (1.12 - 0.95) x 2.5 = 0.43 ns. Insertion may reach                leaving 8.32 ns), and say which.
         3.5 ns, and the root and spine that every path shares
         take about 0.6 ns, so up to 2.9 ns can be unshared. That
         costs 0.49 ns and leaves 8.30 ns, not 8.36 ns, and the
         byte gates add a stage to the banks' unshared clock.
-S22     The density cap at the south band's west mouth. The cap  medium   Hold the cells of the mouth at the capped    global route count on three seeds,
+N22     The density cap at the south band's west mouth. The cap  medium   Hold the cells of the mouth at the capped    global route count on three seeds,
         is taken out before legalization, and after the setup             density through the repairs and the          with the mouth's congestion map
         repair the placer's annealing shortens wires with only            annealing, or give the annealing the same    and cell count
         the spare groups held. The loader's and register file's           cap, and report the mouth's cell count after
@@ -656,7 +655,7 @@ S22     The density cap at the south band's west mouth. The cap  medium   Hold t
         lanes 1 and 2 and the APB pins, can then move back into
         it (run 031's draw put the loader's transpose registers
         there), and the router meets the same 24 edges.
-S23     What the cap can move. Of run 031's 725 nets through the medium   Count from run 031's global route the tracks global route count on three seeds;
+N23     What the cap can move. Of run 031's 725 nets through the medium   Count from run 031's global route the tracks global route count on three seeds;
         window, most of the plane loader's 118, the 32                    that nets with no pin in the window take     congestion map of the window
         ``apb_prdata`` pin nets and the nets of lane 2's                  there, against its capacity, before choosing before and after
         neighbour read port join pins or macro ports beyond it,           the cap, and name the next step if they
@@ -665,7 +664,7 @@ S23     What the cap can move. Of run 031's 725 nets through the medium   Count 
         Each of the 24 edges is over by one track, so a few
         through nets decide it, and the plan gives no count of
         the through demand against the window's capacity.
-S24     The specification's text on clock gates. The section     low      Each section should name the byte gates and  none needed (text)
+N24     The specification's text on clock gates. The section     low      Each section should name the byte gates and  none needed (text)
         Clocks, resets and modes puts gates in front of the               their rules (leaf level, no copy, ``SCE`` as
         lanes, the lifting engine, the loader's transpose buffer          a leaf load), and Clock power should give
         and the register bank and says that no other register             the reason that release 1.4 gates a register
@@ -677,8 +676,8 @@ S24     The specification's text on clock gates. The section     low      Each s
         the trees.
 ======= ======================================================== ======== ============================================ ==================================
 
-S6, S12 and S13 are the high findings. All three concern the byte FIFO's clock gates, the plan's one RTL
-change, and need an answer before that RTL is written: S6 an estimate of what the gating saves, S12 registered
-enables, and S13 the gates' place in the balance of the tree. S9 found no fault. S2, S10, S19, S21 and S24 are
+N6, N12 and N13 are the high findings. All three concern the byte FIFO's clock gates, the plan's one RTL
+change, and need an answer before that RTL is written: N6 an estimate of what the gating saves, N12 registered
+enables, and N13 the gates' place in the balance of the tree. N9 found no fault. N2, N10, N19, N21 and N24 are
 changes of text in the specification. The other rows ask for a figure, a setting or a run that the plan does
 not yet give.
