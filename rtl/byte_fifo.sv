@@ -3,6 +3,7 @@
 module byte_fifo (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        push,
   input  logic [7:0]  push_byte,
   output logic        push_ready,
@@ -12,18 +13,37 @@ module byte_fifo (
 );
 
   // Storage in four banks of 16 bytes, byte n in bank n mod 4
-  logic [3:0][15:0][7:0] bank;
+  logic [7:0]            bank [4][16];
   logic [5:0]            write_pointer;
   logic [5:0]            read_pointer;
   logic [3:0][3:0]       bank_index;
   logic [3:0][7:0]       bank_byte;
+  logic                  write;
 
   assign push_ready = count != 7'd64;
+  assign write = push && push_ready;
 
   // Write one byte
-  always_ff @(posedge clk) begin
-    if (push && push_ready) begin
-      bank[write_pointer[1:0]][write_pointer[5:2]] <= push_byte;
+  // Each byte of the banks runs on a clock gate of its own that passes the edge that writes it, so that the
+  // 512 storage registers take the clock only when written and need no hold multiplexer. In shift, scan_en
+  // opens every gate.
+  for (genvar b = 0; b < 4; b++) begin : gen_bank
+    for (genvar r = 0; r < 16; r++) begin : gen_byte
+      logic       byte_clk;
+      logic [7:0] stored;
+
+      clock_gate u_gate (
+        .clk     (clk),
+        .enable  (write && write_pointer == 6'(4 * r + b)),
+        .scan_en (scan_en),
+        .gclk    (byte_clk)
+      );
+
+      always_ff @(posedge byte_clk) begin
+        stored <= push_byte;
+      end
+
+      assign bank[b][r] = stored;
     end
   end
 
@@ -34,11 +54,11 @@ module byte_fifo (
       read_pointer <= '0;
       count <= '0;
     end else begin
-      if (push && push_ready) begin
+      if (write) begin
         write_pointer <= write_pointer + 6'd1;
       end
       read_pointer <= read_pointer + 6'(pop);
-      count <= count + 7'(push && push_ready) - 7'(pop);
+      count <= count + 7'(write) - 7'(pop);
     end
   end
 

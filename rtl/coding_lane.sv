@@ -409,6 +409,7 @@ module coding_lane (
   byte_fifo u_bytes (
     .clk        (lane_clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .push       (fifo_push),
     .push_byte  (fifo_byte),
     .push_ready (fifo_ready),
