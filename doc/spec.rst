@@ -404,9 +404,11 @@ domain. The interface document gives what each reset alone does to traffic in fl
 The modes are ``func`` and ``shift``. In ``shift``, ``test_mode`` and ``scan_en`` are 1, both clocks run at
 40 ns, and ``test_mode`` passes each reset port straight to its flops. Every register is a scan flop. Clock
 gates are ``sky130_fd_sc_hd__sdlclkp`` behind ``clock_gate``, with ``SCE`` on ``scan_en``, in front of each
-lane, the lifting engine, the loader's transpose buffer and the register bank. No other register group is
-gated: the clock power's breakdown (section Clock power) found the registers' own clock pins a quarter of the
-clock's power in release 1.1, below its trees and its trunk's balance.
+lane, the lifting engine, the loader's transpose buffer and the register bank. From release 1.4 each byte of
+a lane's byte FIFO also runs on a gate of its own at the leaf level, 64 in each lane, whose enable is the
+write of that byte (section Clock power, Release 1.4 at 90 MHz). No other register group is gated: up to
+release 1.3 the clock power's breakdown found the registers' own clock pins a quarter of the clock's power,
+below its trees and its trunk's balance.
 
 The scan ports (``scan_en``, ``scan_in``, ``scan_out``) and, in shift mode, every port have an input and an
 output budget of 40% of the clock period, so that the tester's timing has as much room as the block's.
@@ -657,6 +659,8 @@ that keeps the clock pin at the south-west corner and the macros in rows.
 
 Each clock gate is copied into every 200 um square that holds its registers, and each copy, and the gate
 itself for its own square, stands at the centre of the pins that it drives; an SRAM counts at its clock pin.
+A gate at the leaf level, which clocks no more registers than a leaf buffer of the ``scan_en`` tree drives
+(32), is not copied and stands at the centre of its registers; the byte FIFO's gates are such gates.
 The tree builder then builds the trees below the taps' register buffers and behind every clock gate. It
 balances each of these trees on its own, so the stage delays the early branches: a line at its junction,
 then a tap at its input, then each branch below a tap (a gate, a register buffer or an SRAM buffer) at its
@@ -938,8 +942,9 @@ pattern through every chain in simulation of the netlist.
 Test control trees
 ~~~~~~~~~~~~~~~~~~
 
-``scan_en`` enters on the north edge and reaches 8,772 pins: the ``SCE`` pins of 8,538 flops on ``core_clk``,
-225 flops on ``apb_pclk`` and the nine clock gates. ``test_mode`` also enters on the north edge and selects
+``scan_en`` enters on the north edge and reaches 8,772 pins up to release 1.3: the ``SCE`` pins of 8,538
+flops on ``core_clk``, 225 flops on ``apb_pclk`` and the nine clock gates. Release 1.4 adds the ``SCE`` pins of
+the 192 byte FIFO gates at the leaf level. ``test_mode`` also enters on the north edge and selects
 the two reset multiplexers in the south, 1.5 mm away. The placement stage plans a buffer tree for each of them
 by region, after the port buffers and before any repair, and marks every cell and net of the tree
 ``dont_touch`` in the database. The later repairs, the clock tree stage and the ECO therefore leave the trees
@@ -972,13 +977,18 @@ such a wire.
 
 ``scan_en`` has two branches. The ``core_clk`` flops take the main one. The ``apb_pclk`` flops take an early
 branch of their own, since their paths leave from the port's ``core_clk`` budget and are bounded as
-crossings. Each clock gate gets a ``buf_8`` of its own, in the branch whose loads lie nearer, and hangs on
-the highest upper buffer within 800 um that has load to spare, because its enable is checked against the
-early clock at the gate. The clock tree stage later copies each gate next to its registers onto that
-gate's own enable net, so these nine nets are the only ones that the repairs may buffer.
+crossings. Each clock gate above the leaf level gets a ``buf_8`` of its own, in the branch whose loads lie
+nearer, and hangs on the highest upper buffer within 800 um that has load to spare, because its enable is
+checked against the early clock at the gate. The clock tree stage later copies each such gate next to its
+registers onto that gate's own enable net, so these nine nets are the only ones that the repairs may buffer.
+A gate at the leaf level (section Clock trunk) is never copied and takes its clock late, among its registers,
+so its ``SCE`` pin is a leaf load of the main branch like theirs.
 
-A branch that grows deeper than 10 cells from the port, the port buffer included, stops the placement
-stage. The flow's constraints time the paths of ``scan_en`` at the shift period of 40 ns, since it changes
+A branch that grows deeper than 12 cells from the port, the port buffer included, stops the placement
+stage. Up to release 1.3 the bound was 10 and the main branch took 9 or 10; release 1.4's wider placement (two
+sites of padding) and the 192 gate loads made 11 on one of six trial placements (run 032). At the slow corner
+a ``buf_12`` or ``buf_16`` stage at its bound takes about 0.45 ns, so 12 cells take about 5.4 ns of the shift
+budget of 40% of 40 ns. The flow's constraints time the paths of ``scan_en`` at the shift period of 40 ns, since it changes
 only between shift cycles; at the functional period the clock tree stage and the repairs would take them for
 the critical paths.
 

@@ -26,9 +26,15 @@ foreach gate [$block getInsts] {
     set gated [[$gate findITerm GCLK] getNet]
 
     # Group the gated clock pins by square
+    # A gate at the leaf level (settings) keeps its pins together and is never copied: its test enable is a
+    # leaf net of the test enable tree, which no stage changes.
+    set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
     set squares {}
-    foreach iterm [$gated getITerms] {
-        if {[$iterm isOutputSignal]} continue
+    foreach iterm $sinks {
+        if {[llength $sinks] <= $leaf_gate_size} {
+            dict lappend squares leaf $iterm
+            continue
+        }
         lassign [sink_place $iterm] x y
         dict lappend squares "[expr {$x / $step}] [expr {$y / $step}]" $iterm
     }

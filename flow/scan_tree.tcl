@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # A leaf buffer drives at most 32 loads within 300 um and an upper buffer at most 8 buffers. Each is held to
 # the load in pF that gives a 0.5 ns edge at the slow corner, which leaves a third of the 0.75 ns limit to
 # the routed wires, since the repairs never touch the trees. A wire longer than 800 um gets repeaters, and a
-# branch deeper than 10 cells from the port stops the stage.
+# branch deeper than 12 cells from the port stops the stage.
 set tree_leaf_cell sky130_fd_sc_hd__buf_12
 set tree_leaf_size 32
 set tree_leaf_reach 300.0
@@ -19,9 +19,20 @@ set tree_upper_load 0.32
 set tree_repeater_cell sky130_fd_sc_hd__inv_16
 set tree_step 800.0
 set tree_gate_cell sky130_fd_sc_hd__buf_8
-set tree_levels_max 10
+set tree_levels_max 12
 # Price wire in pF per um as the placement estimate does, on met1
 set tree_wire_cap 1.72e-4
+
+# Clock pins behind a clock gate
+proc tree_gated_loads {gate} {
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr count }
+    }
+    return $count
+}
 
 # Input capacitance of a cell's pin at the slow corner
 proc tree_pin_cap {master pin} {
@@ -338,8 +349,10 @@ foreach tree_name {scan_en test_mode} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set member [list {*}[tree_location $iterm] $iterm [tree_pin_cap $master [[$iterm getMTerm] getName]] 0]
-        if {[regexp {__s?dlclkp_} $master]} {
+        if {[regexp {__s?dlclkp_} $master] && [tree_gated_loads $inst] > $leaf_gate_size} {
             lappend gate_pins $iterm
+        } elseif {[regexp {__s?dlclkp_} $master]} {
+            lappend main $member
         } elseif {[dict exists $core_registers [string map {\\ {}} [$inst getName]]]} {
             lappend main $member
         } else {
@@ -347,7 +360,9 @@ foreach tree_name {scan_en test_mode} {
         }
     }
 
-    # Give each clock gate a buffer of its own in the nearer branch
+    # Give each clock gate above the leaf level a buffer of its own in the nearer branch
+    # A gate at the leaf level (settings), such as the byte FIFO's gate of each byte, stands among its
+    # registers and is never copied, so its test enable is a leaf load of the main branch like theirs.
     # The clock tree stage copies every gate next to its registers onto the gate's enable net, so that net is
     # left to the repairs. The enable is checked against the early clock at the gate, so the branch hangs the
     # buffer as high as it can.

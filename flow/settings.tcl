@@ -43,6 +43,9 @@ set macro_gap 60.0
 set south_band 140.0
 set east_channel 100.0
 set macro_halo 10.0
+# A clock gate that clocks no more registers than a leaf buffer of the test enable tree drives stands at the
+# leaf level: the clock tree stage does not copy it, and its test enable is a leaf load of that tree
+set leaf_gate_size 32
 # Registers stay within this distance of the clock pin along the trunk, which keeps the insertion delay
 # of a gated register under 3.5 ns: the specification's clock trunk section gives the delay of each stage
 set clock_reach 3300.0
