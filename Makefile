@@ -13,6 +13,9 @@ GRADE := $(BUILD)/grade
 SYNTH_OUT := $(BUILD)/synth
 FLOW_OUT ?= $(BUILD)/flow
 export FLOW_OUT
+# Seed of the placer's draws
+PLACE_SEED ?= 2
+export PLACE_SEED
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 STAMP := flow/stamp.sh
 GDS_RUN := python3
@@ -74,7 +77,7 @@ FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) $(GRADE)/inputs.sha
 
 define flow_stage
 $(FLOW_OUT)/$(1).sha: FORCE $(3)
-	@$$(STAMP) $$@ "$$(PNR_VERSION)" flow/$(2).tcl $(FLOW_COMMON) $(3)
+	@$$(STAMP) $$@ "$$(PNR_VERSION) seed $$(PLACE_SEED)" flow/$(2).tcl $(FLOW_COMMON) $(3)
 
 $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sha
 	mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports

@@ -100,9 +100,41 @@ foreach cluster $clusters {
 
 # Spread the cells
 # The logic area is large beside the macros, so a moderate density keeps each unit together. The density
-# and a site of padding on each side keep the densest register banks and coders below what the channels
-# between the macro rows can route.
-global_placement -timing_driven -density $place_density -pad_left $place_padding -pad_right $place_padding -random_seed 1
+# and two sites of padding on each side keep the densest register banks and coders below what the channels
+# between the macro rows can route (one site left an edge over on two of three seeds, two on one of three;
+# run 032), and the routability-driven passes swell the cells where the placer's own global routes, on the
+# router's adjusted capacities, find a channel over its capacity.
+set_layer_adjustments
+
+# Density cap at the west mouth of the south band, for the global placement alone
+# The south band under the south-east macro row carries the plane loader's writes to the buffers of lanes 1
+# and 2, whose write ports face it, and lane 0's reads of lane 2's state macro. At its west end, under the
+# corner of the row's west macro, those wires pass the register file and the APB input registers at their
+# pins, and a placement that puts the loader's or the register file's registers there as well leaves that
+# mouth over its capacity (run 031). A partial blockage above the APB input registers' boxes caps the cell
+# density there while the cells spread; it is taken out before legalization, which would count the taps
+# under it as misplaced.
+set row_c_west ""
+set row_c_bottom ""
+foreach macro [$block getInsts] {
+    if {![[$macro getMaster] isBlock]} continue
+    set box [$macro getBBox]
+    if {$row_c_bottom eq "" || [$box yMin] < $row_c_bottom || ([$box yMin] == $row_c_bottom && [$box xMin] < $row_c_west)} {
+        set row_c_bottom [$box yMin]
+        set row_c_west [$box xMin]
+    }
+}
+set mouth [list [expr {double($row_c_west) / $dbu - $mouth_west}] \
+    [expr {double([$core yMin]) / $dbu + $apb_register_depth + $macro_halo}] \
+    [expr {double($row_c_west) / $dbu + $mouth_east}] [expr {double($row_c_bottom) / $dbu - $macro_halo}]]
+set mouth_blockage [create_blockage -region $mouth -max_density $mouth_density]
+puts [format "flow: south band mouth %.1f %.1f %.1f %.1f um held to %d%% density in global placement" \
+    {*}$mouth $mouth_density]
+
+global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding \
+    -pad_right $place_padding -random_seed $place_seed
+
+odb::dbBlockage_destroy $mouth_blockage
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -8,12 +8,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $flow_out/reports
 file mkdir $reports
 
-# Layer capacity
-# Take capacity off the lower layers, whose tracks the cell pins and the rails already use up
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+# Layer capacity, as the settings give it
+set_layer_adjustments
 
 # Edges over their adjusted capacity
 # The router writes its congestion report only when some edge is over, so take away the last one first

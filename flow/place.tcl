@@ -41,7 +41,7 @@ set spares [lmap inst [[ord::get_db_block] getInsts] {
     set inst
 }]
 set held [hold_placed $spares]
-improve_placement -effort 4 -random_seed 1
+improve_placement -effort 4 -random_seed $place_seed
 release_held $held
 puts "flow: [llength $held] of [llength $spares] spare cells kept in place"
 check_placement

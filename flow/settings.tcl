@@ -118,11 +118,29 @@ proc write_stage {name} {
     puts "flow: wrote $flow_out/$name.odb and $flow_out/$name.def"
 }
 
+# Layer capacity of the global router
+# Take capacity off the lower layers, whose tracks the cell pins and the rails already use up. The global
+# route stage and the routability passes of global placement both take these, so that the placer judges
+# its channels on the capacities that the router later holds them to.
+proc set_layer_adjustments {} {
+    set_global_routing_layer_adjustment met1 0.25
+    set_global_routing_layer_adjustment met2 0.25
+    set_global_routing_layer_adjustment met3 0.1
+    set_global_routing_layer_adjustment met4 0.1
+}
+
 # Placement
 set place_density 0.45
-set place_padding 1
+set place_padding 2
+# Seed of the placer's random draws, in global placement and the annealing; make passes PLACE_SEED for other
+# draws of the same settings
+set place_seed 2
+if {[info exists ::env(PLACE_SEED)]} { set place_seed $::env(PLACE_SEED) }
 set capture_depth 24.0
 set apb_register_depth 24.0
+set mouth_west 80.0
+set mouth_east 130.0
+set mouth_density 30
 
 # A trial may override any setting above from a file of its own
 if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }

@@ -247,10 +247,7 @@ puts "eco: spares chosen, listed in $reports/spares_used.txt"
 
 # Start the incremental route before any change, with the global route's layers and capacity
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment met1 0.25
-set_global_routing_layer_adjustment met2 0.25
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
+set_layer_adjustments
 global_route -start_incremental
 
 # Lift a mark for one connection
