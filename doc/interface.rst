@@ -10,17 +10,18 @@ Ports
 
 Every stream and APB input and output meets a flip-flop at the pin. ``m_axis_tready`` also drives the load
 enable of the output registers directly, because AXI4-Stream requires a word to hold until it is taken; that
-path has one multiplexer level and the 8 ns that the input budget leaves. APB inputs that no register reads
-have no flip-flop: ``apb_paddr[1:0]``, and ``apb_pwdata[31:3]`` in release 1.1 (``apb_pwdata[31:2]`` in
-release 1.0). In release 1.1 the flip-flop of ``apb_pwdata[2]`` stands 617 um from its pin, because release 1.0
-placed the pin as an unread bit and the patch keeps every pin where it was. Release 1.2 keeps the pin and puts
-the flip-flop at it. Ports are driven by
+path has one multiplexer level and what the input delay of 5.3 ns leaves of the period, 11.111 - 5.3 = 5.8 ns at
+90 MHz (8.0 ns at 75 MHz). APB inputs that no register reads have no flip-flop: ``apb_paddr[1:0]``, and
+``apb_pwdata[31:3]`` in release 1.1 (``apb_pwdata[31:2]`` in release 1.0). In release 1.1 the flip-flop of
+``apb_pwdata[2]`` stands 617 um from its pin, because release 1.0 placed the pin as an unread bit and the patch
+keeps every pin where it was. Release 1.2 keeps the pin and puts the flip-flop at it. Ports are driven by
 ``sky130_fd_sc_hd__buf_2`` and loaded with 20 fF.
 
 ================== ===== ===== ========== ==================================================================
 Port               Dir   Width Clock      Function
 ================== ===== ===== ========== ==================================================================
-``core_clk``       in    1                Core clock, 75 MHz (13.333 ns)
+``core_clk``       in    1                Core clock, 90 MHz (11.111 ns) from release 1.4; releases 1.0 to 1.3
+                                            ran at 75 MHz (13.333 ns)
 ``core_rst_n``     in    1     async      Core reset, active low, asserted asynchronously
 ``s_axis_tdata``   in    32    core_clk   Input beat: tile header or two samples
 ``s_axis_tvalid``  in    1     core_clk   Input beat valid
@@ -198,8 +199,11 @@ clear bit 2 as well, or ``apb_irq`` stays high.
 
 The counters and TILE_CYCLES_MAX are kept on ``apb_pclk`` and follow the core with a delay of a few APB
 cycles, since each core event crosses the clock boundary by handshake. The core holds up to 15 events of each
-kind waiting to cross; a burst of more than that within about 20 core cycles loses the excess, which only headers on
-nearly consecutive beats can cause. Core reset does not clear the counters. TILE_CYCLES_MAX is a copy of a core-side
+kind waiting to cross, besides the one crossing. One event of a kind crosses per round trip of its handshake, which
+takes more than 4 T_APB + 4 T_core and at most 8 T_APB + 8 T_core, with T_APB and T_core the clock periods: 19 to
+36 whole core cycles at 90 MHz (4 x 3.6 + 4 = 18.4 to 8 x 3.6 + 8 = 36.8) and 17 to 32 at 75 MHz. A burst of more
+than 16 events of one kind within one round trip therefore loses the excess, which only headers on nearly
+consecutive beats can cause. Core reset does not clear the counters. TILE_CYCLES_MAX is a copy of a core-side
 maximum, which core reset clears: the register keeps its old value until the core side has a new maximum,
 which then replaces it even if it is smaller.
 
@@ -226,43 +230,73 @@ The halt reaches the input through two clock crossings: the error event crosses 
 four-phase handshake, and ENABLE crosses back to ``core_clk`` through a two-flop synchronizer. Each
 synchronizer takes the new level at the first or the second of its clock edges after the level changes. Counted
 in edges of ``core_clk`` from the one at which the beat that shows the error transfers (edge 0), with T_core
-the ``core_clk`` period and T_APB the ``apb_pclk`` period:
+the ``core_clk`` period and T_APB the ``apb_pclk`` period, the steps below give the bound. The function is the
+same in every release from 1.3 on, and only the ratio of the periods moves the edges: T_APB / T_core is 3 with
+the core at 75 MHz, as in release 1.3, and 40 / 11.111 = 3.6 at 90 MHz, as in release 1.4, with ``apb_pclk`` at
+25 MHz in both.
 
-============================================== ==================================================================
-Step                                           Edges of ``core_clk`` after edge 0 (75 MHz core, 25 MHz APB)
-============================================== ==================================================================
-Error registered, event waiting to cross       1
-Handshake request raised                       3
-Error counted on ``apb_pclk``; ENABLE cleared  3 + 3 T_APB / T_core to 3 + 5 T_APB / T_core: 12 to 18
-ENABLE low at the input logic                  2 to 3 edges later: 14 to 21
-============================================== ==================================================================
+The count on ``apb_pclk`` falls between ``core_clk`` edges, and core logic sees it from the first edge after it.
+The text therefore rounds the time of the count up to that edge: a count at 13.8 edges is first seen at edge 14,
+and a count exactly at an edge (edge 21 at 90 MHz, or 0.002 ns after it with the 11.111 ns period) is first seen
+at the next one. A span that starts and ends on ``core_clk`` edges, such as a handshake round trip, is rounded
+down to whole cycles.
 
-So a header whose beat transfers at edge 13 or earlier is always taken, and one that transfers at edge 21 or
-later never is; between the two, the phase of the clocks decides. After a tile is discarded,
-``s_axis_tready`` stays high while the block drops beats, so a header can follow on the next beat. The one
-exception is a beat 511 without ``s_axis_tlast``: ``s_axis_tready`` is then low for one cycle, as after the last
-beat of every tile. The tiles after the one with the error that can still be accepted are:
+============================================== ================================= ============ ============
+Step                                           Edges of ``core_clk`` after edge  75 MHz core  90 MHz core
+                                               0, in general
+============================================== ================================= ============ ============
+Error registered, event waiting to cross       1                                 1            1
+Handshake request raised                       3                                 3            3
+Error counted on ``apb_pclk``; ENABLE cleared  after 3 + 3 T_APB / T_core, and   after 12,    after 13.8,
+                                               by 3 + 5 T_APB / T_core           by 18        by 21
+First edge that sees the count                 the next edge after the count     13 to 19     14 to 22
+ENABLE low at the input logic                  the second or third edge after    14 to 21     15 to 24
+                                               the count
+============================================== ================================= ============ ============
+
+At 90 MHz the count comes after 3 + 3 x 3.6 = 13.8 edges and by 3 + 5 x 3.6 = 21 edges, at 75 MHz after
+3 + 3 x 3 = 12 and by 3 + 5 x 3 = 18 edges. So at 90 MHz a header whose beat transfers at edge 14 or earlier
+is always taken, and one that transfers at edge 24 or later never is (edges 13 and 21 at 75 MHz); between the
+two, the phase of the clocks decides. For other periods, a header is always taken up to edge
+3 + 3 T_APB / T_core rounded down, plus 1, and never from edge 3 + 5 T_APB / T_core rounded down, plus 3.
+After a tile is discarded, ``s_axis_tready`` stays high while the block drops beats, so a header can follow on
+the next beat. The one exception is a beat 511 without ``s_axis_tlast``: ``s_axis_tready`` is then low for one
+cycle, as after the last beat of every tile. The tiles after the one with the error that can still be accepted
+are:
 
 ============================================== ==================================================================
 Error                                          Tiles accepted after the error, with HALT_ON_ERROR at 1
 ============================================== ==================================================================
-``s_axis_tlast`` on sample beat 0 to 510, or   The tile whose header transfers within 20 ``core_clk`` cycles of
-beat 511 without ``s_axis_tlast``              the beat that shows the error (22 with beats waiting in the
-                                               input's queue), for example a header on the first beat after the
-                                               erroneous tile; it is completed and coded. No other tile.
+``s_axis_tlast`` on sample beat 0 to 510, or   The tile whose header transfers within 23 ``core_clk`` cycles of
+beat 511 without ``s_axis_tlast``              the beat that shows the error at 90 MHz, or 20 at 75 MHz (25 and
+                                               22 with beats waiting in the input's queue), for example a header
+                                               on the first beat after the erroneous tile; it is completed and
+                                               coded. No other tile.
 Header beat before beat 511                    The tile that this header starts; it is completed and coded. No
                                                other tile, since its 512 beats outlast the halt.
 ============================================== ==================================================================
 
 At most one tile after the erroneous one is therefore accepted. The bound assumes that:
 
-* ``apb_pclk`` runs at its specified period of 40 ns (at a period T_APB it is 6 + 5 T_APB / T_core edges), and
-  the APB side is out of reset;
-* the error channel's handshake is idle when the error comes, which it is when no other framing error came in
-  the 40 ``core_clk`` cycles before (a round trip of the handshake takes at most 8 T_APB + 8 T_core, 32 cycles);
-  an error that meets a handshake in flight waits for it, and its halt comes up to 32 cycles later;
+* ``apb_pclk`` runs at its specified period of 40 ns (at another period T_APB the rules above give the edges),
+  and the APB side is out of reset;
+* the error channel's handshake is idle when the error comes. A round trip of the handshake, from one request
+  to the next, takes at most 8 T_APB + 8 T_core: 8 x 3.6 + 8 = 36.8 cycles at 90 MHz, so 36 whole cycles, and
+  8 x 3 + 8 = 32 cycles at 75 MHz. An earlier error raised its request 3 edges after its beat, or 5 if the beat
+  waited in the input's queue, so its round trip is over by edge 3 of the next error when that error's beat
+  came 5 + 36 - 3 = 38 or more cycles later (5 + 32 - 3 = 34 at 75 MHz). The handshake is therefore idle when
+  no two framing errors up to this one came less than 38 ``core_clk`` cycles apart (34 at 75 MHz). An error
+  that meets a handshake in flight waits for it, and its halt comes up to 36 cycles later (32 at 75 MHz), more
+  when other errors wait ahead of it;
 * the beat that shows the error is the oldest beat at the input; the input holds at most two beats in its queue,
-  and beats waiting there move both edges up to two cycles later (15 and 23).
+  and beats waiting there move both edges up to two cycles later (16 and 26 at 90 MHz, 15 and 23 at 75 MHz).
+
+The testbench checks this table at the 11.111 ns period in three runs, one for each kind of error: ``registers``
+(``s_axis_tlast`` on sample beat 200), ``core_reset`` (beat 511 without ``s_axis_tlast``) and ``apb_reset`` (a
+header after sample beat 299). In each, the header that follows the error on the next beat, or the header that
+shows it, must transfer within 13 cycles of the beat that shows the error, inside the 14 of the bound, and its
+tile must be taken and coded, while the next header is held until software sets ENABLE. No run moves a header
+across the edges that the phase decides, 15 to 23 at 90 MHz.
 
 The halt takes effect only while ``apb_pclk`` runs. While it is stopped, the input takes tiles as with
 HALT_ON_ERROR at 0, and the error is counted, and ENABLE cleared, once the clock runs again.
