@@ -462,11 +462,14 @@ the scan shift stay at 40 ns.
 A scan flop takes about 0.75 ns from clock to output and 0.48 ns of setup at ss. Between registers on one leaf
 clock: 11.111 - 0.4 - 1.12 x 0.75 - 0.48 = 9.39 ns of derated path, or 9.39 / 1.12 = 8.4 ns of underated
 slow-corner cells, about seven full adders at 1.2 ns each (eight at 13.333 ns). Between registers on different
-trunk branches, about 2.5 ns of unshared clock costs (1.12 - 0.95) x 2.5 = 0.43 ns and the allowed skew up to
-0.6 ns, which leaves 8.36 ns derated, or about 7.5 ns of underated cells.
+trunk branches, the unshared clock is taken at the insertion limit: the root and the spine, which every path
+shares, take about 0.6 ns of the 3.5 ns, so up to 2.9 ns is unshared. The derates on it cost
+(1.12 - 0.95) x 2.9 = 0.49 ns and the skew up to 0.6 ns more, which leaves 9.39 - 0.49 - 0.6 = 8.30 ns derated,
+or about 7.4 ns of underated cells. The 3.35 ns closure target would give (1.12 - 0.95) x 2.75 = 0.47 ns and
+8.32 ns; the budget takes the limit so that it holds for any tree that meets it.
 
 SRAM read: the macro samples its address at the rising edge, and its read lands after the falling edge, on an
-arc that the typical view gives as 0.38 to 0.53 ns from ``clk0`` falling (0.47 to 0.65 ns with the 1.22
+arc that the typical view gives as 0.38 to 0.53 ns from ``clk0`` falling (0.46 to 0.65 ns with the 1.22
 derate). The half cycle is 5.556 ns; less the 0.4 ns uncertainty and a 0.48 ns setup it leaves 4.68 ns for
 that arc and the short wire to the capture register, which sits at the macro. This is an estimate on the
 typical view alone, as every SRAM figure is. A path from an SRAM output register has a full cycle.
@@ -474,8 +477,14 @@ typical view alone, as every SRAM figure is. A path from an SRAM output register
 Paths that need pipelining from the first synthesis: the MQ loop (above), the predictor's 12x16 multiply
 (three stages), each lifting step (two stages), the zero-coding context sum, and the long hops from the loader
 to the lane buffers and between lanes (a register at each end). At 11.111 ns the MQ coder keeps one decision a
-cycle; its loop is the interval register through the ``A - Qe`` subtraction and the four-way select, and its
-worst path after placement is 1.61 ns inside the period (run 031).
+cycle. Its loop runs from the interval register through the ``A - Qe`` subtraction and the four-way select back
+to the interval register, the state index and ``MPS``. The 1.61 ns of run 031 is not the loop's figure. It is
+the worst path of the MQ coder's class after placement, lane 1's ``entry_flush`` to ``code[15]``, which ends in
+the code register a stage behind the loop, and it was read with ideal clocks and the placement's wire
+estimate. Synthesis's estimate at the 11.111 ns period left 0.001 ns on its latest path, also inside lane 1's MQ
+coder (a decision FIFO read pointer to the decision row), so the margin after placement rests on the
+placement's repairs. The loop's own slack comes from the path report of release 1.4's routed layout, with
+propagated clocks (run 032).
 
 SRAM read capture hold: read data stays valid until 1 ns after the next rising edge at the macro's clock pin,
 and the capture register samples at that same edge. Its clock may arrive later than the macro's by at most
@@ -488,18 +497,41 @@ the capture register at that macro takes the byte at edge 2, and lane ``k``'s ar
 delivers it to the context window at edge 4 (section Progress and the neighbour read). The one long hop is
 from the capture register at lane ``k-1``'s state macro to lane ``k``'s arrival register, about 2,000 um at
 most between the state macros of the three rows; with repeaters at about 0.5 ns a millimetre that is about
-1 ns of the 8.36 ns between trunk branches. The four cycles stay as they are.
+1 ns of the 8.30 ns between trunk branches. The four cycles stay as they are.
 
-Output ports: the output delay of 5.3 ns and the 0.4 ns uncertainty leave 11.111 - 5.3 - 0.4 = 5.41 ns from
-the clock's mean arrival at the registers to the data at the port, since the port budgets count from that
-mean. A port register may take its clock up to 0.5 ns after the mean (sign-off's bound on port registers is
-3% of the period or 500 ps in a block with macros; run 031 measured 0.16 ns at ss), and its clock-to-output
-takes 0.84 ns derated, so at least 4.0 ns is left for the output buffer and the wire, against 6.2 ns at
-13.333 ns. The stream output's
-ready input ``m_axis_tready`` has the same 5.41 ns into the packer's pop logic. The output registers therefore sit within
-about 2 mm of wire of the east pins.
+Stream ports: the limits give the stream input ports (``s_axis_*``, on the west edge) 6.0 ns of input and
+output delay and the stream output ports (``m_axis_*``, on the east edge) 5.3 ns, counted from the clock's mean
+arrival at the registers. A port register may take its clock up to 0.5 ns before or after that mean (sign-off's
+bound on port registers is 3% of the period or 500 ps in a block with macros; run 031 measured 0.16 ns at ss).
+An output budget runs from the mean arrival to the data at the port and loses the register's late clock and its
+clock-to-output of 0.84 ns derated. An input budget runs from the data at the port to the capture register's
+clock pin at the mean arrival of the next edge and loses the register's 0.48 ns setup and its early clock. The
+0.4 ns uncertainty comes off both:
 
-Insertion delay: the limit of 3.5 ns is 31% of the period (26% at 13.333 ns). The port budgets count from the
+===================================== ====== ===================================== ============ ============
+Ports                                 Kind   Budget at 11.111 ns                   Left at      Left at
+                                                                                   11.111 ns    13.333 ns
+===================================== ====== ===================================== ============ ============
+``m_axis_tdata``, ``m_axis_tvalid``,  output 11.111 - 5.3 - 0.4 = 5.41 ns, less    4.07 ns      6.29 ns
+``m_axis_tlast``, ``m_axis_tuser``           0.5 and 0.84
+``m_axis_tready``                     input  11.111 - 5.3 - 0.4 = 5.41 ns, less    4.43 ns      6.65 ns
+                                             0.48 and 0.5
+``s_axis_tdata``, ``s_axis_tvalid``,  input  11.111 - 6.0 - 0.4 = 4.71 ns, less    3.73 ns      5.95 ns
+``s_axis_tlast``, ``s_axis_tuser``           0.48 and 0.5
+``s_axis_tready``                     output 11.111 - 6.0 - 0.4 = 4.71 ns, less    3.37 ns      5.59 ns
+                                             0.5 and 0.84
+===================================== ====== ===================================== ============ ============
+
+What is left covers the port buffer, the wire between the pin and the register and any logic in front of an
+input's capture register. The stream input's registers stand at the west pins, and ``s_axis_tready`` leaves
+from a register at its pin, so the west budgets carry only a buffer and a short wire. The output registers sit
+within about 2 mm of wire of the east pins. ``m_axis_tready`` also drives the output registers' load enable and
+the packer's pop logic, whose worst path in run 031 had five levels of logic, so its 4.43 ns take the input
+buffer, the wire from the east pin and that logic. That class lost 0.68 ns between placement (+1.722 ns) and global route (+1.04 ns) in
+run 031, where it was the worst class after global route. Its slack at sign-off on release 1.4's layouts comes
+from run 032.
+
+Insertion delay: the limit of 3.5 ns is 32% of the period (26% at 13.333 ns). The port budgets count from the
 mean arrival and the crossings and reset bounds are set with ``-ignore_clock_latency``, so the insertion delay
 itself takes nothing from a path; the spread of arrivals does, through the skew limit of 0.6 ns.
 
