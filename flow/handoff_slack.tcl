@@ -7,6 +7,10 @@ set sides $::env(HANDOFF_SIDES)
 set spef $::env(HANDOFF_OUT)/hsc_$corner.spef
 set part $::env(HANDOFF_PART)
 set figures $::env(HANDOFF_FIGURES)
+set sdc constraints/$mode.sdc
+if {[info exists ::env(HANDOFF_SDC)]} {
+    set sdc $::env(HANDOFF_SDC)
+}
 set listed 3
 
 # Graded views of this corner alone
@@ -20,7 +24,8 @@ read_spef $spef
 
 # Constraints of the mode with the built tree
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+puts "slack: reading $sdc"
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 # Read the parasitics again, because the timer keeps the reduced nets of the first read, which the SDC's
 # later set_load does not reach
@@ -85,7 +90,7 @@ proc describe {path} {
 
 set text [open $part.new w]
 set table [open $figures.new w]
-puts $text "Mode $mode (constraints/$mode.sdc, clock tree built), corner $corner"
+puts $text "Mode $mode ($sdc, clock tree built), corner $corner"
 puts $text "Cells: $grade/sky130_fd_sc_hd__$corner.lib; SRAMs: graded typical views with the constraints' derates"
 puts $text "Parasitics: $spef"
 puts $text ""

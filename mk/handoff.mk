@@ -32,17 +32,48 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/hsc_$(corner
 HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/hsc_$(corner).lib)
 HANDOFF_VIEWS := $(HANDOFF_OUT)/hsc.gds $(HANDOFF_OUT)/hsc.lef $(HANDOFF_OUT)/hsc.v $(HANDOFF_OUT)/hsc.sdc \
                  $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
-HANDOFF_REPORTS := $(HANDOFF_OUT)/hsc_slack.txt $(HANDOFF_OUT)/hsc_clock_layers.txt $(HANDOFF_OUT)/hsc_parasitics.txt
+HANDOFF_REPORTS := $(HANDOFF_OUT)/hsc_slack.txt $(HANDOFF_OUT)/hsc_clock_layers.txt $(HANDOFF_OUT)/hsc_parasitics.txt \
+                   $(HANDOFF_OUT)/hsc_slack_75mhz.txt
+HANDOFF_COMPARISONS := $(HANDOFF_OUT)/hsc_lef_compare.txt $(HANDOFF_OUT)/hsc_arcs_compare.txt
 HANDOFF_OPEN_DB := $(HANDOFF_OUT)/open/hsc.odb
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF_OUT) \
               HANDOFF_OPEN_DB=$(HANDOFF_OPEN_DB)
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults
+.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults handoff-compare-faults release-1.3
 
-# Views of the release in build/handoff
+# Release 1.3's abstract and timing views
+# The views are compared with release 1.3's, which make rebuilds from its release commit in a worktree of its
+# own: the changed routed database first, whose DEF is checked byte for byte, and then the abstract and the
+# timing view of each corner. The release's make runs without this make's command-line settings, because
+# a HANDOFF_OUT or HANDOFF_SIGNOFF given here would otherwise reach it.
+RELEASE_1_3 := build/release-1.3
+RELEASE_1_3_COMMIT := 1e92001
+RELEASE_1_3_OUT := build/handoff-1.3
+RELEASE_1_3_LEF := $(RELEASE_1_3)/$(RELEASE_1_3_OUT)/hsc.lef
+RELEASE_1_3_LIB = $(RELEASE_1_3)/$(RELEASE_1_3_OUT)/hsc_$(1).lib
+RELEASE_1_3_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u HANDOFF_STAGE -u HANDOFF_SIGNOFF \
+                   $(MAKE) -C $(RELEASE_1_3) FLOW_OUT=build/flow
+
+$(RELEASE_1_3)/def.ok: flow/release-1.3.sha256
+	if [ ! -e $(RELEASE_1_3)/.git ]; then git worktree add --detach $(RELEASE_1_3) $(RELEASE_1_3_COMMIT); fi
+	test "$$(git -C $(RELEASE_1_3) rev-parse --short=7 HEAD)" = $(RELEASE_1_3_COMMIT)
+	mkdir -p $(RELEASE_1_3)/build
+	$(RELEASE_1_3_MAKE) build/halt_on_error/eco.odb
+	cd $(RELEASE_1_3) && sha256sum -c $(CURDIR)/flow/release-1.3.sha256
+	touch $@
+
+$(RELEASE_1_3)/views.ok: $(RELEASE_1_3)/def.ok
+	$(RELEASE_1_3_MAKE) HANDOFF_DB=build/halt_on_error/eco.odb HANDOFF_DEF=build/halt_on_error/eco.def \
+	  HANDOFF_GDS=build/halt_on_error/hsc.gds HANDOFF_OUT=$(RELEASE_1_3_OUT) \
+	  $(RELEASE_1_3_OUT)/hsc.lef $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_1_3_OUT)/hsc_$(corner).lib)
+	touch $@
+
+release-1.3: $(RELEASE_1_3)/views.ok
+
+# Views of the release in build/handoff, with the abstract and the timing arcs compared with release 1.3's
 handoff: handoff-views
 
-handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS)
+handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS) $(HANDOFF_COMPARISONS)
 
 # GDS as the flow wrote it
 $(HANDOFF_OUT)/gds.sha: FORCE
@@ -138,6 +169,50 @@ $(HANDOFF_OUT)/hsc_slack.txt: $(HANDOFF_SLACK_TEXTS) $(HANDOFF_OUT)/signoff.sha 
 	python3 flow/handoff_report.py --signoff $(HANDOFF_SIGNOFF) --layout $(HANDOFF_DEF) --output $@ \
 	  slack $(HANDOFF_SLACK_PARTS)
 
+# Setup slack of the same layout with the core clock at 13.333 ns, for a payload top that keeps it at 75 MHz
+# The functional constraints are copied with the release's period line replaced. The copy stops unless that
+# line is found exactly once, so that a changed period or a second setting cannot pass unreplaced.
+HANDOFF_CORE_PERIOD := 11.111
+HANDOFF_75MHZ_PERIOD := 13.333
+HANDOFF_75MHZ := $(HANDOFF_OUT)/slack_75mhz
+HANDOFF_75MHZ_SDC = test "$$(grep -cxF 'set core_period $(HANDOFF_CORE_PERIOD)' $(1))" -eq 1 \
+	  || { echo "handoff: $(1) has no single line 'set core_period $(HANDOFF_CORE_PERIOD)' to replace"; exit 1; }; \
+	sed 's/^set core_period $(subst .,\.,$(HANDOFF_CORE_PERIOD))$$/set core_period $(HANDOFF_75MHZ_PERIOD)/' $(1) > $(2).new; \
+	grep -qxF 'set core_period $(HANDOFF_75MHZ_PERIOD)' $(2).new; \
+	mv $(2).new $(2)
+
+$(HANDOFF_75MHZ)/func.sdc: constraints/func.sdc
+	mkdir -p $(@D)
+	$(call HANDOFF_75MHZ_SDC,constraints/func.sdc,$@)
+	diff constraints/func.sdc $@ || true
+
+$(HANDOFF_75MHZ)/func_ss_100C_1v60.sha: FORCE $(HANDOFF_OPEN_DB) $(HANDOFF_OUT)/hsc_ss_100C_1v60.spef $(HANDOFF_75MHZ)/func.sdc
+	@$(HANDOFF_STAMP) $@ "$(HANDOFF_OPEN_VERSION) max" flow/handoff_slack.tcl flow/settings.tcl $(HANDOFF_OPEN_DB) \
+	  $(HANDOFF_OUT)/hsc_ss_100C_1v60.spef $(HANDOFF_75MHZ)/func.sdc constraints/common.sdc /opt/signoff/sdc.tcl \
+	  $(HANDOFF_GRADE)/sky130_fd_sc_hd__ss_100C_1v60.lib $(HANDOFF_SRAM_LIBS)
+
+$(HANDOFF_75MHZ)/func_ss_100C_1v60.txt $(HANDOFF_75MHZ)/func_ss_100C_1v60.tsv &: $(HANDOFF_75MHZ)/func_ss_100C_1v60.sha
+	$(HANDOFF_ENV) HANDOFF_MODE=func HANDOFF_SDC=$(HANDOFF_75MHZ)/func.sdc HANDOFF_CORNER=ss_100C_1v60 HANDOFF_SIDES=max \
+	  HANDOFF_PART=$(HANDOFF_75MHZ)/func_ss_100C_1v60.txt HANDOFF_FIGURES=$(HANDOFF_75MHZ)/func_ss_100C_1v60.tsv \
+	  $(HANDOFF_OPEN_RUN) flow/handoff_slack.tcl 2>&1 | tee $(HANDOFF_OUT)/logs/slack_75mhz.log
+
+# Take the report only where the timer held the core clock at the slower period
+$(HANDOFF_OUT)/hsc_slack_75mhz.txt: $(HANDOFF_75MHZ)/func_ss_100C_1v60.txt $(HANDOFF_75MHZ)/func_ss_100C_1v60.tsv
+	grep -q "^create_clock -name core_clk -period $(HANDOFF_75MHZ_PERIOD)0* " $(HANDOFF_75MHZ)/func_ss_100C_1v60.sdc \
+	  || { echo "handoff: the timer did not hold core_clk at $(HANDOFF_75MHZ_PERIOD) ns"; exit 1; }
+	{ echo "Setup slack at 75 MHz of the layout built for 90 MHz"; echo; \
+	  echo "This is the layout in $(HANDOFF_DEF), built for the core clock at $(HANDOFF_CORE_PERIOD) ns (90 MHz),"; \
+	  echo "timed here with the core clock at $(HANDOFF_75MHZ_PERIOD) ns (75 MHz) for a payload top that keeps that clock."; \
+	  echo "Only the period line of the functional constraints is changed, and the bounds derived from the period follow it."; \
+	  echo "Setup alone is timed, at the slow corner."; \
+	  echo "Hold and the shift mode stand in the hand-off's slack report at $(HANDOFF_CORE_PERIOD) ns."; echo; \
+	  awk -F '\t' '$$1 == "worst" && $$2 == "max" { printf "Worst %s slack: %.3f ns\n", $$3, $$4 }' \
+	    $(HANDOFF_75MHZ)/func_ss_100C_1v60.tsv; \
+	  echo; cat $(HANDOFF_75MHZ)/func_ss_100C_1v60.txt; } > $@.new
+	grep -q '^Worst setup slack: ' $@.new
+	mv $@.new $@
+	grep '^Worst ' $@
+
 # Clock layers of the routed database
 # The check writes its report beside the target, which takes it only with a passing result
 $(HANDOFF_OUT)/clock_layers.sha: FORCE
@@ -165,6 +240,38 @@ $(HANDOFF_OUT)/hsc_parasitics.txt: $(HANDOFF_SPEFS) $(HANDOFF_OUT)/compare/view_
 	python3 scripts/spef_compare.py --output $(HANDOFF_OUT)/compare/spef.txt $(HANDOFF_SPEF_PAIRS)
 	{ echo "Parasitics of the views against the sign-off run in $(HANDOFF_SIGNOFF), total capacitance in fF"; echo; \
 	  cat $(HANDOFF_OUT)/compare/spef.txt; echo; cat $(HANDOFF_OUT)/compare/view_ports.txt; } > $@
+
+# Abstract and timing arcs against release 1.3's
+# Changed shapes and arc values are listed, since a new layout moves them. The comparison fails where a view
+# cannot be read, or where a pin, port or arc is in one release's view only.
+$(HANDOFF_OUT)/hsc_lef_compare.txt: $(HANDOFF_OUT)/hsc.lef $(RELEASE_1_3)/views.ok scripts/lef_compare.py
+	{ echo "Abstract against release 1.3's (commit $(RELEASE_1_3_COMMIT)), the first file is release 1.3's"; echo; \
+	  python3 scripts/lef_compare.py $(RELEASE_1_3_LEF) $(HANDOFF_OUT)/hsc.lef; } 2>&1 | tee $@.new
+	mv $@.new $@
+
+define handoff_arcs
+$(HANDOFF_OUT)/compare/arcs_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(RELEASE_1_3)/views.ok scripts/liberty_compare.py
+	mkdir -p $$(@D)
+	python3 scripts/liberty_compare.py --pins '*' $(call RELEASE_1_3_LIB,$(1)) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
+	mv $$@.new $$@
+
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arcs,$(corner))))
+
+$(HANDOFF_OUT)/hsc_arcs_compare.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/compare/arcs_$(corner).txt)
+	{ echo "Timing arcs of every port against release 1.3's (commit $(RELEASE_1_3_COMMIT)), the first view is release 1.3's"; \
+	  echo "Each changed table is listed with its largest change (second view less first, in ns, capacitance in pF),"; \
+	  echo "or with its two sizes where the timing model's index points differ"; echo; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    sed -n -e "s/^liberty compare: \([0-9]* of [0-9]* arc tables\)/$$corner: \1/p" \
+	      -e "s/^liberty compare: \([0-9]* arc tables with\)/$$corner: \1/p" $(HANDOFF_OUT)/compare/arcs_$$corner.txt; \
+	  done; \
+	  for corner in $(HANDOFF_CORNERS); do echo; echo "Corner $$corner"; cat $(HANDOFF_OUT)/compare/arcs_$$corner.txt; done; \
+	} > $@.new
+	test "$$(grep -c '^[A-Za-z0-9_]*: [0-9]* of [0-9]* arc tables' $@.new)" -eq $(words $(HANDOFF_CORNERS))
+	mv $@.new $@
+	grep '^[A-Za-z0-9_]*: [0-9]* .*arc tables' $@
 
 # Read the views back as the top would, in sessions of another tool
 HANDOFF_CHECK = for script in flow/handoff_check.tcl flow/handoff_check_netlist.tcl; do \
@@ -200,7 +307,7 @@ handoff-check-fault: $(HANDOFF_VIEWS)
 # the parasitics comparison of the slow SPEF against sign-off's fast one, and the slack report with an empty
 # part
 HANDOFF_DAMAGE := $(HANDOFF_OUT)/damage
-handoff-faults: handoff-check-fault $(HANDOFF_REPORTS)
+handoff-faults: handoff-check-fault handoff-compare-faults $(HANDOFF_REPORTS)
 	rm -rf $(HANDOFF_DAMAGE)
 	mkdir -p $(HANDOFF_DAMAGE)
 	ln -s $(abspath $(HANDOFF_DB)) $(HANDOFF_DAMAGE)/12_eco.odb
@@ -230,3 +337,53 @@ handoff-faults: handoff-check-fault $(HANDOFF_REPORTS)
 	fi
 	cat $(HANDOFF_DAMAGE)/slack.log
 	echo "handoff-faults: the slack report stops at an empty part, as it must"
+
+# Fault runs of the comparisons with release 1.3 and of the 75 MHz constraints, each of which must fail
+# The abstract without the pin apb_irq, the slow Liberty view without apb_irq's first arc and without the port
+# apb_irq, the slow Liberty view cut short, and the functional constraints without the period line
+HANDOFF_COMPARE_FAULT := $(HANDOFF_OUT)/compare_fault
+HANDOFF_FAULT_LIB := $(HANDOFF_OUT)/hsc_ss_100C_1v60.lib
+HANDOFF_DROP_GROUP = awk -v after='$(1)' -v start='$(2)' 'index($$0, after) { inside = 1 } \
+	  inside && !done && index($$0, start) { skip = 1 } \
+	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) { skip = 0; done = 1 }; next } \
+	  { print }'
+HANDOFF_ARC_FAULT = status=0; \
+	python3 scripts/liberty_compare.py $(call RELEASE_1_3_LIB,ss_100C_1v60) $(HANDOFF_COMPARE_FAULT)/$(1).lib \
+	  > $(HANDOFF_COMPARE_FAULT)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep '$(2)' $(HANDOFF_COMPARE_FAULT)/$(1).log; then \
+	  tail -1 $(HANDOFF_COMPARE_FAULT)/$(1).log; \
+	  echo "handoff-compare-faults: the arc comparison fails $(3), as it must"; \
+	else \
+	  echo "handoff-compare-faults: the arc comparison passes $(3) (exit $$status)"; exit 1; \
+	fi
+
+handoff-compare-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_FAULT_LIB) $(RELEASE_1_3)/views.ok
+	rm -rf $(HANDOFF_COMPARE_FAULT)
+	mkdir -p $(HANDOFF_COMPARE_FAULT)
+	sed '/^  PIN apb_irq$$/,/^  END apb_irq$$/d' $(HANDOFF_OUT)/hsc.lef > $(HANDOFF_COMPARE_FAULT)/hsc.lef
+	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_COMPARE_FAULT)/hsc.lef
+	status=0; \
+	python3 scripts/lef_compare.py $(RELEASE_1_3_LEF) $(HANDOFF_COMPARE_FAULT)/hsc.lef > $(HANDOFF_COMPARE_FAULT)/lef.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status -ne 0 ] && grep '^PIN apb_irq: only in the first file' $(HANDOFF_COMPARE_FAULT)/lef.log; then \
+	  tail -1 $(HANDOFF_COMPARE_FAULT)/lef.log; \
+	  echo "handoff-compare-faults: the abstract comparison fails without apb_irq, as it must"; \
+	else \
+	  echo "handoff-compare-faults: the abstract comparison passes without apb_irq (exit $$status)"; exit 1; \
+	fi
+	$(call HANDOFF_DROP_GROUP,pin("apb_irq"),timing()) $(HANDOFF_FAULT_LIB) > $(HANDOFF_COMPARE_FAULT)/arc.lib
+	test "$$(grep -c 'timing()' $(HANDOFF_FAULT_LIB))" -eq "$$(( $$(grep -c 'timing()' $(HANDOFF_COMPARE_FAULT)/arc.lib) + 1 ))"
+	$(call HANDOFF_ARC_FAULT,arc,^apb_irq .* only in first,without an arc of apb_irq)
+	$(call HANDOFF_DROP_GROUP,pin("apb_irq"),pin("apb_irq")) $(HANDOFF_FAULT_LIB) > $(HANDOFF_COMPARE_FAULT)/port.lib
+	! grep -q 'pin("apb_irq")' $(HANDOFF_COMPARE_FAULT)/port.lib
+	$(call HANDOFF_ARC_FAULT,port,^apb_irq  *only in first,without the port apb_irq)
+	head -n 3000 $(HANDOFF_FAULT_LIB) > $(HANDOFF_COMPARE_FAULT)/cut.lib
+	$(call HANDOFF_ARC_FAULT,cut,liberty compare: .*ends inside a group,on a view cut short)
+	grep -vxF 'set core_period $(HANDOFF_CORE_PERIOD)' constraints/func.sdc > $(HANDOFF_COMPARE_FAULT)/func.sdc
+	if ( $(call HANDOFF_75MHZ_SDC,$(HANDOFF_COMPARE_FAULT)/func.sdc,$(HANDOFF_COMPARE_FAULT)/func_75mhz.sdc) ) \
+	    > $(HANDOFF_COMPARE_FAULT)/sdc.log 2>&1; then \
+	  echo "handoff-compare-faults: the 75 MHz constraints are made without a period line"; exit 1; \
+	fi
+	cat $(HANDOFF_COMPARE_FAULT)/sdc.log
+	test ! -e $(HANDOFF_COMPARE_FAULT)/func_75mhz.sdc
+	echo "handoff-compare-faults: the 75 MHz constraints stop on a file without the period line, as they must"

@@ -8,6 +8,7 @@ from decimal import Decimal
 
 TOKEN = re.compile(r'"[^"]*"|#.*|;|[^\s;]+')
 NUMBER = re.compile(r"[-+]?(\d+\.?\d*|\.\d+)([eE][-+]?\d+)?$")
+ONE_FILE = ("only in the first file", "only in the second file")
 HEADER = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "NAMESCASESENSITIVE", "NOWIREEXTENSIONATPIN"}
 MACRO_FIELDS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "EEQ", "SOURCE", "FIXEDMASK", "PROPERTY"}
 PIN_FIELDS = {"DIRECTION", "USE", "SHAPE", "MUSTJOIN", "TAPERRULE", "NETEXPR", "SUPPLYSENSITIVITY",
@@ -240,10 +241,10 @@ def compare_macro(name, before, after, differences):
     for pin in sorted(set(pins_before) | set(pins_after)):
         where = f"PIN {pin}"
         if pin not in pins_after:
-            differences.append(f"{where}: only in the first file")
+            differences.append(f"{where}: {ONE_FILE[0]}")
             continue
         if pin not in pins_before:
-            differences.append(f"{where}: only in the second file")
+            differences.append(f"{where}: {ONE_FILE[1]}")
             continue
         old = pins_before[pin]
         new = pins_after[pin]
@@ -262,7 +263,8 @@ def compare_macro(name, before, after, differences):
 
 
 def main():
-    parser = argparse.ArgumentParser()
+    parser = argparse.ArgumentParser(epilog="The exit status is 2 where a file cannot be read and 1 where a pin or "
+                                            "macro is in one file only; other differences are listed only.")
     parser.add_argument("--macro", default="hsc", help="macro that both files must hold")
     parser.add_argument("first", help="LEF of the earlier release")
     parser.add_argument("second", help="LEF of the later release")
@@ -292,9 +294,9 @@ def main():
     compare_fields("LIBRARY", header_before, header_after, differences)
     for name in sorted(set(macros_before) | set(macros_after)):
         if name not in macros_after:
-            differences.append(f"MACRO {name}: only in the first file")
+            differences.append(f"MACRO {name}: {ONE_FILE[0]}")
         elif name not in macros_before:
-            differences.append(f"MACRO {name}: only in the second file")
+            differences.append(f"MACRO {name}: {ONE_FILE[1]}")
         else:
             compare_macro(name, macros_before[name], macros_after[name], differences)
 
@@ -305,6 +307,12 @@ def main():
         print(f"LEF DIFFERS: {len(differences)} differences")
     else:
         print("LEF IDENTICAL")
+
+    # Fail where a pin or macro is in one file alone, since the top cannot use the abstracts interchangeably
+    unmatched = [difference for difference in differences if difference.endswith(ONE_FILE)]
+    if unmatched:
+        print(f"lef compare: FAIL, {len(unmatched)} pins or macros are in one file only", flush=True)
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -16,8 +16,11 @@ def read_view(path):
     values = []
     count = {}
     depth = 0
-    with open(path) as handle:
-        lines = handle.read().splitlines()
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        raise SystemExit(f"liberty compare: cannot read {path}: {error}")
     for number, line in enumerate(lines, 1):
         stripped = line.strip()
         if pin is None:
@@ -66,7 +69,9 @@ def read_view(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the pins and timing arcs of two Liberty views")
+    parser = argparse.ArgumentParser(description="Compare the pins and timing arcs of two Liberty views",
+                                     epilog="The exit status is 1 where a view cannot be read, or where a pin or an "
+                                            "arc is in one view only; changed values and table sizes are listed only.")
     parser.add_argument("--pins", default="*", help="pin name pattern, with * as the wildcard")
     parser.add_argument("first")
     parser.add_argument("second")
@@ -82,11 +87,16 @@ def main():
 
     # Compare each pin's capacitance and the largest change of each arc's values
     changed = 0
+    unmatched = 0
+    compared = 0
+    resized = 0
+    moves = []
     print(f"{'pin':<24} {'arc':<40} {'largest change':>15}")
     for name in names:
         if name not in first or name not in second:
             print(f"{name:<24} {'only in ' + ('second' if name in second else 'first'):<40}")
             changed += 1
+            unmatched += 1
             continue
         one, two = first[name], second[name]
         if one["capacitance"] != two["capacitance"]:
@@ -97,17 +107,38 @@ def main():
             if key not in one["arcs"] or key not in two["arcs"]:
                 print(f"{name:<24} {label:<40} {'only in ' + ('second' if key in two['arcs'] else 'first'):>15}")
                 changed += 1
+                unmatched += 1
                 continue
+            # The timing model's writer picks each table's index points, which a new layout can change
             a, b = one["arcs"][key], two["arcs"][key]
             if len(a) != len(b):
-                print(f"{name:<24} {label:<40} {'table size':>15}")
+                print(f"{name:<24} {label:<40} {f'size {len(a)} -> {len(b)}':>15}")
                 changed += 1
+                resized += 1
                 continue
+            compared += 1
             largest = max((y - x for x, y in zip(a, b)), key=abs, default=0.0)
             if largest != 0.0:
                 print(f"{name:<24} {label:<40} {largest:>+15.5f}")
                 changed += 1
+                moves.append(largest)
+
+    # Summary of the tables found in both views
+    # Each table counts once, by its largest change
+    up = [move for move in moves if move > 0]
+    down = [move for move in moves if move < 0]
+    summary = f"liberty compare: {len(moves)} of {compared} arc tables of the same size in both views changed"
+    if up:
+        summary += f", {len(up)} up by {min(up):+.5f} to {max(up):+.5f} ns"
+    if down:
+        summary += f", {len(down)} down by {max(down):+.5f} to {min(down):+.5f} ns"
+    print(summary)
+    print(f"liberty compare: {resized} arc tables with other index points, not compared by value")
     print(f"liberty compare: {changed} differences" if changed else "liberty compare: IDENTICAL")
+    if unmatched:
+        print(f"liberty compare: FAIL, {unmatched} pins or arcs are in one view only")
+        return 1
+    return 0
 
 
 if __name__ == "__main__":
