@@ -72,7 +72,7 @@ check-reset-fault:
 
 # Scan shift check of the stitched netlist, or of the flow's latest netlist when there is one
 SCAN_NETLIST ?= build/flow/$(shell ls build/flow 2>/dev/null | grep -E '^[0-9]+_[a-z_]+\.v$$' | sort -n | tail -n 1)
-SCAN_CHAINS ?= build/flow/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SCAN_CHECK_BUILD := $(CHECKS_BUILD)/scan
 SCAN_FAULT_BUILD := $(CHECKS_BUILD)/scan-fault
 SCAN_FAULT_CHAIN := 3
