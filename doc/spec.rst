@@ -707,6 +707,17 @@ later than the latest of the clock. The smallest cell adds about 0.27 ns at the 
 whose need is smaller than that but whose room is smaller still stays early, and the placed spread ends a
 little above the target. Release 1.0 balanced every branch to within one cell of the latest with 481 cells.
 
+The byte FIFO's leaf-level gates sit in the same leaf clusters as registers of their lane, and a cluster
+gives all its pins one arrival, early enough for the registers behind the gates: the registers beside the
+gates (the FIFO's pointers and count, and some of the lane's descriptor registers) come about 0.4 to 0.6 ns
+before the rest, and the placed spread of release 1.4 ends at 0.95 ns against the 0.23 ns target, with a
+routed skew of 1.06 ns (run 032). The ECO stage therefore evens out the leaves on the routed database, read
+as the skew check reads it (slow corner, maximum RC, no derates): the registers of each leaf net that arrive
+more than 0.5 ns before the clock's latest sink take a delay cell in front of them together, the small clock
+buffer or a delay cell, whichever brings their earliest nearest to that bound without making any of them the
+latest. The 0.1 ns below the 0.6 ns limit is kept for the nets that the stage routes again. Balancing the
+leaf gates as branches of their own in the tree stage was tried and made every lane 1.3 ns later.
+
 The APB clock serves one corner of the south band, and its root at the pin is a single tap of the same kind.
 
 Stage delay

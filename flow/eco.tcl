@@ -5,6 +5,7 @@ read_stage 11_fill
 set ::clock_tree_built 1
 read_sdc $flow_sdc
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set reports $flow_out/reports
 set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 set spef $reports/eco.spef
@@ -165,11 +166,67 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "flow: $resized clock tree cells sized up"
 
+# Clock skew
+# Read the same way, the registers of a leaf net that arrive more than the skew aim before the clock's
+# latest sink take a delay cell in front of them together, placed at their middle: of the delay cells and
+# the small clock buffer, the one that brings their earliest nearest to the aim without making their latest
+# the clock's latest. The aim keeps 0.1 ns of the specification's 0.6 ns in hand for the routes that change.
+set skew_aim 0.5
+set skew_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set arrivals {}
+foreach {name pin} $sink_pins { dict set arrivals $name [rise_arrival $pin] }
+set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+set floor [expr {$latest - $skew_aim}]
+set early_nets {}
+dict for {name arrival} $arrivals {
+    if {$arrival >= $floor} continue
+    set pin [dict get $sink_pins $name]
+    if {![regexp {__se?df} [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    dict lappend early_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set skew_padded 0
+dict for {net pins} $early_nets {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set count [llength $pins]
+    set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $pins -buffer_name clock_skew \
+        -net_name clock_skew -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]]
+    set cell [get_cells [get_full_name $buffer]]
+    set best ""
+    set best_gap ""
+    foreach candidate $skew_cells {
+        replace_cell $cell $candidate
+        set times [lmap pin $pins { rise_arrival $pin }]
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        if {$late > $latest} continue
+        if {$best eq "" || abs($early - $floor - 0.05) < $best_gap} {
+            set best $candidate
+            set best_gap [expr {abs($early - $floor - 0.05)}]
+        }
+    }
+    if {$best eq ""} { set best [lindex $skew_cells 0] }
+    replace_cell $cell $best
+    puts [format "flow: %d registers of %s from %.3f ns behind %s" $count $net \
+        [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals [get_full_name $pin] }]] $best]
+    incr skew_padded
+}
+set times [lmap pin $all_sinks { rise_arrival $pin }]
+puts [format "flow: %d leaf nets padded, sinks from %.3f to %.3f ns, %.3f ns apart" $skew_padded \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+
 # Return to the flow's constraints and extraction for the repairs
 read_sdc $flow_sdc
 read_spef $spef
 
-if {$missed || $resized > 0} {
+if {$missed || $resized > 0 || $skew_padded > 0} {
     # Repair on the extracted wires
     # Take the fillers out, so that new and larger cells find room
     remove_fillers
