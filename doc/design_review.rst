@@ -424,9 +424,10 @@ adds routability-driven global placement and a density cap at the south band's w
 plan read the requirements, the specification at commit cdbc6ef (sections Timing budget, Throughput, Clocks,
 resets and modes with Crossings, Progress and the neighbour read, Context modeler and MQ pipeline, MQ coder,
 Read pipelines, Floorplan with Clock trunk, Clock power and its subsection Release 1.4 at 90 MHz, Spare cells
-and Test control trees), the run record of the first synthesis and layout at 11.111 ns (run 031) and the
-earlier sections of this document. It did not read the RTL, the bench, the flow scripts or any layout. Rows N1
-to N24 are its cases. Each works a case through the plan's own figures and, where the plan is wrong or silent, gives the figure or text that it needs.
+and Test control trees), the run record of the first synthesis and layout at 11.111 ns (run 031) and the earlier
+sections of this document. It did not read the RTL, the bench, the flow scripts or any layout. Rows N1 to N24
+are its cases. Each works a case through the plan's own figures and, where the plan is wrong or silent, gives
+the figure or text that it needs.
 
 ======= ======================================================== ======== ============================================ ==================================
 ID      Failing case                                             Severity Fix                                          Covered by

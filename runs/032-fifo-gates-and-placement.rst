@@ -76,15 +76,47 @@ h15     p2 with a 15 um macro halo (dropped)             1, 1  +1.06    11, 58  
 t9      mi with its congestion target at 0.9 (dropped)   6, 4  +0.95    9, 8  +0.52    1, 1  +0.56
 ======= ================================================ ============== ============== ==============
 
-c2 moved the macro rows off the router's gcell grid and was stopped. ra's seed 2 put the plane loader's registers into the south band's west mouth and left 100 edges there, the
-place of run 031's 24. Capping the density there in global placement (mi) ended that on every seed; the cap is
-a partial blockage that global placement alone sees, since legalization counts the taps under it as
-misplaced (a first attempt that drew it in the floorplan stopped there). Two sites of padding (p2) then gave
-the fewest edges; the 100 router rounds changed nothing, since the router had not ended early, and padding the
-cells beside the edges left over did not free them, since the wires there only pass.
+c2 moved the macro rows off the router's gcell grid and was stopped. ra's seed 2 put the plane loader's
+registers into the south band's west mouth and left 100 edges there, the place of run 031's 24. Capping the
+density there in global placement (mi) ended that on every seed; the cap is a partial blockage that global
+placement alone sees, since legalization counts the taps under it as misplaced (a first attempt that drew it in
+the floorplan stopped there). Two sites of padding (p2) then gave the fewest edges; the 100 router rounds
+changed nothing, since the router had not ended early, and padding the cells beside the edges left over did not
+free them, since the wires there only pass.
 
 The committed flow is p2 with seed 2 as its draw (commit after this record). Its edges left on the other two
 draws, one each after the repair, lie at the west channel beside the working tile's north-west corner
 (x 55 um, y 1,166 um, vertical, capacity 11) on seed 1, and in the south band under lane 1's buffer's write
 port (x 925 um, y 90 um) on seed 3: one track over, away from the byte FIFOs and the mouth. No edge is over on
 the committed draw.
+
+Clock skew
+----------
+
+The project's clock tree check on the committed draw (``make clock-tree``) then failed: ``core_clk``
+insertion 3.283 ns (limit 3.5) but skew 1.059 ns (limit 0.6), from 2.333 ns at lane 1's FIFO read pointer to
+3.392 ns at a byte register of lane 0. Grouped by kind (late arrivals with derates), the FIFO's own pointers
+and count came at 2.56 to 3.38 ns, the byte registers behind the gates at 2.98 to 3.55 ns and the rest of
+each lane at about 3.38 to 3.6 ns: a leaf cluster that holds the leaf gates and the registers beside them
+gives both one arrival, early enough for the registers behind the gates. Three remedies were tried from the
+clock tree stage on:
+
+====================================================== ================ ============ ==================
+Remedy                                                 Skew, insertion  Setup, hold  Edges over after
+                                                                                     global route
+====================================================== ================ ============ ==================
+Leaf gates of each gated net behind a buffer and a net        --        --           --
+of their own, balanced as a branch (dropped: every
+lane came 1.3 ns later in the tree stage's estimate)
+The registers beside the leaf gates behind a delay     0.801, 3.298 ns  +0.637,      2, 1
+cell of their own in the tree stage (15 leaf nets;     (0.513 with the  +0.101 ns
+dropped: it moved the global route of the committed    step below)
+draw off its zero)
+The leaves evened out in the ECO stage on the routed   0.537, 3.283 ns  +0.394,      0, 0 (the stage
+database (50 leaf nets; committed)                                      +0.094 ns    comes after it)
+====================================================== ================ ============ ==================
+
+The committed ECO step reads the tree at the slow corner with the kit's maximum RC and no derates, as the
+check does, and puts the registers of each leaf net that arrive more than 0.5 ns before the latest sink behind
+a small clock buffer or a delay cell together; on the committed draw 34 of the 50 took the small buffer and
+16 a delay cell. The capture hold check passes at every corner after it.
