@@ -10,6 +10,8 @@ SEQUENTIAL = re.compile(r"__(s?df|s?dl[a-z]*x|dfx|edf|sedf)")
 GATE = re.compile(r"__s?dlclkp_")
 TRUNK = re.compile(r"^(clock_trunk_|clock_tap_|clock_apb_root)")
 PAD = re.compile(r"^clock_pad\d+$")
+LEAF_PAD = re.compile(r"^clock_skew(_delay)?\d+$")
+ANTENNA_LOAD = re.compile(r"^antload\d+$")
 TREE = re.compile(r"^clkbuf_")
 MACRO_CLOCKS = {"clk0", "clk1"}
 
@@ -143,7 +145,7 @@ def main():
     # Split the clock group
     rows = collections.OrderedDict((key, 0.0) for key in (
         "trunk cells", "trunk wires", "delay cells", "clock gates", "trees behind the gates",
-        "trees behind the register taps", "leaf nets"))
+        "trees behind the register taps", "leaf pads", "antenna loads", "leaf nets"))
     counts = collections.Counter()
     for name in clock_group:
         if name not in power:
@@ -152,6 +154,10 @@ def main():
         leaf = any(is_leaf(net) for net in outputs[name])
         if PAD.match(name):
             kind, wires = "delay cells", "delay cells"
+        elif LEAF_PAD.match(name):
+            kind, wires = "leaf pads", "leaf pads"
+        elif ANTENNA_LOAD.match(name):
+            kind, wires = "antenna loads", "antenna loads"
         elif TRUNK.match(name):
             kind, wires = "trunk cells", "trunk wires"
         elif GATE.search(cell):
