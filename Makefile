@@ -14,7 +14,7 @@ SYNTH_OUT := $(BUILD)/synth
 FLOW_OUT ?= $(BUILD)/flow
 export FLOW_OUT
 # Seed of the placer's draws
-PLACE_SEED ?= 2
+PLACE_SEED ?= 1
 export PLACE_SEED
 KIT := $(PDK_ROOT)/sky130A/libs.ref
 STAMP := flow/stamp.sh

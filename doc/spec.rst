@@ -628,6 +628,11 @@ loader with its port 0 and the lane's logic with its port 1, and each state macr
 lane that reads it. Macros are flush with the core edges or at least 60 um apart, and the rows beside them are
 either 14 um high or more, or blocked.
 
+From release 1.4 the channel west of rows a and b is 80.7 um wide, 20.7 um (three gcells) wider than the
+other channels: it carries the predictor's wires between the two tiles' ports and the west block, and its
+gcell at the working tile's north-west corner stayed over its capacity on one placement seed of three at
+60 um (run 032).
+
 The macros stand in three rows that run from the north-west to the south-east, so that every macro pin lies
 within 3.3 mm of the clock pin. Row a, at the north edge, holds the previous-band tile, its read port turned
 down to the predictor, and lane 0's state macro. Row b holds the working tile, its write port turned up to the
@@ -658,8 +663,12 @@ registers at their pins. The plan mends both places at their cause:
   the south band's west mouth, above the APB input registers' boxes, while the cells spread. The cap is taken
   out before legalization, so the taps under it stay legal.
 
-Each choice is judged at global route on three seeds of the placer (run 032), with the congestion map of the
-channel before and after.
+Each choice was judged at global route on three seeds of the placer (run 032). With the gated FIFOs, the
+routability-driven placement, the density cap, two sites of padding, the wider west channel (above) and the
+leaf clusters of the clock tree (section Clock trunk), the committed seed and one other leave no edge over
+after global route and its repair; the third leaves three, each one track over, in the south band under lane
+1's write port, where the plane loader's writes reach that buffer's pins. No edge is over at the byte FIFOs or
+at the south band's west mouth on any of the three.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -707,15 +716,21 @@ later than the latest of the clock. The smallest cell adds about 0.27 ns at the 
 whose need is smaller than that but whose room is smaller still stays early, and the placed spread ends a
 little above the target. Release 1.0 balanced every branch to within one cell of the latest with 481 cells.
 
+From release 1.4 the leaf clusters hold up to 64 pins within 150 um, against 48 within 120 um before: on
+release 1.4's wider placement (two sites of padding) that took 1.1 mW off the clock group (run 032).
+
 The byte FIFO's leaf-level gates sit in the same leaf clusters as registers of their lane, and a cluster
 gives all its pins one arrival, early enough for the registers behind the gates: the registers beside the
 gates (the FIFO's pointers and count, and some of the lane's descriptor registers) come about 0.4 to 0.6 ns
 before the rest, and the placed spread of release 1.4 ends at 0.95 ns against the 0.23 ns target, with a
 routed skew of 1.06 ns (run 032). The ECO stage therefore evens out the leaves on the routed database, read
 as the skew check reads it (slow corner, maximum RC, no derates): the registers of each leaf net that arrive
-more than 0.5 ns before the clock's latest sink take a delay cell in front of them together, the small clock
-buffer or a delay cell, whichever brings their earliest nearest to that bound without making any of them the
-latest. The 0.1 ns below the 0.6 ns limit is kept for the nets that the stage routes again. Balancing the
+more than 0.5 ns before the clock's latest sink take a clock buffer in front of them together (size 2, 4 or
+8), whichever brings their earliest nearest to that bound without making any of them the latest and keeps
+their edge within 0.2 ns at the slow corner before the new net's wire; where no buffer brings them far
+enough, a delay cell goes in front of that buffer, whose sharp edge the registers keep. A delay cell that
+drove the registers itself gave them edges of 0.21 ns at the typical corner, over sign-off's 150 ps (run 032).
+The 0.1 ns below the 0.6 ns limit is kept for the nets that the stage routes again. Balancing the
 leaf gates as branches of their own in the tree stage was tried and made every lane 1.3 ns later.
 
 The APB clock serves one corner of the south band, and its root at the pin is a single tap of the same kind.
@@ -852,7 +867,12 @@ clocks 8 registers; it is not copied by the tree stage, and its test enable is a
 tree (section Test control trees).
 
 The repairs at the shorter period (upsizing, more repair and hold buffers) add to the logic's share, and the
-plan leaves for them the 6 mW between run 031's 130.75 mW and the 137.0 mW goal. Static drop grows with the
+plan leaves for them the 6 mW between run 031's 130.75 mW and the 137.0 mW goal. On release 1.3's placement the gated
+FIFOs gave 18.88 mW in the clock group and 123.19 mW in all (run 032): 2.29 mW less in the leaf nets and the
+trees behind the lane gates, 0.36 mW more in the gates and 0.41 mW more in delay cells. Release 1.4's wider
+placement then took 0.6 mW back in the trees behind the gates, and leaf clusters of up to 64 pins within
+150 um gave most of it back: the committed layout takes 18.85 mW in the clock group and 123.52 mW in all
+(run 032; the whole sign-off's figures are in run 033). Static drop grows with the
 power: run 031 read 0.38% on ``VGND`` and 0.36% on ``VPWR`` at 130.75 mW, against the 2% limit, so the grid
 needs no change.
 

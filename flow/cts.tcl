@@ -6,10 +6,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
 # Clock gates at the leaf level
-# Copy each clock gate into every 200 um square that holds its registers, next to them, so that the gate
-# stands at the leaf level as the floorplan intends. Squares of 100 um gave 288 gates, each on the tap nets
-# with a tree of its own, for 1.8 mW more of clock power (run 022).
-set gate_square 200.0
+# Copy each clock gate into every square of the settings' side (200 um) that holds its registers, next to
+# them, so that the gate stands at the leaf level as the floorplan intends. Squares of 100 um gave 288 gates,
+# each on the tap nets with a tree of its own, for 1.8 mW more of clock power (run 022).
 set dbu [$block getDbUnitsPerMicron]
 set step [expr {round($gate_square * $dbu)}]
 set copies 0
@@ -86,15 +85,15 @@ detailed_placement
 # Trees below the taps and behind every clock gate
 # Aim the register clock pins at 0.27 ns of slew at the slow corner, which keeps them near 0.15 ns at the
 # typical one, and the levels above them at 0.4 ns. Leaf clusters of up to 48 pins within 120 um took a
-# fifth off the clock power of clusters of 32 within 60 um, at the same clock pin slew (run 022). The tree
-# builder takes only the taps' register nets and the gated nets, since it would buffer the trunk again.
+# fifth off the clock power of clusters of 32 within 60 um, at the same clock pin slew (run 022), and 64
+# pins within 150 um took another 1.1 mW off release 1.4's spread placement (run 032); the settings give
+# them. The tree builder takes only the taps' register nets and the gated nets, since it would buffer the
+# trunk again.
 # The low-power inverters stay out of the trees, which the clock layer check and the ECO walk through the
 # plain buffer, inverter and gate families only.
 set clock_tree_slew 0.4
 set clock_sink_slew 0.27
 set clock_tree_skew 0.5
-set leaf_size 48
-set leaf_diameter 120
 set tree_nets $clock_tree_nets
 foreach gate [$block getInsts] {
     if {![regexp {__s?dlclkp_} [[$gate getMaster] getName]]} continue

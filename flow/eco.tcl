@@ -168,12 +168,44 @@ puts "flow: $resized clock tree cells sized up"
 
 # Clock skew
 # Read the same way, the registers of a leaf net that arrive more than the skew aim before the clock's
-# latest sink take a delay cell in front of them together, placed at their middle: of the delay cells and
-# the small clock buffer, the one that brings their earliest nearest to the aim without making their latest
-# the clock's latest. The aim keeps 0.1 ns of the specification's 0.6 ns in hand for the routes that change.
+# latest sink take a clock buffer in front of them together, placed at their middle, of the size that
+# brings their earliest nearest to the aim without making their latest the clock's latest. Where the
+# largest delay of a buffer is not enough, a delay cell goes in front of that buffer, whose sharp edge the
+# registers keep. The aim keeps 0.1 ns of the specification's 0.6 ns in hand for the routes that change.
 set skew_aim 0.5
-set skew_cells {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2}
+set skew_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
+# Slew at the registers, at the slow corner without the new net's wire: 0.07 ns below the tree's aim
+set skew_slew 0.2
+set skew_delays {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
+    sky130_fd_sc_hd__clkdlybuf4s50_2}
+
+# The best of some cells for one inserted cell: the earliest register nearest the aim, none the latest, and
+# the registers' edge within the slew aim; the new net has no extracted wire yet, so the aim leaves room
+proc skew_best {cell candidates pins fallback} {
+    global floor latest skew_slew
+    set best ""
+    set best_gap ""
+    foreach candidate $candidates {
+        replace_cell $cell $candidate
+        set times [lmap pin $pins { rise_arrival $pin }]
+        set early [tcl::mathfunc::min {*}$times]
+        set late [tcl::mathfunc::max {*}$times]
+        set slew [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin slew_max }]]
+        if {$late > $latest || $slew > $skew_slew} continue
+        if {$best eq "" || abs($early - $floor - 0.05) < $best_gap} {
+            set best $candidate
+            set best_gap [expr {abs($early - $floor - 0.05)}]
+            set best_early $early
+        }
+    }
+    if {$best eq ""} {
+        set best $fallback
+        replace_cell $cell $best
+        set best_early [tcl::mathfunc::min {*}[lmap pin $pins { rise_arrival $pin }]]
+    }
+    replace_cell $cell $best
+    list $best $best_early
+}
 set arrivals {}
 foreach {name pin} $sink_pins { dict set arrivals $name [rise_arrival $pin] }
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
@@ -195,26 +227,21 @@ dict for {net pins} $early_nets {
         incr sum_y $y
     }
     set count [llength $pins]
-    set buffer [insert_buffer -buffer_cell [lindex $skew_cells 0] -load_pins $pins -buffer_name clock_skew \
-        -net_name clock_skew -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]]
+    set location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]]
+    set buffer [insert_buffer -buffer_cell [lindex $skew_buffers 0] -load_pins $pins -buffer_name clock_skew \
+        -net_name clock_skew -location $location]
     set cell [get_cells [get_full_name $buffer]]
-    set best ""
-    set best_gap ""
-    foreach candidate $skew_cells {
-        replace_cell $cell $candidate
-        set times [lmap pin $pins { rise_arrival $pin }]
-        set early [tcl::mathfunc::min {*}$times]
-        set late [tcl::mathfunc::max {*}$times]
-        if {$late > $latest} continue
-        if {$best eq "" || abs($early - $floor - 0.05) < $best_gap} {
-            set best $candidate
-            set best_gap [expr {abs($early - $floor - 0.05)}]
-        }
+    lassign [skew_best $cell $skew_buffers $pins [lindex $skew_buffers end]] best early
+    set cells $best
+    if {$early < $floor} {
+        set input [get_pins -of_objects $cell -filter "direction == input"]
+        set delay [insert_buffer -buffer_cell [lindex $skew_delays 0] -load_pins $input -buffer_name clock_skew_delay \
+            -net_name clock_skew_delay -location $location]
+        lassign [skew_best [get_cells [get_full_name $delay]] $skew_delays $pins [lindex $skew_delays 0]] front early
+        set cells "$front and $best"
     }
-    if {$best eq ""} { set best [lindex $skew_cells 0] }
-    replace_cell $cell $best
     puts [format "flow: %d registers of %s from %.3f ns behind %s" $count $net \
-        [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals [get_full_name $pin] }]] $best]
+        [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals [get_full_name $pin] }]] $cells]
     incr skew_padded
 }
 set times [lmap pin $all_sinks { rise_arrival $pin }]

@@ -111,13 +111,13 @@ puts [format "flow: macro rows with %.1f um channels between them" $row_channel]
 
 # Row a: the previous-band tile turns its read port down to the predictor,
 # lane 0's state its own port down to lane 0
-set box [put_macro prev [expr {$core_x0 + $macro_channel}] [expr {$row_a_top - $planes_height}] MX]
+set box [put_macro prev [expr {$core_x0 + $west_channel}] [expr {$row_a_top - $planes_height}] MX]
 set box [put_macro state0 [expr {[lindex $box 2] + $macro_gap}] [expr {$row_a_top - $row_height_macro}] R0]
 set row_a_east [lindex $box 2]
 
 # Row b: the working tile turns its write port up to the predictor,
 # lane 0's buffer its read port up to lane 0, lane 1's state its own port down to lane 1
-set box [put_macro work [expr {$core_x0 + $macro_channel}] $row_b_bottom MX]
+set box [put_macro work [expr {$core_x0 + $west_channel}] $row_b_bottom MX]
 set box [put_macro planes0 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom R0]
 set box [put_macro state1 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom R0]
 

@@ -39,6 +39,10 @@ set aspect 1.5
 set core_margin_x [expr {22 * 0.46}]
 set core_margin_y [expr {4 * 2.72}]
 set macro_channel 60.0
+# The channel west of rows a and b is one more macro gap wide, 20.7 um (three gcells) over the other
+# channels: it carries the predictor's wires between the two tiles' ports and the west block, and left an
+# edge over at the working tile's north-west corner on one seed of three (run 032)
+set west_channel 80.7
 set macro_gap 60.0
 set south_band 140.0
 set east_channel 100.0
@@ -46,6 +50,11 @@ set macro_halo 10.0
 # A clock gate that clocks no more registers than a leaf buffer of the test enable tree drives stands at the
 # leaf level: the clock tree stage does not copy it, and its test enable is a leaf load of that tree
 set leaf_gate_size 32
+# Clock tree: each clock gate is copied into every square of this side that holds its registers, and the
+# tree builder forms leaf clusters of up to this many pins within this span (clock tree stage, run 032)
+set gate_square 200.0
+set leaf_size 64
+set leaf_diameter 150
 # Registers stay within this distance of the clock pin along the trunk, which keeps the insertion delay
 # of a gated register under 3.5 ns: the specification's clock trunk section gives the delay of each stage
 set clock_reach 3300.0
@@ -134,7 +143,7 @@ set place_density 0.45
 set place_padding 2
 # Seed of the placer's random draws, in global placement and the annealing; make passes PLACE_SEED for other
 # draws of the same settings
-set place_seed 2
+set place_seed 1
 if {[info exists ::env(PLACE_SEED)]} { set place_seed $::env(PLACE_SEED) }
 set capture_depth 24.0
 set apb_register_depth 24.0

@@ -84,11 +84,11 @@ the floorplan stopped there). Two sites of padding (p2) then gave the fewest edg
 changed nothing, since the router had not ended early, and padding the cells beside the edges left over did not
 free them, since the wires there only pass.
 
-The committed flow is p2 with seed 2 as its draw (commit after this record). Its edges left on the other two
-draws, one each after the repair, lie at the west channel beside the working tile's north-west corner
-(x 55 um, y 1,166 um, vertical, capacity 11) on seed 1, and in the south band under lane 1's buffer's write
-port (x 925 um, y 90 um) on seed 3: one track over, away from the byte FIFOs and the mouth. No edge is over on
-the committed draw.
+p2 was committed at first (commit 08b7ecb) with seed 2 as its draw, the one with no edge over. Its edges left
+on the other two draws, one each after the repair, lie at the west channel beside the working tile's
+north-west corner (x 55 um, y 1,166 um, vertical, capacity 11) on seed 1, and in the south band under lane 1's
+buffer's write port (x 925 um, y 90 um) on seed 3: one track over, away from the byte FIFOs and the mouth. The
+clock power then moved the flow once more (below).
 
 Clock skew
 ----------
@@ -120,3 +120,42 @@ The committed ECO step reads the tree at the slow corner with the kit's maximum 
 check does, and puts the registers of each leaf net that arrive more than 0.5 ns before the latest sink behind
 a small clock buffer or a delay cell together; on the committed draw 34 of the 50 took the small buffer and
 16 a delay cell. The capture hold check passes at every corner after it.
+
+Clock power
+-----------
+
+Sign-off's power check (``--only power,clocks,electrical,slack``) on the layouts with the gated FIFOs, the
+placement of p2 and the leaves evened out in the ECO stage:
+
+=============================================== ========= ========= ============= ==================
+Layout                                          Power     Clock     Clock slew,   Edges over after
+                                                                    typical       global route
+=============================================== ========= ========= ============= ==================
+p2, seed 2, delay cells at the leaves           123.81 mW 19.27 mW  210 ps (fail) 0, 0
+p2, seed 2, leaf gates at size 2 (dropped)      123.71 mW 19.17 mW  326 ps (fail) 0, 0
+A: gate copies in 300 um squares, seed 2        123.93 mW 19.19 mW  158 ps (fail) 0, 0
+B: leaf clusters of 64 pins within 150 um,      122.75 mW 18.10 mW  121 ps        see below
+seed 1, buffers at the leaves
+BW: B with the west channel 80.7 um wide,       123.52 mW 18.85 mW  142 ps        0, 0
+seed 1 (committed)
+=============================================== ========= ========= ============= ==================
+
+On p2 the clock group rose from the 18.88 mW of the gated FIFOs on release 1.3's placement to 19.27 mW: the
+trees behind the gates took 5.65 mW against 5.04 mW, since the two sites of padding spread each lane over more
+of the die, and the ECO stage's cells 0.11 mW. Leaf-level gates of size 2 saved 0.1 mW and slowed their
+registers' edges past the limit, and gate copies in larger squares saved as little. Leaf clusters of up to 64
+pins within 150 um (B) took 1.1 mW off, but moved the global route: seeds 2 to 6 left 1, 2, 1, 19 and 108
+edges over, at lane 2's FIFO (seed 2) and in the south band under lane 1's write port (seed 3) among them;
+seed 1 left one at the working tile's north-west corner in its first run, and none when the same settings
+were built again in another folder later, which was not settled. Widening the channel west of rows a and b by three gcells (BW) cleared the first: seeds 1 and 2
+leave no edge, seed 3 five after global route and three after its repair, all under lane 1's write port
+(x 849 um, y 21 to 76 um). Reaching the density cap
+down to the core's edge east of the APB input registers' boxes (BX, dropped) left 0, 1 and 2.
+
+The delay cells that the ECO stage first put in front of early registers gave them 0.21 ns edges at the typical
+corner; it now puts a clock buffer in front of them, of a size that keeps their edge within 0.2 ns at the slow
+corner, and a delay cell only in front of that buffer.
+
+The committed flow is BW with seed 1: 18.85 mW in the clock group against the goal of 19.0 mW, 123.52 mW in
+all against 137.0 mW, setup +0.484 ns and hold +0.114 ns at sign-off, clock slew 142 ps, and no gcell edge
+over after global route and its repair on seeds 1 and 2, three on seed 3 after the repair.
