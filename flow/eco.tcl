@@ -244,6 +244,21 @@ dict for {net pins} $early_nets {
         [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals [get_full_name $pin] }]] $cells]
     incr skew_padded
 }
+# A net that now drives one of these cells is above the leaf level: give it the clock tree stage's
+# double-width rule, so that it is routed again on met3 and met4 like every other net above the leaves
+set rule [$block findNonDefaultRule clock_double]
+if {$skew_padded > 0 && $rule eq "NULL"} { error "flow: the database holds no clock_double rule" }
+set ruled 0
+foreach inst [$block getInsts] {
+    if {![string match clock_skew* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getNonDefaultRule] eq "NULL"} {
+            [$iterm getNet] setNonDefaultRule $rule
+            incr ruled
+        }
+    }
+}
+puts "flow: $ruled nets above the leaf cells take the double-width rule"
 set times [lmap pin $all_sinks { rise_arrival $pin }]
 puts [format "flow: %d leaf nets padded, sinks from %.3f to %.3f ns, %.3f ns apart" $skew_padded \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
