@@ -57,10 +57,10 @@ foreach bterm [$block getBTerms] {
     set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
     set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
 
-    # Follow the port net through its input buffer to the register's data pin
+    # Follow the port net through its input buffer and any hold buffers to the register's data pin
     set register ""
     set queue [list [$bterm getNet]]
-    for {set depth 0} {$depth < 3 && $register eq "" && [llength $queue]} {incr depth} {
+    for {set depth 0} {$depth < 12 && $register eq "" && [llength $queue]} {incr depth} {
         set next {}
         foreach net $queue {
             foreach iterm [$net getITerms] {
@@ -77,6 +77,9 @@ foreach bterm [$block getBTerms] {
             }
         }
         set queue $next
+    }
+    if {$register eq "" && [llength $queue]} {
+        error "tables: $name reaches no register within 12 buffers"
     }
     if {$register eq ""} {
         lappend rows [format "%-21s %12.1f %-40s %12s" $name [microns $pin_x] "none (unread)" "-"]
