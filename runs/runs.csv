@@ -31,3 +31,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 030-release-1.3,release,1.496,0.000,0.105,,0,512568
 031-first-layout-90mhz,sign-off,1.160,0.000,0.106,24,0,519310
 032-fifo-gates-and-placement,global route,0.430,0.000,0.110,0,,
+033-signoff-release-1.4,sign-off,0.482,0.000,0.117,0,0,508595
