@@ -682,3 +682,77 @@ change, and need an answer before that RTL is written: N6 an estimate of what th
 enables, and N13 the gates' place in the balance of the tree. N9 found no fault. N2, N10, N19, N21 and N24 are
 changes of text in the specification. The other rows ask for a figure, a setting or a run that the plan does
 not yet give.
+
+What release 1.4 did with the review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row of the review, with what the release changed or measured and the run that shows it. Figures are from
+the committed layout (runs 032 and 033) unless a row says otherwise.
+
+====== ================================================================================ ==================
+Row    Outcome                                                                          Run
+====== ================================================================================ ==================
+N1     The path class report on the routed layout, read with the flow's extraction and  033
+       propagated clocks, gives the MQ coder's class as the worst: 903 endpoints within
+       2.5 ns, worst +0.549 ns, from the decision FIFO's read pointer to the decision
+       row, the loop that reads the next context a cycle early. The specification names
+       the class and cites sign-off's slack for the block. The loop's registers were
+       not put under one gate copy; the slack check at every corner stands for that.
+N2     Not changed: the four cycles stand. The lane-to-lane classes on the routed       033
+       layout lie above +1.5 ns (``gen_lane[*]`` to ``gen_lane[*]`` +1.500 ns); the two
+       paths that end at a macro are estimates on its typical view, as every SRAM path.
+N3     Not mended: ``core_clk`` has no duty-cycle constraint, the half-cycle SRAM read  open
+       rests on the typical view, and the macros' pulse widths are judged only by sign-
+       off's pulse-width check on that view. Listed as open.
+N4     Hold at the fast corner in both modes passes at sign-off (+0.1 ns); the ECO's    033
+       repair and the flow's hold buffers are counted in the power. No gcell edge is
+       over after global route and its repair on the committed draw.
+N5     Not changed: the capture check keeps the typical view's 1 ns window. It passes   033
+       at every corner with 0.42 ns or more to spare, over the 0.15 ns that an early
+       derate of the window would take.
+N6     Measured rather than estimated: the gated FIFOs took the clock group from 20.41  032
+       to 18.88 mW on release 1.3's placement; the gates cost 0.36 mW.
+N7     The part-by-part comparison with release 1.2 scaled by 90/75 is in run 031's     031, 032
+       table; the wider placement of release 1.4 took 0.6 mW back in the trees behind
+       the gates, and leaf clusters of 64 pins within 150 um gave 1.1 mW back.
+N8     The power check's breakdown by unit is in run 033; the lanes' registers take the 033
+       gating's saving.
+N9     None needed; the IR check passes (run 033).                                      033
+N10    The crossing and reset bounds are one period of the mode's clock: 11.111 ns in   033
+       the functional mode and 40 ns in shift (``constraints/shift.sdc`` sets the core
+       clock to 40 ns). Sign-off's crossings and constrained checks pass in both modes.
+N11    The interface gives the halt bound at 90 MHz beside 75 MHz (header always taken  033
+       up to edge 14, never from edge 24). The collision unit bench is held as release
+       1.3's patch left it and runs at 13.333 ns; no run sweeps a header across edges
+       15 to 23. Listed as open.
+N12    Not registered: the byte gates' enables meet setup with +2.43 ns and hold with   033
+       +0.47 ns on the routed layout, and sign-off's gating checks pass at every
+       corner.
+N13    The leaf gates stand in the lane trees as sinks; the clusters that hold them     032
+       made the registers beside them early, and the routed skew reached 1.06 ns. The
+       ECO stage now evens out the leaves (specification, section Clock trunk): routed
+       insertion 3.397 ns, skew 0.555 ns. The own clock tree check counts the bank
+       registers behind their gates as sinks.
+N14    sign-off's 150 ps (run 032). The clock layer check passes on every net above the The byte gates stay at the RTL's size 4; size 2 slowed the registers' edges past 032
+       leaves, and sign-off's clock slew is 142 ps at the typical corner.
+N15    The test enable tree's depth bound is 12 cells (specification, Test control      032
+       trees); the leaf gates' ``SCE`` pins are leaf loads of its main branch.
+N16    Sign-off's equiv and rtl checks compare every register with its clock, edge and  033
+       reset, and pass. No swapped gate or enable was planted to see them fail on it.
+N17    The top-level bench passes on the RTL and on both netlists in Verilator, and the 032, 033
+       lane bench on the RTL. RTL gating of the MQ coder's contexts, tried on the same
+       scheme, failed the MQ coder's unit bench (whose coder takes the bench's clock
+       directly) and was dropped; the cause was not settled. Listed as open.
+N18    The specification gives ``m_axis_tready`` as an input budget (4.43 ns left); its 033
+       class ends at +0.558 ns on the routed layout.
+N19    The specification gives every stream port's budget at 11.111 ns.                 --
+N20    The balance row of release 1.2 is restated with this layout's figure (placed     032
+       spread 1.126 ns, routed skew 0.555 ns) in the own row of the pending list.
+N21    Corrected in the specification (8.30 ns).                                        --
+N22    The annealing runs after the cap is taken out. No edge is over at the mouth on   032
+       any of three seeds.
+N23    Through traffic at the mouth was not counted against the window's capacity; the  032
+       cap kept the loader's and the register file's registers out of it, and the edges
+       there went from 24 (run 031) to none.
+N24    Corrected in the specification (modes, clock trunk, test control trees).         --
+====== ================================================================================ ==================

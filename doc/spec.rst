@@ -483,8 +483,11 @@ the worst path of the MQ coder's class after placement, lane 1's ``entry_flush``
 the code register a stage behind the loop, and it was read with ideal clocks and the placement's wire
 estimate. Synthesis's estimate at the 11.111 ns period left 0.001 ns on its latest path, also inside lane 1's MQ
 coder (a decision FIFO read pointer to the decision row), so the margin after placement rests on the
-placement's repairs. The loop's own slack comes from the path report of release 1.4's routed layout, with
-propagated clocks (run 032).
+placement's repairs. On release 1.4's routed layout, with propagated clocks and the flow's extraction, the
+MQ coder's class is the block's worst: 903 endpoints within 2.5 ns of failing, the worst +0.549 ns from a
+decision FIFO read pointer to the decision row, the path that reads the next decision's context a cycle early
+(``scripts/path_classes.tcl``, run 033). Sign-off's slack for the whole block at the slow corner is the figure
+that holds it (run 033).
 
 SRAM read capture hold: read data stays valid until 1 ns after the next rising edge at the macro's clock pin,
 and the capture register samples at that same edge. Its clock may arrive later than the macro's by at most

@@ -459,6 +459,49 @@ not tested). The top-level runs do not sweep a header across edges 14 to 21 afte
 resets between the error and the halt only in the collision bench. The four-state reset check runs on the patched
 RTL with the patched package, whose ID is 0x48534303 (``make halt-project-checks``).
 
+Release 1.4
+-----------
+
+Release 1.4 is the 90 MHz grade. ``rtl/`` takes release 1.3's RTL patch and ``tb/`` its bench patch, with the
+collision unit bench ``tb/unit/halt_collision_tb.sv``, and sign-off's lock holds the top-level bench, the reset
+and scan benches, the SRAM models, the register file's three unit benches and ``tests/cases/`` as release 1.3
+left them. The design description and the bench run the core clock at 11.111 ns. The one RTL change puts each
+byte of the lanes' byte FIFOs on a clock gate of its own (specification, section Clock power); nothing in the
+function changes.
+
+What shows the change:
+
+* The top-level bench's sixteen runs on the RTL (sign-off's bench check) and on the synthesized and final
+  netlists from three random starts and from all ones (gatesim): the FIFO's bytes reach the packer in order
+  only if each byte is written on its own edge and read back unchanged. Runs 033 and 034.
+* The lane unit bench (``make unit-lane``), all 18 runs of its six cases in three stall patterns, lint-clean
+  on the lane's RTL, before the change was committed (run 032).
+* Equivalence of the final netlist with the synthesized one and with the RTL, register by register with each
+  register's clock, edge and reset: the gated bytes are compare points with their gate's clock. No swapped gate
+  or enable was planted to see the checks fail on one.
+* The scan shift through all eight chains of the final netlist (seven of 1,219 or 1,220 flops on ``core_clk``,
+  229 on ``apb_pclk``), which passes only if ``scan_en`` opens every byte gate; and the four-state reset check
+  of the RTL.
+* Coverage and mutants over the whole RTL: 98.97% of lines (1,543 of 1,559) and 97.52% of branches (628 of
+  644); 28 of 30 mutants caught overall and 16 of 20 in control logic, the same six survivors as before, none
+  in the byte FIFO.
+
+The bench's figures count cycles, and at 11.111 ns they are release 1.3's: 8,380 cycles a band tile, 390 input
+samples per 1,000 cycles from a bursting source and 169 from a paced one. A framing error's count reaches the
+APB side in 147 ``apb_pclk`` cycles against 176 at 75 MHz, since the core side's part of that latency is
+shorter in time.
+
+What is not shown:
+
+* The collision unit bench is held as release 1.3's patch left it, and runs its clocks at 13.333 ns and 40 ns;
+  no unit run covers the 90 MHz ratio of the two clocks. The top-level halt runs take their header 0 to 2
+  cycles after the error beat, inside the 90 MHz bound of edge 14 (interface, section Halt on error), and no
+  run sweeps a header across edges 15 to 23.
+* The byte FIFO has no unit bench of its own. RTL gating of the MQ coder's 28 contexts on the same scheme
+  failed the MQ coder's unit bench, whose coder takes the bench's clock directly, while the lane bench passed;
+  the cause was not settled and that change was dropped (run 032). The FIFO's gates sit behind the lane's gate
+  in every bench that runs them.
+
 Proof of the RTL
 ----------------
 
