@@ -580,6 +580,8 @@ Synthesis of the frozen RTL                         28,850            ``make uti
 Placed and routed, without taps and fill            39,980            ``make utilization``, run 017
 Release 1.2 synthesis (release 1.1's register file) 28,817            ``make utilization``, run 026
 Release 1.2 placed and routed, 1,584 spares of them 39,948            ``make utilization``, run 026
+Release 1.4 synthesis (gated byte FIFOs), 11.111 ns 29,324            ``make utilization``, run 033
+Release 1.4 placed and routed, 1,572 spares of them 41,387            ``make utilization``, run 033
 Four lanes and ten SRAM macros, units kept apart    35,160            scratch synthesis, run 017
 =================================================== ================= =================================
 
@@ -969,6 +971,11 @@ Farthest logic cell from a group, final layout      141.1 um
 
 The spare area, from the cells' sizes, is 3.7% of the synthesized cell area and adds 0.26% of the core to
 the starting utilization.
+
+Release 1.4's layout (run 033) holds 131 full groups, 1,572 spare cells, 3.80% of its 41,364 placed cells, and
+every logic cell lies within 140.5 um of a group. The stage put 70 groups on the lattice, added 73 for the places
+that it misses and dropped 12 that others cover (release 1.2: 70, 72 and 10). Every region keeps at least 1% of its cells as spares (``make
+check-floorplan``).
 
 By region of the floorplan, in the final layout:
 
