@@ -2,9 +2,9 @@ Releases
 ========
 
 Each release of ``hsc`` is a commit of this repository from which its layout, its sign-off and its hand-off
-views are rebuilt. Release 1.0 is the first tape-out, release 1.2 is a base-layer re-spin, and releases 1.1
-and 1.3 change the function of a released layout, 1.1 with a patch on release 1.0's routed database and 1.3
-in the metal layers alone on release 1.2's spare cells. The README gives the release list with its commits,
+views are rebuilt. Release 1.0 is the first tape-out, releases 1.2 and 1.4 are base-layer re-spins, 1.4 the
+90 MHz grade, and releases 1.1 and 1.3 change the function of a released layout, 1.1 with a patch on release
+1.0's routed database and 1.3 in the metal layers alone on release 1.2's spare cells. The README gives the release list with its commits,
 and the targets and results of the current release.
 
 Rebuilding a release
@@ -17,8 +17,8 @@ an empty folder elsewhere, for example on a larger disk; without the link, ``mak
   ln -s /path/to/an/empty/folder build
   make signoff SIGNOFF_ARGS=--release && make handoff
 
-The same commands with ``452668c`` rebuild release 1.0, with ``4f44e77`` release 1.1 and with ``ae73704``
-release 1.2. Each section below says what the two targets build at its commit.
+The same commands with ``452668c`` rebuild release 1.0, with ``4f44e77`` release 1.1, with ``ae73704``
+release 1.2 and with ``9fa5a51`` release 1.4. Each section below says what the two targets build at its commit.
 
 Sign-off's lock check compares the clone's held files with the locked copies that the sign-off command reads
 (``signoff help lock``). Each release run below passed that check against the locked copies of its time. With
@@ -211,8 +211,37 @@ Release 1.3
 Release 1.3, commit 1e92001, is release 1.2's layout with CTRL.HALT_ON_ERROR and the ID 0x48534303, changed
 in the metal layers alone on 16 of its spare cells. It is signed off against its own configuration,
 ``signoff/hsc_halt_on_error.toml`` at its release commit, whose goals were committed from the plan's bound
-before its first layout run (commit 619866d). Its targets and results are the table of the README, section
-Targets and results, from runs 029 and 030, which give SIGNOFF PASS for it.
+before its first layout run (commit 619866d). Its targets and results, from the recorded whole run 029 and
+the release run 030, which give SIGNOFF PASS for it, with run 026's sign-off of release 1.2's layout, which the
+change keeps:
+
+==================================== =========================== ============================================= ========
+Target                               Limit or goal               Release 1.3                                   Runs
+==================================== =========================== ============================================= ========
+Sign-off command                     SIGNOFF PASS                SIGNOFF PASS, release bars in run 030         029, 030
+Lane time per band tile              12,000 cycles at most       8,380                                         029
+Input rate, bursting source          250 samples/kcycle min.     390                                           029
+Cells, utilization, as in 1.2        about 37,000, 8 SRAMs, 46%  39,948 placed, 8 SRAMs, 45.99% (49.78% final) 026, 029
+Setup, ss 1.60 V 100 C, aged         0 ns                        +1.496 ns func, +17.563 ns shift              029
+Hold, every corner                   0 ns                        +0.105 ns (ff)                                029
+Insertion delay, skew, ``core_clk``  3.5 ns, 0.6 ns at most      3.110, 0.402 ns (own check, slow)             029
+Insertion delay, skew, ``apb_pclk``  3.5 ns, 0.6 ns at most      1.395, 0.299 ns (own check, slow)             029
+Clock layers above the leaves        met3 and met4, 2x width     own check passed                              029
+Max transition, data and clock       0.75 ns and 0.5 ns          pass (after run 028's first two trials)       028, 029
+Clock pin slew, typical              150 ps at most              133 ps on release 1.2, not reported for 1.3   026
+Static IR drop                       2% per rail                 0.34% (6.09 mV)                               029
+DRC, LVS, antenna                    clean                       0 markers, clean, 0 nets                      029
+Coverage, lines and branches         90%                         98.97%, 97.52%                                029
+Mutants, all and control             26 of 30, 14 of 20          28 of 30, 16 of 20                            029
+Power, clock power (estimate)        117.0, 18.0 mW (1.2 goals)  114.19, 15.83 mW                              029
+Cells added, removed, moved, resized 0, 0, 0, 0 (1.3 goals)      0, 0, 0, 0                                    029
+Nets rerouted                        138 at most (1.3 goal)      42                                            029
+Frozen layers, clock tree, pins      unchanged                   unchanged, the spare flop's clock excepted    029
+Masks, LEF against release 1.2       metal only, pins unchanged  mcon, met1 to met4 and vias, LEF identical    029, 030
+Spare cells used, scan chain 7       all eight chains shift      16 of 1,584 (groups 5, 6, 29), 229 flops      028, 029
+==================================== =========================== ============================================= ========
+
+Figures through an SRAM, the power and the IR drop rest on the SRAMs' typical view and are estimates.
 
 At 1e92001 ``make signoff`` also applies ``eco/halt_on_error`` to copies of ``rtl/`` and ``tb/``, maps the
 change onto the spare cells of release 1.2's routed database (``flow/spare_eco.tcl``), and signs off release
@@ -253,10 +282,23 @@ Open, none of it against the requirements' targets:
   next groups (7, 25 and 29) lie 150 to 300 um from the register file's logic, so their taps need buffers.
 * The change stage's incremental global route logs no count of gcell edges over capacity, so release 1.3's
   global-route overflow was not measured in runs 028 to 030 (run 030).
-* ``runs/signoff.csv`` still holds the ``hsc_halt_on_error`` rows of run 029, which the current configuration
-  does not read.
+* ``runs/signoff.csv`` held the ``hsc_halt_on_error`` rows of run 029 and the ``hsc_flag_irq`` rows of release
+  1.1 until release 1.4's record run (commit 4bbb6cd) dropped them.
 
 Release 1.4
 -----------
 
-Release 1.4, the 90 MHz grade, is a base-layer re-spin in progress. It has no measured figures yet.
+Release 1.4, commit 9fa5a51, is the 90 MHz grade: a base-layer re-spin from the RTL with release 1.3's function
+folded into ``rtl/`` and ``tb/`` (commit 00a9548), the core clock at 11.111 ns, release 1.0's outline, ports,
+pins and pin order, and no more energy per cycle than release 1.2. Its goals (period at most 11.111 ns, power
+at most 137.0 mW, clock power at most 19.0 mW) were committed before its first layout (commit 7fe2362). The
+README gives its targets and results.
+
+At 9fa5a51 ``make signoff`` builds release 1.4's layout, release 1.0's layout in a worktree of 452668c for the
+frozen check, the whole sign-off and the project's own checks; ``make handoff`` writes the views in
+``build/handoff`` and rebuilds release 1.3's abstract and timing views in a worktree of 1e92001 for the
+comparisons (its DEF checked against 52e08dacd545...).
+
+Runs: 031 (the first synthesis and layout at 11.111 ns, with the path classes and the plan), 032 (the byte FIFO
+clock gates, the placement and global-route trials, the clock skew and clock power trials), 033 (the recorded
+whole sign-off, from a clean clone of 6931232) and 034 (the release run).
