@@ -156,6 +156,21 @@ The delay cells that the ECO stage first put in front of early registers gave th
 corner; it now puts a clock buffer in front of them, of a size that keeps their edge within 0.2 ns at the slow
 corner, and a delay cell only in front of that buffer.
 
+The global route's demand over the south band's west mouth and the channel of the byte FIFOs, before and after
+(``scripts/congestion_map.tcl`` and ``scripts/congestion_map.py`` over x 450 to 2,350 um and y 0 to 800 um; the colour
+runs from blue through green and yellow to red as a gcell's demand nears its estimated capacity, magenta marks
+a gcell over it and white one at an edge over its adjusted capacity):
+
+.. image:: ../doc/images/hsc_congestion_run031.png
+   :width: 600
+
+Run 031: 24 edges over at the mouth, 188 gcells at 90% of their capacity or more in the window.
+
+.. image:: ../doc/images/hsc_congestion_release14.png
+   :width: 600
+
+The committed layout: no edge over, 23 gcells at 90% or more.
+
 The committed flow is BW with seed 1: 18.85 mW in the clock group against the goal of 19.0 mW, 123.52 mW in
 all against 137.0 mW, setup +0.484 ns and hold +0.114 ns at sign-off, clock slew 142 ps, and no gcell edge
 over after global route and its repair on seeds 1 and 2, three on seed 3 after the repair.
