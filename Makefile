@@ -21,7 +21,7 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: release-1.0 integration-tables congestion-map test-trees help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: release-1.0 integration-tables congestion-map test-trees path-classes help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -180,6 +180,13 @@ congestion-map: $(FLOW_OUT)/8_global_route.odb
 	python3 scripts/congestion_map.py $(FLOW_OUT)/reports/congestion_map.txt $(FLOW_OUT)/reports/congestion_repaired.rpt \
 	  doc/images/hsc_congestion_channel.png $(CONGESTION_WINDOW) 3 2>&1 | tee -a $(FLOW_OUT)/logs/congestion_map.log
 	CHECK_STAGE=8_global_route WINDOW="$(MOUTH_WINDOW)" $(PNR_RUN) scripts/channel_demand.tcl 2>&1 | tee $(FLOW_OUT)/logs/channel_demand.log
+
+# Setup path classes of a stage: the endpoints within PATH_SLACK_MAX of failing, grouped by start and end unit
+PATH_STAGE ?= 12_eco
+path-classes: $(FLOW_OUT)/$(PATH_STAGE).odb
+	mkdir -p $(FLOW_OUT)/logs
+	CHECK_STAGE=$(PATH_STAGE) $(if $(filter 9_route 10_antenna 11_fill 12_eco,$(PATH_STAGE)),PATH_SPEF=$(FLOW_OUT)/reports/eco.spef) \
+	  $(PNR_RUN) scripts/path_classes.tcl 2>&1 | tee $(FLOW_OUT)/logs/path_classes_$(PATH_STAGE).log
 
 # Test control trees of the final layout in the shift mode, at the slow and the fast corner
 test-trees: $(FLOW_OUT)/12_eco.odb
