@@ -32,3 +32,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 031-first-layout-90mhz,sign-off,1.160,0.000,0.106,24,0,519310
 032-fifo-gates-and-placement,global route,0.430,0.000,0.110,0,,
 033-signoff-release-1.4,sign-off,0.482,0.000,0.117,0,0,508595
+034-release-1.4,release,0.482,0.000,0.117,0,0,508595
