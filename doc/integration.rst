@@ -6,8 +6,8 @@ It contains its standard cells, its eight SRAMs and its own power grid. You plac
 its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
 its Liberty views or flat by its netlist and parasitics.
 
-The current release is 1.3, a change of release 1.2 in the metal layers alone, whose changes for the top are in
-the next section, and release 1.2's in the one after it. The figures of the later
+The current release is 1.4, the 90 MHz grade, whose changes for the top are in the next section; those of
+release 1.3, a change of release 1.2 in the metal layers alone, and of release 1.2 follow it. The figures of the later
 sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
 handoff`` from the final routed database (flow stage ``12_eco``) of run 017, commit 55f9fc0, built from a clean
 clone. Their parasitics and timing were taken from the DEF of that
@@ -15,6 +15,81 @@ database, the same file (SHA-256 4ccebae448e8...) that sign-off read when it gav
 Every figure below comes from these views, from the hand-off reports written with them or from that sign-off
 report, and each table names its run. The figures move with every new layout, so take them from the views of
 the build that you integrate.
+
+Release 1.4
+-----------
+
+Release 1.4 is the 90 MHz grade of the block: a new base-layer layout, synthesized, placed and routed again
+from the RTL, with release 1.3's function in the RTL and the core clock at 11.111 ns. It keeps release 1.0's
+outline, every pin's position, layer, size and order, so the top's floorplan and its routing to the block do
+not change. At its release commit, 9fa5a51, ``make handoff`` builds its views into ``build/handoff/`` and
+compares them with release 1.3's, which it rebuilds from 1e92001. The figures below come from the whole
+sign-off of run 033 and the release run 034, which gave the same layout byte for byte.
+
+What changes for the payload top:
+
+========================= ==============================================================================
+Item                      Release 1.4
+========================= ==============================================================================
+Core clock                ``core_clk`` at 11.111 ns (90 MHz), 13.333 ns up to release 1.3. ``apb_pclk``
+                          and the shift clocks stay at 40 ns. A top that keeps 75 MHz can clock this
+                          layout at 13.333 ns: timed so at ss, its worst setup slack is +2.704 ns
+                          (``hsc_slack_75mhz.txt``, run 034); hold and shift are timed at 11.111 ns
+Function                  As release 1.3, now in the RTL: ID 0x48534303, CTRL.HALT_ON_ERROR. At 90 MHz a
+                          header is always taken up to ``core_clk`` edge 14 after the erroneous beat and
+                          never from edge 24 (interface, section Halt on error)
+Port budgets              The budgets in nanoseconds stand (table below); the scan ports' functional
+                          budget is 40% of the period, 4.444 ns for ``scan_in[6:0]`` and
+                          ``scan_out[6:0]``, and ``core_rst_n`` is bounded at 11.111 ns
+Clock tree                Rebuilt. Sign-off's mean arrival at the port registers: ``core_clk`` 3.369,
+                          1.907 and 1.291 ns at ss, tt and ff (3.087, 1.757 and 1.194 ns in release 1.2),
+                          ``apb_pclk`` 1.768, 0.975 and 0.650 ns (1.388, 0.773 and 0.523 ns). The
+                          project's check: ``core_clk`` insertion 3.397 ns, skew 0.555 ns; ``apb_pclk``
+                          1.814 and 0.330 ns at ss. Rebalance the top's tree to these
+Timing arcs               Every arc of the views is new (``hsc_arcs_compare.txt``, run 034). At ss, 642
+                          tables of the same size as release 1.3's moved by -1.548 to +2.473 ns, and 248
+                          have other index points; at tt -0.786 to +0.656 ns, at ff -0.547 to +0.414
+                          ns. The most: ``core_rst_n``'s setup constraint +2.473 ns (its bound is one
+                          core period), ``m_axis_tready``'s setup constraint -1.548 to -1.387 ns,
+                          ``apb_prdata``'s clock-to-output +0.459 to +1.619 ns, ``m_axis_tdata``'s
+                          -0.881 to +1.085 ns, ``s_axis_tdata``'s setup -0.050 to +0.346 ns, and
+                          ``core_clk``'s minimum period -1.361 ns. Time the top with release 1.4's views
+Abstract                  The same 178 pins, 324 pin shapes and 81 obstruction shapes as release 1.3's
+                          LEF; 1,143 antenna statements on 128 pins differ, and nothing else
+                          (``hsc_lef_compare.txt``, run 034). Take the new antenna figures into the
+                          top's antenna check
+Power                     123.54 mW in all and 18.88 mW in the clock at 90 MHz, sign-off's estimate at
+                          tt on the bench's workload with 5 mW for each SRAM (114.19 and 15.83 mW at
+                          75 MHz in release 1.3): 1.373 nJ a cycle against 1.523 nJ
+Scan chains               Eight chains, restitched on the new placement: seven on ``core_clk`` of 1,219
+                          or 1,220 flops and chain 7 of 229 flops on ``apb_pclk``, the same lengths as
+                          release 1.3, in a new order. Regenerate every test pattern from the new
+                          netlist; each byte of the lanes' byte FIFOs now sits behind a clock gate that
+                          ``scan_en`` opens
+Spare cells               131 groups of 12 cells (1,572 in all) at new places (table below); release 1.3's
+                          spares are gone with its layout
+Hold buffers              967 (315 in release 1.2)
+Views                     Every view is rebuilt: GDS, LEF, netlist (41,387 placed cells, of which 1,572
+                          spares), Liberty and SPEF at three corners, SDC and the reports
+========================= ==============================================================================
+
+What does not change: the outline, the pins (sign-off's frozen check holds ports, pins, pin order and outline
+to release 1.0's DEF with no change, run 033), the supply pins (the LEF's pin shapes are release 1.3's), the
+test modes, the resets and the budgets in nanoseconds. Every APB input's register stands within 51.5 um of its
+pin.
+
+Each APB input and the register that samples it, with the distance along x and y from the pin's centre to
+the register's (``make integration-tables``, from the layout of runs 033 and 034):
+
+.. include:: apb_inputs.rst
+
+A spare group holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, a ``mux2_2``, an ``a21oi_2``, an
+``o21ai_2``, a ``buf_4``, an ``sdfrtp_1`` held in reset and one ``conb_1`` that ties every input low. Every
+logic cell lies within 150 um of a group (Ortanique-HSC specification, section Spare cells). A fix lifts the
+``dont_touch`` mark of the spare and of its group's tie net before it moves a pin. The groups, by the middle
+of their cells (``make integration-tables``, from the layout of runs 033 and 034):
+
+.. include:: spare_groups.rst
 
 Release 1.3
 -----------
@@ -127,18 +202,8 @@ to release 1.0's DEF with no change, run 026), the met4 and met5 straps and the 
 release 1.0's DEF), the eight scan chains and their lengths (1,219 to 1,220 flops on ``core_clk``, 228 on
 ``apb_pclk``), the test modes, the resets, the port budgets and the constraints.
 
-Each APB input and the register that samples it, with the distance along x and y from the pin's centre to
-the register's (``make integration-tables``, from the layout of run 026):
-
-.. include:: apb_inputs.rst
-
-A spare group holds two ``nand2_2``, two ``nor2_2``, two ``inv_2``, a ``mux2_2``, an ``a21oi_2``, an
-``o21ai_2``, a ``buf_4``, an ``sdfrtp_1`` held in reset and one ``conb_1`` that ties every input low. Every
-logic cell lies within 150 um of a group (Ortanique-HSC specification, section Spare cells). A fix lifts the
-``dont_touch`` mark of the spare and of its group's tie net before it moves a pin. The groups, by the middle
-of their cells (``make integration-tables``, from the layout of run 026):
-
-.. include:: spare_groups.rst
+Release 1.2's tables of each APB input's register and of the spare groups are in these notes at its release
+commit; the tables below, under release 1.4, come from release 1.4's layout.
 
 Release 1.1
 -----------
@@ -376,7 +441,7 @@ East        ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``,    core     5
 East        ``m_axis_tready`` (in)                                    core     5.3 ns       16.0 ns
 South       APB inputs                                                APB      16.0 ns      16.0 ns
 South       APB outputs                                               APB      16.0 ns      16.0 ns
-North       ``scan_in[6:0]`` (in), ``scan_out[6:0]`` (out)            core     5.333 ns     16.0 ns
+North       ``scan_in[6:0]`` (in), ``scan_out[6:0]`` (out)            core     4.444 ns     16.0 ns
 North       ``scan_in[7]`` (in), ``scan_out[7]`` (out)                APB      16.0 ns      16.0 ns
 North       ``scan_en``, ``test_mode`` (in)                           core     held         held
 South       ``core_rst_n``, ``apb_presetn`` (in)                      own      bound        bound
@@ -392,8 +457,8 @@ So the top must meet these conditions at each port, with its own clock measured 
 * The scan ports and, in shift mode, every port take 40% of the clock period, so that the tester's timing
   has as much room as the block's (Ortanique-HSC specification, section Clocks, resets and modes).
 * ``scan_en`` and ``test_mode`` are held constant in each mode and have no timed path (see Test).
-* Each reset port is bounded at one period of its own clock from the pin (13.333 ns for ``core_rst_n`` and
-  40 ns for ``apb_presetn``) and has no hold check, because the block releases each reset through a
+* Each reset port is bounded at one period of its own clock from the pin (11.111 ns for ``core_rst_n`` from
+  release 1.4, 13.333 ns before, and 40 ns for ``apb_presetn``) and has no hold check, because the block releases each reset through a
   synchronizer.
 
 The block's worst slack against these budgets in run 017, from ``hsc_slack.txt``, in ns:
