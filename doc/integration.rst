@@ -383,7 +383,7 @@ eight SRAMs.
 Clocks
 ------
 
-``core_clk`` (75 MHz) and ``apb_pclk`` (25 MHz) are asynchronous to each other, and inside the block each
+``core_clk`` (90 MHz from release 1.4, 75 MHz before) and ``apb_pclk`` (25 MHz) are asynchronous to each other, and inside the block each
 reaches its registers through its own tree. ``core_clk`` runs from a root buffer at the pin through a designed
 trunk of inverters to taps near its sinks, and delay cells below the taps balance every branch to the latest
 one. ``apb_pclk`` has a single tap of the same kind at its pin (Ortanique-HSC specification, section Clock
@@ -458,8 +458,8 @@ So the top must meet these conditions at each port, with its own clock measured 
   has as much room as the block's (Ortanique-HSC specification, section Clocks, resets and modes).
 * ``scan_en`` and ``test_mode`` are held constant in each mode and have no timed path (see Test).
 * Each reset port is bounded at one period of its own clock from the pin (11.111 ns for ``core_rst_n`` from
-  release 1.4, 13.333 ns before, and 40 ns for ``apb_presetn``) and has no hold check, because the block releases each reset through a
-  synchronizer.
+  release 1.4, 13.333 ns before, and 40 ns for ``apb_presetn``) and has no hold check, because the block
+  releases each reset through a synchronizer.
 
 The block's worst slack against these budgets in run 017, from ``hsc_slack.txt``, in ns:
 
@@ -552,7 +552,7 @@ Set the two test controls as follows in each mode:
 ============== ============= =========== ============== ==============
 Mode           ``test_mode`` ``scan_en`` ``core_clk``   ``apb_pclk``
 ============== ============= =========== ============== ==============
-Functional     0             0           13.333 ns      40 ns
+Functional     0             0           11.111 ns      40 ns
 Shift          1             1           40 ns          40 ns
 ============== ============= =========== ============== ==============
 
