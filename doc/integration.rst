@@ -383,11 +383,11 @@ eight SRAMs.
 Clocks
 ------
 
-``core_clk`` (90 MHz from release 1.4, 75 MHz before) and ``apb_pclk`` (25 MHz) are asynchronous to each other, and inside the block each
-reaches its registers through its own tree. ``core_clk`` runs from a root buffer at the pin through a designed
-trunk of inverters to taps near its sinks, and delay cells below the taps balance every branch to the latest
-one. ``apb_pclk`` has a single tap of the same kind at its pin (Ortanique-HSC specification, section Clock
-trunk). In shift mode both clocks run at 40 ns.
+``core_clk`` (90 MHz from release 1.4, 75 MHz before) and ``apb_pclk`` (25 MHz) are asynchronous to each other,
+and inside the block each reaches its registers through its own tree. ``core_clk`` runs from a root buffer at
+the pin through a designed trunk of inverters to taps near its sinks, and delay cells below the taps balance
+every branch to the latest one. ``apb_pclk`` has a single tap of the same kind at its pin (Ortanique-HSC
+specification, section Clock trunk). In shift mode both clocks run at 40 ns.
 
 Insertion of run 017 in ns, by corner:
 
