@@ -7,14 +7,13 @@ its signal pins at the four die edges, feed its met5 supply straps at the west a
 its Liberty views or flat by its netlist and parasitics.
 
 The current release is 1.4, the 90 MHz grade, whose changes for the top are in the next section; those of
-release 1.3, a change of release 1.2 in the metal layers alone, and of release 1.2 follow it. The figures of the later
-sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
+release 1.3, a change of release 1.2 in the metal layers alone, and of release 1.2 follow it. The figures of the
+later sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
 handoff`` from the final routed database (flow stage ``12_eco``) of run 017, commit 55f9fc0, built from a clean
-clone. Their parasitics and timing were taken from the DEF of that
-database, the same file (SHA-256 4ccebae448e8...) that sign-off read when it gave SIGNOFF PASS on run 017.
-Every figure below comes from these views, from the hand-off reports written with them or from that sign-off
-report, and each table names its run. The figures move with every new layout, so take them from the views of
-the build that you integrate.
+clone. Their parasitics and timing were taken from the DEF of that database, the same file (SHA-256
+4ccebae448e8...) that sign-off read when it gave SIGNOFF PASS on run 017. Every figure below comes from these
+views, from the hand-off reports written with them or from that sign-off report, and each table names its run.
+The figures move with every new layout, so take them from the views of the build that you integrate.
 
 Release 1.4
 -----------
