@@ -86,3 +86,28 @@ from a decision FIFO read pointer to the decision row; ``m_axis_tready`` into th
 +0.558 ns; a lane's cycle count into the register file, +0.790 ns; the core reset into the lane gates' enables,
 +0.883 ns; the byte FIFO's count, +0.926 ns. The byte gates' enables meet setup with +2.43 ns and hold with
 +0.47 ns on the same extraction.
+
+Power at 90 MHz
+---------------
+
+``scripts/power_breakdown.py`` on this run's power table, against run 031 (release 1.3's RTL at 11.111 ns):
+
+==================================== ================ ================
+Part of the clock                    Run 031          This run
+==================================== ================ ================
+Trunk cells                          0.79 mW, 87      0.76 mW, 88
+Trunk wires                          1.94 mW          2.02 mW
+Delay cells                          1.06 mW, 174     1.24 mW, 198
+Clock gates and copies               0.71 mW, 122     1.08 mW, 308
+Trees behind the gates               6.34 mW, 620     5.06 mW, 446
+Trees behind the register taps       2.44 mW, 182     2.45 mW, 165
+ECO leaf cells                       --               0.10 mW, 94
+Leaf nets                            7.13 mW          6.17 mW
+Clock in all                         20.41 mW         18.88 mW
+==================================== ================ ================
+
+By unit, without the clock group, a lane takes 14.7 mW (7.3 mW in its two SRAMs, 5.5 mW in its registers and
+1.9 mW in its logic), against 16.5 to 16.7 mW in run 031 with 7.3 to 7.4 mW in its registers: the gated byte
+registers take 1.9 mW less in each lane. The working and previous-band tiles take 5.2 and 5.1 mW, the lifting
+engine 2.6, the packer 2.3, the predictor 2.2, the plane loader 1.7, the stream input 0.9 and the register file
+and scheduler 0.7 mW together. Sign-off's total of 123.54 mW adds the SRAMs' 5 mW a macro that the limits give.
