@@ -27,10 +27,11 @@ foreach gate [$block getInsts] {
     # Group the gated clock pins by square
     # A gate at the leaf level (settings) keeps its pins together and is never copied: its test enable is a
     # leaf net of the test enable tree, which no stage changes.
-    set sinks [lmap iterm [$gated getITerms] { expr {[$iterm isOutputSignal] ? [continue] : $iterm} }]
+    set leaf [leaf_gate $gate]
     set squares {}
-    foreach iterm $sinks {
-        if {[llength $sinks] <= $leaf_gate_size} {
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {$leaf} {
             dict lappend squares leaf $iterm
             continue
         }

@@ -195,16 +195,11 @@ proc skew_best {cell candidates pins fallback} {
         if {$best eq "" || abs($early - $floor - 0.05) < $best_gap} {
             set best $candidate
             set best_gap [expr {abs($early - $floor - 0.05)}]
-            set best_early $early
         }
     }
-    if {$best eq ""} {
-        set best $fallback
-        replace_cell $cell $best
-        set best_early [tcl::mathfunc::min {*}[lmap pin $pins { rise_arrival $pin }]]
-    }
+    if {$best eq ""} { set best $fallback }
     replace_cell $cell $best
-    list $best $best_early
+    list $best [tcl::mathfunc::min {*}[lmap pin $pins { rise_arrival $pin }]]
 }
 set arrivals {}
 foreach {name pin} $sink_pins { dict set arrivals $name [rise_arrival $pin] }
@@ -216,6 +211,15 @@ dict for {name arrival} $arrivals {
     set pin [dict get $sink_pins $name]
     if {![regexp {__se?df} [get_property [get_cells -of_objects $pin] ref_name]]} continue
     dict lappend early_nets [get_full_name [get_nets -of_objects $pin]] $pin
+}
+# A net that comes to drive one of these cells is above the leaf level: it takes the clock tree stage's
+# double-width rule, so that it is routed again on met3 and met4 like every other net above the leaves
+set rule [$block findNonDefaultRule clock_double]
+if {[dict size $early_nets] > 0 && $rule eq "NULL"} { error "flow: the database holds no clock_double rule" }
+proc rule_input {cell} {
+    global block rule
+    set net [[[$block findInst [get_full_name $cell]] findITerm A] getNet]
+    if {[$net getNonDefaultRule] eq "NULL"} { $net setNonDefaultRule $rule }
 }
 set skew_padded 0
 dict for {net pins} $early_nets {
@@ -235,30 +239,17 @@ dict for {net pins} $early_nets {
     set cells $best
     if {$early < $floor} {
         set input [get_pins -of_objects $cell -filter "direction == input"]
-        set delay [insert_buffer -buffer_cell [lindex $skew_delays 0] -load_pins $input -buffer_name clock_skew_delay \
-            -net_name clock_skew_delay -location $location]
-        lassign [skew_best [get_cells [get_full_name $delay]] $skew_delays $pins [lindex $skew_delays 0]] front early
+        set delay [get_cells [get_full_name [insert_buffer -buffer_cell [lindex $skew_delays 0] -load_pins $input \
+            -buffer_name clock_skew_delay -net_name clock_skew_delay -location $location]]]
+        lassign [skew_best $delay $skew_delays $pins [lindex $skew_delays 0]] front early
         set cells "$front and $best"
+        rule_input $delay
     }
+    rule_input $cell
     puts [format "flow: %d registers of %s from %.3f ns behind %s" $count $net \
         [tcl::mathfunc::min {*}[lmap pin $pins { dict get $arrivals [get_full_name $pin] }]] $cells]
     incr skew_padded
 }
-# A net that now drives one of these cells is above the leaf level: give it the clock tree stage's
-# double-width rule, so that it is routed again on met3 and met4 like every other net above the leaves
-set rule [$block findNonDefaultRule clock_double]
-if {$skew_padded > 0 && $rule eq "NULL"} { error "flow: the database holds no clock_double rule" }
-set ruled 0
-foreach inst [$block getInsts] {
-    if {![string match clock_skew* [$inst getName]]} continue
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getNonDefaultRule] eq "NULL"} {
-            [$iterm getNet] setNonDefaultRule $rule
-            incr ruled
-        }
-    }
-}
-puts "flow: $ruled nets above the leaf cells take the double-width rule"
 set times [lmap pin $all_sinks { rise_arrival $pin }]
 puts [format "flow: %d leaf nets padded, sinks from %.3f to %.3f ns, %.3f ns apart" $skew_padded \
     [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \

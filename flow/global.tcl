@@ -101,8 +101,8 @@ foreach cluster $clusters {
 # Spread the cells
 # The logic area is large beside the macros, so a moderate density keeps each unit together. The density
 # and two sites of padding on each side keep the densest register banks and coders below what the channels
-# between the macro rows can route (one site left an edge over on two of three seeds, two on one of three;
-# run 032), and the routability-driven passes swell the cells where the placer's own global routes, on the
+# between the macro rows can route (run 032 gives the trials of one and two sites), and the routability-driven
+# passes swell the cells where the placer's own global routes, on the
 # router's adjusted capacities, find a channel over its capacity.
 set_layer_adjustments
 

@@ -23,17 +23,6 @@ set tree_levels_max 12
 # Price wire in pF per um as the placement estimate does, on met1
 set tree_wire_cap 1.72e-4
 
-# Clock pins behind a clock gate
-proc tree_gated_loads {gate} {
-    set net [[$gate findITerm GCLK] getNet]
-    if {$net eq "NULL"} { return 0 }
-    set count 0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isOutputSignal]} { incr count }
-    }
-    return $count
-}
-
 # Input capacitance of a cell's pin at the slow corner
 proc tree_pin_cap {master pin} {
     global tree_pin_caps
@@ -349,7 +338,7 @@ foreach tree_name {scan_en test_mode} {
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
         set member [list {*}[tree_location $iterm] $iterm [tree_pin_cap $master [[$iterm getMTerm] getName]] 0]
-        if {[regexp {__s?dlclkp_} $master] && [tree_gated_loads $inst] > $leaf_gate_size} {
+        if {[regexp {__s?dlclkp_} $master] && ![leaf_gate $inst]} {
             lappend gate_pins $iterm
         } elseif {[regexp {__s?dlclkp_} $master]} {
             lappend main $member

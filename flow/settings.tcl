@@ -39,9 +39,9 @@ set aspect 1.5
 set core_margin_x [expr {22 * 0.46}]
 set core_margin_y [expr {4 * 2.72}]
 set macro_channel 60.0
-# The channel west of rows a and b is one more macro gap wide, 20.7 um (three gcells) over the other
-# channels: it carries the predictor's wires between the two tiles' ports and the west block, and left an
-# edge over at the working tile's north-west corner on one seed of three (run 032)
+# The channel west of rows a and b is 20.7 um (three gcells) wider than the macro channel: it carries the
+# predictor's wires between the two tiles' ports and the west block, and at 60 um left an edge over at the
+# working tile's north-west corner on one placement seed of three (run 032)
 set west_channel 80.7
 set macro_gap 60.0
 set south_band 140.0
@@ -50,6 +50,16 @@ set macro_halo 10.0
 # A clock gate that clocks no more registers than a leaf buffer of the test enable tree drives stands at the
 # leaf level: the clock tree stage does not copy it, and its test enable is a leaf load of that tree
 set leaf_gate_size 32
+proc leaf_gate {gate} {
+    global leaf_gate_size
+    set net [[$gate findITerm GCLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { incr sinks }
+    }
+    expr {$sinks <= $leaf_gate_size}
+}
 # Clock tree: each clock gate is copied into every square of this side that holds its registers, and the
 # tree builder forms leaf clusters of up to this many pins within this span (clock tree stage, run 032)
 set gate_square 200.0
