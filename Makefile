@@ -73,7 +73,8 @@ synth: $(SYNTH_OUT)/hsc.v
 
 # Flow stages
 # Each stage reads the database of the one before and is redone only when the content of an input changed
-FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) $(GRADE)/inputs.sha
+# A trial's settings file (FLOW_TRIAL), which the settings source last, is an input of every stage too
+FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) $(GRADE)/inputs.sha $(FLOW_TRIAL)
 
 define flow_stage
 $(FLOW_OUT)/$(1).sha: FORCE $(3)
@@ -245,10 +246,19 @@ RELEASE_1_0 := $(BUILD)/release-1.0
 RELEASE_1_0_COMMIT := 452668c
 RELEASE_1_0_DEF := $(RELEASE_1_0)/build/flow/12_eco.def
 
+# Worktree of an earlier release's commit under build/, checked to stand at that commit
+# A build folder kept from another checkout holds a worktree whose link this repository does not know: it is
+# removed and added again.
+# $(1) folder, $(2) commit
+define release_worktree
+	if [ -e $(1)/.git ] && ! git -C $(1) rev-parse --git-dir > /dev/null 2>&1; then rm -rf $(1); git worktree prune; fi
+	if [ ! -e $(1)/.git ]; then git worktree add --detach $(1) $(2); fi
+	test "$$(git -C $(1) rev-parse --short=7 HEAD)" = $(2)
+	mkdir -p $(1)/build
+endef
+
 $(RELEASE_1_0)/def.ok: flow/release-1.0.sha256
-	if [ ! -e $(RELEASE_1_0)/.git ]; then git worktree add --detach $(RELEASE_1_0) $(RELEASE_1_0_COMMIT); fi
-	test "$$(git -C $(RELEASE_1_0) rev-parse --short=7 HEAD)" = $(RELEASE_1_0_COMMIT)
-	mkdir -p $(RELEASE_1_0)/build
+	$(call release_worktree,$(RELEASE_1_0),$(RELEASE_1_0_COMMIT))
 	$(MAKE) -C $(RELEASE_1_0) build/flow/12_eco.odb FLOW_OUT=build/flow
 	cd $(RELEASE_1_0) && sha256sum -c $(CURDIR)/flow/release-1.0.sha256
 	touch $@

@@ -55,9 +55,7 @@ RELEASE_1_3_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u HANDOFF_STAGE 
                    $(MAKE) -C $(RELEASE_1_3) FLOW_OUT=build/flow
 
 $(RELEASE_1_3)/def.ok: flow/release-1.3.sha256
-	if [ ! -e $(RELEASE_1_3)/.git ]; then git worktree add --detach $(RELEASE_1_3) $(RELEASE_1_3_COMMIT); fi
-	test "$$(git -C $(RELEASE_1_3) rev-parse --short=7 HEAD)" = $(RELEASE_1_3_COMMIT)
-	mkdir -p $(RELEASE_1_3)/build
+	$(call release_worktree,$(RELEASE_1_3),$(RELEASE_1_3_COMMIT))
 	$(RELEASE_1_3_MAKE) build/halt_on_error/eco.odb
 	cd $(RELEASE_1_3) && sha256sum -c $(CURDIR)/flow/release-1.3.sha256
 	touch $@
