@@ -302,3 +302,8 @@ comparisons (its DEF checked against 52e08dacd545...).
 Runs: 031 (the first synthesis and layout at 11.111 ns, with the path classes and the plan), 032 (the byte FIFO
 clock gates, the placement and global-route trials, the clock skew and clock power trials), 033 (the recorded
 whole sign-off, from a clean clone of 6931232) and 034 (the release run).
+
+After 9fa5a51, commit 6601986 keeps one test of a leaf-level clock gate for the clock tree stage and the test
+enable tree and simplifies the ECO stage's leaf cells, and commit d487aa5 builds the worktrees of releases 1.0
+and 1.3 with one recipe; the flow then rebuilt release 1.4's DEF byte for byte (d2caaecdce60...), and release
+1.0's and release 1.3's DEFs matched their SHA-256.
