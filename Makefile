@@ -5,13 +5,22 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 .DELETE_ON_ERROR:
 
+# Product: hsc in release 1.0's outline, or hsc_compact, the compact derivative, whose stages and checks stand
+# in folders of their own
+PRODUCTS := hsc hsc_compact
+PRODUCT ?= hsc
+export PRODUCT
+product_tag = $(if $(filter hsc,$(1)),,-$(patsubst hsc_%,%,$(1)))
+PRODUCT_TAG := $(call product_tag,$(PRODUCT))
+PRODUCT_SETTINGS := $(if $(PRODUCT_TAG),flow/settings_$(PRODUCT).tcl)
+
 include tools/tools.mk
 -include mk/*.mk
 
 BUILD := build
 GRADE := $(BUILD)/grade
 SYNTH_OUT := $(BUILD)/synth
-FLOW_OUT ?= $(BUILD)/flow
+FLOW_OUT ?= $(BUILD)/flow$(PRODUCT_TAG)
 export FLOW_OUT
 # Seed of the placer's draws
 PLACE_SEED ?= 1
@@ -21,7 +30,7 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: release-1.0 integration-tables congestion-map test-trees path-classes help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: release-1.0 release-1.4 signoff-product $(addprefix signoff-,$(PRODUCTS)) integration-tables congestion-map test-trees path-classes help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -74,7 +83,7 @@ synth: $(SYNTH_OUT)/hsc.v
 # Flow stages
 # Each stage reads the database of the one before and is redone only when the content of an input changed
 # A trial's settings file (FLOW_TRIAL), which the settings source last, is an input of every stage too
-FLOW_COMMON := flow/settings.tcl $(CONSTRAINTS) $(GRADE)/inputs.sha $(FLOW_TRIAL)
+FLOW_COMMON := flow/settings.tcl $(PRODUCT_SETTINGS) $(CONSTRAINTS) $(GRADE)/inputs.sha $(FLOW_TRIAL)
 
 define flow_stage
 $(FLOW_OUT)/$(1).sha: FORCE $(3)
@@ -237,7 +246,7 @@ check-floorplan: $(FLOW_OUT)/$(FLOORPLAN_STAGE).odb
 
 # Sign-off's early run on the stitched placement
 early: $(FLOW_OUT)/5_stitch.odb
-	signoff run signoff/hsc.toml --early $(FLOW_OUT)/5_stitch.def
+	signoff run signoff/$(PRODUCT).toml --early $(FLOW_OUT)/5_stitch.def --out build/signoff/$(PRODUCT)-early
 
 # Release 1.0's layout
 # Sign-off's frozen check holds the outline and pins against release 1.0's routed DEF, which make rebuilds from
@@ -265,16 +274,50 @@ $(RELEASE_1_0)/def.ok: flow/release-1.0.sha256
 
 release-1.0: $(RELEASE_1_0)/def.ok
 
+# Release 1.4's layout
+# The compact derivative's frozen check holds its ports and pin order against release 1.4's routed DEF, rebuilt
+# the same way from release 1.4's commit
+RELEASE_1_4 := $(BUILD)/release-1.4
+RELEASE_1_4_COMMIT := 9fa5a51
+
+$(RELEASE_1_4)/def.ok: flow/release-1.4.sha256
+	$(call release_worktree,$(RELEASE_1_4),$(RELEASE_1_4_COMMIT))
+	$(MAKE) -C $(RELEASE_1_4) build/flow/12_eco.odb FLOW_OUT=build/flow PRODUCT=hsc
+	cd $(RELEASE_1_4) && sha256sum -c $(CURDIR)/flow/release-1.4.sha256
+	touch $@
+
+release-1.4: $(RELEASE_1_4)/def.ok
+
 # Sign-off
-# Rebuild every stage whose inputs changed and release 1.0's layout, run the whole sign-off, and then the
-# project's own checks on the netlist and layout; a failure of any of them fails the target after all have run
-SIGNOFF_JOBS ?= 12
+# Build both products' layouts and the releases' layouts that their frozen checks read, then run each
+# product's whole sign-off and the project's own checks on its netlist and layout, the two products side by
+# side; a failure of any of them fails the target after all have run
+SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
-signoff: $(FLOW_OUT)/hsc.gds $(RELEASE_1_0)/def.ok
+FROZEN_hsc := $(RELEASE_1_0)/def.ok
+FROZEN_hsc_compact := $(RELEASE_1_4)/def.ok
+
+signoff: $(GRADE)/done $(SYNTH_OUT)/hsc.v
+	status=0; \
+	$(MAKE) -k -j 2 $(addprefix signoff-,$(PRODUCTS)) || status=1; \
+	for product in $(PRODUCTS); do \
+	  folder=$(BUILD)/flow$$(test $$product = hsc || echo -$${product#hsc_}); \
+	  echo "signoff: $$product, log in $$folder/logs/signoff_product.log"; \
+	  grep -E '^SIGNOFF |FAIL' $$folder/logs/signoff_product.log || echo "signoff: $$product has no verdict"; \
+	done; \
+	exit $$status
+
+$(addprefix signoff-,$(PRODUCTS)): signoff-%:
+	mkdir -p $(BUILD)/flow$(call product_tag,$*)/logs
+	$(MAKE) signoff-product PRODUCT=$* FLOW_OUT=$(BUILD)/flow$(call product_tag,$*) \
+	  > $(BUILD)/flow$(call product_tag,$*)/logs/signoff_product.log 2>&1
+
+# One product: its layout, the release layout of its frozen check, the sign-off and the own checks
+signoff-product: $(FLOW_OUT)/hsc.gds $(FROZEN_$(PRODUCT))
 	mkdir -p $(FLOW_OUT)/logs
 	status=0; \
-	echo "signoff: log in $(FLOW_OUT)/logs/signoff.log"; \
-	signoff run signoff/hsc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_OUT)/logs/signoff.log 2>&1 || status=1; \
+	echo "signoff: $(PRODUCT), log in $(FLOW_OUT)/logs/signoff.log"; \
+	signoff run signoff/$(PRODUCT).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(FLOW_OUT)/logs/signoff.log 2>&1 || status=1; \
 	grep -v '^        pass' $(FLOW_OUT)/logs/signoff.log; \
 	$(MAKE) -k layout-checks project-checks SCAN_NETLIST=$(FLOW_OUT)/12_eco.v || status=1; \
 	$(MAKE) check-floorplan FLOORPLAN_STAGE=12_eco || status=1; \

@@ -103,7 +103,6 @@ proc centre_spot {members} {
 # Taps
 # Group the sinks in squares of the tap size; each group has a tap on the nearest band, below or above the
 # middle of the group
-set tap_size 350.0
 set groups {}
 foreach sink $sinks {
     lassign $sink iterm x y
@@ -121,7 +120,6 @@ puts "flow: [llength $sinks] core clock sinks in [llength $taps] taps"
 # Split the taps of each band, from west to east, into lines of at most the line span. Every line starts
 # at the spine with its own junction and runs bare to its first tap, so that the far taps share no stage
 # and no load with the near ones.
-set line_span 1200.0
 set lines {}
 set band_index 0
 foreach y $bands {

@@ -28,14 +28,6 @@ foreach inst [$block getInsts] {
 puts [format "flow: %.0f um2 of cells and %.0f um2 in %d macros" $cell_area $macro_area [llength $macros]]
 
 # Die and core
-# The outline is release 1.0's, which the payload top's floorplan holds: 684 rows of 6,093 sites, about
-# 10 um inside the die
-set die_width 2823.36
-set die_height 1882.24
-set core_x0 10.12
-set core_y0 10.88
-set core_x1 2812.90
-set core_y1 1871.36
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set site_width 0.46
@@ -86,9 +78,10 @@ proc macro_size {inst} {
 }
 
 # Place a macro by its lower left corner, on the manufacturing grid
-proc put_macro {role x y orient} {
-    global roles
+proc put_macro {role x y} {
+    global roles macro_orient
     set inst [dict get $roles $role]
+    set orient [dict get $macro_orient $role]
     set x [expr {round($x * 200) / 200.0}]
     set y [expr {round($y * 200) / 200.0}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
@@ -105,30 +98,36 @@ lassign [macro_size [dict get $roles state0]] state_width row_height_macro
 lassign [macro_size [dict get $roles planes0]] planes_width planes_height
 set row_a_top [expr {$core_y1 - $macro_channel}]
 set row_c_bottom [expr {$core_y0 + $south_band}]
-set row_channel [expr {($row_a_top - $row_c_bottom - 3 * $row_height_macro) / 2.0}]
-set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $row_channel}]
-puts [format "flow: macro rows with %.1f um channels between them" $row_channel]
+if {$channel_bc eq ""} {
+    set row_channel [expr {($row_a_top - $row_c_bottom - 3 * $row_height_macro) / 2.0}]
+    set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $row_channel}]
+    puts [format "flow: macro rows with %.1f um channels between them" $row_channel]
+} else {
+    set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $channel_bc}]
+    puts [format "flow: macro rows with channels of %.1f um between rows a and b and %.1f um between rows b and c" \
+        [expr {$row_a_top - $row_b_bottom - 2 * $row_height_macro}] $channel_bc]
+}
 
 # Row a: the previous-band tile turns its read port down to the predictor,
 # lane 0's state its own port down to lane 0
-set box [put_macro prev [expr {$core_x0 + $west_channel}] [expr {$row_a_top - $planes_height}] MX]
-set box [put_macro state0 [expr {[lindex $box 2] + $macro_gap}] [expr {$row_a_top - $row_height_macro}] R0]
+set box [put_macro prev [expr {$core_x0 + $west_channel}] [expr {$row_a_top - $planes_height}]]
+set box [put_macro state0 [expr {[lindex $box 2] + $macro_gap}] [expr {$row_a_top - $row_height_macro}]]
 set row_a_east [lindex $box 2]
 
 # Row b: the working tile turns its write port up to the predictor,
 # lane 0's buffer its read port up to lane 0, lane 1's state its own port down to lane 1
-set box [put_macro work [expr {$core_x0 + $west_channel}] $row_b_bottom MX]
-set box [put_macro planes0 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom R0]
-set box [put_macro state1 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom R0]
+set box [put_macro work [expr {$core_x0 + $west_channel}] $row_b_bottom]
+set box [put_macro planes0 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom]
+set box [put_macro state1 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom]
 
 # Row c from the east: lane 2's state turns its own port up to lane 2,
 # the buffers of lanes 1 and 2 their read ports up to their lanes
 set x [expr {$core_x1 - $east_channel - $state_width}]
-set box [put_macro state2 $x $row_c_bottom MX]
+set box [put_macro state2 $x $row_c_bottom]
 set x [expr {[lindex $box 0] - $macro_gap - $planes_width}]
-set box [put_macro planes2 $x $row_c_bottom R0]
+set box [put_macro planes2 $x $row_c_bottom]
 set x [expr {[lindex $box 0] - $macro_gap - $planes_width}]
-set box [put_macro planes1 $x $row_c_bottom R0]
+set box [put_macro planes1 $x $row_c_bottom]
 set row_c_west [lindex $box 0]
 
 # Rows beyond the clock reach
@@ -170,14 +169,25 @@ foreach {left right} {prev state0 work planes0 planes0 state1 planes1 planes2 pl
 }
 
 # Pins
-# Every signal pin stands where release 1.0 placed it, with its layer and shape, so that the payload top's
-# routing to the block does not change
-set pin_file flow/pins.txt
+# Every signal pin keeps the edge, offset along it, layer and shape that release 1.0 gave it, so that the
+# payload top's routing to the block changes least; on a smaller die the pins of the north and east edges
+# move with their edge
+set pin_dx [expr {round(($die_width - [lindex $pin_outline 0]) * $dbu)}]
+set pin_dy [expr {round(($die_height - [lindex $pin_outline 1]) * $dbu)}]
+set pin_east [expr {round([lindex $pin_outline 0] * $dbu)}]
+set pin_north [expr {round([lindex $pin_outline 1] * $dbu)}]
 set placed 0
 set channel [open $pin_file r]
 while {[gets $channel line] >= 0} {
     if {[string match "#*" $line] || [string trim $line] eq ""} continue
     lassign $line name layer_name x0 y0 x1 y1 status
+    if {$x1 == $pin_east} {
+        set x0 [expr {$x0 + $pin_dx}]
+        set x1 [expr {$x1 + $pin_dx}]
+    } elseif {$y1 == $pin_north} {
+        set y0 [expr {$y0 + $pin_dy}]
+        set y1 [expr {$y1 + $pin_dy}]
+    }
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "flow: $pin_file names $name, which is no port of the netlist" }
     set layer [[$block getTech] findLayer $layer_name]

@@ -32,13 +32,35 @@ set dont_use_cells {sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_*}
 # rule's spacing of a side (conb_1 and and2_0); and2_0 beside a buf_1 left a marker in run 023.
 set padded_cells {sky130_fd_sc_hd__conb_1 sky130_fd_sc_hd__o21ai_0 sky130_fd_sc_hd__and2_0}
 
+# Product
+# The compact derivative (hsc_compact) reads the same settings, and then its own file, which gives its outline,
+# macro places, pins, channels and trunk
+set product hsc
+if {[info exists ::env(PRODUCT)]} { set product $::env(PRODUCT) }
+
 # Floorplan
 set utilization 0.46
 set aspect 1.5
-# Keep the core on the site and row grid, about 10 um inside the die
-set core_margin_x [expr {22 * 0.46}]
-set core_margin_y [expr {4 * 2.72}]
+# Outline of release 1.0, which the payload top's floorplan holds: 684 rows of 6,093 sites, about 10 um
+# inside the die
+set die_width 2823.36
+set die_height 1882.24
+set core_x0 10.12
+set core_y0 10.88
+set core_x1 2812.90
+set core_y1 1871.36
+# Signal pins of release 1.0, and the outline that they were drawn for; a pin keeps its offset along its edge
+set pin_file flow/pins.txt
+set pin_outline {2823.36 1882.24}
+# Macro rows: channel above row a, and between rows b and c (empty: the two row channels are equal)
 set macro_channel 60.0
+set channel_bc ""
+# Macro orientation by role
+set macro_orient {prev MX state0 R0 work MX planes0 R0 state1 R0 state2 MX planes2 R0 planes1 R0}
+# Starting utilization that the core is derived for (empty: the outline is fixed, and the check only reports it)
+set start_utilization ""
+# Narrowest gap between a macro and the core edge that the floorplan check takes, other than flush
+set edge_gap 60.0
 # The channel west of rows a and b is 20.7 um (three gcells) wider than the macro channel: it carries the
 # predictor's wires between the two tiles' ports and the west block, and at 60 um left an edge over at the
 # working tile's north-west corner on one placement seed of three (run 032)
@@ -68,6 +90,10 @@ set leaf_diameter 150
 # Registers stay within this distance of the clock pin along the trunk, which keeps the insertion delay
 # of a gated register under 3.5 ns: the specification's clock trunk section gives the delay of each stage
 set clock_reach 3300.0
+# Clock trunk: sinks are grouped in squares of the tap size, and a line of the trunk spans at most the line
+# span from its first tap
+set tap_size 350.0
+set line_span 1200.0
 
 # Layers
 set signal_layers met1-met4
@@ -160,6 +186,9 @@ set apb_register_depth 24.0
 set mouth_west 80.0
 set mouth_east 130.0
 set mouth_density 30
+
+# Settings of a product other than hsc
+if {$product ne "hsc"} { source flow/settings_$product.tcl }
 
 # A trial may override any setting above from a file of its own
 if {[info exists ::env(FLOW_TRIAL)]} { source $::env(FLOW_TRIAL) }

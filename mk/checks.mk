@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECKS_BUILD := build/checks
+CHECKS_BUILD := build/checks$(PRODUCT_TAG)
 CHECK_TIMEOUT := 900
 
 .PHONY: project-checks check-faults check-reset check-reset-fault check-scan check-scan-fault check-sdc check-sdc-fault
@@ -71,7 +71,7 @@ check-reset-fault:
 	$(call check_fault_run,check-reset-fault,$(RESET_FAULT_BUILD)/check.log,$(RESET_FAULT_COMMAND),RESET CHECK FAIL)
 
 # Scan shift check of the stitched netlist, or of the flow's latest netlist when there is one
-SCAN_NETLIST ?= build/flow/$(shell ls build/flow 2>/dev/null | grep -E '^[0-9]+_[a-z_]+\.v$$' | sort -n | tail -n 1)
+SCAN_NETLIST ?= $(FLOW_OUT)/$(shell ls $(FLOW_OUT) 2>/dev/null | grep -E '^[0-9]+_[a-z_]+\.v$$' | sort -n | tail -n 1)
 SCAN_CHAINS ?= $(FLOW_OUT)/scan_chains.txt
 SCAN_CHECK_BUILD := $(CHECKS_BUILD)/scan
 SCAN_FAULT_BUILD := $(CHECKS_BUILD)/scan-fault

@@ -25,21 +25,20 @@ proc microns {value} {
 }
 
 # Outline
-set die_width [microns [$die dx]]
-set die_height [microns [$die dy]]
-set ratio [expr {$die_width / $die_height}]
-puts [format "check: die %.2f x %.2f um, ratio %.4f" $die_width $die_height $ratio]
+set die_dx [microns [$die dx]]
+set die_dy [microns [$die dy]]
+set ratio [expr {$die_dx / $die_dy}]
+puts [format "check: die %.2f x %.2f um, ratio %.4f, area %.0f um2" $die_dx $die_dy $ratio [expr {$die_dx * $die_dy}]]
 if {abs($ratio - 1.5) > 0.001} {
     fail [format "the die is %.4f wide for its height, not 3:2" $ratio]
 }
 
-# Fixed outline
-# The re-spin keeps release 1.0's die and core, so the utilization is only reported
-set outline {die_width 2823.36 die_height 1882.24 core_x0 10.12 core_y0 10.88 core_x1 2812.90 core_y1 1871.36}
+# Outline of the settings
+set outline [list die_width $die_width die_height $die_height core_x0 $core_x0 core_y0 $core_y0 core_x1 $core_x1 core_y1 $core_y1]
 set measured [list die_width [$die dx] die_height [$die dy] core_x0 [$core xMin] core_y0 [$core yMin] core_x1 [$core xMax] core_y1 [$core yMax]]
 foreach {name value} $measured {
     if {$value != round([dict get $outline $name] * $dbu)} {
-        fail [format "%s is %.3f um, the fixed outline gives %.2f um" $name [microns $value] [dict get $outline $name]]
+        fail [format "%s is %.3f um, the settings give %.2f um" $name [microns $value] [dict get $outline $name]]
     }
 }
 puts [format "check: core (%.2f, %.2f) to (%.2f, %.2f) um" [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
@@ -70,21 +69,26 @@ set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set start [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "check: starting utilization %.2f%% of %s (%.0f um2 of cells, %.0f um2 of macros, %.0f um2 of core)" \
     [expr {100 * $start}] $netlist $cell_area $macro_area $core_area]
+if {$start_utilization ne "" && abs($start - $start_utilization) > 0.005} {
+    fail [format "the starting utilization is %.2f%%, the settings derive the core for %.1f%%" [expr {100 * $start}] [expr {100 * $start_utilization}]]
+}
 
 # Macro orientation by role
-set orientations {prev_tile MX work_tile MX lane0_state R0 lane0_planes R0 lane1_state R0 lane1_planes R0 lane2_state MX lane2_planes R0}
 set found {}
 foreach inst $macros {
     set name [string map {\\ ""} [$inst getName]]
-    if {[regexp {(prev_tile|work_tile)} $name -> role]} {
+    if {[regexp {prev_tile} $name]} {
+        set role prev
+    } elseif {[regexp {work_tile} $name]} {
+        set role work
     } elseif {[regexp {lane\[([0-9]+)\].*u_(planes|state)} $name -> lane kind]} {
-        set role lane${lane}_$kind
+        set role $kind$lane
     } else {
         fail "macro $name has no role"
         continue
     }
     dict set found $role 1
-    set expected [dict get $orientations $role]
+    set expected [dict get $macro_orient $role]
     if {[$inst getOrient] ne $expected} {
         fail "macro $name ($role) is [$inst getOrient], the floorplan gives $expected"
     }
@@ -95,7 +99,8 @@ if {[dict size $found] != 8} {
 puts "check: [llength $macros] macros in their orientations"
 
 # Keep-outs
-# No cell within the halo of a macro, and no gap between macros or to the core edge that is neither flush nor 60 um
+# No cell within the halo of a macro, and no gap from a macro to the core edge that is neither flush nor at
+# least the settings' edge gap
 set halo [expr {round($macro_halo * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -112,13 +117,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "check: $intruders cells within the $macro_halo um macro halos"
-set gap_limit [expr {round($macro_gap * $dbu)}]
+set gap_limit [expr {round($edge_gap * $dbu)}]
 foreach macro $macros {
     set box [$macro getBBox]
     foreach {side gap} [list west [expr {[$box xMin] - [$core xMin]}] east [expr {[$core xMax] - [$box xMax]}] \
                              south [expr {[$box yMin] - [$core yMin]}] north [expr {[$core yMax] - [$box yMax]}]] {
         if {$gap > 0 && $gap < $gap_limit} {
-            fail [format "%s is %.2f um from the core's %s edge, neither flush nor %.0f um" [$macro getName] [microns $gap] $side $macro_gap]
+            fail [format "%s is %.2f um from the core's %s edge, neither flush nor %.0f um" [$macro getName] [microns $gap] $side $edge_gap]
         }
     }
 }
