@@ -1182,3 +1182,141 @@ wires of nets beside the new ones; release 1.1's patch moved 25 such nets beside
 (run 019). The bound allows as many neighbours as touched nets, so ``nets_rerouted`` is at most 138. Cells
 added, removed, moved and resized are each at most 0. A spare taken for hold or antenna repair would add its
 nets to the touched count.
+
+Compact derivative
+------------------
+
+The compact derivative (``hsc_compact``, release 1.5) is release 1.4's design in a smaller outline, for a
+payload chip that has less room for the block. It keeps release 1.4's RTL, benches, 90 MHz grade, port
+budgets, clock limits, clock layers, IR limit, pin edges and pin order, and the clock pin at the south-west
+corner. The same flow builds it from the floorplan up: its outline, macro places, channels and trunk settings
+stand in ``flow/settings_hsc_compact.tcl``, which the flow's settings read after their own when ``make`` is
+given ``PRODUCT=hsc_compact``, and every script finds the macros, rows and bands by query. Release 1.4 (``hsc``)
+stays a product and builds byte for byte as before.
+
+Outline
+~~~~~~~
+
+The core holds release 1.4's synthesized cells and the eight macros at 60% starting utilization. The
+synthesized netlist has 354,615 um2 of cells and the macros take 2,032,512 um2, so the core needs
+2,387,127 / 0.60 = 3,978,545 um2. With the same margins as release 1.0 (22 sites and four rows, 10.12 um and
+10.88 um on each side), a 3:2 die of that core has a core height of 1,624.5 um, which is 597 rows of 2.72 um
+(1,623.84 um). A die of exactly 3:2 on that height is 1,645.60 um high and 2,468.40 um wide, which leaves a
+core of 5,322 sites (2,448.16 um):
+
+============================ ======================== ========================
+Figure                       hsc (release 1.4)        hsc_compact
+============================ ======================== ========================
+Die                          2,823.36 x 1,882.24 um   2,468.40 x 1,645.60 um
+Die area                     5.314 mm2                4.062 mm2
+Core                         (10.12, 10.88) to        (10.12, 10.88) to
+                             (2,812.90, 1,871.36) um  (2,458.28, 1,634.72) um
+Rows and sites               684 x 6,093              597 x 5,322
+Starting utilization         45.78%                   60.05%
+============================ ======================== ========================
+
+The die area lies inside the limits' window of 4,050,000 to 4,080,000 um2. The floorplan check
+(``make check-floorplan PRODUCT=hsc_compact``) reports the starting utilization from the synthesized netlist
+and fails beyond 0.5 points of 60%.
+
+Pins
+~~~~
+
+Every signal pin keeps its edge, its offset along that edge, its layer and its shape from release 1.4. Pins
+on the south and west edges therefore stand exactly where they did, and the pins on the north and east edges
+move with their edge, by -236.64 um in y and by -354.96 um in x. The order of the pins along each edge is
+release 1.4's, and sign-off's frozen check compares the ports and pin order with release 1.4's routed DEF.
+The south edge holds 84 APB pins at 50 to 730 um and the clock and core reset at 12 and 18 um, the west edge
+36 stream input pins at 608 to 656 um, the east edge 36 stream output pins at 401 to 449 um, and the north
+edge 18 test pins at 110 to 1,167 um. The pitch is unchanged, so every pin keeps its spacing to the next.
+
+Macros and channels
+~~~~~~~~~~~~~~~~~~~
+
+The macros keep release 1.4's three rows and orientations, in the same order along the data flow. Stream
+input enters on the west, beside the previous-band tile (row a) and the working tile (row b), whose ports face
+the predictor between them. The loader writes the lane buffers from below: lane 0's buffer in row b, and the
+buffers of lanes 1 and 2 in row c, whose write ports face the south band. Each lane's logic lies between its
+buffer's read port and its own state macro's port 0: lane 0 in the channel between rows a and b, lanes 1 and
+2 in the channel between rows b and c. Each state macro turns its port 1 toward the lane that reads it
+(lane 0 reads lane 2's state, lane 1 lane 0's, lane 2 lane 1's). The packer lies in the east, beside the
+output pins.
+
+The three rows are each 446.46 um high, the height of a state macro, so 284.46 um of the core's height is left
+for the four horizontal channels, against 520.6 um in release 1.4. The channels are sized from the global
+route of release 1.4 (run 033's layout) and of run 031, measured by ``make channel-tracks``: at each cut across a
+channel, the tracks that the global route used in the layers that run along it, against the tracks left
+after the router's adjustments. The measured peak, divided by 90% of the tracks offered per micron, gives the
+width that the same demand would need:
+
+============== ========== ========== =============== ============ ================================
+Channel        hsc width  Peak use   Needed width    Compact      Crossing the peak cut
+                          (tracks)   (peak, 90%)     width
+============== ========== ========== =============== ============ ================================
+Above row a    60.0 um    109        44 um           40.0 um      lane 0, lane 0 state's port 1
+Rows a and b   190.5 um   255        102 to 148 um   72.0 um      lane 1, predictor
+Rows b and c   190.5 um   368        145 to 153 um   104.0 um     packer with lanes 1 and 2
+South band     140.0 um   247        100 to 157 um   68.46 um     lane 2 (run 033), loader (031)
+West channel   80.7 um    138        66 um           80.7 um      predictor, previous tile
+East channel   100.0 um   147        77 um           100.0 um     lane 2
+Gaps in a row  60.0 um    24 to 114  12 to 58 um     60.0 um      lanes 0 and 1
+============== ========== ========== =============== ============ ================================
+
+The needed widths add up to about 400 um against the 284.46 um left, so the channels cannot carry release
+1.4's demand as it stood. Most of that demand is logic that release 1.4's placement put inside the wide
+channels, not wires that must pass them: at the peak cut of the channel between rows b and c, 254 of the
+362 wires belong to the packer, and at the south band's 214 of 239 to lane 2. The macro pins and the wires
+that must pass a channel are far fewer (for example 70 port 0 pins of each buffer and 11 of lane 2's state
+into the south band). The compact floorplan therefore keeps the vertical channels at release 1.4's widths,
+splits the horizontal height in proportion to the measured need (with the channel above row a at 40 um, the
+least that holds the capture registers of lane 0's state port 1), and moves logic out of the horizontal
+channels into the open areas that the smaller rows leave:
+
+* the south-west area under the working tile and west of row c (about 400 x 620 um), which takes the
+  stream input, the register file and the APB input registers, and the loader;
+* the area east of lane 0's state macro above row b (about 600 x 560 um, less the corner beyond the clock
+  reach), beside
+  channel ab's east end and lane 1's state macro;
+* the area east of row b above lane 2's state macro (about 370 um wide and 300 to 680 um high inside the
+  clock reach), beside the
+  packer's output pins.
+
+Global placement caps the cell density in the horizontal channels while the cells spread, as release 1.4
+capped the south band's west mouth, so that a unit whose pins open into a channel keeps its registers at the
+pins (the capture registers are held there) and its other logic in the open area beside it. The cap's level is
+set at global route on the first compact layout. The capture registers stand in strips 16 um deep, against
+24 um in release 1.4, so that two strips facing each other leave room for wires in a 72 um channel.
+
+Rows beyond the clock reach are cut as in release 1.4: the reach of 3.3 mm from the clock pin cuts the
+north-east corner beyond x + y = 3,300 um, about 0.31 mm2 of the core. Every macro clock pin lies inside the
+reach: the farthest, lane 1's state macro's port 1 clock, is about 3,050 um from the clock pin.
+
+Clock trunk
+~~~~~~~~~~~
+
+The trunk is built by the same stage from the same rules (section Clock trunk). The bands lie in the middles of
+the four horizontal channels, at about 45, 578, 1,112 and 1,615 um. The spine up the west edge is 1.6 mm
+long against 1.8 mm, and the lines are at most 2.4 mm against 2.8 mm, so every sink lies as far along the
+trunk as in release 1.4 or less, and the farthest register stays within the 3.3 mm reach. The estimate of
+section Clock trunk (about 0.22 ns a millimetre bare, 0.6 ns a millimetre with taps, 1.1 ns of root, tap,
+gate and tree) gives at most the 3.4 ns of release 1.4 at 3.3 mm, within the 3.5 ns insertion limit. Taps
+stay in 350 um squares: the rows are narrower, so more taps share a band line, and the lines are split at
+1.2 mm as before. Skew must stay within 0.6 ns with the ECO stage's leaf balance.
+
+Power grid and static drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.4's: met1 rails, met4 straps and met5 straps at a 50 um pitch, fed at the ends of the
+met5 straps on the west and east die edges. The block draws about the same current (123.5 mW at 1.8 V, about
+69 mA), over fewer and shorter straps: 32 met5 straps of 2.47 mm a net, against 37 of 2.82 mm. The current
+of a strap grows by 37/32 and the farthest point from an edge comes 0.875 times as near, so the drop of a
+strap, which grows with its current and its half length, changes by about 1.16 x 0.875, or 1.01 times. From
+release 1.4's 0.37% (run 033), the compact derivative is expected near 0.4%, against the 2% limit.
+
+Spare cells
+~~~~~~~~~~~
+
+The spare groups follow section Spare cells on the compact layout: the same kinds, a grid of groups every
+280 um, with added groups where a logic cell is more than 140 um from a group, and at least 1% of the placed
+cells of every region as spares. The core is 0.76 times release 1.4's, so about 100 groups are expected
+against 131.
