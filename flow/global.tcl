@@ -114,27 +114,59 @@ set_layer_adjustments
 # mouth over its capacity (run 031). A partial blockage above the APB input registers' boxes caps the cell
 # density there while the cells spread; it is taken out before legalization, which would count the taps
 # under it as misplaced.
-set row_c_west ""
-set row_c_bottom ""
-foreach macro [$block getInsts] {
-    if {![[$macro getMaster] isBlock]} continue
-    set box [$macro getBBox]
-    if {$row_c_bottom eq "" || [$box yMin] < $row_c_bottom || ([$box yMin] == $row_c_bottom && [$box xMin] < $row_c_west)} {
-        set row_c_bottom [$box yMin]
-        set row_c_west [$box xMin]
+set caps {}
+if {$mouth_density ne ""} {
+    set row_c_west ""
+    set row_c_bottom ""
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set box [$macro getBBox]
+        if {$row_c_bottom eq "" || [$box yMin] < $row_c_bottom || ([$box yMin] == $row_c_bottom && [$box xMin] < $row_c_west)} {
+            set row_c_bottom [$box yMin]
+            set row_c_west [$box xMin]
+        }
+    }
+    set mouth [list [expr {double($row_c_west) / $dbu - $mouth_west}] \
+        [expr {double([$core yMin]) / $dbu + $apb_register_depth + $macro_halo}] \
+        [expr {double($row_c_west) / $dbu + $mouth_east}] [expr {double($row_c_bottom) / $dbu - $macro_halo}]]
+    lappend caps [create_blockage -region $mouth -max_density $mouth_density]
+    puts [format "flow: south band mouth %.1f %.1f %.1f %.1f um held to %d%% density in global placement" \
+        {*}$mouth $mouth_density]
+}
+
+# Density cap in the channels above and below each macro, for the global placement alone
+# A unit whose macro pins open into a narrow channel keeps its capture registers there (above) and spreads its
+# other cells into the open areas beside the channel
+if {$channel_density ne ""} {
+    set macro_boxes {}
+    foreach macro [$block getInsts] {
+        if {[[$macro getMaster] isBlock]} { lappend macro_boxes [$macro getBBox] }
+    }
+    set channels {}
+    foreach box $macro_boxes {
+        set below [$core yMin]
+        set above [$core yMax]
+        foreach other $macro_boxes {
+            if {$other eq $box || [$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax]} continue
+            if {[$other yMax] <= [$box yMin]} { set below [expr {max($below, [$other yMax])}] }
+            if {[$other yMin] >= [$box yMax]} { set above [expr {min($above, [$other yMin])}] }
+        }
+        foreach {y0 y1} [list $below [$box yMin] [$box yMax] $above] {
+            if {$y1 - $y0 > round($channel_height * $dbu)} continue
+            dict set channels [list [$box xMin] $y0 [$box xMax] $y1] 1
+        }
+    }
+    foreach channel [dict keys $channels] {
+        set region [lmap value $channel { expr {double($value) / $dbu} }]
+        lappend caps [create_blockage -region $region -max_density $channel_density]
+        puts [format "flow: channel %.1f %.1f %.1f %.1f um held to %d%% density in global placement" {*}$region $channel_density]
     }
 }
-set mouth [list [expr {double($row_c_west) / $dbu - $mouth_west}] \
-    [expr {double([$core yMin]) / $dbu + $apb_register_depth + $macro_halo}] \
-    [expr {double($row_c_west) / $dbu + $mouth_east}] [expr {double($row_c_bottom) / $dbu - $macro_halo}]]
-set mouth_blockage [create_blockage -region $mouth -max_density $mouth_density]
-puts [format "flow: south band mouth %.1f %.1f %.1f %.1f um held to %d%% density in global placement" \
-    {*}$mouth $mouth_density]
 
 global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding \
     -pad_right $place_padding -random_seed $place_seed
 
-odb::dbBlockage_destroy $mouth_blockage
+foreach cap $caps { odb::dbBlockage_destroy $cap }
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -100,13 +100,57 @@ proc order_strip {members} {
 
 # Cut the core clock's flops into seven strips of equal count from west to east
 set core_chains 7
-set members [lsort -real -index 1 [dict get $flops core_clk]]
-set count [llength $members]
-set chains {}
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    lappend chains [list core_clk [order_strip [lrange $members $first $last]]]
+if {!$stitch_leaf_groups} {
+    set members [lsort -real -index 1 [dict get $flops core_clk]]
+    set count [llength $members]
+    set chains {}
+    for {set chain 0} {$chain < $core_chains} {incr chain} {
+        set first [expr {$chain * $count / $core_chains}]
+        set last [expr {($chain + 1) * $count / $core_chains - 1}]
+        lappend chains [list core_clk [order_strip [lrange $members $first $last]]]
+    }
+} else {
+    # Stitch the registers behind each leaf-level clock gate one after another
+    # They share the gate's own leaf net, so a hop between them needs no hold buffer in the shift mode, where
+    # hops between two such gates' registers took most of release 1.4's added hold buffers. Each gate's
+    # registers form one unit at their centre, which the strips and their order take as a whole.
+    set units {}
+    set gated {}
+    foreach member [dict get $flops core_clk] {
+        set driver ""
+        foreach iterm [[[[lindex $member 0] findITerm CLK] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver ne "" && [regexp {__s?dlclkp_} [[$driver getMaster] getName]] && [leaf_gate $driver]} {
+            dict lappend gated [$driver getName] $member
+        } else {
+            lappend units [list [list $member] [lindex $member 1] [lindex $member 2]]
+        }
+    }
+    dict for {gate group} $gated {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 1 }]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $group { lindex $member 2 }]] / [llength $group]}]
+        lappend units [list [lsort -real -index 1 $group] $x $y]
+    }
+    puts "flow: [dict size $gated] leaf-level gates stitched as units of their registers"
+
+    # Cut the units into strips of about equal register count from west to east
+    set units [lsort -real -index 1 $units]
+    set count [llength [dict get $flops core_clk]]
+    set chains {}
+    set strip {}
+    set taken 0
+    set chain 0
+    foreach unit $units {
+        lappend strip $unit
+        incr taken [llength [lindex $unit 0]]
+        if {$chain < $core_chains - 1 && $taken >= ($chain + 1) * $count / $core_chains} {
+            lappend chains [list core_clk [concat {*}[lmap unit [order_strip $strip] { lindex $unit 0 }]]]
+            set strip {}
+            incr chain
+        }
+    }
+    lappend chains [list core_clk [concat {*}[lmap unit [order_strip $strip] { lindex $unit 0 }]]]
 }
 lappend chains [list apb_pclk [order_strip [dict get $flops apb_pclk]]]
 

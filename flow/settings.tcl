@@ -95,6 +95,9 @@ set clock_reach 3300.0
 set tap_size 350.0
 set line_span 1200.0
 
+# Scan stitch: the registers behind each leaf-level clock gate stand one after another in their chain
+set stitch_leaf_groups 0
+
 # Layers
 set signal_layers met1-met4
 set clock_layers met3-met4
@@ -186,6 +189,9 @@ set apb_register_depth 24.0
 set mouth_west 80.0
 set mouth_east 130.0
 set mouth_density 30
+# Density cap in the channels of at most this height above and below the macros (empty: none)
+set channel_density ""
+set channel_height 200.0
 
 # Settings of a product other than hsc
 if {$product ne "hsc"} { source flow/settings_$product.tcl }

@@ -26,3 +26,4 @@ set capture_depth 16.0
 # The channels' density cap takes the place of release 1.4's cap at the south band's west mouth
 set mouth_density ""
 set channel_density 30
+
