@@ -756,3 +756,206 @@ N23    Through traffic at the mouth was not counted against the window's capacit
        there went from 24 (run 031) to none.
 N24    Corrected in the specification (modes, clock trunk, test control trees).         --
 ====== ================================================================================ ==================
+
+Release 1.5 compact derivative plan
+-----------------------------------
+
+The compact derivative (``hsc_compact``, release 1.5) is release 1.4's design in a die of 2,468.40 x 1,645.60 um,
+with release 1.4's RTL, limits, pin edges and pin order. Its plan was reviewed before the first compact layout.
+The review read the requirements, the specification at commit e8079d7 (section Compact derivative and the
+sections that it relies on: Floorplan with Clock trunk, Stage delay and Clock power, Spare cells, Timing budget,
+Progress and the neighbour read, Read pipelines and Memories), the ports of the interface document, the earlier
+sections of this document and the records of release 1.4's layouts (runs 031, 032 and 033). It also read the
+flow's scripts and settings, and measured with small scripts of its own on the floorplan and power grid that the
+derivative's settings produce, on release 1.4's layout (DEF d2caaecdce60) and on the channel measurement of the
+global routes of run 031 and release 1.4 (``make channel-tracks``): the pins by edge, the macro pins that connect
+to other cells, the free rows by region, the shortest wires around the macros, the spare stage's lattice and
+additions worked on the compact rows, and the trunk's bands. The areas of release 1.4's units come from its
+global placement and final layout, with each unnamed cell counted under the nearest named cell that it connects
+to. No flow stage was run for the derivative, so no figure below rests on a compact placement or route, and the
+RTL and the bench were not read. Rows C1 to C11 are its cases. Each works a case through the plan's own figures
+and the compact floorplan and, where the plan is wrong, silent or unsupported, gives the figure or text that it
+needs.
+
+======= ======================================================== ======== ============================================ ==================================
+ID      Failing case                                             Severity Fix                                          Covered by
+======= ======================================================== ======== ============================================ ==================================
+C1      Room for global placement. Release 1.4's global          high     Set the placement density, the padding and   global placement's cell and free
+        placement put 640,985 um2 of cells (549,140 um2 at its            the channel caps together from this count    area on the first compact layout;
+        start, and 16.7% of timing-driven growth), with two               before the first layout. One site of padding global route count on three seeds
+        sites of padding on each side, in 1,812,321 um2 of free           gives 0.43 without the caps and 0.48 with
+        area, a density of 0.35 against its target of 0.45 (the           them, so the density must rise above 0.45 in
+        stage's log of release 1.4's layout). Counted the same            either case. The plan should state the
+        way (rows less taps, the gaps between macros, the                 resulting density of each open area.
+        capture strips, the APB input boxes and, for release
+        1.4, 70% of the mouth cap), the compact rows have
+        1,284,607 um2 free, and release 1.4's rows 1,819,558
+        um2, 0.4% from the stage's own figure. The same cells
+        then need a density of 0.50 (0.43 at the start), over
+        the target before any cap. With the four horizontal
+        channels (379,753 um2 free) held to 30%, the other
+        904,854 um2 must take 0.58. The plan carries release
+        1.4's density and padding over unchanged.
+C2      APB pins under lane 1's buffer. The south pins keep      high     Reorder row c so that no buffer's write port make channel-tracks on the first
+        their offsets, but row c now starts at x = 416.78 um              opens over x 650 to 740 um, or size the band compact layout (south band at x
+        instead of 771.40 um. 56 of the 86 south pins (x 664.93           under the APB pins from the count above. Row 650 to 740 um); global route count
+        to 730.25 um, 21 inputs and 35 outputs) and the 15 APB            c cannot move far enough east, since with    on three seeds
+        input registers held at their pins (x 680.5 to 695.4 um)          lane 2's state macro flush with the core
+        now stand under lane 1's buffer, whose 38 connected               edge lane 1's buffer still starts at x =
+        write pins (x 497.2 to 712.8 um) open into the same               516.74 um. The plan should say where the
+        68.46 um band. A cut at x = 660 um must carry the                 register file and the APB output registers
+        loader's 38 writes to lane 2's buffer, its 10 writes to           stand.
+        lane 1's pins east of the cut and the 52 connected APB
+        pins (4 are unread write data bits), 100 wires, against
+        188 tracks (169 at 90%) at release 1.4's 2.75 tracks a
+        micron. This is the mix that left 24 edges over at the
+        band's west mouth in run 031, in a band of 140 um. The
+        plan sends the register file and the APB input registers
+        to the south-west area, but the input registers are held
+        at their pins.
+C3      Units and open areas. The plan names units only for the  high     Give an area budget by unit and area (padded global placement on the first
+        south-west area (stream input, register file with the             area at global placement, free area,         compact layout; make
+        APB input registers, loader). It leaves out the lifting           resulting density) that places every unit,   check-floorplan on the compact
+        engine, which reads the working tile's port 1 (35                 the lifting engine and each lane included,   layout (lane areas)
+        connected pins, facing that area and the west end of              within the target density, and name each
+        channel bc) and stood wholly in release 1.4's west                lane's area.
+        block. In release 1.4's global placement, with padding,
+        the three named units took 97,181 um2, and 148,599 um2
+        with the lifting engine, the scheduler and the resets,
+        against 235,491 um2 free in that area (105,971 um2 at
+        the target of 0.45). The plan names no unit for the two
+        eastern areas. The lanes and the packer took 456,629
+        um2, and the eastern areas have 545,045 um2 free
+        (245,270 um2 at the target), so about 211,400 um2 of
+        them must stay in the horizontal channels, where a 30%
+        cap admits 113,926 um2 in all. The cap therefore cannot
+        move the lanes out, and the only open areas at the ends
+        of channel bc are those that the plan gives the front
+        end and the packer.
+C4      Channel widths and what must pass. The table's compact   medium   Restate the table with the widths that make  make channel-tracks on the first
+        widths between rows a and b (72.0 um) and b and c (104.0          channel-tracks measures, the tracks offered  compact layout
+        um) are spacings of rows of state-macro height. Where             and, for each channel, the wires that must
+        ports face each other the channels are 101.92 um (lane            pass (macro pins, the lane-to-packer and
+        0's state over its buffer) and 131.84 um (previous tile           loader wires, the neighbour reads) against
+        over working tile) between rows a and b, and 133.92 um            90% of them. Keep the top channel at its
+        between row c's buffers and row b. 104.0 um holds only            measured need or show what leaves it.
+        over the 129 um where lane 2's state faces lane 1's, and
+        no channel is 72 um wide. At release 1.4's offer per
+        micron (2.99, 2.78, 2.68 and 2.75 tracks) the channels
+        offer 120 tracks (top), 283 and 367 (ab), 359 (bc) and
+        188 (south band), against release 1.4's peaks of 109,
+        255 (between the tiles), 368 and 247, and run 031's of
+        98, 307 (under lane 0's state), 345 and 358. Connected
+        macro pins open into them: 51 and the 18 north pins
+        (top), 122 (ab), 150 (bc), 91 and 52 APB pins (south
+        band). At bc's peak cut 210 of the 254 wires that the
+        plan counts as the packer's join the packer to a lane
+        and pass wherever the packer stands, and only 19 are the
+        packer's own. The top channel stays below the plan's own
+        need of 44 um.
+C5      The density cap. The plan sets the cap's level at global medium   Give each channel a level of its own, below  global placement and make
+        route on the first compact layout, but the settings fix           release 1.4's density where the compact      channel-tracks on the first
+        30%, which commit 5f78b1f, after the plan, applies in             offers fewer tracks for the same length      compact layout
+        the channels of up to 200 um above and below each macro           (south band, top channel), keep the boxes
+        (at commit e8079d7 the global placement stage read no             out of the open areas, and state each level
+        such cap). At 30% the cap moves nothing from the south            with its reason in the plan. C1 and C3 give
+        band or the top channel, where release 1.4's global               the room that the cap needs.
+        placement left 24.8% and 9.6% with the padding (18.0%
+        and 6.0% without), although the compact offers 47% and
+        55% of release 1.4's tracks there. In channels ab and bc
+        (37.6% and 38.0%) it moves about a fifth. The cap's
+        boxes take the width of each macro and thus also cap
+        about 91,000 um2 of rows in the open areas: west of row
+        c under the working tile, above lane 2's state east of
+        lane 1's, and above lane 0's buffer east of its state.
+C6      The trunk's reach. The plan argues from the shorter      medium   Base the insertion estimate on the farthest  make clock-tree on the first
+        spine and lines that every sink stays within 3.3 mm               sink under the stage's band rule (at most    compact layout
+        along the trunk. The trunk stage gives each 350 um                3,817 um on the compact rows) against
+        square's tap the band nearest in height to the group, so          release 1.4's 3.397 ns at 3,868 um, or let
+        a sink above the middle between two bands takes the               the stage choose a tap's band by its length
+        upper band. Measured as spine, line and a straight drop           along the trunk.
+        from the band, 8.5% of the compact's row sites lie
+        beyond 3,300 um (6.2% in release 1.4), and 28.6% of the
+        area east of row b, which the plan gives the packer. The
+        farthest is 3,817 um at (2,447, 847) um, sent to the
+        band at 1,112 um, where the band at 578 um gives 3,294
+        um. Release 1.4's layout had 468 of its 9,075 registers
+        and clock gates beyond 3,300 um, the farthest at 3,868
+        um (lane 2's modeler at (2,298, 991) um), and routed at
+        3.397 ns, 0.103 ns under the limit. The compact's worst
+        spot is shorter, but the 3.3 mm premise holds in neither
+        layout.
+C7      Power goals. The derivative's goals are release 1.4's    medium   Estimate the clock group and the total on    sign-off's power check; the clock
+        own sign-off figures, 123.54 mW in all and 18.88 mW in            the compact placement (gate copies and tree  power breakdown on the first
+        the clock group (run 033), with no margin, and the plan           wire by lane, the trunk) before the layout,  compact layout
+        gives no estimate. Moving lane logic out of the channels          and state what the plan does if the estimate
+        into the open areas spreads each lane over more 200 um            exceeds the goals.
+        squares and so more gate copies. In release 1.4 each
+        lane's registers already lay in 34 to 42 such squares,
+        and run 032 found that the wider placement of two sites
+        of padding took 0.6 mW back in the trees behind the
+        gates.
+C8      The neighbour read. The plan is silent on it, and the    low      Give the three hops and requests with these  sign-off's slack check at the slow
+        budget allows about 2,000 um for the hop from the                 lengths, correct the budget's 2,000 um, and  corner; the path class report's
+        capture register to the arrival register. With the lanes          mark the request paths, which end at a       lane-to-lane classes on the first
+        where the plan puts them, the shortest routes around the          macro, as estimates.                         compact layout
+        macros are 1,740 um (lane 1 from lane 0's state, whose
+        capture strip is on its north side), 960 um (lane 2 from
+        lane 1's) and 2,135 um (lane 0 from lane 2's, through
+        the gaps of rows c and b), against 1,870, 945 and 2,615
+        um on release 1.4's floorplan. Lane 0's request reaches
+        the port 1 pins of lane 2's state in 1,925 to 2,250 um
+        within one cycle, against the typical view's setup. At
+        0.5 ns a millimetre the longest hop takes about 1.1 ns
+        of 8.30 ns, so the four cycles stand.
+C9      The static drop. The plan scales only the met5 straps    low      State the share of the rails and met4 straps sign-off's drop check
+        (37/32 x 0.875, 1.01 times). The met1 rails and met4              in the estimate. The grid stays as it is.
+        straps carry the cells' current to them, and on the
+        compact rows the cells take 35% of the row area against
+        25% (release 1.4's 508,538 um2 of cells in 1,446,380
+        against 2,036,361 um2 of rows), while the met4 straps of
+        a net shrink from about 60,000 um to 34,000 to 36,000
+        um. If the whole 0.37% of run 033 grew with the cell
+        density of the rows (1.41 times), the drop would be
+        0.52%, still a quarter of the 2% limit.
+C10     Stream input pins beside the working tile. The plan says low      State where the stream input and its         sign-off's port budget check at
+        that the west pins stand where they did, but the working          registers stand on the compact floorplan,    the slow corner; make
+        tile has moved down to y = 629.8 um. 27 of the 36 stream          and count the west channel's south end with  channel-tracks on the first
+        input pins (y 620.5 to 655.86 um) now stand beside it             them.                                        compact layout (west channel)
+        across the 80.7 um west channel, where in release 1.4
+        the tile started 102 um above the top pin. The input
+        registers, which stand at these pins with 3.73 ns left,
+        share the channel's south end (70.7 um of rows west of
+        the tile's halo) with the predictor's wires to the
+        tile's ten left pins and with the predictor, which in
+        release 1.4 placed 275 of its 447 named cells in that
+        channel.
+C11     Figures of the plan. The die, the core height, the 597   low      Correct the figures in the specification and make check-floorplan
+        rows, the 3:2 ratio, the die area (4,061,999 um2, inside          set the core's east edge on the site grid    PRODUCT=hsc_compact; none needed
+        4,050,000 to 4,080,000 um2) and the 60.05% utilization            (2,458.24 um).                               (text)
+        are right. 5,322 sites are 2,448.12 um, and the rows end
+        at x = 2,458.24 um, not at the 2,458.28 um of the
+        settings and the table. Release 1.4 had 521.1 um of
+        horizontal channels, not 520.6 um. Of each buffer's 70
+        port 0 pins into the south band, only 38 connect to
+        other cells, since the write port's 32 read data pins
+        have no load. The area east of row b is about 416 um
+        wide and 306 to 722 um high above the halo of lane 2's
+        state macro, not 370 and 300 to 680 um. The spare
+        stage's rules on the compact rows give 108 groups (62 on
+        the lattice, 58 added, 12 dropped), not about 100; the
+        same count gives release 1.4's 131.
+======= ======================================================== ======== ============================================ ==================================
+
+The review found 11 faults: three high (C1, C2 and C3), four medium (C4 to C7) and four low (C8 to C11). C1 and C3
+show that the compact rows have no room for release 1.4's placement settings and that the channel cap cannot move
+the lanes out of the horizontal channels. C2 shows that the APB pins now stand under the write port of lane 1's
+buffer, the mix of run 031's overflow in a band half as tall. All three need an answer in the plan before the
+first layout. The other cases found no fault. All 176 pins fit the new edges at release 1.4's offsets and pitch
+(0.92 um on the south and north edges, 1.36 um on the west and east) and in release 1.4's order, and the farthest
+stands at x + y = 2,917 um, inside the clock reach. The macros keep their 60 um gaps and 10 um halo, no row lies
+under a macro or its halo, and every row piece holds taps. Every macro clock pin lies inside the reach, the
+farthest (lane 1's state macro, port 1) at 3,045 um. The capture registers of the half-cycle SRAM reads stand in
+strips that end 26 um from their macros, against 34 um in release 1.4, so the narrower channels do not lengthen
+those paths. The spare stage's rules give 108 groups, and every place on the compact rows lies within 140 um of
+one. The grid has the 32 met5 straps a net across the die that the plan gives, fed at 64 points a net.
