@@ -1202,7 +1202,7 @@ synthesized netlist has 354,615 um2 of cells and the macros take 2,032,512 um2, 
 2,387,127 / 0.60 = 3,978,545 um2. With the same margins as release 1.0 (22 sites and four rows, 10.12 um and
 10.88 um on each side), a 3:2 die of that core has a core height of 1,624.5 um, which is 597 rows of 2.72 um
 (1,623.84 um). A die of exactly 3:2 on that height is 1,645.60 um high and 2,468.40 um wide, which leaves a
-core of 5,322 sites (2,448.16 um):
+core of 5,322 sites (2,448.12 um):
 
 ============================ ======================== ========================
 Figure                       hsc (release 1.4)        hsc_compact
@@ -1210,7 +1210,7 @@ Figure                       hsc (release 1.4)        hsc_compact
 Die                          2,823.36 x 1,882.24 um   2,468.40 x 1,645.60 um
 Die area                     5.314 mm2                4.062 mm2
 Core                         (10.12, 10.88) to        (10.12, 10.88) to
-                             (2,812.90, 1,871.36) um  (2,458.28, 1,634.72) um
+                             (2,812.90, 1,871.36) um  (2,458.24, 1,634.72) um
 Rows and sites               684 x 6,093              597 x 5,322
 Starting utilization         45.78%                   60.05%
 ============================ ======================== ========================
@@ -1242,8 +1242,16 @@ buffer's read port and its own state macro's port 0: lane 0 in the channel betwe
 (lane 0 reads lane 2's state, lane 1 lane 0's, lane 2 lane 1's). The packer lies in the east, beside the
 output pins.
 
+Row c is shorter than the core by less than in release 1.4, so it starts at x = 416.74 um, west of the APB
+pins (x = 50 to 730 um). Row c therefore holds lane 2's state macro at its west end, over the APB pins, then
+lane 2's buffer and, at the east end, lane 1's buffer below lane 1's state macro in row b. The south band
+under the APB pins then holds only the state macro's port 1 (11 pins, lane 0's neighbour read), and the
+loader reaches the two buffers' write ports through the 60 um gaps west of each, not past the APB pins.
+Lane 1's buffer and state macro face each other across the channel between rows b and c, and lane 2 spans
+that channel from its state macro to its buffer.
+
 The three rows are each 446.46 um high, the height of a state macro, so 284.46 um of the core's height is left
-for the four horizontal channels, against 520.6 um in release 1.4. The channels are sized from the global
+for the four horizontal channels, against 521.1 um in release 1.4. The channels are sized from the global
 route of release 1.4 (run 033's layout) and of run 031, measured by ``make channel-tracks``: at each cut across a
 channel, the tracks that the global route used in the layers that run along it, against the tracks left
 after the router's adjustments. The measured peak, divided by 90% of the tracks offered per micron, gives the
@@ -1266,30 +1274,44 @@ The needed widths add up to about 400 um against the 284.46 um left, so the chan
 1.4's demand as it stood. Most of that demand is logic that release 1.4's placement put inside the wide
 channels, not wires that must pass them: at the peak cut of the channel between rows b and c, 254 of the
 362 wires belong to the packer, and at the south band's 214 of 239 to lane 2. The macro pins and the wires
-that must pass a channel are far fewer (for example 70 port 0 pins of each buffer and 11 of lane 2's state
-into the south band). The compact floorplan therefore keeps the vertical channels at release 1.4's widths,
+that must pass a channel are far fewer (for example 38 connected port 0 pins of each buffer and 11 of lane 2's
+state into the south band). The compact floorplan therefore keeps the vertical channels at release 1.4's widths,
 splits the horizontal height in proportion to the measured need (with the channel above row a at 40 um, the
 least that holds the capture registers of lane 0's state port 1), and moves logic out of the horizontal
 channels into the open areas that the smaller rows leave:
 
 * the south-west area under the working tile and west of row c (about 400 x 620 um), which takes the
-  stream input, the register file and the APB input registers, and the loader;
+  stream input, the register file and the APB input registers, and the lifting engine;
 * the area east of lane 0's state macro above row b (about 600 x 560 um, less the corner beyond the clock
-  reach), beside
-  channel ab's east end and lane 1's state macro;
-* the area east of row b above lane 2's state macro (about 370 um wide and 300 to 680 um high inside the
-  clock reach), beside the
-  packer's output pins.
+  reach), which takes lane 0 beside the east end of the channel between rows a and b;
+* the area east of row b above lane 1's buffer (about 416 um wide and 306 to 722 um high inside the clock
+  reach), which takes the packer beside its output pins and part of lane 1.
 
-Global placement caps the cell density in the horizontal channels while the cells spread, as release 1.4
-capped the south band's west mouth, so that a unit whose pins open into a channel keeps its registers at the
-pins (the capture registers are held there) and its other logic in the open area beside it. The cap's level is
-set at global route on the first compact layout. The capture registers stand in strips 16 um deep, against
-24 um in release 1.4, so that two strips facing each other leave room for wires in a 72 um channel.
+The loader stays in the channel between rows b and c near the three buffers' write ports. The widths in the
+table are between the rows; where the ports of two macros face each other the channel is wider, since the
+tiles and buffers are 30 um lower than the state macros (101.92 to 131.84 um between rows a and b, 133.92 um
+between rows b and c).
+
+Release 1.4's global placement spread 640,985 um2 of padded cells (two sites on each side, and the timing-driven
+growth) at a density of 0.35. The compact core leaves 1,284,607 um2 of free area, so the same cells need a
+density of 0.50, and more outside the channels: the placement's target density is 0.58. Global placement
+caps the cell density in the horizontal channels at 45% while the cells spread, as release 1.4 capped the
+south band's west mouth, over the width that each macro shares with the macro facing it, so that a unit whose
+pins open into a channel keeps its registers at the pins (the capture registers are held there) and spreads
+its other logic into the open area beside it. The lanes and the packer cannot all leave the channels: about
+0.21 mm2 of their padded cells stay there, which a cap of 30% would not hold. The level is judged at global
+route on the first compact layout. The capture registers stand in strips 16 um deep, against 24 um in release
+1.4, so that two strips facing each other leave room for wires between them.
 
 Rows beyond the clock reach are cut as in release 1.4: the reach of 3.3 mm from the clock pin cuts the
 north-east corner beyond x + y = 3,300 um, about 0.31 mm2 of the core. Every macro clock pin lies inside the
 reach: the farthest, lane 1's state macro's port 1 clock, is about 3,050 um from the clock pin.
+
+The neighbour reads run from lane 2's state macro at the west end of row c to lane 0 (about 1.8 mm around
+the macros, through the gap between the working tile and lane 0's buffer), from lane 0's state macro's port 1
+above row a to lane 1 at the east end of the channel between rows b and c (about 1.7 mm), and from lane 1's
+state macro's port 1 to lane 2 (about 1.5 mm), within the 2,000 um that section Timing budget
+allows the hop. The request paths that end at a state macro's port 1 rest on the typical view, and are estimates.
 
 Clock trunk
 ~~~~~~~~~~~
@@ -1303,6 +1325,11 @@ gate and tree) gives at most the 3.4 ns of release 1.4 at 3.3 mm, within the 3.5
 stay in 350 um squares: the rows are narrower, so more taps share a band line, and the lines are split at
 1.2 mm as before. Skew must stay within 0.6 ns with the ECO stage's leaf balance.
 
+The reach is measured from the pin, but a tap takes the nearest band in height, so a sink's path along the
+trunk is longer than its distance from the pin: 8.5% of the compact rows' sites lie beyond 3.3 mm along the
+trunk (at most 3.82 mm), as 468 of release 1.4's sinks did (at most 3.87 mm), whose tree still met 3.397 ns
+of insertion (run 033). The clock tree check on the routed layout (``make clock-tree``) judges the figure.
+
 Power grid and static drop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1311,12 +1338,22 @@ met5 straps on the west and east die edges. The block draws about the same curre
 69 mA), over fewer and shorter straps: 32 met5 straps of 2.47 mm a net, against 37 of 2.82 mm. The current
 of a strap grows by 37/32 and the farthest point from an edge comes 0.875 times as near, so the drop of a
 strap, which grows with its current and its half length, changes by about 1.16 x 0.875, or 1.01 times. From
-release 1.4's 0.37% (run 033), the compact derivative is expected near 0.4%, against the 2% limit.
+release 1.4's 0.37% (run 033), the compact derivative is expected near 0.4%, against the 2% limit. The cells
+stand 1.41 times as dense in the rows, and a drop that grew in that ratio would still be 0.52%.
+
+Power
+~~~~~
+
+The goals hold the derivative to release 1.4's sign-off estimates, 123.54 mW in all and 18.88 mW in the clock
+group (run 033). The cells, activity and clock gating are release 1.4's, and the wires are shorter: the die's
+sides are 0.87 times as long, so the switching power of the signal nets and of the trunk should fall. Against
+that, the denser rows may take more repair and hold buffers. The plan expects the derivative within both
+goals, and the first compact layout's sign-off power estimate judges it.
 
 Spare cells
 ~~~~~~~~~~~
 
 The spare groups follow section Spare cells on the compact layout: the same kinds, a grid of groups every
 280 um, with added groups where a logic cell is more than 140 um from a group, and at least 1% of the placed
-cells of every region as spares. The core is 0.76 times release 1.4's, so about 100 groups are expected
-against 131.
+cells of every region as spares. The stage's rules, worked on the compact rows, give 108 groups against
+131.

@@ -122,12 +122,12 @@ set box [put_macro state1 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom]
 
 # Row c from the east: lane 2's state turns its own port up to lane 2,
 # the buffers of lanes 1 and 2 their read ports up to their lanes
-set x [expr {$core_x1 - $east_channel - $state_width}]
-set box [put_macro state2 $x $row_c_bottom]
-set x [expr {[lindex $box 0] - $macro_gap - $planes_width}]
-set box [put_macro planes2 $x $row_c_bottom]
-set x [expr {[lindex $box 0] - $macro_gap - $planes_width}]
-set box [put_macro planes1 $x $row_c_bottom]
+set x [expr {$core_x1 - $east_channel}]
+foreach role $row_c_order {
+    lassign [macro_size [dict get $roles $role]] width
+    set box [put_macro $role [expr {$x - $width}] $row_c_bottom]
+    set x [expr {[lindex $box 0] - $macro_gap}]
+}
 set row_c_west [lindex $box 0]
 
 # Rows beyond the clock reach
@@ -158,7 +158,12 @@ puts "flow: $cut rows cut at the clock reach of $clock_reach um, $removed remove
 
 # Soft blockages between macros of a row
 # Keep the gaps between neighbouring macros for their side pins and the wires that pass
-foreach {left right} {prev state0 work planes0 planes0 state1 planes1 planes2 planes2 state2} {
+set neighbours {prev state0 work planes0 planes0 state1}
+set row_c_west_east [lreverse $row_c_order]
+foreach left [lrange $row_c_west_east 0 end-1] right [lrange $row_c_west_east 1 end] {
+    lappend neighbours $left $right
+}
+foreach {left right} $neighbours {
     set a [[dict get $roles $left] getBBox]
     set b [[dict get $roles $right] getBBox]
     set x0 [expr {double([$a xMax]) / $dbu}]

@@ -142,18 +142,31 @@ if {$channel_density ne ""} {
     foreach macro [$block getInsts] {
         if {[[$macro getMaster] isBlock]} { lappend macro_boxes [$macro getBBox] }
     }
+    # A channel spans the width that a macro shares with the nearest macro that faces it, or the macro's
+    # own width at a core edge
     set channels {}
+    set limit [expr {round($channel_height * $dbu)}]
     foreach box $macro_boxes {
-        set below [$core yMin]
-        set above [$core yMax]
+        set below {}
+        set above {}
         foreach other $macro_boxes {
             if {$other eq $box || [$other xMax] <= [$box xMin] || [$other xMin] >= [$box xMax]} continue
-            if {[$other yMax] <= [$box yMin]} { set below [expr {max($below, [$other yMax])}] }
-            if {[$other yMin] >= [$box yMax]} { set above [expr {min($above, [$other yMin])}] }
+            if {[$other yMax] <= [$box yMin] && [$box yMin] - [$other yMax] <= $limit} { lappend below $other }
+            if {[$other yMin] >= [$box yMax] && [$other yMin] - [$box yMax] <= $limit} { lappend above $other }
         }
-        foreach {y0 y1} [list $below [$box yMin] [$box yMax] $above] {
-            if {$y1 - $y0 > round($channel_height * $dbu)} continue
-            dict set channels [list [$box xMin] $y0 [$box xMax] $y1] 1
+        if {![llength $below] && [$box yMin] - [$core yMin] <= $limit} {
+            dict set channels [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]] 1
+        }
+        foreach other $below {
+            dict set channels [list [expr {max([$box xMin], [$other xMin])}] [$other yMax] \
+                [expr {min([$box xMax], [$other xMax])}] [$box yMin]] 1
+        }
+        if {![llength $above] && [$core yMax] - [$box yMax] <= $limit} {
+            dict set channels [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]] 1
+        }
+        foreach other $above {
+            dict set channels [list [expr {max([$box xMin], [$other xMin])}] [$box yMax] \
+                [expr {min([$box xMax], [$other xMax])}] [$other yMin]] 1
         }
     }
     foreach channel [dict keys $channels] {

@@ -55,6 +55,8 @@ set pin_outline {2823.36 1882.24}
 # Macro rows: channel above row a, and between rows b and c (empty: the two row channels are equal)
 set macro_channel 60.0
 set channel_bc ""
+# Macros of row c from the east
+set row_c_order {state2 planes2 planes1}
 # Macro orientation by role
 set macro_orient {prev MX state0 R0 work MX planes0 R0 state1 R0 state2 MX planes2 R0 planes1 R0}
 # Starting utilization that the core is derived for (empty: the outline is fixed, and the check only reports it)
