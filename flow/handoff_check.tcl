@@ -29,6 +29,13 @@ if {[$master getType] ne "BLOCK"} {
     fail "the abstract is of class [$master getType], not BLOCK"
 }
 
+# Outline of the product's settings
+puts [format "handoff check: the settings of %s give a die of %.2f x %.2f um" $product $die_width $die_height]
+if {$width != round($die_width * $dbu) || $height != round($die_height * $dbu)} {
+    fail [format "the abstract is %.2f x %.2f um, not the die of the settings" \
+        [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+}
+
 # Pins of the abstract by layer
 # Signal pins must lie on met1 to met4, supply pins on met5 at the west or east edge
 set signal_layers {met1 met2 met3 met4}

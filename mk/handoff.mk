@@ -1,20 +1,22 @@
 # Hand-off views for the payload top
 
-HANDOFF_OUT ?= build/handoff
+# Each product's views stand in a folder of their own: build/handoff for hsc, build/handoff-compact for the
+# compact derivative
+HANDOFF_OUT ?= build/handoff$(PRODUCT_TAG)
 HANDOFF_STAMP := flow/stamp.sh
 HANDOFF_GRADE := build/grade
 HANDOFF_OPEN_RUN := openroad -threads 4 -no_splash -exit
 HANDOFF_OPEN_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 
-# Final routed database, its DEF and the GDS of the flow
+# Final routed database, its DEF and the GDS of the product's flow
 # These are inputs only: no rule here rebuilds a flow stage, and a missing or changed file shows in the stamps
 HANDOFF_STAGE ?= 12_eco
-HANDOFF_DB ?= build/flow/$(HANDOFF_STAGE).odb
+HANDOFF_DB ?= build/flow$(PRODUCT_TAG)/$(HANDOFF_STAGE).odb
 HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
-HANDOFF_GDS ?= build/flow/hsc.gds
+HANDOFF_GDS ?= build/flow$(PRODUCT_TAG)/hsc.gds
 
 # Sign-off run of the same layout, whose figures the reports are compared with
-HANDOFF_SIGNOFF ?= build/signoff/hsc
+HANDOFF_SIGNOFF ?= build/signoff/$(PRODUCT)
 
 # Corners and the kit's extraction rules of each
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -34,12 +36,14 @@ HANDOFF_VIEWS := $(HANDOFF_OUT)/hsc.gds $(HANDOFF_OUT)/hsc.lef $(HANDOFF_OUT)/hs
                  $(HANDOFF_SPEFS) $(HANDOFF_LIBS)
 HANDOFF_REPORTS := $(HANDOFF_OUT)/hsc_slack.txt $(HANDOFF_OUT)/hsc_clock_layers.txt $(HANDOFF_OUT)/hsc_parasitics.txt \
                    $(HANDOFF_OUT)/hsc_slack_75mhz.txt
-HANDOFF_COMPARISONS := $(HANDOFF_OUT)/hsc_lef_compare.txt $(HANDOFF_OUT)/hsc_arcs_compare.txt
+HANDOFF_PIN_TABLE := $(if $(filter hsc,$(PRODUCT)),,$(HANDOFF_OUT)/hsc_pins_compare.txt)
+HANDOFF_COMPARISONS := $(HANDOFF_OUT)/hsc_lef_compare.txt $(HANDOFF_PIN_TABLE) $(HANDOFF_OUT)/hsc_arcs_compare.txt
 HANDOFF_OPEN_DB := $(HANDOFF_OUT)/open/hsc.odb
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF_OUT) \
               HANDOFF_OPEN_DB=$(HANDOFF_OPEN_DB)
 
-.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults handoff-compare-faults release-1.3
+.PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults handoff-compare-faults handoff-pin-faults \
+        release-1.3 release-1.4-views
 
 # Release 1.3's abstract and timing views
 # The views are compared with release 1.3's, which make rebuilds from its release commit in a worktree of its
@@ -68,8 +72,57 @@ $(RELEASE_1_3)/views.ok: $(RELEASE_1_3)/def.ok
 
 release-1.3: $(RELEASE_1_3)/views.ok
 
-# Views of the release in build/handoff, with the abstract and the timing arcs compared with release 1.3's
+# Release 1.4's abstract and timing views
+# The compact derivative's views are compared with release 1.4's, which release 1.4's own make writes into
+# build/handoff of its worktree from the routed database there. That database is only read: the rule stops
+# unless the worktree is the one that make release-1.4 builds, at the release commit, with the DEF of the
+# release's SHA-256. The release's make runs without this make's settings, which would otherwise reach it
+# through the environment.
+RELEASE_1_4_TREE := build/release-1.4
+RELEASE_1_4_OUT := build/handoff
+RELEASE_1_4_LEF := $(RELEASE_1_4_TREE)/$(RELEASE_1_4_OUT)/hsc.lef
+RELEASE_1_4_LIB = $(RELEASE_1_4_TREE)/$(RELEASE_1_4_OUT)/hsc_$(1).lib
+RELEASE_1_4_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u HANDOFF_STAGE -u HANDOFF_SIGNOFF -u HANDOFF_DB \
+                   -u HANDOFF_DEF -u HANDOFF_GDS -u HANDOFF_OUT -u PRODUCT -u FLOW_TRIAL \
+                   $(MAKE) -C $(RELEASE_1_4_TREE) FLOW_OUT=build/flow
+
+$(RELEASE_1_4_TREE)/views.ok: flow/release-1.4.sha256
+	test $(RELEASE_1_4_TREE) = $(RELEASE_1_4)
+	test "$$(git -C $(RELEASE_1_4_TREE) rev-parse --short=7 HEAD 2> /dev/null)" = $(RELEASE_1_4_COMMIT) \
+	  || { echo "handoff: $(RELEASE_1_4_TREE) is no worktree at $(RELEASE_1_4_COMMIT), which make release-1.4 builds"; exit 1; }
+	cd $(RELEASE_1_4_TREE) && sha256sum -c $(CURDIR)/flow/release-1.4.sha256 \
+	  || { echo "handoff: release 1.4's DEF is missing or changed, make release-1.4 builds it"; exit 1; }
+	$(RELEASE_1_4_MAKE) HANDOFF_OUT=$(RELEASE_1_4_OUT) \
+	  $(RELEASE_1_4_OUT)/hsc.lef $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_1_4_OUT)/hsc_$(corner).lib)
+	touch $@
+
+release-1.4-views: $(RELEASE_1_4_TREE)/views.ok
+
+# Release whose abstract and timing arcs each product's are compared with
+# hsc's against release 1.3's; the compact derivative's against release 1.4's, whose pins it keeps on the same
+# edges in the same order
+HANDOFF_RELEASE := $(if $(filter hsc,$(PRODUCT)),1_3,1_4)
+HANDOFF_RELEASE_NAME := release $(subst _,.,$(HANDOFF_RELEASE))
+HANDOFF_RELEASE_COMMIT = $(RELEASE_$(HANDOFF_RELEASE)_COMMIT)
+HANDOFF_RELEASE_OK := $(if $(filter 1_3,$(HANDOFF_RELEASE)),$(RELEASE_1_3),$(RELEASE_1_4_TREE))/views.ok
+HANDOFF_RELEASE_LEF := $(RELEASE_$(HANDOFF_RELEASE)_LEF)
+HANDOFF_RELEASE_LIB = $(call RELEASE_$(HANDOFF_RELEASE)_LIB,$(1))
+
+# Views of both products, each in a make of its own, or of the product that PRODUCT names
+# Both products are built, and a failure of either fails the target after both have run. A folder or layout
+# given without PRODUCT would serve both products, so the target stops on one.
+HANDOFF_GIVEN := $(foreach name,HANDOFF_OUT HANDOFF_DB HANDOFF_DEF HANDOFF_GDS HANDOFF_SIGNOFF, \
+                   $(if $(filter command environment,$(firstword $(origin $(name)))),$(name)))
+
+ifeq ($(origin PRODUCT),file)
+handoff:
+	$(if $(strip $(HANDOFF_GIVEN)),echo "handoff: $(strip $(HANDOFF_GIVEN)) given without PRODUCT would serve both products"; exit 1)
+	status=0; \
+	$(foreach product,$(PRODUCTS),$(MAKE) handoff PRODUCT=$(product) FLOW_OUT=build/flow$(call product_tag,$(product)) || status=1; ) \
+	exit $$status
+else
 handoff: handoff-views
+endif
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS) $(HANDOFF_COMPARISONS)
 
@@ -169,7 +222,8 @@ $(HANDOFF_OUT)/hsc_slack.txt: $(HANDOFF_SLACK_TEXTS) $(HANDOFF_OUT)/signoff.sha 
 
 # Setup slack of the same layout with the core clock at 13.333 ns, for a payload top that keeps it at 75 MHz
 # The functional constraints are copied with the release's period line replaced. The copy stops unless that
-# line is found exactly once, so that a changed period or a second setting cannot pass unreplaced.
+# line is found exactly once, so that a changed period or a second setting cannot pass unreplaced. Both
+# products read the same functional constraints, so the compact derivative's layout is timed at 75 MHz too.
 HANDOFF_CORE_PERIOD := 11.111
 HANDOFF_75MHZ_PERIOD := 13.333
 HANDOFF_75MHZ := $(HANDOFF_OUT)/slack_75mhz
@@ -239,18 +293,28 @@ $(HANDOFF_OUT)/hsc_parasitics.txt: $(HANDOFF_SPEFS) $(HANDOFF_OUT)/compare/view_
 	{ echo "Parasitics of the views against the sign-off run in $(HANDOFF_SIGNOFF), total capacitance in fF"; echo; \
 	  cat $(HANDOFF_OUT)/compare/spef.txt; echo; cat $(HANDOFF_OUT)/compare/view_ports.txt; } > $@
 
-# Abstract and timing arcs against release 1.3's
+# Abstract and timing arcs against the release's
 # Changed shapes and arc values are listed, since a new layout moves them. The comparison fails where a view
 # cannot be read, or where a pin, port or arc is in one release's view only.
-$(HANDOFF_OUT)/hsc_lef_compare.txt: $(HANDOFF_OUT)/hsc.lef $(RELEASE_1_3)/views.ok scripts/lef_compare.py
-	{ echo "Abstract against release 1.3's (commit $(RELEASE_1_3_COMMIT)), the first file is release 1.3's"; echo; \
-	  python3 scripts/lef_compare.py $(RELEASE_1_3_LEF) $(HANDOFF_OUT)/hsc.lef; } 2>&1 | tee $@.new
+$(HANDOFF_OUT)/hsc_lef_compare.txt: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_RELEASE_OK) scripts/lef_compare.py
+	{ echo "Abstract against $(HANDOFF_RELEASE_NAME)'s (commit $(HANDOFF_RELEASE_COMMIT)), the first file is $(HANDOFF_RELEASE_NAME)'s"; echo; \
+	  python3 scripts/lef_compare.py $(HANDOFF_RELEASE_LEF) $(HANDOFF_OUT)/hsc.lef; } 2>&1 | tee $@.new
 	mv $@.new $@
 
+# Die and pin places against the release's, a row for every signal pin
+# The table fails where a pin is in one abstract only, stands on another edge, or where the order of the pins
+# along an edge differs; a move along the edge, a new layer and a new die size are listed only.
+$(HANDOFF_OUT)/hsc_pins_compare.txt: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_RELEASE_OK) scripts/pin_places.py scripts/lef_compare.py
+	{ echo "Die and pin places against $(HANDOFF_RELEASE_NAME)'s abstract (commit $(HANDOFF_RELEASE_COMMIT))"; echo; \
+	  python3 scripts/pin_places.py --names "$(HANDOFF_RELEASE_NAME)" $(PRODUCT) \
+	    $(HANDOFF_RELEASE_LEF) $(HANDOFF_OUT)/hsc.lef; } 2>&1 | tee $@.new
+	mv $@.new $@
+	grep '^pin places: PASS' $@
+
 define handoff_arcs
-$(HANDOFF_OUT)/compare/arcs_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(RELEASE_1_3)/views.ok scripts/liberty_compare.py
+$(HANDOFF_OUT)/compare/arcs_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(HANDOFF_RELEASE_OK) scripts/liberty_compare.py
 	mkdir -p $$(@D)
-	python3 scripts/liberty_compare.py --pins '*' $(call RELEASE_1_3_LIB,$(1)) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
+	python3 scripts/liberty_compare.py --pins '*' $(call HANDOFF_RELEASE_LIB,$(1)) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
 	mv $$@.new $$@
 
 endef
@@ -258,7 +322,7 @@ endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_arcs,$(corner))))
 
 $(HANDOFF_OUT)/hsc_arcs_compare.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/compare/arcs_$(corner).txt)
-	{ echo "Timing arcs of every port against release 1.3's (commit $(RELEASE_1_3_COMMIT)), the first view is release 1.3's"; \
+	{ echo "Timing arcs of every port against $(HANDOFF_RELEASE_NAME)'s (commit $(HANDOFF_RELEASE_COMMIT)), the first view is $(HANDOFF_RELEASE_NAME)'s"; \
 	  echo "Each changed table is listed with its largest change (second view less first, in ns, capacitance in pF),"; \
 	  echo "or with its two sizes where the timing model's index points differ"; echo; \
 	  for corner in $(HANDOFF_CORNERS); do \
@@ -284,7 +348,8 @@ $(HANDOFF_OUT)/check.log: $(HANDOFF_VIEWS) flow/handoff_check.tcl flow/handoff_c
 
 handoff-check: $(HANDOFF_OUT)/check.log
 
-# Run the check on a copy whose abstract lacks the pin apb_irq, where it must fail
+# Run the check on a copy whose abstract lacks the pin apb_irq, and on a copy whose abstract is 10 um wider than
+# the die of the settings, where it must fail
 HANDOFF_FAULT := $(HANDOFF_OUT)/fault
 handoff-check-fault: $(HANDOFF_VIEWS)
 	rm -rf $(HANDOFF_FAULT)
@@ -298,6 +363,19 @@ handoff-check-fault: $(HANDOFF_VIEWS)
 	else \
 	  echo "handoff-check-fault: the check passes the copy without apb_irq, log in $(HANDOFF_FAULT)/check.log"; \
 	  exit 1; \
+	fi
+	mkdir -p $(HANDOFF_FAULT)/outline
+	cp $(HANDOFF_OUT)/hsc_*.lib $(HANDOFF_FAULT)/outline
+	awk '$$1 == "SIZE" && $$3 == "BY" { $$2 += 10; sizes++ } { print } END { exit sizes != 1 }' $(HANDOFF_OUT)/hsc.lef \
+	  > $(HANDOFF_FAULT)/outline/hsc.lef
+	status=0; \
+	HANDOFF_VIEWS=$(HANDOFF_FAULT)/outline $(HANDOFF_OPEN_RUN) flow/handoff_check.tcl > $(HANDOFF_FAULT)/outline/check.log 2>&1 \
+	  || status=$$?; \
+	if [ $$status -ne 0 ] && grep '^handoff check: FAIL the abstract is .* not the die of the settings' \
+	    $(HANDOFF_FAULT)/outline/check.log; then \
+	  echo "handoff-check-fault: the check fails on the copy 10 um wider than the die, as it must"; \
+	else \
+	  echo "handoff-check-fault: the check passes the copy 10 um wider than the die (exit $$status)"; exit 1; \
 	fi
 
 # Fault runs of the reports, each of which must fail
@@ -336,7 +414,7 @@ handoff-faults: handoff-check-fault handoff-compare-faults $(HANDOFF_REPORTS)
 	cat $(HANDOFF_DAMAGE)/slack.log
 	echo "handoff-faults: the slack report stops at an empty part, as it must"
 
-# Fault runs of the comparisons with release 1.3 and of the 75 MHz constraints, each of which must fail
+# Fault runs of the comparisons with the release and of the 75 MHz constraints, each of which must fail
 # The abstract without the pin apb_irq, the slow Liberty view without apb_irq's first arc and without the port
 # apb_irq, the slow Liberty view cut short, and the functional constraints without the period line
 HANDOFF_COMPARE_FAULT := $(HANDOFF_OUT)/compare_fault
@@ -346,7 +424,7 @@ HANDOFF_DROP_GROUP = awk -v after='$(1)' -v start='$(2)' 'index($$0, after) { in
 	  skip { depth += gsub(/\{/, "{") - gsub(/\}/, "}"); if (depth == 0) { skip = 0; done = 1 }; next } \
 	  { print }'
 HANDOFF_ARC_FAULT = status=0; \
-	python3 scripts/liberty_compare.py $(call RELEASE_1_3_LIB,ss_100C_1v60) $(HANDOFF_COMPARE_FAULT)/$(1).lib \
+	python3 scripts/liberty_compare.py $(call HANDOFF_RELEASE_LIB,ss_100C_1v60) $(HANDOFF_COMPARE_FAULT)/$(1).lib \
 	  > $(HANDOFF_COMPARE_FAULT)/$(1).log 2>&1 || status=$$?; \
 	if [ $$status -ne 0 ] && grep '$(2)' $(HANDOFF_COMPARE_FAULT)/$(1).log; then \
 	  tail -1 $(HANDOFF_COMPARE_FAULT)/$(1).log; \
@@ -355,13 +433,13 @@ HANDOFF_ARC_FAULT = status=0; \
 	  echo "handoff-compare-faults: the arc comparison passes $(3) (exit $$status)"; exit 1; \
 	fi
 
-handoff-compare-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_FAULT_LIB) $(RELEASE_1_3)/views.ok
+handoff-compare-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_FAULT_LIB) $(HANDOFF_RELEASE_OK) $(if $(HANDOFF_PIN_TABLE),handoff-pin-faults)
 	rm -rf $(HANDOFF_COMPARE_FAULT)
 	mkdir -p $(HANDOFF_COMPARE_FAULT)
 	sed '/^  PIN apb_irq$$/,/^  END apb_irq$$/d' $(HANDOFF_OUT)/hsc.lef > $(HANDOFF_COMPARE_FAULT)/hsc.lef
 	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_COMPARE_FAULT)/hsc.lef
 	status=0; \
-	python3 scripts/lef_compare.py $(RELEASE_1_3_LEF) $(HANDOFF_COMPARE_FAULT)/hsc.lef > $(HANDOFF_COMPARE_FAULT)/lef.log 2>&1 \
+	python3 scripts/lef_compare.py $(HANDOFF_RELEASE_LEF) $(HANDOFF_COMPARE_FAULT)/hsc.lef > $(HANDOFF_COMPARE_FAULT)/lef.log 2>&1 \
 	  || status=$$?; \
 	if [ $$status -ne 0 ] && grep '^PIN apb_irq: only in the first file' $(HANDOFF_COMPARE_FAULT)/lef.log; then \
 	  tail -1 $(HANDOFF_COMPARE_FAULT)/lef.log; \
@@ -385,3 +463,39 @@ handoff-compare-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_FAULT_LIB) $(RELEASE_1_
 	cat $(HANDOFF_COMPARE_FAULT)/sdc.log
 	test ! -e $(HANDOFF_COMPARE_FAULT)/func_75mhz.sdc
 	echo "handoff-compare-faults: the 75 MHz constraints stop on a file without the period line, as they must"
+
+# Fault runs of the pin table, each of which must fail
+# The abstract with the shapes of two pins of the west edge exchanged, which changes their order, with those of
+# a pin of the west and a pin of the east edge exchanged, which moves each to the other's edge, and without the
+# pin apb_irq
+HANDOFF_PIN_FAULT := $(HANDOFF_OUT)/pin_fault
+HANDOFF_SWAP_PINS = awk -v one='$(1)' -v two='$(2)' 'FNR == 1 { pass++ } \
+	  /^  PIN / { pin = $$2 } \
+	  /^  END / { pin = "" } \
+	  pass == 1 && /^ *RECT / { if (pin == one) { first = $$0; ones++ } if (pin == two) { second = $$0; twos++ } } \
+	  pass == 2 && /^ *RECT / && pin == one { print second; next } \
+	  pass == 2 && /^ *RECT / && pin == two { print first; next } \
+	  pass == 2 { print } \
+	  END { if (ones != 1 || twos != 1) { print "handoff: " one " and " two " need one shape each" > "/dev/stderr"; exit 1 } }' $(3) $(3)
+HANDOFF_PIN_CHECK = status=0; \
+	python3 scripts/pin_places.py --names "$(HANDOFF_RELEASE_NAME)" $(PRODUCT) $(HANDOFF_RELEASE_LEF) \
+	  $(HANDOFF_PIN_FAULT)/$(1).lef > $(HANDOFF_PIN_FAULT)/$(1).log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep '$(2)' $(HANDOFF_PIN_FAULT)/$(1).log; then \
+	  tail -1 $(HANDOFF_PIN_FAULT)/$(1).log; \
+	  echo "handoff-pin-faults: the pin table fails $(3), as it must"; \
+	else \
+	  echo "handoff-pin-faults: the pin table passes $(3) (exit $$status)"; exit 1; \
+	fi
+
+handoff-pin-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_RELEASE_OK) scripts/pin_places.py
+	rm -rf $(HANDOFF_PIN_FAULT)
+	mkdir -p $(HANDOFF_PIN_FAULT)
+	$(call HANDOFF_SWAP_PINS,s_axis_tdata[0],s_axis_tdata[1],$(HANDOFF_OUT)/hsc.lef) > $(HANDOFF_PIN_FAULT)/order.lef
+	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_PIN_FAULT)/order.lef
+	$(call HANDOFF_PIN_CHECK,order,^pin places: FAIL the order along the west edge,with two pins of the west edge exchanged)
+	$(call HANDOFF_SWAP_PINS,s_axis_tdata[0],m_axis_tdata[0],$(HANDOFF_OUT)/hsc.lef) > $(HANDOFF_PIN_FAULT)/edge.lef
+	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_PIN_FAULT)/edge.lef
+	$(call HANDOFF_PIN_CHECK,edge,^pin places: FAIL .* on the west edge in .* on the east edge in,with a west and an east pin exchanged)
+	sed '/^  PIN apb_irq$$/,/^  END apb_irq$$/d' $(HANDOFF_OUT)/hsc.lef > $(HANDOFF_PIN_FAULT)/missing.lef
+	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_PIN_FAULT)/missing.lef
+	$(call HANDOFF_PIN_CHECK,missing,^pin places: FAIL apb_irq is in .* abstract only,without apb_irq)
