@@ -111,7 +111,7 @@ if {$channel_bc eq ""} {
 # Row a: the previous-band tile turns its read port down to the predictor,
 # lane 0's state its own port down to lane 0
 set box [put_macro prev [expr {$core_x0 + $west_channel}] [expr {$row_a_top - $planes_height}]]
-set box [put_macro state0 [expr {[lindex $box 2] + $macro_gap}] [expr {$row_a_top - $row_height_macro}]]
+set box [put_macro state0 [expr {[lindex $box 2] + $row_a_gap}] [expr {$row_a_top - $row_height_macro}]]
 set row_a_east [lindex $box 2]
 
 # Row b: the working tile turns its write port up to the predictor,

@@ -134,6 +134,13 @@ if {$mouth_density ne ""} {
         {*}$mouth $mouth_density]
 }
 
+# Density caps of the settings, each a box in um and its density in percent, for the global placement alone
+foreach cap $density_caps {
+    lassign $cap x0 y0 x1 y1 density
+    lappend caps [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density $density]
+    puts [format "flow: %.1f %.1f %.1f %.1f um held to %d%% density in global placement" $x0 $y0 $x1 $y1 $density]
+}
+
 # Density cap in the channels above and below each macro, for the global placement alone
 # A unit whose macro pins open into a narrow channel keeps its capture registers there (above) and spreads its
 # other cells into the open areas beside the channel
@@ -143,7 +150,7 @@ if {$channel_density ne ""} {
         if {[[$macro getMaster] isBlock]} { lappend macro_boxes [$macro getBBox] }
     }
     # A channel spans the width that a macro shares with the nearest macro that faces it, or the macro's
-    # own width at a core edge
+    # own width at a core edge, where the settings cap the channels between a macro and the core edge too
     set channels {}
     set limit [expr {round($channel_height * $dbu)}]
     foreach box $macro_boxes {
@@ -154,14 +161,14 @@ if {$channel_density ne ""} {
             if {[$other yMax] <= [$box yMin] && [$box yMin] - [$other yMax] <= $limit} { lappend below $other }
             if {[$other yMin] >= [$box yMax] && [$other yMin] - [$box yMax] <= $limit} { lappend above $other }
         }
-        if {![llength $below] && [$box yMin] - [$core yMin] <= $limit} {
+        if {$channel_edges && ![llength $below] && [$box yMin] - [$core yMin] <= $limit} {
             dict set channels [list [$box xMin] [$core yMin] [$box xMax] [$box yMin]] 1
         }
         foreach other $below {
             dict set channels [list [expr {max([$box xMin], [$other xMin])}] [$other yMax] \
                 [expr {min([$box xMax], [$other xMax])}] [$box yMin]] 1
         }
-        if {![llength $above] && [$core yMax] - [$box yMax] <= $limit} {
+        if {$channel_edges && ![llength $above] && [$core yMax] - [$box yMax] <= $limit} {
             dict set channels [list [$box xMin] [$box yMax] [$box xMax] [$core yMax]] 1
         }
         foreach other $above {
@@ -176,8 +183,10 @@ if {$channel_density ne ""} {
     }
 }
 
+set routability {}
+if {$place_rc_target ne ""} { set routability [list -routability_target_rc_metric $place_rc_target] }
 global_placement -timing_driven -routability_driven -density $place_density -pad_left $place_padding \
-    -pad_right $place_padding -random_seed $place_seed
+    -pad_right $place_padding -random_seed $place_seed {*}$routability
 
 foreach cap $caps { odb::dbBlockage_destroy $cap }
 

@@ -8,7 +8,7 @@ set dbu [$block getDbUnitsPerMicron]
 # A leaf buffer drives at most 32 loads within 300 um and an upper buffer at most 8 buffers. Each is held to
 # the load in pF that gives a 0.5 ns edge at the slow corner, which leaves a third of the 0.75 ns limit to
 # the routed wires, since the repairs never touch the trees. A wire longer than 800 um gets repeaters, and a
-# branch deeper than 12 cells from the port stops the stage.
+# branch deeper than the settings' bound from the port stops the stage.
 set tree_leaf_cell sky130_fd_sc_hd__buf_12
 set tree_leaf_size 32
 set tree_leaf_reach 300.0
@@ -19,7 +19,6 @@ set tree_upper_load 0.32
 set tree_repeater_cell sky130_fd_sc_hd__inv_16
 set tree_step 800.0
 set tree_gate_cell sky130_fd_sc_hd__buf_8
-set tree_levels_max 12
 # Price wire in pF per um as the placement estimate does, on met1
 set tree_wire_cap 1.72e-4
 

@@ -68,6 +68,8 @@ set edge_gap 60.0
 # working tile's north-west corner on one placement seed of three (run 032)
 set west_channel 80.7
 set macro_gap 60.0
+# Gap between the previous-band tile and lane 0's state macro in row a
+set row_a_gap $macro_gap
 set south_band 140.0
 set east_channel 100.0
 set macro_halo 10.0
@@ -96,6 +98,9 @@ set clock_reach 3300.0
 # span from its first tap
 set tap_size 350.0
 set line_span 1200.0
+
+# Test control trees: the deepest branch from the port, in cells with the port buffer
+set tree_levels_max 12
 
 # Scan stitch: the registers behind each leaf-level clock gate stand one after another in their chain
 set stitch_leaf_groups 0
@@ -182,6 +187,9 @@ proc set_layer_adjustments {} {
 # Placement
 set place_density 0.45
 set place_padding 2
+# Routing demand over capacity that the routability passes aim at in the worst 1% of gcells (empty: the
+# placer's own aim)
+set place_rc_target ""
 # Seed of the placer's random draws, in global placement and the annealing; make passes PLACE_SEED for other
 # draws of the same settings
 set place_seed 1
@@ -191,9 +199,12 @@ set apb_register_depth 24.0
 set mouth_west 80.0
 set mouth_east 130.0
 set mouth_density 30
+# Density caps over boxes of the floorplan: x0 y0 x1 y1 in um and the density in percent
+set density_caps {}
 # Density cap in the channels of at most this height above and below the macros (empty: none)
 set channel_density ""
 set channel_height 200.0
+set channel_edges 1
 
 # Settings of a product other than hsc
 if {$product ne "hsc"} { source flow/settings_$product.tcl }
