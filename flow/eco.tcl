@@ -166,6 +166,46 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 }
 puts "flow: $resized clock tree cells sized up"
 
+# Clock pin slew
+# Size up the driver of each leaf net whose clock pins see a slower edge than the settings' aim at the slow
+# corner, read the same way: the smallest size of its family that meets the aim, else the largest
+if {$eco_clock_slew ne ""} {
+    set slewed 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver ""
+        set pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {$driver eq "" || ![llength $pins]} continue
+        set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin actual_rise_transition_max }]]
+        if {$worst <= $eco_clock_slew} continue
+        set cell [get_cells [$driver getName]]
+        set master [get_property $cell ref_name]
+        if {![regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix family size] || ![dict exists $families $family]} continue
+        set best $master
+        foreach larger $sizes {
+            set candidate $prefix${family}_$larger
+            if {$larger <= $size || [get_lib_cells -quiet */$candidate] eq ""} continue
+            replace_cell $cell $candidate
+            set best $candidate
+            set trial [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin actual_rise_transition_max }]]
+            if {$trial <= $eco_clock_slew} break
+        }
+        if {$best ne $master} {
+            puts [format "flow: %s %s -> %s, clock pin edge %.3f ns before" [$driver getName] $master $best $worst]
+            incr slewed
+        }
+    }
+    puts "flow: $slewed leaf drivers sized up for the clock pin slew"
+    incr resized $slewed
+}
+
 # Clock skew
 # Read the same way, the registers of a leaf net that arrive more than the skew aim before the clock's
 # latest sink take a clock buffer in front of them together, placed at their middle, of the size that
@@ -279,6 +319,9 @@ if {$missed || $resized > 0 || $skew_padded > 0} {
     unset_case_analysis [get_ports test_mode]
     repair_design -slew_margin 15 -cap_margin 15
     read_sdc $flow_sdc
+    if {$eco_recover_power ne ""} {
+        repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
+    }
     repair_timing -setup -setup_margin 0.05
     repair_timing -hold -hold_margin 0.05
     set unchanged {}

@@ -111,6 +111,13 @@ set clock_layers met3-met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
+# ECO stage: the clock pin edge at the slow corner above which a leaf net's driver is sized up (empty: none)
+set eco_clock_slew ""
+# ECO stage: give the setup slack beyond the margin back as power on this share of the paths in percent (empty:
+# none)
+set eco_recover_power ""
+set eco_recover_margin 0.3
+
 # Threads
 set threads 4
 
