@@ -167,28 +167,34 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 puts "flow: $resized clock tree cells sized up"
 
 # Clock pin slew
-# Size up the driver of each leaf net whose clock pins see a slower edge than the settings' aim at the slow
-# corner, read the same way: the smallest size of its family that meets the aim, else the largest
+# Size up the driver of each leaf net whose register clock pins see a slower edge than the settings' aim at
+# the slow corner, read the same way: the smallest size of its family that meets the aim, else the largest
 if {$eco_clock_slew ne ""} {
     set slewed 0
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK"} continue
+        # Leaf nets only: every load a register's clock pin or an SRAM's
         set driver ""
         set pins {}
+        set leaf 1
         foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
-            } elseif {![[[$iterm getInst] getMaster] isBlock]} {
-                lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            } elseif {[regexp {__se?df} [$master getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pins [get_pins "[[$iterm getInst] getName]/CLK"]
+            } elseif {![$master isBlock]} {
+                set leaf 0
             }
         }
-        if {$driver eq "" || ![llength $pins]} continue
+        if {!$leaf || $driver eq "" || ![llength $pins]} continue
         set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin actual_rise_transition_max }]]
         if {$worst <= $eco_clock_slew} continue
         set cell [get_cells [$driver getName]]
         set master [get_property $cell ref_name]
         if {![regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix family size] || ![dict exists $families $family]} continue
         set best $master
+        set trial $worst
         foreach larger $sizes {
             set candidate $prefix${family}_$larger
             if {$larger <= $size || [get_lib_cells -quiet */$candidate] eq ""} continue
@@ -201,8 +207,26 @@ if {$eco_clock_slew ne ""} {
             puts [format "flow: %s %s -> %s, clock pin edge %.3f ns before" [$driver getName] $master $best $worst]
             incr slewed
         }
+
+        # Move the registers that stand farther than the leaf span from the middle of their leaf net's sinks
+        # back to that middle, where legalization finds them a site: the tree stage's legalization left some far
+        # from their leaf cluster, on a wire that no driver size makes fast enough
+        if {$trial <= $eco_clock_slew} continue
+        set places [lmap pin $pins { [$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation }]
+        set middle_x [lindex [lsort -integer [lmap place $places { lindex $place 0 }]] [expr {[llength $places] / 2}]]
+        set middle_y [lindex [lsort -integer [lmap place $places { lindex $place 1 }]] [expr {[llength $places] / 2}]]
+        set span [expr {round($leaf_diameter * $dbu)}]
+        foreach pin $pins place $places {
+            lassign $place x y
+            if {abs($x - $middle_x) + abs($y - $middle_y) <= $span} continue
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            $inst setLocation $middle_x $middle_y
+            puts [format "flow: %s moved from %.1f %.1f to %.1f %.1f um, beside the other sinks of %s" [$inst getName] \
+                [expr {$x / $dbu}] [expr {$y / $dbu}] [expr {$middle_x / $dbu}] [expr {$middle_y / $dbu}] [$net getName]]
+            incr slewed
+        }
     }
-    puts "flow: $slewed leaf drivers sized up for the clock pin slew"
+    puts "flow: $slewed leaf drivers sized up and registers moved for the clock pin slew"
     incr resized $slewed
 }
 
