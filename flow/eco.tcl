@@ -237,9 +237,10 @@ if {$eco_clock_slew ne ""} {
 # largest delay of a buffer is not enough, a delay cell goes in front of that buffer, whose sharp edge the
 # registers keep. The aim keeps 0.1 ns of the specification's 0.6 ns in hand for the routes that change.
 set skew_aim 0.5
-set skew_buffers {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8}
-# Slew at the registers, at the slow corner without the new net's wire: 0.07 ns below the tree's aim
-set skew_slew 0.2
+set skew_buffers [lmap size $eco_skew_sizes { string cat sky130_fd_sc_hd__clkbuf_ $size }]
+# Slew at the registers, at the slow corner without the new net's wire (settings: release 1.4 keeps 0.07 ns
+# below the tree's aim)
+set skew_slew $eco_skew_slew
 set skew_delays {sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2 sky130_fd_sc_hd__clkdlybuf4s25_2
     sky130_fd_sc_hd__clkdlybuf4s50_2}
 

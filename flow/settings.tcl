@@ -111,6 +111,10 @@ set clock_layers met3-met4
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
 
+# ECO stage: the clock buffer sizes of the skew step, and the edge at its registers at the slow corner without
+# the new net's wire
+set eco_skew_sizes {2 4 8}
+set eco_skew_slew 0.2
 # ECO stage: the clock pin edge at the slow corner above which a leaf net's driver is sized up (empty: none)
 set eco_clock_slew ""
 # ECO stage: give the setup slack beyond the margin back as power on this share of the paths in percent (empty:
