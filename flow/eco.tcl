@@ -193,16 +193,22 @@ if {$eco_clock_slew ne ""} {
         set cell [get_cells [$driver getName]]
         set master [get_property $cell ref_name]
         if {![regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix family size] || ![dict exists $families $family]} continue
+        # Keep the edge at the driver's own input within the clock limit less 0.05 ns, since a larger driver
+        # loads the net above it
+        set input [get_pins -of_objects $cell -filter "direction == input"]
         set best $master
         set trial $worst
         foreach larger $sizes {
             set candidate $prefix${family}_$larger
             if {$larger <= $size || [get_lib_cells -quiet */$candidate] eq ""} continue
             replace_cell $cell $candidate
+            if {[get_property $input actual_rise_transition_max] > $eco_clock_input_slew} break
             set best $candidate
             set trial [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin actual_rise_transition_max }]]
             if {$trial <= $eco_clock_slew} break
         }
+        replace_cell $cell $best
+        set trial [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin actual_rise_transition_max }]]
         if {$best ne $master} {
             puts [format "flow: %s %s -> %s, clock pin edge %.3f ns before" [$driver getName] $master $best $worst]
             incr slewed

@@ -117,6 +117,7 @@ set eco_skew_sizes {2 4 8}
 set eco_skew_slew 0.2
 # ECO stage: the clock pin edge at the slow corner above which a leaf net's driver is sized up (empty: none)
 set eco_clock_slew ""
+set eco_clock_input_slew 0.45
 # ECO stage: give the setup slack beyond the margin back as power on this share of the paths in percent (empty:
 # none)
 set eco_recover_power ""
