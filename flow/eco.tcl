@@ -189,7 +189,7 @@ if {$eco_clock_slew ne ""} {
         }
         if {!$leaf || $driver eq "" || ![llength $pins]} continue
         set worst [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin actual_rise_transition_max }]]
-        if {$worst <= $eco_clock_slew} continue
+        set far_only [expr {$worst <= $eco_clock_slew}]
         set cell [get_cells [$driver getName]]
         set master [get_property $cell ref_name]
         if {![regexp {^(.*__)([a-z]+)_([0-9]+)$} $master -> prefix family size] || ![dict exists $families $family]} continue
@@ -198,7 +198,7 @@ if {$eco_clock_slew ne ""} {
         set input [get_pins -of_objects $cell -filter "direction == input"]
         set best $master
         set trial $worst
-        foreach larger $sizes {
+        foreach larger [expr {$far_only ? {} : $sizes}] {
             set candidate $prefix${family}_$larger
             if {$larger <= $size || [get_lib_cells -quiet */$candidate] eq ""} continue
             replace_cell $cell $candidate
@@ -216,12 +216,17 @@ if {$eco_clock_slew ne ""} {
 
         # Move the registers that stand farther than the leaf span from the middle of their leaf net's sinks
         # back to that middle, where legalization finds them a site: the tree stage's legalization left some far
-        # from their leaf cluster, on a wire that no driver size makes fast enough
-        if {$trial <= $eco_clock_slew} continue
+        # from their leaf cluster, on a wire that no driver size makes fast enough. A net within the aim gives up
+        # only registers beyond twice the leaf span.
+        set span [expr {round($leaf_diameter * $dbu)}]
+        if {$far_only} {
+            set span [expr {2 * $span}]
+        } elseif {$trial <= $eco_clock_slew} {
+            continue
+        }
         set places [lmap pin $pins { [$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation }]
         set middle_x [lindex [lsort -integer [lmap place $places { lindex $place 0 }]] [expr {[llength $places] / 2}]]
         set middle_y [lindex [lsort -integer [lmap place $places { lindex $place 1 }]] [expr {[llength $places] / 2}]]
-        set span [expr {round($leaf_diameter * $dbu)}]
         foreach pin $pins place $places {
             lassign $place x y
             if {abs($x - $middle_x) + abs($y - $middle_y) <= $span} continue
@@ -394,7 +399,57 @@ if {$missed || $resized > 0 || $skew_padded > 0} {
     check_placement
     check_antennas -report_file $reports/antennas_eco.txt
     read_routed_timing
-    misses
+
+    # Repair once more what the new routes left over the slew and load limits
+    # A cell moved by the clock pin slew step keeps its old wires in the extraction until they are routed again,
+    # so its new nets are judged only here
+    if {[misses]} {
+        remove_fillers
+        set before_round {}
+        foreach inst [$block getInsts] {
+            dict set before_round [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+        }
+        global_route -start_incremental
+        unset_case_analysis [get_ports test_mode]
+        repair_design -slew_margin 15 -cap_margin 15
+        read_sdc $flow_sdc
+        set unchanged {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before_round $name] && [dict get $before_round $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+                lappend unchanged $inst
+            }
+        }
+        set held [hold_placed $unchanged]
+        set_placement_padding -masters $padded_cells -left 1 -right 1
+        detailed_placement
+        release_held $held
+        set touched {}
+        foreach inst [$block getInsts] {
+            set name [$inst getName]
+            if {[dict exists $before_round $name] && [dict get $before_round $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                dict set touched [$net getName] $net
+            }
+        }
+        dict for {name net} $touched {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        puts "flow: [dict size $touched] nets routed again in the second round"
+        global_route -end_incremental
+        set_thread_count 8
+        detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 -verbose 1
+        set_thread_count $threads
+        filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+        global_connect
+        check_placement
+        check_antennas -report_file $reports/antennas_eco.txt
+        read_routed_timing
+        misses
+    }
 }
 
 # Final views
