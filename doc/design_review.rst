@@ -959,3 +959,39 @@ farthest (lane 1's state macro, port 1) at 3,045 um. The capture registers of th
 strips that end 26 um from their macros, against 34 um in release 1.4, so the narrower channels do not lengthen
 those paths. The spare stage's rules give 108 groups, and every place on the compact rows lies within 140 um of
 one. The grid has the 32 met5 straps a net across the die that the plan gives, fed at 64 points a net.
+
+What release 1.5 did with the review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row of the review, with what the derivative changed or measured and the run that shows it. Figures are
+from the committed compact layout unless a row says otherwise.
+
+====== ================================================================================ ==================
+Row    Outcome                                                                          Run
+====== ================================================================================ ==================
+C1     The placement density is 0.58 (commit 5047455). Global placement spread 549,140  035, 036
+       um2 of cells at 50.3% of its free area, and the final layout's utilization is
+       64.8% of the core. One site of padding in place of two made the route worse.
+C2     Lane 2's state macro stands at the west end of row c, over the APB pins, so the  035, 036
+       south band there holds its 11 neighbour-read pins and the APB input registers.
+       The APB pins' own fan-out in the band's first rows still holds 16 of the 22
+       edges over capacity on the committed layout (pending list).
+C3     The lanes' logic fills the open areas at 40 to 48% of their rows (run 035's      035, 036
+       density map); the lanes and the packer cannot all leave the channels, and the
+       channels keep a cap of 45% over the width that facing macros share.
+C4     The specification gives the facing widths. Measured on trial T4: the south band  036
+       peaks at 89% of its tracks, the channel between rows b and c at 85%, between
+       rows a and b at 106% (its east mouth), the top channel at 80%; the committed
+       layout widens the channel between rows a and b to 86 um.
+C5     The cap is 45% over the facing widths, and not over the open areas; 35% left     036
+       global placement no room (GPL-0301) and no cap let the lanes fill channel bc.
+C6     The clock tree check on the routed layout: insertion 3.150 ns and skew 0.433 ns   036
+       for ``core_clk`` (release 1.4: 3.397 and 0.555 ns).
+C7     Sign-off's power estimate is over its goal (pending list); the clock group is     036
+       within its goal.
+C8     Sign-off's slack check passes at the slow corner (+0.856 ns of setup); the       036
+       neighbour reads keep their four cycles.
+C9     Sign-off's drop check on the whole run.                                          039
+C10    The stream input ports' budgets pass in sign-off's slack check.                  036
+C11    Corrected in the specification (core, sites, channel widths, spare groups).      --
+====== ================================================================================ ==================

@@ -1357,3 +1357,35 @@ The spare groups follow section Spare cells on the compact layout: the same kind
 280 um, with added groups where a logic cell is more than 140 um from a group, and at least 1% of the placed
 cells of every region as spares. The stage's rules, worked on the compact rows, give 108 groups against
 131.
+
+Layout changes after the first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first compact layout (run 035) left 169 gcell edges over their capacity at the east mouth of the channel
+between rows a and b, where lane 0's logic in the open area meets its buffer's read port and its state macro's
+port 0. The trials of run 036 settled these changes, each in the derivative's settings:
+
+* Lane 0's state macro stands in orientation MY, so that its port 0 address pins face lane 0's logic on its
+  east side instead of crossing the whole channel from its west side. Its clock pins stay inside the reach
+  (2,479 and 2,378 um from the clock pin).
+* The channel between rows a and b is 86 um and the channel between rows b and c 90 um (72 and 104 um in the
+  plan), and global placement holds the area east of lane 0's state macro above lane 0's buffer
+  (x = 1,289.2 to 1,517.0 um, y = 1,056.3 to 1,300.0 um) to 30% while the cells spread.
+* The routability passes of global placement aim at 90% of the tracks in the worst 1% of gcells, where the
+  placer's own aim left the mouths over while its estimate read 0.99 of it.
+* The scan stitch keeps the registers of each leaf-level clock gate together (run 037), which halves the hold
+  cells.
+* The main ``scan_en`` branch may be 14 cells deep (section Test control trees), since the denser rows take it
+  to 12 or 13 cells on some placements; 14 stages of about 0.45 ns take 6.3 ns of the 16 ns of the shift mode.
+* The ECO stage sizes up the driver of each leaf net whose register clock pins see an edge slower than
+  0.18 ns at the slow corner, as long as the driver's own input stays within 0.45 ns, and moves a register that
+  stands more than the leaf span (150 um) from the middle of its leaf net's other sinks back beside them, or
+  more than twice the span on a net within the aim. The tree stage's legalization had left registers of lane 0
+  up to 900 um from their leaf clusters, where their clock pins read 236 ps at the typical corner against
+  sign-off's 150 ps. A moved register's new nets are judged only once they are routed, so the stage repairs
+  slew and load once more after its routes where any is left over (two nets on the compact layout). Its skew step may use a ``clkbuf_16`` and keeps
+  the edge at its registers within 0.15 ns at the slow corner before the new net's wire, since a ``clkbuf_8``
+  that took 23 registers read 161 ps once routed.
+
+No change removed every edge over capacity on all three draws of the placer; run 036 gives the counts, and
+the row in the pending list keeps the committed layout's figure.
