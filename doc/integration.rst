@@ -6,14 +6,77 @@ It contains its standard cells, its eight SRAMs and its own power grid. You plac
 its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
 its Liberty views or flat by its netlist and parasitics.
 
-The current release is 1.4, the 90 MHz grade, whose changes for the top are in the next section; those of
-release 1.3, a change of release 1.2 in the metal layers alone, and of release 1.2 follow it. The figures of the
+The current release is 1.5. It keeps release 1.4, the 90 MHz grade, as it is, and adds the compact
+derivative ``hsc_compact``, the same design in a smaller outline, whose section comes next; the changes of
+release 1.4 for the top follow it, then those of release 1.3, a change of release 1.2 in the metal layers alone,
+and of release 1.2. The figures of the
 later sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
 handoff`` from the final routed database (flow stage ``12_eco``) of run 017, commit 55f9fc0, built from a clean
 clone. Their parasitics and timing were taken from the DEF of that database, the same file (SHA-256
 4ccebae448e8...) that sign-off read when it gave SIGNOFF PASS on run 017. Every figure below comes from these
 views, from the hand-off reports written with them or from that sign-off report, and each table names its run.
 The figures move with every new layout, so take them from the views of the build that you integrate.
+
+Compact derivative
+------------------
+
+The compact derivative is release 1.4's design, function, 90 MHz grade and port budgets in a die of
+2,468.40 um x 1,645.60 um (4.062 mm2 against 5.314 mm2), laid out again from the floorplan up. Its cell is also
+named ``hsc``, so a top uses one of the two products, not both. At release 1.5's commit ``make handoff`` builds
+its views into ``build/handoff-compact/`` and compares them with release 1.4's, which release 1.4's own make
+writes in its worktree. The figures below come from the whole sign-off of run 039 and the hand-off views
+built from the same layout (DEF 95bbfac65800).
+
+========================= ==============================================================================
+Item                      Compact derivative
+========================= ==============================================================================
+Footprint                 Die 2,468.40 x 1,645.60 um, core (10.12, 10.88) to (2,458.24, 1,634.72) um, 597
+                          rows of 5,322 sites. The LEF's size is the die's (``hsc_lef_compare.txt``)
+Pins                      The same 176 signal pins on the same edges, in the same order, on the same
+                          layers and with the same shapes. South and west pins stand where release 1.4 has
+                          them; north pins are 236.64 um lower and east pins 354.96 um further west, each
+                          at its offset along its edge (``hsc_pins_compare.txt``, a row for each pin). The
+                          clock pin stays at the south-west corner (x = 12.19 um). Supply pins: 32 met5
+                          strap ends a net on each of the west and east edges, against 37
+Core clock                ``core_clk`` at 11.111 ns, as release 1.4. Its high phase must stay between 45%
+                          and 55% of the period: the layout passes there with margin, and the bounds that it
+                          allows are 14.9% (the clock pins' minimum high pulse) and 80.1% (the 2 KB SRAMs'
+                          port 1 reads, which are launched on the falling edge) (run 038)
+Clock tree                Built again. Sign-off's mean arrival at the port registers: ``core_clk`` 3.143,
+                          1.789 and 1.216 ns at ss, tt and ff (release 1.4: 3.369, 1.907 and 1.291 ns),
+                          ``apb_pclk`` 1.312, 0.729 and 0.488 ns. The project's check: ``core_clk``
+                          insertion 3.150 ns, skew 0.433 ns; ``apb_pclk`` 1.266 and 0.233 ns at ss.
+                          Rebalance the top's tree to these
+Timing arcs               Every arc is new (``hsc_arcs_compare.txt``). At ss, 656 tables of the same size
+                          as release 1.4's moved by -1.784 to +0.767 ns, and 234 have other index points;
+                          at tt -0.802 to +0.366 ns, at ff -0.531 to +0.264 ns. The most:
+                          ``apb_prdata[19]``'s clock-to-output -1.784 ns, ``m_axis_tdata[12]``'s -1.595 ns,
+                          and ``apb_pclk``'s minimum period +0.767 ns. The aged-corner slack at 11.111 ns:
+                          setup +0.851 ns (functional) and +17.727 ns (shift), hold +0.436 ns (ss) and
+                          +0.104 ns (ff); at 75 MHz setup +3.073 ns (``hsc_slack.txt``,
+                          ``hsc_slack_75mhz.txt``). Time the top with the derivative's views
+Power                     124.55 mW in all and 18.81 mW in the clock at 90 MHz, sign-off's estimate at tt
+                          on the bench's workload with 5 mW for each SRAM (release 1.4: 123.54 and 18.88
+                          mW), 1.384 nJ a cycle
+Scan chains               Eight chains, stitched on the compact placement with the registers of each
+                          leaf-level clock gate one after another: seven on ``core_clk`` of 1,219 or 1,220
+                          flops and chain 7 of 229 flops on ``apb_pclk``, the same lengths as release 1.4 in
+                          a new order. Generate the test patterns from the derivative's netlist
+Spare cells               109 groups of 12 cells (1,308 in all, 3.12% of the placed cells) of release 1.2's
+                          kinds, every logic cell within 140.6 um of a group, at least 1% in every region
+Hold cells                480 (967 in release 1.4), since the scan stitch keeps each leaf gate's registers
+                          together (run 037)
+Views                     GDS, LEF, netlist (41,985 placed cells, of which 1,308 spares), Liberty and SPEF at
+                          three corners, SDC, and the aged-corner slack and clock-layer reports
+Not signed off            The power goal (an estimate 1.01 mW over release 1.4's) and zero overflow after
+                          global route on three draws of the placer; the layout routes without a violation
+========================= ==============================================================================
+
+What the payload top must do: reserve the smaller footprint and route to the pins at their new places on the
+north and east edges; feed the 32 met5 strap ends on each side; time the block with the derivative's views
+and rebalance the top's clock tree to its arrivals; hold the core clock's high phase between 45% and 55%;
+regenerate the test patterns from its netlist; take its antenna figures from its LEF; and keep its own power
+budget at the derivative's estimate.
 
 Release 1.4
 -----------

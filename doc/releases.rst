@@ -307,3 +307,29 @@ After 9fa5a51, commit 6601986 keeps one test of a leaf-level clock gate for the 
 enable tree and simplifies the ECO stage's leaf cells, and commit d487aa5 builds the worktrees of releases 1.0
 and 1.3 with one recipe; the flow then rebuilt release 1.4's DEF byte for byte (d2caaecdce60...), and release
 1.0's and release 1.3's DEFs matched their SHA-256.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative, ``hsc_compact``: release 1.4's RTL, benches,
+90 MHz grade and pin order in a 3:2 die of 2,468.40 x 1,645.60 um (4.062 mm2 against 5.314 mm2) at 60.05%
+starting utilization, laid out from the floorplan up by the same flow (``make ... PRODUCT=hsc_compact``, folder
+``build/flow-compact``). Release 1.4, ``hsc``, stays a product, and the flow still builds its DEF byte for byte
+(d2caaecdce60...). The derivative's goals (power at most 123.54 mW and clock power at most 18.88 mW, release
+1.4's figures) and its frozen check of ports and pin order against release 1.4's routed DEF were committed
+before its first layout (commit f6703b7); the plan and its review before it too (commits e8079d7, 5047455 and
+the review rows C1 to C11). The README gives both products' targets and results.
+
+At its release commit ``make signoff`` builds both products, release 1.0's layout (452668c) for hsc's frozen check
+and release 1.4's layout (9fa5a51, DEF checked against d2caaecdce60...) for the derivative's, and runs both
+sign-offs and the project's own checks side by side; ``make handoff`` writes hsc's views in ``build/handoff``
+against release 1.3's and the derivative's in ``build/handoff-compact`` against release 1.4's, which release
+1.4's own make writes in its worktree.
+
+Runs: 035 (the first compact layout), 036 (the floorplan and ECO trials), 037 (the hold cells by class and
+cause, and the scan stitch by leaf-level gate), 038 (the duty cycle of both layouts), 039 (the recorded whole
+sign-off of both products) and 040 (the release run).
+
+Not signed off for the derivative: its power goal (124.55 mW against 123.54 mW) and zero overflow after global
+route on three draws of the placer (22 gcell edges on the committed one); the pending list keeps both with
+their figures.

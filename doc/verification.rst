@@ -493,14 +493,38 @@ shorter in time.
 
 What is not shown:
 
-* The collision unit bench is held as release 1.3's patch left it, and runs its clocks at 13.333 ns and 40 ns;
-  no unit run covers the 90 MHz ratio of the two clocks. The top-level halt runs take their header 0 to 2
-  cycles after the error beat, inside the 90 MHz bound of edge 14 (interface, section Halt on error), and no
-  run sweeps a header across edges 15 to 23.
+* The collision unit bench is held as release 1.3's patch left it, and runs its clocks at 13.333 ns and 40 ns.
+  The top-level halt runs take their header 0 to 2 cycles after the error beat, inside the 90 MHz bound of edge
+  14 (interface, section Halt on error). Release 1.5's sweep bench (below) covers the 90 MHz ratio.
 * The byte FIFO has no unit bench of its own. RTL gating of the MQ coder's 28 contexts on the same scheme
   failed the MQ coder's unit bench, whose coder takes the bench's clock directly, while the lane bench passed;
   the cause was not settled and that change was dropped (run 032). The FIFO's gates sit behind the lane's gate
   in every bench that runs them.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative, ``hsc_compact``: release 1.4's RTL, benches and test cases in a
+smaller outline, which sign-off's lock holds as release 1.4 has them. Both products share the design, the
+benches and the synthesized netlist, so sign-off's bench, coverage and mutant checks serve both, and each
+product's gate simulation, equivalence, scan shift and reset check run on its own layout.
+
+The halt window at 90 MHz now has a bench of its own, ``tb/unit/halt_sweep_tb.sv`` (``make unit-halt-sweep``,
+in continuous integration), beside the held collision bench. It runs the input logic and the register file
+with the core clock at 11.111 ns and ``apb_pclk`` at 40 ns, and sends a second header at each ``core_clk`` edge
+from 14 to 24 after an erroneous beat, in 28 phases of the two clocks, with both synchronizers resolving at
+their first edge and, forced, one edge late (1,232 trials). It checks each outcome against the interface,
+section Halt on error: a header at or before the first edge that sees the count is taken, one two edges later
+is held, the count falls within its bound, and CTRL, IRQ_STATUS, FRAMING_ERRORS, TILES_IN and
+``s_axis_tready`` agree with the outcome. Edges 14 and 24 gave their decided outcomes in every trial. With the
+synchronizers resolving at their first edge, edges 15 to 18 gave both outcomes and edges 19 to 23 were always
+held; the taken outcomes at edges 19 to 23 come only from the forced late resolution, which the interface
+allows and the RTL never does itself. A halt planted one APB edge late (``make unit-halt-sweep-fault``) failed
+the header outcome check 321 times and the decided edge check 34 times.
+
+What is not shown: the sweep covers one error kind (``s_axis_tlast`` on the first sample beat, with an empty
+input queue), no reset, no stopped ``apb_pclk`` and no APB period but 40 ns, and the data that it checks are
+the input logic's outputs, not packets. It runs only in the two-state simulator.
 
 Proof of the RTL
 ----------------

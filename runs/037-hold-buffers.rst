@@ -24,16 +24,16 @@ Release 1.4
 967 cells: 383 from the tree stage, 435 from global route and 149 from the ECO stage; 522 on shift-mode hops and
 445 on functional paths (release 1.2: 208 and 100). The largest classes:
 
-===== ========== ====================================================================== ======
-Cells Mode       Start class to end class                                               Skew
-===== ========== ====================================================================== ======
+===== ========== ======================================================================= ======
+Cells Mode       Start class to end class                                                Skew
+===== ========== ======================================================================= ======
 63    shift hop  byte FIFO bank [leaf gate, ECO skew cell] to byte FIFO bank [leaf gate] 0.276
-58    functional lane to packer                                                         0.308
-56    functional port ``s_axis_tdata`` to the stream input                              --
-53    shift hop  byte FIFO bank [leaf gate] to byte FIFO bank [leaf gate]                0.242
-45    functional register file [leaf gate] to register file                            0.266
-42    functional working tile's read register to the lifting engine                     0.322
-===== ========== ====================================================================== ======
+58    functional lane to packer                                                          0.308
+56    functional port ``s_axis_tdata`` to the stream input                               --
+53    shift hop  byte FIFO bank [leaf gate] to byte FIFO bank [leaf gate]                 0.242
+45    functional register file [leaf gate] to register file                             0.266
+42    functional working tile's read register to the lifting engine                      0.322
+===== ========== ======================================================================= ======
 
 Skew is the median of the capture register's late arrival less the launch register's early one at the fast
 corner with the derates, in ns. By cause:
@@ -88,20 +88,20 @@ Hold cells                                Release 1.4  First compact  Compact
 ========================================= ============ ============== ==============
 Tree stage                                383          426            221
 Global route stage                        435          348            161
-ECO stage                                 149          not routed     101
-All                                       967          774 (so far)   483
-Shift-mode hops                           522          382            283
-Functional paths                          445          392            200
-Leaf-level gate below the divergence      332          214            38
+ECO stage                                 149          not routed     98
+All                                       967          774 (so far)   480
+Shift-mode hops                           522          382            281
+Functional paths                          445          392            199
+Leaf-level gate below the divergence      332          214            39
 ========================================= ============ ============== ==============
 
 The committed compact layout has half of release 1.4's hold cells. Its largest classes are the lanes' fetch
-registers on shift hops (59) and the lifting engine (52), at a skew of about 0.21 to 0.22 ns. Release 1.4 keeps
+registers on shift hops (60) and the lifting engine (53), at a skew of about 0.21 to 0.22 ns. Release 1.4 keeps
 its layout, so its 967 cells stand; the stitch order would move every one of its chains.
 
 Not done
 --------
 
-The ECO stage's hold repair still pads endpoints that meet hold narrowly (101 cells on the compact layout).
+The ECO stage's hold repair still pads endpoints that meet hold narrowly (98 cells on the compact layout).
 Running it only where hold fails after the skew step would save most of them, but gives up padding that is part
 of sign-off's hold slack, and was not tried.

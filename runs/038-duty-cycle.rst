@@ -10,7 +10,7 @@ Run
 
 ``make duty-cycle`` (``scripts/duty_cycle.tcl``, commit 375f58c) on each routed database with the flow's routed
 extraction: ``build/flow`` for hsc (DEF d2caaecdce60) and ``make duty-cycle PRODUCT=hsc_compact`` for the compact
-derivative (DEF 3abb47499b68). For each high phase the script writes a copy of the functional constraints in
+derivative (DEF 95bbfac65800). For each high phase the script writes a copy of the functional constraints in
 which only the waveform of ``core_clk`` changes, times setup and hold at the slow and fast corners with the
 constraints' derates and propagated clocks, and checks that each half-cycle class moves by exactly
 (d - 0.5) x period against 50%. Each run took about 10 s. ``make duty-cycle-fault`` failed, as it must, at high
@@ -26,20 +26,20 @@ slack at the slow corner of the half-cycle classes, in ns:
 ============================================ ========= ========= ========= ========= ========= =========
 Class (falling edge to rising edge)          hsc 45%   hsc 50%   hsc 55%   comp. 45% comp. 50% comp. 55%
 ============================================ ========= ========= ========= ========= ========= =========
-2 KB SRAM ``dout1`` to register              3.757     3.201     2.646     3.896     3.340     2.785
+2 KB SRAM ``dout1`` to register              3.757     3.201     2.646     3.892     3.337     2.781
 1 KB SRAM ``dout0`` to register              3.902     3.347     2.791     4.318     3.763     3.207
-1 KB SRAM ``dout1`` to register              4.206     3.651     3.095     4.106     3.550     2.995
+1 KB SRAM ``dout1`` to register              4.206     3.651     3.095     4.105     3.550     2.994
 ============================================ ========= ========= ========= ========= ========= =========
 
 Hold of these classes stays above 4.7 ns at both corners. The worst slack over all paths does not move with the
-phase at the slow corner (+0.549 ns for hsc, +0.821 ns for the compact derivative in the flow's timing), and both
+phase at the slow corner (+0.549 ns for hsc, +0.823 ns for the compact derivative in the flow's timing), and both
 layouts pass at 45% and at 55%.
 
 ==================================================== ================= =================
 Range of the high phase that the layout allows       hsc               hsc_compact
 ==================================================== ================= =================
-Half-cycle paths alone                               0.51 to 78.81%    2.02 to 80.06%
-With the clock pins' minimum pulse widths            11.36 to 78.81%   14.87 to 80.06%
+Half-cycle paths alone                               0.51 to 78.81%    2.02 to 80.03%
+With the clock pins' minimum pulse widths            11.36 to 78.81%   14.85 to 80.03%
 ==================================================== ================= =================
 
 The upper bound is set by the 2 KB SRAMs' port 1 reads into their capture registers (the working tile's

@@ -33,3 +33,8 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 032-fifo-gates-and-placement,global route,0.430,0.000,0.110,0,,
 033-signoff-release-1.4,sign-off,0.482,0.000,0.117,0,0,508595
 034-release-1.4,release,0.482,0.000,0.117,0,0,508595
+035-first-compact-layout,global route,0.340,0.000,0.110,169,,
+036-compact-floorplan-fixes,global route,0.830,0.000,0.110,22,0,
+037-hold-buffers,hold cells,,,,,,
+038-duty-cycle,routed timing,0.821,0.000,0.125,,,
+039-signoff-release-1.5,sign-off,0.851,0.000,0.104,22,0,512151
