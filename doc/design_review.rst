@@ -987,11 +987,11 @@ C5     The cap is 45% over the facing widths, and not over the open areas; 35% l
        global placement no room (GPL-0301) and no cap let the lanes fill channel bc.
 C6     The clock tree check on the routed layout: insertion 3.150 ns and skew 0.433 ns   036
        for ``core_clk`` (release 1.4: 3.397 and 0.555 ns).
-C7     Sign-off's power estimate is over its goal (pending list); the clock group is     036
-       within its goal.
+C7     Sign-off's power estimate, 124.55 mW, is over its goal of 123.54 mW (pending      039
+       list); the clock group, 18.81 mW, is within its goal.
 C8     Sign-off's slack check passes at the slow corner (+0.856 ns of setup); the       036
        neighbour reads keep their four cycles.
-C9     Sign-off's drop check on the whole run.                                          039
+C9     Sign-off's drop check: 0.33% (5.96 mV) against 2%, below release 1.4's 0.37%.     039
 C10    The stream input ports' budgets pass in sign-off's slack check.                  036
 C11    Corrected in the specification (core, sites, channel widths, spare groups).      --
 ====== ================================================================================ ==================

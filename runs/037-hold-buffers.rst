@@ -30,8 +30,8 @@ Cells Mode       Start class to end class                                       
 63    shift hop  byte FIFO bank [leaf gate, ECO skew cell] to byte FIFO bank [leaf gate] 0.276
 58    functional lane to packer                                                          0.308
 56    functional port ``s_axis_tdata`` to the stream input                               --
-53    shift hop  byte FIFO bank [leaf gate] to byte FIFO bank [leaf gate]                 0.242
-45    functional register file [leaf gate] to register file                             0.266
+53    shift hop  byte FIFO bank [leaf gate] to byte FIFO bank [leaf gate]                0.242
+45    functional register file [leaf gate] to register file                              0.266
 42    functional working tile's read register to the lifting engine                      0.322
 ===== ========== ======================================================================= ======
 
