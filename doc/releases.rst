@@ -311,7 +311,7 @@ and 1.3 with one recipe; the flow then rebuilt release 1.4's DEF byte for byte (
 Release 1.5
 -----------
 
-Release 1.5 adds the compact derivative, ``hsc_compact``: release 1.4's RTL, benches,
+Release 1.5, commit 2b99473, adds the compact derivative, ``hsc_compact``: release 1.4's RTL, benches,
 90 MHz grade and pin order in a 3:2 die of 2,468.40 x 1,645.60 um (4.062 mm2 against 5.314 mm2) at 60.05%
 starting utilization, laid out from the floorplan up by the same flow (``make ... PRODUCT=hsc_compact``, folder
 ``build/flow-compact``). Release 1.4, ``hsc``, stays a product, and the flow still builds its DEF byte for byte
