@@ -39,3 +39,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 038-duty-cycle,routed timing,0.821,0.000,0.125,,,
 039-signoff-release-1.5,sign-off,0.851,0.000,0.104,22,0,512151
 040-release-1.5,release,0.851,0.000,0.104,22,0,512151
+041-signoff-excerpts,sign-off,0.851,0.000,0.104,22,0,512151
