@@ -91,44 +91,52 @@ proc put_macro {role x y} {
     return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
 }
 
-# Three macro rows
-# Rows a, b and c run from the north-west to the south-east, so that every macro pin lies within the
-# clock reach. Logic fills the channels between the rows, the west block and the south band.
 lassign [macro_size [dict get $roles state0]] state_width row_height_macro
 lassign [macro_size [dict get $roles planes0]] planes_width planes_height
-set row_a_top [expr {$core_y1 - $macro_channel}]
-set row_c_bottom [expr {$core_y0 + $south_band}]
-if {$channel_bc eq ""} {
-    set row_channel [expr {($row_a_top - $row_c_bottom - 3 * $row_height_macro) / 2.0}]
-    set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $row_channel}]
-    puts [format "flow: macro rows with %.1f um channels between them" $row_channel]
+if {[llength $macro_places]} {
+    # Macros at the places that the settings give
+    # Each entry gives a role and the lower left corner of its macro in microns; the orientation is the role's
+    foreach {role x y} $macro_places {
+        put_macro $role $x $y
+    }
 } else {
-    set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $channel_bc}]
-    puts [format "flow: macro rows with channels of %.1f um between rows a and b and %.1f um between rows b and c" \
-        [expr {$row_a_top - $row_b_bottom - 2 * $row_height_macro}] $channel_bc]
+    # Three macro rows
+    # Rows a, b and c run from the north-west to the south-east, so that every macro pin lies within the
+    # clock reach. Logic fills the channels between the rows, the west block and the south band.
+    set row_a_top [expr {$core_y1 - $macro_channel}]
+    set row_c_bottom [expr {$core_y0 + $south_band}]
+    if {$channel_bc eq ""} {
+        set row_channel [expr {($row_a_top - $row_c_bottom - 3 * $row_height_macro) / 2.0}]
+        set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $row_channel}]
+        puts [format "flow: macro rows with %.1f um channels between them" $row_channel]
+    } else {
+        set row_b_bottom [expr {$row_c_bottom + $row_height_macro + $channel_bc}]
+        puts [format "flow: macro rows with channels of %.1f um between rows a and b and %.1f um between rows b and c" \
+            [expr {$row_a_top - $row_b_bottom - 2 * $row_height_macro}] $channel_bc]
+    }
+
+    # Row a: the previous-band tile turns its read port down to the predictor,
+    # lane 0's state its own port down to lane 0
+    set box [put_macro prev [expr {$core_x0 + $west_channel}] [expr {$row_a_top - $planes_height}]]
+    set box [put_macro state0 [expr {[lindex $box 2] + $row_a_gap}] [expr {$row_a_top - $row_height_macro}]]
+    set row_a_east [lindex $box 2]
+
+    # Row b: the working tile turns its write port up to the predictor,
+    # lane 0's buffer its read port up to lane 0, lane 1's state its own port down to lane 1
+    set box [put_macro work [expr {$core_x0 + $west_channel}] $row_b_bottom]
+    set box [put_macro planes0 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom]
+    set box [put_macro state1 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom]
+
+    # Row c from the east: lane 2's state turns its own port up to lane 2,
+    # the buffers of lanes 1 and 2 their read ports up to their lanes
+    set x [expr {$core_x1 - $east_channel}]
+    foreach role $row_c_order {
+        lassign [macro_size [dict get $roles $role]] width
+        set box [put_macro $role [expr {$x - $width}] $row_c_bottom]
+        set x [expr {[lindex $box 0] - $macro_gap}]
+    }
+    set row_c_west [lindex $box 0]
 }
-
-# Row a: the previous-band tile turns its read port down to the predictor,
-# lane 0's state its own port down to lane 0
-set box [put_macro prev [expr {$core_x0 + $west_channel}] [expr {$row_a_top - $planes_height}]]
-set box [put_macro state0 [expr {[lindex $box 2] + $row_a_gap}] [expr {$row_a_top - $row_height_macro}]]
-set row_a_east [lindex $box 2]
-
-# Row b: the working tile turns its write port up to the predictor,
-# lane 0's buffer its read port up to lane 0, lane 1's state its own port down to lane 1
-set box [put_macro work [expr {$core_x0 + $west_channel}] $row_b_bottom]
-set box [put_macro planes0 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom]
-set box [put_macro state1 [expr {[lindex $box 2] + $macro_gap}] $row_b_bottom]
-
-# Row c from the east: lane 2's state turns its own port up to lane 2,
-# the buffers of lanes 1 and 2 their read ports up to their lanes
-set x [expr {$core_x1 - $east_channel}]
-foreach role $row_c_order {
-    lassign [macro_size [dict get $roles $role]] width
-    set box [put_macro $role [expr {$x - $width}] $row_c_bottom]
-    set x [expr {[lindex $box 0] - $macro_gap}]
-}
-set row_c_west [lindex $box 0]
 
 # Rows beyond the clock reach
 # Cut each row where its far corner passes the clock reach from the clock pin at the die's south-west corner
@@ -158,10 +166,27 @@ puts "flow: $cut rows cut at the clock reach of $clock_reach um, $removed remove
 
 # Soft blockages between macros of a row
 # Keep the gaps between neighbouring macros for their side pins and the wires that pass
-set neighbours {prev state0 work planes0 planes0 state1}
-set row_c_west_east [lreverse $row_c_order]
-foreach left [lrange $row_c_west_east 0 end-1] right [lrange $row_c_west_east 1 end] {
-    lappend neighbours $left $right
+if {[llength $macro_places]} {
+    # Two macros are neighbours where their heights overlap, no other macro stands between them and the gap is
+    # at most twice the macro gap
+    set neighbours {}
+    foreach {left lx ly} $macro_places {
+        set a [[dict get $roles $left] getBBox]
+        set best ""
+        foreach {right rx ry} $macro_places {
+            set b [[dict get $roles $right] getBBox]
+            if {[$b xMin] < [$a xMax] || [$b yMin] >= [$a yMax] || [$b yMax] <= [$a yMin]} continue
+            if {[$b xMin] - [$a xMax] > 2 * $macro_gap * $dbu} continue
+            if {$best eq "" || [$b xMin] < [[[dict get $roles $best] getBBox] xMin]} { set best $right }
+        }
+        if {$best ne ""} { lappend neighbours $left $best }
+    }
+} else {
+    set neighbours {prev state0 work planes0 planes0 state1}
+    set row_c_west_east [lreverse $row_c_order]
+    foreach left [lrange $row_c_west_east 0 end-1] right [lrange $row_c_west_east 1 end] {
+        lappend neighbours $left $right
+    }
 }
 foreach {left right} $neighbours {
     set a [[dict get $roles $left] getBBox]
@@ -192,6 +217,16 @@ while {[gets $channel line] >= 0} {
     } elseif {$y1 == $pin_north} {
         set y0 [expr {$y0 + $pin_dy}]
         set y1 [expr {$y1 + $pin_dy}]
+    }
+    # A pin may move along its edge where the settings say so
+    foreach {pattern dx dy} $pin_moves {
+        if {[string match $pattern $name]} {
+            set x0 [expr {$x0 + round($dx * $dbu)}]
+            set x1 [expr {$x1 + round($dx * $dbu)}]
+            set y0 [expr {$y0 + round($dy * $dbu)}]
+            set y1 [expr {$y1 + round($dy * $dbu)}]
+            break
+        }
     }
     set bterm [$block findBTerm $name]
     if {$bterm eq "NULL"} { error "flow: $pin_file names $name, which is no port of the netlist" }

@@ -52,11 +52,15 @@ set core_y1 1871.36
 # Signal pins of release 1.0, and the outline that they were drawn for; a pin keeps its offset along its edge
 set pin_file flow/pins.txt
 set pin_outline {2823.36 1882.24}
+# Pins that move along their edge: a name pattern and the move in x and y in microns (empty: none)
+set pin_moves {}
 # Macro rows: channel above row a, and between rows b and c (empty: the two row channels are equal)
 set macro_channel 60.0
 set channel_bc ""
 # Macros of row c from the east
 set row_c_order {state2 planes2 planes1}
+# Macro places by role and lower left corner in microns, which replace the three rows (empty: the rows)
+set macro_places {}
 # Macro orientation by role
 set macro_orient {prev MX state0 R0 work MX planes0 R0 state1 R0 state2 MX planes2 R0 planes1 R0}
 # Starting utilization that the core is derived for (empty: the outline is fixed, and the check only reports it)
