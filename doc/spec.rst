@@ -1230,8 +1230,8 @@ The south edge holds 84 APB pins at 50 to 730 um and the clock and core reset at
 36 stream input pins at 608 to 656 um, the east edge 36 stream output pins at 401 to 449 um, and the north
 edge 18 test pins at 110 to 1,167 um. The pitch is unchanged, so every pin keeps its spacing to the next.
 
-Macros and channels
-~~~~~~~~~~~~~~~~~~~
+Macros and channels of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The macros keep release 1.4's three rows and orientations, in the same order along the data flow. Stream
 input enters on the west, beside the previous-band tile (row a) and the working tile (row b), whose ports face
@@ -1389,3 +1389,139 @@ port 0. The trials of run 036 settled these changes, each in the derivative's se
 
 No change removed every edge over capacity on all three draws of the placer; run 036 gives the counts, and
 the row in the pending list keeps the committed layout's figure.
+
+Macro arrangement of release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5's three rows left four horizontal channels of 284.46 um in all against 521.1 um, pushed the lanes'
+logic into open areas away from the macro ports that it serves, and left about 0.31 mm2 of the core beyond the
+clock reach without rows or macros (run 042 gives the measured figures). Release 1.6 designs the arrangement
+for the compact core from the data flow. Three arrangements are planned here and judged at global route on
+placer seeds 1, 2 and 3 (run 043); the outline, the 60% starting utilization, the pin edges and the pin order
+stay.
+
+The figures below come from the floorplan budget (``make floorplan-budget``) on each arrangement's
+floorplan stage: the cell area of each unit, the free row area of each region (rows outside the macros and
+their 10 um halos, cut at the clock reach) and the centre of each macro port's pins. A port pair is named by the
+macro (its port 0 and port 1, section Memories).
+
+=================== ==================== ============ ============ ============
+Unit                Cell area (um2)      Unit         Cell area    Padded at
+                                                      (um2)        x 1.81
+=================== ==================== ============ ============ ============
+Each lane           76,556 to 76,840     Loader       34,365       62,200
+Lifting             27,169               Predictor    19,167       34,700
+Packer              15,726               Registers    11,222       20,300
+Stream input        8,109                Scheduler    4,009        7,300
+=================== ==================== ============ ============ ============
+
+A cell that synthesis numbers takes the unit of most cells on its nets. The padding factor is release 1.4's:
+its global placement spread 640,985 um2 of padded and grown cells for 354,615 um2 of cells (section Compact
+derivative, Macros and channels of release 1.5). The three lanes need about 417,000 um2 at that factor, and
+the front end (stream input, predictor, lifting, loader, registers, scheduler and the macro wrappers) about
+197,000 um2.
+
+Arrangements
+^^^^^^^^^^^^
+
+* A, the baseline: release 1.5's three rows (section Macros and channels of release 1.5), 1,458,287 um2 of
+  free rows.
+* B, two rows and a band: the macros stand in a north row and a south row with their busier port facing one
+  central band that runs from the stream input on the west to the output on the east. The two tiles stand one
+  above the other at the west end, the previous-band tile in the north row and the working tile in the band,
+  so that their facing ports hold the predictor between them and the stream input pins (y = 608 to 656 um)
+  enter under the working tile. The south row starts east of the APB pins (x = 50 to 730 um), so the south-west
+  corner is a block of 0.32 mm2 for the APB input registers, the register file, the stream input, the
+  lifting engine and the loader's reads of the working tile. The rows cannot hold all eight macros: their
+  widths add up to 4,781 um against two rows of 2,448 um, and the north row must end where its last clock
+  pin meets the reach (about x = 2,000 um). Lane 2's buffer therefore stands at the band's east end, in
+  orientation MY, with its body partly beyond the reach and both clock pins inside it. 1,516,101 um2 of free
+  rows.
+* C, arrangement B with lane 2's buffer in MX at y = 700 um: its port 1 then faces down to lane 2's state
+  macro across a strip of 203 um that holds lane 2, and its port 0 faces up and west to the loader in the
+  band, where in B port 0 faces the east edge, 1.8 mm from the loader's place in B's plan. 1,535,236 um2 of
+  free rows, since the raised buffer covers more of the corner beyond the reach.
+
+Places of B and C (lower left corner, um), with the port that faces the band and where the other port stands:
+
+============= =================== ====== ============================== =========================================
+Macro         Place               Orient Port toward the band           Other port
+============= =================== ====== ============================== =========================================
+prev          50.12, 1,178.18     MX     1, down to the predictor       0, north-west corner: west channel and
+                                                                        north strip (predictor's writes)
+state1        793.22, 1,148.26    R0     0, down to lane 1              1, north-east corner: the 60 um gap to
+                                                                        lane 1's buffer (lane 2's reads)
+planes1       1,308.52, 1,178.18  MX     1, down to lane 1              0, north-west corner: the same gap and
+                                                                        the north strip (loader)
+work          50.12, 680.00       MX     0, up to the predictor and     1, down to the south-west block (lifting
+                                         lifting                        and loader reads)
+planes0       744.54, 50.88       R0     1, up to lane 0                0, south-west corner, facing the
+                                                                        south-west block (loader)
+state0        1,467.64, 50.88     MX     0, up to lane 0                1, south-east corner: the 40 um gap and
+                                                                        the south strip (lane 1's reads)
+state2        1,962.94, 50.88     MX     0, up to lane 2                1, south-east corner: the east channel
+                                                                        and the south strip (lane 0's reads)
+planes2 (B)   1,735.14, 620.00    MY     1, north-west corner, to       0, south-east corner, toward the east
+                                         lane 2 west of it              edge (loader)
+planes2 (C)   1,735.14, 700.00    MX     1, down to lane 2              0, north-west corner, to the band
+                                                                        (loader)
+============= =================== ====== ============================== =========================================
+
+The north strip is 40 um (the narrowest edge gap, which holds the capture registers of a port that faces an
+edge), the south strip 40 um, the west channel beside the tiles 40 um, the east channel beside lane 2's state
+40 um, the gaps in the north row 60 um and in the south row 40 um. The south row stands 40 um above the core
+edge because port 0 of lane 0's buffer has its data pins on the macro's south edge.
+
+Area by region. B's band between the rows (the regions that the floorplan check names row b's between,
+channel cb and channel ba) holds 906,060 um2 of free rows, C's 928,513 um2, for the lanes' 417,000 um2 and
+the packer's 28,500 um2 padded, about 0.49 and 0.48 of it. The south-west block holds 323,598 um2 for about
+197,000 um2 of the front end (0.61), which the band's west end beside the tiles can take over. In A, the
+lanes' logic had 175,005 and 199,403 um2 in the channels between the rows and 443,047 um2 in the open areas
+east of rows a and b (section Macros and channels of release 1.5).
+
+Channels. In A the lanes' logic stood in the channels, so the channels carried the lanes' demand (255 to 368
+tracks at the peak cuts, section Macros and channels of release 1.5). In B and C the lanes' logic stands in a
+band of 650 to 710 um between the rows, and the strips and gaps carry only the wires of the ports that face
+an edge: at most 38 connected port 0 pins of a buffer and 20 port 1 pins of a state macro through one gap,
+against 65 met4 and 130 met2 tracks in a 60 um gap, and 58 met3 tracks in a 40 um strip.
+
+Neighbour reads (section Progress and the neighbour read), from the centre of the planned area of the
+reading lane to the centre of the read port's pins, along x and y:
+
+=============================== ============= ============= ============
+Hop                             A             B             C
+=============================== ============= ============= ============
+Lane 0 reads lane 2's state     about 1.8 mm  1,415 um      1,415 um
+Lane 1 reads lane 0's state     about 1.7 mm  1,330 um      1,330 um
+Lane 2 reads lane 1's state     about 1.5 mm  1,469 um      1,749 um
+=============================== ============= ============= ============
+
+All stay within the 2,000 um that section Timing budget allows. The planned lane centres are (1,360, 650) um
+for lane 0, between its buffer's port 1 and its state's port 0, (1,300, 1,000) um for lane 1, and
+(1,900, 750) um in B and (2,050, 620) um in C for lane 2. The loader reads the working tile and writes the
+three buffers: from the band's centre, about (1,300, 800) um, each of the four ports is 0.9 to 1.1 mm away in
+C, and lane 2's buffer 1.0 mm in B.
+
+Clock reach. Every macro clock pin lies within 3.3 mm of the clock pin: the farthest are lane 1's buffer's
+port 1 clock at 3,141.6 um (x + y) and, in B, lane 2's buffer's port 0 clock at 3,079.4 um (C: port 1 at
+3,089 um). The rows beyond x + y = 3,300 um are cut as before (292 rows). The macros cover 0.053 mm2 (B) and
+0.069 mm2 (C) of the 0.314 mm2 beyond the reach that A left empty.
+
+Clock trunk. The stage's rules find three macro rows by height in B and C (the south row, the working tile
+with lane 2's buffer, the north row), and bands at 30.9, 558.7, 1,122.4 and 1,614.7 um in B (C: 30.9, 588.7,
+1,132.4 and 1,614.7 um), so the band's sinks lie at most about 280 um from a band line. The spine and the line
+rules are those of section Clock trunk, the farthest sinks stand at the reach as in A, and the estimate of 3.4
+ns at 3.3 mm holds; the clock tree check on the routed layout judges it.
+
+Grid and drop. The grid is unchanged (section Power grid and static drop); the macros now stand against the
+north and south edges, where A had a channel, so the met5 straps feed the same current from the same edges,
+and the drop is expected at A's 0.33% (run 039).
+
+Spares. The spare stage's rules are unchanged. The band and the south-west block are open areas, where a
+group covers 0.039 mm2 (section Spare cells, Grid and reach), so the count is expected below A's 109 groups;
+the floorplan check holds every region that has 1% of the logic cells to a full group, and every logic cell
+within 150 um of one.
+
+Choice. The arrangement is chosen at global route by the counts of run 043 (gcell edges over after global
+route and after its repair, on seeds 1, 2 and 3), then wire length, repair buffers, setup at the slow corner,
+hold cells and the flow's power estimate.
