@@ -40,3 +40,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 039-signoff-release-1.5,sign-off,0.851,0.000,0.104,22,0,512151
 040-release-1.5,release,0.851,0.000,0.104,22,0,512151
 041-signoff-excerpts,sign-off,0.851,0.000,0.104,22,0,512151
+042-compact-diagnosis,diagnosis,,,,,,
