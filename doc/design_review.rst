@@ -995,3 +995,61 @@ C9     Sign-off's drop check: 0.33% (5.96 mV) against 2%, below release 1.4's 0.
 C10    The stream input ports' budgets pass in sign-off's slack check.                  036
 C11    Corrected in the specification (core, sites, channel widths, spare groups).      --
 ====== ================================================================================ ==================
+
+Release 1.6 compact arrangement plan
+------------------------------------
+
+Release 1.6 plans a new macro arrangement for the compact core (specification, section Compact derivative,
+Macro arrangement of release 1.6). Before its first layout the plan was reviewed by a reviewer who had no part
+in it. The review read the requirements, the specification at commit 50bd520 (section Compact derivative and
+the sections that it relies on: Memories, Units and their connections, Timing budget, Progress and the
+neighbour read, Floorplan, Clock trunk, Grid and reach, Test control trees), the interface document's pins, the
+flow's scripts and settings, and the two arrangements' trial settings. It measured with small scripts of its
+own on the floorplan stage's DEF of arrangements B and C, the macro LEFs and the floorplan budget's reports. No
+placement or route was run. Rows F1 to F5 are its cases.
+
+======= ======================================================== ======== ============================================ ==================================
+ID      Failing case                                             Severity Fix                                          Covered by
+======= ======================================================== ======== ============================================ ==================================
+F1      The band's area is counted twice. The band's regions     high     Count the band east of the tiles as a region global placement on seeds 1 to 3
+        hold 155,162 um2 (B) and 156,762 um2 (C) west of                  of its own, and keep the front end, the      and global route (run 043)
+        x = 743.22 um, under the working tile and in the                  loader included, in the west (0.38 there)
+        predictor's gap, which the plan also gives to the front
+        end. East of the tiles the lanes and the packer
+        (445,500 um2 padded) fill 0.58 (B) and 0.57 (C) of the
+        free rows, not 0.49 and 0.48, at a target density of
+        0.58; with the loader there, 0.67 and 0.65.
+F2      Lane 2 has no place that holds it. In B its planned      high     Plan a box for each lane and the packer at   the lanes' areas in make
+        centre lies inside its own buffer; in C the 203 um strip          the target density                           check-floorplan and global route on
+        has 134,939 um2 of free rows for 139,080 um2 of padded                                                         seeds 1 to 3 (run 043)
+        cells (239,800 um2 at 0.58), so lane 2 spreads about
+        570 um west, over lane 0's centre, and the packer has no
+        room by the east pins. The lane 2 hops rest on these
+        centres.
+F3      The hops end at points inside the macros. Metals 1 to 4  medium   Measure the hops from the capture strips;    sign-off's timing of the
+        are blocked over a macro, and a port's pin centre                 in C hold lane 2's arrival register in the   neighbour-read paths at the slow
+        averages pins on opposite edges. Lane 2's capture                 west of its area, or restate the bound       corner
+        registers stand above state1's north edge (dout1 at x
+        921 to 1,097 um, y 1,594.72 um); from (1,009, 1,613) um
+        to C's lane 2 centre (2,050, 620) um the hop is
+        2,034 um, over the 2,000 um budget (B: 1,754 um; the
+        other hops 1,439 and 1,353 um).
+F4      The loader has two places. Its area is counted in the    low      Choose one place and restate the areas and   timing of the loader-to-buffer
+        south-west block, but its distances run from                      distances                                    paths after global route (run 043)
+        (1,300, 800) um; B's bullet gives 1.8 mm to lane 2's
+        buffer and later text 1.0 mm (budget: 1,058 um). From
+        the south-west block lane 1's buffer is 2,415 um away.
+F5      Figures and a rule. Each buffer's port 0 has 42 signal   low      Correct the text and state the exception for make check-floorplan
+        nets, not 38, so a north-row gap carries 62 wires                 the south row's gaps
+        against 65 met4 tracks; the south row's 40 um gaps
+        break section Floorplan's rule of at least 60 um
+        between macros; C's port 1 clock is at 3,090.0 um, not
+        3,089 um; run 042 is cited before it exists.
+======= ======================================================== ======== ============================================ ==================================
+
+The review found five faults: two high (F1, F2), one medium (F3) and two low (F4, F5). It found right the
+macro widths (4,781 um), the band's height (650.92 to 710.76 um) and C's strip (202.66 um), the free rows of
+each arrangement and region, the unit areas and padded figures, the pin-centre hops and loader distances as
+computed, the clock pins at 3,141.6 and 3,079.4 um, the 292 cut rows and the corner's 0.314 mm2 with 0.053 and
+0.069 mm2 under the macros, the trunk's bands, the share of free rows beyond 3.3 mm along the trunk (0.4% in B,
+under 0.1% in C, 8.9% in A), the track counts of the gaps and strips, and A's 109 spare groups and 0.33% drop.

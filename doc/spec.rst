@@ -1395,7 +1395,8 @@ Macro arrangement of release 1.6
 
 Release 1.5's three rows left four horizontal channels of 284.46 um in all against 521.1 um, pushed the lanes'
 logic into open areas away from the macro ports that it serves, and left about 0.31 mm2 of the core beyond the
-clock reach without rows or macros (run 042 gives the measured figures). Release 1.6 designs the arrangement
+clock reach without rows or macros (run 042 gives the measured figures: lanes 2 and 0 hold 946 of the
+1,294 extra setup buffers, and lane 2's logic stands 1,054 um from its own state macro's port 0). Release 1.6 designs the arrangement
 for the compact core from the data flow. Three arrangements are planned here and judged at global route on
 placer seeds 1, 2 and 3 (run 043); the outline, the 60% starting utilization, the pin edges and the pin order
 stay.
@@ -1482,8 +1483,8 @@ east of rows a and b (section Macros and channels of release 1.5).
 Channels. In A the lanes' logic stood in the channels, so the channels carried the lanes' demand (255 to 368
 tracks at the peak cuts, section Macros and channels of release 1.5). In B and C the lanes' logic stands in a
 band of 650 to 710 um between the rows, and the strips and gaps carry only the wires of the ports that face
-an edge: at most 38 connected port 0 pins of a buffer and 20 port 1 pins of a state macro through one gap,
-against 65 met4 and 130 met2 tracks in a 60 um gap, and 58 met3 tracks in a 40 um strip.
+an edge: at most the 42 signal nets of a buffer's port 0 and 20 port 1 pins of a state macro through one gap,
+62 wires against 65 met4 and 130 met2 tracks in a 60 um gap, and 58 met3 tracks in a 40 um strip.
 
 Neighbour reads (section Progress and the neighbour read), from the centre of the planned area of the
 reading lane to the centre of the read port's pins, along x and y:
@@ -1504,7 +1505,7 @@ C, and lane 2's buffer 1.0 mm in B.
 
 Clock reach. Every macro clock pin lies within 3.3 mm of the clock pin: the farthest are lane 1's buffer's
 port 1 clock at 3,141.6 um (x + y) and, in B, lane 2's buffer's port 0 clock at 3,079.4 um (C: port 1 at
-3,089 um). The rows beyond x + y = 3,300 um are cut as before (292 rows). The macros cover 0.053 mm2 (B) and
+3,090.0 um). The rows beyond x + y = 3,300 um are cut as before (292 rows). The macros cover 0.053 mm2 (B) and
 0.069 mm2 (C) of the 0.314 mm2 beyond the reach that A left empty.
 
 Clock trunk. The stage's rules find three macro rows by height in B and C (the south row, the working tile
@@ -1521,6 +1522,28 @@ Spares. The spare stage's rules are unchanged. The band and the south-west block
 group covers 0.039 mm2 (section Spare cells, Grid and reach), so the count is expected below A's 109 groups;
 the floorplan check holds every region that has 1% of the logic cells to a full group, and every logic cell
 within 150 um of one.
+
+Review. The plan's review (design review, section Release 1.6 compact arrangement plan, rows F1 to F5)
+corrects it as follows:
+
+* The band east of the tiles is a region of its own: the lanes and the packer (445,500 um2 padded) fill 0.58
+  (B) and 0.57 (C) of its free rows, the target density, so they cannot also take the loader. The front end,
+  the loader included, is planned in the west (the south-west block and the band west of x = 743 um, 478,760
+  um2 in B), at 0.41, and the loader's writes to lane 1's buffer run up to 2.4 mm.
+* Each lane is planned in a box of its own at the target density: lane 0 in the band's south half from its
+  buffer to its state macro (x = 745 to 1,920 um, y = 480 to 820 um), lane 1 in the north half (x = 745 to
+  1,990 um, y = 820 to 1,140 um), lane 2 from its state macro north and west (x = 1,460 to 2,420 um, y = 480 to
+  700 um in B's strip under its buffer, and the band west of it), and the packer beside lane 2 at the band's
+  south-east. Lane 2 in C has 134,939 um2 of free rows in its strip against 239,800 um2 at the target, so in
+  both arrangements lane 2 spreads west over the band's south-east; global route on three seeds judges the
+  result (run 043).
+* The hops are measured from the capture strips, not from the pin centres: lane 2's read of lane 1's state
+  starts at its capture registers above that macro's north edge, 1,754 um from lane 2 in B and 2,034 um in C,
+  over the 2,000 um that section Timing budget allows. C therefore needs lane 2's arrival register held in the
+  west of its area; B does not. The other hops are 1,439 and 1,353 um.
+* The south row's gaps are 40 um, an exception to section Floorplan's 60 um between macros: the south row holds
+  three macros in 1,673.7 um between the west block and the east channel, and each gap carries at most one
+  macro's side pins.
 
 Choice. The arrangement is chosen at global route by the counts of run 043 (gcell edges over after global
 route and after its repair, on seeds 1, 2 and 3), then wire length, repair buffers, setup at the slow corner,
