@@ -78,6 +78,17 @@ and rebalance the top's clock tree to its arrivals; hold the core clock's high p
 regenerate the test patterns from its netlist; take its antenna figures from its LEF; and keep its own power
 budget at the derivative's estimate.
 
+The next release of the compact derivative places its macros anew. Its pins keep their edges and their order
+but may move along an edge, so ``make handoff`` also compares the derivative's views with release 1.5's
+compact views. Release 1.5's own make writes these in a worktree at commit 2b99473, after the routed DEF there
+has been checked byte for byte (``make release-1.5-views``). The pin-move table ``hsc_pins_compare_1.5.txt``
+gives every signal pin's edge and its offset along that edge in both abstracts, lists each pin that moved with
+its move, and ends with the number of pins moved and the largest move. It fails where a pin changes edge or the
+order along an edge changes. ``hsc_arcs_compare_1.5.txt`` compares the port arcs at each corner in the same way
+as the comparison with release 1.4, which is kept. Both files are written to ``build/handoff-compact/`` beside
+the other views. Run on release 1.5's own layout, they show no pin moved and no arc changed, so any difference
+that they show comes from the new arrangement. Take the new pin offsets for the top's routing from the table.
+
 Release 1.4
 -----------
 

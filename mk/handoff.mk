@@ -37,13 +37,17 @@ HANDOFF_VIEWS := $(HANDOFF_OUT)/hsc.gds $(HANDOFF_OUT)/hsc.lef $(HANDOFF_OUT)/hs
 HANDOFF_REPORTS := $(HANDOFF_OUT)/hsc_slack.txt $(HANDOFF_OUT)/hsc_clock_layers.txt $(HANDOFF_OUT)/hsc_parasitics.txt \
                    $(HANDOFF_OUT)/hsc_slack_75mhz.txt
 HANDOFF_PIN_TABLE := $(if $(filter hsc,$(PRODUCT)),,$(HANDOFF_OUT)/hsc_pins_compare.txt)
-HANDOFF_COMPARISONS := $(HANDOFF_OUT)/hsc_lef_compare.txt $(HANDOFF_PIN_TABLE) $(HANDOFF_OUT)/hsc_arcs_compare.txt
+HANDOFF_NEXT_TABLES := $(if $(filter hsc_compact,$(PRODUCT)),$(HANDOFF_OUT)/hsc_pins_compare_1.5.txt \
+                       $(HANDOFF_OUT)/hsc_arcs_compare_1.5.txt)
+HANDOFF_COMPARISONS := $(HANDOFF_OUT)/hsc_lef_compare.txt $(HANDOFF_PIN_TABLE) $(HANDOFF_OUT)/hsc_arcs_compare.txt \
+                       $(HANDOFF_NEXT_TABLES)
 HANDOFF_OPEN_DB := $(HANDOFF_OUT)/open/hsc.odb
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF_OUT) \
               HANDOFF_OPEN_DB=$(HANDOFF_OPEN_DB)
 
 .PHONY: handoff handoff-views handoff-check handoff-check-fault handoff-faults handoff-compare-faults handoff-pin-faults \
-        release-1.3 release-1.4-views
+        handoff-move-faults \
+        release-1.3 release-1.4-views release-1.5 release-1.5-views
 
 # Release 1.3's abstract and timing views
 # The views are compared with release 1.3's, which make rebuilds from its release commit in a worktree of its
@@ -97,6 +101,37 @@ $(RELEASE_1_4_TREE)/views.ok: flow/release-1.4.sha256
 	touch $@
 
 release-1.4-views: $(RELEASE_1_4_TREE)/views.ok
+
+# Release 1.5's compact abstract and timing views
+# The compact derivative's next release places its macros anew, and its pins may move along their edges, so its
+# views are also compared with release 1.5's compact views. Make rebuilds release 1.5's compact layout from the
+# release commit in a worktree of its own and checks its DEF byte for byte. Release 1.5's own make then writes
+# the abstract and the timing view of each corner into build/handoff-compact of that worktree. It runs without
+# this make's settings, which would otherwise reach it through the environment.
+RELEASE_1_5 := build/release-1.5
+RELEASE_1_5_COMMIT := 2b99473
+RELEASE_1_5_FLOW := build/flow-compact
+RELEASE_1_5_OUT := build/handoff-compact
+RELEASE_1_5_LEF := $(RELEASE_1_5)/$(RELEASE_1_5_OUT)/hsc.lef
+RELEASE_1_5_LIB = $(RELEASE_1_5)/$(RELEASE_1_5_OUT)/hsc_$(1).lib
+RELEASE_1_5_MAKE = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u HANDOFF_STAGE -u HANDOFF_SIGNOFF -u HANDOFF_DB \
+                   -u HANDOFF_DEF -u HANDOFF_GDS -u HANDOFF_OUT -u PRODUCT -u FLOW_TRIAL -u PLACE_SEED \
+                   $(MAKE) -C $(RELEASE_1_5) FLOW_OUT=$(RELEASE_1_5_FLOW) PRODUCT=hsc_compact
+
+$(RELEASE_1_5)/def.ok: flow/release-1.5.sha256
+	$(call release_worktree,$(RELEASE_1_5),$(RELEASE_1_5_COMMIT))
+	$(RELEASE_1_5_MAKE) $(RELEASE_1_5_FLOW)/12_eco.odb
+	cd $(RELEASE_1_5) && sha256sum -c $(CURDIR)/flow/release-1.5.sha256
+	touch $@
+
+$(RELEASE_1_5)/views.ok: $(RELEASE_1_5)/def.ok
+	$(RELEASE_1_5_MAKE) HANDOFF_OUT=$(RELEASE_1_5_OUT) \
+	  $(RELEASE_1_5_OUT)/hsc.lef $(foreach corner,$(HANDOFF_CORNERS),$(RELEASE_1_5_OUT)/hsc_$(corner).lib)
+	touch $@
+
+release-1.5: $(RELEASE_1_5)/def.ok
+
+release-1.5-views: $(RELEASE_1_5)/views.ok
 
 # Release whose abstract and timing arcs each product's are compared with
 # hsc's against release 1.3's; the compact derivative's against release 1.4's, whose pins it keeps on the same
@@ -335,6 +370,45 @@ $(HANDOFF_OUT)/hsc_arcs_compare.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDO
 	mv $@.new $@
 	grep '^[A-Za-z0-9_]*: [0-9]* .*arc tables' $@
 
+# Pin moves against release 1.5's compact abstract
+# Every pin that moved along its edge is listed with its move. The table fails where a pin is in one abstract
+# only, stands on another edge, or where the order of the pins along an edge differs.
+HANDOFF_NEXT_NAME := release 1.5
+HANDOFF_MOVE_CHECK = python3 scripts/pin_places.py --moves --names "$(HANDOFF_NEXT_NAME)" $(PRODUCT) $(RELEASE_1_5_LEF) $(1)
+
+$(HANDOFF_OUT)/hsc_pins_compare_1.5.txt: $(HANDOFF_OUT)/hsc.lef $(RELEASE_1_5)/views.ok scripts/pin_places.py \
+                                         scripts/lef_compare.py
+	{ echo "Pin moves against $(HANDOFF_NEXT_NAME)'s compact abstract (commit $(RELEASE_1_5_COMMIT))"; echo; \
+	  $(call HANDOFF_MOVE_CHECK,$(HANDOFF_OUT)/hsc.lef); } 2>&1 | tee $@.new
+	mv $@.new $@
+	grep '^pin moves: \|^pin places: PASS' $@
+
+# Timing arcs of every port against release 1.5's compact views at each corner, read as against release 1.4's
+define handoff_next_arcs
+$(HANDOFF_OUT)/compare/arcs_1.5_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(RELEASE_1_5)/views.ok scripts/liberty_compare.py
+	mkdir -p $$(@D)
+	python3 scripts/liberty_compare.py --pins '*' $(call RELEASE_1_5_LIB,$(1)) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
+	mv $$@.new $$@
+
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_next_arcs,$(corner))))
+
+$(HANDOFF_OUT)/hsc_arcs_compare_1.5.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/compare/arcs_1.5_$(corner).txt)
+	{ echo "Timing arcs of every port against $(HANDOFF_NEXT_NAME)'s compact views (commit $(RELEASE_1_5_COMMIT)), the first view is $(HANDOFF_NEXT_NAME)'s"; \
+	  echo "Each changed table is listed with its largest change (second view less first, in ns, capacitance in pF),"; \
+	  echo "or with its two sizes where the timing model's index points differ"; echo; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    sed -n -e "s/^liberty compare: \([0-9]* of [0-9]* arc tables\)/$$corner: \1/p" \
+	      -e "s/^liberty compare: \([0-9]* arc tables with\)/$$corner: \1/p" \
+	      -e "s/^liberty compare: \([0-9]* differences\|IDENTICAL\)$$/$$corner: \1/p" $(HANDOFF_OUT)/compare/arcs_1.5_$$corner.txt; \
+	  done; \
+	  for corner in $(HANDOFF_CORNERS); do echo; echo "Corner $$corner"; cat $(HANDOFF_OUT)/compare/arcs_1.5_$$corner.txt; done; \
+	} > $@.new
+	test "$$(grep -c '^[A-Za-z0-9_]*: [0-9]* of [0-9]* arc tables' $@.new)" -eq $(words $(HANDOFF_CORNERS))
+	mv $@.new $@
+	grep '^[A-Za-z0-9_]*: [0-9]* .*arc tables\|^[A-Za-z0-9_]*: [0-9]* differences\|^[A-Za-z0-9_]*: IDENTICAL' $@
+
 # Read the views back as the top would, in sessions of another tool
 HANDOFF_CHECK = for script in flow/handoff_check.tcl flow/handoff_check_netlist.tcl; do \
 	  HANDOFF_VIEWS=$(1) $(HANDOFF_OPEN_RUN) $$script || echo "handoff check: FAIL, $$script exits with $$?"; \
@@ -433,7 +507,8 @@ HANDOFF_ARC_FAULT = status=0; \
 	  echo "handoff-compare-faults: the arc comparison passes $(3) (exit $$status)"; exit 1; \
 	fi
 
-handoff-compare-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_FAULT_LIB) $(HANDOFF_RELEASE_OK) $(if $(HANDOFF_PIN_TABLE),handoff-pin-faults)
+handoff-compare-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_FAULT_LIB) $(HANDOFF_RELEASE_OK) $(if $(HANDOFF_PIN_TABLE),handoff-pin-faults) \
+                        $(if $(HANDOFF_NEXT_TABLES),handoff-move-faults)
 	rm -rf $(HANDOFF_COMPARE_FAULT)
 	mkdir -p $(HANDOFF_COMPARE_FAULT)
 	sed '/^  PIN apb_irq$$/,/^  END apb_irq$$/d' $(HANDOFF_OUT)/hsc.lef > $(HANDOFF_COMPARE_FAULT)/hsc.lef
@@ -499,3 +574,52 @@ handoff-pin-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_RELEASE_OK) scripts/pin_pla
 	sed '/^  PIN apb_irq$$/,/^  END apb_irq$$/d' $(HANDOFF_OUT)/hsc.lef > $(HANDOFF_PIN_FAULT)/missing.lef
 	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_PIN_FAULT)/missing.lef
 	$(call HANDOFF_PIN_CHECK,missing,^pin places: FAIL apb_irq is in .* abstract only,without apb_irq)
+
+# Fault runs of the comparisons with release 1.5's compact views
+# The pin-move table must fail on the abstract with apb_irq mirrored from the south to the north edge, and must
+# list s_axis_tdata[10], the northmost pin of the west edge, as moved by 5 um where it stands 5 um further north.
+# The arc comparison must fail on the slow Liberty view without the port apb_irq.
+HANDOFF_MOVE_FAULT := $(HANDOFF_OUT)/move_fault
+HANDOFF_MOVE_PIN = awk -v CONVFMT=%.3f -v OFMT=%.3f -v pin='$(1)' -v shift='$(2)' -v mirror='$(3)' \
+	  '$$1 == "SIZE" && $$3 == "BY" { height = $$4 } \
+	  /^  PIN / { name = $$2 } \
+	  /^  END / { name = "" } \
+	  name == pin && $$1 == "RECT" { if (mirror) { low = height - $$5; $$5 = height - $$3; $$3 = low } \
+	    $$3 += shift; $$5 += shift; shapes++ } \
+	  { print } \
+	  END { if (!shapes || !height) { print "handoff: no size or no shape of " pin > "/dev/stderr"; exit 1 } }' $(4)
+
+handoff-move-faults: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_FAULT_LIB) $(RELEASE_1_5)/views.ok scripts/pin_places.py \
+                     scripts/liberty_compare.py
+	rm -rf $(HANDOFF_MOVE_FAULT)
+	mkdir -p $(HANDOFF_MOVE_FAULT)
+	$(call HANDOFF_MOVE_PIN,apb_irq,0,1,$(HANDOFF_OUT)/hsc.lef) > $(HANDOFF_MOVE_FAULT)/edge.lef
+	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_MOVE_FAULT)/edge.lef
+	status=0; \
+	$(call HANDOFF_MOVE_CHECK,$(HANDOFF_MOVE_FAULT)/edge.lef) > $(HANDOFF_MOVE_FAULT)/edge.log 2>&1 || status=$$?; \
+	if [ $$status -eq 1 ] && grep '^pin places: FAIL apb_irq stands on the south edge in .* on the north edge in' \
+	    $(HANDOFF_MOVE_FAULT)/edge.log; then \
+	  tail -1 $(HANDOFF_MOVE_FAULT)/edge.log; \
+	  echo "handoff-move-faults: the pin-move table fails with apb_irq on the north edge, as it must"; \
+	else \
+	  echo "handoff-move-faults: the pin-move table passes with apb_irq on the north edge (exit $$status)"; exit 1; \
+	fi
+	$(call HANDOFF_MOVE_PIN,s_axis_tdata[10],5,,$(HANDOFF_OUT)/hsc.lef) > $(HANDOFF_MOVE_FAULT)/shift.lef
+	! cmp -s $(HANDOFF_OUT)/hsc.lef $(HANDOFF_MOVE_FAULT)/shift.lef
+	$(call HANDOFF_MOVE_CHECK,$(HANDOFF_MOVE_FAULT)/shift.lef) > $(HANDOFF_MOVE_FAULT)/shift.log 2>&1 \
+	  || { echo "handoff-move-faults: the pin-move table fails on a move along the edge, log in $(HANDOFF_MOVE_FAULT)/shift.log"; exit 1; }
+	grep -x 's_axis_tdata\[10\]  *west  *[0-9.]*  *[0-9.]*  *5\.000' $(HANDOFF_MOVE_FAULT)/shift.log
+	grep -x 'pin moves: 1 of [0-9]* signal pins moved along their edge, the largest 5\.000 um (s_axis_tdata\[10\])' \
+	  $(HANDOFF_MOVE_FAULT)/shift.log
+	echo "handoff-move-faults: the pin-move table lists s_axis_tdata[10] as moved by 5 um, as it must"
+	$(call HANDOFF_DROP_GROUP,pin("apb_irq"),pin("apb_irq")) $(HANDOFF_FAULT_LIB) > $(HANDOFF_MOVE_FAULT)/port.lib
+	! grep -q 'pin("apb_irq")' $(HANDOFF_MOVE_FAULT)/port.lib
+	status=0; \
+	python3 scripts/liberty_compare.py $(call RELEASE_1_5_LIB,ss_100C_1v60) $(HANDOFF_MOVE_FAULT)/port.lib \
+	  > $(HANDOFF_MOVE_FAULT)/port.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] && grep '^apb_irq  *only in first' $(HANDOFF_MOVE_FAULT)/port.log; then \
+	  tail -1 $(HANDOFF_MOVE_FAULT)/port.log; \
+	  echo "handoff-move-faults: the arc comparison fails without the port apb_irq, as it must"; \
+	else \
+	  echo "handoff-move-faults: the arc comparison passes without the port apb_irq (exit $$status)"; exit 1; \
+	fi

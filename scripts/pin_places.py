@@ -93,6 +93,8 @@ def main():
     parser.add_argument("--macro", default="hsc", help="macro that both abstracts must hold")
     parser.add_argument("--names", nargs=2, default=("first", "second"), metavar=("FIRST", "SECOND"),
                         help="names of the two abstracts in the table")
+    parser.add_argument("--moves", action="store_true",
+                        help="also list each pin that moved along its edge, and count them")
     parser.add_argument("first", help="LEF of the earlier release")
     parser.add_argument("second", help="LEF of the new layout")
     arguments = parser.parse_args()
@@ -157,6 +159,7 @@ def main():
     rows += [(new[name]["edge"], name) for name in sorted(set(new) - set(old))]
     unmoved = 0
     moved = []
+    shifts = []
     layers = []
     for edge, name in rows:
         one, two = old.get(name), new.get(name)
@@ -174,6 +177,7 @@ def main():
             move = number(change)
             if change:
                 moved.append(abs(change))
+                shifts.append((name, edge, one["offset"], two["offset"], change))
             else:
                 unmoved += 1
         print(f"{name:<18} {edges:<13} {index:>3} {layer:<13} {places[0]:>{widths[0]}} {places[1]:>{widths[1]}} "
@@ -188,6 +192,21 @@ def main():
             print(f"Supply pin {name} in {label}: shapes {shapes}")
     print()
 
+    # Pins moved along their edge, the largest move first
+    if arguments.moves:
+        shifts.sort(key=lambda shift: (-abs(shift[4]), shift[0]))
+        if not shifts:
+            print("No pin moved along its edge")
+            print()
+        else:
+            print("Pins moved along their edge, the largest move first")
+            print()
+            print(f"{'pin':<18} {'edge':<6} {first_offset:>{widths[2]}} {second_offset:>{widths[3]}} {'move':>9}")
+            for name, edge, before, after, change in shifts:
+                print(f"{name:<18} {edge:<6} {number(before):>{widths[2]}} {number(after):>{widths[3]}} "
+                      f"{number(change):>9}")
+            print()
+
     # Summary and verdict
     for edge in EDGES:
         count = len(along(new, edge))
@@ -195,6 +214,9 @@ def main():
               f"order {'kept' if orders[edge] else 'changed'}")
     print(f"pin places: {unmoved} of {len(common)} pins at the same offset along the same edge, {len(moved)} moved "
           f"along it" + (f" by up to {number(max(moved))} um" if moved else "") + f", {len(layers)} on another layer")
+    if arguments.moves:
+        largest = f", the largest {number(shifts[0][4])} um ({shifts[0][0]})" if shifts else ""
+        print(f"pin moves: {len(shifts)} of {len(common)} signal pins moved along their edge{largest}")
     for fault in faults:
         print(f"pin places: FAIL {fault}")
     if faults:
