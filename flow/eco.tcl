@@ -359,7 +359,7 @@ if {$missed || $resized > 0 || $skew_padded > 0} {
         repair_timing -recover_power $eco_recover_power -setup_margin $eco_recover_margin
     }
     repair_timing -setup -setup_margin 0.05
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin $eco_hold_margin
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

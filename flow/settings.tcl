@@ -126,6 +126,8 @@ set eco_clock_input_slew 0.45
 # none)
 set eco_recover_power ""
 set eco_recover_margin 0.3
+# ECO stage: the hold margin of its hold repair after the skew step
+set eco_hold_margin 0.05
 
 # Threads
 set threads 4
