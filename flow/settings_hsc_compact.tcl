@@ -12,38 +12,48 @@ set core_y1 1634.72
 set utilization 0.60
 set start_utilization $utilization
 
-# Macro rows
-# Release 1.4's three rows in the smaller core. The channel between rows a and b takes 86 um, 14 um more than
-# the plan's share of the measured demand gave it, since lane 0's wires between its macros' ports and its
-# logic east of them crowd its east mouth (run 036)
-set macro_channel 40.0
-set channel_bc 90.0
-set south_band 68.46
+# Macros
+# Two rows against the north and south edges with their busier ports facing one central band, the two tiles one
+# above the other at the west end, and lane 2's buffer at the band's east end with its body partly beyond the
+# clock reach and both clock pins inside it (specification, section Compact derivative, Macro arrangement of
+# release 1.6; arrangement J of run 043). The tiles stand 80 um from the west core edge, the north row 40 um
+# from the north edge, the south row 60 um from the south edge, and lane 2's state macro 40 um from the east edge
+set macro_places {
+    prev    90.12 1178.18
+    state1  833.22 1148.26
+    planes1 1348.52 1178.18
+    work    90.12 620.0
+    planes0 744.54 70.88
+    state0  1467.64 70.88
+    state2  1962.94 70.88
+    planes2 1735.14 700.0
+}
+set macro_orient {prev MX state1 R0 planes1 MX work MX planes0 R0 state0 MX state2 MX planes2 MX}
 set edge_gap 40.0
-# Lane 2's state macro at the west end of row c, so that the south band under the APB pins holds only its
-# neighbour read port (11 pins), and lane 1's buffer beside lane 1's state macro in row b
-set row_c_order {planes1 planes2 state2}
-# Lane 0's state macro turns its port 0 to the east, toward lane 0's logic, so that its address pins no
-# longer cross the whole channel (run 036)
-dict set macro_orient state0 MY
+
+# Pins
+# The stream input pins move up the west edge into the gap between the tiles, where the stream input and the
+# predictor stand, and the stream output pins up the east edge to the strip between lane 2's state macro and
+# its buffer, each group in its order (run 043)
+set pin_moves {s_axis_* 0 470.0 m_axis_* 0 180.0}
 
 # Capture registers in strips that leave room for wires between two strips in a 72 um channel
 set capture_depth 16.0
 
 # Placement
-# Release 1.4's cells with two sites of padding need a density of 0.50 over the compact free area, more
-# outside the capped channels
+# Release 1.4's cells with two sites of padding need a density of 0.50 over the compact free area
 set place_density 0.58
-# The channels' density cap takes the place of release 1.4's cap at the south band's west mouth
 set mouth_density ""
-set channel_density 45
-# Hold the east mouth of the channel between rows a and b, above lane 0's buffer east of its state macro, to 30%
-# while the cells spread, as release 1.4 held the south band's west mouth (run 036)
-set density_caps {{1289.2 1056.3 1517.0 1300.0 30}}
+set channel_density ""
+# Density caps in global placement (run 043): the passage between the south-west block and the band at lane 0's
+# buffer, the east end of lane 2's strip where the output pins enter, the pocket between the buffers of lanes 1
+# and 2, where the clock tree stage found no room for lane 1's registers, and the east channel beside lane 2's
+# state macro
+set density_caps {{690.0 480.0 840.0 640.0 30} {2250.0 527.0 2418.0 690.0 30} {1725.0 1126.0 2031.0 1168.0 40}
+    {2418.24 80.0 2458.24 517.0 20}}
 # Aim the routability passes at 90% of the tracks in the worst 1% of gcells: at the placer's own aim its
-# estimate stopped at 0.99 of it while the global route left the mouths over (run 036)
+# estimate stopped at 0.99 of it while the global route left channels over (run 036)
 set place_rc_target 0.9
-
 
 # Test control trees
 # The denser rows take the main scan_en branch to 12 or 13 cells on some placements; 14 cells of about
@@ -66,3 +76,7 @@ set eco_clock_slew 0.18
 set eco_skew_sizes {2 4 8 16}
 set eco_skew_slew 0.15
 
+# The ECO stage's hold repair after the skew step pads only the endpoints that fail hold: at 0.05 ns of margin
+# it added 106 hold cells on endpoints that already met hold on arrangement J (run 043), and sign-off's hold
+# limits keep their own margin at every corner
+set eco_hold_margin 0.0
