@@ -1548,3 +1548,31 @@ corrects it as follows:
 Choice. The arrangement is chosen at global route by the counts of run 043 (gcell edges over after global
 route and after its repair, on seeds 1, 2 and 3), then wire length, repair buffers, setup at the slow corner,
 hold cells and the flow's power estimate.
+
+The committed arrangement (release 1.6)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Global route judged B and C and eight further attempts on C (run 043). B's 123 um gap between lane 2's state
+macro and its buffer could not hold lane 2, lane 0 and the packer, and C's 40 um west channel could not hold the
+stream input's wires from its pins to the predictor. The committed arrangement (J in run 043) is C with these
+changes, each from the congestion that the attempt before it left:
+
+* The tiles stand 80 um from the west core edge, as in release 1.4, and the north row 40 um further east
+  (lane 1's state macro at x = 833.22 um, its buffer at x = 1,348.52 um); every clock pin stays inside the
+  reach, the farthest at 3,182 um (lane 1's buffer's port 1).
+* The working tile stands at y = 620 um, which leaves 142 um between the tiles, and the 36 stream input pins
+  move up the west edge by 470 um into that gap (y = 1,078 to 1,126 um), where the stream input and the
+  predictor stand. The 36 stream output pins move up the east edge by 180 um (y = 581 to 629 um) into lane 2's
+  strip, away from the 40 um east channel. Each group keeps its order, and the hand-off's pin tables give the
+  moves.
+* The south row stands 60 um above the core edge (y = 70.88 um), which gives the register file's, the APB
+  input registers' and the loader's wires under lane 0's buffer 60 um.
+* Global placement holds four areas to a density cap while the cells spread: the passage between the
+  south-west block and the band over lane 0's buffer (30%), the east end of lane 2's strip where the output
+  pins enter (30%), the pocket between the buffers of lanes 1 and 2 under lane 1's buffer's read port (40%),
+  where the clock tree stage otherwise found no room for lane 1's registers and moved them up to 322 um from
+  their leaf clusters, and the east channel beside lane 2's state macro (20%).
+
+The south row's gaps stay 40 um (design review, row F5). On placer seeds 1, 2 and 3 the global route leaves 4,
+19 and 5 gcell edges over after its repair, each one track over, against release 1.5's 22, 807 and 29; the
+pending list keeps the figure.

@@ -41,3 +41,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 040-release-1.5,release,0.851,0.000,0.104,22,0,512151
 041-signoff-excerpts,sign-off,0.851,0.000,0.104,22,0,512151
 042-compact-diagnosis,diagnosis,,,,,,
+043-compact-arrangements,global route,0.990,,0.100,4,,
