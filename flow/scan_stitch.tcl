@@ -141,13 +141,21 @@ if {!$stitch_leaf_groups} {
     set strip {}
     set taken 0
     set chain 0
+    # A unit that crosses a strip's bound is split there, so that the chains differ by one register at most;
+    # only that unit's hop to the next chain's part leaves its gate
     foreach unit $units {
-        lappend strip $unit
-        incr taken [llength [lindex $unit 0]]
-        if {$chain < $core_chains - 1 && $taken >= ($chain + 1) * $count / $core_chains} {
-            lappend chains [list core_clk [concat {*}[lmap unit [order_strip $strip] { lindex $unit 0 }]]]
-            set strip {}
-            incr chain
+        lassign $unit members x y
+        while {[llength $members]} {
+            set room [expr {$chain < $core_chains - 1 ? ($chain + 1) * $count / $core_chains - $taken : [llength $members]}]
+            set part [lrange $members 0 [expr {$room - 1}]]
+            set members [lrange $members $room end]
+            lappend strip [list $part $x $y]
+            incr taken [llength $part]
+            if {$chain < $core_chains - 1 && $taken >= ($chain + 1) * $count / $core_chains} {
+                lappend chains [list core_clk [concat {*}[lmap unit [order_strip $strip] { lindex $unit 0 }]]]
+                set strip {}
+                incr chain
+            }
         }
     }
     lappend chains [list core_clk [concat {*}[lmap unit [order_strip $strip] { lindex $unit 0 }]]]

@@ -16,15 +16,17 @@ set start_utilization $utilization
 # Two rows against the north and south edges with their busier ports facing one central band, the two tiles one
 # above the other at the west end, and lane 2's buffer at the band's east end with its body partly beyond the
 # clock reach and both clock pins inside it (specification, section Compact derivative, Macro arrangement of
-# release 1.6; arrangement J of run 043). The tiles stand 80 um from the west core edge, the north row 40 um
-# from the north edge, the south row 60 um from the south edge, and lane 2's state macro 40 um from the east edge
+# release 1.6; arrangement J of run 043, with the south row's gaps at 60 um, run 044). The tiles stand 80 um
+# from the west core edge, the north row 40 um from the north edge, the south row 60 um from the south edge, and
+# lane 2's state macro 40 um from the east edge. The south row's 40 um gaps of run 043 held no spare group, and
+# repair buffers in them stood up to 238 um from one (run 044)
 set macro_places {
     prev    90.12 1178.18
     state1  833.22 1148.26
     planes1 1348.52 1178.18
     work    90.12 620.0
-    planes0 744.54 70.88
-    state0  1467.64 70.88
+    planes0 704.54 70.88
+    state0  1447.64 70.88
     state2  1962.94 70.88
     planes2 1735.14 700.0
 }
