@@ -1053,3 +1053,33 @@ each arrangement and region, the unit areas and padded figures, the pin-centre h
 computed, the clock pins at 3,141.6 and 3,079.4 um, the 292 cut rows and the corner's 0.314 mm2 with 0.053 and
 0.069 mm2 under the macros, the trunk's bands, the share of free rows beyond 3.3 mm along the trunk (0.4% in B,
 under 0.1% in C, 8.9% in A), the track counts of the gaps and strips, and A's 109 spare groups and 0.33% drop.
+
+What release 1.6 did with the review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each row of the review, with what the derivative changed or measured and the run that shows it. Figures are
+from the committed compact layout (placer seed 1) unless a row says otherwise.
+
+====== ================================================================================ ==================
+Row    Outcome                                                                          Run
+====== ================================================================================ ==================
+F1     The front end was planned in the west. The placement put the loader's centroid   043, 044
+       at (955, 939) um, between the working tile's read port and the band, 879 to
+       1,256 um from the buffers' write ports, and the lanes' logic in the band; global
+       route leaves 3, 4 and 11 edges over on seeds 1 to 3. The placement also put the
+       packer and lane 0's byte FIFO in the south-west block, 2,376 um from the
+       output pins; sign-off's port budgets judge those paths.
+F2     Lane 2 has no box of its own that holds it: its logic spreads west of its        043, 044
+       buffer (centroid at (1,596, 632) um), 684 um from its state macro's port 0 and
+       838 um from its buffer's read port, against 1,054 and 606 um in release 1.5.
+       The floorplan check finds each lane's area (24, 28 and 32 squares of 150 um)
+       with 23 to 28 full spare groups.
+F3     Sign-off's slack check at the slow corner passes with the neighbour reads in     044
+       their four cycles; lane 2's read of lane 1's state, the longest hop, stands
+       1,243 um from lane 2's centroid to the read port.
+F4     One place: the loader's, as in F1.                                               044
+F5     The specification gives 42 signal nets for a buffer's port 0 and 3,090.0 um for   --, 044
+       C's clock pin; the south row's gaps are 60 um (section Floorplan's rule), since
+       at 40 um they held no spare group and left repair buffers up to 238 um from
+       one; run 042 is recorded.
+====== ================================================================================ ==================

@@ -1573,6 +1573,12 @@ changes, each from the congestion that the attempt before it left:
   where the clock tree stage otherwise found no room for lane 1's registers and moved them up to 322 um from
   their leaf clusters, and the east channel beside lane 2's state macro (20%).
 
-The south row's gaps stay 40 um (design review, row F5). On placer seeds 1, 2 and 3 the global route leaves 4,
-19 and 5 gcell edges over after its repair, each one track over, against release 1.5's 22, 807 and 29; the
-pending list keeps the figure.
+* The south row's gaps are 60 um, as section Floorplan asks (design review, row F5): lane 0's buffer stands at
+  x = 704.54 um and its state macro at x = 1,447.64 um. At 40 um a gap held no spare group, and the repair
+  buffers that the placement put in the gaps stood up to 238 um from one (run 044). The APB pins reach
+  x = 730 um, so the boxes of the easternmost APB input registers lie in the 60 um south strip under lane 0's
+  buffer.
+
+On placer seeds 1, 2 and 3 the global route leaves 3, 4 and 11 gcell edges over after its repair, each one track
+over, against release 1.5's 22, 807 and 29 (run 044); the pending list keeps the figure. The clock tree stage
+moves no register by more than 50 um on any of the three seeds.

@@ -42,3 +42,4 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 041-signoff-excerpts,sign-off,0.851,0.000,0.104,22,0,512151
 042-compact-diagnosis,diagnosis,,,,,,
 043-compact-arrangements,global route,0.990,,0.100,4,,
+044-signoff-compact-1.6,sign-off,1.223,0.000,0.093,3,0,495727

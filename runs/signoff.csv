@@ -22,16 +22,16 @@ hsc_compact,bench_flag_same_cycle_writes,1
 hsc_compact,bench_paced_samples_per_kcycle,169
 hsc_compact,bench_samples_per_kcycle,390
 hsc_compact,bench_tile_cycles,8380
-hsc_compact,cell_area_um2,512151
+hsc_compact,cell_area_um2,495727
 hsc_compact,core_area_um2,3.97536e+06
 hsc_compact,die_area_um2,4.062e+06
-hsc_compact,excepted_endpoints,10174
+hsc_compact,excepted_endpoints,10154
 hsc_compact,exceptions,12
-hsc_compact,hold_slack_ns,0.103725
+hsc_compact,hold_slack_ns,0.093158
 hsc_compact,max_delays_ns,51.111
 hsc_compact,period_ns,11.111
-hsc_compact,power_mw,124.554
-hsc_compact,setup_slack_ns,0.850714
+hsc_compact,power_mw,121.961
+hsc_compact,setup_slack_ns,1.22341
 hsc_compact,synth_cells,29324
-hsc_compact,timed_endpoints,49632
-hsc_compact,wire_length_um,3.00114e+06
+hsc_compact,timed_endpoints,49612
+hsc_compact,wire_length_um,2.5657e+06
