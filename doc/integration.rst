@@ -6,8 +6,9 @@ It contains its standard cells, its eight SRAMs and its own power grid. You plac
 its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
 its Liberty views or flat by its netlist and parasitics.
 
-The current release is 1.5. It keeps release 1.4, the 90 MHz grade, as it is, and adds the compact
-derivative ``hsc_compact``, the same design in a smaller outline, whose section comes next; the changes of
+The current release is 1.6. It keeps release 1.4, the 90 MHz grade, as it is, and lays out again the compact
+derivative ``hsc_compact``, the same design in a smaller outline that release 1.5 added; the sections on the
+derivative come next, release 1.6's first, then release 1.5's; the changes of
 release 1.4 for the top follow it, then those of release 1.3, a change of release 1.2 in the metal layers alone,
 and of release 1.2. The figures of the
 later sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
@@ -17,8 +18,53 @@ clone. Their parasitics and timing were taken from the DEF of that database, the
 views, from the hand-off reports written with them or from that sign-off report, and each table names its run.
 The figures move with every new layout, so take them from the views of the build that you integrate.
 
-Compact derivative
-------------------
+Compact derivative, release 1.6
+-------------------------------
+
+Release 1.6 keeps the derivative's outline, pins' edges and order, function, grade and port budgets, and
+places its macros anew: two rows against the north and south edges with one central band between them
+(specification, section Compact derivative, Macro arrangement of release 1.6). At its commit ``make handoff``
+compares the views with release 1.4's and with release 1.5's compact views. The figures below come from the
+sign-off of run 044 and the hand-off of the release run 045 (DEF 87dd9601f28e).
+
+========================= ==============================================================================
+Item                      Release 1.6's compact derivative
+========================= ==============================================================================
+Footprint                 Unchanged: die 2,468.40 x 1,645.60 um, the LEF's size
+Pins                      72 of the 176 signal pins move along their edge: the 36 stream input pins
+                          (``s_axis_*``) up the west edge by 470 um, to y = 1,078 to 1,126 um, and the 36
+                          stream output pins (``m_axis_*``) up the east edge by 180 um, to y = 581 to
+                          629 um, each group in its order; the other 104 stand where release 1.5 has them
+                          (``hsc_pins_compare_1.5.txt`` lists every move). Supply pins unchanged
+Clock tree                Built again. Sign-off's mean arrival at the port registers: ``core_clk`` 2.891,
+                          1.650 and 1.124 ns at ss, tt and ff (release 1.5: 3.143, 1.789 and 1.216 ns),
+                          ``apb_pclk`` 1.364, 0.768 and 0.518 ns. The project's check: ``core_clk``
+                          insertion 2.923 ns, skew 0.474 ns; ``apb_pclk`` 1.345 and 0.254 ns at ss
+Core clock                High phase between 45% and 55% of the period; the layout allows 16.0% to 83.1%
+Timing arcs               Every arc is new (``hsc_arcs_compare_1.5.txt``): at ss 698 tables of the same size
+                          as release 1.5's moved by -0.979 to +1.465 ns and 192 have other index points; at
+                          tt -0.525 to +0.681 ns, at ff -0.321 to +0.679 ns. The most: ``apb_pclk``'s
+                          minimum period +1.465 ns, ``scan_out[5]``'s clock-to-output -0.979 ns and
+                          ``s_axis_tlast``'s setup +0.899 ns. Aged-corner slack at 11.111 ns: setup
+                          +1.223 ns, output setup +2.008 ns, hold +0.093 ns (ff); at 75 MHz setup +3.445 ns
+Power                     121.96 mW in all and 17.62 mW in the clock at 90 MHz, sign-off's estimate (release
+                          1.5: 124.55 and 18.81 mW)
+Scan chains               Eight chains, stitched anew: seven on ``core_clk`` of 1,219 or 1,220 flops and
+                          chain 7 of 229 flops on ``apb_pclk``. Generate the test patterns again
+Spare cells               107 groups (1,284 cells, 3.20%), every logic cell within 140.5 um of a group
+Not met                   Zero overflow after global route on three draws of the placer (3, 4 and 11
+                          edges, each one track over); the layout routes without a violation
+========================= ==============================================================================
+
+What a payload top that took release 1.5's compact views must change: route the 72 stream pins to their new
+places on the west and east edges (the pin-move table gives each); take the new LEF, whose obstructions follow
+the new macro places, the new Liberty views at the three corners, netlist, SPEF and SDC; time the top again and
+rebalance its clock tree to the earlier arrivals above; regenerate the test patterns from the new netlist and
+chain order; and take the power budget of 121.96 mW. The outline, the supply pins, the other 104 signal pins,
+the clock and reset pins and the port budgets do not change.
+
+Compact derivative, release 1.5
+-------------------------------
 
 The compact derivative is release 1.4's design, function, 90 MHz grade and port budgets in a die of
 2,468.40 um x 1,645.60 um (4.062 mm2 against 5.314 mm2), laid out again from the floorplan up. Its cell is also
@@ -78,7 +124,7 @@ and rebalance the top's clock tree to its arrivals; hold the core clock's high p
 regenerate the test patterns from its netlist; take its antenna figures from its LEF; and keep its own power
 budget at the derivative's estimate.
 
-The next release of the compact derivative places its macros anew. Its pins keep their edges and their order
+Release 1.6 places the derivative's macros anew. Its pins keep their edges and their order
 but may move along an edge, so ``make handoff`` also compares the derivative's views with release 1.5's
 compact views. Release 1.5's own make writes these in a worktree at commit 2b99473, after the routed DEF there
 has been checked byte for byte (``make release-1.5-views``). The pin-move table ``hsc_pins_compare_1.5.txt``

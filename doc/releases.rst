@@ -333,3 +333,29 @@ sign-off of both products) and 040 (the release run).
 Not signed off for the derivative: its power goal (124.55 mW against 123.54 mW) and zero overflow after global
 route on three draws of the placer (22 gcell edges on the committed one); the pending list keeps both with
 their figures.
+
+Release 1.6
+-----------
+
+Release 1.6, commit a2560dc, keeps release 1.4 (``hsc``, DEF d2caaecdce60...) and lays the compact derivative
+out again with a macro arrangement of its own: two macro rows against the north and south edges, their busier
+ports facing one central band that runs from the stream input on the west to the output on the east, the two
+tiles one above the other at the west end, and lane 2's buffer at the band's east end, its body partly beyond
+the clock reach (specification, section Compact derivative, Macro arrangement of release 1.6). The RTL,
+benches, test cases, both limits files, the outline and the 60% starting utilization are release 1.5's. The
+stream input pins move up the west edge by 470 um and the stream output pins up the east edge by 180 um, each
+group in its order; every other pin stands where release 1.5 has it.
+
+At its release commit ``make signoff`` builds both products, release 1.0's layout for hsc's frozen check and
+release 1.4's for the derivative's; ``make handoff`` writes hsc's views against release 1.3's and the
+derivative's against release 1.4's and, from this release on, against release 1.5's compact views, which
+release 1.5's own make writes in a worktree at 2b99473 after its DEF (95bbfac65800...) is checked byte for
+byte: a pin-move table and the port arcs at each corner.
+
+Runs: 042 (the diagnosis of release 1.5's compact layout), 043 (eleven arrangements at global route on three
+placer seeds), 044 (the recorded sign-off of the committed layout, with the before-and-after table) and 045
+(the release run).
+
+Not met for the derivative: zero overflow after global route on three draws of the placer; the committed
+layout leaves 3 gcell edges one track over, and seeds 2 and 3 leave 4 and 11 (pending list). The detailed
+router leaves no violation.
