@@ -356,6 +356,7 @@ Runs: 042 (the diagnosis of release 1.5's compact layout), 043 (eleven arrangeme
 placer seeds), 044 (the recorded sign-off of the committed layout, with the before-and-after table) and 045
 (the release run).
 
-Not met for the derivative: zero overflow after global route on three draws of the placer; the committed
-layout leaves 3 gcell edges one track over, and seeds 2 and 3 leave 4 and 11 (pending list). The detailed
-router leaves no violation.
+Both products gave SIGNOFF PASS with the release bars (run 045). Not met for the derivative: zero overflow
+after global route on three draws of the placer; the committed layout leaves 3 gcell edges one track over, and
+seeds 2 and 3 leave 4 and 11 (pending list). The detailed router leaves no violation. For that target the
+derivative is not counted as signed off.
