@@ -146,12 +146,13 @@ if {!$stitch_leaf_groups} {
     foreach unit $units {
         lassign $unit members x y
         while {[llength $members]} {
-            set room [expr {$chain < $core_chains - 1 ? ($chain + 1) * $count / $core_chains - $taken : [llength $members]}]
-            set part [lrange $members 0 [expr {$room - 1}]]
-            set members [lrange $members $room end]
+            set last [expr {$chain == $core_chains - 1}]
+            set bound [expr {$last ? $count : ($chain + 1) * $count / $core_chains}]
+            set part [lrange $members 0 [expr {$bound - $taken - 1}]]
+            set members [lrange $members [llength $part] end]
             lappend strip [list $part $x $y]
             incr taken [llength $part]
-            if {$chain < $core_chains - 1 && $taken >= ($chain + 1) * $count / $core_chains} {
+            if {!$last && $taken >= $bound} {
                 lappend chains [list core_clk [concat {*}[lmap unit [order_strip $strip] { lindex $unit 0 }]]]
                 set strip {}
                 incr chain

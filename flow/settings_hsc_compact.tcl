@@ -39,7 +39,7 @@ set edge_gap 40.0
 # its buffer, each group in its order (run 043)
 set pin_moves {s_axis_* 0 470.0 m_axis_* 0 180.0}
 
-# Capture registers in strips that leave room for wires between two strips in a 72 um channel
+# Capture registers in strips 16 um deep beside their macros
 set capture_depth 16.0
 
 # Placement
@@ -78,7 +78,7 @@ set eco_clock_slew 0.18
 set eco_skew_sizes {2 4 8 16}
 set eco_skew_slew 0.15
 
-# The ECO stage's hold repair after the skew step pads only the endpoints that fail hold: at 0.05 ns of margin
-# it added 106 hold cells on endpoints that already met hold on arrangement J (run 043), and sign-off's hold
-# limits keep their own margin at every corner
+# The ECO stage's hold repair after the skew step pads only the endpoints that fail hold: on arrangement J's
+# placement it added 106 hold cells at 0.05 ns of margin and 18 without it, and sign-off's hold limits pass at
+# every corner without it (runs 043 and 044)
 set eco_hold_margin 0.0
