@@ -91,8 +91,11 @@ Edges over, seeds 1, 2, 3          0, 0, 3           22, 807, 29       3, 4, 11
 ================================== ================= ================= =================
 
 Release 1.6's global route figures are those of the committed settings on placer seeds 1, 2 and 3: 3, 4 and 11
-gcell edges over after global route and its repair (7, 4 and 16 before it), each one track over, at the south
-strip's west end under lane 0's buffer and at the west mouth of lane 2's strip. The pending list keeps them.
+gcell edges over after global route and its repair (7, 4 and 16 before it), each one track over: 4 at the
+south strip's west end under lane 0's buffer (x = 700 to 900 um), 11 at the west mouth of lane 2's strip
+(x = 2,100 to 2,200 um, y = 500 to 700 um), 1 at the passage over lane 0's buffer and 2 east of the working
+tile's north-east corner (x = 700 to 800 um, y = 1,000 to 1,100 um), from the congestion reports binned by
+100 um. The pending list keeps them.
 
 Weakness found: the placement put the packer and lane 0's byte FIFO in the south-west block, 2,376 um from the
 packer's centroid to the output pins (layout diagnosis); sign-off's port budgets and slack pass, but the
