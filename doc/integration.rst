@@ -638,8 +638,9 @@ Reset alone         What the top sees
                     running, and STATUS.CORE_READY reads 0 during the reset.
 ``apb_presetn``     ``apb_pready`` is low during the reset. Every register returns to its reset value, so
                     CTRL.ENABLE is 0 and no further header is accepted until software sets it again. Tiles
-                    already accepted are coded and sent normally. An access that starts during the reset or in
-                    the first cycles after it is held with ``apb_pready`` low and completes normally.
+                    already accepted are coded and sent normally. An access that is in progress when the reset
+                    comes, starts during it or starts in the first cycles after it is held with ``apb_pready``
+                    low and completes normally.
 =================== ==========================================================================================
 
 Test

@@ -33,7 +33,8 @@ Port               Dir   Width Clock      Function
 ``m_axis_tready``  in    1     core_clk   Downstream accepts an output word
 ``m_axis_tlast``   out   1     core_clk   Last word of a packet
 ``m_axis_tuser``   out   1     core_clk   Packet header word
-``apb_pclk``       in    1                APB clock, 25 MHz, asynchronous to ``core_clk``
+``apb_pclk``       in    1                APB clock, 25 MHz, asynchronous to ``core_clk``. Either clock may
+                                            run below its rated frequency, in any ratio to the other.
 ``apb_presetn``    in    1     async      APB reset, active low, asserted asynchronously
 ``apb_paddr``      in    12    apb_pclk   Byte address
 ``apb_psel``       in    1     apb_pclk   Select
@@ -147,16 +148,17 @@ Unused bytes of the last word are zero.
 The code bytes of one band tile are the input header's prediction weight (two bytes, low byte first) and then
 the MQ codeword (specification, section Termination). They come in packets in order, the first with bit 5 set
 and the last with bit 4 set. Packets of different band tiles may interleave: the order between band tiles is
-free, and you reassemble each band tile by the key (tile, band, sequence number). The key is unique among the
-band tiles in flight as long as the input does not repeat a (tile, band) pair within four cleanly framed
-tiles. A packet holds only bytes that the block had already produced when the packet started, so
+free, and you reassemble each band tile by the key (tile, band, sequence number). Packets of two band tiles
+with the same key never interleave, whatever the input, so the key and the first-packet bit identify every
+packet's band tile. A packet holds only bytes that the block had already produced when the packet started, so
 a stalled lane never holds the output in mid-packet.
 
 Register map
 ------------
 
 The register file is an APB3 slave on ``apb_pclk``. Every transfer takes one wait state (``apb_pready`` is
-high in the second cycle of the access phase). Reads and writes of unmapped addresses complete with
+high in the second cycle of the access phase). A read returns the value that the register holds in the cycle
+at whose end ``apb_pready`` rises. Reads and writes of unmapped addresses complete with
 ``apb_pslverr`` = 1, read data 0 and no effect. Writes to read-only registers are ignored. Addresses are byte
 addresses; bits [1:0] of ``apb_paddr`` are ignored.
 
@@ -168,7 +170,9 @@ Offset  Name             Access Reset    Fields
 0x004   CTRL             RW     0        [0] ENABLE: accept input tiles;
                                          [1] HALT_ON_ERROR: a counted framing error clears ENABLE
                                          (release 1.3)
-0x008   STATUS           RO     0        [0] CORE_READY: core out of reset; [1] BUSY: a tile is in flight
+0x008   STATUS           RO     0        [0] CORE_READY: core out of reset; [1] BUSY: from the header that
+                                         starts a tile until its band tile's last packet is sent or the tile
+                                         is discarded
 0x00C   IRQ_STATUS       W1C    0        [0] TILE_DONE: a band tile's last packet was sent;
                                          [1] FRAMING_ERROR: a tile was discarded;
                                          [2] FLAGGED: a tile was accepted with band > 0 and no valid
@@ -181,6 +185,8 @@ Offset  Name             Access Reset    Fields
 0x024   TILE_CYCLES_MAX  RO     0        [15:0] most core cycles any lane spent on one band tile, from the
                                          first write of its load to its last code byte; saturates at 65,535
 ======= ================ ====== ======== ===================================================================
+
+Bits that the table does not list read 0, and writes to them are ignored.
 
 ``apb_irq`` is high while any bit of IRQ_STATUS is set together with its enable. It is a register output, so
 it follows IRQ_STATUS and IRQ_ENABLE one ``apb_pclk`` cycle later.
@@ -208,8 +214,9 @@ maximum, which core reset clears: the register keeps its old value until the cor
 which then replaces it even if it is smaller.
 
 CTRL.ENABLE is taken between tiles. Clearing it while a tile is arriving lets that tile finish; the block
-then holds ``s_axis_tready`` low until ENABLE is set again. Band tiles already accepted are coded and sent
-whatever ENABLE is.
+then holds ``s_axis_tready`` low until ENABLE is set again. A header that cuts the arriving tile short
+transfers and counts the framing error, then waits with ``s_axis_tready`` low and starts its tile once ENABLE
+is set. Band tiles already accepted are coded and sent whatever ENABLE is.
 
 Halt on error (release 1.3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,10 +266,10 @@ At 90 MHz the count comes after 3 + 3 x 3.6 = 13.8 edges and by 3 + 5 x 3.6 = 21
 is always taken, and one that transfers at edge 24 or later never is (edges 13 and 21 at 75 MHz); between the
 two, the phase of the clocks decides. For other periods, a header is always taken up to edge
 3 + 3 T_APB / T_core rounded down, plus 1, and never from edge 3 + 5 T_APB / T_core rounded down, plus 3.
-After a tile is discarded, ``s_axis_tready`` stays high while the block drops beats, so a header can follow on
-the next beat. The one exception is a beat 511 without ``s_axis_tlast``: ``s_axis_tready`` is then low for one
-cycle, as after the last beat of every tile. The tiles after the one with the error that can still be accepted
-are:
+After a tile is discarded, ``s_axis_tready`` stays high while ENABLE is 1 and the block drops beats, so a
+header can follow on the next beat. The one exception is a beat 511 without ``s_axis_tlast``: ``s_axis_tready``
+is then low at the first rising edge after that beat, as after the last beat of every tile. The tiles after
+the one with the error that can still be accepted are:
 
 ============================================== ==================================================================
 Error                                          Tiles accepted after the error, with HALT_ON_ERROR at 1
@@ -361,8 +368,9 @@ Reset                       Effect
                             so CTRL.ENABLE is 0: the tile arriving at the input is completed and no further
                             header is accepted until ENABLE is set again. Tiles in the front end and the lanes
                             are coded and sent normally. Core events that were waiting to cross are counted
-                            once the APB side is out of reset. An access that starts during the reset or in
-                            the first cycles after it is held with ``apb_pready`` low and completes normally.
+                            once the APB side is out of reset. An access that is in progress when the reset
+                            comes, starts during it or starts in the first cycles after it is held with
+                            ``apb_pready`` low and completes normally.
 =========================== ==================================================================================
 
 Shared resources
