@@ -63,14 +63,23 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 puts "eco: [dict size $cells] mapped cells and [dict size $ports] ports from $mapped"
 
+# New registers of the table, in its order
+# A table gives one register as eco_register or several as eco_registers. A register's output and data input
+# are ports of the mapped change or nets between new registers.
+if {[info exists eco_registers]} {
+    set registers $eco_registers
+} else {
+    set registers [list $eco_register]
+}
+set register_q [lmap register $registers { dict get $register q }]
+set register_d [lmap register $registers { dict get $register d }]
+
 # Check the ports against the connection table
-set register_q [dict get $eco_register q]
-set register_d [dict get $eco_register d]
 dict for {port direction} $ports {
-    if {$direction eq "input" && $port ne $register_q && ![dict exists $eco_inputs $port]} {
+    if {$direction eq "input" && $port ni $register_q && ![dict exists $eco_inputs $port]} {
         error "eco: input $port of the mapped change has no net in the table"
     }
-    if {$direction eq "output" && $port ne $register_d && ![dict exists $eco_outputs $port]} {
+    if {$direction eq "output" && $port ni $register_d && ![dict exists $eco_outputs $port]} {
         error "eco: output $port of the mapped change has no register input in the table"
     }
 }
@@ -116,11 +125,13 @@ dict for {master list} $free {
 # Ports read from the layout sit at their driver, ports into registers at the register, internal nets at their
 # mapped driver and loads once those have spares
 proc net_places {net self} {
-    global leaf_places sink_places cells chosen register_q register_d flop_place
+    global leaf_places sink_places cells chosen register_q register_d flop_places
     set places {}
     if {[dict exists $leaf_places $net]} { lappend places [dict get $leaf_places $net] }
     if {[dict exists $sink_places $net]} { lappend places [dict get $sink_places $net] }
-    if {($net eq $register_q || $net eq $register_d) && $flop_place ne ""} { lappend places $flop_place }
+    foreach q $register_q d $register_d place $flop_places {
+        if {($net eq $q || $net eq $d) && $place ne ""} { lappend places $place }
+    }
     dict for {name cell} $cells {
         if {$name eq $self || ![dict exists $chosen $name]} continue
         dict for {pin other} [dict get $cell pins] {
@@ -159,7 +170,7 @@ proc give_back {master spare} {
 # Order the mapped cells from the inputs
 set order {}
 set known [dict keys $eco_inputs]
-lappend known $register_q
+lappend known {*}$register_q
 set waiting [lsort [dict keys $cells]]
 while {[llength $waiting]} {
     set progress 0
@@ -180,13 +191,31 @@ while {[llength $waiting]} {
     if {!$progress} { error "eco: the mapped change has a loop or an undriven net among [join $waiting]" }
 }
 
-# Choose the register's spare first, at the middle of the registers that the change reads and drives
+# Choose the registers' spares first, at the middle of the registers that the change reads and drives
 set flop_master sky130_fd_sc_hd__sdfrtp_1
-set flop_place ""
+set flop_places [lrepeat [llength $registers] ""]
+set flop_spares {}
 set chosen {}
 set middle_places [concat [dict values $leaf_places] [dict values $sink_places]]
-set flop_spare [take_spare $flop_master $middle_places]
-set flop_place [lindex $flop_spare 1]
+# A register that the table gives a start cell or an earlier new register after "near" takes the nearest free
+# spare to that cell instead, in the table's order, and keeps it
+set near_places {}
+foreach register $registers {
+    if {[dict exists $register near]} {
+        set index [lsearch -exact [lmap entry $registers { dict get $entry name }] [dict get $register near]]
+        if {$index >= 0 && $index < [llength $flop_spares]} {
+            set near [list [lindex $flop_spares $index 1]]
+        } else {
+            set near [list [centre [find_instance [dict get $register near]]]]
+        }
+        lappend flop_spares [take_spare $flop_master $near]
+    } else {
+        set near {}
+        lappend flop_spares [take_spare $flop_master $middle_places]
+    }
+    lappend near_places $near
+}
+set flop_places [lmap spare $flop_spares { lindex $spare 1 }]
 
 # Choose each gate's spare from the inputs on, then again with every neighbour placed
 foreach name $order {
@@ -195,11 +224,14 @@ foreach name $order {
     dict set chosen $name [take_spare [dict get $cells $name master] $places]
 }
 for {set round 1} {$round <= 2} {incr round} {
-    give_back $flop_master $flop_spare
-    set flop_place ""
-    set places [concat [net_places $register_d ""] [net_places $register_q ""]]
-    set flop_spare [take_spare $flop_master $places]
-    set flop_place [lindex $flop_spare 1]
+    for {set index 0} {$index < [llength $registers]} {incr index} {
+        if {[llength [lindex $near_places $index]]} continue
+        give_back $flop_master [lindex $flop_spares $index]
+        lset flop_places $index ""
+        set places [concat [net_places [lindex $register_d $index] ""] [net_places [lindex $register_q $index] ""]]
+        lset flop_spares $index [take_spare $flop_master $places]
+        lset flop_places $index [lindex $flop_spares $index 1]
+    }
     foreach name $order {
         set master [dict get $cells $name master]
         give_back $master [dict get $chosen $name]
@@ -231,10 +263,35 @@ dict for {port place} $leaf_places {
     }
 }
 
+# Drive a new register's far loads through a spare buffer
+# A new register whose output reaches beyond a group's reach from a gate or new register that reads it takes the
+# nearest free spare buffer to its spare, which then drives those inputs. A register marked "unbuffered", a
+# synchronizer's second stage, takes its data input straight from the first stage.
+foreach q $register_q place $flop_places {
+    set farthest 0.0
+    dict for {name cell} $cells {
+        dict for {pin net} [dict get $cell pins] {
+            if {$net eq $q && $pin ni {X Y}} {
+                set farthest [expr {max($farthest, [distance $place [lindex [dict get $chosen $name] 1]])}]
+            }
+        }
+    }
+    foreach register $registers d $register_d other $flop_places {
+        if {$d eq $q && ![dict exists $register unbuffered]} { set farthest [expr {max($farthest, [distance $place $other])}] }
+    }
+    if {$farthest > $reach} {
+        dict set repeaters $q [take_spare sky130_fd_sc_hd__buf_4 [list $place]]
+        puts [format "eco: register output %s reaches %.1f um, so spare buffer %s drives it" $q $farthest \
+            [lindex [dict get $repeaters $q] 0]]
+    }
+}
+
 # Report the choice
 set choice [open $reports/spares_used.txt w]
 puts $choice [format "%-10s %-26s %-22s %9s %9s" cell master spare x_um y_um]
-puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" register $flop_master [lindex $flop_spare 0] {*}[lindex $flop_spare 1]]
+foreach spare $flop_spares {
+    puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" register $flop_master [lindex $spare 0] {*}[lindex $spare 1]]
+}
 foreach name $order {
     lassign [dict get $chosen $name] spare place
     puts $choice [format "%-10s %-26s %-22s %9.2f %9.2f" $name [dict get $cells $name master] $spare {*}$place]
@@ -289,69 +346,111 @@ proc change_net {name} {
     return [dict get $nets $name]
 }
 
-# Connect the register's spare: clock, reset, scan enable and chain
-# The clock is the nearest leaf net of the chain's clock that no clock gate drives, the reset and scan enable
-# those of the nearest register of the chain in the register file
-set chain [dict get $eco_register chain]
-set chains_in [open $flow_out/scan_chains.txt]
-set chain_lines [split [string trim [read $chains_in]] "\n"]
-close $chains_in
-set members {}
-foreach line $chain_lines {
-    if {[string match #* $line]} continue
-    if {[lindex $line 0] == $chain} { set members [lrange $line 3 end] }
-}
-if {![llength $members]} { error "eco: scan chain $chain is not in $flow_out/scan_chains.txt" }
-set flop [find_instance [lindex $flop_spare 0]]
-set flop_place [centre $flop]
-set nearest ""
-set nearest_distance 0
-set nearest_leaf ""
-set leaf_distance 0
-foreach member $members {
-    set inst [find_instance $member]
-    set away [distance [centre $inst] $flop_place]
-    set clock [pin_net $inst CLK]
-    set driver [[$clock getFirstOutput] getInst]
-    set gated [string match *dlclkp* [[$driver getMaster] getName]]
-    if {!$gated && ($nearest_leaf eq "" || $away < $leaf_distance)} {
-        set nearest_leaf $clock
-        set leaf_distance $away
+# Whether a clock gate stands anywhere on a clock net's path from its port
+proc clock_gated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 0 }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set inst [$driver getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match *dlclkp* $master]} { return 1 }
+        if {![regexp {__(clk)?(buf|inv|dlybuf4s[0-9]+)[a-z]*_[0-9]+$} $master]} { return 0 }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
     }
-    if {[string match u_regs.* $member] && ($nearest eq "" || $away < $nearest_distance)} {
-        set nearest $inst
-        set nearest_distance $away
-    }
+    return 0
 }
-if {$nearest eq "" || $nearest_leaf eq ""} { error "eco: chain $chain has no register file register or leaf clock net" }
-connect_pin [$flop findITerm CLK] $nearest_leaf
-connect_pin [$flop findITerm RESET_B] [pin_net $nearest RESET_B]
-connect_pin [$flop findITerm SCE] [pin_net $nearest SCE]
-set scan_in [pin_net $nearest SCD]
-connect_pin [$flop findITerm SCD] $scan_in
-connect_pin [$flop findITerm Q] [change_net $register_q]
-connect_pin [$nearest findITerm SCD] [change_net $register_q]
-connect_pin [$flop findITerm D] [change_net $register_d]
-puts [format "eco: register %s on %s, clock %s (%.1f um to its nearest sink), reset %s" [lindex $flop_spare 0] \
-    [dict get $eco_register name] [$nearest_leaf getName] $leaf_distance [[pin_net $nearest RESET_B] getName]]
-puts [format "eco: scan chain %s takes it ahead of %s (%.1f um)" $chain [$nearest getName] $nearest_distance]
 
-# Write the chains with the new register
-set lines {}
-foreach line $chain_lines {
-    if {[string match #* $line]} continue
-    if {[lindex $line 0] == $chain} {
-        set flops [lrange $line 3 end]
-        set position [lsearch -exact $flops [string map {\\ ""} [$nearest getName]]]
-        if {$position < 0} { error "eco: [$nearest getName] is not in chain $chain" }
-        set flops [linsert $flops $position [lindex $flop_spare 0]]
-        set line [concat [lrange $line 0 1] [llength $flops] $flops]
-    }
-    lappend lines $line
+# Connect the registers' spares: clock, reset, scan enable and chain
+# The clock is the nearest leaf net of the chain's clock with no clock gate on its path from the port, found
+# among the registers of every chain on that clock. A register goes into its chain ahead of the nearest
+# register of the register file that has a reset, or ahead of the register that the table names after "ahead",
+# a new one or one of the start, and takes that register's reset and scan enable.
+set chains_in [open $flow_out/scan_chains.txt]
+set chain_lines {}
+foreach line [split [string trim [read $chains_in]] "\n"] {
+    if {![string match #* $line]} { lappend chain_lines $line }
 }
+close $chains_in
+set flops {}
+foreach register $registers spare $flop_spares q $register_q d $register_d {
+    set chain [dict get $register chain]
+    set line_index -1
+    set members {}
+    for {set index 0} {$index < [llength $chain_lines]} {incr index} {
+        if {[lindex [lindex $chain_lines $index] 0] == $chain} {
+            set line_index $index
+            set members [lrange [lindex $chain_lines $index] 3 end]
+        }
+    }
+    if {![llength $members]} { error "eco: scan chain $chain is not in $flow_out/scan_chains.txt" }
+    set chain_clock [lindex [lindex $chain_lines $line_index] 1]
+    set clock_members {}
+    foreach line $chain_lines {
+        if {[lindex $line 1] eq $chain_clock} { lappend clock_members {*}[lrange $line 3 end] }
+    }
+    set flop [find_instance [lindex $spare 0]]
+    set flop_place [centre $flop]
+    set nearest ""
+    set nearest_distance 0
+    set nearest_leaf ""
+    set leaf_distance 0
+    foreach member $clock_members {
+        set inst [find_instance $member]
+        set away [distance [centre $inst] $flop_place]
+        set clock [pin_net $inst CLK]
+        if {($nearest_leaf eq "" || $away < $leaf_distance) && ![clock_gated $clock]} {
+            set nearest_leaf $clock
+            set leaf_distance $away
+        }
+    }
+    foreach member $members {
+        set inst [find_instance $member]
+        set away [distance [centre $inst] $flop_place]
+        set has_reset [expr {[$inst findITerm RESET_B] ne "NULL"}]
+        if {[string match u_regs.* $member] && $has_reset && ($nearest eq "" || $away < $nearest_distance)} {
+            set nearest $inst
+            set nearest_distance $away
+        }
+    }
+    if {[dict exists $register ahead]} {
+        set ahead [dict get $register ahead]
+        if {[dict exists $flops $ahead]} {
+            set nearest [dict get $flops $ahead]
+        } else {
+            set nearest [find_instance $ahead]
+        }
+        set nearest_distance [distance [centre $nearest] $flop_place]
+        if {[lsearch -exact $members [string map {\\ ""} [$nearest getName]]] < 0} { error "eco: $ahead is not in chain $chain" }
+    }
+    if {$nearest eq "" || $nearest_leaf eq ""} { error "eco: chain $chain has no register file register or leaf clock net" }
+    connect_pin [$flop findITerm CLK] $nearest_leaf
+    connect_pin [$flop findITerm RESET_B] [pin_net $nearest RESET_B]
+    connect_pin [$flop findITerm SCE] [pin_net $nearest SCE]
+    set scan_in [pin_net $nearest SCD]
+    connect_pin [$flop findITerm SCD] $scan_in
+    connect_pin [$flop findITerm Q] [change_net $q]
+    connect_pin [$nearest findITerm SCD] [change_net $q]
+    connect_pin [$flop findITerm D] [change_net $d]
+    dict set flops [dict get $register name] $flop
+    puts [format "eco: register %s on %s, clock %s (%.1f um to its nearest sink), reset %s" [lindex $spare 0] \
+        [dict get $register name] [$nearest_leaf getName] $leaf_distance [[pin_net $nearest RESET_B] getName]]
+    puts [format "eco: scan chain %s takes it ahead of %s (%.1f um)" $chain [$nearest getName] $nearest_distance]
+
+    # Put the new register into the chain's list
+    set line [lindex $chain_lines $line_index]
+    set chain_flops [lrange $line 3 end]
+    set position [lsearch -exact $chain_flops [string map {\\ ""} [$nearest getName]]]
+    if {$position < 0} { error "eco: [$nearest getName] is not in chain $chain" }
+    set chain_flops [linsert $chain_flops $position [lindex $spare 0]]
+    lset chain_lines $line_index [concat [lrange $line 0 1] [llength $chain_flops] $chain_flops]
+}
+
+# Write the chains with the new registers
 set chains_out [open $eco_out/scan_chains.txt w]
 puts $chains_out "# Generated by flow/scan_stitch.tcl and flow/spare_eco.tcl: chain, clock, length, then the flops from scan_in to scan_out"
-puts $chains_out [join $lines "\n"]
+puts $chains_out [join $chain_lines "\n"]
 close $chains_out
 
 # Connect the gates' spares
@@ -364,7 +463,7 @@ dict for {name cell} $cells {
     }
 }
 
-# Connect the repeaters, between each far tap and the gates that read it
+# Connect the repeaters, between each far tap or new register and the gates and registers that read it
 dict for {port spare} $repeaters {
     set inst [find_instance [lindex $spare 0]]
     connect_pin [$inst findITerm A] [dict get $nets $port]
@@ -377,6 +476,11 @@ dict for {port spare} $repeaters {
             }
         }
     }
+    foreach register $registers d $register_d {
+        if {$d eq $port && ![dict exists $register unbuffered]} {
+            connect_pin [[dict get $flops [dict get $register name]] findITerm D] $repeated
+        }
+    }
 }
 
 # Move the changed pins to the new nets
@@ -386,7 +490,7 @@ dict for {port target} $eco_outputs {
 }
 
 # Every input of a used spare must have left its tie net
-set used [concat [list $flop] [lmap name [dict keys $cells] { find_instance [lindex [dict get $chosen $name] 0] }] \
+set used [concat [dict values $flops] [lmap name [dict keys $cells] { find_instance [lindex [dict get $chosen $name] 0] }] \
     [lmap spare [dict values $repeaters] { find_instance [lindex $spare 0] }]]
 foreach inst $used {
     foreach iterm [$inst getITerms] {

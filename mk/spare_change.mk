@@ -1,11 +1,15 @@
 # Metal-only change on the spare cells
 
 # Change folder and start database
-# The start folder holds the released routed database (12_eco.odb and 12_eco.def) and its scan chains
+# The start folder holds the released routed database (12_eco.odb and 12_eco.def) and its scan chains. A
+# change of one product's layout has spares.tcl and start.sha256; a change of several has spares_PRODUCT.tcl
+# and start_PRODUCT.sha256 for each product.
 SPARE_CHANGE ?=
 SPARE_NAME = $(notdir $(patsubst %/,%,$(SPARE_CHANGE)))
-SPARE_START ?= build/flow
-SPARE_OUT = build/spare_change/$(SPARE_NAME)
+SPARE_START ?= build/flow$(PRODUCT_TAG)
+SPARE_OUT = build/spare_change/$(SPARE_NAME)$(PRODUCT_TAG)
+SPARE_TABLE = $(firstword $(wildcard $(SPARE_CHANGE)/spares_$(PRODUCT).tcl) $(SPARE_CHANGE)/spares.tcl)
+SPARE_SHA = $(firstword $(wildcard $(SPARE_CHANGE)/start_$(PRODUCT).sha256) $(SPARE_CHANGE)/start.sha256)
 SPARE_PREFIX ?= $(SPARE_NAME)
 SPARE_MAPPED = $(SPARE_OUT)/delta/$(SPARE_NAME)_delta.v
 SPARE_GATES := nand2_2 nor2_2 inv_2 mux2_2 a21oi_2 o21ai_2 buf_4
@@ -17,7 +21,7 @@ ifneq ($(filter spare-change-%,$(MAKECMDGOALS)),)
 ifeq ($(strip $(SPARE_CHANGE)),)
 $(error spare change: give the change folder, as in make $(firstword $(filter spare-change-%,$(MAKECMDGOALS))) SPARE_CHANGE=eco/NAME)
 endif
-SPARE_FILES := $(addprefix $(SPARE_CHANGE)/,delta.sv spares.tcl start.sha256)
+SPARE_FILES := $(SPARE_CHANGE)/delta.sv $(SPARE_TABLE) $(SPARE_SHA)
 ifneq ($(filter-out $(wildcard $(SPARE_FILES)),$(SPARE_FILES)),)
 $(error spare change: $(SPARE_CHANGE) has no $(filter-out $(wildcard $(SPARE_FILES)),$(SPARE_FILES)))
 endif
@@ -45,18 +49,18 @@ spare-change-delta: $(SPARE_MAPPED)
 # The stage reads the mapped terms, the connection table and the start's chains alone. The changed register
 # inputs that the table must cover come from a synthesis of the change's patched RTL against the release's,
 # which belongs with the change's own bench and sign-off, so no target here builds them.
-SPARE_ECO_ENV = FLOW_OUT=$(SPARE_START) ECO_MAPPED=$(SPARE_MAPPED) ECO_TABLE=$(SPARE_CHANGE)/spares.tcl \
+SPARE_ECO_ENV = FLOW_OUT=$(SPARE_START) ECO_MAPPED=$(SPARE_MAPPED) ECO_TABLE=$(SPARE_TABLE) \
   ECO_PREFIX=$(SPARE_PREFIX)
 
 $(SPARE_OUT)/eco.sha: FORCE $(SPARE_START)/12_eco.odb $(SPARE_MAPPED)
 	@$(STAMP) $@ "$(PNR_VERSION) $(SPARE_PREFIX)" flow/spare_eco.tcl flow/eco_procs.tcl flow/antenna_check.tcl \
-	  $(SPARE_CHANGE)/spares.tcl $(SPARE_CHANGE)/start.sha256 $(FLOW_COMMON) $(SPARE_START)/12_eco.odb \
+	  $(SPARE_TABLE) $(SPARE_SHA) $(FLOW_COMMON) $(SPARE_START)/12_eco.odb \
 	  $(SPARE_START)/12_eco.def $(SPARE_START)/scan_chains.txt $(SPARE_MAPPED)
 
 $(SPARE_OUT)/eco.odb: $(SPARE_OUT)/eco.sha
 	mkdir -p $(SPARE_OUT)/logs $(SPARE_OUT)/reports
-	@echo "spare change: the start must be the released routed DEF of $(SPARE_CHANGE)/start.sha256, byte for byte"
-	expected=$$(cut -d ' ' -f 1 $(SPARE_CHANGE)/start.sha256); \
+	@echo "spare change: the start must be the released routed DEF of $(SPARE_SHA), byte for byte"
+	expected=$$(cut -d ' ' -f 1 $(SPARE_SHA)); \
 	actual=$$(sha256sum < $(SPARE_START)/12_eco.def | cut -d ' ' -f 1); \
 	echo "spare change: $(SPARE_START)/12_eco.def has SHA-256 $$actual"; \
 	if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \

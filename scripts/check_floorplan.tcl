@@ -546,10 +546,12 @@ proc next_on_chain {net port depth} {
 }
 
 set lengths {}
+set full_lengths {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set port "scan_out\[$chain\]"
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set added 0
     set clocks {}
     set last ""
     set ended 0
@@ -563,6 +565,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         set last $object
         incr length
+        if {[dict exists $used_spares [$object getName]]} { incr added }
         dict set clocks [clock_root [[$object findITerm CLK] getNet]] 1
         set net [[$object findITerm Q] getNet]
     }
@@ -577,16 +580,24 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[dict keys $clocks] ne [list $expected]} {
         fail "chain $chain runs on [dict keys $clocks], not on $expected alone"
     }
-    lappend lengths $length
-    puts "check: chain $chain has $length flops on [dict keys $clocks]"
+    lappend lengths [expr {$length - $added}]
+    lappend full_lengths $length
+    if {$added} {
+        puts "check: chain $chain has $length flops on [dict keys $clocks], $added of them spares of the change"
+    } else {
+        puts "check: chain $chain has $length flops on [dict keys $clocks]"
+    }
 }
+
+# The stitch balances the core clock's chains, and a metal-only change adds its new registers to the chains that
+# pass beside them, so the balance is judged without the change's spares
 if {[llength $lengths] == 8} {
     set core_lengths [lrange $lengths 0 6]
     set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
     if {$spread > 1} {
         fail "the core clock's chains differ by $spread flops"
     }
-    set total [tcl::mathop::+ {*}$lengths]
+    set total [tcl::mathop::+ {*}$full_lengths]
     if {$total != $registers} {
         fail "the chains hold $total flops of $registers registers"
     }
