@@ -30,7 +30,8 @@ STAMP := flow/stamp.sh
 GDS_RUN := python3
 CHECK_RUN := openroad -no_splash -threads 4 -exit
 
-.PHONY: release-1.0 release-1.4 signoff-product $(addprefix signoff-,$(PRODUCTS)) integration-tables congestion-map test-trees path-classes help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
+.PHONY: release-1.0 release-1.4 signoff-product $(addprefix signoff-,$(PRODUCTS)) $(addprefix signoff-layout-,$(PRODUCTS)) \
+  $(addprefix signoff-cycles-,$(PRODUCTS)) integration-tables congestion-map test-trees path-classes help grade synth floorplan power scan global stitch spares place cts global-route route antenna fill eco gds layout-checks clock-tree clock-layers capture-hold utilization layout-faults signoff report picture checks check-floorplan early ci ci-flow ci-equiv ci-early clean-flow FORCE
 
 help:
 	@echo "make grade       graded Liberty views and the run-time macro views in $(GRADE)"
@@ -290,20 +291,23 @@ release-1.4: $(RELEASE_1_4)/def.ok
 
 # Sign-off
 # Build both products' layouts and the releases' layouts that their frozen checks read, then run each
-# product's whole sign-off and the project's own checks on its netlist and layout, the two products side by
-# side; a failure of any of them fails the target after all have run
+# product's whole sign-off and the project's own checks on its netlist and layout. Each product's layout with
+# the metal-only change of TILE_CYCLES_MAX is built from it and signed off the same way. Two runs go side by
+# side, and a failure of any of them fails the target after all have run.
 SIGNOFF_JOBS ?= 7
 SIGNOFF_ARGS ?=
 FROZEN_hsc := $(RELEASE_1_0)/def.ok
 FROZEN_hsc_compact := $(RELEASE_1_4)/def.ok
+SIGNOFF_LOGS := $(foreach product,$(PRODUCTS),$(BUILD)/flow$(call product_tag,$(product))/logs/signoff_product.log \
+  $(BUILD)/spare_change/cycles_max$(call product_tag,$(product))/logs/signoff_change.log)
 
 signoff: $(GRADE)/done $(SYNTH_OUT)/hsc.v
 	status=0; \
-	$(MAKE) -k -j 2 $(addprefix signoff-,$(PRODUCTS)) || status=1; \
-	for product in $(PRODUCTS); do \
-	  folder=$(BUILD)/flow$$(test $$product = hsc || echo -$${product#hsc_}); \
-	  echo "signoff: $$product, log in $$folder/logs/signoff_product.log"; \
-	  grep -E '^SIGNOFF |FAIL' $$folder/logs/signoff_product.log || echo "signoff: $$product has no verdict"; \
+	$(MAKE) -k -j 2 $(addprefix signoff-layout-,$(PRODUCTS)) || status=1; \
+	$(MAKE) -k -j 2 $(addprefix signoff-,$(PRODUCTS)) $(addprefix signoff-cycles-,$(PRODUCTS)) || status=1; \
+	for log in $(SIGNOFF_LOGS); do \
+	  echo "signoff: log in $$log"; \
+	  grep -E '^SIGNOFF |FAIL' $$log || echo "signoff: $$log has no verdict"; \
 	done; \
 	exit $$status
 
@@ -311,6 +315,15 @@ $(addprefix signoff-,$(PRODUCTS)): signoff-%:
 	mkdir -p $(BUILD)/flow$(call product_tag,$*)/logs
 	$(MAKE) signoff-product PRODUCT=$* FLOW_OUT=$(BUILD)/flow$(call product_tag,$*) \
 	  > $(BUILD)/flow$(call product_tag,$*)/logs/signoff_product.log 2>&1
+
+# Each product's layout and its changed layout, built before the sign-offs so that no two makes build one folder
+$(addprefix signoff-layout-,$(PRODUCTS)): signoff-layout-%:
+	$(MAKE) $(BUILD)/flow$(call product_tag,$*)/hsc.gds cycles-eco PRODUCT=$* FLOW_OUT=$(BUILD)/flow$(call product_tag,$*)
+
+$(addprefix signoff-cycles-,$(PRODUCTS)): signoff-cycles-%:
+	mkdir -p $(BUILD)/spare_change/cycles_max$(call product_tag,$*)/logs
+	$(MAKE) cycles-signoff-product PRODUCT=$* FLOW_OUT=$(BUILD)/flow$(call product_tag,$*) \
+	  > $(BUILD)/spare_change/cycles_max$(call product_tag,$*)/logs/signoff_change.log 2>&1
 
 # One product: its layout, the release layout of its frozen check, the sign-off and the own checks
 signoff-product: $(FLOW_OUT)/hsc.gds $(FROZEN_$(PRODUCT))

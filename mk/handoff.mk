@@ -8,15 +8,17 @@ HANDOFF_GRADE := build/grade
 HANDOFF_OPEN_RUN := openroad -threads 4 -no_splash -exit
 HANDOFF_OPEN_VERSION := $(shell openroad -version 2>/dev/null | head -1)
 
-# Final routed database, its DEF and the GDS of the product's flow
-# These are inputs only: no rule here rebuilds a flow stage, and a missing or changed file shows in the stamps
-HANDOFF_STAGE ?= 12_eco
-HANDOFF_DB ?= build/flow$(PRODUCT_TAG)/$(HANDOFF_STAGE).odb
+# Final routed database, its DEF and the GDS: the product's layout with the metal-only change of
+# TILE_CYCLES_MAX, which make signoff builds from the product's flow
+# These are inputs only: no rule here rebuilds a layout, and a missing or changed file shows in the stamps
+HANDOFF_START := build/flow$(PRODUCT_TAG)
+HANDOFF_CHANGE := build/spare_change/cycles_max$(PRODUCT_TAG)
+HANDOFF_DB ?= $(HANDOFF_CHANGE)/eco.odb
 HANDOFF_DEF ?= $(HANDOFF_DB:.odb=.def)
-HANDOFF_GDS ?= build/flow$(PRODUCT_TAG)/hsc.gds
+HANDOFF_GDS ?= $(HANDOFF_CHANGE)/hsc.gds
 
 # Sign-off run of the same layout, whose figures the reports are compared with
-HANDOFF_SIGNOFF ?= build/signoff/$(PRODUCT)
+HANDOFF_SIGNOFF ?= build/signoff/$(PRODUCT)_cycles_max
 
 # Corners and the kit's extraction rules of each
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -40,7 +42,7 @@ HANDOFF_PIN_TABLE := $(if $(filter hsc,$(PRODUCT)),,$(HANDOFF_OUT)/hsc_pins_comp
 HANDOFF_NEXT_TABLES := $(if $(filter hsc_compact,$(PRODUCT)),$(HANDOFF_OUT)/hsc_pins_compare_1.5.txt \
                        $(HANDOFF_OUT)/hsc_arcs_compare_1.5.txt)
 HANDOFF_COMPARISONS := $(HANDOFF_OUT)/hsc_lef_compare.txt $(HANDOFF_PIN_TABLE) $(HANDOFF_OUT)/hsc_arcs_compare.txt \
-                       $(HANDOFF_NEXT_TABLES)
+                       $(HANDOFF_NEXT_TABLES) $(HANDOFF_OUT)/hsc_layers_compare.txt
 HANDOFF_OPEN_DB := $(HANDOFF_OUT)/open/hsc.odb
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF_OUT) \
               HANDOFF_OPEN_DB=$(HANDOFF_OPEN_DB)
@@ -160,6 +162,17 @@ handoff: handoff-views
 endif
 
 handoff-views: $(HANDOFF_VIEWS) $(HANDOFF_OUT)/check.log $(HANDOFF_REPORTS) $(HANDOFF_COMPARISONS)
+
+# Layers of the GDS against the product's start layout, which the change may differ from in the metal masks
+# alone; the comparison fails on any base layer
+$(HANDOFF_OUT)/layers.sha: FORCE
+	@$(HANDOFF_STAMP) $@ "layers" scripts/gds_layers.py $(HANDOFF_START)/hsc.gds $(HANDOFF_GDS)
+
+$(HANDOFF_OUT)/hsc_layers_compare.txt: $(HANDOFF_OUT)/layers.sha
+	mkdir -p $(HANDOFF_OUT)/logs
+	python3 scripts/gds_layers.py --threads 4 --top hsc --table $@.new $(HANDOFF_START)/hsc.gds $(HANDOFF_GDS) 2>&1 \
+	  | tee $(HANDOFF_OUT)/logs/layers.log
+	mv $@.new $@
 
 # GDS as the flow wrote it
 $(HANDOFF_OUT)/gds.sha: FORCE
