@@ -266,8 +266,10 @@ dict for {port place} $leaf_places {
 # Drive a new register's far loads through a spare buffer
 # A new register whose output reaches beyond a group's reach from a gate or new register that reads it takes the
 # nearest free spare buffer to its spare, which then drives those inputs. A register marked "unbuffered", a
-# synchronizer's second stage, takes its data input straight from the first stage.
+# synchronizer's second stage, takes its data input straight from the first stage. Release 1.3's table gives
+# its one register as eco_register, from before this rule, and keeps its layout.
 foreach q $register_q place $flop_places {
+    if {![info exists eco_registers]} break
     set farthest 0.0
     dict for {name cell} $cells {
         dict for {pin net} [dict get $cell pins] {
