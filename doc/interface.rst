@@ -211,7 +211,10 @@ takes more than 4 T_APB + 4 T_core and at most 8 T_APB + 8 T_core, with T_APB an
 than 16 events of one kind within one round trip therefore loses the excess, which only headers on nearly
 consecutive beats can cause. Core reset does not clear the counters. TILE_CYCLES_MAX is a copy of a core-side
 maximum, which core reset clears: the register keeps its old value until the core side has a new maximum,
-which then replaces it even if it is smaller.
+which then replaces it even if it is smaller. APB reset does not clear the core-side maximum. After an APB
+reset alone, the register reads 0 until the core-side maximum has crossed again, a few APB cycles after the
+reset (release 1.7; releases 1.0 to 1.6 read 0 until a band tile takes more cycles than every tile before the
+reset).
 
 CTRL.ENABLE is taken between tiles. Clearing it while a tile is arriving lets that tile finish; the block
 then holds ``s_axis_tready`` low until ENABLE is set again. A header that cuts the arriving tile short
@@ -368,7 +371,8 @@ Reset                       Effect
                             so CTRL.ENABLE is 0: the tile arriving at the input is completed and no further
                             header is accepted until ENABLE is set again. Tiles in the front end and the lanes
                             are coded and sent normally. Core events that were waiting to cross are counted
-                            once the APB side is out of reset. An access that is in progress when the reset
+                            once the APB side is out of reset, and TILE_CYCLES_MAX reads 0 until the core-side
+                            maximum has crossed again (release 1.7). An access that is in progress when the reset
                             comes, starts during it or starts in the first cycles after it is held with
                             ``apb_pready`` low and completes normally.
 =========================== ==================================================================================

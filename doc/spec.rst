@@ -421,7 +421,9 @@ Every signal between the clocks goes through ``sync_bit`` (two flip-flops) or ``
 counter on the core side and handed across one at a time by a four-phase request and acknowledge; the APB side
 counts a request's rising edge, so a reset of either side can lose a pending event but never count a false one.
 The TILE_CYCLES_MAX value is held stable on the core side while its request is high. CTRL.ENABLE and the status
-levels cross through ``sync_bit``.
+levels cross through ``sync_bit``. From release 1.7 on, the APB side also holds a level that its reset clears
+and a delivered maximum sets, which crosses to the core through ``sync_bit``, so that the core hands its
+maximum across again after an APB reset alone (section TILE_CYCLES_MAX after an APB reset).
 
 Units and their connections
 ---------------------------
@@ -1182,6 +1184,66 @@ wires of nets beside the new ones; release 1.1's patch moved 25 such nets beside
 (run 019). The bound allows as many neighbours as touched nets, so ``nets_rerouted`` is at most 138. Cells
 added, removed, moved and resized are each at most 0. A spare taken for hold or antenna repair would add its
 nets to the touched count.
+
+TILE_CYCLES_MAX after an APB reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.7 makes the core hand its tile-cycle maximum across again after an APB reset alone (interface,
+section Register map), as a metal-only change on the spares of both products' layouts: release 1.4's (``hsc``)
+and release 1.6's compact one (``hsc_compact``). The core side used to request a crossing only when a lane's count
+exceeded its maximum, and the APB reset clears the APB copy, so the copy read 0 until a longer tile came. The
+change (``eco/cycles_max``) adds four registers to the register file:
+
+=================================== ========= ====================================================================
+Register                            Clock     Function
+=================================== ========= ====================================================================
+``u_regs.cycles_delivered``         apb_pclk  Cleared by the APB reset, set while the handshake acknowledges a
+                                              delivered maximum
+``u_regs.u_delivered_sync``         core_clk  Two-flop synchronizer of ``cycles_delivered``
+``u_regs.cycles_kept``              core_clk  Set once the maximum has changed since core reset, so the maximum is
+                                              not 0
+=================================== ========= ====================================================================
+
+``u_regs.cycles_changed``, the core's request flag, is also set while ``cycles_kept`` is 1 and the synchronized
+level is 0. A core reset alone clears ``cycles_kept``, so the APB copy keeps its value until a new maximum, as
+before. After an APB reset the flag may be set once more while the first crossing is still in flight, and the
+same maximum then crosses twice, which software cannot see.
+
+``scripts/eco_cones.py`` finds one changed register input, ``u_regs.cycles_changed``'s, and the four new
+registers. In both layouts that input is driven by a NAND of terms, so the change enters as one more low-active
+term on one input of that NAND (``eco/cycles_max/delta.sv``), which keeps the comparator cone in place. The
+tapped input is the one whose driver reaches a spare group within the slew limit: a ``clkbuf_1`` 90 um from
+the group in ``hsc``, and an ``inv_1`` 42 um from it in the compact layout, where no input has a non-inverting
+driver. The terms map onto 7 spare gates (4 inverters, 2 NOR and 1 OAI). Each layout has its own connection
+table (``spares_hsc.tcl``, ``spares_hsc_compact.tcl``) and start SHA-256, and the stage
+(``flow/spare_eco.tcl``) places each new register at the nearest free spare flop to a named cell:
+
+=================================== ======================================= =======================================
+Register                            ``hsc``                                 ``hsc_compact``
+=================================== ======================================= =======================================
+``cycles_delivered``                ``spare_25_flop_1``, chain 7            ``spare_7_flop_1``, chain 7
+``u_delivered_sync.first_stage``    ``spare_52_flop_1``, chain 2            ``spare_3_flop_1``, chain 2
+``u_delivered_sync.q``              ``spare_55_flop_1``, chain 2            ``spare_16_flop_1``, chain 2
+``cycles_kept``                     ``spare_40_flop_1``, chain 2            ``spare_21_flop_1``, chain 2
+Spare buffers                       ``changed`` (193.5 um),                 ``changed`` (182.6 um),
+                                    ``cycles_delivered`` (477.2 um)         ``cycles_delivered`` (218.4 um)
+=================================== ======================================= =======================================
+
+Each register is clocked from the nearest leaf net of its clock with no clock gate on its path, and takes the
+reset and scan enable of the register that it stands ahead of in its chain. The synchronizer's first stage
+stands just ahead of its second stage, and nothing stands between them. Chain 2 passes beside the register
+file's core side in both layouts, so it takes the three core registers and becomes 1,223 flops long, and chain
+7 becomes 230. The floorplan check judges the balance of the core chains without the change's spare flops. A
+register output that reaches beyond a group's reach (150 um) drives its loads through the nearest free spare
+buffer, as a far tap does.
+
+The goals were set from the first mapping, before the first whole sign-off run. The change touches at most 55
+nets: the 4 nets inside the mapped logic, its 3 outputs, the 4 new registers' outputs, 7 repeated nets at most
+(one for each of the 3 taps and 4 register outputs), the 3 tapped nets, the clock, reset, scan enable and scan
+input of each new register (16), and the tie net of each spare used, at most 18 (7 gates, 4 flops and 7
+buffers). With as many neighbours again, ``nets_rerouted`` is at most 110, and cells added, removed, moved and
+resized are each at most 0. The stage touched 32 nets in
+``hsc`` and 33 in the compact layout.
 
 Compact derivative
 ------------------

@@ -526,6 +526,38 @@ What is not shown: the sweep covers one error kind (``s_axis_tlast`` on the firs
 input queue), no reset, no stopped ``apb_pclk`` and no APB period but 40 ns, and the data that it checks are
 the input logic's outputs, not packets. It runs only in the two-state simulator.
 
+Release 1.7
+-----------
+
+Release 1.7's change of TILE_CYCLES_MAX after an APB reset alone (specification, section TILE_CYCLES_MAX after
+an APB reset) comes with a bench patch, ``eco/cycles_max/bench.patch``, which sign-off's design description of
+the change (``eco/cycles_max/design.json``) runs on the patched RTL and on both changed layouts' netlists. The
+patch adds a step at the end of the ``apb_reset`` run, after the run's traffic has drained:
+
+#. With the output always ready, a copy of the case's first band tile (tile 240) is sent with the output held
+   for 10,000 cycles after its last beat, so that its count, 14,921, outlasts the span of every earlier tile
+   (10,376 at most). TILE_CYCLES_MAX is read with the block at rest, and the run stops unless that count is
+   above every earlier span, since it must be the core-side maximum.
+#. ``apb_presetn`` is held low for 3 ``apb_pclk`` cycles with ``core_rst_n`` high. Four cycles after the
+   release, the bench sets ENABLE and every interrupt enable.
+#. Three more copies (tiles 241 to 243) are sent with the output ready, each spanning 9,940 cycles. After each
+   last packet, with the block at rest, TILE_CYCLES_MAX must read 14,921 and TILES_OUT 1, 2 and 3.
+
+``make cycles-bench-fault`` runs the patched bench on the released RTL, where the ``apb_reset`` run must fail:
+it reports TILE_CYCLES_MAX at 0 after each of tiles 241 to 243 with TILES_OUT at 1, 2 and 3, and nothing else.
+The step's own stops were seen to fail on copies of the bench: without the APB reset pulse (TILES_OUT reads 4),
+without the hold on tile 240 (its count of 8,380 is no more than the earlier spans) and with the hold on the
+later tiles (a span of 16,506 is not less than the maximum). The step adds 50,194 cycles to the run.
+
+What is not shown: an APB reset while a crossing of the maximum is in flight, an APB reset together with a core
+reset, and the second crossing of the same maximum that can follow an APB reset are not run; the synchronizer
+of the new level resolves at its first edge in every run.
+
+The bench's targets for the four-state simulator in ``tools/bench.mk`` have no rule, because the Makefile does
+not include that file. Run through ``make -f Makefile -f tools/bench.mk``, the target judges every run by its
+last log line, which is the simulator's count of repeated warnings after ``BENCH PASS``, so it reports every
+run as failed, on the released bench and RTL too. Neither target is in continuous integration or sign-off.
+
 Proof of the RTL
 ----------------
 

@@ -9,12 +9,13 @@ ci: ci-model ci-function ci-checks ci-compact
 # Regenerate and decode every test case
 ci-model: model
 
-# Lock, design, bench, coverage and mutants by the sign-off command, the register file's unit bench, and the
-# FLAGGED clear sweep, the CTRL collision sweep and the halt window sweep at 90 MHz, each with its planted faults
+# Lock, design, bench, coverage and mutants by the sign-off command, the register file's unit bench, the
+# FLAGGED clear sweep, the CTRL collision sweep and the halt window sweep at 90 MHz, each with its planted faults,
+# and the bench of release 1.7's change on the patched RTL and on the released RTL, where it must fail
 ci-function: grade
 	signoff run signoff/hsc.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_THREADS)
 	$(MAKE) unit-apb-regs unit-flag-clear unit-flag-clear-fault unit-halt-collision unit-halt-collision-fault \
-	  unit-halt-sweep unit-halt-sweep-fault
+	  unit-halt-sweep unit-halt-sweep-fault cycles-bench cycles-bench-fault
 
 # Own checks on the stitched netlist, each also seen to fail on its broken copy, and the lane bench's fault runs
 ci-checks: ci-flow

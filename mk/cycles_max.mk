@@ -142,3 +142,15 @@ cycles-signoff-product: cycles-eco $(CYCLES_SRC)/done $(CYCLES)/synth/hsc.v
 	grep -v '^        pass' $(CYCLES_OUT)/logs/signoff.log; \
 	$(MAKE) -k cycles-checks || status=1; \
 	exit $$status
+
+# Picture of the changed part of the register file, with the used spares in highlight
+CYCLES_PICTURE_AREA_hsc := 560 180 860 680
+CYCLES_PICTURE_AREA_hsc_compact := 560 0 960 280
+
+.PHONY: cycles-picture
+cycles-picture: cycles-eco flow/picture.tcl
+	mkdir -p doc/images
+	PICTURE_AREA="$(CYCLES_PICTURE_AREA_$(PRODUCT))" PICTURE_WIDTH=800 \
+	  PICTURE_HIGHLIGHT="$$(awk 'NR > 1 { print $$3 }' $(CYCLES_OUT)/reports/spares_used.txt | tr '\n' ' ')" \
+	  PICTURE_DEF=$(CYCLES_OUT)/eco.def PICTURE_IMAGE=$(CURDIR)/doc/images/$(PRODUCT)_cycles_max_change.png \
+	  $(PICTURE_RUN) flow/picture.tcl

@@ -139,9 +139,9 @@ max = 137.0
 figure = "clock_power_mw"
 max = 19.0
 
-# Targets of the change, from the first mapping before its first sign-off run (specification, section Metal-only
-# changes on spare cells): no cell added, removed, moved or resized; 53 touched nets at most, and as many
-# neighbours again
+# Targets of the change, from the first mapping before its first whole sign-off run (specification, section
+# TILE_CYCLES_MAX after an APB reset): no cell added, removed, moved or resized; 55 touched nets at most, and as
+# many neighbours again
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -160,4 +160,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 106
+max = 110
