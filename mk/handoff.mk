@@ -42,7 +42,8 @@ HANDOFF_PIN_TABLE := $(if $(filter hsc,$(PRODUCT)),,$(HANDOFF_OUT)/hsc_pins_comp
 HANDOFF_NEXT_TABLES := $(if $(filter hsc_compact,$(PRODUCT)),$(HANDOFF_OUT)/hsc_pins_compare_1.5.txt \
                        $(HANDOFF_OUT)/hsc_arcs_compare_1.5.txt)
 HANDOFF_COMPARISONS := $(HANDOFF_OUT)/hsc_lef_compare.txt $(HANDOFF_PIN_TABLE) $(HANDOFF_OUT)/hsc_arcs_compare.txt \
-                       $(HANDOFF_NEXT_TABLES) $(HANDOFF_OUT)/hsc_layers_compare.txt
+                       $(HANDOFF_NEXT_TABLES) $(HANDOFF_OUT)/hsc_layers_compare.txt \
+                       $(HANDOFF_OUT)/hsc_lef_compare_start.txt $(HANDOFF_OUT)/hsc_arcs_compare_start.txt
 HANDOFF_OPEN_DB := $(HANDOFF_OUT)/open/hsc.odb
 HANDOFF_ENV = HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_OUT=$(HANDOFF_OUT) \
               HANDOFF_OPEN_DB=$(HANDOFF_OPEN_DB)
@@ -419,6 +420,51 @@ $(HANDOFF_OUT)/hsc_arcs_compare_1.5.txt: $(foreach corner,$(HANDOFF_CORNERS),$(H
 	  for corner in $(HANDOFF_CORNERS); do echo; echo "Corner $$corner"; cat $(HANDOFF_OUT)/compare/arcs_1.5_$$corner.txt; done; \
 	} > $@.new
 	test "$$(grep -c '^[A-Za-z0-9_]*: [0-9]* of [0-9]* arc tables' $@.new)" -eq $(words $(HANDOFF_CORNERS))
+	mv $@.new $@
+	grep '^[A-Za-z0-9_]*: [0-9]* .*arc tables\|^[A-Za-z0-9_]*: [0-9]* differences\|^[A-Za-z0-9_]*: IDENTICAL' $@
+
+# Abstract and timing views of the start layout, the released layout that the change starts from
+# The same rules write them from the product's flow into a folder of their own, in a make of its own
+HANDOFF_START_OUT := build/handoff-start$(PRODUCT_TAG)
+HANDOFF_START_LIB = $(HANDOFF_START_OUT)/hsc_$(1).lib
+
+$(HANDOFF_START_OUT)/views.ok: FORCE
+	$(MAKE) PRODUCT=$(PRODUCT) HANDOFF_DB=$(HANDOFF_START)/12_eco.odb HANDOFF_GDS=$(HANDOFF_START)/hsc.gds \
+	  HANDOFF_OUT=$(HANDOFF_START_OUT) HANDOFF_SIGNOFF=$(HANDOFF_SIGNOFF) \
+	  $(HANDOFF_START_OUT)/hsc.lef $(foreach corner,$(HANDOFF_CORNERS),$(call HANDOFF_START_LIB,$(corner)))
+	touch $@
+
+# Abstract and timing arcs of every port against the start layout's
+# A metal-only change keeps the pins and the outline, so the abstract must not change; the arcs move with the
+# rerouted nets and the clock tree's new sinks
+$(HANDOFF_OUT)/hsc_lef_compare_start.txt: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_START_OUT)/views.ok scripts/lef_compare.py
+	{ echo "Abstract against the start layout's ($(HANDOFF_START)/12_eco.def), the first file is the start's"; echo; \
+	  python3 scripts/lef_compare.py $(HANDOFF_START_OUT)/hsc.lef $(HANDOFF_OUT)/hsc.lef; } 2>&1 | tee $@.new
+	mv $@.new $@
+
+define handoff_start_arcs
+$(HANDOFF_OUT)/compare/arcs_start_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(HANDOFF_START_OUT)/views.ok scripts/liberty_compare.py
+	mkdir -p $$(@D)
+	python3 scripts/liberty_compare.py --pins '*' $(call HANDOFF_START_LIB,$(1)) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
+	mv $$@.new $$@
+
+endef
+
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_start_arcs,$(corner))))
+
+$(HANDOFF_OUT)/hsc_arcs_compare_start.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/compare/arcs_start_$(corner).txt)
+	{ echo "Timing arcs of every port against the start layout's views, the first view is the start's"; \
+	  echo "Each changed table is listed with its largest change (second view less first, in ns, capacitance in pF),"; \
+	  echo "or with its two sizes where the timing model's index points differ"; echo; \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    sed -n -e "s/^liberty compare: \([0-9]* of [0-9]* arc tables\)/$$corner: \1/p" \
+	      -e "s/^liberty compare: \([0-9]* arc tables with\)/$$corner: \1/p" \
+	      -e "s/^liberty compare: \([0-9]* differences\|IDENTICAL\)$$/$$corner: \1/p" $(HANDOFF_OUT)/compare/arcs_start_$$corner.txt; \
+	  done; \
+	  for corner in $(HANDOFF_CORNERS); do echo; echo "Corner $$corner"; cat $(HANDOFF_OUT)/compare/arcs_start_$$corner.txt; done; \
+	} > $@.new
+	test "$$(grep -c '^[A-Za-z0-9_]*: [0-9]* of [0-9]* arc tables' $@.new)" -eq $(words $(HANDOFF_CORNERS))
+	! grep -q '^liberty compare: FAIL' $@.new
 	mv $@.new $@
 	grep '^[A-Za-z0-9_]*: [0-9]* .*arc tables\|^[A-Za-z0-9_]*: [0-9]* differences\|^[A-Za-z0-9_]*: IDENTICAL' $@
 
