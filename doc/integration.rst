@@ -6,9 +6,10 @@ It contains its standard cells, its eight SRAMs and its own power grid. You plac
 its signal pins at the four die edges, feed its met5 supply straps at the west and east edges, and time it by
 its Liberty views or flat by its netlist and parasitics.
 
-The current release is 1.6. It keeps release 1.4, the 90 MHz grade, as it is, and lays out again the compact
-derivative ``hsc_compact``, the same design in a smaller outline that release 1.5 added; the sections on the
-derivative come next, release 1.6's first, then release 1.5's; the changes of
+The current release is 1.7. It makes the core hand TILE_CYCLES_MAX across again after an APB reset alone, in
+the metal layers of both products' layouts: release 1.4, the 90 MHz grade, and release 1.6's compact derivative
+``hsc_compact``, the same design in a smaller outline that release 1.5 added. Release 1.7's section comes
+first, then the derivative's releases 1.6 and 1.5; the changes of
 release 1.4 for the top follow it, then those of release 1.3, a change of release 1.2 in the metal layers alone,
 and of release 1.2. The figures of the
 later sections are release 1.0's, unless that section restates them: those hand-off views were rebuilt by ``make
@@ -17,6 +18,89 @@ clone. Their parasitics and timing were taken from the DEF of that database, the
 4ccebae448e8...) that sign-off read when it gave SIGNOFF PASS on run 017. Every figure below comes from these
 views, from the hand-off reports written with them or from that sign-off report, and each table names its run.
 The figures move with every new layout, so take them from the views of the build that you integrate.
+
+Release 1.7
+-----------
+
+Release 1.7 is release 1.4's layout and release 1.6's compact layout, each with one change made on its own
+spare cells in the metal layers alone (specification, section TILE_CYCLES_MAX after an APB reset). After an
+APB reset alone, TILE_CYCLES_MAX reads 0 until the core-side maximum has crossed again, a few APB cycles after
+the reset, and then the maximum since the last core reset (interface, section Register map); software needs no
+change. Every cell of both layouts keeps its master, place and orientation, fill and taps included, and so do
+the pins, the outline and the straps. ``make handoff`` writes each changed layout's views in ``build/handoff``
+and ``build/handoff-compact``, with the earlier comparisons and three against the layout that the change starts
+from: the abstract (``hsc_lef_compare_start.txt``), the timing arcs at each corner
+(``hsc_arcs_compare_start.txt``) and the GDS layer by layer (``hsc_layers_compare.txt``). The figures below come
+from the recorded sign-off of run 046 and the hand-off of the release run 047.
+
+What changes for the payload top in both products:
+
+========================= ==============================================================================
+Item                      Release 1.7
+========================= ==============================================================================
+Scan chains               Chain 2 holds 1,223 flops (1,220 before) and chain 7 holds 230 (229). Regenerate
+                          the patterns of chains 2 and 7; the other six chains keep their lengths and order
+Clock tree                ``core_clk`` drives three more registers and ``apb_pclk`` one, each on a leaf
+                          net that no clock gate feeds
+Masks                     Eight masks differ from the start's GDS: ``mcon``, ``met1``, ``via``, ``met2``,
+                          ``via2``, ``met3``, ``via3`` and ``met4``. Every base layer, ``li1``, ``via4`` and
+                          ``met5`` is the same
+Abstract                  Identical to the start's LEF
+========================= ==============================================================================
+
+The figures of each product:
+
+========================= ======================================= ========================================
+Item                      hsc                                     hsc_compact
+========================= ======================================= ========================================
+Area where masks differ   (465, 95) to (781, 672) um              (566, 2) to (1,005, 275) um
+Abstract                  178 pins, 324 pin shapes, 81            178 pins, 304 pin shapes, 72
+                          obstruction shapes                      obstruction shapes
+Clock tree at ss          Own check: ``core_clk`` insertion       Own check: ``core_clk`` insertion
+                          3.397 ns and skew 0.555 ns,             2.923 ns and skew 0.473 ns,
+                          ``apb_pclk`` 1.814 and 0.330 ns         ``apb_pclk`` 1.351 and 0.261 ns
+Timing arcs               Against the start, 223 of 890 tables    Against the start, 455 of 882 tables
+                          move at ss: every port arc by -4.6 to   move at ss, by -2.5 to +23.6 ps
+                          +0.06 ps, the core clock's minimum      (``apb_prdata[7]``'s clock-to-output);
+                          period by +205.9 ps                     ``apb_pclk``'s minimum period +11.8 ps
+Aged-corner slack         Setup +0.432 ns, on the change's path   Setup +1.223 ns, hold +0.093 ns (ff); at
+                          into ``u_regs.cycles_changed``; hold    75 MHz setup +3.445 ns
+                          +0.117 ns (ff); at 75 MHz +2.654 ns
+Power                     123.56 mW in all, 18.88 mW in the       121.98 mW in all, 17.63 mW in the clock
+                          clock
+========================= ======================================= ========================================
+
+What a payload top must change: take the new netlist, SPEF and Liberty views at the three corners and the new
+GDS, time the top again with them, and regenerate the test patterns of chains 2 and 7 from the new netlist and
+chain order. The abstract, the outline, the pins, the supply straps, the clock tree's cells, the modes, the
+resets, the port budgets and the constraints do not change.
+
+The change takes 13 spares in each layout, from four groups (``reports/spares_used.txt`` of ``make
+cycles-eco``). Their inputs leave their groups' tie nets; the tie cells and every other spare stay as the start
+has them.
+
+======= ====== ===================================================================================
+Product Group  Spares used
+======= ====== ===================================================================================
+hsc     25     ``sdfrtp_1`` (``u_regs.cycles_delivered``), ``nor2_2``, ``inv_2``, ``buf_4``
+hsc     40     ``sdfrtp_1`` (``u_regs.cycles_kept``), ``nor2_2``, two ``inv_2``
+hsc     52     ``sdfrtp_1`` (the synchronizer's first stage), ``o21ai_2``, ``inv_2``
+hsc     55     ``sdfrtp_1`` (its second stage), ``buf_4``
+compact 3      ``sdfrtp_1`` (the synchronizer's first stage), ``nor2_2``, ``inv_2``
+compact 7      ``sdfrtp_1`` (``u_regs.cycles_delivered``), ``buf_4``
+compact 16     ``sdfrtp_1`` (the second stage), ``o21ai_2``, ``inv_2``, ``buf_4``
+compact 21     ``sdfrtp_1`` (``u_regs.cycles_kept``), ``nor2_2``, two ``inv_2``
+======= ====== ===================================================================================
+
+.. image:: images/hsc_cycles_max_change.png
+   :width: 320
+
+.. image:: images/hsc_compact_cycles_max_change.png
+   :width: 400
+
+The pictures are the changed part of each layout's register file with the used spares in green (``make
+cycles-picture``): hsc's 300 um by 500 um from (560, 180) um, and the compact derivative's 400 um by 280 um
+from (560, 0) um.
 
 Compact derivative, release 1.6
 -------------------------------

@@ -3,9 +3,11 @@ Releases
 
 Each release of ``hsc`` is a commit of this repository from which its layout, its sign-off and its hand-off
 views are rebuilt. Release 1.0 is the first tape-out, releases 1.2 and 1.4 are base-layer re-spins, 1.4 the
-90 MHz grade, and releases 1.1 and 1.3 change the function of a released layout, 1.1 with a patch on release
-1.0's routed database and 1.3 in the metal layers alone on release 1.2's spare cells. The README gives the release list with its commits,
-and the targets and results of the current release.
+90 MHz grade, and releases 1.1, 1.3 and 1.7 change the function of a released layout, 1.1 with a patch on
+release 1.0's routed database, 1.3 in the metal layers alone on release 1.2's spare cells, and 1.7 in the metal
+layers alone on the spare cells of release 1.4's layout and of release 1.6's compact one. Releases 1.5 and 1.6
+add and lay out the compact derivative. The README gives the release list with its commits, and the targets
+and results of the current release.
 
 Rebuilding a release
 --------------------
@@ -18,7 +20,8 @@ an empty folder elsewhere, for example on a larger disk; without the link, ``mak
   make signoff SIGNOFF_ARGS=--release && make handoff
 
 The same commands with ``452668c`` rebuild release 1.0, with ``4f44e77`` release 1.1, with ``ae73704``
-release 1.2 and with ``9fa5a51`` release 1.4. Each section below says what the two targets build at its commit.
+release 1.2, with ``9fa5a51`` release 1.4, with ``2b99473`` release 1.5, with ``a2560dc`` release 1.6 and with
+``29f8ac9`` release 1.7. Each section below says what the two targets build at its commit.
 
 Sign-off's lock check compares the clone's held files with the locked copies that the sign-off command reads
 (``signoff help lock``). Each release run below passed that check against the locked copies of its time. With
@@ -360,3 +363,25 @@ Both products gave SIGNOFF PASS with the release bars (run 045). Not met for the
 after global route on three draws of the placer; the committed layout leaves 3 gcell edges one track over, and
 seeds 2 and 3 leave 4 and 11 (pending list). The detailed router leaves no violation. For that target the
 derivative is not counted as signed off.
+
+Release 1.7
+-----------
+
+Release 1.7, commit 29f8ac9, makes the core hand TILE_CYCLES_MAX across again after an APB reset alone,
+as a change in the metal layers alone on the spare cells of both products' released layouts: release 1.4's
+(DEF d2caaecdce60...) and release 1.6's compact one (87dd9601f28e...) (specification, section TILE_CYCLES_MAX
+after an APB reset). The RTL and bench change stands as patches in ``eco/cycles_max``, which make applies to
+copies of ``rtl/`` and ``tb/``, and the stage connects four spare flops, seven spare gates and two spare buffers
+in each layout. Every cell, pin, strap and the outline stay as released, and eight metal masks change.
+
+At its release commit ``make signoff`` builds both products and their changed layouts, release 1.0's layout
+for hsc's frozen check and release 1.4's for the derivative's, and signs off all four; ``make handoff`` writes
+the changed layouts' views, compared as in release 1.6 and also with the views of each start layout and, layer
+by layer, with its GDS.
+
+Runs: 046 (the change's trials and the recorded sign-off of both changed layouts, with the before-and-after
+table) and 047 (the release run).
+
+Both changed layouts gave SIGNOFF PASS with the release bars (run 047). The derivative's zero overflow after
+global route on three draws of the placer, a target of release 1.6 that the change keeps, is still missed, so
+it is not counted as signed off.

@@ -46,3 +46,5 @@ run,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2
 045-release-1.6,release,1.223,0.000,0.093,3,0,495727
 046-cycles-max-hsc,sign-off,0.432,0.000,0.117,,0,508595
 046-cycles-max-compact,sign-off,1.223,0.000,0.093,,0,495727
+047-release-1.7-hsc,release,0.432,0.000,0.117,,0,508595
+047-release-1.7-compact,release,1.223,0.000,0.093,,0,495727
