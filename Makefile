@@ -301,7 +301,8 @@ FROZEN_hsc_compact := $(RELEASE_1_4)/def.ok
 SIGNOFF_LOGS := $(foreach product,$(PRODUCTS),$(BUILD)/flow$(call product_tag,$(product))/logs/signoff_product.log \
   $(BUILD)/spare_change/cycles_max$(call product_tag,$(product))/logs/signoff_change.log)
 
-signoff: $(GRADE)/done $(SYNTH_OUT)/hsc.v
+# The change's patched copy and its synthesis serve both changed layouts, so they are built first as well
+signoff: $(GRADE)/done $(SYNTH_OUT)/hsc.v $(CYCLES_SRC)/done $(CYCLES)/synth/hsc.v
 	status=0; \
 	$(MAKE) -k -j 2 $(addprefix signoff-layout-,$(PRODUCTS)) || status=1; \
 	$(MAKE) -k -j 2 $(addprefix signoff-,$(PRODUCTS)) $(addprefix signoff-cycles-,$(PRODUCTS)) || status=1; \
