@@ -1212,9 +1212,9 @@ same maximum then crosses twice, which software cannot see.
 ``scripts/eco_cones.py`` finds one changed register input, ``u_regs.cycles_changed``'s, and the four new
 registers. In both layouts that input is driven by a NAND of terms, so the change enters as one more low-active
 term on one input of that NAND (``eco/cycles_max/delta.sv``), which keeps the comparator cone in place. The
-tapped input is the one whose driver reaches a spare group within the slew limit: a ``clkbuf_1`` 90 um from
-the group in ``hsc``, and an ``inv_1`` 42 um from it in the compact layout, where no input has a non-inverting
-driver. The terms map onto 7 spare gates (4 inverters, 2 NOR and 1 OAI). Each layout has its own connection
+tapped input is the one whose driver reaches a spare group within the slew limit: a ``clkbuf_1`` whose term
+gate stands 102 um away in ``hsc``, and an ``inv_1`` whose term gate stands 25 um away in the compact layout,
+where no input has a non-inverting driver. The terms map onto 7 spare gates (4 inverters, 2 NOR and 1 OAI). Each layout has its own connection
 table (``spares_hsc.tcl``, ``spares_hsc_compact.tcl``) and start SHA-256, and the stage
 (``flow/spare_eco.tcl``) places each new register at the nearest free spare flop to a named cell:
 

@@ -102,7 +102,7 @@ DRC, LVS                                  0, clean             0, clean         
 The before figures are runs 039 and 044, and the hsc setup into ``u_regs.cycles_changed`` before the change
 comes from ``signoff run signoff/hsc.toml --only slack`` on release 1.4's DEF (``build/signoff/base-hsc-slack``).
 In ``hsc`` the new term lengthens the comparator's path into ``u_regs.cycles_changed`` by two spare gates and
-their wires, 90 um each way, so that endpoint becomes the worst, 0.050 ns below release 1.4's worst
+their wires, about 100 um each way, so that endpoint becomes the worst, 0.050 ns below release 1.4's worst
 (``u_packer.m_axis_tdata[18]``, +0.482 ns, unchanged). The compact layout's figure for that endpoint before the
 change was not read, since no sign-off of release 1.6's compact layout ran on this machine.
 
