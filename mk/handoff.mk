@@ -3,6 +3,7 @@
 # Each product's views stand in a folder of their own: build/handoff for hsc, build/handoff-compact for the
 # compact derivative
 HANDOFF_OUT ?= build/handoff$(PRODUCT_TAG)
+comma := ,
 HANDOFF_STAMP := flow/stamp.sh
 HANDOFF_GRADE := build/grade
 HANDOFF_OPEN_RUN := openroad -threads 4 -no_splash -exit
@@ -397,31 +398,40 @@ $(HANDOFF_OUT)/hsc_pins_compare_1.5.txt: $(HANDOFF_OUT)/hsc.lef $(RELEASE_1_5)/v
 	mv $@.new $@
 	grep '^pin moves: \|^pin places: PASS' $@
 
-# Timing arcs of every port against release 1.5's compact views at each corner, read as against release 1.4's
-define handoff_next_arcs
-$(HANDOFF_OUT)/compare/arcs_1.5_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(RELEASE_1_5)/views.ok scripts/liberty_compare.py
+# Timing arcs of every port against another set of views at each corner
+# $(1) corner, $(2) name stem of the comparison, $(3) the other view, $(4) the stamp that makes it
+define handoff_other_arcs
+$(HANDOFF_OUT)/compare/arcs_$(2)_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(4) scripts/liberty_compare.py
 	mkdir -p $$(@D)
-	python3 scripts/liberty_compare.py --pins '*' $(call RELEASE_1_5_LIB,$(1)) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
+	python3 scripts/liberty_compare.py --pins '*' $(3) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
 	mv $$@.new $$@
 
 endef
 
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_next_arcs,$(corner))))
-
-$(HANDOFF_OUT)/hsc_arcs_compare_1.5.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/compare/arcs_1.5_$(corner).txt)
-	{ echo "Timing arcs of every port against $(HANDOFF_NEXT_NAME)'s compact views (commit $(RELEASE_1_5_COMMIT)), the first view is $(HANDOFF_NEXT_NAME)'s"; \
+# Summary of the comparisons of one stem at every corner, with the comparisons below it
+# $(1) the summary's title line, $(2) name stem of the comparison
+define HANDOFF_ARCS_SUMMARY
+	{ echo "$(1)"; \
 	  echo "Each changed table is listed with its largest change (second view less first, in ns, capacitance in pF),"; \
 	  echo "or with its two sizes where the timing model's index points differ"; echo; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    sed -n -e "s/^liberty compare: \([0-9]* of [0-9]* arc tables\)/$$corner: \1/p" \
 	      -e "s/^liberty compare: \([0-9]* arc tables with\)/$$corner: \1/p" \
-	      -e "s/^liberty compare: \([0-9]* differences\|IDENTICAL\)$$/$$corner: \1/p" $(HANDOFF_OUT)/compare/arcs_1.5_$$corner.txt; \
+	      -e "s/^liberty compare: \([0-9]* differences\|IDENTICAL\)$$/$$corner: \1/p" $(HANDOFF_OUT)/compare/arcs_$(2)_$$corner.txt; \
 	  done; \
-	  for corner in $(HANDOFF_CORNERS); do echo; echo "Corner $$corner"; cat $(HANDOFF_OUT)/compare/arcs_1.5_$$corner.txt; done; \
+	  for corner in $(HANDOFF_CORNERS); do echo; echo "Corner $$corner"; cat $(HANDOFF_OUT)/compare/arcs_$(2)_$$corner.txt; done; \
 	} > $@.new
 	test "$$(grep -c '^[A-Za-z0-9_]*: [0-9]* of [0-9]* arc tables' $@.new)" -eq $(words $(HANDOFF_CORNERS))
+	! grep -q '^liberty compare: FAIL' $@.new
 	mv $@.new $@
 	grep '^[A-Za-z0-9_]*: [0-9]* .*arc tables\|^[A-Za-z0-9_]*: [0-9]* differences\|^[A-Za-z0-9_]*: IDENTICAL' $@
+endef
+
+# Against release 1.5's compact views, read as against release 1.4's
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_other_arcs,$(corner),1.5,$(call RELEASE_1_5_LIB,$(corner)),$(RELEASE_1_5)/views.ok)))
+
+$(HANDOFF_OUT)/hsc_arcs_compare_1.5.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/compare/arcs_1.5_$(corner).txt)
+	$(call HANDOFF_ARCS_SUMMARY,Timing arcs of every port against $(HANDOFF_NEXT_NAME)'s compact views (commit $(RELEASE_1_5_COMMIT))$(comma) the first view is $(HANDOFF_NEXT_NAME)'s,1.5)
 
 # Abstract and timing views of the start layout, the released layout that the change starts from
 # The same rules write them from the product's flow into a folder of their own, in a make of its own
@@ -442,31 +452,10 @@ $(HANDOFF_OUT)/hsc_lef_compare_start.txt: $(HANDOFF_OUT)/hsc.lef $(HANDOFF_START
 	  python3 scripts/lef_compare.py $(HANDOFF_START_OUT)/hsc.lef $(HANDOFF_OUT)/hsc.lef; } 2>&1 | tee $@.new
 	mv $@.new $@
 
-define handoff_start_arcs
-$(HANDOFF_OUT)/compare/arcs_start_$(1).txt: $(HANDOFF_OUT)/hsc_$(1).lib $(HANDOFF_START_OUT)/views.ok scripts/liberty_compare.py
-	mkdir -p $$(@D)
-	python3 scripts/liberty_compare.py --pins '*' $(call HANDOFF_START_LIB,$(1)) $(HANDOFF_OUT)/hsc_$(1).lib 2>&1 | tee $$@.new
-	mv $$@.new $$@
-
-endef
-
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_start_arcs,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_other_arcs,$(corner),start,$(call HANDOFF_START_LIB,$(corner)),$(HANDOFF_START_OUT)/views.ok)))
 
 $(HANDOFF_OUT)/hsc_arcs_compare_start.txt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_OUT)/compare/arcs_start_$(corner).txt)
-	{ echo "Timing arcs of every port against the start layout's views, the first view is the start's"; \
-	  echo "Each changed table is listed with its largest change (second view less first, in ns, capacitance in pF),"; \
-	  echo "or with its two sizes where the timing model's index points differ"; echo; \
-	  for corner in $(HANDOFF_CORNERS); do \
-	    sed -n -e "s/^liberty compare: \([0-9]* of [0-9]* arc tables\)/$$corner: \1/p" \
-	      -e "s/^liberty compare: \([0-9]* arc tables with\)/$$corner: \1/p" \
-	      -e "s/^liberty compare: \([0-9]* differences\|IDENTICAL\)$$/$$corner: \1/p" $(HANDOFF_OUT)/compare/arcs_start_$$corner.txt; \
-	  done; \
-	  for corner in $(HANDOFF_CORNERS); do echo; echo "Corner $$corner"; cat $(HANDOFF_OUT)/compare/arcs_start_$$corner.txt; done; \
-	} > $@.new
-	test "$$(grep -c '^[A-Za-z0-9_]*: [0-9]* of [0-9]* arc tables' $@.new)" -eq $(words $(HANDOFF_CORNERS))
-	! grep -q '^liberty compare: FAIL' $@.new
-	mv $@.new $@
-	grep '^[A-Za-z0-9_]*: [0-9]* .*arc tables\|^[A-Za-z0-9_]*: [0-9]* differences\|^[A-Za-z0-9_]*: IDENTICAL' $@
+	$(call HANDOFF_ARCS_SUMMARY,Timing arcs of every port against the start layout's views$(comma) the first view is the start's,start)
 
 # Read the views back as the top would, in sessions of another tool
 HANDOFF_CHECK = for script in flow/handoff_check.tcl flow/handoff_check_netlist.tcl; do \
