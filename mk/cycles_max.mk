@@ -137,8 +137,7 @@ cycles-signoff-product: cycles-eco $(CYCLES_SRC)/done $(CYCLES)/synth/hsc.v
 	mkdir -p $(CYCLES_OUT)/logs
 	status=0; \
 	echo "signoff: $(PRODUCT) with the change, log in $(CYCLES_OUT)/logs/signoff.log"; \
-	signoff run signoff/$(PRODUCT)_cycles_max.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > $(CYCLES_OUT)/logs/signoff.log 2>&1 \
-	  || status=1; \
+	$(MAKE) cycles-signoff > /dev/null 2>&1 || status=1; \
 	grep -v '^        pass' $(CYCLES_OUT)/logs/signoff.log; \
 	$(MAKE) -k cycles-checks || status=1; \
 	exit $$status
